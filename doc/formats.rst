@@ -323,3 +323,47 @@ Valid and ready streams: ``hist_cmd[23:0] = {read, gen[3:0], aligner, ue[6:0],
 entry[2:0], seq[3:0], 4'b0}``, ``hist_wdata[31:0]``, ``hist_rdata[31:0]`` with
 ``hist_rdata_header`` on the header word, and ``report_word[31:0]`` with
 ``report_last`` on word 7 of a record.
+
+Configuration and status (ctrl ↔ domains)
+------------------------------------------
+
+``ctrl_unit`` keeps the register file and hands each domain a shadow copy.
+A domain's copy is loaded whole, after the domain's reset (full reload,
+``*_cfg_loaded`` rises when done) and on the host's apply command. dsp and
+track apply a new copy at a slot boundary, mem between frames. The names and
+widths below are the contract between ``ctrl_unit`` and the units.
+
+=========================  ======  ======  ================================================
+Signal                     Domain  Bits    Meaning
+=========================  ======  ======  ================================================
+``port_offset``            dsp     4×8     signed, samples, port p in ``[8p+7:8p]``
+``chain_gain``             dsp     8×16    unsigned Q2.14
+``chain_offset_i``         dsp     8×12    signed, LSB of the port word
+``chain_offset_q``         dsp     8×12
+``chain_int_delay``        dsp     8×4     samples, 0 to 15
+``chain_mu``               dsp     8×16    fractional delay, unsigned Q0.16 samples
+``tone_enable``            dsp     1       tone correlator running
+``tone_step``              dsp     32      tone phase step, 2**32 = one turn per sample
+``tone_length_log2``       dsp     5       correlation length 2**n samples
+``active_bank``            dsp     1       schedule bank taken at the next slot boundary
+``sf_phase``               dsp     2       superframe phase for the next frame pulse
+``sf_phase_load``          dsp     pulse   load ``sf_phase`` at the next frame pulse
+``track_delay_gain``       track   16      unsigned Q0.16 loop gain
+``track_doppler_gain``     track   16      unsigned Q0.16 loop gain
+``track_move_delay``       track   16      Q8.8 taps, estimate-moved threshold
+``track_move_doppler``     track   16      1/16 Hz, estimate-moved threshold
+``track_max_age``          track   8       occasions before a forced rebuild
+``mac_source``             mem     48
+``mac_destination``        mem     48
+``ip_source``              mem     32
+``ip_destination``         mem     32
+``udp_source_port``        mem     16
+``udp_destination_port``   mem     16
+``flush_timeout``          mem     16      µs from the first queued record to send
+=========================  ======  ======  ================================================
+
+Status goes the other way through a capture request and acknowledge: ``dsp_status``,
+``track_status`` and ``mem_status`` (32-bit words each, laid out in the register map).
+Soft resets leave ctrl as levels ``soft_reset_port[3:0]``, ``soft_reset_dsp``,
+``soft_reset_track`` and ``soft_reset_mem``, and the top level feeds them to the
+domains' reset synchronizers.
