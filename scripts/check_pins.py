@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+"""Check the LPF against the frozen pin table and the Trellis device database."""
+import argparse
+import csv
+import json
+import os
+import re
+import sys
+
+DEVICE = "LFE5U-85F"
+PACKAGE = "CABGA756"
+BANK_VCCIO = {0: 3.3, 1: 3.3, 2: 2.5, 3: 2.5, 4: 3.3, 6: 2.5, 7: 2.5}
+IO_VOLTAGE = {"LVDS25": 2.5, "LVCMOS25": 2.5, "LVCMOS33": 3.3}
+TRUE_LVDS_BANKS = {2, 3, 6, 7}
+
+STATEMENT = re.compile(r'^(LOCATE COMP "([^"]+)" SITE "([A-Z]+[0-9]+)"|'
+                       r'IOBUF PORT "([^"]+)"((?: [A-Z_]+=[A-Z0-9_.]+)+)|'
+                       r'FREQUENCY PORT "([^"]+)" ([0-9.]+) MHz)$')
+
+
+def database_path():
+    roots = [os.environ.get("TRELLIS_DB", ""), "/usr/local/share/trellis/database",
+             "/usr/share/trellis/database"]
+    for root in roots:
+        path = os.path.join(root, "ECP5", DEVICE, "iodb.json")
+        if root and os.path.exists(path):
+            return path
+    sys.exit("check_pins: Trellis iodb.json for %s not found" % DEVICE)
+
+
+def parse_lpf(path, errors):
+    locate, iobuf, frequency = {}, {}, {}
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.split("#", 1)[0].strip()
+            if not line:
+                continue
+            if not line.endswith(";"):
+                errors.append(f"{path}:{number}: statement without semicolon")
+                continue
+            match = STATEMENT.match(line[:-1].strip())
+            if not match:
+                errors.append(f"{path}:{number}: unparsed line: {line}")
+                continue
+            if match.group(2):
+                if match.group(2) in locate:
+                    errors.append(f"{path}:{number}: {match.group(2)} located twice")
+                locate[match.group(2)] = match.group(3)
+            elif match.group(4):
+                attributes = dict(item.split("=") for item in match.group(5).split())
+                iobuf[match.group(4)] = attributes
+            else:
+                frequency[match.group(6)] = float(match.group(7))
+    return locate, iobuf, frequency
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--table", default="constraints/pins.csv")
+    parser.add_argument("--lpf", default="constraints/receiver.lpf")
+    parser.add_argument("--netlist", help="yosys JSON of receiver_top; every port bit must be placed")
+    args = parser.parse_args()
+
+    errors = []
+    with open(database_path()) as handle:
+        database = json.load(handle)
+    package = database["packages"][PACKAGE]
+    metadata = {(m["row"], m["col"], m["pio"]): m for m in database["pio_metadata"]}
+    balls_at = {(v["row"], v["col"], v["pio"]): ball for ball, v in package.items()}
+
+    with open(args.table) as handle:
+        table = list(csv.DictReader(handle))
+    locate, iobuf, frequency = parse_lpf(args.lpf, errors)
+
+    used = {}
+    bank_voltage = {}
+    for row in table:
+        port, ball = row["port"], row["ball"]
+
+        # LPF agrees with the table
+        if locate.get(port) != ball:
+            errors.append(f"{port}: LPF site {locate.get(port)} but table ball {ball}")
+        if iobuf.get(port, {}).get("IO_TYPE") != row["io_type"]:
+            errors.append(f"{port}: LPF IO_TYPE {iobuf.get(port, {}).get('IO_TYPE')} but table {row['io_type']}")
+
+        # ball exists and is free
+        if ball not in package:
+            errors.append(f"{port}: ball {ball} is not a user pin of {DEVICE} {PACKAGE}")
+            continue
+        site = package[ball]
+        info = metadata[(site["row"], site["col"], site["pio"])]
+        bank = info["bank"]
+        function = info.get("function", "")
+        for claimed in [ball] + ([row["ball_n"]] if row["ball_n"] else []):
+            if claimed in used:
+                errors.append(f"{port}: ball {claimed} already used by {used[claimed]}")
+            used[claimed] = port
+
+        # bank voltage
+        voltage = IO_VOLTAGE.get(row["io_type"])
+        if voltage is None:
+            errors.append(f"{port}: unknown IO standard {row['io_type']}")
+        elif bank not in BANK_VCCIO:
+            errors.append(f"{port}: bank {bank} is not a user bank of this board")
+        elif voltage != BANK_VCCIO[bank]:
+            errors.append(f"{port}: {row['io_type']} in bank {bank} at {BANK_VCCIO[bank]} V")
+        bank_voltage.setdefault(bank, set()).add(voltage)
+
+        # differential pairs
+        if row["io_type"] == "LVDS25":
+            partner = balls_at.get((site["row"], site["col"], "B"))
+            if site["pio"] != "A":
+                errors.append(f"{port}: LVDS on {ball}, which is not the true (A) pin of a pair")
+            elif partner != row["ball_n"]:
+                errors.append(f"{port}: complement of {ball} is {partner}, table says {row['ball_n']}")
+            if bank not in TRUE_LVDS_BANKS:
+                errors.append(f"{port}: LVDS input in bank {bank}, outside the left and right banks")
+            if iobuf.get(port, {}).get("DIFFRESISTOR") != "100":
+                errors.append(f"{port}: LVDS input without the 100 ohm termination")
+
+        # clock inputs
+        if row["role"] == "clock" and not function.startswith("PCLKT"):
+            errors.append(f"{port}: clock on {ball} ({function or 'no clock function'}), not a PCLKT pin")
+        if row["role"] == "pll" and not re.match(r"^[UL][LR]C_GPLL[01]T_IN$", function):
+            errors.append(f"{port}: reference on {ball} ({function or 'no function'}), not a PLL input")
+        if row["role"] in ("clock", "pll") and port not in frequency:
+            errors.append(f"{port}: input clock without FREQUENCY")
+
+    for bank, voltages in bank_voltage.items():
+        if len(voltages) > 1:
+            errors.append(f"bank {bank}: mixed VCCIO {sorted(voltages)}")
+
+    listed = {row["port"] for row in table}
+    for port in set(locate) | set(iobuf) | set(frequency):
+        if port not in listed:
+            errors.append(f"{port}: in the LPF but not in the pin table")
+
+    if args.netlist:
+        with open(args.netlist) as handle:
+            netlist = json.load(handle)
+        tops = [m for m in netlist["modules"].values() if m.get("attributes", {}).get("top")]
+        if len(tops) != 1:
+            errors.append(f"{args.netlist}: expected one top module, found {len(tops)}")
+        else:
+            for name, port in tops[0]["ports"].items():
+                width = len(port["bits"])
+                bits = [name] if width == 1 else [f"{name}[{i}]" for i in range(width)]
+                for bit in bits:
+                    if bit not in listed:
+                        errors.append(f"{bit}: top-level port with no pin")
+
+    for error in errors:
+        print("check_pins: " + error)
+    print(f"check_pins: {len(table)} ports, {len(used)} balls, {len(errors)} errors")
+    sys.exit(1 if errors else 0)
+
+
+if __name__ == "__main__":
+    main()
