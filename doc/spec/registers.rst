@@ -1,0 +1,496 @@
+Host registers and control unit
+===============================
+
+``ctrl_unit`` is the host's view of the receiver. It runs on ctrl_clk
+(61.44 MHz, PLL A CLKOS2) and holds an SPI slave, the register file, the
+schedule, UE and root tables, and the logic that hands configuration to the
+other domains and brings their status back. The register file and the tables
+are cleared only by the board reset, so calibration and schedules survive
+every soft reset, port loss and PLL relock.
+
+The other domains never read the register file directly. Each of dsp, track
+and mem gets its own shadow copy of its fields, loaded whole through a
+request and acknowledge. Status words, MDIO commands and interrupt events
+travel the same way or through ``cdc_sync`` and ``cdc_pulse``. The tables are
+dual-clock RAMs written from ctrl and read from dsp.
+
+SPI protocol
+------------
+
+The host talks to us in SPI mode 0 (SCK idles low, both sides sample on the
+rising edge and change on the falling edge), MSB first, one register access
+per chip select. Every frame is 56 bits long:
+
+=========  ======  ==========================================================
+Bits       Width   Contents
+=========  ======  ==========================================================
+0          1       1 for a write, 0 for a read
+1 to 15    15      word address
+16 to 23   8       turnaround, MOSI ignored
+24 to 55   32      MOSI: write data. MISO: the addressed register
+=========  ======  ==========================================================
+
+The address is decoded as soon as bit 15 is in. We read the register then,
+and its value leaves on MISO in bits 24 to 55. A write commits the MOSI data
+after bit 55, so a write frame also returns the value the register held
+before the write. A frame cut short by ``spi_cs_n`` rising before bit 55
+writes nothing, and bits after the 56th are ignored. MISO is 0 before bit 24
+and is driven only while ``spi_cs_n`` is low. Its output enable follows the
+pin directly, so MISO is released as soon as the host deselects us.
+
+For example, reading IDENTITY (address 0x0000) sends 0x0000 and eight
+turnaround bits, and MISO then carries 0x55525838. Writing 0x4000 to the gain
+of chain 3 (address 0x0023) sends 0x8023, eight turnaround bits and
+0x00004000.
+
+Timing
+^^^^^^
+
+SCK, ``spi_cs_n`` and MOSI pass through one three-bit two-flop synchronizer
+(``cdc_sync``) at ctrl_clk, period T = 16.28 ns. An edge on the pin is taken
+by the first flop within T after it arrives, because a sample too close to
+the edge is simply repeated one cycle later. The edge is detected one cycle
+after the second flop, and MISO changes at the next clock edge. We therefore
+need these figures:
+
+===================  ========  =============================================
+Item                 Value     Note
+===================  ========  =============================================
+d_in                 4 ns      pin to first synchronizer flop (assumed)
+t_co                 8 ns      ctrl_clk to the MISO pin (assumed)
+t_board              2 ns      each way between host and FPGA (assumed)
+t_su                 5 ns      host MISO setup (assumed)
+===================  ========  =============================================
+
+A falling SCK edge at the host reaches our pin after t_board. MISO then
+changes on the pin at most d_in + 3T + t_co later and reaches the host after
+another t_board. The host samples at the next rising edge, so the SCK low
+time must cover 2 + 4 + 48.8 + 8 + 2 + 5 = 69.8 ns. The high time must cover
+two samples of the level (2T) plus d_in, 36.6 ns, because MOSI is taken from
+the same synchronizer sample as the rising SCK edge and must not change
+until that sample is safe.
+
+============================================  ========
+Parameter                                     Limit
+============================================  ========
+SCK low time                                  ≥ 70 ns
+SCK high time                                 ≥ 40 ns
+SCK frequency at 50 % duty                    ≤ 7 MHz
+``spi_cs_n`` low to first rising SCK edge     ≥ 50 ns
+last rising SCK edge to ``spi_cs_n`` high     ≥ 50 ns
+``spi_cs_n`` high between frames              ≥ 50 ns
+============================================  ========
+
+A frame at 7 MHz takes 8 µs. The turnaround leaves time for a status read
+from another domain. From the rising edge of bit 15 to the falling edge that
+launches bit 24 there are at least 8 × 110 + 40 = 920 ns at the fastest legal
+SCK. Taking one cycle for the header and up to three more for detection, the
+read must be complete 55 cycles after it starts. The status timeout is 48
+cycles, and the read engine adds four, so every read, even one that times
+out, fits. A read that is not back when bit 24 leaves is shut out and the
+frame returns all ones.
+
+Register map
+------------
+
+Addresses are 15-bit word addresses. Unlisted addresses read 0 and ignore
+writes. RO registers ignore writes. Reset values apply after the board reset
+only.
+
+======  ====================  ====  ======  ============  ===========================================
+Addr    Name                  Bits  Access  Reset         Meaning
+======  ====================  ====  ======  ============  ===========================================
+0x0000  IDENTITY              32    RO      0x55525838    identity ("URX8")
+0x0001  VERSION               32    RO      0x00010000    register map version 1.0
+0x0002  SOFT_RESET            7     RW      0             reset levels, see below
+0x0003  APPLY                 4     W/RO    0             apply commands, reads pending status
+0x0004  STATUS                24    RO      —             domain and bank state, see below
+0x0005  IRQ_STATUS            10    W1C     0             interrupt causes, see below
+0x0006  IRQ_ENABLE            10    RW      0             enable per cause
+0x0007  MDIO_COMMAND          27    RW      0             a write starts an MDIO command
+0x0008  MDIO_RESULT           20    RO      0             MDIO state and read data
+0x0009  STATUS_RESULT         2     RO      0             outcome of the last domain status read
+0x000A  SF_PHASE              2     RW      0             superframe phase for the next load
+0x000B  ACTIVE_BANK           1     RW      0             schedule bank for dsp (``active_bank``)
+0x0010  PORT_OFFSET           32    RW      0             ``port_offset``, port p in bits 8p+7..8p
+0x0011  TONE_CONTROL          13    RW      0x00001000    bit 0 ``tone_enable``, bit 1 ``cal_tone_en``
+                                                          pin, bits 12..8 ``tone_length_log2``
+0x0012  TONE_STEP             32    RW      0             ``tone_step``
+0x0020  CHAIN_GAIN a          16    RW      0x4000        ``chain_gain`` of chain a (0x20 + a)
+0x0028  CHAIN_OFFSET a        28    RW      0             bits 11..0 ``chain_offset_i``,
+                                                          bits 27..16 ``chain_offset_q`` (0x28 + a)
+0x0030  CHAIN_DELAY a         20    RW      0             bits 15..0 ``chain_mu``,
+                                                          bits 19..16 ``chain_int_delay`` (0x30 + a)
+0x0040  TRACK_DELAY_GAIN      16    RW      0             ``track_delay_gain``
+0x0041  TRACK_DOPPLER_GAIN    16    RW      0             ``track_doppler_gain``
+0x0042  TRACK_MOVE_DELAY      16    RW      0             ``track_move_delay``
+0x0043  TRACK_MOVE_DOPPLER    16    RW      0             ``track_move_doppler``
+0x0044  TRACK_MAX_AGE         8     RW      0             ``track_max_age``
+0x0050  MAC_SOURCE_HIGH       16    RW      0             ``mac_source`` bits 47..32
+0x0051  MAC_SOURCE_LOW        32    RW      0             ``mac_source`` bits 31..0
+0x0052  MAC_DESTINATION_HIGH  16    RW      0             ``mac_destination`` bits 47..32
+0x0053  MAC_DESTINATION_LOW   32    RW      0             ``mac_destination`` bits 31..0
+0x0054  IP_SOURCE             32    RW      0             ``ip_source``
+0x0055  IP_DESTINATION        32    RW      0             ``ip_destination``
+0x0056  UDP_PORTS             32    RW      0             bits 31..16 ``udp_source_port``,
+                                                          bits 15..0 ``udp_destination_port``
+0x0057  FLUSH_TIMEOUT         16    RW      100           ``flush_timeout`` in µs
+0x0100  DSP_STATUS n          32    RO      —             dsp status word n (0x0100 + n, n < 256)
+0x0200  TRACK_STATUS n        32    RO      —             track status word n (0x0200 + n)
+0x0300  MEM_STATUS n          32    RO      —             mem status word n (0x0300 + n)
+0x0800  UE_TABLE              8     WO      —             window start at 0x0800 + {bank, ue[6:0]}
+0x0900  ROOT_TABLE            8     WO      —             root at 0x0900 + {symbol − 10, comb}
+0x1000  SCHEDULE              8     WO      —             cell {valid, ue[6:0]} at 0x1000 + {bank, cell[10:0]}
+======  ====================  ====  ======  ============  ===========================================
+
+The tracking loop registers have no useful reset value. The host writes the
+defaults of the tracking chapter and applies them before it starts
+tracking. Table entries read as 0 over SPI, because the tables have no read
+port on the ctrl side. The tables are not cleared by any reset and hold
+unknown values until the host writes them.
+
+SOFT_RESET, APPLY and SF_PHASE
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+===  =====================  ===========================================================
+Bit  SOFT_RESET             Effect while 1
+===  =====================  ===========================================================
+3:0  ``soft_reset_port``    port p held in reset
+4    ``soft_reset_dsp``     dsp held in reset
+5    ``soft_reset_track``   track held in reset
+6    ``soft_reset_mem``     mem held in reset
+===  =====================  ===========================================================
+
+The bits are levels that the top level feeds to each domain's reset
+synchronizer. A reset lasts from the end of the frame that sets the bit to
+the end of the frame that clears it, at least one frame (8 µs).
+
+===  =====================================================================
+Bit  APPLY (write 1 to request; a read returns the same bits as pending)
+===  =====================================================================
+0    send the dsp fields, taken at the next ``dsp_slot_start``
+1    send the track fields, taken while ``track_apply_ok`` is high
+2    send the mem fields, taken while ``mem_apply_ok`` is high
+3    load SF_PHASE: ``sf_phase_load`` pulses once in dsp with ``sf_phase``
+===  =====================================================================
+
+The superframe phase does not go through the shadow copy. The timeline loads
+it at the frame pulse after the ``sf_phase_load`` pulse, which arrives in dsp
+about ten ctrl cycles after the frame ends. A load requested while dsp is in
+reset is rejected (STATUS bit 15) because the timeline that it was meant for
+no longer exists. The host then waits for the superframe-phase interrupt.
+
+STATUS
+^^^^^^
+
+=====  =========================================================================
+Bits   Meaning
+=====  =========================================================================
+0      dsp in reset
+1      track in reset
+2      mem in reset or PLL B unlocked
+3      ``pll_b_locked``
+4      ``dsp_cfg_loaded``
+5      ``track_cfg_loaded``
+6      ``mem_cfg_loaded``
+7      ``sf_phase_needed`` (timeline running without a loaded phase)
+8      dsp apply pending (requested and not yet taken by dsp)
+9      track apply pending
+10     mem apply pending
+11     superframe phase load pending
+12     schedule and UE bank 0 free
+13     schedule and UE bank 1 free
+14     bank in force in dsp (``tl_bank``)
+15     the last superframe phase load was rejected
+19:16  ``port_lost`` per port
+23:20  ``history_gen``
+=====  =========================================================================
+
+Every bit that comes from another domain is seen here through a two-flop
+synchronizer and lags that domain by two or three ctrl cycles.
+
+Interrupts
+^^^^^^^^^^
+
+A cause is set on its event and stays set until the host writes 1 to it.
+``host_irq_n`` is low while any cause is set and enabled. A write frame to
+IRQ_STATUS returns the causes before the clear, so one frame reads and clears
+exactly the causes it saw. A cause that arrives in the same cycle as its clear
+stays set.
+
+===  ===================================================================
+Bit  Cause
+===  ===================================================================
+0    superframe phase needed (``sf_phase_needed`` rose)
+4:1  port p lost (``port_lost[p]`` rose)
+5    report queue overflow (``report_overflow`` pulse from mem)
+6    history late (``history_late`` pulse from track)
+7    a bank became free
+8    MDIO command done
+9    domain status read failed (domain in reset or timed out)
+===  ===================================================================
+
+Events from a domain are ignored while ctrl sees that domain in reset, so a
+reset does not raise causes of its own. PLL A loss of lock stops ctrl_clk,
+and the top level drives ``host_irq_n`` low from the mem domain in that
+case. SPI is unavailable until PLL A has relocked.
+
+MDIO
+^^^^
+
+MDIO_COMMAND holds ``wdata`` in bits 15..0, ``reg_addr`` in bits 20..16,
+``phy_addr`` in bits 25..21 and ``cmd_write`` in bit 26. A write starts the
+command, which crosses to mem through ``cdc_handshake`` and reaches
+``mdio_master`` as a one-cycle ``mdio_cmd_valid`` when it is not busy.
+
+=====  ==================================================================
+Bits   MDIO_RESULT
+=====  ==================================================================
+15:0   read data of the last completed command
+16     busy, a command is in flight
+17     complete, the last accepted command finished
+18     rejected, the last write to MDIO_COMMAND came while busy or while
+       mem was in reset, and was dropped
+19     aborted, mem was reset while the command was in flight
+=====  ==================================================================
+
+Configuration copies
+--------------------
+
+Each domain has a ``ctrl_shadow`` with one ``cdc_handshake`` as wide as its
+fields (551 bits for dsp, 72 for track, 208 for mem). ctrl starts a transfer
+when the domain is out of reset and either holds no copy or the host has
+asked for an apply. The handshake takes its own snapshot of the register
+fields in the start cycle, so a copy is always one coherent set of fields.
+
+In the domain, the first copy after its reset is taken at once and
+``*_cfg_loaded`` rises. The domain holds its start (timeline, warm-up, report
+transmit) until then. Later copies wait in the handshake register and are
+taken at the domain's apply point: the cycle of ``dsp_slot_start``, any
+cycle with ``track_apply_ok`` high, or any cycle with ``mem_apply_ok`` high.
+The outputs change at the end of that cycle, so a unit that samples a field
+in the ``dsp_slot_start`` cycle still sees the old value. For example, the
+timeline takes ``active_bank`` into ``tl_bank`` at a slot boundary, and a new
+bank applied at boundary n is used from boundary n + 1.
+
+While a domain is in reset its copy reads 0 and ``*_cfg_loaded`` is low. A
+full reload starts two to three ctrl cycles after ctrl sees the reset
+released and completes in about ten ctrl cycles. ctrl decides from the
+domain's own ``*_cfg_loaded``, brought back through a synchronizer, so a
+reset that ctrl did not see still ends in a reload.
+
+Tables
+------
+
+=========  =========================  =======  ==============================
+Table      dsp read port              Size     RAM
+=========  =========================  =======  ==============================
+schedule   ``sched_rd_addr[11:0]``    4096×8   2 EBR
+UE         ``ue_rd_addr[7:0]``        256×8    1 EBR
+root       ``root_rd_addr[3:0]``      16×8     distributed RAM
+=========  =========================  =======  ==============================
+
+Each write lands in the RAM one ctrl cycle after the end of its frame. dsp
+reads with one cycle of latency, as fixed in the interface chapter.
+Schedule cells 1920 to 2047 of each bank are stored but never read.
+
+Bank-free status
+^^^^^^^^^^^^^^^^
+
+Bank b is free when all of these hold:
+
+* no one claims it: ACTIVE_BANK, the ``active_bank`` copy in dsp, a copy on
+  its way to dsp and ``tl_bank`` all differ from b,
+* it has been unclaimed for one slot (30,720 ctrl cycles, 0.5 ms),
+* every descriptor that dsp issued with it has been retired by track,
+* both dsp and track are out of reset.
+
+The one-slot wait is needed because a slot's last windows are cut about
+72 µs after the next slot has begun, so descriptors of the old bank still
+appear after ``tl_bank`` has moved on. One slot leaves a margin of about
+seven.
+
+The counts ``issued_count_bank0/1`` (dsp) and ``retired_count_bank0/1``
+(track) are Gray coded, driven from registers, and pass through
+``cdc_sync``. dsp and track restart their counts in their own resets, so we
+keep a base per bank and take it again as the difference of the two counts
+when both domains are out of reset after either was reset. A descriptor of
+the old timeline that retires after that makes the count negative, and the
+negative part is absorbed into the base. This is safe because no window is
+cut after a dsp reset until the host has loaded the superframe phase and a
+frame pulse has passed, which takes far longer than track needs to finish
+its old descriptors.
+
+Status reads
+------------
+
+A read at 0x0100 + n, 0x0200 + n or 0x0300 + n fetches status word n from
+dsp, track or mem. ctrl sends n with a two-bit tag through ``cdc_handshake``.
+The domain puts n on ``<domain>_status_addr[7:0]`` in the cycle the request
+arrives, samples ``<domain>_status_data[31:0]`` in the next cycle and sends it
+back with the same tag. The top level may therefore register its status
+multiplexer once. A normal read takes about ten ctrl cycles.
+
+========  ===========  ==================================================
+Result    Data         When
+========  ===========  ==================================================
+0         status word  the domain answered
+1         0xFFFFFFFF   ctrl saw the domain in reset at the start or while
+                       waiting
+2         0xFFFFFFFF   no answer within 48 ctrl cycles (781 ns), or the
+                       previous request to that domain is still unanswered
+========  ===========  ==================================================
+
+Results 1 and 2 set interrupt cause 9, and STATUS_RESULT keeps the result of
+the last read. The tag steps only when a request really leaves, and a
+request leaves only after the previous one has been taken, so an answer that
+arrives after its read timed out never matches the read that is waiting.
+
+History generation
+------------------
+
+``history_gen[3:0]`` counts track and mem resets. It steps once at the
+start of every period in which ctrl sees track in reset, mem in reset or
+``pll_b_locked`` low. It is cleared only by the board reset. The count is
+carried in Gray code through ``cdc_sync`` into track (``track_history_gen``)
+and mem (``mem_history_gen``). These synchronizers are not reset, so the
+value stays valid through the receiving domain's own reset. The new value
+reaches both domains about 100 ns after the reset starts. A track or mem
+reset therefore must last at least 200 ns, which soft resets (one frame) and
+PLL B loss of lock always do. Note that after a track reset alone the count
+also changes in mem while mem is running, which is what lets mem drop the
+old track's requests.
+
+PLL A loss of lock is a special case, because ctrl_clk stops with dsp and
+track. ctrl sees their resets only if they are still held when ctrl_clk runs
+again. The top level must therefore keep dsp and track in reset for at
+least 200 ns after PLL A has relocked. Otherwise the generation does not
+step, and a dsp or track copy may be reloaded with the last copy sent before
+the loss instead of the current register file.
+
+Where requests meet
+-------------------
+
+===========================================  =================================================
+Case                                         Outcome
+===========================================  =================================================
+Host writes a bank that is not free          Accepted. dsp may read the old or the new cell,
+                                             and a read in the same cycle as the write of the
+                                             same cell returns an undefined value. The host
+                                             must wait for the bank-free bit.
+Host writes the root table while sounding    Accepted, as above. Roots are not banked, so the
+symbols are processed                        host changes them only while no phase is loaded
+                                             or accepts that one symbol's windows are wrong.
+Host writes calibration or other fields      Only the register file changes. Each domain keeps
+in use                                       its copy until the next apply point after an
+                                             apply command.
+Two applies before one apply point           The later copy replaces the earlier one.
+Apply while the domain is in reset           The reload after the reset carries it.
+Apply in the first cycle after a reset       Either the reload carries it or it follows as a
+                                             second, identical copy taken at the next apply
+                                             point. The value is the same.
+Register access during a domain reset        Normal. The register file and tables are in ctrl.
+Table write during a dsp reset               Normal, and always safe because dsp reads no
+                                             table while in reset.
+Status read of a domain in reset             0xFFFFFFFF, result 1, cause 9.
+Status read in the first cycle after the     Either the status word (result 0) or 0xFFFFFFFF
+domain's reset ends                          with result 1, never a timeout or a wrong word.
+Superframe phase load during a dsp reset     Rejected, STATUS bit 15.
+MDIO command during a mem reset or while     Rejected, MDIO_RESULT bit 18.
+busy
+mem reset with an MDIO command in flight     Aborted, MDIO_RESULT bit 19.
+Write and read of one register in a frame    The frame returns the value before the write,
+                                             and the write takes effect after bit 55.
+===========================================  =================================================
+
+Additional ports
+----------------
+
+The interface chapter lists the configuration outputs, tables, status ports
+and soft resets. ``ctrl_unit`` also has these ports:
+
+=========================  ======  ====  =================================================
+Port                       Domain  Bits  Function
+=========================  ======  ====  =================================================
+``spi_miso_oe``            —       1     MISO output enable, follows ``spi_cs_n`` low
+``cal_tone_en``            ctrl    1     calibration tone pin, TONE_CONTROL bit 1
+``pll_b_locked``           async   1     PLL B lock, treated as a mem reset while low
+``tl_bank``                dsp     1     bank in force from the timeline
+``sf_phase_needed``        dsp     1     timeline running without a loaded phase
+``port_lost``              dsp     4     port p lost
+``history_late``           track   1     pulse, an occasion's history came late
+``report_overflow``        mem     1     pulse, a report record was dropped
+``track_history_gen``      track   4     ``history_gen`` seen in track
+``mem_history_gen``        mem     4     ``history_gen`` seen in mem
+``mdio_*``                 mem     —     ``mdio_master`` command and result
+=========================  ======  ====  =================================================
+
+Verification
+------------
+
+``tests/unit/ctrl/run.sh`` lints every file of ``rtl/ctrl`` with Verilator
+and runs ``tb_ctrl_unit`` in Icarus with SCK at 7.04 MHz (142 ns), the
+limit above. Stand-ins for dsp, track and mem give a slot strobe every 600
+dsp cycles, apply windows, status words, Gray counters and an MDIO master.
+Monitors fail the run if any copy changes away from its apply point or if
+MISO is undriven or unknown when sampled. The bank-free hold is cut to 200
+cycles for the run.
+
+==============================  ============================================================
+Test                            Checks
+==============================  ============================================================
+identity                        IDENTITY and VERSION
+reset_values_and_initial_load   reset values, all three copies loaded, no unknown output
+register_write_read             write and read back with unused bits masked
+write_and_read_in_one_frame     a write frame returns the old value
+table_write_dsp_read            schedule, UE and root entries read back from the dsp ports
+apply_at_slot_boundary          no change without apply, one change each at the apply point
+reload_after_dsp_reset          full reload carries unapplied writes
+spi_during_dsp_reset            registers, tables, status read result 1, phase load rejected
+status_read_at_reset_release    release swept over 23 points around the request
+apply_at_reset_release          release swept over 12 points around the apply command
+status_read_timeout             stopped mem clock, result 2, recovery
+stale_answer_dropped            an answer that comes after its timeout is not taken
+bank_free                       bank switch, late descriptor, free only after retirement
+bank_free_after_dsp_reset       count restart and a late retirement
+interrupts                      causes, masking, read and clear in one frame
+superframe_phase_load           one pulse with the written phase
+mdio                            write, read, rejection while busy
+history_generation              soft track reset and PLL B loss step the count, reloads
+==============================  ============================================================
+
+All 18 tests pass in about 20 s. In the reset-release sweep, 18 reads were
+answered and 5 met the reset, and in the apply sweep 7 applies were carried
+by the reload and 5 followed it. We saw the checks fail on planted faults: a
+copy that applies on arrival, a status read that ignores the tag, and SCK
+at 25 MHz. Timing with real pad delays and the ctrl-side effect of PLL A
+loss were not simulated.
+
+Implementation results
+^^^^^^^^^^^^^^^^^^^^^^
+
+Out-of-context, yosys ``synth_ecp5 -nowidelut`` and nextpnr-ecp5 on the
+LFE5U-85F-8BG756:
+
+=================  ==========================================================
+Item               Result
+=================  ==========================================================
+LUT4               1,337 (1,479 logic cells after packing, with carries and RAM)
+Flip-flops         4,357
+EBR                3
+Distributed RAM    2 TRELLIS_DPR16X4 (root table)
+Multipliers        0
+ctrl_clk Fmax      118.2 to 122.8 MHz, target 82 MHz
+dsp_clk Fmax       185.8 to 225.2 MHz, target 163 MHz
+track_clk Fmax     324.8 to 355.9 MHz, target 123 MHz
+mem_clk Fmax       245.3 to 258.8 MHz, target 167 MHz
+Crossing paths     1.01 to 2.94 ns worst routed, all into synchronizer or
+                   handshake data flops
+=================  ==========================================================
+
+The ranges cover seeds 1 to 3 with every clock at 82 MHz and one run with
+each clock at its own target. Placement was static in every run.
+
+Most of the flip-flops are the three copies of the configuration (register
+file, handshake snapshot and domain copy). They need no logic, so they cost
+slices but almost no LUTs.

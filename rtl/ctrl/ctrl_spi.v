@@ -1,0 +1,105 @@
+// SPI slave, mode 0, with the pins oversampled on ctrl_clk
+// A frame is 16 header bits {write, address[14:0]}, 8 turnaround bits and 32
+// data bits, MSB first. The addressed register is read once the header is in,
+// its value leaves on MISO in the data bits, and a write frame commits the
+// MOSI data after the last bit, so a write frame returns the old value.
+module ctrl_spi (
+    input             clk,
+    input             rst,
+
+    input             spi_sck,
+    input             spi_cs_n,
+    input             spi_mosi,
+    output            spi_miso,
+    output            spi_miso_oe,
+
+    output reg        header_valid,
+    output reg        header_write,
+    output reg [14:0] header_address,
+    input             read_valid,
+    input      [31:0] read_data,
+    output reg        write_valid,
+    output reg [31:0] write_data
+);
+    localparam [5:0] HEADER_BITS = 6'd16;
+    localparam [5:0] DATA_START  = 6'd24;
+    localparam [5:0] FRAME_BITS  = 6'd56;
+
+    // pin synchronizers
+    wire [2:0] pins;
+    cdc_sync #(.WIDTH(3), .INIT(3'b100)) pin_synchronizer (
+        .clk(clk), .rst(rst),
+        .d({spi_cs_n, spi_sck, spi_mosi}),
+        .q(pins)
+    );
+    wire cs_n = pins[2];
+    wire sck  = pins[1];
+    wire mosi = pins[0];
+
+    reg        sck_last;
+    reg [5:0]  bit_count;
+    reg [30:0] shift_in;
+    reg [31:0] response;
+    reg        response_locked;
+    reg        miso_bit;
+
+    wire sck_rise = !cs_n && sck && !sck_last;
+    wire sck_fall = !cs_n && !sck && sck_last;
+
+    // The output enable follows the pin itself, so MISO is released as soon as
+    // the host deselects us and never fights another device on the bus.
+    assign spi_miso    = miso_bit;
+    assign spi_miso_oe = !spi_cs_n;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            sck_last        <= 1'b0;
+            bit_count       <= 6'd0;
+            shift_in        <= 31'd0;
+            response        <= 32'd0;
+            response_locked <= 1'b0;
+            miso_bit        <= 1'b0;
+            header_valid    <= 1'b0;
+            header_write    <= 1'b0;
+            header_address  <= 15'd0;
+            write_valid     <= 1'b0;
+            write_data      <= 32'd0;
+        end else begin
+            sck_last     <= sck;
+            header_valid <= 1'b0;
+            write_valid  <= 1'b0;
+
+            // receive
+            if (cs_n) begin
+                bit_count       <= 6'd0;
+                miso_bit        <= 1'b0;
+                response_locked <= 1'b0;
+            end else if (sck_rise && bit_count != FRAME_BITS) begin
+                shift_in  <= {shift_in[29:0], mosi};
+                bit_count <= bit_count + 6'd1;
+                if (bit_count == HEADER_BITS - 6'd1) begin
+                    header_valid   <= 1'b1;
+                    header_write   <= shift_in[14];
+                    header_address <= {shift_in[13:0], mosi};
+                end
+                if (bit_count == FRAME_BITS - 6'd1 && header_write) begin
+                    write_valid <= 1'b1;
+                    write_data  <= {shift_in, mosi};
+                end
+            end
+
+            // transmit
+            // A read that has not finished when the first data bit leaves is
+            // shut out, so the host sees all ones rather than a torn word.
+            if (header_valid)
+                response <= 32'hFFFF_FFFF;
+            else if (read_valid && !response_locked)
+                response <= read_data;
+            if (!cs_n && sck_fall && bit_count >= DATA_START && bit_count != FRAME_BITS) begin
+                miso_bit        <= response[31];
+                response        <= {response[30:0], 1'b0};
+                response_locked <= 1'b1;
+            end
+        end
+    end
+endmodule
