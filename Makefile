@@ -1,0 +1,30 @@
+# Build and test entry points; `make results` redoes every result from the
+# committed files (a stage is skipped only when its inputs' content is unchanged).
+
+.PHONY: test lint synth accuracy model ooc pnr release results
+
+test:
+	scripts/ci_test.sh
+
+lint:
+	scripts/lint.sh
+
+synth:
+	scripts/synth.sh
+
+accuracy:
+	python3 -m model.accuracy
+
+model:
+	scripts/run_models.sh
+
+ooc:
+	scripts/ooc.sh
+
+pnr:
+	scripts/pnr.sh 1
+
+release:
+	scripts/release.sh
+
+results: test model accuracy ooc release

@@ -1,0 +1,83 @@
+#!/bin/sh
+# CI checks: lint, unit and top-level testbenches, synthesis, packing, pin
+# check and planted faults. Every check prints PASS or FAIL lines; the last
+# line counts them. A FAIL that tests/known_failures.txt lists is a known miss.
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+work=build/ci
+rm -rf "$work"
+mkdir -p "$work"
+jobs=${JOBS:-8}
+
+for tool in python3 yosys nextpnr-ecp5 iverilog vvp verilator; do
+    if ! command -v "$tool" > /dev/null; then
+        echo "FAIL tools: $tool is not installed" | tee "$work/tools.log"
+    fi
+done
+
+# synthesis and packing run beside the simulations
+(
+    scripts/synth.sh > "$work/synth.log" 2>&1
+    echo "exit $?" >> "$work/synth.log"
+) &
+synth_pid=$!
+
+# lint
+scripts/lint.sh > "$work/lint.log" 2>&1
+
+# unit testbenches, side by side
+for runner in tests/unit/*/run.sh; do
+    echo "$runner"
+done > "$work/unit_runners.txt"
+xargs -P "$jobs" -I{} sh -c '
+    area=$(basename $(dirname {}))
+    timeout 900 sh {} > build/ci/unit_$area.log 2>&1
+    status=$?
+    if [ $status -ne 0 ] && ! grep -q "^FAIL" build/ci/unit_$area.log; then
+        echo "FAIL unit_$area: runner exit $status with no FAIL line" >> build/ci/unit_$area.log
+    fi
+    if ! grep -q "^PASS\|^FAIL" build/ci/unit_$area.log; then
+        echo "FAIL unit_$area: runner printed no result" >> build/ci/unit_$area.log
+    fi
+' < "$work/unit_runners.txt"
+
+# top-level testbench
+if [ -x tests/top/run.sh ]; then
+    timeout 1200 tests/top/run.sh > "$work/top.log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] && ! grep -q "^FAIL" "$work/top.log"; then
+        echo "FAIL top: runner exit $status with no FAIL line" >> "$work/top.log"
+    fi
+else
+    echo "FAIL top: tests/top/run.sh is missing" > "$work/top.log"
+fi
+
+wait $synth_pid
+
+# planted faults must each be caught
+scripts/mutate.py run > "$work/mutants.log" 2>&1 || true
+grep -q "^PASS\|^FAIL" "$work/mutants.log" || echo "FAIL mutants: no result" >> "$work/mutants.log"
+
+# summary
+cat "$work"/*.log | grep -E "^(PASS|FAIL)" > "$work/results.txt"
+passed=$(grep -c "^PASS" "$work/results.txt")
+failed=$(grep -c "^FAIL" "$work/results.txt")
+unexpected=0
+known=0
+while IFS= read -r line; do
+    [ -n "$line" ] || continue
+    name=$(echo "$line" | sed -E 's/^FAIL ([^: ]+).*/\1/')
+    if grep -qx "$name" tests/known_failures.txt 2> /dev/null; then
+        known=$((known + 1))
+        echo "known miss: $line"
+    else
+        unexpected=$((unexpected + 1))
+        echo "$line"
+    fi
+done << EOF2
+$(grep "^FAIL" "$work/results.txt")
+EOF2
+echo "$known of the failures are listed known misses, $unexpected are not"
+echo "$passed passed, $failed failed"
+[ $unexpected -eq 0 ]

@@ -1,0 +1,43 @@
+#!/bin/sh
+# place and route of the whole design on one seed, with the crossing check,
+# the bitstream pack and a placement picture
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+seed=${1:-1}
+out=build/pnr/seed$seed
+mkdir -p "$out"
+
+stamp=$(scripts/stage_stamp.sh $(scripts/rtl_files.sh) constraints/receiver.lpf scripts/synth.sh scripts/pnr.sh)
+if [ -f "$out/stamp" ] && [ "$(cat "$out/stamp")" = "$stamp" ] && [ -f "$out/result.txt" ]; then
+    cat "$out/result.txt"
+    exit "$(cat "$out/status")"
+fi
+
+synth_stamp=$(scripts/stage_stamp.sh $(scripts/rtl_files.sh) scripts/synth.sh)
+if [ ! -f build/synth/stamp ] || [ "$(cat build/synth/stamp)" != "$synth_stamp" ]; then
+    scripts/synth.sh || exit 1
+    echo "$synth_stamp" > build/synth/stamp
+fi
+
+start=$(date +%s)
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/receiver.lpf \
+    --json build/synth/receiver_top.json --placer static --seed "$seed" \
+    --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/receiver.config" \
+    --log "$out/nextpnr.log" > /dev/null 2>&1
+status=$?
+{
+    echo "nextpnr seed $seed: exit $status after $(( $(date +%s) - start )) s"
+    grep -E "Max frequency for clock|Device utilisation|TRELLIS_COMB|DP16KD|MULT18X18D|TRELLIS_FF" "$out/nextpnr.log" | tail -20
+} > "$out/result.txt"
+if [ $status -eq 0 ]; then
+    ecppack --compress "$out/receiver.config" "$out/receiver.bit" >> "$out/result.txt" 2>&1 \
+        && echo "PASS ecppack: $(stat -c %s "$out/receiver.bit") bytes" >> "$out/result.txt" \
+        || { echo "FAIL ecppack"; status=1; } >> "$out/result.txt"
+    python3 scripts/check_crossings.py "$out/report.json" >> "$out/result.txt" 2>&1 || status=1
+    python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" >> "$out/result.txt" 2>&1
+fi
+echo "$stamp" > "$out/stamp"
+echo "$status" > "$out/status"
+cat "$out/result.txt"
+exit $status
