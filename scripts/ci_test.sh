@@ -32,7 +32,7 @@ for runner in tests/unit/*/run.sh; do
 done > "$work/unit_runners.txt"
 xargs -P "$jobs" -I{} sh -c '
     area=$(basename $(dirname {}))
-    timeout 900 sh {} > build/ci/unit_$area.log 2>&1
+    timeout 900 ./{} > build/ci/unit_$area.log 2>&1
     status=$?
     if [ $status -ne 0 ] && ! grep -q "^FAIL" build/ci/unit_$area.log; then
         echo "FAIL unit_$area: runner exit $status with no FAIL line" >> build/ci/unit_$area.log

@@ -16,6 +16,7 @@ import subprocess
 import sys
 
 TABLE = "tests/mutations.csv"
+EQUIVALENT = "tests/mutations_equivalent.csv"
 FIELDS = ["id", "file", "line", "operator", "original", "mutant", "check"]
 
 OPERATORS = [
@@ -123,17 +124,35 @@ def copy_tree(destination):
             shutil.copy2(source, destination)
 
 
-def lint_ok(tree, path):
+UNIT_TOPS = {
+    "ctrl": ["ctrl_unit"],
+    "aligner": ["aligner"],
+    "front": ["lvds_port", "timeline", "chain_correction"],
+    "fft": ["fft1024"],
+    "comb": ["comb_unit", "window_alloc"],
+    "track": ["scheduler", "estimator"],
+    "mem": ["history_store", "report_mac"],
+}
+
+
+def lint_ok(tree, path, check):
     if not path.startswith("rtl/"):
         return True
     files = subprocess.run(["sh", "scripts/rtl_files.sh"], cwd=tree, capture_output=True, text=True).stdout.split()
-    result = subprocess.run(["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "receiver_top"]
-                            + files + ["tests/lint/ecp5_blackbox.v"], cwd=tree, capture_output=True, text=True)
-    return result.returncode == 0
+    for top in UNIT_TOPS[check]:
+        result = subprocess.run(["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", top]
+                                + files + ["tests/lint/ecp5_blackbox.v"], cwd=tree, capture_output=True, text=True)
+        if result.returncode != 0:
+            return False
+    return True
 
 
 def run():
     rows = read_table()
+    equivalent = {}
+    if os.path.exists(EQUIVALENT):
+        with open(EQUIVALENT) as handle:
+            equivalent = {row["id"]: row["reason"] for row in csv.DictReader(handle)}
     if not rows:
         print("FAIL mutants: the table is empty")
         return 1
@@ -150,12 +169,12 @@ def run():
         if number > len(lines) or lines[number - 1] != row["original"]:
             print(f"SKIP {name}: line {number} of {row['file']} has changed, remove the row")
             continue
-        tree = os.path.join("build", "mutants", row["id"])
+        tree = os.path.join("/tmp", "gmunden-mutants", row["id"])
         copy_tree(tree)
         lines[number - 1] = row["mutant"]
         with open(os.path.join(tree, row["file"]), "w") as handle:
             handle.write("\n".join(lines))
-        if not lint_ok(tree, row["file"]):
+        if not lint_ok(tree, row["file"], row["check"]):
             print(f"SKIP {name}: does not build, remove the row")
             continue
         check = CHECKS[row["check"]]
@@ -164,7 +183,7 @@ def run():
             failures += 1
             continue
         try:
-            result = subprocess.run(["sh", check], cwd=tree, capture_output=True, text=True, timeout=900)
+            result = subprocess.run(["./" + check], cwd=tree, capture_output=True, text=True, timeout=900)
             status = result.returncode
             output = result.stdout
         except subprocess.TimeoutExpired:
@@ -173,6 +192,8 @@ def run():
             caught += 1
             first = next((line for line in output.split("\n") if line.startswith("FAIL")), f"exit {status}")
             print(f"PASS {name}: {row['operator']} at {row['file']}:{number} caught by {row['check']} ({first[:100]})")
+        elif row["id"] in equivalent:
+            print(f"NOTE {name}: survived, listed as equivalent ({equivalent[row['id']]})")
         else:
             failures += 1
             print(f"FAIL {name}: {row['operator']} at {row['file']}:{number} survived {row['check']}")
