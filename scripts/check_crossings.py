@@ -61,23 +61,35 @@ def main():
         if not rows:
             errors.append(f"{source_domain} -> {target_domain}: no listed crossing")
             continue
-        row = rows[0]
         path = entry["path"]
         if not path:
             errors.append(f"{source_domain} -> {target_domain}: empty path")
             continue
         delay = sum(step["delay"] for step in path if step["type"] in ("clk-to-q", "routing", "logic"))
-        logic = [step for step in path if step["type"] == "logic"]
+        logic = len([step for step in path if step["type"] == "logic"])
         capture = path[-1]["to"]["cell"]
         launch = path[0]["from"]["cell"]
-        summary = f"{source_domain} -> {target_domain}: {launch} to {capture}, {delay:.2f} ns"
-        if logic:
-            errors.append(f"{summary}: {len(logic)} logic levels on a crossing path")
-        if not re.search(row["capture_pattern"], capture):
-            errors.append(f"{summary}: captured outside a crossing primitive")
-        if delay > float(row["bound_ns"]):
-            errors.append(f"{summary}: over the {row['bound_ns']} ns bound")
-        print(f"check_crossings: {summary} (bound {row['bound_ns']} ns, {row['method']})")
+        summary = f"{source_domain} -> {target_domain}: {launch} to {capture}, {delay:.2f} ns, {logic} logic levels"
+
+        # the path must fit one of the crossings listed for its clock pair
+        problems = []
+        accepted = None
+        for row in rows:
+            reasons = []
+            if not re.search(row["capture_pattern"], capture):
+                reasons.append("captured outside a crossing primitive")
+            if logic > int(row.get("max_logic") or 0):
+                reasons.append(f"{logic} logic levels on a crossing path")
+            if delay > float(row["bound_ns"]):
+                reasons.append(f"over the {row['bound_ns']} ns bound")
+            if not reasons:
+                accepted = row
+                break
+            problems.append(f"{row['method']}: " + ", ".join(reasons))
+        if accepted is None:
+            errors.append(f"{summary}: " + "; ".join(problems))
+        else:
+            print(f"check_crossings: {summary} (bound {accepted['bound_ns']} ns, {accepted['method']})")
 
     for error in errors:
         print("check_crossings: ERROR " + error)

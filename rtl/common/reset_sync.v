@@ -8,6 +8,9 @@ module reset_sync #(
 );
     (* async_reg = "true" *) reg [STAGES-1:0] chain;
 
+    // configuration loads the chain asserted, so every domain starts in reset
+    initial chain = {STAGES{1'b1}};
+
     always @(posedge clk or posedge rst_in) begin
         if (rst_in)
             chain <= {STAGES{1'b1}};

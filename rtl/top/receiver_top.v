@@ -920,6 +920,21 @@ module receiver_top #(
         endcase
     end
 
+    // superframe phase request, registered so the synchronizer sees no glitch
+    reg sf_phase_needed;
+    always @(posedge dsp_clk) begin
+        if (dsp_rst)
+            sf_phase_needed <= 1'b0;
+        else
+            sf_phase_needed <= tl_run && !tl_sf_valid;
+    end
+
+    // host interrupt: ctrl runs on PLL A, so its loss of lock is shown from mem
+    wire ctrl_irq_n;
+    wire pll_a_locked_mem;
+    cdc_sync pll_a_lock_sync (.clk(mem_clk), .rst(mem_rst), .d(pll_a_locked), .q(pll_a_locked_mem));
+    assign host_irq_n = ctrl_irq_n && pll_a_locked_mem;
+
     // ctrl
     wire spi_miso_out;
     wire spi_miso_oe;
@@ -943,7 +958,7 @@ module receiver_top #(
         .spi_mosi            (spi_mosi),
         .spi_miso            (spi_miso_out),
         .spi_miso_oe         (spi_miso_oe),
-        .host_irq_n          (host_irq_n),
+        .host_irq_n          (ctrl_irq_n),
         .cal_tone_en         (cal_tone_en),
         .soft_reset_port     (soft_reset_port),
         .soft_reset_dsp      (soft_reset_dsp),
@@ -973,7 +988,7 @@ module receiver_top #(
         .dsp_status_addr     (dsp_status_addr),
         .dsp_status_data     (dsp_status_data),
         .tl_bank             (tl_bank),
-        .sf_phase_needed     (tl_run & !tl_sf_valid),
+        .sf_phase_needed     (sf_phase_needed),
         .port_lost           (port_lost),
         .issued_count_bank0  (issued_count_bank0),
         .issued_count_bank1  (issued_count_bank1),

@@ -1,4 +1,5 @@
 // port declarations of the ECP5 cells the top level instantiates, for lint only
+/* verilator lint_off DECLFILENAME */
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNDRIVEN */

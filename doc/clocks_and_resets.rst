@@ -1,0 +1,339 @@
+Clocks and resets
+=================
+
+The receiver runs on ten clock nets. PLL A makes the dsp, track and ctrl
+clocks from the 30.72 MHz board reference, and PLL B makes the mem clock and
+two phases of it from the 25 MHz oscillator. Each LVDS port brings its own
+122.88 MHz clock. The transceivers derive it from the same reference. It is
+therefore frequency-locked to ``dsp_clk``, but its phase is unknown and
+wanders. No register is clocked by the two references
+themselves.
+
+Each signal that changes clock goes through a primitive of ``rtl/common``.
+Each domain has its own reset synchronizer, and a domain can be reset without
+the others while the rest of the receiver keeps running.
+
+Clock domains
+-------------
+
+The domain names are those of ``constraints/clocks.csv``, which maps net
+names to domains for the crossing check. Units are closed out of context
+about a third above their clock (the OOC target), because the full device
+takes that back.
+
+===========  ===================  ======================================  ==========  =========  ==========
+Domain       Net                  Source                                  Frequency   Period     OOC target
+===========  ===================  ======================================  ==========  =========  ==========
+port p       ``lvds_clk[p]``      LVDS clock pair of port p               122.88 MHz  8.138 ns   163 MHz
+dsp          ``dsp_clk``          PLL A CLKOP                             122.88 MHz  8.138 ns   163 MHz
+track        ``track_clk``        PLL A CLKOS                             92.16 MHz   10.851 ns  123 MHz
+ctrl         ``ctrl_clk``         PLL A CLKOS2                            61.44 MHz   16.276 ns  82 MHz
+mem          ``mem_clk``          PLL B CLKOP                             125 MHz     8.000 ns   167 MHz
+mem_tx       ``mem_clk90``        PLL B CLKOS, 2.0 ns after ``mem_clk``   125 MHz     8.000 ns   n/a
+mem_capture  ``mem_clk_capture``  PLL B CLKOS2, 0.4 ns after ``mem_clk``  125 MHz     8.000 ns   n/a
+reference    ``refclk_30m72``     board oscillator, PLL A input           30.72 MHz   32.552 ns  n/a
+oscillator   ``osc_25m``          board oscillator, PLL B input           25 MHz      40.000 ns  n/a
+===========  ===================  ======================================  ==========  =========  ==========
+
+``mem_clk90`` clocks only the ``ODDRX1F`` that drives ``rgmii_txc``, and the
+transmit clock leaves 90° after the data that ``mem_clk`` launches.
+``mem_clk_capture`` clocks only the 32 ``dq_sample`` registers of the SDRAM
+read path. ``sdram_clk`` comes from an ``ODDRX1F`` on ``mem_clk`` with D0 = 0 and
+D1 = 1 and rises at the falling edge of ``mem_clk``.
+
+PLL settings
+------------
+
+Both PLLs are ``EHXPLLL`` instances in ``rtl/top/receiver_top.v`` with
+feedback from CLKOP. CLKOP runs at the input frequency times CLKFB_DIV over
+CLKI_DIV, the VCO at CLKOP times CLKOP_DIV, and every other output at the VCO
+frequency over its own divider. Both VCOs sit inside the 400 to 800 MHz range.
+
+===========================  ==================================  ===============================
+Setting                      PLL A                               PLL B
+===========================  ==================================  ===============================
+Input                        ``refclk_30m72``, 30.72 MHz         ``osc_25m``, 25 MHz
+CLKI_DIV, CLKFB_DIV          1, 4 (feedback from CLKOP)          1, 5 (feedback from CLKOP)
+Phase detector               30.72 MHz                           25 MHz
+VCO                          122.88 × 6 = 737.28 MHz (1.356 ns)  125 × 5 = 625 MHz (1.600 ns)
+CLKOP: DIV, CPHASE, FPHASE   6, 5, 0: 122.88 MHz, 0°             5, 4, 0: 125 MHz, 0°
+CLKOS: DIV, CPHASE, FPHASE   8, 7, 0: 92.16 MHz, 0°              5, 5, 2: 125 MHz, +2.0 ns (90°)
+CLKOS2: DIV, CPHASE, FPHASE  12, 11, 0: 61.44 MHz, 0°            5, 4, 2: 125 MHz, +0.4 ns (18°)
+CLKOS3                       disabled                            disabled
+LOCK                         ``pll_a_locked``                    ``pll_b_locked``
+===========================  ==================================  ===============================
+
+A CPHASE of DIV − 1 gives zero phase against CLKOP. Each CPHASE step above
+that delays the output by one VCO period and each FPHASE step by an eighth of
+one. For PLL B, CLKOS has one coarse step and two fine steps, 1.25 × 1.6 ns =
+2.0 ns, and CLKOS2 has two fine steps, 0.4 ns. All PLL A outputs have zero
+phase, and their rising edges coincide every 32.552 ns (24 VCO periods, four
+dsp cycles, three track cycles, two ctrl cycles). Between those points a dsp
+edge and a track edge can be as close as 2 VCO periods (2.71 ns), and a track
+edge and a ctrl edge as close as 4 (5.43 ns).
+
+What nextpnr checks
+-------------------
+
+nextpnr-ecp5 derives the period of every PLL output from the PLL parameters
+and the ``FREQUENCY`` of its input pin in the LPF. It checks setup and hold
+only on paths whose launch and capture registers are clocked by the same net.
+A path between two nets, even two outputs of one PLL, appears in the
+``--report`` JSON with its delay (the worst path of each ordered pair of
+clocks), but no period is applied to it. For example, a synchronous
+dsp-to-track path with 3.5 ns of routing misses the 2.71 ns edge spacing once
+every 32.55 ns, and nextpnr still reports every clock met.
+
+We therefore allow no synchronous path between any two clocks. Every
+transfer is one of the crossings listed below, built from a primitive.
+``scripts/check_crossings.py`` takes the worst path of every pair of domains
+in the routed report and requires:
+
+* a row for that pair in ``constraints/crossings.csv``,
+* a capture register that matches the row's pattern (``stage1`` of a
+  ``cdc_sync``, ``rd_data`` of a RAM, ``dst_data`` of a handshake, or
+  ``dq_capture``),
+* no logic cell on the path,
+* clock-to-out plus routing within the row's bound.
+
+It also fails on a clock that matches no domain and on a report with no path
+section. ``tests/unit/crossings/run.sh`` routes a small probe and shows the
+check failing on a planted synchronous path, on an unlisted pair and on a
+truncated report.
+
+The check sees only the worst path of each pair. A second path of the same
+pair that bypasses the primitives but is shorter would pass. The check is
+therefore half of the argument, and the reading of the RTL in the table below is
+the other half. nextpnr also reports no path from the write clock through a
+dual-clock RAM to its read register. Those crossings rest on their protocol
+alone.
+
+Crossings
+---------
+
+Files are under ``rtl/``, and the line is that of the instance. Bounds are
+those of ``constraints/crossings.csv`` and apply to clock-to-out plus routing.
+"No path" marks a RAM crossing that nextpnr does not report, and "untimed" an
+input pin, which nextpnr does not time into a clock.
+
+======================  ============================================  =========================  ==========================  =======
+From → to               Signals                                       Instance                   Method                      Bound
+======================  ============================================  =========================  ==========================  =======
+port p → dsp            port words (14 bits), write pointer           lvds_port.v:123            ``async_fifo``, 128 words   6.0 ns
+port p → dsp            ``clear_ack``, ``port_error``, activity bit   lvds_port.v:143-145        ``cdc_sync``                6.0 ns
+dsp → port p            read pointer                                  lvds_port.v:123            ``async_fifo``              6.0 ns
+dsp → port p            ``clear_req``                                 lvds_port.v:77             ``cdc_sync``                6.0 ns
+dsp → track             window descriptors (61 bits)                  window_alloc.v:410         ``async_fifo``, 64 entries  6.0 ns
+dsp → track             dsp clear level                               window_alloc.v:78          ``cdc_sync``                6.0 ns
+dsp → track             window buffer, both halves                    comb_unit.v:309, 320       ``ram_dual_clock``          no path
+track → dsp             free pointer (6-bit Gray)                     window_alloc.v:238         ``cdc_sync``                6.0 ns
+track → dsp             ``track_rst``                                 window_alloc.v:71          ``cdc_sync``                6.0 ns
+track → mem             history commands (20 bits)                    history_store.v:93         ``async_fifo``, 16 entries  6.0 ns
+track → mem             history write data                            history_store.v:110        ``async_fifo``, 512 words   6.0 ns
+track → mem             report records                                report_mac.v:68            ``async_fifo``, 512 words   6.0 ns
+track → mem             ``report_overflow``                           receiver_top.v:866         ``cdc_pulse``               6.0 ns
+mem → track             history read data and headers                 history_store.v:129        ``async_fifo``, 512 words   6.0 ns
+mem → track             ``sdram_ready``                               history_store.v:279        ``cdc_sync``                6.0 ns
+track ↔ mem             link reset, ``track_rst | mem_rst``           history_store.v:74-77,     ``reset_sync``              none
+                                                                      report_mac.v:51-54
+mem_capture → mem       ``dq_sample`` to ``dq_capture``               history_store.v:293-297    register pair               3.0 ns
+ctrl → dsp              configuration copy (551 bits)                 ctrl_unit.v:336            ``cdc_handshake``           6.0 ns
+ctrl → dsp              superframe phase                              ctrl_unit.v:425            ``cdc_handshake``           6.0 ns
+ctrl → dsp              status address and tag                        ctrl_unit.v:566            ``cdc_handshake``           6.0 ns
+ctrl → dsp              schedule, UE and root tables                  ctrl_unit.v:443, 454, 465  ``ram_dual_clock``          no path
+ctrl → track            configuration copy (72 bits)                  ctrl_unit.v:362            ``cdc_handshake``           6.0 ns
+ctrl → track            status address and tag                        ctrl_unit.v:581            ``cdc_handshake``           6.0 ns
+ctrl → track            ``history_gen`` (Gray)                        ctrl_unit.v:544            ``cdc_sync``, never reset   6.0 ns
+ctrl → mem              configuration copy (208 bits)                 ctrl_unit.v:387            ``cdc_handshake``           6.0 ns
+ctrl → mem              status address and tag                        ctrl_unit.v:596            ``cdc_handshake``           6.0 ns
+ctrl → mem              MDIO command (27 bits)                        ctrl_mdio_link.v:65        ``cdc_handshake``           6.0 ns
+ctrl → mem              ``history_gen`` (Gray)                        ctrl_unit.v:547            ``cdc_sync``, never reset   6.0 ns
+dsp, track, mem → ctrl  domain resets, ``!pll_b_locked``              ctrl_unit.v:177            ``cdc_sync``                6.0 ns
+dsp, track, mem → ctrl  ``loaded``, ``waiting`` of each copy          ctrl_shadow.v:74           ``cdc_sync``                6.0 ns
+dsp, track, mem → ctrl  status word and tag (34 bits)                 ctrl_status_link.v:112     ``cdc_handshake``           6.0 ns
+dsp → ctrl              ``active_bank``, ``tl_bank``,                 ctrl_unit.v:479            ``cdc_sync``                6.0 ns
+                        ``sf_phase_needed``, ``port_lost``
+dsp → ctrl              issued counts (Gray)                          ctrl_bank_monitor.v:35     ``cdc_sync``                6.0 ns
+track → ctrl            retired counts (Gray)                         ctrl_bank_monitor.v:40     ``cdc_sync``                6.0 ns
+track → ctrl            ``history_late``                              ctrl_unit.v:641            ``cdc_pulse``               6.0 ns
+mem → ctrl              ``report_overflow``                           ctrl_unit.v:645            ``cdc_pulse``               6.0 ns
+mem → ctrl              MDIO result (16 bits)                         ctrl_mdio_link.v:100       ``cdc_handshake``           6.0 ns
+ctrl → other domains    soft-reset levels of port p, dsp, track, mem  receiver_top.v:185-202     ``reset_sync``              none
+pins → ctrl             ``spi_sck``, ``spi_cs_n``, ``spi_mosi``       ctrl_spi.v:30              ``cdc_sync``                untimed
+pins → mem              ``mdio``                                      mdio_master.v:29           ``cdc_sync``                untimed
+pins, PLLs → all        ``board_reset_n``, PLL lock                   receiver_top.v:182-202     ``reset_sync``              untimed
+======================  ============================================  =========================  ==========================  =======
+
+The bounds follow from the kind of signal.
+
+**Gray pointers and counts** (FIFO pointers, the window-buffer free pointer,
+the bank counts and ``history_gen``). The destination reads a Gray word
+correctly as long as the bits of one update all arrive within one period of
+the faster clock, so that it never mixes bits of two successive updates. Each
+bit arrives between 0 and 6.0 ns after its launch edge, and the skew between
+bits therefore stays under 6.0 ns, which is shorter than the shortest period in the
+design (8.0 ns of ``mem_clk``).
+
+**Single-bit levels and toggles** (``cdc_sync``, ``cdc_pulse``). Any delay is
+safe for the value. The bound keeps the two to three destination cycles of
+latency that the unit chapters assume, for example in the FIFO fill counts.
+
+**Handshake data words** (``cdc_handshake``). The source loads its hold
+register in the cycle it toggles the request and keeps it until the
+acknowledge has come back. The destination takes the word one cycle after the
+request has passed its two flops. The word thus has at least two destination
+periods more than the request bit to arrive (16 ns at 125 MHz), and it cannot
+change while it is sampled. The 6.0 ns bound leaves a wide margin.
+
+**Dual-clock RAMs** (FIFO storage, window buffer, tables). There is no routed
+path to bound. FIFO storage is read only behind the synchronized write
+pointer. A window-buffer entry is read only after its descriptor has crossed
+and is rewritten only after track retires it. The host must write only a
+free bank of the schedule and UE tables, as the registers chapter states.
+
+**SDRAM capture pair.** ``dq_sample`` takes DQ on the capture edge, 0.4 ns
+after a ``mem_clk`` edge, and ``dq_capture`` takes it on the next ``mem_clk``
+edge, 7.6 ns later. nextpnr does not know this offset. The 3.0 ns bound
+leaves 4.6 ns for setup, the PLL B phase error (±0.2 ns, memory chapter) and
+the skew between the two clock nets.
+
+**Resets.** A reset asserts asynchronously and is released by the receiving
+domain's own synchronizer, and its path needs no bound.
+
+Resets
+------
+
+The board reset pin (``board_reset_n``, active low, pulled up) resets every
+domain. Loss of lock of PLL A resets dsp and track, and loss of lock of PLL B
+resets mem. The host has one soft-reset level per domain in SOFT_RESET
+(``soft_reset_port[3:0]``, ``soft_reset_dsp``, ``soft_reset_track``,
+``soft_reset_mem``), held from the end of the SPI frame that sets it to the
+end of the frame that clears it. ctrl is reset by the board pin alone, so the
+register file, calibration and tables survive every soft reset, port loss and
+relock.
+
+The synchronizers are ``reset_sync`` instances in ``rtl/top/receiver_top.v``,
+apart from the link resets. Each one asserts asynchronously and releases after the listed number of edges of its
+own clock.
+
+=================  ===============  ===================================================  ======  =============
+Reset              Clock            Asserted by                                          Stages  Release after
+=================  ===============  ===================================================  ======  =============
+``port_rst[p]``    ``lvds_clk[p]``  board reset, ``soft_reset_port[p]``                  4       33 ns
+``dsp_rst``        ``dsp_clk``      board reset, PLL A unlocked, ``soft_reset_dsp``      32      260 ns
+``dsp_board_rst``  ``dsp_clk``      board reset                                          4       33 ns
+``track_rst``      ``track_clk``    board reset, PLL A unlocked, ``soft_reset_track``    24      260 ns
+``ctrl_rst``       ``ctrl_clk``     board reset                                          4       65 ns
+``mem_rst``        ``mem_clk``      board reset, PLL B unlocked, ``soft_reset_mem``      32      256 ns
+link reset         track, mem       ``track_rst | mem_rst``, one synchronizer per side,  3       3 cycles
+                                    in ``history_store`` and in ``report_mac``
+=================  ===============  ===================================================  ======  =============
+
+dsp and track are held 260 ns past a PLL A relock. ctrl needs at least
+200 ns to see their reset once ``ctrl_clk`` runs again, and without that it
+would neither step ``history_gen`` nor reload their copies (registers
+chapter, History generation). mem is held 256 ns for the same reason after a
+PLL B relock. ``dsp_board_rst`` clears only the timeline generation
+``tl_gen``, so that it counts restarts across dsp resets. Behind these
+synchronizers the timeline also waits for ``dsp_cfg_loaded``, the track units
+for ``track_cfg_loaded`` and the end of the window-buffer clear, and
+``phy_reset_n`` follows ``mem_rst``.
+
+A port clock that stops is not a reset of the port domain, because that
+domain has no clock to release it with. The dsp side of ``lvds_port`` sees the
+activity bit (``activity_count[2]``, which changes every four port cycles)
+stand still for 15 dsp cycles, declares the port lost and clears the port
+FIFO by request and acknowledge. The port rejoins at its next frame pulse.
+
+No crossing accepts a transfer while the logic behind it is in reset. For
+example, a status read of a domain in reset returns 0xFFFFFFFF with result 1,
+an MDIO command during a mem reset is rejected, a superframe-phase load during
+a dsp reset is rejected, and ``report_ready`` is low during the link reset.
+
+What each reset does alone
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+===========  ================================================================================
+Reset alone  Effect, from the unit chapters
+===========  ================================================================================
+port p       Not specified yet. There is no front chapter.
+dsp          Both comb units and the window allocator are reset, and the dsp-track crossing
+             is cleared on both sides (comb chapter, Resets). A symbol that was in the
+             256-cycle input delay is neither transformed nor cut. No window is cut until
+             the host has loaded the superframe phase and a frame pulse has passed
+             (registers chapter, Bank-free status). The timeline restarts with ``tl_gen``
+             one higher and ``sf_count`` from 0, so track restarts every UE's warm-up (model
+             and tracking chapters). A phase load during the reset is rejected, and the dsp
+             copy is reloaded whole afterwards. The effect on the port readers, the chain
+             correction and the FFT is not specified yet.
+track        Every UE's state is cleared: no valid entries, empty sum, both estimates
+             unacquired, occasion count 0 (tracking chapter). Aligner accumulators keep their
+             contents but commands and the pipeline are emptied (aligner chapter, Reset).
+             The window-buffer crossing is cleared, windows already decided are still
+             written and ignored by epoch, and occasions decided during the clear go
+             unreported (comb chapter). The link reset empties the history and record FIFOs,
+             the SDRAM controller ends its burst, and a frame on the wire with records still
+             queued ends with TX_ER while the frame sequence continues (memory chapter,
+             Resets). The report ``sequence`` restarts (tracking chapter). ``history_gen``
+             steps and the track copy is reloaded (registers chapter).
+ctrl         No reset of its own. The board reset clears the register file, the interrupt
+             state and ``history_gen``, and no reset clears the tables (registers chapter).
+mem          The link reset empties the history FIFOs and the record queue, so every queued
+             command, burst and record is lost. A frame on the wire is cut and the frame
+             sequence restarts at 0. The SDRAM is re-initialized in about 30 cycles. An MDIO
+             command in flight is aborted (memory chapter, Resets). Every history ring is
+             invalid, ``history_gen`` steps and track clears every UE's state (tracking
+             chapter). MDIO commands are rejected while mem is in reset (registers chapter).
+PLL A loss   dsp and track reset together, held 260 ns past relock, with the effects of
+             both rows above. ``ctrl_clk`` stops without a reset, so the register file
+             survives and SPI is unavailable until relock. The top level should drive
+             ``host_irq_n`` low from mem meanwhile (registers chapter, STATUS), which is not
+             built yet (Open points). Port clocks keep running.
+PLL B loss   mem reset as above, held 256 ns past relock. ctrl treats it as a mem reset:
+             status reads of mem return result 1, MDIO commands are rejected and
+             ``history_gen`` steps (registers chapter).
+===========  ================================================================================
+
+Open points
+-----------
+
+These were found while reading the RTL for the crossing table. None of them
+has been fixed in these files.
+
+#. **Reset paths and the crossing check.** The soft-reset levels
+   (``receiver_top.v:185-202``) and the link resets (``history_store.v:74-77``,
+   ``report_mac.v:51-54``) are register-driven paths into another domain's
+   ``reset_sync``. An out-of-context probe routed with nextpnr 0.11.1 showed
+   such a path reported as a cross-clock path through the OR gate, one logic
+   level, ending on the LSR pin of the synchronizer chain. Where it is the
+   worst path of its pair, ``check_crossings.py`` rejects it (logic on the
+   path, capture outside the pattern). ctrl → port p has no row in
+   ``constraints/crossings.csv`` at all, so any such path fails as unlisted,
+   while the listed port p → ctrl row matches no crossing in the RTL. The
+   list needs a reset row kind (capture on the ``reset_sync`` chain, logic
+   allowed, no bound), or the check must handle LSR endpoints apart.
+#. **Gate in front of a synchronizer.** ``sf_phase_needed`` is
+   ``tl_run & !tl_sf_valid`` at ``receiver_top.v:976`` and enters the
+   ``cdc_sync`` at ``ctrl_unit.v:479`` unregistered. At a dsp reset both
+   inputs fall in one cycle, and the gate can pulse high on the way. It should
+   be registered in dsp first.
+#. **PLL A loss interrupt.** The registers chapter says that the top level
+   drives ``host_irq_n`` low from the mem domain while PLL A is unlocked.
+   ``host_irq_n`` comes only from ``ctrl_unit`` (``receiver_top.v:946``), and
+   ``pll_a_locked`` is used only by the dsp and track synchronizers
+   (``receiver_top.v:186, 189``). The crossing of ``pll_a_locked`` into mem
+   and the output select are missing.
+#. **History-late event.** ``history_late`` is tied low at
+   ``receiver_top.v:992``, so the ``cdc_pulse`` at ``ctrl_unit.v:641``
+   carries nothing and interrupt cause 6 is never set.
+#. **Power-up of ctrl and the ports.** ``ctrl_rst`` and ``port_rst[p]``
+   (``receiver_top.v:182, 201``) have no PLL lock term. They rely on
+   ``board_reset_n`` being low at the end of configuration. The synthesized
+   synchronizer flip-flops have the global set/reset disabled, and their
+   state after configuration has not been checked here.
+#. **Front-end reset behaviour.** There is no front chapter yet, so the effect
+   of a port reset alone, and of a dsp reset on the port readers, the timeline,
+   the chain correction and the FFT, is not specified.
+
+No full-design place and route was run for this document, so no crossing
+delay of the whole design is quoted here.
