@@ -1,0 +1,191 @@
+Design review
+=============
+
+This table keeps every fault found in the plan and in the work since, with
+the case that shows it, its severity, what was done, and the test or run that
+covers it. R1 to R14 are the findings of the review of the plan. S1 to S5 are
+cases from a second reading of the plan. M1 came out of the history-ordering
+model, and D1 to D6 were found while writing the specification and putting the
+units together. "Not yet" in the last column means that no test covers the
+row today, and the known-issues list in the README carries it.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - Row
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - A frame has 20 slots, so a timeline restarted at a frame pulse shifts the
+       3-slot grid by one or two slots in two restarts of three, and every
+       window goes to a UE of another phase.
+     - 60-slot superframe schedule. The host loads the superframe phase for a
+       chosen frame pulse, and no window is cut until it is loaded after a dsp
+       reset or PLL A relock (``tl_sf_valid`` gates ``window_alloc``).
+     - Not yet: the top-level reset test at each of the three frame phases.
+   * - R2
+     - A schedule or window-start change for slot n+1 hits slot n's windows,
+       which are cut and aligned after the slot boundary.
+     - Every symbol carries its slot and bank tag through both transforms and
+       the descriptors, each stage uses the tagged bank, and a bank is
+       rewritten only once the bank-free bit is set.
+     - ctrl unit test ``bank_free``; comb unit test (bank from the tag).
+       Not yet: the top-level test that rewrites the schedule every slot.
+   * - R3
+     - A 40-cycle port clock dropout loses 10 samples without a loss flag.
+     - The port checks the word-0 marker of every group and the reader checks
+       the fill on every read, declaring the port lost at once.
+     - Front unit test (dropouts of 1, 3 and 40 cycles).
+   * - R4
+     - A track or mem reset in the middle of a burst leaves partial bursts in
+       the history FIFOs and shifts every later read.
+     - Bursts cross whole, commands and bursts carry the history generation,
+       stale ones are dropped, and the crossing is cleared by request and
+       acknowledge. See also M1.
+     - mem unit test (track and mem resets in the middle of a burst).
+       Not yet: the top-level reset tests.
+   * - R5
+     - nextpnr times only paths on one clock net, so a synchronous dsp to track
+       path with 3.5 ns of routing passes while it misses the 2.71 ns edge
+       spacing.
+     - No synchronous path between clocks. ``scripts/check_crossings.py``
+       matches the worst path of every clock pair in nextpnr's report to a
+       listed crossing and its bound.
+     - ``tests/unit/crossings/run.sh`` (a planted synchronous path, an unlisted
+       pair and a truncated report are rejected) and the release run.
+   * - R6
+     - A dropped occasion leaves ring entry k mod 8 holding occasion k − 8, and
+       a slide later subtracts it twice.
+     - Valid bit per ring entry. A slide needs the leaving occasion added and
+       valid, otherwise the sum is rebuilt from valid entries.
+     - Tracking unit test (dropped occasion on a stationary UE) and the
+       history-ordering model.
+   * - R7
+     - At 104 UEs a steady 2 ms gap aliases +300 Hz onto −200 Hz.
+     - Slower UEs get mixed gaps with at least one 3-slot gap per superframe,
+       and acquisition takes its Doppler from such a pair.
+     - Not yet: the 104-UE accuracy run.
+   * - S1
+     - A port clock that misses exactly four cycles loses one whole group, so
+       no marker is missing and the fill is four words low. The port ran one
+       sample early, unflagged.
+     - The port is lost at a fill error of two words. Phase wander and pointer
+       uncertainty are budgeted to one word, and every frame-pulse word is
+       checked against its timeline position.
+     - Front unit test (four missed cycles, frame pulse at the wrong position).
+   * - S2
+     - A stopped port clock cannot acknowledge the crossing clear, so a dsp
+       reset never ends and all eight antennas stop.
+     - dsp leaves reset without any port's acknowledge. A stopped port stays
+       lost with its FIFO cleared, and the handshake ends when its clock
+       returns, before it rejoins.
+     - Front unit test (a stopped port clock during a dsp reset).
+   * - S3
+     - A window-start change mixes windows cut at two starts in one coherent
+       sum, giving a 156 m error with no flag.
+     - Each history entry stores its window start, which enters its integer
+       shift, and a change forces a rebuild.
+     - Tracking unit test (window-start change).
+   * - S4
+     - The two window-buffer halves each synchronized the free pointer, and
+       could decide full and not full for the same occasion.
+     - One synchronized free pointer and one accept-or-drop decision in
+       ``window_alloc``, sent registered to both halves.
+     - Comb unit test (free pointer arriving with a new occasion).
+   * - S5
+     - After a dsp reset alone, history is combined over an elapsed time known
+       only modulo 30 ms.
+     - Every timeline restart increments ``tl_gen``, which survives a dsp reset.
+       A descriptor with a new ``tl_gen`` invalidates every UE's history and
+       sums and restarts warm-up before it is processed.
+     - Tracking unit test (``tl_gen`` change).
+   * - M1
+     - A mem reset clears the write-data FIFO after a window's data has entered
+       it but before its write command. The command then runs without data
+       and takes the next window's words.
+     - The clear handshake holds the track side as well, which drops the write
+       whose data was cleared.
+     - History-ordering model (``make model``, with the planted variant).
+       Not yet: a top-level mem reset between a window's data and its command.
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - Row
+     - Failing case
+     - Fix
+     - Covered by
+   * - R8
+     - Four interpolated and derotated 16-bit taps reach about 231,700, above
+       the 18-bit accumulator.
+     - Each aligned tap is rounded and saturated to 16 bits before it is added.
+     - Aligner unit test ``headroom`` (full-scale taps at mu = 0.5 and 45°).
+   * - R9
+     - The full decision needs the track free pointer, and track needed a slot
+       strobe.
+     - Gray free pointer listed, tags carried in the descriptors.
+     - The crossing list and its check.
+   * - R10
+     - A 50 ppm port offset overflows the FIFO in 83 ms.
+     - Ports are frequency-locked to the reference. The testbench drift is
+       phase wander inside the slack plus one offset caught as a lost port.
+     - Front unit test (frequency offset).
+   * - R11
+     - A rejoining port came back one slot late.
+     - Rejoin at the frame pulse itself.
+     - Front unit test (rejoin at the stored alignment).
+   * - R12
+     - Floorplan figures of the DSP and EBR rows.
+     - Corrected in the plan.
+     - The release place and route.
+   * - R13
+     - A toggle-based shadow update reloads only when the toggle parity
+       happens to differ.
+     - Each domain requests a full reload when its reset ends and holds its
+       start until it is loaded.
+     - ctrl unit test (shadow load after reset and on apply).
+   * - R14
+     - ctrl runs on PLL A, so the host cannot learn why SPI stopped.
+     - PLL A lock drives the host interrupt from mem.
+     - Not yet: the PLL A relock test.
+   * - D1
+     - ``tl_gen`` cleared by a dsp reset would restart at the value it had
+       before, and track would not see the restart of S5.
+     - ``tl_gen`` is cleared only by the board reset.
+     - Front unit test and tracking unit test (``tl_gen`` change).
+   * - D2
+     - After a PLL A relock ctrl may miss a short dsp or track reset, so the
+       history generation does not step and a reload can carry an old copy.
+     - dsp and track resets are stretched to 260 ns past relock.
+     - Not yet: the PLL A relock test.
+   * - D3
+     - The superframe-phase request was a gate output into a synchronizer and
+       could glitch at a dsp reset.
+     - Registered in dsp before it crosses.
+     - Lint and the crossing check (no logic on a crossing path).
+   * - D4
+     - Accumulators that saturate would not return to their old value when an
+       occasion is added and later subtracted, so a slide would drift.
+     - Aligned taps saturate, accumulators wrap. Four saturated taps cannot
+       leave the 18-bit range, and an add followed by a subtract is exact.
+     - Aligner unit test ``add_subtract`` and the accumulator pipeline model.
+   * - D5
+     - The report-overflow event was produced in track and taken by ctrl as a
+       mem pulse.
+     - Carried to mem by a pulse synchronizer in the top level.
+     - Not yet.
+   * - D6
+     - After configuration the reset synchronizers started released, so a
+       domain could run from power-up without a reset if the board reset was
+       already high.
+     - The synchronizer chain starts asserted.
+     - Not yet: the four-state run after reset.
