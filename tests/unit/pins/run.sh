@@ -33,6 +33,15 @@ else
     failures=$((failures + 1))
 fi
 
+# the port table of the interface document is what its generator writes
+python3 scripts/port_table.py constraints/pins.csv "$work/port_table.rst"
+if cmp -s "$work/port_table.rst" doc/port_table.rst; then
+    echo "PASS port_table_generated"
+else
+    echo "FAIL port_table_generated: doc/port_table.rst differs from the pin table"
+    failures=$((failures + 1))
+fi
+
 check committed pass
 
 # planted faults

@@ -1,0 +1,103 @@
+####################
+Receiver interface
+####################
+
+This is what a board designer and a host programmer see of the receiver: its
+pins, the sample format the transceivers must send, the registers behind the
+SPI port, and the UDP reports on the RGMII port. Everything here can be
+checked at the pins, and the pin-level testbench is written from it.
+
+Pins
+====
+
+Every top-level port of ``receiver_top`` is placed on a ball of the
+LFE5U-85F CABGA756 by ``constraints/receiver.lpf``, which is generated from
+the frozen pin table ``constraints/pins.csv``. The pin and bank plan gives the
+reasons for the placement. LVDS pairs are listed by their true (P) ball and
+complement (N) ball, and use the input's internal 100 ohm termination.
+
+.. include:: port_table.rst
+
+LVDS ports
+==========
+
+Each transceiver port carries two antennas (port p carries antennas 2p and
+2p+1) on six data pairs, a frame pair and a clock pair, source-synchronous at
+122.88 MHz with data on both edges (245.76 Mb/s per pair). The transceiver
+launches data centred between the clock edges. A sample group is four 12-bit
+words in consecutive clock cycles: I and Q of antenna 2p, then I and Q of
+antenna 2p+1. Data pair n carries bit n+6 of the word on the rising edge and
+bit n on the falling edge.
+
+On the frame pair the rising-edge bit is 1 on word 0 of every group. The
+falling-edge bit is 1 on word 0 of the group that holds the sample taken at a
+10 ms radio-frame boundary. All four transceivers are clocked from the board's
+30.72 MHz reference, so their clocks are frequency-locked to PLL A and only
+their phase may wander. A port clock that stops, or that slips by a group or
+more against the others, drops only that port's two antennas, which are
+flagged in every report until the port rejoins at its stored alignment on the
+next frame pulse.
+
+Register map and SPI
+====================
+
+.. include:: spec/registers.rst
+
+Report frames
+=============
+
+Reports leave as UDP datagrams over IPv4 in Ethernet II frames at 1 Gb/s on
+RGMII transmit. Every byte of the frame, the payload header and the 32-byte
+record is laid out in the memory chapter of the specification, which the
+testbench's frame model follows. A record is sent within 1 ms of the UE's last
+sample of the occasion it reports. The addresses and ports come from the
+Ethernet registers and take effect between frames.
+
+Report record, 8 words of 32 bits, most significant byte first:
+
+====  =========================================================================
+Word  Contents
+====  =========================================================================
+0     ``ue[7:0], flags[7:0], occasions[7:0], antenna_lost[7:0]``
+1     ``sf_count[15:0], slot[7:0], symbol[7:0]``
+2     ``delay[15:0]`` (unsigned Q8.8 taps from the cyclic-shift origin),
+      ``doppler[15:0]`` (signed, 1/16 Hz)
+3     ``peak_power[15:0]`` (unsigned), ``sequence[15:0]``
+4..7  per-antenna phase, antenna 2i in the upper half of word 4+i, unsigned,
+      65536 = one turn
+====  =========================================================================
+
+Flags: bit 0 warm-up (fewer than four occasions in the sum), bit 1 rebuilt,
+bit 2 antenna lost in the sum, bit 3 occasion dropped, bit 4 estimate moved,
+bit 5 history late, bits 6 and 7 reserved.
+
+Where requests meet
+===================
+
+The register chapter above gives the outcomes on the host side. These are the
+ones inside the receiver that a host can observe.
+
+==========================================  ===================================================
+Case                                        Outcome
+==========================================  ===================================================
+Both aligners at the SDRAM                  One command FIFO in descriptor order. The controller
+                                            runs commands strictly in order, and read data
+                                            return with a header naming the aligner.
+Read and write of one UE's history ring     Occasion k writes entry k mod 8 and reads only
+                                            entries k − 1 to k − 4, all written by earlier
+                                            commands, so the order is fixed by the FIFO.
+Window buffer full                          The occasion is dropped, counted and flagged in its
+                                            report, and nothing queued is disturbed.
+Report queue full                           The newest record is dropped and counted, and the
+                                            report-overflow interrupt is raised.
+Host rewrites a bank in use                 Allowed but unsafe. The host waits for the
+                                            bank-free bit before it rewrites a bank.
+Host changes calibration in mid-slot        Taken at the next slot boundary.
+SPI access during a domain reset            Served by ctrl. A status read of the domain in
+                                            reset returns 0xFFFFFFFF with result 1.
+SPI access in the first cycle after a       Either the domain's answer or 0xFFFFFFFF with
+domain's reset ends                         result 1, never a wrong word.
+PLL A unlocked                              ctrl has no clock and SPI does not answer.
+                                            ``host_irq_n`` is held low from the mem domain
+                                            until PLL A locks again.
+==========================================  ===================================================
