@@ -1,0 +1,348 @@
+Tracking: scheduler and estimator
+=================================
+
+The tracking loop keeps, for every UE, a coherent sum of its last four
+occasions in an aligner and turns each new sum into delay, Doppler and
+per-antenna phase. The ``scheduler`` takes one window descriptor at a time,
+keeps the UE's history bookkeeping, writes the raw window to the UE's ring in
+SDRAM and drives one aligner through a short list of passes. The
+``estimator`` picks up the sums of the last pass and updates the UE's
+estimate, and the scheduler then sends the report record. Both run on
+``track_clk`` (92.16 MHz). ``model/track.py`` is the reference in fixed and
+floating-point arithmetic, and the RTL matches its fixed-point reports and
+internal estimates bit for bit.
+
+UE u always goes to aligner ``u mod 2`` as local UE ``u >> 1``.
+
+Occasion processing
+-------------------
+
+Occasion k of a UE (k counts every descriptor of the UE, dropped ones too,
+modulo 256) uses history entry ``e = k mod 8``. The scheduler keeps per UE:
+
+=====================  =====  =====================================================
+State                  Bits   Meaning
+=====================  =====  =====================================================
+``count``              8      occasion count k of the next occasion
+``valid``              8      entry holds a stored window (one bit per entry)
+``members``            8      entries whose aligned windows are in the sum
+``epoch_count``        8      occasion count of the last rebuild
+``moved``              1      the next occasion must rebuild
+acquired flags         2      delay and Doppler acquired
+``delay``              24     current delay, unsigned Q8.16 taps from the shift origin
+``doppler``            24     current Doppler, signed, 1/4096 Hz
+``applied_delay``      16     delay the sum was built with, Q8.8
+``applied_doppler``    16     Doppler the sum was built with, 1/16 Hz
+``epoch``              20     time of the rebuild occasion (compact form)
+``window_start``       8      window start of the last stored occasion
+=====================  =====  =====================================================
+
+Each entry keeps its window start, its compact time ``{sf_count mod 4096,
+slot, symbol}`` and its lost-antenna mask. Time differences are taken as
+``Δ = s12(Δsf)·921600 + Δslot·15360 + Δsymbol·1096`` samples, where ``s12``
+reads the 12-bit difference as signed. This equals the difference of the
+descriptor time formula of doc/formats.rst for spans under 61 s.
+
+A new, non-dropped occasion is stored in entry e and then either slides the
+sum or rebuilds it. A **slide** is used when all of these hold:
+
+* the estimate has not moved (``moved`` clear),
+* the sum holds something (``members`` not empty),
+* the window start equals the one of the last stored occasion,
+* every member is one of the entries of k − 4 to k − 1,
+* the members among k − 3 to k − 1 are exactly the valid entries among them.
+
+A slide subtracts entry k − 4 if it is a member and then adds the new
+occasion. During warm-up nothing drops out, so a slide is a single add.
+Otherwise the occasion **rebuilds**: the applied delay and Doppler are set to
+the current estimate rounded to Q8.8 and 1/16 Hz, the epoch becomes the new
+occasion's time, and the sum is loaded from the valid entries among k − 3 to
+k − 1, oldest first, followed by the new occasion. Before the delay is
+acquired the applied delay is ``(window_start + 8)·256``, so aligned tap t is
+raw tap t.
+
+The new occasion is always the last pass, so its aligned taps and the written
+sums stream out of the aligner together. Passes from history read their
+entry with a ``READ`` command (``seq`` is the pass number), and the raw window
+is written to the ring while those passes run. Its ``WRITE`` command is
+queued after its 256th word and before the new occasion's pass starts.
+
+For entry j with window start ``s_j`` and time ``t_j`` the pass command
+carries
+
+* ``shift = s8((applied_delay − 256·(s_j + 8)) >> 8)`` and
+  ``mu = (applied_delay − 256·(s_j + 8)) mod 256``, computed modulo 2^16,
+* ``phase = ((P·572662 + 2^31) >> 32) mod 65536`` with
+  ``P = applied_doppler·Δ(t_j, epoch)`` taken modulo 2^48.
+
+572662 is 2^32/7500 rounded, because 1/16 Hz turns the phase by 1/7500 of a
+2^−16 turn per sample. The rounding of the constant scales the Doppler by
+less than one part in a million.
+
+A **dropped** occasion clears the valid bit of entry e and leaves the sum and
+the estimate alone. Its report carries the flags dropped and, as they apply,
+warm-up and antenna lost, the last delay and Doppler, and zero peak power and
+phases. The next occasion finds that the sum no longer matches the valid
+entries and rebuilds, so a missed occasion leaves no lasting error.
+
+A descriptor whose ``tl_gen`` differs from the previous one restarts the
+timeline. Before it is processed, every UE's state is cleared: no valid
+entries, an empty sum, both estimates unacquired and the occasion count back
+to zero. A track reset does the same. A change of the ``gen`` input (a track
+or mem reset elsewhere) clears the state as well, and an occasion that was
+in flight at that moment completes with zeros in place of its missing
+history words and reports the history-late flag.
+
+Estimator
+---------
+
+The estimator reads the written sums ``S`` (18-bit) and the new occasion's
+aligned taps ``N`` (16-bit) from its capture buffer.
+
+1. Tap power ``P[t] = Σ_a (S_re² + S_im²)`` over the eight antennas.
+2. The peak p is the first maximum of ``P[1..30]``.
+3. With ``l, c, r = P[p−1], P[p], P[p+1]`` and ``g = 2c − l − r``, the
+   fraction is ``δ = sign(r − l)·⌊|r − l|·2^15 / g⌋`` in Q0.16 (zero when g is
+   zero). The measured delay is ``256·applied_delay + 65536·(p − 8) + δ``
+   modulo 2^24.
+4. On the first window the delay is set to the measurement. After that,
+   ``delay += (delay_gain·e + 2^15) >> 16`` with e the measurement minus the
+   current delay, read as a signed 24-bit value.
+5. If the sum holds other occasions besides the new one, the correlation
+   ``C = Σ_a N_a[p]·conj((S_a[p] − N_a[p]) >> 1)`` is shifted right until both
+   parts fit in 18 bits and its angle θ (65536 per turn) is taken by a
+   16-step CORDIC (``cordic_angle`` in ``model/track.py`` gives the exact
+   steps). With m other occasions and ``D = Σ Δ(t_new, t_other)`` samples,
+   the Doppler error is ``θ·1920000·m / D`` rounded toward zero, in 1/4096
+   Hz, and the step is skipped unless D is positive. The first pair sets
+   ``doppler = 256·applied_doppler + error``, later occasions add
+   ``(doppler_gain·error + 2^15) >> 16``, modulo 2^24.
+6. The phase of antenna a is the CORDIC angle of ``S_a[p]``, referred to the
+   UE's epoch. The peak power is ``min(P[p] >> 16, 65535)``.
+7. The estimate has moved when the rounded delay differs from the applied
+   delay by at least ``track_move_delay`` (Q8.8, read modulo 256 taps) or the
+   rounded Doppler differs from the applied Doppler by at least
+   ``track_move_doppler``. It also counts as moved when ``(k − epoch_count)
+   mod 256`` reaches ``track_max_age``. The next occasion then rebuilds.
+
+The pair that acquires the Doppler is summed with no Doppler applied, and at
+±300 Hz its two occasions nearly cancel. For that occasion the peak is
+therefore taken at tap 8, where the acquired delay put the path, and the
+delay loop waits for the next sum. Rounding is round half up as in
+doc/formats.rst. The rounded delay is ``(delay + 128) >> 8`` and the rounded
+Doppler ``(doppler + 128) >> 8``.
+
+Report record
+-------------
+
+Every occasion of a UE below the UE count gives one record in the format of
+doc/formats.rst. The fields are filled as follows.
+
+=================  ==============================================================
+Field              Value
+=================  ==============================================================
+``ue``             UE number
+``flags``          warm-up (fewer than four members), rebuilt, antenna lost (a
+                   member has a lost antenna), dropped, moved (set on the report
+                   whose estimate forces the next rebuild), history late
+``occasions``      number of members in the sum
+``antenna_lost``   OR of the lost masks of the members
+``symbol``         symbol number in the slot, 10 to 13
+``delay``          rounded delay, Q8.8
+``doppler``        rounded Doppler, 1/16 Hz
+``sequence``       record count since the track reset, across all UEs
+=================  ==============================================================
+
+Loop parameters
+---------------
+
+=======================  ==========  ============================================
+Register                 Default     Reason
+=======================  ==========  ============================================
+``track_delay_gain``     16384       0.25. A path moving 0.004 taps per occasion
+                                     (about 26 m/s) lags by 0.016 taps
+``track_doppler_gain``   16384       0.25. The Doppler of a single path is steady
+                                     once acquired, so the loop mainly averages
+``track_move_delay``     16          1/16 tap. The Farrow offset then stays within
+                                     0.6 m of the estimate
+``track_move_doppler``   24          1.5 Hz. Over the 4.5 ms spanned by four
+                                     occasions this is 2.4° of phase drift
+``track_max_age``        64          96 ms at a 3-slot period. Keeps ``P`` well
+                                     inside 48 bits and refreshes the epoch
+=======================  ==========  ============================================
+
+With 3-slot occasions the Doppler is unambiguous within ±333 Hz, so the first
+pair acquires a ±300 Hz path with a margin of 33 Hz. A noisy first pair
+near ±300 Hz can still land on the alias 666.7 Hz away. The delay is tracked
+normally in that case, because the alias gives the same phase at every
+3-slot occasion, but the reported Doppler is wrong by 1/T.
+
+``tests/unit/track/loop_check.py`` tracks one path over 60 occasions (first
+10 ignored) at 20.3 taps moving 0.004 taps per occasion, with per-tap and
+per-antenna SNR as listed. It runs both arithmetics with ``model/align.py``
+and fails if either RMS error exceeds 0.06 tap or 2 Hz:
+
+===========  =======  ==================  ==================
+Doppler      SNR      RMS delay error     RMS Doppler error
+                      float / fixed       float / fixed
+===========  =======  ==================  ==================
+−300 Hz      10 dB    0.023 / 0.024 tap   1.10 / 0.95 Hz
+−150 Hz      10 dB    0.018 / 0.019 tap   1.29 / 1.30 Hz
+0 Hz         10 dB    0.023 / 0.022 tap   1.29 / 1.29 Hz
++120 Hz      10 dB    0.042 / 0.041 tap   1.34 / 1.34 Hz
++300 Hz      10 dB    0.027 / 0.027 tap   1.24 / 1.24 Hz
+±300 Hz      20 dB    0.038 / 0.038 tap   0.59 / 0.55 Hz
+===========  =======  ==================  ==================
+
+These are model runs on a synthetic comb kernel, not the accuracy run of the
+receiver, which uses the full chain at the SNR points of the specification.
+
+Budgets
+-------
+
+**History bandwidth.** Every stored occasion writes its 1 KB window. A slide
+reads one entry (none during warm-up) and a rebuild at most three. At the
+full grid of 32 occasions per slot (64,000 per second) the worst case is
+65.5 MB/s written and 196.6 MB/s read, 262 MB/s in all. That is 75 % of the
+350 MB/s that the SDRAM gives at 70 % efficiency, the figure of the plan, and
+the scheduler never reads an entry it does not use.
+
+**Loop time.** The scheduler handles one occasion at a time up to the
+hand-over to the estimator, and the estimator finishes it while the next
+occasion runs. With the aligner RTL and no stalls from the history store,
+the cycle counts are:
+
+==============================  ==========  =========================================
+Step                            Cycles      Notes
+==============================  ==========  =========================================
+state and entry read, decision  about 55    13 RAM reads, the time spread of the sum
+per pass                        about 320   phase product, 256 words and the
+                                            aligner latency
+raw window write                256         hidden behind the history passes
+estimator                       697 to 767  overlaps the next occasion
+==============================  ==========  =========================================
+
+In the testbench with the aligner RTL and no stalls from the history store,
+an occasion that rebuilds from three stored entries takes 1,324 cycles
+(14.4 µs), measured over 16 such occasions. The slide and rebuild cases
+average 787 and 886 cycles per occasion, and there the estimator sets the
+pace. The worst slot, 32 full rebuilds, therefore takes 460 µs against the
+500 µs slot, so the loop keeps up with the grid. The SDRAM needs about
+370 µs for the same slot (plan), and both work at once. The plan's target to
+finish a slot's loop by 835 µs after the slot starts (windows ready from
+465 µs) is not met in that worst slot, which ends near 925 µs. It still ends
+before the next slot's first window at 965 µs, and the window buffer holds a
+full slot. Only one aligner runs at a time.
+
+**Report latency.** An occasion waits behind at most 31 others of its slot
+(446 µs at 14.4 µs each) and its estimate takes up to 767 cycles (8.3 µs).
+With the 72 µs of the transforms and the 120 µs of frame assembly of the
+plan, the worst report leaves about 650 µs after the occasion, within the
+specification's 1 ms.
+
+**Resources.** Out-of-context place and route on the LFE5U-85F (CABGA756,
+speed 8) with a 123 MHz target, which leaves a third of margin over
+``track_clk``. Fmax is given for seeds 1, 2 and 3, and LUT counts the
+``TRELLIS_COMB`` cells (carry cells included).
+
+=============  =======================  ====  ====  =====  =====
+Unit           Fmax (MHz)               EBR   MULT  LUT    FF
+=============  =======================  ====  ====  =====  =====
+``scheduler``  130.0, 138.3, 139.9      4     0     2,535  1,491
+``estimator``  128.9, 133.5, 135.2      2     2     3,300  2,002
+total                                   6     2     5,835  3,493
+=============  =======================  ====  ====  =====  =====
+
+The block RAM and multiplier counts meet the budget of 6 EBR and 4
+multipliers. The LUT count is about 30 % over the budget of 4,500. The wide
+sequential arithmetic (a 50-bit phase product, a 55-bit divider and a 40-bit
+CORDIC input) and the many wide registers of the estimator take most of it.
+Each ``ram_simple`` instance also brings about 50 LUTs and 80 flip-flops of
+read-during-write logic from synthesis.
+
+Interfaces
+----------
+
+The descriptor is packed in the field order of doc/formats.rst from bit 63
+down, so ``ue`` is ``desc[63:57]`` and ``sf_count`` is ``desc[18:3]``, and bits
+2 to 0 are unused. The pass command ``al*_cmd[44:0]`` packs the fields of
+doc/formats.rst "Aligner passes" in table order from bit 44 down, with
+``source`` in bit 0. The scheduler feeds the data itself, so an aligner can
+ignore ``source``. A history read header is taken as ``{gen[18:15],
+aligner[14], seq[13:10], ue[9:3], entry[2:0]}``. A burst whose header
+generation differs from ``gen`` is dropped whole, and a header that does not
+match the expected read is counted in ``track_status`` and used.
+
+==============================  =====  ==================================================
+Scheduler port                  Dir    Function
+==============================  =====  ==================================================
+``desc_valid/ready``, ``desc``  in     window descriptors
+``wb_rd_*``, ``wb_retire``      out    window buffer reads, one retire per stored occasion
+``hist_cmd``, ``hist_wdata``    out    history commands and write data
+``hist_rdata``                  in     history read bursts
+``report_word/last``            out    report records
+``al0_*``, ``al1_*``            out    pass commands and words, ``sum_done`` back
+``est_*``                       out    estimator context, capture and read half
+``est_*_out``, ``est_done``     in     estimator results
+``track_max_age``               in     configuration
+``retired_count_bank0/1``       out    descriptors retired per bank, Gray code
+``track_status``                out    status word
+``apply_ok``                    out    high between occasions, configuration may change
+==============================  =====  ==================================================
+
+The estimator takes the aligners' ``new_*`` and ``sum_*`` streams directly,
+the context from the scheduler and the gains and move thresholds from the
+configuration. Its capture buffers are 512 words deep and used in halves, so
+the next last pass can be written while the previous sums are still being
+read. The scheduler waits for the estimator before it starts a new
+estimation, and before it reads the state of a UE whose estimate is still
+open.
+
+==========  ================================================================
+Bits        ``track_status``
+==========  ================================================================
+31:24       state clears (timeline restarts and generation changes)
+23:16       history headers that did not match the expected read
+15:8        dropped occasions
+1           clearing the UE state
+0           busy with an occasion
+==========  ================================================================
+
+All counters wrap. The UE state and history entries sit in one 2,048 × 36
+RAM (16 words per UE), so the scheduler serves up to 128 UEs without
+change. ``UES`` sets the count (104 by default), and descriptors for higher
+UE numbers are retired without a report.
+
+Verification
+------------
+
+``tests/unit/track/run.sh`` runs everything below in under a minute and
+prints ``PASS`` or ``FAIL`` per test.
+
+* ``loop_check.py`` tracks a moving path in the model, as in the table above.
+* ``make_cases.py`` writes five cases (``tests/cases/track``) and checks in the
+  model that each one shows its condition. ``slide`` has two stationary UEs
+  on both aligners. ``rebuild`` has UEs at 250 Hz and −180 Hz, one of them
+  moving. ``dropped`` drops occasion 7 of a stationary UE and loses two
+  antennas on occasion 9, and the estimate returns to four members within
+  0.1 tap of the path. ``window_start`` moves the window start by four taps
+  at occasion 7, which must rebuild with the peak in place. ``gen_change``
+  brings a new ``gen`` with the first history read of a slide, after which
+  the history store drops what it holds. That occasion must report history
+  late (its other fields are not compared) and every UE must start over, and
+  a descriptor for a UE above the count must give no report. ``tl_gen``
+  restarts the timeline after six periods, and the next occasions must start
+  over from warm-up. The committed cases must equal the generator's output.
+* The testbench ``tb_track.v`` checks that no control output is unknown after
+  reset. It runs the scheduler and estimator with a
+  window buffer, a history store that checks command order and generation,
+  random stalls on every handshake, and two aligners. It writes every report
+  record and every estimator result, which must equal the model's. The
+  cases run twice, once with the behavioural stand-in
+  (``aligner_standin.v``, linear interpolation and sixteenth-turn
+  derotation, matching ``standin_align`` in the generator) and once with
+  ``rtl/track/aligner.v`` against ``model/align.py``.
+
+Not covered by a test: a ``gen`` change while the raw window is being
+written, history headers that do not match, both aligners running at once
+(the scheduler never does this) and the configuration apply point.

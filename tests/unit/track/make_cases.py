@@ -1,0 +1,252 @@
+#!/usr/bin/env python3
+"""Writes the tracking unit-test cases and their expected reports from model/track.py."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, ROOT)
+
+from model import track  # noqa: E402
+
+GENERATOR = "tests/unit/track/make_cases.py"
+UES = 8
+SLOT_SECONDS = 0.5e-3
+
+
+ROTATION = [(int(np.floor(16384 * np.cos(2 * np.pi * i / 16) + 0.5)),
+             int(np.floor(16384 * np.sin(2 * np.pi * i / 16) + 0.5))) for i in range(16)]
+
+
+def standin_align(window, shift, mu, phase):
+    """Alignment of the testbench aligner stand-in.
+
+    Linear interpolation between taps t + shift and t + shift + 1 (zero
+    outside 0..31), then derotation by the nearest sixteenth of a turn, each
+    rounded, saturated to 16 bits.
+    """
+    window = np.asarray(window)
+    source_re = np.real(window).astype(np.int64)
+    source_im = np.imag(window).astype(np.int64)
+    re = np.zeros((8, 32), dtype=np.int64)
+    im = np.zeros((8, 32), dtype=np.int64)
+    for t in range(32):
+        acc_re = np.zeros(8, dtype=np.int64)
+        acc_im = np.zeros(8, dtype=np.int64)
+        for offset, weight in ((0, 256 - mu), (1, mu)):
+            index = t + shift + offset
+            if 0 <= index < 32:
+                acc_re += weight * source_re[:, index]
+                acc_im += weight * source_im[:, index]
+        re[:, t] = (acc_re + 128) >> 8
+        im[:, t] = (acc_im + 128) >> 8
+    cos, sin = ROTATION[((phase + 2048) >> 12) & 15]
+    out_re = (re * cos + im * sin + 8192) >> 14
+    out_im = (im * cos - re * sin + 8192) >> 14
+    return np.clip(out_re, -32768, 32767) + 1j * np.clip(out_im, -32768, 32767)
+
+
+def path_window(delay, start, turns, phases, amplitude, noise, rng):
+    """Window of one path: the comb-transform kernel at delay taps, with Doppler and noise."""
+    taps = np.arange(32) + start
+    kernel = np.exp(2j * np.pi * np.outer(taps - delay, np.arange(153) - 76) / 256).sum(axis=1) / 153
+    window = amplitude * np.outer(np.exp(1j * (phases + 2 * np.pi * turns)), kernel)
+    window += noise * (rng.standard_normal(window.shape) + 1j * rng.standard_normal(window.shape)) / np.sqrt(2)
+    return np.round(window.real) + 1j * np.round(window.imag)
+
+
+def descriptor_word(d):
+    word = d["ue"]
+    for value, bits in ((d["slot"], 6), (d["symbol"], 2), (d["comb"], 2), (d["shift"], 1), (d["bank"], 1),
+                        (d["window_start"], 8), (d["buffer_index"], 5), (d["lost"], 8), (d["dropped"], 1),
+                        (d["tl_gen"], 4), (d["sf_count"], 16)):
+        word = (word << bits) | value
+    return word << 3
+
+
+class Scenario:
+    def __init__(self, name, params, seed):
+        self.name = name
+        self.params = params
+        self.rng = np.random.default_rng(seed)
+        self.tracker = track.Tracker(params, arithmetic="fixed", ues=UES, align=standin_align)
+        self.farrow = track.Tracker(params, arithmetic="fixed", ues=UES)
+        self.farrow_reports = []
+        self.occasions = []
+        self.reports = []
+        self.buffer_index = 0
+        self.gen_change = None
+
+    def occasion(self, ue, period_index, delay, doppler, start, dropped=0, lost=0, tl_gen=1,
+                 amplitude=3000.0, noise=60.0, phases=None):
+        slot = (period_index * 3 + (ue % 3)) % 60
+        sf_count = (period_index * 3 + (ue % 3)) // 60
+        seconds = (sf_count * 60 + slot) * SLOT_SECONDS
+        if phases is None:
+            phases = np.linspace(0, 2 * np.pi, 8, endpoint=False) + ue
+        window = path_window(delay, start, doppler * seconds, phases, amplitude, noise, self.rng)
+        d = {"ue": ue, "slot": slot, "symbol": ue % 4, "comb": 0, "shift": ue % 2, "bank": period_index % 2,
+             "window_start": start, "buffer_index": 0 if dropped else self.buffer_index, "lost": lost,
+             "dropped": dropped, "tl_gen": tl_gen, "sf_count": sf_count}
+        if not dropped:
+            self.buffer_index = (self.buffer_index + 1) % 32
+        reports = self.tracker.process(d, window)
+        self.farrow_reports.extend(self.farrow.process(d, window))
+        self.occasions.append((d, window))
+        self.reports.extend(reports)
+        return reports
+
+    def lose_history(self):
+        """The last occasion meets a new generation: its history is gone and every UE restarts."""
+        self.gen_change = len(self.occasions) - 1
+        self.gen_change_report = len(self.reports) - 1
+        self.gen_change_estimate = len(self.tracker.estimates) - 1
+        for tracker in (self.tracker, self.farrow):
+            tracker.restart()
+
+    def memory_words(self):
+        p = self.params
+        gen_change = 255 if self.gen_change is None else self.gen_change
+        words = [len(self.occasions),
+                 (p["track_delay_gain"] << 16) | p["track_doppler_gain"],
+                 (p["track_move_delay"] << 16) | p["track_move_doppler"],
+                 (gen_change << 24) | (len(self.reports) << 8) | p["track_max_age"]]
+        for d, window in self.occasions:
+            value = descriptor_word(d)
+            words += [value >> 32, value & 0xFFFFFFFF]
+            for a in range(8):
+                for t in range(32):
+                    words.append(((int(window[a, t].real) & 0xFFFF) << 16) | (int(window[a, t].imag) & 0xFFFF))
+        return words
+
+
+def build_scenarios():
+    params = dict(track.DEFAULT_PARAMS)
+    scenarios = []
+
+    # stationary pair of UEs on both aligners, slides once settled
+    s = Scenario("slide", params, 1)
+    for k in range(14):
+        s.occasion(2, k, 20.4, 0.0, 12)
+        s.occasion(3, k, 40.7, 0.0, 30)
+    scenarios.append(s)
+
+    # moving UE at 250 Hz, rebuilds as the estimate moves
+    s = Scenario("rebuild", params, 2)
+    for k in range(14):
+        s.occasion(4, k, 18.0 + 0.05 * k, 250.0, 8)
+        s.occasion(5, k, 22.5, -180.0, 10)
+    scenarios.append(s)
+
+    # stationary UE with a dropped occasion and a lost antenna pair
+    s = Scenario("dropped", params, 3)
+    for k in range(16):
+        s.occasion(6, k, 25.3, 0.0, 16, dropped=int(k == 7), lost=0x30 if k == 9 else 0)
+    scenarios.append(s)
+
+    # window start moves by four taps
+    s = Scenario("window_start", params, 4)
+    for k in range(14):
+        s.occasion(1, k, 30.2, 60.0, 20 if k < 7 else 24)
+    scenarios.append(s)
+
+    # history lost to a new generation during a slide, and a UE above the count
+    s = Scenario("gen_change", params, 6)
+    for k in range(8):
+        s.occasion(2, k, 26.0, 20.0, 14)
+        s.occasion(3, k, 28.5, -60.0, 16)
+        if k == 5:
+            s.lose_history()
+        if k == 2:
+            s.occasion(12, k, 20.0, 0.0, 10)
+    scenarios.append(s)
+
+    # timeline restart in the middle
+    s = Scenario("tl_gen", params, 5)
+    for k in range(12):
+        gen = 1 if k < 6 else 2
+        s.occasion(0, k, 21.0, 100.0, 12, tl_gen=gen)
+        s.occasion(7, k, 33.0, -40.0, 24, tl_gen=gen)
+    scenarios.append(s)
+    return scenarios
+
+
+def check_scenarios(scenarios):
+    """Conditions each scenario must show in the model before it is worth running."""
+    by_name = {s.name: s for s in scenarios}
+    problems = []
+
+    flags = [r["flags"] for r in by_name["slide"].reports]
+    if sum(1 for f in flags[8:] if not f & track.FLAG_REBUILT and not f & track.FLAG_WARMUP) < 4:
+        problems.append("slide: fewer than four slides after warm-up")
+
+    flags = [r["flags"] for r in by_name["rebuild"].reports]
+    if sum(1 for f in flags[4:] if f & track.FLAG_REBUILT) < 3:
+        problems.append("rebuild: fewer than three rebuilds after warm-up")
+
+    reports = by_name["dropped"].reports
+    if not reports[7]["flags"] & track.FLAG_DROPPED or not reports[8]["flags"] & track.FLAG_REBUILT:
+        problems.append("dropped: no dropped report or no rebuild after it")
+    last = reports[-1]
+    if last["occasions"] != 4 or abs(last["delay"] / 256 - 25.3) > 0.1:
+        problems.append("dropped: sum or estimate did not recover")
+
+    reports = by_name["window_start"].reports
+    if not reports[7]["flags"] & track.FLAG_REBUILT or abs(reports[7]["delay"] / 256 - 30.2) > 0.2:
+        problems.append("window_start: no rebuild at the change, or a stale peak")
+
+    s = by_name["gen_change"]
+    after = s.reports[s.gen_change_report + 1:s.gen_change_report + 3]
+    if any(r["occasions"] != 1 for r in after):
+        problems.append("gen_change: history survived the new generation")
+    if len(s.reports) != len(s.occasions) - 1:
+        problems.append("gen_change: the UE above the count produced a report")
+
+    reports = by_name["tl_gen"].reports
+    restart = [r for r in reports if r["sf_count"] * 60 + r["slot"] >= 18][:2]
+    if any(r["occasions"] != 1 or not r["flags"] & track.FLAG_WARMUP for r in restart):
+        problems.append("tl_gen: history survived the timeline restart")
+    return problems
+
+
+def write(directory):
+    os.makedirs(directory, exist_ok=True)
+    scenarios = build_scenarios()
+    for s in scenarios:
+        with open(os.path.join(directory, s.name + ".memh"), "w") as f:
+            f.write("// generated by %s\n" % GENERATOR)
+            for word in s.memory_words():
+                f.write("%08x\n" % word)
+        for suffix, tracker, reports in ((".expected", s.tracker, s.reports),
+                                         (".farrow", s.farrow, s.farrow_reports)):
+            with open(os.path.join(directory, s.name + suffix), "w") as f:
+                f.write("# generated by %s\n" % GENERATOR)
+                for index, r in enumerate(reports):
+                    if index == getattr(s, "gen_change_report", None):
+                        f.write("R late\n")
+                    else:
+                        f.write("R " + " ".join("%08x" % w for w in track.report_words(r)) + "\n")
+                for index, estimate in enumerate(tracker.estimates):
+                    if index == getattr(s, "gen_change_estimate", None):
+                        f.write("E any\n")
+                    else:
+                        f.write("E %06x %06x %x %x\n" % estimate)
+    return scenarios
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("directory")
+    args = parser.parse_args()
+    scenarios = write(args.directory)
+    problems = check_scenarios(scenarios)
+    for problem in problems:
+        print("FAIL model %s" % problem)
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
