@@ -1,0 +1,513 @@
+History store, report MAC and MDIO
+==================================
+
+Everything in this chapter runs in the mem domain at 125 MHz from PLL B,
+except the track side of the two crossings. ``history_store`` keeps every
+UE's ring of eight raw windows in a 32-bit SDR SDRAM and serves the
+scheduler's WRITE and READ commands. ``report_mac`` queues the 8-word report
+records and sends them as UDP datagrams on the RGMII transmit port.
+``mdio_master`` gives ctrl clause 22 access to the PHY registers.
+
+The word formats at the track boundary, the command fields and the report
+record are fixed in doc/formats.rst ("History store", "Report record",
+"History and report ports"). This chapter covers what happens behind them.
+
+History store
+-------------
+
+Operation
+^^^^^^^^^
+
+Track talks to the store through three asynchronous FIFOs: commands (16
+entries of 20 bits, distributed RAM), write data (512 words, one EBR) and
+read data (512 words of 33 bits with a header flag, one EBR). The controller
+takes one command at a time and runs it to completion, so commands execute
+strictly in the order track issued them and a READ always sees every earlier
+WRITE.
+
+Every command moves exactly one 1 KB entry, which is 256 words in one half of
+a 2 KB SDRAM row. The controller opens the row, issues 256 single-word column
+commands on consecutive cycles and closes the row again (closed page). We
+program burst length 1 and let the controller run the columns, because this
+gives gapless transfers without burst terminate or full-page mode and keeps
+the read pipeline a plain shift register.
+
+A WRITE is accepted on ``hist_cmd`` only after its 256 words have been
+accepted on ``hist_wdata``, so the scheduler sends the data first (or
+alongside) and the command last. The write-data FIFO holds two bursts, so at
+most two bursts may run ahead of their WRITE commands, or the scheduler
+stalls for good. The controller starts the SDRAM burst only
+when all 256 words are visible in the write-data FIFO. A READ starts only when
+the read-data FIFO holds fewer than 224 words. That leaves room for the header
+and 256 words, plus 31 words for the previous burst's data still in the read
+pipeline, and it decodes from the top five bits of the fill. The header word
+goes into the FIFO when the row is opened, and the data follow as they come
+back from the SDRAM.
+
+On the track side, read words pass one register and a four-word queue in
+front of ``hist_rdata``, which sustains one word per track cycle. The header
+word is ``{13'b0, gen, aligner, seq, ue, entry}`` with ``gen`` in bits 18:15.
+
+Generations
+^^^^^^^^^^^
+
+``track_gen`` and ``mem_gen`` are the history generation seen in each domain.
+They must change only while the link reset below is asserted. Stale work is
+dropped in three places:
+
+* track drops a READ whose ``gen`` differs from ``track_gen`` when it is
+  accepted,
+* mem drops a WRITE or READ whose ``gen`` differs from ``mem_gen`` when it
+  reaches the head of the queue, and reads and discards the 256 words of a
+  dropped WRITE,
+* track drops a read burst whose header ``gen`` differs from ``track_gen``,
+  header and all 256 words.
+
+A stale WRITE is always forwarded to mem, because only mem can remove its
+data from the write FIFO.
+
+Link reset
+^^^^^^^^^^
+
+The FIFO primitive clears each side on that side's reset, so a reset of one
+domain alone would leave the other side reading a half-cleared FIFO. We
+therefore take each domain's reset into the other domain through a
+``reset_sync`` of its own and OR it there with the local reset. Both sides of
+all three FIFOs enter this link reset at once, asynchronously. A side leaves
+it when its own reset has ended and the other domain's reset ended three of
+its own cycles ago, so the two sides are in reset together for at least three
+cycles and both pointers are cleared before either moves again. While it is
+asserted ``hist_cmd_ready`` and ``hist_wdata_ready`` are low and
+``hist_rdata_valid`` is low.
+
+The scheduler is not reset by a mem reset, so it may be in the middle of a
+write burst when the link reset comes. The track side keeps the word position
+within the burst through the link reset and discards the rest of that burst.
+A WRITE command is matched to the finished bursts in order, and the command of
+a discarded burst is accepted and dropped. A read burst in progress simply
+ends early. The next word track presents is a header. The scheduler must treat
+every READ outstanding at a change of ``gen`` as lost.
+
+Address map
+^^^^^^^^^^^
+
+The assumed part has 4 banks of 4,096 rows of 512 columns of 32 bits. Entry
+``e`` of UE ``u`` (byte address ``u·8192 + e·1024``) is placed at:
+
+======  ================  ============================
+Field   Value             Example, UE 37 entry 5
+======  ================  ============================
+bank    ``e[2:1]``        2
+row     ``u``             37
+column  ``e[0]·256 + t``  256 to 511 for taps 0 to 255
+======  ================  ============================
+
+104 UEs use rows 0 to 103 of each bank, 832 KB of the 32 MB. Only one bank is
+open at a time.
+
+SDRAM commands and timing
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every figure of the SDRAM in this chapter is **assumed** for a 256 Mbit SDR
+part with a 143 MHz speed grade, until the part is chosen. The mode word is
+``0x030``: burst length 1, sequential, CAS latency 3, programmed write bursts.
+
+=============  =============  ======  =====================================
+Figure         Assumed value  Cycles  Controller
+=============  =============  ======  =====================================
+CAS latency    3              3       mode word
+tRCD           18 ns          2.25    3 (ACTIVE to first column command)
+tRP            18 ns          2.25    3 (PRECHARGE to next command)
+tRAS           42 ns          5.25    at least 6, counter guards cut bursts
+tRC            60 ns          7.5     at least 9 (tRAS plus tRP)
+tRRD           12 ns          1.5     never reached, one bank open
+tWR            2 clocks       2       2 (last WRITE to PRECHARGE)
+tRFC           60 ns          7.5     8
+tMRD           2 clocks       2       2
+refresh        4,096 / 64 ms  1,953   one AUTO REFRESH every 1,500 cycles
+power-up wait  100 µs         12,500  once after configuration
+=============  =============  ======  =====================================
+
+Refresh is requested every 1,500 cycles (12 µs) and issued between
+transfers, and also while the controller waits for FIFO room or data. The
+longest gap is therefore 12 µs plus one transfer of about 2.1 µs, within the
+15.6 µs that 4,096 refreshes in 64 ms allow.
+
+Initialization after configuration waits 12,500 cycles with CKE low for the
+first half, then issues PRECHARGE ALL, two AUTO REFRESH and the mode register
+set. ``sdram_ready`` rises with the mode register set. CKE and the power-up
+counter are the only registers that keep their value through a mem reset
+(they start from their configuration value), because the part is already
+powered.
+After a mem reset the controller waits 8 cycles, which covers tRAS, tWR and
+tRFC of any command cut by the reset, and repeats the precharge, refreshes and
+mode set. This takes about 30 cycles, so the refresh interval is kept across a
+short reset.
+
+A write entry takes 266 cycles from ACTIVE to the next ACTIVE (256 data
+cycles) and a read entry 265 cycles.
+
+I/O timing
+^^^^^^^^^^
+
+The top level drives ``sdram_clk`` through an ODDRX1F with D0 = 0 and D1 = 1
+on ``mem_clk``, so the SDRAM clock rises at the falling edge of ``mem_clk``
+(180°). Command, address, DQM and write data leave registered on the rising
+edge, which centres them on the SDRAM clock.
+
+Read data are sampled on ``mem_clk_capture``, PLL B CLKOS2 set 0.4 ns after
+CLKOP (18°, two fine-phase steps of the 625 MHz VCO), on the fourth
+``mem_clk`` edge after the READ leaves. The budget uses these figures, all
+**assumed**:
+
+==============================================  =============
+Figure                                          Value
+==============================================  =============
+FPGA output delay, I/O register to pin          2.5 to 4.0 ns
+board trace, each way (clock and data matched)  0.6 to 0.8 ns
+SDRAM tIS / tIH                                 1.5 / 0.8 ns
+SDRAM tAC (CL 3) / tOH                          5.4 / 2.7 ns
+FPGA input register setup / hold at the pin     0.5 / 1.0 ns
+PLL B output phase error                        ±0.2 ns
+==============================================  =============
+
+Times below are from the ``mem_clk`` edge that launches the command.
+
+======================  ================================================  ======
+Check                   Arithmetic                                        Margin
+======================  ================================================  ======
+command setup at SDRAM  4 + 2.5 − 4.0 − 1.5 (tIS) − 0.2 (trace mismatch)  0.8 ns
+command hold at SDRAM   4 + 2.5 − 4.0 − 0.8 (tIH) − 0.2                   1.5 ns
+read data valid from    16 + 4 + 4.0 + 0.8 + 5.4 (tAC) + 0.8 = 31.0
+read data valid until   24 + 4 + 2.5 + 0.6 + 2.7 (tOH) + 0.6 = 34.4
+capture setup           32.4 − 31.0 − 0.5 − 0.2                           0.7 ns
+capture hold            34.4 − 32.4 − 1.0 − 0.2                           0.8 ns
+======================  ================================================  ======
+
+Write data use the command arithmetic. The sampled word moves into
+``mem_clk`` on the next edge, 7.6 ns later, five cycles after the READ
+leaves (``READ_LATENCY``). The unit testbench runs both corners of the output
+delay and trace against the SDRAM model, which drives DQ unknown from tOH to
+tAC after each edge and checks tIS and tIH on every input.
+
+Crossings
+^^^^^^^^^
+
+=================  ===============================  =================  ======
+From → to          Signals                          Method             Bound
+=================  ===============================  =================  ======
+track → mem        commands, write data             ``async_fifo``     6.0 ns
+mem → track        read data                        ``async_fifo``     6.0 ns
+mem → track        ``sdram_ready``                  ``cdc_sync``       6.0 ns
+mem_capture → mem  ``dq_sample`` to ``dq_capture``  one register pair  3.0 ns
+track, mem → both  ``track_rst``, ``mem_rst``       ``reset_sync``     none
+=================  ===============================  =================  ======
+
+The capture-to-mem pair has 7.6 ns available, and the list's 3.0 ns bound
+keeps it well inside. Each reset enters the other domain straight into a
+``reset_sync``, with no gate in front, like every other domain reset, and has
+no bound.
+
+Bandwidth
+^^^^^^^^^
+
+The SDRAM peak is 500 MB/s. A transfer occupies 265 or 266 cycles for 256
+words and refresh takes 9 cycles in 1,500, so the controller reaches about
+95 % of the peak, 478 MB/s, with a full command queue. The testbench measured
+463 MB/s (92.6 %) for one write to three reads with the commands issued by a
+scheduler stand-in.
+
+=================================  =====  =================
+Traffic                            MB/s   Share of 463 MB/s
+=================================  =====  =================
+written (64,000 entries/s × 1 KB)  65.5   14 %
+read (3 entries per occasion)      196.6  43 %
+total                              262.1  57 %
+budget (70 % of 500 MB/s)          350.0  76 %
+=================================  =====  =================
+
+The history traffic and the 70 % budget are those of Receiver architecture,
+"Budgets". Its worst-case load of 128 KB per slot takes 283 µs at the
+measured rate, against the 370 µs allowed at the budget.
+
+Ports
+^^^^^
+
+==============================  ======  ====  ===========================================
+Port                            Dir     Bits  Function
+==============================  ======  ====  ===========================================
+``track_clk``, ``track_rst``    in      1     track domain
+``track_gen``                   in      4     history generation in track
+``hist_cmd_valid/ready``        in/out  1     command stream
+``hist_cmd``                    in      24    doc/formats.rst layout
+``hist_wdata_valid/ready``      in/out  1     write-data stream
+``hist_wdata``                  in      32
+``hist_rdata_valid/ready``      out/in  1     read-data stream
+``hist_rdata``                  out     32
+``hist_rdata_header``           out     1     marks the header word
+``sdram_ready_track``           out     1     ``sdram_ready`` synchronized to track
+``track_hist_status``           out     16    track status, below
+``mem_clk``, ``mem_rst``        in      1     mem domain
+``mem_gen``                     in      4     history generation in mem
+``mem_clk_capture``             in      1     PLL B CLKOS2, read capture phase
+``sdram_cke`` … ``sdram_we_n``  out     1     registered commands
+``sdram_ba``                    out     2
+``sdram_addr``                  out     12
+``sdram_dqm``                   out     4     high until the mode register is set
+``sdram_dq_out``                out     32    write data
+``sdram_dq_oe``                 out     1     drive enable for the top-level tristate
+``sdram_dq_in``                 in      32    from the pins, sampled on the capture phase
+``sdram_ready``                 out     1     initialization done
+``mem_status``                  out     32    mem status, below
+==============================  ======  ====  ===========================================
+
+===========================  ======  ==================================================
+Status bits                  Domain  Meaning
+===========================  ======  ==================================================
+``mem_status[0]``            mem     SDRAM ready
+``mem_status[1]``            mem     link reset asserted
+``mem_status[2]``            mem     a refresh waited longer than one interval (sticky)
+``mem_status[11:4]``         mem     stale commands dropped, saturating
+``mem_status[15:12]``        mem     ``mem_gen``
+``mem_status[31:16]``        mem     transfers completed, wrapping
+``track_hist_status[7:0]``   track   stale read bursts dropped, saturating
+``track_hist_status[15:8]``  track   write bursts cut by a link reset, saturating
+===========================  ======  ==================================================
+
+Report MAC
+----------
+
+Records and queue
+^^^^^^^^^^^^^^^^^
+
+Track writes each record as eight words, ``report_last`` on the eighth. The
+queue is an asynchronous FIFO of 512 words, 64 records. At the first word of a
+record the track side decides whether the whole record fits. If it does not,
+all eight words are accepted and dropped, ``report_dropped`` counts the record
+and ``report_overflow`` pulses for one cycle. The newest record is therefore
+the one lost, and nothing already queued is disturbed. ``report_ready`` is low
+only during the link reset.
+
+A frame starts when 32 records are queued, or when the oldest record that is
+not already on the wire has waited ``flush_timeout`` µs, and
+``mem_cfg_loaded`` is high. It carries up to 32 records. The configuration is
+copied at the start of each frame, and ``mem_apply_ok`` is high only between
+frames. A record waits at most ``flush_timeout`` plus one frame (8.8 µs) before
+its own frame starts. Receiver architecture, "Budgets", gives frame assembly,
+timer and wire 120 µs of the report latency, so ``flush_timeout`` should not
+exceed 100.
+
+Frame layout
+^^^^^^^^^^^^
+
+A frame of n records is 62 + 32n bytes on the wire, preamble and FCS
+included. Offsets are from the first preamble byte, and every multi-byte field
+is sent most significant byte first except the FCS.
+
+======  =====  ==============================  ===========================================
+Offset  Bytes  Field                           Value
+======  =====  ==============================  ===========================================
+0       7      preamble                        ``0x55``
+7       1      start frame delimiter           ``0xD5``
+8       6      destination MAC                 ``mac_destination``
+14      6      source MAC                      ``mac_source``
+20      2      EtherType                       ``0x0800``
+22      1      IPv4 version and header length  ``0x45``
+23      1      DSCP and ECN                    ``0x00``
+24      2      IPv4 total length               36 + 32n
+26      2      identification                  frame sequence, low 16 bits
+28      2      flags and fragment offset       ``0x4000`` (DF)
+30      1      TTL                             64
+31      1      protocol                        17 (UDP)
+32      2      header checksum                 over bytes 22 to 41
+34      4      source address                  ``ip_source``
+38      4      destination address             ``ip_destination``
+42      2      UDP source port                 ``udp_source_port``
+44      2      UDP destination port            ``udp_destination_port``
+46      2      UDP length                      16 + 32n
+48      2      UDP checksum                    0 (not computed)
+50      1      payload format version          1
+51      1      record count                    n, 1 to 32
+52      2      reserved                        0
+54      4      frame sequence                  0 after a mem reset, +1 per frame
+58      32n    records                         8 words each, as in doc/formats.rst
+58+32n  4      FCS                             CRC-32 of bytes 8 to 57+32n, low byte first
+======  =====  ==============================  ===========================================
+
+The shortest frame (one record) is 86 bytes from destination to FCS, so no
+padding is ever needed, and the longest is 1,078 bytes. At least 12 idle
+bytes follow each frame, in practice 18, because the next frame's headers
+take six cycles to prepare. A frame whose start was aborted still uses its
+sequence number, so a gap in the sequence tells the host that frames were
+lost.
+
+``model/report.py`` builds the same bytes (``build_frames``) and parses them
+(``parse_frame``). ``python3 -m model.report tests/cases/mem`` writes the MAC
+test case, and ``--check`` compares the committed case with a fresh run.
+
+RGMII
+^^^^^
+
+The MAC drives one byte per ``mem_clk`` cycle on ``rgmii_txd_rise`` (bits
+3:0) and ``rgmii_txd_fall`` (bits 7:4). ``rgmii_ctl_rise`` is TX_EN and
+``rgmii_ctl_fall`` is TX_EN xor TX_ER. The top level puts these through
+ODDRX1F cells on ``mem_clk`` and sends ``rgmii_txc`` from PLL B CLKOS at 90°,
+which centres TXC in each half-cycle of data. All six outputs are registered.
+
+=======================  ======  ==========  ==========================================
+Port                     Dir     Bits        Function
+=======================  ======  ==========  ==========================================
+``report_valid/ready``   in/out  1           record word stream (track)
+``report_word``          in      32
+``report_last``          in      1           eighth word of a record
+``report_dropped``       out     16          records dropped on a full queue (track)
+``report_overflow``      out     1           one-cycle pulse per dropped record (track)
+``mem_cfg_loaded``       in      1           frames start only while high
+``mac_source`` …         in      48, 32, 16  mem configuration of doc/formats.rst
+``flush_timeout``        in      16          µs
+``mem_apply_ok``         out     1           between frames
+``frames_sent``          out     16          frames started, wrapping
+``rgmii_txd_rise/fall``  out     4           to the ODDRX1F cells
+``rgmii_ctl_rise/fall``  out     1
+=======================  ======  ==========  ==========================================
+
+MDIO master
+-----------
+
+``mdio_master`` sends a clause 22 frame of 32 preamble ones and 32 bits per
+command. MDC is ``mem_clk``/64 (1.95 MHz, 256 ns high and low). We change
+MDIO on the falling edge of MDC and sample it on the rising edge in the
+middle of each bit, so a PHY that drives up to 300 ns after the rising edge
+is read correctly. ``mdio_in`` passes a ``cdc_sync`` first. A read releases
+MDIO from the first turnaround bit. ``busy`` is high from the accepted command
+to the end of the frame, and ``done`` pulses once at the end, with ``rdata``
+valid for a read. A read from an absent PHY returns ``0xFFFF`` through the
+board pull-up.
+
+Overload
+--------
+
+A full report queue drops the newest record as described above. With 64,000
+occasions a second and a link that carries about 3.6 million records a second,
+the queue fills only while transmit is held, for example during the reload
+after a mem reset.
+
+The history store never drops a fresh command. When the SDRAM falls behind,
+the command FIFO fills and ``hist_cmd_ready`` goes low, and when track stops
+reading, the read-data FIFO fills and the next READ waits in mem. Deciding
+that history is late, and setting flag bit 5 of the report, is the
+scheduler's job.
+
+Resets
+------
+
+A **mem reset** alone:
+
+* empties the three history FIFOs and the record queue from both sides
+  through the link reset, so every queued command, write burst, read burst and
+  report record is lost,
+* cuts a frame on the wire (TX_EN simply drops, the FCS is missing and the
+  PHY or host discards it) and restarts the frame sequence at 0,
+* re-runs precharge, refresh and mode set without the 100 µs wait, about 30
+  cycles, then ``sdram_ready`` rises again,
+* aborts an MDIO command without ``done``, with MDC low and MDIO released.
+
+The history rings must be treated as invalid after a mem reset, because a
+write may have been cut and ``gen`` changes.
+
+A **track reset** alone asserts the same link reset. The SDRAM controller
+keeps running but ends its current burst at once, with PRECHARGE after tWR
+and tRAS, and drops everything queued. A frame on the wire whose records were
+still in the queue is ended with one TX_ER byte, so the PHY corrupts it, and
+the frame sequence continues.
+
+Verification
+------------
+
+``tests/unit/mem/run.sh`` builds into ``build/mem/unit`` and runs in about a
+minute. Every testbench prints ``PASS <name>`` or ``FAIL <name>: reason``, and
+the runner fails on a missing tool or file, a compile error, a time-out or a
+missing PASS line.
+
+======================  =========================================================
+Test                    Contents
+======================  =========================================================
+``lint_*``              Verilator ``-Wall`` on the three units
+``report_case``         committed MAC case equals a fresh ``model/report.py`` run
+``history_store_slow``  history store with the SDRAM model, slow pin delays
+``history_store_fast``  the same with fast pin delays
+``report_mac``          9 frames byte-exact against ``model/report.py``
+``mdio_master``         clause 22 frames against a PHY stand-in
+``planted_trcd``        a 2-cycle tRCD build must be stopped by the SDRAM model
+======================  =========================================================
+
+The history testbench issues commands before the SDRAM is ready, then random
+writes with two interleaved readers. It stops the reader until the command,
+write-data and read-data FIFOs are all full and checks that refresh goes on
+while the controller waits. It measures throughput, resets track in the
+middle of a read burst and a write burst and writes in the first cycle after
+that reset. It resets mem while a write burst is half pushed and then sends a
+whole write and a read with the old generation, and it finally drops a stale
+read burst on the track side. Every read word is compared with what was
+written.
+
+The MAC testbench sends 226 records in six phases: back-to-back frames and the
+flush timer, an overflow of 6 records while transmit is held, a mem reset in
+the middle of a frame and in the middle of a record, and a track reset in the
+middle of a record and of a frame, with a record offered in the first cycle
+after it. Every good frame is compared byte for byte with the model, and the
+cut and aborted frames are counted.
+
+The MDIO testbench writes and reads back a register, reads an absent PHY,
+checks MDC period, pulse widths and MDIO setup and hold, and resets the master
+in the middle of a command.
+
+The history testbench also asserts that no FIFO is ever written while full.
+In the run recorded here the throughput step moved 16,384 words in 141.5 µs
+(463 MB/s), the longest refresh gap was 13.89 µs, and the planted 2-cycle
+tRCD was stopped at 100.28 µs with ``read or write within tRCD of the
+activate``. The capture phase can be swept with ``+capture_delay=<ns>``. A
+sweep in 0.4 ns steps passed from 0.0 to 2.2 ns at the fast corner and failed
+from 2.6 ns, against 2.4 ns from the budget. At the slow corner it passed from
+0.0 to 3.0 ns. Negative offsets were not simulated.
+
+``tests/sim/sdram_model.v`` checks every figure in the timing table, tIS and
+tIH on all inputs, the power-up sequence, reads and writes of closed banks,
+write data that are unknown or collide with read data, and the refresh
+interval, and stops the simulation on the first violation.
+``tests/sim/rgmii_monitor.v`` checks preamble, SFD, FCS, IPv4 header and
+checksum, UDP header, lengths, addresses and the payload header, and prints
+every record as a line of words.
+
+Not covered here: the top-level ODDR and tristate cells, the real PLL phases,
+and any timing of the SDRAM or PHY beyond the assumed figures. The gate-level
+netlist was not simulated.
+
+Implementation
+--------------
+
+Each unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
+routed out of context on the LFE5U-85F, speed grade 8, with the mem clocks
+constrained to 167 MHz and track to 123 MHz, on seeds 1 to 4.
+
+=============  =====  =====  ===  ====  ===================  ===============
+Unit           LUT4   FF     EBR  MULT  mem Fmax, MHz        track Fmax, MHz
+=============  =====  =====  ===  ====  ===================  ===============
+history_store  679    576    2    0     142.3 to 147.5       140.3 to 150.1
+report_mac     1,183  1,093  1    0     152.6 to 158.8       152.8 to 185.7
+mdio_master    108    115    0    0     229.0 (seed 1 only)
+=============  =====  =====  ===  ====  ===================  ===============
+
+The command FIFO of the history store takes 14 LUT RAM blocks in addition.
+Track meets 123 MHz on every seed. At mem neither unit reaches 167 MHz on any
+seed, although both stay above the 125 MHz clock itself.
+
+In both units every worst mem path lies inside the FIFO primitive, in its own
+empty decode: the synchronized Gray pointer is decoded, subtracted from the
+read pointer and compared with zero before it enables the pointer registers
+and the EBR, in 9 to 14 logic levels and 6.3 to 7.0 ns. Our own fill checks
+are registered and decode from the top bits only, so they are off that path.
+A trial build in which the FIFO registers its decoded pointer reached 178.6 to
+187.6 MHz at mem for both units, with track at 165 MHz or more. The primitive
+itself is unchanged here. The crossing check (``scripts/check_crossings.py``)
+passes on the routed reports of both units.
