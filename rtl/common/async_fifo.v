@@ -1,7 +1,7 @@
 // dual-clock FIFO with Gray-coded pointers
 // Read data appears one rd_clk cycle after rd_en, marked by rd_valid. The
-// fill counts on each side lag the other side by the synchronizer, about
-// three cycles, and never over-report room or data. Each side clears its own
+// fill counts on each side lag the other side by the synchronizer and the
+// decode register, about four cycles, and never over-report room or data. Each side clears its own
 // pointer on its reset, so both resets must be held together to empty it.
 module async_fifo #(
     parameter WIDTH      = 32,
@@ -39,19 +39,25 @@ module async_fifo #(
     reg  [ADDR_WIDTH:0] wr_bin;
     reg  [ADDR_WIDTH:0] wr_gray;
     wire [ADDR_WIDTH:0] rd_gray_sync;
-    wire [ADDR_WIDTH:0] rd_bin_at_wr = gray2bin(rd_gray_sync);
+    reg  [ADDR_WIDTH:0] rd_bin_at_wr;
     wire                wr_accept    = wr_en && !wr_full;
 
     assign wr_count = wr_bin - rd_bin_at_wr;
     assign wr_full  = wr_count[ADDR_WIDTH];
 
+    // the decoded pointer is registered to keep the Gray decode off the
+    // full path; it only makes the FIFO look fuller for one more cycle
     always @(posedge wr_clk) begin
         if (wr_rst) begin
-            wr_bin  <= {(ADDR_WIDTH+1){1'b0}};
-            wr_gray <= {(ADDR_WIDTH+1){1'b0}};
-        end else if (wr_accept) begin
-            wr_bin  <= wr_bin + 1'b1;
-            wr_gray <= bin2gray(wr_bin + 1'b1);
+            wr_bin       <= {(ADDR_WIDTH+1){1'b0}};
+            wr_gray      <= {(ADDR_WIDTH+1){1'b0}};
+            rd_bin_at_wr <= {(ADDR_WIDTH+1){1'b0}};
+        end else begin
+            rd_bin_at_wr <= gray2bin(rd_gray_sync);
+            if (wr_accept) begin
+                wr_bin  <= wr_bin + 1'b1;
+                wr_gray <= bin2gray(wr_bin + 1'b1);
+            end
         end
     end
 
@@ -59,7 +65,7 @@ module async_fifo #(
     reg  [ADDR_WIDTH:0] rd_bin;
     reg  [ADDR_WIDTH:0] rd_gray;
     wire [ADDR_WIDTH:0] wr_gray_sync;
-    wire [ADDR_WIDTH:0] wr_bin_at_rd = gray2bin(wr_gray_sync);
+    reg  [ADDR_WIDTH:0] wr_bin_at_rd;
     wire                rd_accept    = rd_en && !rd_empty;
 
     assign rd_count = wr_bin_at_rd - rd_bin;
@@ -67,11 +73,13 @@ module async_fifo #(
 
     always @(posedge rd_clk) begin
         if (rd_rst) begin
-            rd_bin   <= {(ADDR_WIDTH+1){1'b0}};
-            rd_gray  <= {(ADDR_WIDTH+1){1'b0}};
-            rd_valid <= 1'b0;
+            rd_bin       <= {(ADDR_WIDTH+1){1'b0}};
+            rd_gray      <= {(ADDR_WIDTH+1){1'b0}};
+            rd_valid     <= 1'b0;
+            wr_bin_at_rd <= {(ADDR_WIDTH+1){1'b0}};
         end else begin
-            rd_valid <= rd_accept;
+            wr_bin_at_rd <= gray2bin(wr_gray_sync);
+            rd_valid     <= rd_accept;
             if (rd_accept) begin
                 rd_bin  <= rd_bin + 1'b1;
                 rd_gray <= bin2gray(rd_bin + 1'b1);
