@@ -198,10 +198,10 @@ root ``q`` sends, on subcarrier ``k``:
 
 * ``k_n = k0(c) + 4n`` for ``n = 0..152``, with ``k0(c) = −306 + ((c − 2) mod 4)``,
   so comb 2 starts at −306, comb 3 at −305, comb 0 at −304 and comb 1 at −303
-* ``X(k_n) = z_q[n mod 151] · exp(−jπ·h·k_n/2)``
+* ``X(k_n) = z_q[n mod 151] · exp(−jπ·h·k_n/4)``
 * ``z_q[m] = exp(−jπ·q·m·(m+1)/151)`` for ``m = 0..150``
 
-Subcarrier k sits in FFT bin ``k mod 1024``. The factor ``exp(−jπ·h·k/2)`` is a
+Subcarrier k sits in FFT bin ``k mod 1024``. The factor ``exp(−jπ·h·k/4)`` is a
 cyclic delay of 128 samples, so the second UE of a comb appears 128 taps after
 the first in the comb transform. The root comes from the root table, one entry
 per sounding symbol and comb (16 entries, 1 to 150).
