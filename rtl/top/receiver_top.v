@@ -782,6 +782,24 @@ module receiver_top #(
     wire [31:0] sdram_dq_out;
     wire        sdram_dq_oe;
 
+    // the aligners' ready reaches the read-data FIFO enable only through this
+    // register slice, which keeps it off the EBR clock-enable path
+    wire        store_rdata_valid;
+    wire        store_rdata_ready;
+    wire [31:0] store_rdata;
+    wire        store_rdata_header;
+
+    skid_buffer #(.WIDTH(33)) read_data_slice (
+        .clk      (track_clk),
+        .rst      (track_rst),
+        .in_valid (store_rdata_valid),
+        .in_ready (store_rdata_ready),
+        .in_data  ({store_rdata_header, store_rdata}),
+        .out_valid(hist_rdata_valid),
+        .out_ready(hist_rdata_ready),
+        .out_data ({hist_rdata_header, hist_rdata})
+    );
+
     history_store history_store (
         .track_clk        (track_clk),
         .track_rst        (track_rst),
@@ -792,10 +810,10 @@ module receiver_top #(
         .hist_wdata_valid (hist_wdata_valid),
         .hist_wdata_ready (hist_wdata_ready),
         .hist_wdata       (hist_wdata),
-        .hist_rdata_valid (hist_rdata_valid),
-        .hist_rdata_ready (hist_rdata_ready),
-        .hist_rdata       (hist_rdata),
-        .hist_rdata_header(hist_rdata_header),
+        .hist_rdata_valid (store_rdata_valid),
+        .hist_rdata_ready (store_rdata_ready),
+        .hist_rdata       (store_rdata),
+        .hist_rdata_header(store_rdata_header),
         .sdram_ready_track(sdram_ready_track),
         .track_hist_status(track_hist_status),
         .mem_clk          (mem_clk),
