@@ -9,7 +9,7 @@ files=$(scripts/rtl_files.sh | tr '\n' ' ')
 
 start=$(date +%s)
 if yosys -l "$out/yosys.log" -q -p "read_verilog $files; synth_ecp5 -nowidelut -top receiver_top -json $out/receiver_top.json; tee -o $out/stat.txt stat" > /dev/null 2>&1; then
-    luts=$(grep -m1 "LUT4" "$out/stat.txt" | awk '{print $NF}')
+    luts=$(awk '$2 == "LUT4" {print $1; exit}' "$out/stat.txt")
     echo "PASS synth: receiver_top, $luts LUT4, $(( $(date +%s) - start )) s"
 else
     echo "FAIL synth: yosys failed, see $out/yosys.log ($(grep -m1 -i error "$out/yosys.log"))"
