@@ -1,0 +1,1 @@
+"""Signal, floating-point and bit-exact models of the positioning receiver."""

@@ -1,0 +1,297 @@
+"""Top-level test cases: descriptions in tests/cases/top/ and their expansion into stimulus."""
+
+import argparse
+import json
+import os
+import sys
+
+import numpy as np
+
+from model import channel, sounding, transceiver
+
+CASE_FOLDER = os.path.normpath(os.path.join(os.path.dirname(__file__), "..", "tests", "cases", "top"))
+HEADER = "# Written by python3 -m model.gen_cases"
+FRAME = sounding.FRAME_SAMPLES
+SLOT = sounding.SLOT_SAMPLES
+LEAD = 400
+TAIL_SLOTS = 2
+MEM_CONFIG = {
+    "mac_destination": 0x020000000001,
+    "mac_source": 0x020000000002,
+    "ip_source": 0xC0A80002,
+    "ip_destination": 0xC0A80001,
+    "udp_source_port": 50000,
+    "udp_destination_port": 50001,
+    "flush_timeout": 100,
+}
+
+
+def _chains(rng, level_dbfs):
+    """Random chain errors, rounded for the description."""
+    scale = transceiver.FULL_SCALE * 10 ** (level_dbfs / 20)
+    chains = transceiver.random_chains(rng, scale)
+    values = chains.to_dict()
+    for key in ("gain", "timing"):
+        values[key] = [round(v, 6) for v in values[key]]
+    values["scale"] = round(values["scale"], 6)
+    return values
+
+
+def _ue(rng, ue, doppler, moving=True):
+    """One UE entry with a random delay and antenna phases."""
+    delay = round(float(rng.uniform(4.0, 40.0)), 4)
+    return {"ue": ue, "delay": delay, "doppler": doppler, "moving": moving,
+            "phases": [round(float(v), 6) for v in rng.uniform(0, 2 * np.pi, 8)]}
+
+
+def _case(name, description, seed, level_dbfs, snr_db, first_frame, slots, schedule, ues, **extra):
+    """A description that starts LEAD samples before frame first_frame and runs slots slots."""
+    rng = np.random.default_rng(seed + 1)
+    first_sample = first_frame * FRAME - LEAD
+    case = {
+        "name": name,
+        "description": description,
+        "seed": seed,
+        "first_sample": first_sample,
+        "samples": LEAD + slots * SLOT + TAIL_SLOTS * SLOT,
+        "first_cut_slot": first_frame * sounding.SLOTS_PER_FRAME,
+        "sf_phase": first_frame % 3,
+        "snr_db": snr_db,
+        "ue_level_dbfs": level_dbfs,
+        "schedule": schedule,
+        "roots": list(sounding.DEFAULT_ROOTS),
+        "chains": _chains(rng, level_dbfs),
+        "ues": ues,
+        "dropped": [],
+        "restarts": [],
+    }
+    case.update(extra)
+    return case
+
+
+def default_cases():
+    """The committed case descriptions."""
+    cases = []
+
+    rng = np.random.default_rng(101)
+    ues = [_ue(rng, ue, doppler) for ue, doppler in ((0, 300.0), (9, -300.0), (34, 150.0), (75, -220.0))]
+    cases.append(_case(
+        "moving_ues", "four moving single-path UEs at up to 300 Hz on the 96-UE schedule, 0 dB SNR",
+        101, -24.0, 0.0, 1, 20, "96", ues))
+
+    rng = np.random.default_rng(102)
+    ues = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1))) for ue in range(96)]
+    cases.append(_case(
+        "full_96", "all 96 UEs of the default schedule over one radio frame, 10 dB SNR",
+        102, -30.0, 10.0, 1, 20, "96", ues))
+
+    # eight UEs, each on two symbols of slots 0 and 1, four UEs per symbol.
+    # A UE keeps its comb and shift, because both set the phase of its taps.
+    rng = np.random.default_rng(103)
+    cells = []
+    for slot in (0, 1):
+        for ue in range(8):
+            for symbol in ((10, 12) if ue < 4 else (11, 13)):
+                cells.append([slot, symbol, (ue // 2) % 4, ue % 2, ue])
+    ues = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1))) for ue in range(8)]
+    cases.append(_case(
+        "short_schedule", "eight UEs with their four occasions in two slots, four UEs per symbol",
+        103, -26.0, 10.0, 0, 2, {"cells": cells}, ues))
+
+    rng = np.random.default_rng(104)
+    ues = [_ue(rng, ue, 0.0, moving=False) for ue in (2, 3, 40, 41)]
+    dropped = [[21, 2], [24, 2], [22, 40], [31, 40], [34, 40], [27, 3]]
+    cases.append(_case(
+        "dropped_occasions", "stationary UEs with dropped occasions, which must leave no lasting error",
+        104, -24.0, 10.0, 1, 20, "96", ues, dropped=dropped))
+
+    rng = np.random.default_rng(105)
+    ues = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1))) for ue in (4, 12, 37, 45, 70, 78)]
+    case = _case(
+        "lost_port", "port 1 stops for 40 cycles in symbol 3 of slot 16 and rejoins at the next frame pulse",
+        105, -24.0, 10.0, 1, 27, "96", ues)
+    case["chains"]["stops"][1] = [[FRAME + 16 * SLOT + sounding.window_start(3) + 200, 40]]
+    cases.append(case)
+
+    # dsp restarts that resume on each of the three superframe phases
+    rng = np.random.default_rng(107)
+    ues = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1))) for ue in (6, 38, 70)]
+    cases.append(_case(
+        "dsp_restarts", "three timeline restarts that resume on frames of phase 2, 0 and 1",
+        107, -24.0, 10.0, 1, 68, "96", ues, restarts=[[30, 2], [50, 3], [70, 4]]))
+
+    rng = np.random.default_rng(106)
+    ues = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1))) for ue in (1, 33, 66)]
+    case = _case(
+        "port_offset", "port 3 runs 200 ppm slow and must be lost on every sounding symbol",
+        106, -24.0, 10.0, 1, 6, "96", ues)
+    case["chains"]["drift"][3] = 200e-6
+    cases.append(case)
+    return cases
+
+
+def write_case(case, folder):
+    """Write one description with its header line."""
+    path = os.path.join(folder, case["name"] + ".case")
+    with open(path, "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.write(json.dumps(case, indent=1) + "\n")
+    return path
+
+
+def load_case(path):
+    """Read a description, checking its header line."""
+    with open(path) as handle:
+        first = handle.readline().rstrip("\n")
+        if first != HEADER:
+            raise ValueError(f"{path}: first line is not the generator header")
+        return json.loads(handle.read())
+
+
+def schedule_table(case):
+    """1,920-entry schedule of a case, holding only the UEs that the case lists."""
+    schedule = case["schedule"]
+    present = {entry["ue"] for entry in case["ues"]}
+    if schedule in ("96", "104"):
+        table = sounding.schedule_96() if schedule == "96" else sounding.schedule_104()
+        return [entry if entry in present else None for entry in table]
+    table = [None] * sounding.CELLS
+    for slot, symbol, comb, shift, ue in schedule["cells"]:
+        cell = sounding.cell_index(slot, symbol, comb, shift)
+        if table[cell] is not None:
+            raise ValueError(f"cell {cell} is given twice")
+        table[cell] = ue
+    return table
+
+
+def case_ues(case):
+    """channel.UE objects and window starts of a case."""
+    variance = channel.noise_power(case["snr_db"], 1.0)
+    ues = {}
+    starts = {}
+    for entry in case["ues"]:
+        if entry["moving"]:
+            ue = channel.moving_ue(entry["ue"], entry["delay"], entry["doppler"], entry["phases"])
+        else:
+            ue = channel.UE(entry["ue"], entry["delay"], 0.0, entry["doppler"], entry["phases"])
+        ues[entry["ue"]] = ue
+        starts[entry["ue"]] = (int(round(entry["delay"] + 2.0)) - 8) % 256
+    return ues, starts, variance
+
+
+def stimulus(case):
+    """12-bit samples (8, N) of a case; also returns the chains and UE data."""
+    chains = transceiver.Chains.from_dict(case["chains"])
+    ues, starts, variance = case_ues(case)
+    table = schedule_table(case)
+    first, count = case["first_sample"], case["samples"]
+    first_slot = first // SLOT
+    slots = (first + count) // SLOT - first_slot + 1
+    occasions = channel.schedule_occasions(table, case["roots"], first_slot, slots, present=set(ues))
+    rng = np.random.default_rng(case["seed"])
+    signal = channel.render(occasions, ues, first, count, timing=chains.timing, drift=chains.chain_drift(),
+                            noise_variance=variance, rng=rng)
+    i_part, q_part = transceiver.quantize(signal, chains)
+    return i_part, q_part, chains, table, starts
+
+
+def expected_reports(case, i_part, q_part, chains, table, starts, arithmetic="fixed", dropped=None):
+    """Receiver, descriptors and reports of the bit-exact (or float) chain for a case."""
+    from model import chain
+    from model.float_chain import FloatChain
+    cal = transceiver.ideal_calibration(chains)
+    ues = 104 if case["schedule"] == "104" else 96
+    if arithmetic == "fixed":
+        receiver = chain.BitExactChain(cal, case["roots"], ues=ues)
+    else:
+        receiver = FloatChain(chains, case["roots"], ues=ues)
+    first = case["first_sample"]
+    streams = []
+    for port in range(transceiver.PORTS):
+        streams.append(chain.port_stream(i_part, q_part, port, first, chains.skew[port],
+                                         chains.drift[port], chains.stops[port]))
+    window_starts = {ue: starts.get(ue, 0) for ue in range(128)}
+    dropped = {tuple(entry) for entry in (case["dropped"] if dropped is None else dropped)}
+    return receiver, chain.run_stream(receiver, streams, cal["port_offset"], first, case["samples"], table,
+                                      window_starts, case["first_cut_slot"], dropped,
+                                      [tuple(entry) for entry in case["restarts"]])
+
+
+def expand(case, folder, with_expected=True, dropped=None):
+    """Write a case's port words, registers and expected reports into folder."""
+    from model import track
+    os.makedirs(folder, exist_ok=True)
+    i_part, q_part, chains, table, starts = stimulus(case)
+    first = case["first_sample"]
+
+    # port words, one hex word per line, and the clock stops as word indices
+    for port in range(transceiver.PORTS):
+        words = transceiver.port_words(i_part, q_part, port, first, chains.skew[port], chains.stops[port])
+        np.savetxt(os.path.join(folder, f"port{port}.hex"), words, fmt="%04x")
+        with open(os.path.join(folder, f"port{port}.stops"), "w") as handle:
+            removed = 0
+            for sample, cycles in chains.stops[port]:
+                handle.write(f"{4 * (sample - first) - removed} {cycles}\n")
+                removed += cycles
+
+    # registers
+    cal = transceiver.ideal_calibration(chains)
+    registers = {"calibration": cal, "schedule": sounding.table_words(table), "roots": case["roots"],
+                 "window_start": [starts.get(ue, 0) for ue in range(128)], "sf_phase": case["sf_phase"],
+                 "first_cut_slot": case["first_cut_slot"], "drift": chains.drift,
+                 "dropped": case["dropped"] if dropped is None else dropped,
+                 "restarts": case["restarts"], "mem": MEM_CONFIG}
+    with open(os.path.join(folder, "registers.json"), "w") as handle:
+        json.dump(registers, handle, indent=1)
+
+    if not with_expected:
+        return
+    receiver, (descriptors, reports) = expected_reports(case, i_part, q_part, chains, table, starts,
+                                                        dropped=dropped)
+    with open(os.path.join(folder, "expected.txt"), "w") as handle:
+        for report in reports:
+            handle.write(" ".join(f"{word:08x}" for word in track.report_words(report)) + "\n")
+    with open(os.path.join(folder, "descriptors.json"), "w") as handle:
+        json.dump(descriptors, handle)
+
+    # frames of 32 records; the RTL may cut frames earlier on its flush timer
+    receiver.report_config = MEM_CONFIG
+    with open(os.path.join(folder, "frames.hex"), "w") as handle:
+        for frame in receiver.frames(reports):
+            handle.write(frame.hex() + "\n")
+    return reports
+
+
+def main(argv=None):
+    """Write the descriptions or expand one case."""
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--write", action="store_true", help="rewrite the descriptions in tests/cases/top")
+    parser.add_argument("--expand", metavar="CASE", help="expand a description into stimulus")
+    parser.add_argument("--out", default=os.path.join("build", "model", "cases"), help="expansion folder")
+    parser.add_argument("--no-expected", action="store_true", help="write stimulus only")
+    parser.add_argument("--dropped", metavar="FILE",
+                        help="occasions the RTL dropped, 'absolute_slot ue' per line, instead of the case's list")
+    args = parser.parse_args(argv)
+
+    if args.write:
+        os.makedirs(CASE_FOLDER, exist_ok=True)
+        for case in default_cases():
+            print(write_case(case, CASE_FOLDER))
+    if args.expand:
+        case = load_case(args.expand)
+        folder = os.path.join(args.out, case["name"])
+        dropped = None
+        if args.dropped:
+            with open(args.dropped) as handle:
+                dropped = [[int(field) for field in line.split()] for line in handle if line.strip()]
+            if any(len(entry) != 2 for entry in dropped):
+                parser.error(f"{args.dropped}: every line must hold a slot and a UE")
+        reports = expand(case, folder, not args.no_expected, dropped)
+        print(f"{folder}: {case['samples']} samples" + ("" if reports is None else f", {len(reports)} reports"))
+    if not args.write and not args.expand:
+        parser.error("nothing to do")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,98 @@
+# Accuracy run
+
+Run on 2026-12-20 with
+
+    python3 -m model.accuracy --runs
+
+on one core, in 145 s. It ran the floating-point chain and the bit-exact chain
+(front, FFT, comb, aligner and tracker models in fixed mode) on the same
+12-bit samples, at the four SNR points of doc/spec/model.rst, for the 96-UE
+and the 104-UE schedules, eight UE runs of 120 occasions each per point. The
+first 8 occasions of each run are left out, so every row holds 896 delay
+errors per chain. The model files were those in the working tree at the time
+of the run, unchanged from its start to its end (first 12 hex digits of their
+SHA-256). Three earlier runs the same day, on earlier versions of some of
+these files, gave exactly the same table.
+
+| File | SHA-256 |
+|---|---|
+| model/accuracy.py | 84008c926880 |
+| model/align.py | 539a3fc6a377 |
+| model/chain.py | c7c46e0d943b |
+| model/channel.py | 59922d7e0af2 |
+| model/comb.py | 79a21c52078d |
+| model/fft.py | 1ecb02575044 |
+| model/float_chain.py | 83ae24f4be99 |
+| model/front.py | 4247f1a7f525 |
+| model/sounding.py | 42a76ccf245b |
+| model/track.py | 1e7edfd90d04 |
+| model/transceiver.py | 5497f766852b |
+
+## Result
+
+The run passed: the bit-exact RMS delay error is at most 1.05 times the
+floating-point RMS at every point.
+
+| Schedule | SNR | Float RMS (taps) | Fixed RMS (taps) | Ratio | Fixed − float RMS (taps) | Doppler RMS, float / fixed (Hz) |
+|---|---|---|---|---|---|---|
+| 96-UE | −20 dB | 0.0355 | 0.0354 | 0.999 | 0.0020 | 1.8 / 1.8 |
+| 96-UE | −10 dB | 0.0347 | 0.0359 | 1.035 | 0.0098 | 0.7 / 0.7 |
+| 96-UE | 0 dB | 0.0331 | 0.0311 | 0.939 | 0.0055 | 0.6 / 0.6 |
+| 96-UE | +10 dB | 0.0315 | 0.0330 | 1.049 | 0.0049 | 0.5 / 0.5 |
+| 104-UE | −20 dB | 0.0396 | 0.0393 | 0.992 | 0.0020 | 250.2 / 250.2 |
+| 104-UE | −10 dB | 0.0358 | 0.0356 | 0.995 | 0.0038 | 250.3 / 250.3 |
+| 104-UE | 0 dB | 0.0388 | 0.0384 | 0.991 | 0.0032 | 250.5 / 250.5 |
+| 104-UE | +10 dB | 0.0392 | 0.0386 | 0.983 | 0.0034 | 250.5 / 250.5 |
+
+Last lines of the run:
+
+    elapsed 145 s
+    Doppler: 16 chain runs with a mean error above 50 Hz
+    accuracy: PASS
+
+## Observations
+
+The float RMS hardly falls with SNR. Most of it is the estimator's own bias,
+which depends on where the path sits between taps and is the same in both
+chains (the per-run mean error at +10 dB is within a few thousandths of a tap
+of that run's RMS). The ratio therefore moves little until the fixed-point
+error nears 0.03 taps. A copy of the bit-exact chain that truncated every
+window tap to a multiple of 512 LSB still passed (ratios 0.91 to 1.11, 30
+occasions per run on the 96-UE schedule), so the ratio alone would not catch a
+coarse loss of precision in the windows. The difference column is the better
+measure of what the fixed-point arithmetic costs.
+
+Single runs differ more than the totals. At −10 dB on the 96-UE schedule the
++75 Hz run has 0.0084 taps float against 0.0192 fixed, and at +10 dB the
+−150 Hz run has 0.0261 against 0.0350. We traced the −150 Hz run. Its path
+moves 1.3 samples/s. The float tracker's Doppler wanders about ±1 Hz around
+−150 Hz and crosses the 1.5 Hz move threshold (track_move_doppler 24) every
+6 to 12 occasions, so it rebuilds often with a fresh applied delay. The fixed
+tracker's Doppler stays inside the threshold, it slides for about 50
+occasions at a time, and its reported delay falls up to 0.03 taps behind the
+moving path. The divergence therefore comes from the move decisions, which
+both trackers take from noisy estimates, and not from rounding in the windows.
+The lag stays below the 1/16-tap delay move threshold (track_move_delay 16),
+so the delay rule alone never forces a rebuild there.
+
+All 16 Doppler failures are the −300 Hz and −225 Hz runs of UE 81 on the
+104-UE schedule, in both chains. UE 81 meets 5-slot and 4-slot gaps before
+its first 3-slot gap, the tracker takes its Doppler from the first pair, and
+−300 Hz over 2.5 ms aliases to +200 Hz. The delay is still tracked. The
+tracking model should acquire Doppler only from a 3-slot pair. Until it does,
+the ±300 Hz case on the slower 104-UE UEs is not met, even though the run
+passes on its delay criterion.
+
+## Planted error
+
+A copy of the bit-exact chain that cut every window one tap late was run the
+same way on the 96-UE schedule with 30 occasions per run. It failed at all
+four points (ratios 20.6 to 39.6, fixed mean error −0.99 taps) and exited
+with status 1.
+
+## Not run
+
+The accuracy run starts from the 12-bit samples and does not go through the
+port words. The port stage is checked separately by the model self-tests
+(tests/unit/model/run.sh). Chain calibration is ideal, so the tone estimator
+is not part of this run.
