@@ -88,15 +88,15 @@ module fft_rotator #(
         round_im <= sum_im[36:16] + {20'd0, sum_im[15]};
     end
 
-    function signed [OUT_WIDTH-1:0] clamp;
+    function signed [OUT_WIDTH-1:0] saturate_product;
         input signed [20:0] value;
         begin
             if (value > $signed((21'sd1 <<< (OUT_WIDTH - 1)) - 21'sd1))
-                clamp = {1'b0, {(OUT_WIDTH - 1){1'b1}}};
+                saturate_product = {1'b0, {(OUT_WIDTH - 1){1'b1}}};
             else if (value < -$signed(21'sd1 <<< (OUT_WIDTH - 1)))
-                clamp = {1'b1, {(OUT_WIDTH - 1){1'b0}}};
+                saturate_product = {1'b1, {(OUT_WIDTH - 1){1'b0}}};
             else
-                clamp = value[OUT_WIDTH-1:0];
+                saturate_product = value[OUT_WIDTH-1:0];
         end
     endfunction
 
@@ -117,7 +117,7 @@ module fft_rotator #(
     end
 
     always @(posedge clk) begin
-        out_re <= clamp(round_re);
-        out_im <= clamp(round_im);
+        out_re <= saturate_product(round_re);
+        out_im <= saturate_product(round_im);
     end
 endmodule
