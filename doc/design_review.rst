@@ -68,8 +68,10 @@ Serious
    * - R7
      - At 104 UEs a steady 2 ms gap aliases +300 Hz onto −200 Hz.
      - Slower UEs get mixed gaps with at least one 3-slot gap per superframe,
-       and acquisition takes its Doppler from such a pair.
-     - Not yet: the 104-UE accuracy run.
+       and acquisition takes its Doppler only from a pair at most 49,368
+       samples apart (three slots and three symbols).
+     - Tracking unit test ``acquire_104`` (UE 81 at −300 Hz meets 5- and
+       4-slot gaps first) and the 104-UE accuracy run (0 aliased runs, was 16).
    * - S1
      - A port clock that misses exactly four cycles loses one whole group, so
        no marker is missing and the fill is four words low. The port ran one
@@ -180,9 +182,11 @@ Minor
      - Aligner unit test ``add_subtract`` and the accumulator pipeline model.
    * - D5
      - The report-overflow event was produced in track and taken by ctrl as a
-       mem pulse.
-     - Carried to mem by a pulse synchronizer in the top level.
-     - Not yet.
+       mem pulse, and the history-late event was not connected.
+     - Report overflow is carried to mem by a pulse synchronizer in the top
+       level, and the scheduler drives ``history_late`` to ctrl.
+     - Tracking unit test (``history_late`` pulse count). Not yet at the top
+       level.
    * - D6
      - After configuration the reset synchronizers started released, so a
        domain could run from power-up without a reset if the board reset was

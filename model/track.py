@@ -12,6 +12,10 @@ SAMPLES_PER_SYMBOL = 1096
 PHASE_SCALE = 572662
 DOPPLER_SCALE = 7500 * 256
 
+# Longest pair gap that may acquire the Doppler: three slots plus three symbols
+# (1.607 ms), so the pair resolves at least ±311 Hz.
+ACQUISITION_GAP = 3 * SAMPLES_PER_SLOT + 3 * SAMPLES_PER_SYMBOL
+
 DEFAULT_PARAMS = {
     "track_delay_gain": 16384,
     "track_doppler_gain": 16384,
@@ -223,6 +227,15 @@ class Tracker:
         state.valid |= bit
         window_mask = sum(1 << ((k - j) % 8) for j in (1, 2, 3))
         outgoing = 1 << ((k - 4) % 8)
+
+        # Until the Doppler is acquired the sum holds at most the new occasion
+        # and the one before, and that one only if the pair resolves ±300 Hz.
+        if not state.doppler_acquired:
+            previous = 1 << ((k - 1) % 8)
+            near = ((state.valid & previous) != 0
+                    and 0 < time_difference(time, state.entries[(k - 1) % 8]["time"]) <= ACQUISITION_GAP)
+            window_mask = previous if near else 0
+            outgoing = 0
         slide = (not state.moved and state.members != 0
                  and descriptor["window_start"] == state.window_start
                  and state.members & ~(window_mask | outgoing) & 0xFF == 0
@@ -249,7 +262,7 @@ class Tracker:
             state.members = 0
             for j in (3, 2, 1):
                 index = (k - j) % 8
-                if state.valid & (1 << index) and state.entries[index] is not None:
+                if state.valid & window_mask & (1 << index) and state.entries[index] is not None:
                     passes.append((0 if not passes else 1, index))
             passes.append((0 if not passes else 1, entry_index))
         for op, index in passes:

@@ -59,7 +59,8 @@ the current estimate rounded to Q8.8 and 1/16 Hz, the epoch becomes the new
 occasion's time, and the sum is loaded from the valid entries among k − 3 to
 k − 1, oldest first, followed by the new occasion. Before the delay is
 acquired the applied delay is ``(window_start + 8)·256``, so aligned tap t is
-raw tap t.
+raw tap t. Until the Doppler is acquired, both rules use the narrower window
+of the next section.
 
 The new occasion is always the last pass, so its aligned taps and the written
 sums stream out of the aligner together. Passes from history read their
@@ -93,6 +94,48 @@ or mem reset elsewhere) clears the state as well, and an occasion that was
 in flight at that moment completes with zeros in place of its missing
 history words and reports the history-late flag.
 
+Doppler acquisition
+-------------------
+
+The Doppler is acquired from the first pair of occasions that resolves
+±300 Hz. A pair T apart resolves ±1/(2T), so T must stay below 1/600 s. We
+set the limit at three slots plus three symbols, 49,368 samples (1.607 ms,
+±311 Hz). Every 3-slot gap passes whatever symbols the two occasions sit on,
+and every gap of 4 slots or more is refused.
+
+Until the Doppler is acquired, the only occasion that may join the new one in
+the sum is k − 1, and only when it is **near**: its entry is valid and
+``0 < Δ(t_k, t_k−1) ≤ 49368``. The slide and rebuild rules above then work
+with k − 1 as the whole window when it is near and with an empty window when
+it is not, and nothing drops out of the sum. So a slide happens only when the
+sum holds exactly k − 1 and k − 1 is near, and a rebuild loads k − 1 only when
+it is near. Any other occasion rebuilds from itself alone. The estimator
+therefore sees either a single occasion, which updates the delay as usual and
+leaves the Doppler alone, or a near pair, which acquires the Doppler in
+step 5. From then on the full window of k − 3 to k − 1 applies, and
+derotation with the actual time differences keeps 4- and 5-slot gaps
+coherent.
+
+Take UE 81 of the 104-UE schedule in ``model/sounding.py``. It is served in
+slots 0, 5, 9, 13 and so on up to 57, and then in slot 0 of the next
+superframe. Occasions 1 to 14 follow gaps of 5 and 4 slots, so each one
+rebuilds from itself, reports the delay of a single occasion and keeps the
+Doppler at zero. Occasion 15 comes 3 slots after occasion 14 and acquires.
+The earlier rule took the first pair, where −300 Hz over 2.5 ms looks like
++100 Hz, and the loop then settled on +200 Hz, the alias of −300 Hz over the
+4-slot gaps that follow.
+
+On the 96-UE schedule every gap is 3 slots, so the first pair is always near
+and derotation and delay tracking before acquisition are as before. The two
+rules differ only when an early occasion is missing. A UE whose occasion 1 is
+dropped used to acquire from occasions 0 and 2, 3 ms apart, and now waits for
+occasions 2 and 3.
+
+A UE whose Doppler is not acquired reports with the warm-up flag set, at most
+one occasion and a Doppler of zero. The report of the acquiring occasion is
+the first with two occasions, and its Doppler is the acquired one. A host
+should take no Doppler from a UE before that report.
+
 Estimator
 ---------
 
@@ -114,7 +157,7 @@ aligned taps ``N`` (16-bit) from its capture buffer.
    16-step CORDIC (``cordic_angle`` in ``model/track.py`` gives the exact
    steps). With m other occasions and ``D = Σ Δ(t_new, t_other)`` samples,
    the Doppler error is ``θ·1920000·m / D`` rounded toward zero, in 1/4096
-   Hz, and the step is skipped unless D is positive. The first pair sets
+   Hz, and the step is skipped unless D is positive. The near pair that acquires sets
    ``doppler = 256·applied_doppler + error``, later occasions add
    ``(doppler_gain·error + 2^15) >> 16``, modulo 2^24.
 6. The phase of antenna a is the CORDIC angle of ``S_a[p]``, referred to the
@@ -142,7 +185,8 @@ doc/formats.rst. The fields are filled as follows.
 Field              Value
 =================  ==============================================================
 ``ue``             UE number
-``flags``          warm-up (fewer than four members), rebuilt, antenna lost (a
+``flags``          warm-up (fewer than four members, always set before the
+                   Doppler is acquired), rebuilt, antenna lost (a
                    member has a lost antenna), dropped, moved (set on the report
                    whose estimate forces the next rebuild), history late
 ``occasions``      number of members in the sum
@@ -171,11 +215,11 @@ Register                 Default     Reason
                                      inside 48 bits and refreshes the epoch
 =======================  ==========  ============================================
 
-With 3-slot occasions the Doppler is unambiguous within ±333 Hz, so the first
-pair acquires a ±300 Hz path with a margin of 33 Hz. A noisy first pair
-near ±300 Hz can still land on the alias 666.7 Hz away. The delay is tracked
-normally in that case, because the alias gives the same phase at every
-3-slot occasion, but the reported Doppler is wrong by 1/T.
+A 3-slot pair is unambiguous within ±333 Hz, so it acquires a ±300 Hz path
+with a margin of 33 Hz. A noisy pair near ±300 Hz can still land on the alias
+666.7 Hz away. The delay is tracked normally in that case, because the alias
+gives the same phase at every 3-slot occasion, but the reported Doppler is
+wrong by 1/T.
 
 ``tests/unit/track/loop_check.py`` tracks one path over 60 occasions (first
 10 ignored) at 20.3 taps moving 0.004 taps per occasion, with per-tap and
@@ -215,7 +259,8 @@ the cycle counts are:
 ==============================  ==========  =========================================
 Step                            Cycles      Notes
 ==============================  ==========  =========================================
-state and entry read, decision  about 55    13 RAM reads, the time spread of the sum
+state and entry read, decision  about 60    13 RAM reads, the gap to k − 1, the
+                                            time spread of the sum
 per pass                        about 320   phase product, 256 words and the
                                             aligner latency
 raw window write                256         hidden behind the history passes
@@ -234,6 +279,11 @@ finish a slot's loop by 835 µs after the slot starts (windows ready from
 before the next slot's first window at 965 µs, and the window buffer holds a
 full slot. Only one aligner runs at a time.
 
+The gap check of Doppler acquisition came after these measurements and adds
+five cycles to every occasion. Runs without stalls of the
+slide, rebuild and dropped cases took 20, 50 and 80 cycles longer in all than
+before it, so the figures above move by well under 1 %.
+
 **Report latency.** An occasion waits behind at most 31 others of its slot
 (446 µs at 14.4 µs each) and its estimate takes up to 767 cycles (8.3 µs).
 With the 72 µs of the transforms and the 120 µs of frame assembly of the
@@ -248,13 +298,14 @@ speed 8) with a 123 MHz target, which leaves a third of margin over
 =============  =======================  ====  ====  =====  =====
 Unit           Fmax (MHz)               EBR   MULT  LUT    FF
 =============  =======================  ====  ====  =====  =====
-``scheduler``  130.0, 138.3, 139.9      4     0     2,535  1,491
-``estimator``  128.9, 133.5, 135.2      2     2     3,300  2,002
-total                                   6     2     5,835  3,493
+``scheduler``  138.5, 140.7, 138.9      4     0     2,588  1,494
+``estimator``  136.0, 134.8, 125.4      2     2     3,297  2,002
+total                                   6     2     5,885  3,496
 =============  =======================  ====  ====  =====  =====
 
 The block RAM and multiplier counts meet the budget of 6 EBR and 4
-multipliers. The LUT count is about 30 % over the budget of 4,500. The wide
+multipliers. The LUT count is about 31 % over the budget of 4,500. The gap
+check of Doppler acquisition costs the scheduler about 50 LUTs. The wide
 sequential arithmetic (a 50-bit phase product, a 55-bit divider and a 40-bit
 CORDIC input) and the many wide registers of the estimator take most of it.
 Each ``ram_simple`` instance also brings about 50 LUTs and 80 flip-flops of
@@ -288,6 +339,9 @@ Scheduler port                  Dir    Function
 ``retired_count_bank0/1``       out    descriptors retired per bank, Gray code
 ``track_status``                out    status word
 ``apply_ok``                    out    high between occasions, configuration may change
+``history_late``                out    one-cycle pulse as the last word of a record
+                                       flagged history late is taken, for the host
+                                       interrupt
 ==============================  =====  ==================================================
 
 The estimator takes the aligners' ``new_*`` and ``sum_*`` streams directly,
@@ -317,10 +371,11 @@ Verification
 ------------
 
 ``tests/unit/track/run.sh`` runs everything below in under a minute and
-prints ``PASS`` or ``FAIL`` per test.
+prints ``PASS`` or ``FAIL`` per test. It writes to ``build/track/unit``, or to
+the folder named in ``TRACK_UNIT_OUT``.
 
 * ``loop_check.py`` tracks a moving path in the model, as in the table above.
-* ``make_cases.py`` writes five cases (``tests/cases/track``) and checks in the
+* ``make_cases.py`` writes eight cases (``tests/cases/track``) and checks in the
   model that each one shows its condition. ``slide`` has two stationary UEs
   on both aligners. ``rebuild`` has UEs at 250 Hz and −180 Hz, one of them
   moving. ``dropped`` drops occasion 7 of a stationary UE and loses two
@@ -332,16 +387,26 @@ prints ``PASS`` or ``FAIL`` per test.
   late (its other fields are not compared) and every UE must start over, and
   a descriptor for a UE above the count must give no report. ``tl_gen``
   restarts the timeline after six periods, and the next occasions must start
-  over from warm-up. The committed cases must equal the generator's output.
+  over from warm-up. ``early_drop`` drops occasion 1 of a 250 Hz UE, which
+  must report one occasion and no Doppler on occasion 2 and acquire from
+  occasions 2 and 3. ``acquire_104`` follows UEs 81 and 76 of the 104-UE
+  schedule over their occasions in the first 70 slots, at −300 Hz and
+  +300 Hz. UE 81 must keep a Doppler of zero, warm-up and one occasion up to
+  its first 3-slot pair at slot 60 and then acquire within 30 Hz, and UE 76
+  must acquire on its first pair, which is 3 slots apart. The committed cases
+  must equal the generator's output.
 * The testbench ``tb_track.v`` checks that no control output is unknown after
   reset. It runs the scheduler and estimator with a
   window buffer, a history store that checks command order and generation,
   random stalls on every handshake, and two aligners. It writes every report
-  record and every estimator result, which must equal the model's. The
+  record and every estimator result, which must equal the model's, and
+  counts the ``history_late`` pulses, which must be single cycles and match
+  the records flagged history late. The
   cases run twice, once with the behavioural stand-in
   (``aligner_standin.v``, linear interpolation and sixteenth-turn
   derotation, matching ``standin_align`` in the generator) and once with
-  ``rtl/track/aligner.v`` against ``model/align.py``.
+  ``rtl/track/aligner.v`` against ``model/align.py``. The testbench is
+  built with ``UES`` of 8, and of 104 for ``acquire_104``.
 
 Not covered by a test: a ``gen`` change while the raw window is being
 written, history headers that do not match, both aligners running at once

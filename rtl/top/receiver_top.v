@@ -538,6 +538,7 @@ module receiver_top #(
     wire [7:0]  retired_count_bank1;
     wire [31:0] scheduler_status;
     wire        track_apply_ok;
+    wire        history_late;
 
     wire        hist_cmd_valid;
     wire        hist_cmd_ready;
@@ -668,7 +669,8 @@ module receiver_top #(
         .retired_count_bank0     (retired_count_bank0),
         .retired_count_bank1     (retired_count_bank1),
         .track_status            (scheduler_status),
-        .apply_ok                (track_apply_ok)
+        .apply_ok                (track_apply_ok),
+        .history_late            (history_late)
     );
 
     genvar aligner_index;
@@ -1022,7 +1024,7 @@ module receiver_top #(
         .track_status_data   (track_status_data),
         .retired_count_bank0 (retired_count_bank0),
         .retired_count_bank1 (retired_count_bank1),
-        .history_late        (1'b0),
+        .history_late        (history_late),
         .mem_apply_ok        (mem_apply_ok),
         .mem_cfg_loaded      (mem_cfg_loaded),
         .mac_source          (mac_source),

@@ -87,7 +87,8 @@ module scheduler #(
     output reg    [7:0]   retired_count_bank0,
     output reg    [7:0]   retired_count_bank1,
     output        [31:0]  track_status,
-    output                apply_ok
+    output                apply_ok,
+    output reg            history_late
 );
     localparam [4:0] CLEAR       = 5'd0,
                      IDLE        = 5'd1,
@@ -105,9 +106,14 @@ module scheduler #(
                      DROP        = 5'd13,
                      REPORT      = 5'd14,
                      RETIRE      = 5'd15,
-                     CHECK       = 5'd16;
+                     CHECK       = 5'd16,
+                     GAP         = 5'd17;
 
     localparam [3:0] STATE_WORD = 4'd8;
+
+    // Longest pair gap that may acquire the Doppler, three slots and three
+    // symbols in samples, so the pair resolves at least +-311 Hz.
+    localparam signed [33:0] ACQUISITION_GAP = 34'sd49368;
 
     reg [4:0] state;
 
@@ -160,10 +166,17 @@ module scheduler #(
     wire [7:0]  bit_back2 = 8'd1 << (entry_new - 3'd2);
     wire [7:0]  bit_back3 = 8'd1 << (entry_new - 3'd3);
     wire [7:0]  bit_back4 = 8'd1 << (entry_new - 3'd4);
-    wire [7:0]  window_mask = bit_back1 | bit_back2 | bit_back3;
     wire [7:0]  valid_with_new = valid | bit_new;
+
+    // Before Doppler acquisition only occasion k - 1 may join the sum, and
+    // only when it is close enough in time (near).
+    reg         near;
+    wire [7:0]  window_mask = doppler_acquired ? bit_back1 | bit_back2 | bit_back3
+                            : near ? bit_back1 : 8'd0;
+    wire [7:0]  outgoing = doppler_acquired ? bit_back4 : 8'd0;
+    wire [7:0]  usable = valid & window_mask;
     wire        slide = !moved && members != 8'd0 && d_window_start == last_window_start
-                     && (members & ~(window_mask | bit_back4)) == 8'd0
+                     && (members & ~(window_mask | outgoing)) == 8'd0
                      && (members & window_mask) == (valid_with_new & window_mask);
 
     // passes, back 0 is the new occasion
@@ -436,12 +449,17 @@ module scheduler #(
             retired_count_bank1 <= 8'd0;
             report_index        <= 3'd0;
             late                <= 1'b0;
+            history_late        <= 1'b0;
+            near                <= 1'b0;
         end else begin
             ram_write         <= 1'b0;
             ram_read          <= 1'b0;
             wb_retire         <= 1'b0;
             est_start         <= 1'b0;
             phase_start       <= 1'b0;
+
+            // host interrupt, once per record flagged history late
+            history_late <= report_valid && report_ready && report_last && report_flags[5];
 
             // window stream
             stream_inflight <= stream_issue;
@@ -660,8 +678,22 @@ module scheduler #(
                             end
                         endcase
                     end
-                    if (read_step == 4'd13 && read_tag_valid == 2'd0)
-                        state <= CHECK;
+                    if (read_step == 4'd13 && read_tag_valid == 2'd0) begin
+                        delta_wait <= 3'd0;
+                        state      <= GAP;
+                    end
+                end
+
+                // time from occasion k - 1 to the new one
+                GAP: begin
+                    delta_later   <= d_time;
+                    delta_earlier <= entry_time[1];
+                    delta_wait    <= delta_wait + 1'b1;
+                    if (delta_wait == 3'd4) begin
+                        delta_wait <= 3'd0;
+                        near       <= (valid & bit_back1) != 8'd0 && delta > 34'sd0 && delta <= ACQUISITION_GAP;
+                        state      <= CHECK;
+                    end
                 end
 
                 CHECK: begin
@@ -682,7 +714,7 @@ module scheduler #(
                         pass_index            <= 3'd0;
                         if (slide_registered) begin
                             occasion_rebuilt <= 1'b0;
-                            if ((members & bit_back4) != 8'd0) begin
+                            if ((members & outgoing) != 8'd0) begin
                                 pass_back[0] <= 3'd4;
                                 pass_op[0]   <= 2'd2;
                                 pass_back[1] <= 3'd0;
@@ -693,7 +725,7 @@ module scheduler #(
                                 pass_op[0]   <= 2'd1;
                                 pass_total   <= 3'd1;
                             end
-                            members <= (members & ~bit_back4) | bit_new;
+                            members <= (members & ~outgoing) | bit_new;
                         end else begin
                             occasion_rebuilt <= 1'b1;
                             if (!delay_acquired) begin
@@ -705,15 +737,15 @@ module scheduler #(
                             applied_doppler <= doppler_rounded_wide[23:8];
                             epoch           <= d_time;
                             epoch_count     <= count;
-                            members         <= (valid_with_new & window_mask) | bit_new;
+                            members         <= usable | bit_new;
                             // oldest first, the first pass loads
-                            pass_total <= 3'd1 + {2'd0, valid[entry_new - 3'd3]} + {2'd0, valid[entry_new - 3'd2]}
-                                        + {2'd0, valid[entry_new - 3'd1]};
+                            pass_total <= 3'd1 + {2'd0, usable[entry_new - 3'd3]} + {2'd0, usable[entry_new - 3'd2]}
+                                        + {2'd0, usable[entry_new - 3'd1]};
                             begin : order
                                 reg [2:0] slot_index;
                                 slot_index = 3'd0;
                                 for (i = 3; i >= 1; i = i - 1) begin
-                                    if (valid[entry_new - i[2:0]]) begin
+                                    if (usable[entry_new - i[2:0]]) begin
                                         pass_back[slot_index[1:0]] <= i[2:0];
                                         pass_op[slot_index[1:0]]   <= slot_index == 3'd0 ? 2'd0 : 2'd1;
                                         slot_index = slot_index + 1'b1;

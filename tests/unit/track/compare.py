@@ -57,6 +57,11 @@ def main():
     if len(actual) != len(expected):
         print("FAIL %s: %d records, model %d" % (name, len(actual), len(expected)))
         return 1
+    late = [w for w in results[0].split() if w.startswith("late=")]
+    want_late = sum(1 for r in expected if r == "late" or (r[0] >> 16) & 0x20)
+    if len(late) != 1 or int(late[0][5:]) != want_late:
+        print("FAIL %s: history_late pulses %s, model %d" % (name, late[0][5:] if late else "missing", want_late))
+        return 1
     names = ["delay", "doppler", "acquired", "moved"]
     for index, (want, got) in enumerate(zip(expected_estimates, actual_estimates)):
         if want != "any" and want != got:

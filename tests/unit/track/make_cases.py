@@ -10,7 +10,7 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, ROOT)
 
-from model import track  # noqa: E402
+from model import sounding, track  # noqa: E402
 
 GENERATOR = "tests/unit/track/make_cases.py"
 UES = 8
@@ -68,12 +68,12 @@ def descriptor_word(d):
 
 
 class Scenario:
-    def __init__(self, name, params, seed):
+    def __init__(self, name, params, seed, ues=UES):
         self.name = name
         self.params = params
         self.rng = np.random.default_rng(seed)
-        self.tracker = track.Tracker(params, arithmetic="fixed", ues=UES, align=standin_align)
-        self.farrow = track.Tracker(params, arithmetic="fixed", ues=UES)
+        self.tracker = track.Tracker(params, arithmetic="fixed", ues=ues, align=standin_align)
+        self.farrow = track.Tracker(params, arithmetic="fixed", ues=ues)
         self.farrow_reports = []
         self.occasions = []
         self.reports = []
@@ -81,14 +81,17 @@ class Scenario:
         self.gen_change = None
 
     def occasion(self, ue, period_index, delay, doppler, start, dropped=0, lost=0, tl_gen=1,
-                 amplitude=3000.0, noise=60.0, phases=None):
-        slot = (period_index * 3 + (ue % 3)) % 60
-        sf_count = (period_index * 3 + (ue % 3)) // 60
+                 amplitude=3000.0, noise=60.0, phases=None, absolute_slot=None, symbol=None):
+        if absolute_slot is None:
+            absolute_slot = period_index * 3 + ue % 3
+        sf_count, slot = divmod(absolute_slot, 60)
+        if symbol is None:
+            symbol = ue % 4
         seconds = (sf_count * 60 + slot) * SLOT_SECONDS
         if phases is None:
             phases = np.linspace(0, 2 * np.pi, 8, endpoint=False) + ue
         window = path_window(delay, start, doppler * seconds, phases, amplitude, noise, self.rng)
-        d = {"ue": ue, "slot": slot, "symbol": ue % 4, "comb": 0, "shift": ue % 2, "bank": period_index % 2,
+        d = {"ue": ue, "slot": slot, "symbol": symbol, "comb": 0, "shift": ue % 2, "bank": period_index % 2,
              "window_start": start, "buffer_index": 0 if dropped else self.buffer_index, "lost": lost,
              "dropped": dropped, "tl_gen": tl_gen, "sf_count": sf_count}
         if not dropped:
@@ -171,6 +174,27 @@ def build_scenarios():
         s.occasion(0, k, 21.0, 100.0, 12, tl_gen=gen)
         s.occasion(7, k, 33.0, -40.0, 24, tl_gen=gen)
     scenarios.append(s)
+
+    # occasion 1 dropped, so the first near pair is occasions 2 and 3
+    s = Scenario("early_drop", params, 8)
+    for k in range(6):
+        s.occasion(2, k, 20.4, 250.0, 12, dropped=int(k == 1))
+    scenarios.append(s)
+
+    # 104-UE schedule on symbol 13: UE 81 meets gaps of 5 and 4 slots before
+    # its first 3-slot gap at slot 60, UE 76 starts with a 3-slot gap
+    table = sounding.schedule_104()
+    s = Scenario("acquire_104", params, 7, ues=104)
+    events = []
+    for ue, doppler, delay, start in ((81, -300.0, 19.6, 11), (76, 300.0, 23.2, 15)):
+        cells = sounding.occasions_of(table, ue)
+        slots = [slot for slot, _ in cells] + [60 + slot for slot, _ in cells]
+        for index, absolute in enumerate(slots):
+            if absolute < 70:
+                events.append((absolute, cells[0][1], ue, index, doppler, delay, start))
+    for absolute, _, ue, index, doppler, delay, start in sorted(events):
+        s.occasion(ue, index, delay, doppler, start, absolute_slot=absolute, symbol=3)
+    scenarios.append(s)
     return scenarios
 
 
@@ -209,6 +233,20 @@ def check_scenarios(scenarios):
     restart = [r for r in reports if r["sf_count"] * 60 + r["slot"] >= 18][:2]
     if any(r["occasions"] != 1 or not r["flags"] & track.FLAG_WARMUP for r in restart):
         problems.append("tl_gen: history survived the timeline restart")
+
+    reports = by_name["early_drop"].reports
+    if reports[2]["occasions"] != 1 or reports[2]["doppler"] != 0 or reports[3]["occasions"] != 2 \
+            or abs(reports[3]["doppler"] / 16 - 250) > 30:
+        problems.append("early_drop: Doppler not acquired from occasions 2 and 3")
+
+    reports = by_name["acquire_104"].reports
+    for ue, doppler, first_pair in ((81, -300.0, 15), (76, 300.0, 1)):
+        mine = [r for r in reports if r["ue"] == ue]
+        early = mine[:first_pair]
+        if any(r["doppler"] != 0 or r["occasions"] > 1 or not r["flags"] & track.FLAG_WARMUP for r in early):
+            problems.append("acquire_104: UE %d acquired before its first 3-slot pair" % ue)
+        if mine[first_pair]["occasions"] != 2 or any(abs(r["doppler"] / 16 - doppler) > 30 for r in mine[first_pair:]):
+            problems.append("acquire_104: UE %d not acquired at %+.0f Hz on its first 3-slot pair" % (ue, doppler))
     return problems
 
 

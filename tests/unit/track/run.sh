@@ -2,7 +2,7 @@
 # tracking unit tests: scheduler and estimator against model/track.py
 set -u
 cd "$(dirname "$0")/../../.."
-out=build/track/unit
+out=${TRACK_UNIT_OUT:-build/track/unit}
 mkdir -p "$out"
 status=0
 
@@ -39,11 +39,24 @@ if ! iverilog -g2005 -DREAL_ALIGNER -o "$out/tb_aligner.vvp" $common rtl/track/a
     exit 1
 fi
 
-names="slide rebuild dropped window_start gen_change tl_gen"
+# the 104-UE case needs UE numbers up to 103
+if ! iverilog -g2005 -Ptb_track.UES=104 -o "$out/tb_standin_104.vvp" $common tests/unit/track/aligner_standin.v; then
+    echo "FAIL build: iverilog with the aligner stand-in, 104 UEs"
+    exit 1
+fi
+if ! iverilog -g2005 -Ptb_track.UES=104 -DREAL_ALIGNER -o "$out/tb_aligner_104.vvp" $common rtl/track/aligner.v \
+        rtl/track/align_farrow.v rtl/track/align_sine_rom.v; then
+    echo "FAIL build: iverilog with rtl/track/aligner.v, 104 UEs"
+    exit 1
+fi
+
+names="slide rebuild dropped window_start gen_change tl_gen early_drop acquire_104"
 for variant in standin aligner; do
     for name in $names; do
+        bench="$out/tb_$variant.vvp"
+        [ "$name" = acquire_104 ] && bench="$out/tb_${variant}_104.vvp"
         rm -f "$out/${variant}_$name.out" "$out/${variant}_$name.log"
-        timeout 150 vvp -n "$out/tb_$variant.vvp" +case=tests/cases/track/$name.memh \
+        timeout 150 vvp -n "$bench" +case=tests/cases/track/$name.memh \
             +out="$out/${variant}_$name.out" > "$out/${variant}_$name.log" 2>&1 &
     done
 done

@@ -1,7 +1,7 @@
 // scheduler and estimator against the reports of model/track.py
 `timescale 1ns / 1ps
 module tb_track;
-    localparam UES = 8;
+    parameter UES = 8;
     localparam MAX_WORDS = 4 + 40 * 258;
     localparam TIMEOUT = 3000000;
 
@@ -53,7 +53,7 @@ module tb_track;
     wire        report_valid, report_last;
     wire [31:0] report_word;
     reg         report_ready;
-    integer     report_count, report_words;
+    integer     report_count, report_words, late_records, late_pulses;
     reg  [31:0] record [0:7];
 
     // aligners and estimator
@@ -81,6 +81,7 @@ module tb_track;
     wire [7:0]  retired_count_bank0, retired_count_bank1;
     wire [31:0] track_status;
     wire        apply_ok;
+    wire        history_late;
 
     scheduler #(.UES(UES)) dut_scheduler (
         .clk(clk), .rst(rst), .gen(gen),
@@ -108,7 +109,8 @@ module tb_track;
         .est_delay_acquired_out(est_delay_acquired_out), .est_doppler_acquired_out(est_doppler_acquired_out),
         .est_moved(est_moved), .est_peak_power(est_peak_power), .est_phase(est_phase),
         .track_max_age(max_age), .retired_count_bank0(retired_count_bank0),
-        .retired_count_bank1(retired_count_bank1), .track_status(track_status), .apply_ok(apply_ok)
+        .retired_count_bank1(retired_count_bank1), .track_status(track_status), .apply_ok(apply_ok),
+        .history_late(history_late)
     );
 
     estimator dut_estimator (
@@ -270,6 +272,21 @@ module tb_track;
                           record[3], record[4], record[5], record[6], record[7]);
                 report_words = 0;
                 report_count = report_count + 1;
+                if (record[0][21])
+                    late_records = late_records + 1;
+            end
+        end
+    end
+
+    // history-late interrupt pulses, never two in a row
+    reg history_late_last;
+    always @(posedge clk) begin
+        history_late_last <= history_late;
+        if (!rst && history_late) begin
+            late_pulses = late_pulses + 1;
+            if (history_late_last) begin
+                $display("ERROR history_late held for more than one cycle");
+                errors = errors + 1;
             end
         end
     end
@@ -284,7 +301,7 @@ module tb_track;
     always @(posedge clk)
         if (!rst && ^{desc_ready, wb_rd_en, wb_retire, hist_cmd_valid, hist_wdata_valid, hist_rdata_ready,
                       report_valid, al0_cmd_valid, al1_cmd_valid, al0_in_valid, al1_in_valid, est_start,
-                      est_done, apply_ok} === 1'bx) begin
+                      est_done, apply_ok, history_late} === 1'bx) begin
             $display("ERROR unknown control output at %0t", $time);
             errors = errors + 1;
         end
@@ -302,6 +319,8 @@ module tb_track;
         errors = 0;
         report_count = 0;
         report_words = 0;
+        late_records = 0;
+        late_pulses = 0;
         retired = 0;
         expected_retired = 0;
         desc_valid = 1'b0;
@@ -374,8 +393,12 @@ module tb_track;
             $display("ERROR %0d buffer entries retired, %0d expected", retired, expected_retired);
             errors = errors + 1;
         end
+        if (late_pulses != late_records) begin
+            $display("ERROR %0d history_late pulses for %0d late records", late_pulses, late_records);
+            errors = errors + 1;
+        end
         $fclose(out);
-        $display("RESULT errors=%0d reports=%0d cycles=%0d", errors, report_count, cycles);
+        $display("RESULT errors=%0d reports=%0d cycles=%0d late=%0d", errors, report_count, cycles, late_pulses);
         $finish;
     end
 endmodule

@@ -96,3 +96,77 @@ The accuracy run starts from the 12-bit samples and does not go through the
 port words. The port stage is checked separately by the model self-tests
 (tests/unit/model/run.sh). Chain calibration is ideal, so the tone estimator
 is not part of this run.
+
+# Accuracy run, Doppler acquired from a near pair
+
+Run on 2026-12-20 with the same command, on one core, in 166 s. Only
+model/track.py changed since the run above (SHA-256 now begins
+c5ac47f8de9b). The tracker now acquires the Doppler only from a pair of
+occasions at most 49,368 samples apart (three slots and three symbols), and
+until then a UE's sum holds at most the occasion before the new one, and only
+when it is that close. The rule is written out in doc/spec/tracking.rst
+"Doppler acquisition".
+
+## Cause and fix
+
+UE 81 took its Doppler from its first pair, 5 slots apart. At −300 Hz that
+pair shows +100 Hz, and over the 4-slot gaps that follow the loop settled on
++200 Hz, the alias of −300 Hz at 2 ms. With the new rule occasions 1 to 14 of
+UE 81 each form a sum of one occasion, the Doppler stays at zero, and
+occasion 15 (slot 0 of the second superframe, 3 slots after slot 57)
+acquires. UE 77 starts with a 3-slot gap and acquires on its first pair as
+before.
+
+## Result
+
+    elapsed 166 s
+    Doppler: 0 chain runs with a mean error above 50 Hz
+    accuracy: PASS
+
+| Schedule | SNR | Float RMS (taps) | Fixed RMS (taps) | Ratio | Fixed − float RMS (taps) | Doppler RMS, float / fixed (Hz) |
+|---|---|---|---|---|---|---|
+| 96-UE | −20 dB | 0.0355 | 0.0354 | 0.999 | 0.0020 | 1.8 / 1.8 |
+| 96-UE | −10 dB | 0.0347 | 0.0359 | 1.035 | 0.0098 | 0.7 / 0.7 |
+| 96-UE | 0 dB | 0.0331 | 0.0311 | 0.939 | 0.0055 | 0.6 / 0.6 |
+| 96-UE | +10 dB | 0.0315 | 0.0330 | 1.049 | 0.0049 | 0.5 / 0.5 |
+| 104-UE | −20 dB | 0.0401 | 0.0397 | 0.989 | 0.0022 | 36.3 / 36.3 |
+| 104-UE | −10 dB | 0.0391 | 0.0389 | 0.993 | 0.0062 | 36.3 / 36.3 |
+| 104-UE | 0 dB | 0.0431 | 0.0414 | 0.959 | 0.0055 | 36.3 / 36.3 |
+| 104-UE | +10 dB | 0.0427 | 0.0411 | 0.963 | 0.0043 | 36.3 / 36.3 |
+
+The 96-UE rows are identical to the run above, digit for digit. On the
+104-UE schedule the aliased runs went from 16 to 0:
+
+| 104-UE schedule | Before | After |
+|---|---|---|
+| Chain runs with a mean Doppler error above 50 Hz | 16 | 0 |
+| Doppler RMS per SNR point, both chains | 250.2 to 250.5 Hz | 36.3 Hz |
+| Float delay RMS, −20 / −10 / 0 / +10 dB (taps) | 0.0396 / 0.0358 / 0.0388 / 0.0392 | 0.0401 / 0.0391 / 0.0431 / 0.0427 |
+| Fixed / float ratio, worst point | 0.995 | 0.993 |
+
+The 36.3 Hz left in the Doppler column is the reports of UE 81 before it
+acquires. The accuracy run counts occasions from 8 on, so occasions 8 to 14
+of each UE 81 run (7 of 112) report a Doppler of zero against −300, −225,
+−150 and −75 Hz, which alone gives 36.3 Hz over the 896 reports. We
+split the fixed-point 104-UE runs at that point with a one-off script around
+`model.accuracy.run_ue` (not committed):
+
+| SNR | Reports before acquisition | Delay RMS before (taps) | Reports after | Delay RMS after (taps) | Doppler RMS after (Hz) |
+|---|---|---|---|---|---|
+| −20 dB | 28 | 0.0345 | 868 | 0.0398 | 1.49 |
+| −10 dB | 28 | 0.0246 | 868 | 0.0392 | 0.79 |
+| 0 dB | 28 | 0.0229 | 868 | 0.0418 | 0.51 |
+| +10 dB | 28 | 0.0177 | 868 | 0.0416 | 0.53 |
+
+The delay RMS on the 104-UE schedule rose by up to 0.0044 taps in both
+chains. We did not trace this run by run. Reports before acquisition come
+from single occasions and are not the cause, since their RMS is below the
+rest. The UE 81 runs now track with the right Doppler after occasion 15, so
+their sums and move decisions differ from the aliased runs of the run above.
+
+## Not run
+
+The remarks of the run above on the port stage and the calibration still
+hold. Beyond the identical 96-UE rows, the 96-UE behaviour was checked only
+through the committed tracking cases, which the generator reproduced byte for
+byte with the new rule.
