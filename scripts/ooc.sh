@@ -64,8 +64,9 @@ for seed in (1, 2, 3):
     util = report.get("utilization", {})
 cells = ", ".join(f"{kind} {util[kind]['used']}" for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D") if kind in util)
 figures = " / ".join("none" if fmax is None else f"{fmax:.1f}" for _, fmax in results)
-best = max((fmax for _, fmax in results if fmax is not None), default=0)
-verdict = "PASS" if best >= target else "FAIL"
+worst = min((fmax for _, fmax in results if fmax is not None), default=0)
+missing = any(fmax is None for _, fmax in results)
+verdict = "PASS" if worst >= target and not missing else "FAIL"
 print(f"{verdict} ooc_{name}: worst clock per seed {figures} MHz against {target:.0f} MHz; {cells}")
 PY
     echo "$stamp" > "$out/$name.stamp"
