@@ -1,7 +1,7 @@
 # Out-of-context timing of every unit
 
-Run on 2026-12-20 with `make ooc` (scripts/ooc.sh) at commit 0b7f6a2 plus the
-tracking acquisition change, which touched only the scheduler: every unit
+Run on 2026-12-20 with `make ooc` (scripts/ooc.sh) on the tree of commit 9bc190d;
+the scheduler was synthesized after the acquisition change of 6331ace. Every unit
 synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with
 `nextpnr-ecp5 --out-of-context --placer static` on seeds 1, 2 and 3, with
 `--freq` set a third above the unit's clock. The figures are the worst clock of
