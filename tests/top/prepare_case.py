@@ -1,0 +1,175 @@
+"""Expand a top-level case for tb_receiver_top: port words, register lists, port settings, expected reports."""
+
+import argparse
+import json
+import os
+import sys
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+sys.path.insert(0, ROOT)
+
+from model import gen_cases, sounding, track  # noqa: E402
+
+HEADER = "# Written by tests/top/prepare_case.py"
+
+# port clock phase, wander amplitude and wander period in port cycles
+PORT_PHASE_NS = (1.0, 2.6, 4.1, 5.7)
+WANDER_NS = 0.3
+WANDER_CYCLES = (7000, 9000, 11000, 13000)
+
+# SPI time of the configuration and the margin after the last sample
+SETUP_US = 1500
+TAIL_US = 2500
+
+
+def extended_case(path, skew=0):
+    """A case description with its stimulus started one frame earlier, and skew added to every port.
+
+    The timeline starts at the first frame pulse and takes the superframe
+    phase at the next one, so the ports must run one frame longer than the
+    description before its first cut slot. The cut slots stay as described."""
+    case = gen_cases.load_case(path)
+    case["first_sample"] -= sounding.FRAME_SAMPLES
+    case["samples"] += sounding.FRAME_SAMPLES
+    case["chains"]["skew"] = [value + skew for value in case["chains"]["skew"]]
+    return case
+
+
+def register_writes(registers):
+    """(address, data) writes of the calibration, tracking and mem fields."""
+    cal = registers["calibration"]
+    writes = []
+    offsets = 0
+    for port, value in enumerate(cal["port_offset"]):
+        offsets |= (value & 0xFF) << (8 * port)
+    writes.append((0x0010, offsets))
+    for chain in range(8):
+        writes.append((0x0020 + chain, cal["gain"][chain] & 0xFFFF))
+        writes.append((0x0028 + chain, ((cal["offset_q"][chain] & 0xFFF) << 16) | (cal["offset_i"][chain] & 0xFFF)))
+        writes.append((0x0030 + chain, ((cal["int_delay"][chain] & 0xF) << 16) | (cal["mu"][chain] & 0xFFFF)))
+
+    params = track.DEFAULT_PARAMS
+    for address, key in ((0x0040, "track_delay_gain"), (0x0041, "track_doppler_gain"),
+                         (0x0042, "track_move_delay"), (0x0043, "track_move_doppler"),
+                         (0x0044, "track_max_age")):
+        writes.append((address, params[key]))
+
+    mem = registers["mem"]
+    writes += [
+        (0x0050, mem["mac_source"] >> 32), (0x0051, mem["mac_source"] & 0xFFFFFFFF),
+        (0x0052, mem["mac_destination"] >> 32), (0x0053, mem["mac_destination"] & 0xFFFFFFFF),
+        (0x0054, mem["ip_source"]), (0x0055, mem["ip_destination"]),
+        (0x0056, (mem["udp_source_port"] << 16) | mem["udp_destination_port"]),
+        (0x0057, mem["flush_timeout"]),
+        (0x000B, 0),
+    ]
+    return writes
+
+
+def table_writes(case, registers):
+    """Roots, the window starts of scheduled UEs, and every schedule cell of the slots the case covers.
+
+    The tables are never cleared, so every cell that the timeline can read
+    while the case runs is written, empty ones included."""
+    writes = [(0x0900 + index, root) for index, root in enumerate(registers["roots"])]
+    schedule = registers["schedule"]
+    scheduled = sorted({word & 0x7F for word in schedule if word & 0x80})
+    writes += [(0x0800 + ue, registers["window_start"][ue]) for ue in scheduled]
+
+    last = (case["first_sample"] + case["samples"]) // sounding.SLOT_SAMPLES
+    slots = sorted({absolute % sounding.SUPERFRAME_SLOTS for absolute in range(case["first_cut_slot"], last + 1)})
+    for slot in slots:
+        for cell in range(32 * slot, 32 * slot + 32):
+            writes.append((0x1000 + cell, schedule[cell]))
+    return writes
+
+
+def write_list(path, writes):
+    with open(path, "w") as handle:
+        handle.write(HEADER + "\n")
+        for address, data in writes:
+            handle.write(f"{address:04x} {data & 0xFFFFFFFF:08x}\n")
+
+
+def plant_report(folder):
+    """Change the delay of the third expected report by one LSB."""
+    path = os.path.join(folder, "expected.txt")
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    if len(lines) < 3 or not lines[2]:
+        raise SystemExit("prepare_case: fewer than three expected reports, nothing to plant")
+    words = lines[2].split()
+    words[2] = f"{(int(words[2], 16) + 0x10000) & 0xFFFFFFFF:08x}"
+    lines[2] = " ".join(words)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return "delay of report 2 raised by one LSB in expected.txt"
+
+
+def plant_stimulus(case, folder):
+    """Add 300 LSB to antenna 2's I samples over the first sounding window that carries a UE."""
+    table = gen_cases.schedule_table(case)
+    for absolute in range(case["first_cut_slot"], case["first_cut_slot"] + sounding.SUPERFRAME_SLOTS):
+        cells = sounding.slot_cells(table, absolute % sounding.SUPERFRAME_SLOTS)
+        if cells:
+            symbol = min(symbol for _, symbol, _, _ in cells)
+            break
+    else:
+        raise SystemExit("prepare_case: the case schedules no UE")
+    start = absolute * sounding.SLOT_SAMPLES + sounding.window_start(symbol) - case["first_sample"]
+    path = os.path.join(folder, "port1.hex")
+    with open(path) as handle:
+        words = [int(line, 16) for line in handle if line.strip()]
+    for sample in range(start, start + sounding.FFT_SIZE):
+        word = words[4 * sample]
+        words[4 * sample] = (word & 0x3000) | ((word + 300) & 0xFFF)
+    with open(path, "w") as handle:
+        handle.write("".join(f"{word:04x}\n" for word in words))
+    return f"antenna 2 I raised by 300 LSB in slot {absolute} symbol {symbol}, after the expected reports were made"
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("case", help="case description in tests/cases/top")
+    parser.add_argument("--out", required=True, help="folder for the expanded case")
+    parser.add_argument("--plant", choices=("none", "report", "stimulus"), default="none",
+                        help="plant an error after the expected reports are written")
+    parser.add_argument("--skew", type=int, default=0,
+                        help="samples added to every port's frame-pulse skew and port offset")
+    args = parser.parse_args(argv)
+
+    case = extended_case(args.case, args.skew)
+
+    reports = gen_cases.expand(case, args.out)
+    if reports is None:
+        raise SystemExit("prepare_case: the model wrote no expected reports")
+    with open(os.path.join(args.out, "registers.json")) as handle:
+        registers = json.load(handle)
+    if registers["restarts"] or registers["dropped"]:
+        raise SystemExit("prepare_case: timeline restarts and dropped occasions are not driven by this testbench")
+
+    write_list(os.path.join(args.out, "registers.txt"), register_writes(registers))
+    write_list(os.path.join(args.out, "tables.txt"), table_writes(case, registers))
+    with open(os.path.join(args.out, "ports.txt"), "w") as handle:
+        handle.write(HEADER + "\n")
+        for port in range(4):
+            handle.write(f"{PORT_PHASE_NS[port]} {WANDER_NS} {WANDER_CYCLES[port]} {registers['drift'][port]!r}\n")
+
+    with open(os.path.join(args.out, "span.txt"), "w") as handle:
+        handle.write(f"{case['first_sample']} {case['samples']}\n")
+
+    limit = SETUP_US + int(case["samples"] / 30.72) + TAIL_US
+    with open(os.path.join(args.out, "plusargs.txt"), "w") as handle:
+        handle.write(f"+expected={len(reports)} +sf_phase={registers['sf_phase']} +limit_us={limit}\n")
+
+    note = "no planted error"
+    if args.plant == "report":
+        note = plant_report(args.out)
+    elif args.plant == "stimulus":
+        note = plant_stimulus(case, args.out)
+    print(f"{case['name']}: {case['samples']} samples, {len(reports)} reports, limit {limit} us, {note}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

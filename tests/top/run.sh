@@ -1,0 +1,91 @@
+#!/bin/sh
+# Top-level test of receiver_top against the bit-exact model.
+# Usage: tests/top/run.sh [case] [--plant report|stimulus] [--skew samples]
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root" || exit 1
+
+name=short_schedule
+plant=none
+skew=0
+while [ $# -gt 0 ]; do
+    case $1 in
+        --plant) plant=${2:-}; shift 2 ;;
+        --skew) skew=${2:-}; shift 2 ;;
+        *) name=$1; shift ;;
+    esac
+done
+label=$name
+[ "$plant" = none ] || label=${label}_planted_$plant
+[ "$skew" = 0 ] || label=${label}_skew_$skew
+
+fail() {
+    echo "FAIL $label: $1"
+    exit 1
+}
+
+for tool in verilator python3 timeout make g++; do
+    command -v $tool > /dev/null || fail "$tool not found"
+done
+description=tests/cases/top/$name.case
+[ -f "$description" ] || fail "no case description $description"
+
+out=$root/build/top/$label
+work=$out/obj
+mkdir -p "$out" "$work/sim"
+
+# case expansion
+python3 tests/top/prepare_case.py "$description" --out "$out" --plant "$plant" --skew "$skew" > "$out/prepare.log" 2>&1 \
+    || { tail -5 "$out/prepare.log"; fail "case expansion failed"; }
+cat "$out/prepare.log"
+
+# sdram_model drives Z into one byte of a stored read word, which the
+# Verilator tristate pass rejects, so the build uses a copy with X there
+sed "s/= 8'bz;/= 8'bx;/" tests/sim/sdram_model.v > "$work/sim/sdram_model.v"
+
+# build
+timeout 900 verilator --binary --timing -j 0 -Wno-fatal -Itests/sim \
+    --top-module tb_receiver_top -Mdir "$work" -o tb_receiver_top \
+    tests/top/tb_receiver_top.v tests/sim/ecp5_models.v tests/sim/lvds_driver.v tests/sim/spi_host.v \
+    "$work/sim/sdram_model.v" tests/sim/top_rgmii_monitor.v rtl/*/*.v > "$out/build.log" 2>&1 \
+    || { grep "%Error" "$out/build.log" | head -5; fail "Verilator build failed"; }
+
+# simulation
+rm -f "$out/frames_received.hex" "$out/probe.txt"
+start=$(date +%s)
+# shellcheck disable=SC2046
+timeout 600 "$work/tb_receiver_top" +case_dir="$out" $(cat "$out/plusargs.txt") \
+    +rgmii_log="$out/frames_received.hex" +probe="$out/probe.txt" +probe_symbols=4 > "$out/sim.log" 2>&1
+code=$?
+seconds=$(( $(date +%s) - start ))
+grep "^TB \|RGMII FAULT\|SDRAM VIOLATION" "$out/sim.log" | grep -v "^TB [0-9]* us:" | head -20
+
+# every failure reason, the first one is reported
+reasons=""
+note() {
+    [ -n "$reasons" ] || reasons=$1
+}
+[ $code -eq 124 ] && note "simulation still running after 600 s"
+error=$(grep -m1 "^TB ERROR\|^TB TIMEOUT" "$out/sim.log") && note "$error"
+[ $code -eq 0 ] || note "simulation exit code $code (see $out/sim.log)"
+done_line=$(grep "^TB DONE" "$out/sim.log") || note "simulation ended without its summary"
+stream=$(grep -m1 "^TB STREAM" "$out/sim.log") && note "$stream"
+for field in bad_frames error_frames miso_errors stream_errors; do
+    echo "$done_line" | grep -q " $field=0\( \|$\)" || note "$field is not zero"
+done
+
+# reports, and on a difference the first stage that departs from the model
+if [ -f "$out/frames_received.hex" ]; then
+    if ! python3 tests/top/compare_reports.py "$out/expected.txt" "$out/frames_received.hex" \
+            --span $(cat "$out/span.txt"); then
+        note "reports differ from the model"
+        if [ -f "$out/probe.txt" ]; then
+            python3 tests/top/probe_stages.py "$description" "$out/probe.txt" --skew "$skew" > "$out/probe.log" 2>&1
+            grep -v "all 4 antennas equal$\|: 4096/4096 bins equal$" "$out/probe.log" | head -6
+        fi
+    fi
+else
+    note "no frame log"
+fi
+[ -z "$reasons" ] || fail "$reasons"
+echo "PASS $label (${seconds} s simulated run)"
