@@ -276,6 +276,9 @@ def correction_case(name, rng, first_position, count, cal, amplitude, lost_span=
         if place is None:
             continue
         symbol, index = place
+        # a window is sent only if its first sample was presented
+        if k - index < 0:
+            continue
         for a in range(4):
             lines.append("E %d %d %d %s %s %d" % (k, int(index == 0 and a == 0), a,
                                                    hex_word(np.real(out[a, k]), 16),
@@ -323,7 +326,7 @@ def main(root="."):
         handle.write(text)
 
     # end of window 13 and the wrap into the next slot
-    text, _ = correction_case("wrap", rng, 15200, 220, nominal, 1200)
+    text, _ = correction_case("wrap", rng, 14300, 1300, nominal, 1200)
     with open(os.path.join(cases, "correction_wrap.txt"), "w") as handle:
         handle.write(text)
 

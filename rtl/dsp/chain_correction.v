@@ -59,6 +59,7 @@ module chain_correction (
     reg [1:0]  lane;
     reg        in_window;
     reg        in_first;
+    reg        window_open;
 
     wire window_10 = tl_sample >= 14'd11048 && tl_sample <= 14'd12071;
     wire window_11 = tl_sample >= 14'd12144 && tl_sample <= 14'd13167;
@@ -74,10 +75,11 @@ module chain_correction (
         if (rst) begin
             in_x      <= 96'd0;
             in_lost   <= 4'hF;
-            in_window <= 1'b0;
-            in_first  <= 1'b0;
-            lane      <= 2'd0;
-            tag       <= 36'd0;
+            in_window   <= 1'b0;
+            in_first    <= 1'b0;
+            window_open <= 1'b0;
+            lane        <= 2'd0;
+            tag         <= 36'd0;
         end else begin
             lane <= lane + 2'd1;
             if (port0_valid) begin
@@ -85,8 +87,16 @@ module chain_correction (
                 in_x      <= {port1_ant1_i, port1_ant1_q, port1_ant0_i, port1_ant0_q,
                               port0_ant1_i, port0_ant1_q, port0_ant0_i, port0_ant0_q};
                 in_lost   <= {port1_lost, port1_lost, port0_lost, port0_lost};
-                in_window <= window_10 || window_11 || window_12 || window_13;
+                // A window is sent only from its first sample on. The timeline
+                // can start inside a window, and the FFT must never see the
+                // tail of one without its first sample.
+                in_window <= (window_10 || window_11 || window_12 || window_13)
+                          && (at_start || window_open);
                 in_first  <= at_start;
+                if (at_start)
+                    window_open <= 1'b1;
+                else if (!(window_10 || window_11 || window_12 || window_13))
+                    window_open <= 1'b0;
                 if (at_start)
                     tag <= {tl_sf_valid, port1_lost, port1_lost, port0_lost, port0_lost,
                             tl_sf_count, tl_gen, tl_bank, symbol, tl_slot};

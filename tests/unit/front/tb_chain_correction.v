@@ -170,10 +170,27 @@ module tb_chain_correction;
     integer n_presented = -1;
     integer a_out, index_out, slot_out;
 
-    // inputs near a reset lose their outputs, which are not checked
+    // inputs near a reset lose their outputs, which are not checked, and so
+    // does the rest of a window whose first sample came before the reset
+    function integer window_start_index(input integer index);
+        integer position;
+        begin
+            position = in_position[index];
+            if (position >= 14336)
+                window_start_index = index - (position - 14336);
+            else if (position >= 13240)
+                window_start_index = index - (position - 13240);
+            else if (position >= 12144)
+                window_start_index = index - (position - 12144);
+            else
+                window_start_index = index - (position - 11048);
+        end
+    endfunction
+
     function skipped_index(input integer index);
         skipped_index = index < warm_up
-                        || (reset_at >= 0 && index >= reset_at - 8 && index < reset_at + 18);
+                        || (reset_at >= 0 && index >= reset_at - 8
+                            && window_start_index(index) < reset_at + 18);
     endfunction
 
     always @(posedge clk) begin
