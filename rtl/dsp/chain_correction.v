@@ -322,35 +322,32 @@ module chain_correction (
     /* verilator lint_on UNUSEDSIGNAL */
 
 
-    reg signed [17:0] u2_i, u2_q;
+    // u2 and mu are registered inside the multiplier blocks of stage h
     reg signed [19:0] n1_i_g, n1_q_g;
     reg signed [15:0] base_i_g, base_q_g;
-    reg signed [17:0] mu_g;
     reg [17:0]        sigma_g;
 
     always @(posedge clk) begin
-        u2_i     <= u2_sum_i[20:3];
-        u2_q     <= u2_sum_q[20:3];
         n1_i_g   <= n1_i_f;
         n1_q_g   <= n1_q_f;
         base_i_g <= base_i_f;
         base_q_g <= base_q_f;
-        mu_g     <= mu_f;
         sigma_g  <= {1'b0, sigma_f[32:16]};
     end
 
     // stage h: u2 * mu
     /* verilator lint_off UNUSEDSIGNAL */
     // the low product bits only feed the rounding, which is folded away
-    reg signed [35:0] p2_i, p2_q;
+    wire signed [35:0] p2_i, p2_q;
     /* verilator lint_on UNUSEDSIGNAL */
     reg signed [19:0] n1_i_h, n1_q_h;
     reg signed [15:0] base_i_h, base_q_h;
     reg [17:0]        sigma_h;
 
+    fft_mult u2_mu_i (.clk(clk), .a(u2_sum_i[20:3]), .b(mu_f), .p(p2_i));
+    fft_mult u2_mu_q (.clk(clk), .a(u2_sum_q[20:3]), .b(mu_f), .p(p2_q));
+
     always @(posedge clk) begin
-        p2_i     <= u2_i * mu_g;
-        p2_q     <= u2_q * mu_g;
         n1_i_h   <= n1_i_g;
         n1_q_h   <= n1_q_g;
         base_i_h <= base_i_g;
@@ -364,27 +361,24 @@ module chain_correction (
     wire signed [23:0] u1_sum_q = $signed({p2_q[35], p2_q[35:13]}) - $signed({{4{n1_q_h[19]}}, n1_q_h}) + 24'sd4;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    reg signed [17:0] u1_i, u1_q;
+    // u1 and sigma are registered inside the multiplier blocks of stage j
     reg signed [15:0] base_i_i, base_q_i;
-    reg signed [17:0] sigma_i;
 
     always @(posedge clk) begin
-        u1_i     <= u1_sum_i[20:3];
-        u1_q     <= u1_sum_q[20:3];
         base_i_i <= base_i_h;
         base_q_i <= base_q_h;
-        sigma_i  <= sigma_h;
     end
 
     // stage j: u1 * sigma
     /* verilator lint_off UNUSEDSIGNAL */
-    reg signed [35:0] p1_i, p1_q;
+    wire signed [35:0] p1_i, p1_q;
     /* verilator lint_on UNUSEDSIGNAL */
     reg signed [15:0] base_i_j, base_q_j;
 
+    fft_mult u1_sigma_i (.clk(clk), .a(u1_sum_i[20:3]), .b($signed(sigma_h)), .p(p1_i));
+    fft_mult u1_sigma_q (.clk(clk), .a(u1_sum_q[20:3]), .b($signed(sigma_h)), .p(p1_q));
+
     always @(posedge clk) begin
-        p1_i     <= u1_i * sigma_i;
-        p1_q     <= u1_q * sigma_i;
         base_i_j <= base_i_i;
         base_q_j <= base_q_i;
     end

@@ -602,8 +602,13 @@ module receiver_top #(
     wire [15:0] est_peak_power;
     wire [127:0] est_phase;
 
-    // the track side holds until its configuration and the SDRAM are ready
-    wire track_hold = track_rst | !track_cfg_loaded | wb_clearing;
+    // The track units hold until their configuration is loaded and while the
+    // window-buffer crossing clears. The hold is registered, because it fans
+    // out to every track register and the first routed run failed on it.
+    reg track_hold;
+    initial track_hold = 1'b1;
+    always @(posedge track_clk)
+        track_hold <= track_rst || !track_cfg_loaded || wb_clearing;
 
     scheduler #(.UES(UES)) scheduler (
         .clk                     (track_clk),
