@@ -344,8 +344,11 @@ module chain_correction (
     reg signed [15:0] base_i_h, base_q_h;
     reg [17:0]        sigma_h;
 
-    fft_mult u2_mu_i (.clk(clk), .a(u2_sum_i[20:3]), .b(mu_f), .p(p2_i));
-    fft_mult u2_mu_q (.clk(clk), .a(u2_sum_q[20:3]), .b(mu_f), .p(p2_q));
+    wire signed [17:0] u2_operand_i = u2_sum_i[20:3];
+    wire signed [17:0] u2_operand_q = u2_sum_q[20:3];
+
+    mult_registered u2_mu_i (.clk(clk), .a(u2_operand_i), .b(mu_f), .p(p2_i));
+    mult_registered u2_mu_q (.clk(clk), .a(u2_operand_q), .b(mu_f), .p(p2_q));
 
     always @(posedge clk) begin
         n1_i_h   <= n1_i_g;
@@ -375,8 +378,12 @@ module chain_correction (
     /* verilator lint_on UNUSEDSIGNAL */
     reg signed [15:0] base_i_j, base_q_j;
 
-    fft_mult u1_sigma_i (.clk(clk), .a(u1_sum_i[20:3]), .b($signed(sigma_h)), .p(p1_i));
-    fft_mult u1_sigma_q (.clk(clk), .a(u1_sum_q[20:3]), .b($signed(sigma_h)), .p(p1_q));
+    wire signed [17:0] sigma_operand = sigma_h;
+    wire signed [17:0] u1_operand_i  = u1_sum_i[20:3];
+    wire signed [17:0] u1_operand_q  = u1_sum_q[20:3];
+
+    mult_registered u1_sigma_i (.clk(clk), .a(u1_operand_i), .b(sigma_operand), .p(p1_i));
+    mult_registered u1_sigma_q (.clk(clk), .a(u1_operand_q), .b(sigma_operand), .p(p1_q));
 
     always @(posedge clk) begin
         base_i_j <= base_i_i;

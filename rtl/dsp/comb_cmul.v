@@ -12,10 +12,10 @@ module comb_cmul #(
 );
     wire signed [35:0] rr, ii, ri, ir;
 
-    comb_mult mult_rr (.clk(clk), .a(a_re), .b(w_re), .p(rr));
-    comb_mult mult_ii (.clk(clk), .a(a_im), .b(w_im), .p(ii));
-    comb_mult mult_ri (.clk(clk), .a(a_re), .b(w_im), .p(ri));
-    comb_mult mult_ir (.clk(clk), .a(a_im), .b(w_re), .p(ir));
+    mult_registered mult_rr (.clk(clk), .a(a_re), .b(w_re), .p(rr));
+    mult_registered mult_ii (.clk(clk), .a(a_im), .b(w_im), .p(ii));
+    mult_registered mult_ri (.clk(clk), .a(a_re), .b(w_im), .p(ri));
+    mult_registered mult_ir (.clk(clk), .a(a_im), .b(w_re), .p(ir));
 
     // low bits go in the rounding, and the operand bounds keep the result
     // inside 18 bits, so the top bits are sign copies

@@ -67,10 +67,10 @@ module fft_rotator #(
 
     // products, two cycles in the multiplier blocks
     wire signed [35:0] p_ac, p_bd, p_ad, p_bc;
-    fft_mult mult_ac (.clk(clk), .a(re_2), .b(cos_2), .p(p_ac));
-    fft_mult mult_bd (.clk(clk), .a(im_2), .b(sin_2), .p(p_bd));
-    fft_mult mult_ad (.clk(clk), .a(re_2), .b(sin_2), .p(p_ad));
-    fft_mult mult_bc (.clk(clk), .a(im_2), .b(cos_2), .p(p_bc));
+    mult_registered mult_ac (.clk(clk), .a(re_2), .b(cos_2), .p(p_ac));
+    mult_registered mult_bd (.clk(clk), .a(im_2), .b(sin_2), .p(p_bd));
+    mult_registered mult_ad (.clk(clk), .a(re_2), .b(sin_2), .p(p_ad));
+    mult_registered mult_bc (.clk(clk), .a(im_2), .b(cos_2), .p(p_bc));
 
     // bits below the rounding position are dropped
     /* verilator lint_off UNUSEDSIGNAL */

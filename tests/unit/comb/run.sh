@@ -25,7 +25,7 @@ fi
 
 # Verilator runs the testbench about a hundred times faster than Icarus here
 sources="tests/unit/comb/tb_comb.v rtl/dsp/window_alloc.v rtl/dsp/comb_unit.v rtl/dsp/ifft256.v
-    rtl/dsp/comb_stage.v rtl/dsp/comb_twiddle.v rtl/dsp/comb_cmul.v rtl/dsp/comb_mult.v rtl/dsp/comb_delay.v rtl/dsp/comb_rom.v
+    rtl/dsp/comb_stage.v rtl/dsp/comb_twiddle.v rtl/dsp/comb_cmul.v rtl/common/mult_registered.v rtl/dsp/comb_delay.v rtl/dsp/comb_rom.v
     rtl/common/cdc_sync.v rtl/common/async_fifo.v rtl/common/ram_dual_clock.v"
 rm -rf "$work/sim"
 if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_comb \

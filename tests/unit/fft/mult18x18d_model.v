@@ -1,4 +1,4 @@
-// Behavioural MULT18X18D for the fft_mult wiring check: CLK0 registers only, CE0 held high
+// Behavioural MULT18X18D for the mult_registered wiring check: CLK0 registers only, CE0 held high
 // The full port list is kept so that the instance binds, though C, the
 // clock enables, resets and spare clocks are not modelled.
 /* verilator lint_off DECLFILENAME */

@@ -22,7 +22,7 @@ for variant in instance behaviour; do
     define=""
     [ "$variant" = instance ] && define="-DSYNTHESIS"
     iverilog -g2005 $define -o "$out/tb_fft_mult_$variant" "$root/tests/unit/fft/tb_fft_mult.v" \
-        "$root/rtl/dsp/fft_mult.v" "$root/tests/unit/fft/mult18x18d_model.v"
+        "$root/rtl/common/mult_registered.v" "$root/tests/unit/fft/mult18x18d_model.v"
     result=$(timeout 60 vvp -n "$out/tb_fft_mult_$variant" | grep -E '^(PASS|FAIL)' || true)
     echo "$result" | sed "s/fft_mult/fft_mult_$variant/"
     [ "$result" = "PASS fft_mult" ] || { echo "FAIL fft1024: fft_mult $variant"; exit 1; }
@@ -32,7 +32,7 @@ rm -rf "$out/obj"
 verilator --cc --exe --build -O2 -Wall -Wno-fatal --top-module fft1024 \
     -Mdir "$out/obj" -o tb_fft1024 \
     "$root/rtl/dsp/fft1024.v" "$root/rtl/dsp/fft_butterfly.v" \
-    "$root/rtl/dsp/fft_rotator.v" "$root/rtl/dsp/fft_twiddle_rom.v" "$root/rtl/dsp/fft_mult.v" \
+    "$root/rtl/dsp/fft_rotator.v" "$root/rtl/dsp/fft_twiddle_rom.v" "$root/rtl/common/mult_registered.v" \
     "$root/tests/unit/fft/tb_fft1024.cpp" >"$out/build.log" 2>&1 || {
     tail -20 "$out/build.log"; echo "FAIL fft1024: build failed"; exit 1; }
 

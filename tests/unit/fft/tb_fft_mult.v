@@ -1,4 +1,4 @@
-// fft_mult with the multiplier block instance against a plain product
+// mult_registered with the multiplier block instance against a plain product
 `timescale 1ns / 1ps
 module tb_fft_mult;
     reg clk = 1'b0;
@@ -7,7 +7,7 @@ module tb_fft_mult;
     reg signed [35:0] expected [0:2];
     integer i, errors;
 
-    fft_mult dut (.clk(clk), .a(a), .b(b), .p(p));
+    mult_registered dut (.clk(clk), .a(a), .b(b), .p(p));
 
     always #4 clk = ~clk;
 

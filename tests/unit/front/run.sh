@@ -74,7 +74,7 @@ build_port port &
 build_port port_planted -DPLANT_OFFSET &
 
 correction_sources="tests/unit/front/tb_chain_correction.v rtl/dsp/chain_correction.v
-    rtl/dsp/front_farrow_coefficients.v rtl/dsp/tone_correlator.v rtl/dsp/front_tone_rom.v rtl/common/ram_simple.v rtl/dsp/fft_mult.v"
+    rtl/dsp/front_farrow_coefficients.v rtl/dsp/tone_correlator.v rtl/dsp/front_tone_rom.v rtl/common/ram_simple.v rtl/common/mult_registered.v"
 iverilog -g2012 -o "$out/timeline.vvp" tests/unit/front/tb_timeline.v rtl/dsp/timeline.v > "$out/timeline.build.log" 2>&1 \
     || { cat "$out/timeline.build.log"; echo "FAIL front: timeline testbench does not build"; exit 1; }
 iverilog -g2012 -o "$out/correction.vvp" $correction_sources > "$out/correction.build.log" 2>&1 \

@@ -1,5 +1,5 @@
 // Signed 18 x 18 product with operand and product registers, two cycles
-module fft_mult (
+module mult_registered (
     input                clk,
     input  signed [17:0] a,
     input  signed [17:0] b,
