@@ -193,3 +193,17 @@ Minor
        already high.
      - The synchronizer chain starts asserted.
      - Not yet: the four-state run after reset.
+   * - D7
+     - A timeline that starts inside a sounding window (the start comes 17
+       samples before the release point, and the port offsets are a few
+       samples) made the correction send the window's tail without its first
+       sample. The FFT then ran out of step until the next reset, and every
+       report after a timeline start was wrong.
+     - The correction sends a window only from its first sample on.
+     - Pin-level testbench ``short_schedule`` with the case's own port
+       offsets, in CI; front unit test ``correction_wrap``.
+   * - D8
+     - ``$signed()`` on a port connection made yosys 0.69 fail an assertion,
+       so synthesis of the whole design stopped.
+     - Operands are declared as signed wires.
+     - Synthesis in CI.
