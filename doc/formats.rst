@@ -15,7 +15,7 @@ Top-level ports
 ---------------
 
 The top module is ``receiver_top``. LVDS inputs are declared on the true (P)
-pin only and the LPF gives the pair its LVDS25 standard.
+pin only and the LPF gives the pair the 2.5 V LVDS standard (``IO_TYPE=LVDS``).
 
 =====================  =====  ====  ====================================================
 Port                   Dir    Bits  Function

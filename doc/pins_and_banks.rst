@@ -43,7 +43,7 @@ Port groups
 ==============  ======================================================  =====  =====  =================================
 Group           Ports                                                   Balls  Bank   Standard
 ==============  ======================================================  =====  =====  =================================
-LVDS port p     ``lvds_clk[p]``, ``lvds_frame[p]``,                     16     7, 6,  LVDS25, ``DIFFRESISTOR=100``
+LVDS port p     ``lvds_clk[p]``, ``lvds_frame[p]``,                     16     7, 6,  LVDS,   ``DIFFRESISTOR=100``
                 ``lvds_data[6p+5:6p]``                                         2, 3
 References      ``refclk_30m72`` (B3), ``osc_25m`` (B29)                2      0, 1   LVCMOS33
 SDRAM data      ``sdram_dq[31:0]``, ``sdram_dqm[3:0]``                  36     0      LVCMOS33, fast slew, 8 mA
@@ -73,7 +73,7 @@ Why each group sits where it does
 **LVDS ports.** The board puts the transceiver links on 2.5 V banks at the
 left and right edges. All pairs of a port are true A/B pairs, with the port
 name on the A (true) ball and the B ball as its complement, and the LPF sets
-``LVDS25`` with the internal 100 Ω differential termination
+``LVDS`` (2.5 V) with the internal 100 Ω differential termination
 (``DIFFRESISTOR=100``), so the board needs no termination resistors. RTL
 declares only the true pin, as the interfaces chapter (``doc/formats.rst``)
 fixes. Ports 0 and 1 feed the left half (antennas 0 to 3) and ports 2 and 3
@@ -143,7 +143,7 @@ Planted fault              Change                                       First er
 =========================  ===========================================  ==============================================
 ``lvds_on_complement``     LPF: ``lvds_clk[0]`` on N7 (its B ball)      LPF site N7 but table ball N6
 ``missing_frequency``      LPF: no ``FREQUENCY`` for ``lvds_clk[2]``    input clock without FREQUENCY
-``wrong_bank_voltage``     LPF: ``lvds_data[7]`` as LVCMOS33            LPF IO_TYPE LVCMOS33 but table LVDS25
+``wrong_bank_voltage``     LPF: ``lvds_data[7]`` as LVCMOS33            LPF IO_TYPE LVCMOS33 but table LVDS
 ``unparsed_line``          LPF: a ``LOCATE`` line without quotes        unparsed line
 ``clock_off_pclk``         LPF: ``lvds_clk[1]`` on R6                   LPF site R6 but table ball P5
 ``ball_twice``             LPF: ``sdram_dq[1]`` on A2 as well           LPF site A2 but table ball A3
@@ -151,7 +151,7 @@ Planted fault              Change                                       First er
 ``table_lvds_complement``  table: ``lvds_clk[3]`` P and N swapped       LVDS on P29, not the true (A) pin of a pair
 ``table_clock_off_pclk``   table: ``lvds_clk[1]`` on R4                 clock on R4, not a PCLKT pin
 ``table_bank_voltage``     table: ``lvds_frame[1]`` as LVCMOS33         LVCMOS33 in bank 6 at 2.5 V
-``table_lvds_top_bank``    table: ``sdram_dq[0]`` as an LVDS pair       LVDS25 in bank 0 at 3.3 V
+``table_lvds_top_bank``    table: ``sdram_dq[0]`` as an LVDS pair       LVDS in bank 0 at 3.3 V
 =========================  ===========================================  ==============================================
 
 The LPF faults are all caught first by the table comparison, because the

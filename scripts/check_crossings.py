@@ -67,7 +67,7 @@ def main():
             continue
         delay = sum(step["delay"] for step in path if step["type"] in ("clk-to-q", "routing", "logic"))
         logic = len([step for step in path if step["type"] == "logic"])
-        capture = path[-1]["to"]["cell"]
+        capture = path[-1]["to"]["cell"] + "/" + path[-1]["to"]["port"]
         launch = path[0]["from"]["cell"]
         summary = f"{source_domain} -> {target_domain}: {launch} to {capture}, {delay:.2f} ns, {logic} logic levels"
 

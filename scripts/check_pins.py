@@ -10,7 +10,7 @@ import sys
 DEVICE = "LFE5U-85F"
 PACKAGE = "CABGA756"
 BANK_VCCIO = {0: 3.3, 1: 3.3, 2: 2.5, 3: 2.5, 4: 3.3, 6: 2.5, 7: 2.5}
-IO_VOLTAGE = {"LVDS25": 2.5, "LVCMOS25": 2.5, "LVCMOS33": 3.3}
+IO_VOLTAGE = {"LVDS": 2.5, "LVCMOS25": 2.5, "LVCMOS33": 3.3}
 TRUE_LVDS_BANKS = {2, 3, 6, 7}
 
 STATEMENT = re.compile(r'^(LOCATE COMP "([^"]+)" SITE "([A-Z]+[0-9]+)"|'
@@ -107,7 +107,7 @@ def main():
         bank_voltage.setdefault(bank, set()).add(voltage)
 
         # differential pairs
-        if row["io_type"] == "LVDS25":
+        if row["io_type"] == "LVDS":
             partner = balls_at.get((site["row"], site["col"], "B"))
             if site["pio"] != "A":
                 errors.append(f"{port}: LVDS on {ball}, which is not the true (A) pin of a pair")

@@ -27,7 +27,7 @@ OPERATORS = [
     ("constant_plus_one", re.compile(r"(?<![\w'.])(?P<value>[1-9][0-9]*)(?![\w'.])"),
      lambda m: str(int(m.group("value")) + 1)),
     ("assignment_to_zero", re.compile(r"(?<=<= )(?P<value>[^;]+)(?=;)"), lambda m: "0"),
-    ("lpf_io_type", re.compile(r"IO_TYPE=LVDS25"), lambda m: "IO_TYPE=LVCMOS25"),
+    ("lpf_io_type", re.compile(r"IO_TYPE=LVDS\b"), lambda m: "IO_TYPE=LVCMOS25"),
     ("lpf_site", re.compile(r'SITE "(?P<ball>[A-Z]+)(?P<number>[0-9]+)"'),
      lambda m: f'SITE "{m.group("ball")}{int(m.group("number")) + 1}"'),
 ]

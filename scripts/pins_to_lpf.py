@@ -9,7 +9,7 @@ CLOCKS = [
 ] + [(f"lvds_clk[{port}]", "122.88") for port in range(4)]
 
 ATTRIBUTES = {
-    ("LVDS25", "in"): "IO_TYPE=LVDS25 DIFFRESISTOR=100",
+    ("LVDS", "in"): "IO_TYPE=LVDS DIFFRESISTOR=100",
     ("LVCMOS33", "in"): "IO_TYPE=LVCMOS33",
     ("LVCMOS33", "out"): "IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8",
     ("LVCMOS33", "inout"): "IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8",

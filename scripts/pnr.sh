@@ -30,12 +30,24 @@ status=$?
     echo "nextpnr seed $seed: exit $status after $(( $(date +%s) - start )) s"
     grep -E "Max frequency for clock|Device utilisation|TRELLIS_COMB|DP16KD|MULT18X18D|TRELLIS_FF" "$out/nextpnr.log" | tail -20
 } > "$out/result.txt"
-if [ $status -eq 0 ]; then
-    ecppack --compress "$out/receiver.config" "$out/receiver.bit" >> "$out/result.txt" 2>&1 \
-        && echo "PASS ecppack: $(stat -c %s "$out/receiver.bit") bytes" >> "$out/result.txt" \
-        || { echo "FAIL ecppack"; status=1; } >> "$out/result.txt"
+# the pack, the crossing check and the picture run whatever the timing result
+if [ -f "$out/receiver.config" ]; then
+    if ecppack --compress "$out/receiver.config" "$out/receiver.bit" >> "$out/result.txt" 2>&1; then
+        echo "PASS ecppack: $(stat -c %s "$out/receiver.bit") bytes" >> "$out/result.txt"
+    else
+        echo "FAIL ecppack" >> "$out/result.txt"
+        status=1
+    fi
+else
+    echo "FAIL ecppack: nextpnr wrote no configuration" >> "$out/result.txt"
+    status=1
+fi
+if [ -f "$out/report.json" ]; then
     python3 scripts/check_crossings.py "$out/report.json" >> "$out/result.txt" 2>&1 || status=1
-    python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" >> "$out/result.txt" 2>&1
+    python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" >> "$out/result.txt" 2>&1 || status=1
+else
+    echo "FAIL crossings: nextpnr wrote no report" >> "$out/result.txt"
+    status=1
 fi
 echo "$stamp" > "$out/stamp"
 echo "$status" > "$out/status"

@@ -71,7 +71,7 @@ def main(table, out):
         site = package[row["ball"]]
         bank = metadata[(site["row"], site["col"], site["pio"])]["bank"]
         ball = row["ball"] + (f"/{row['ball_n']}" if row["ball_n"] else "")
-        standard = row["io_type"] + (", 100 ohm" if row["io_type"] == "LVDS25" else "")
+        standard = ("LVDS (2.5 V), 100 ohm" if row["io_type"] == "LVDS" else row["io_type"])
         lines += [f"   * - ``{row['port']}``", f"     - {row['direction']}", f"     - {ball}",
                   f"     - {bank}", f"     - {standard}", f"     - {function_of(row['port'])}"]
     with open(out, "w") as handle:

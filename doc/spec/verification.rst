@@ -17,7 +17,11 @@ Stimulus
 A run starts from a case description in ``tests/cases/top/``.
 ``tests/top/prepare_case.py`` expands it with ``model.gen_cases`` into
 ``build/top/<case>/``: the port words and clock stops of each port, the
-expected records and descriptors, the register lists and the port settings.
+expected records and descriptors, the register lists, the port settings and
+the host's reset events. Each register list ends with the line
+``ffffffff ffffffff``, because Verilator's ``$fscanf`` reports a cut last
+line as the end of the file and only the end line shows that a list was read
+whole.
 
 The expansion starts the stimulus one radio frame (10 ms) earlier than the
 description. The timeline starts at the first frame pulse it sees and takes
@@ -60,6 +64,107 @@ other slots keep the simulator's initial value of zero.
 
 The SPI clock period is 144 ns, just inside the 7 MHz limit of the register
 chapter, so a register write takes about 8.5 µs.
+
+Resets in mid-traffic
+---------------------
+
+A case can list host resets as events, each with a domain (dsp, track or
+mem), an absolute slot and a sample offset into that slot. The expansion
+writes them to ``events.txt`` as the port-0 word count at which the host
+begins, the domain and, for dsp, the superframe phase that the restarted
+timeline must take. The host goes through the events after the first phase
+has been taken, and waits for the records only after the last one.
+
+We place every reset where nothing is in flight, so the model can predict
+every record rather than waive the ones near the reset. The reset cases use
+UEs 6, 20, 38 and 50 of the 96-UE schedule, which are served only in slots
+0 and 1 modulo 3. A reset starts 9,830 samples (320 µs) into a slot of
+phase 2. By then the windows of the slot before have been cut (72 µs), tracked
+and sent (flush timeout 100 µs), and the next windows are more than 500 µs
+away.
+
+====  ========================================================================
+Step  Action
+====  ========================================================================
+1     mem only: IP_DESTINATION changed without an apply, then a wait for the
+      AUTO REFRESH that the reset must follow (see below)
+2     SOFT_RESET bit 4, 5 or 6
+3     dsp and track: status read of the domain, which must return 0xFFFFFFFF
+      with STATUS_RESULT 1
+4     dsp only: SF_PHASE and APPLY bit 3, after which STATUS bit 15 must be
+      set (load rejected)
+5     SOFT_RESET = 0
+6     first read after the release, checked as below
+7     STATUS bit 4, 5 or 6 polled until the copy is reloaded, then interrupt
+      cause 9 cleared
+8     dsp only: STATUS bit 7 polled every 100 µs, SF_PHASE and APPLY bit 3,
+      the table list of the new run, STATUS bit 7 still set, then bit 7 must
+      clear within a frame with bit 15 clear
+====  ========================================================================
+
+The read after the release goes to a status word whose value right after a
+reset is known. It must return that word with STATUS_RESULT 0, or 0xFFFFFFFF
+with result 1, as registers chapter "Where requests meet" allows. A stale
+word from before the reset fails, because each of these words is non-zero
+while the domain runs.
+
+======  ==============  ====================================================
+Domain  Word            Fresh value
+======  ==============  ====================================================
+dsp     DSP_STATUS 3    0 (timeline stopped, ``sf_count`` and slot 0)
+track   TRACK_STATUS 2  0x00010000 (SDRAM ready, no descriptor retired)
+mem     MEM_STATUS 1    0x00010000 or 0 (no frame sent, SDRAM ready or still
+                        in its re-initialization)
+======  ==============  ====================================================
+
+Note that this read cannot come in the first ctrl cycle after the release.
+The SPI frame that clears SOFT_RESET commits after bit 55, and the address
+of the next frame is complete 16 SCK periods later (2.4 µs), while every
+domain's reset synchronizer releases within 260 ns. The read therefore meets
+the domain about 2.1 µs (130 ctrl cycles) after its release. The first-cycle
+case is covered only by the release sweep of the ctrl unit test.
+
+The model follows each reset:
+
+* A dsp reset in slot n resumes on frame ``n / 20 + 2``. The timeline starts
+  again at the next frame pulse and takes the phase loaded by the host at the
+  one after. Nothing is cut in between, ``tl_gen`` is one higher and
+  ``sf_count`` counts from 0, so the tracker clears every UE's state at the
+  first descriptor of the new timeline (design review S5).
+* A track reset clears every UE's state and starts the report ``sequence``
+  from 0.
+* A mem reset steps ``history_gen``, so track clears every UE's state, while
+  the report ``sequence`` goes on. The frame sequence starts again at 0, and
+  ``compare_reports.py`` is told how many such restarts to accept
+  (``compare_args.txt``).
+
+The model's superframe count starts from 0 at the frame of the first phase
+load, as the timeline's does, which matters for cases that start on frame 3
+or later. If the restarted timeline took a wrong phase, its slot numbers would
+be off by 20 or 40, that is by 2 or 1 modulo 3. It would then read the cells
+of UEs of another slot phase, or empty ones, and the records would carry
+other UE numbers or be missing (design review R1).
+
+The SDRAM controller issues no refresh while mem is in reset, and it repeats
+its precharge, two refreshes and mode set only after the release. A soft
+reset lasts at least one SPI frame (8.5 µs here), so a mem reset that starts
+more than about 7 µs after the last AUTO REFRESH leaves a gap longer than
+the 15.6 µs interval. A first run that held mem in reset for about 34 µs,
+with status reads and the IP write inside the reset, stopped on the SDRAM
+model:
+
+.. code-block:: none
+
+   TB mem reset at 18216.6 us
+   SDRAM VIOLATION at 18230411.250 ns: refresh interval exceeded
+
+The data are invalid after a mem reset anyway, so no history is lost, but
+the memory chapter's statement that the refresh interval is kept across a
+short reset does not hold for any soft reset. Until the controller keeps
+refreshing through a mem reset (or the SDRAM model accepts a gap that ends
+in a new initialization), the testbench measures the refresh period on the
+SDRAM pins and places the mem reset 0.3 µs after a refresh, with nothing
+inside it.
 
 Models
 ------
@@ -131,6 +236,10 @@ A run fails on any of these:
 * IDENTITY wrong, a domain copy not loaded, a timeline that does not start, a
   superframe phase taken before the tables were written or not taken within
   a frame,
+* around a host reset, a status read that breaks the rules of "Resets in
+  mid-traffic", a phase load during a dsp reset that is not rejected, a copy
+  not reloaded, or a timeline that does not start again or take its new
+  phase within a frame,
 * a symbol at the correction or FFT output of either half that is not exactly
   4,096 words starting with ``first`` (the sample stream rule of
   doc/formats.rst),
@@ -139,8 +248,9 @@ A run fails on any of these:
   or an unknown MISO bit during a read,
 * a record that is wrong, missing or extra, occasions in another symbol
   order than the model's, a record ``sequence`` that does not count the
-  records as they arrive, or frame sequence numbers that are not
-  consecutive.
+  records as they arrive (from 0 again after a track reset), or frame
+  sequence numbers that are not consecutive apart from one restart at 0 per
+  mem reset.
 
 ``compare_reports.py`` matches records by UE, superframe count, slot and
 symbol before it compares fields, so it names the fields that differ rather
@@ -151,11 +261,14 @@ failing on differences that are not faults:
   allocates the combs of a symbol in the order 0, 2, 1, 3, in which the
   bit-reversed FFT output delivers them, while ``model.chain.run_stream``
   issues them in the order 0, 1, 2, 3. Only the ``sequence`` field depends on
-  that order, so it is checked against the arrival position instead.
+  that order, so the record that arrives in position i must carry the
+  model's i-th number.
 * Records of occasions whose window does not lie inside the stimulus, with
   the model's margins, are counted and not compared. When the port words run
   out the ports are lost and the receiver goes on cutting flagged windows,
-  which the model never sees.
+  which the model never sees. Only records after the last one the model
+  expects can be set aside this way, and their time is taken in the last run
+  of the timeline (``--superframe-base`` in ``compare_args.txt``).
 
 Stage probe
 -----------
@@ -182,7 +295,10 @@ history reads                 the last write of the same UE and entry
 ============================  ==================================================
 
 This tells at once in which unit a difference starts. The probe is a
-diagnostic and not part of the pass condition. The probe, the stream check
+diagnostic and not part of the pass condition. It knows nothing of resets
+and counts superframes from slot 0 of the stimulus, so its output for the
+reset cases, and for any case that starts on frame 3 or later, is out of step
+and must be ignored. The probe, the stream check
 above and the SDRAM board read signals inside ``receiver_top`` (``corr_*``,
 ``fft_*``, ``desc*``, ``wb_rd_*``, ``hist_*``, ``sdram_dq_oe`` and
 ``sdram_dq_out``), so a rename there must be followed here.
@@ -195,7 +311,20 @@ case (about 25 s for ``short_schedule``), builds into its own folder (about
 25 s on 15 cores), runs and compares, and prints ``PASS <case>`` or
 ``FAIL <case>: reason``. The simulation runs at 70 to 115 µs of simulated
 time per second, so ``short_schedule`` (12 ms simulated) takes 110 to 175 s
-and the whole script three to four minutes.
+and the whole script three to four minutes. ``TOP_JOBS`` limits the build
+jobs on a shared machine.
+
+The build compiles the simulation with ``-O2`` in place of Verilator's
+``-Os``. The same ``short_schedule --skew 24`` run then took 124 s instead of
+164 s, with identical frames.
+
+The reset cases must run with ``--skew 24`` for the reason given under
+Results. Each simulates 33 ms, because the restarted timeline takes its phase
+two frame pulses after the dsp reset. With three of them side by side on a
+machine with a load of about 7, the expansion took about 55 s, the build
+30 s and the simulation 317 to 334 s (100 to 104 µs per second). With the
+probe that follows a failure, the script took 441 to 470 s, which is above
+the six minutes we aim for.
 
 ``--skew n`` adds n samples to every port's frame-pulse position and stored
 port offset. ``--plant report`` raises one delay in the expected list, and
@@ -229,12 +358,14 @@ Results
 =========================================  ===================================================
 Run                                        Result
 =========================================  ===================================================
-``check_parts.sh``                         all 7 checks pass and the 6 planted faults are
+``check_parts.sh``                         all 7 checks pass and the 8 planted faults are
                                            caught
 ``run.sh short_schedule``                  FAIL, see below
 ``run.sh short_schedule --skew 24``        PASS, 32 of 32 records equal to the model.
                                            Correction, FFT, 32 descriptors, 32 windows,
-                                           32 history writes and 38 reads also equal
+                                           32 history writes and 38 reads also equal.
+                                           Repeated with the reset events in place, 164 s
+                                           of simulation (124 s with ``-O2``)
 ``--skew 24 --plant report``               FAIL on the changed delay, as it must
 ``--skew 24 --plant stimulus``             FAIL, with the probe naming antenna 2 in slot 0
                                            symbol 10 and the 32 taps of antenna 2 in the
@@ -248,7 +379,51 @@ Run                                        Result
                                            records come in another UE order within their
                                            symbol, and 21 records of occasions after the
                                            stimulus are not compared
+``run.sh resets_phase0 --skew 24``         FAIL on record 24, the first after the dsp reset:
+                                           ``sequence`` 0 (model 12). Every other field of
+                                           the 32 records equals the model, including the
+                                           records after the track reset (warm-up, one
+                                           occasion, ``sequence`` from 0) and after the mem
+                                           reset (frame sequence from 0 at frame 10, new IP
+                                           destination from the reload)
+``run.sh dsp_reset_phase1 --skew 24``      FAIL on record 22, ``sequence`` 0 (model 22), the
+                                           28 records otherwise equal
+``run.sh dsp_reset_phase2 --skew 24``      FAIL on record 24, ``sequence`` 0 (model 24), the
+                                           30 records otherwise equal
 =========================================  ===================================================
+
+The rows for ``moving_ues``, ``lost_port``, ``port_offset`` and ``full_96``
+come from runs made before the reset events were added. Their frame logs
+were compared again with the present ``compare_reports.py`` and still show
+no problem, but the simulations were not repeated.
+
+In all three reset cases every status read met its rule. During a dsp or
+track reset the read returned 0xFFFFFFFF with result 1, and the first read
+after each release returned the fresh word with result 0 (0 for dsp,
+0x00010000 for track and mem). Every phase load during a dsp reset was rejected, every copy
+was reloaded, and each restarted timeline took its phase (0, 1 and 2) at the
+second frame pulse after the reset.
+
+The three failures have one cause in the RTL. ``receiver_top`` holds the
+scheduler, the estimator and both aligners in reset while ``wb_clearing`` is
+high (``track_hold``, ``receiver_top.v`` line 611). A dsp reset clears the
+window-buffer crossing on both sides, so it also clears the scheduler's
+``report_sequence``. The tracking chapter counts the sequence from the track
+reset, and clocks_and_resets.rst lists no sequence restart for a dsp reset,
+so the model keeps counting. We left the cases failing. The counter must
+either survive ``wb_clearing``, or the chapters must state that a dsp reset
+restarts the sequence, and the model will then follow. With the model
+changed that way in a scratch run, all three cases showed no problem. The
+same hold would also end an occasion that track is working on when a dsp
+reset comes, with no report, which no chapter states. Our resets are placed
+where no occasion is in flight, so that case was not run.
+
+The checks were seen to fail on planted errors. Expected records made
+without the track and mem resets gave 13 problems against the frames of
+``resets_phase0`` (warm-up flags, occasion counts, Doppler, peak power and
+phases), and the same frames compared with no frame restart allowed gave
+the frame sequence problem. The mem reset held for 34 µs stopped on the SDRAM
+model as described above.
 
 The default run fails because the first symbol after a timeline start is
 partial. The timeline starts 17 samples before the port's release point, so
@@ -267,18 +442,21 @@ failing until then.
 Not covered yet
 ---------------
 
-The testbench refuses cases with timeline restarts or dropped occasions,
-because it has no dsp soft-reset sequence and cannot force the window buffer
-to drop exactly the listed occasions. The tables must be written within the
-first frame, which limits a case to about 1,100 table writes (30 slots of the
-schedule). These are not driven yet:
+The testbench refuses cases with dropped occasions, because it cannot force
+the window buffer to drop exactly the listed occasions, and timeline restarts
+that do not come from a dsp reset event. The tables must be written within
+the first frame, which limits a case to about 1,100 table writes (30 slots
+of the schedule). These are not driven yet:
 
-* dsp, track, mem and port resets in mid-traffic and at each superframe
-  phase, and accesses in the first cycle after each reset,
+* port resets, resets while an occasion or a history burst is in flight
+  (design review R4, and M1 with a mem reset between a window's data and its
+  write command), a mem reset held longer than one SPI frame, and accesses
+  in the first ctrl cycle after a reset (see Resets in mid-traffic),
 * PLL A and PLL B loss of lock (the PLL model supports it, the sequence does
   not use it),
 * the ``dsp_restarts`` and ``dropped_occasions`` cases and the 104-UE
-  schedule,
+  schedule. ``dsp_restarts`` resumes one frame after each reset, which the
+  timeline cannot do, and would simulate about 45 ms,
 * schedule and window-start rewrites under load, bank switching and the
   bank-free bit,
 * MDIO, the calibration tone and the tone estimator,

@@ -135,28 +135,33 @@ module chain_correction (
         endcase
     end
 
-    reg signed [12:0] diff_i;
-    reg signed [12:0] diff_q;
-    reg signed [16:0] gain;
-    reg [1:0]         lane_a;
-    reg               lost_a;
+    // the difference and the gain are registered inside the multiplier
+    wire signed [12:0] diff_i = $signed({lane_x[23], lane_x[23:12]}) - $signed({lane_off_i[11], lane_off_i});
+    wire signed [12:0] diff_q = $signed({lane_x[11], lane_x[11:0]})  - $signed({lane_off_q[11], lane_off_q});
+    wire signed [17:0] diff_operand_i = {{5{diff_i[12]}}, diff_i};
+    wire signed [17:0] diff_operand_q = {{5{diff_q[12]}}, diff_q};
+    wire signed [17:0] gain_operand   = {2'b00, lane_gain};
+    reg [1:0]          lane_a;
+    reg                lost_a;
 
     always @(posedge clk) begin
-        diff_i <= $signed({lane_x[23], lane_x[23:12]}) - $signed({lane_off_i[11], lane_off_i});
-        diff_q <= $signed({lane_x[11], lane_x[11:0]})  - $signed({lane_off_q[11], lane_off_q});
-        gain   <= {1'b0, lane_gain};
         lane_a <= lane;
         lost_a <= in_lost[lane];
     end
 
-    reg signed [29:0] scaled_i;
-    reg signed [29:0] scaled_q;
-    reg [1:0]         lane_b;
-    reg               lost_b;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // a 13-bit difference times a 16-bit gain fits the low 30 bits
+    wire signed [35:0] gain_product_i, gain_product_q;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [29:0] scaled_i = gain_product_i[29:0];
+    wire signed [29:0] scaled_q = gain_product_q[29:0];
+    reg [1:0]          lane_b;
+    reg                lost_b;
+
+    mult_registered gain_i (.clk(clk), .a(diff_operand_i), .b(gain_operand), .p(gain_product_i));
+    mult_registered gain_q (.clk(clk), .a(diff_operand_q), .b(gain_operand), .p(gain_product_q));
 
     always @(posedge clk) begin
-        scaled_i <= gain * diff_i;
-        scaled_q <= gain * diff_q;
         lane_b   <= lane_a;
         lost_b   <= lost_a;
     end
@@ -293,19 +298,23 @@ module chain_correction (
 
     // stage f: c3 * mu, and sigma = round(87381 * mu / 2^16), about 4*mu/3
     /* verilator lint_off UNUSEDSIGNAL */
+    // c3 and mu of the previous stage go into the multiplier's input registers
     wire signed [17:0] c3_quarter_i = c3_i[19:2];
     wire signed [17:0] c3_quarter_q = c3_q[19:2];
+    wire signed [17:0] mu_operand_d = {2'b00, mu_pipe[2]};
     wire signed [17:0] mu_operand_e = {2'b00, mu_e};
 
-    reg signed [35:0] p3_i, p3_q;
+    wire signed [35:0] p3_i, p3_q;
+
+    mult_registered c3_mu_i (.clk(clk), .a(c3_quarter_i), .b(mu_operand_d), .p(p3_i));
+    mult_registered c3_mu_q (.clk(clk), .a(c3_quarter_q), .b(mu_operand_d), .p(p3_q));
+
     reg signed [19:0] c2_i_f, c2_q_f, n1_i_f, n1_q_f;
     reg signed [15:0] base_i_f, base_q_f;
     reg signed [17:0] mu_f;
     reg [32:0]        sigma_f;
 
     always @(posedge clk) begin
-        p3_i       <= c3_quarter_i * mu_operand_e;
-        p3_q       <= c3_quarter_q * mu_operand_e;
         c2_i_f     <= c2_i;
         c2_q_f     <= c2_q;
         n1_i_f     <= n1_i;

@@ -1,13 +1,15 @@
 // Farrow coefficients of one component, four register stages
 // With h = b - c, e = a - 2b + c and f = d - a the coefficients are
 // c3 = f + 3h, c2 = 3e and c1 = -(f + 9h + 3e); c1 leaves negated as n1.
+// c3 leaves after three stages, because its fourth register is the input
+// register of the multiplier that takes it.
 module front_farrow_coefficients (
     input                    clk,
     input      signed [15:0] a,
     input      signed [15:0] b,
     input      signed [15:0] c,
     input      signed [15:0] d,
-    output reg signed [19:0] c3,
+    output     signed [19:0] c3,
     output reg signed [19:0] c2,
     output reg signed [19:0] n1
 );
@@ -42,8 +44,9 @@ module front_farrow_coefficients (
         f_3  <= f_2;
     end
 
+    assign c3 = c3_3;
+
     always @(posedge clk) begin
-        c3 <= c3_3;
         c2 <= c2_3;
         n1 <= f_3 + h9 + c2_3;
     end

@@ -218,33 +218,37 @@ module tone_correlator (
     wire [11:0] chain_i    = chain_word[23:12];
     wire [11:0] chain_q    = chain_word[11:0];
 
-    reg signed [11:0] operand_x_a;
-    reg signed [11:0] operand_x_b;
-    reg signed [15:0] operand_cos;
-    reg signed [15:0] operand_sin;
+    // the operands are registered inside the multipliers
+    wire signed [11:0] operand_x_a = lane[0] ? chain_q : chain_i;
+    wire signed [11:0] operand_x_b = lane[0] ? chain_i : chain_q;
     reg [1:0]         operand_lane;
     reg               operand_take;
     reg               operand_odd;
 
     always @(posedge clk) begin
-        operand_x_a  <= lane[0] ? chain_q : chain_i;
-        operand_x_b  <= lane[0] ? chain_i : chain_q;
-        operand_cos  <= hold_cos;
-        operand_sin  <= hold_sin;
         operand_lane <= lane;
         operand_take <= hold_take;
         operand_odd  <= hold_odd;
     end
 
-    reg signed [27:0] product_cos;
-    reg signed [27:0] product_sin;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // a 12-bit sample times a 16-bit table value fits the low 28 bits
+    wire signed [35:0] product_cos_full, product_sin_full;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [27:0] product_cos = product_cos_full[27:0];
+    wire signed [27:0] product_sin = product_sin_full[27:0];
+    wire signed [17:0] multiplicand_a = {{6{operand_x_a[11]}}, operand_x_a};
+    wire signed [17:0] multiplicand_b = {{6{operand_x_b[11]}}, operand_x_b};
+    wire signed [17:0] cos_operand    = {{2{hold_cos[15]}}, hold_cos};
+    wire signed [17:0] sin_operand    = {{2{hold_sin[15]}}, hold_sin};
+
+    mult_registered cos_product (.clk(clk), .a(multiplicand_a), .b(cos_operand), .p(product_cos_full));
+    mult_registered sin_product (.clk(clk), .a(multiplicand_b), .b(sin_operand), .p(product_sin_full));
     reg [1:0]         product_lane;
     reg               product_take;
     reg               product_odd;
 
     always @(posedge clk) begin
-        product_cos  <= operand_x_a * operand_cos;
-        product_sin  <= operand_x_b * operand_sin;
         product_lane <= operand_lane;
         product_take <= operand_take;
         product_odd  <= operand_odd;

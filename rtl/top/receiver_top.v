@@ -560,6 +560,12 @@ module receiver_top #(
     wire [15:0] report_dropped;
     wire        report_overflow_track;
 
+    // The aligner's ready comes through its own logic, so a register slice
+    // keeps it out of the scheduler's paths.
+    wire        feed_valid [0:1];
+    wire        feed_ready [0:1];
+    wire [31:0] feed_data [0:1];
+
     wire        al_cmd_valid [0:1];
     wire        al_cmd_ready [0:1];
     wire [44:0] al_cmd [0:1];
@@ -604,15 +610,26 @@ module receiver_top #(
 
     // The track units hold until their configuration is loaded and while the
     // window-buffer crossing clears. The hold is registered, because it fans
-    // out to every track register and the first routed run failed on it.
-    reg track_hold;
-    initial track_hold = 1'b1;
-    always @(posedge track_clk)
-        track_hold <= track_rst || !track_cfg_loaded || wb_clearing;
+    // out to every track register and the first routed runs failed on it.
+    // One copy per unit, so each can be placed beside the unit it holds.
+    (* keep *) reg scheduler_hold;
+    (* keep *) reg estimator_hold;
+    (* keep *) reg [1:0] aligner_hold;
+    initial begin
+        scheduler_hold = 1'b1;
+        estimator_hold = 1'b1;
+        aligner_hold   = 2'b11;
+    end
+    wire track_hold_next = track_rst || !track_cfg_loaded || wb_clearing;
+    always @(posedge track_clk) begin
+        scheduler_hold <= track_hold_next;
+        estimator_hold <= track_hold_next;
+        aligner_hold   <= {2{track_hold_next}};
+    end
 
     scheduler #(.UES(UES)) scheduler (
         .clk                     (track_clk),
-        .rst                     (track_hold),
+        .rst                     (scheduler_hold),
         .gen                     (track_history_gen),
         .desc_valid              (desc_valid),
         .desc_ready              (desc_ready),
@@ -639,16 +656,16 @@ module receiver_top #(
         .al0_cmd_valid           (al_cmd_valid[0]),
         .al0_cmd_ready           (al_cmd_ready[0]),
         .al0_cmd                 (al_cmd[0]),
-        .al0_in_valid            (al_in_valid[0]),
-        .al0_in_ready            (al_in_ready[0]),
-        .al0_in_data             (al_in_data[0]),
+        .al0_in_valid            (feed_valid[0]),
+        .al0_in_ready            (feed_ready[0]),
+        .al0_in_data             (feed_data[0]),
         .al0_sum_done            (al_sum_done[0]),
         .al1_cmd_valid           (al_cmd_valid[1]),
         .al1_cmd_ready           (al_cmd_ready[1]),
         .al1_cmd                 (al_cmd[1]),
-        .al1_in_valid            (al_in_valid[1]),
-        .al1_in_ready            (al_in_ready[1]),
-        .al1_in_data             (al_in_data[1]),
+        .al1_in_valid            (feed_valid[1]),
+        .al1_in_ready            (feed_ready[1]),
+        .al1_in_data             (feed_data[1]),
         .al1_sum_done            (al_sum_done[1]),
         .est_start               (est_start),
         .est_aligner             (est_aligner),
@@ -681,9 +698,20 @@ module receiver_top #(
     genvar aligner_index;
     generate
         for (aligner_index = 0; aligner_index < 2; aligner_index = aligner_index + 1) begin : aligners
+            skid_buffer #(.WIDTH(32)) feed_slice (
+                .clk      (track_clk),
+                .rst      (aligner_hold[aligner_index]),
+                .in_valid (feed_valid[aligner_index]),
+                .in_ready (feed_ready[aligner_index]),
+                .in_data  (feed_data[aligner_index]),
+                .out_valid(al_in_valid[aligner_index]),
+                .out_ready(al_in_ready[aligner_index]),
+                .out_data (al_in_data[aligner_index])
+            );
+
             aligner #(.UES(UES / 2)) aligner (
                 .clk         (track_clk),
-                .rst         (track_hold),
+                .rst         (aligner_hold[aligner_index]),
                 .cmd_valid   (al_cmd_valid[aligner_index]),
                 .cmd_ready   (al_cmd_ready[aligner_index]),
                 .cmd         (al_cmd[aligner_index]),
@@ -707,7 +735,7 @@ module receiver_top #(
 
     estimator estimator (
         .clk                 (track_clk),
-        .rst                 (track_hold),
+        .rst                 (estimator_hold),
         .capture_aligner     (est_aligner),
         .capture_half        (est_capture_half),
         .read_half           (est_read_half),

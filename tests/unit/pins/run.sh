@@ -51,7 +51,7 @@ plant() {
 }
 plant lvds_on_complement 's/SITE "N6"/SITE "N7"/'
 plant missing_frequency '/FREQUENCY PORT "lvds_clk\[2\]"/d'
-plant wrong_bank_voltage 's/IOBUF PORT "lvds_data\[7\]" IO_TYPE=LVDS25 DIFFRESISTOR=100/IOBUF PORT "lvds_data[7]" IO_TYPE=LVCMOS33/'
+plant wrong_bank_voltage 's/IOBUF PORT "lvds_data\[7\]" IO_TYPE=LVDS DIFFRESISTOR=100/IOBUF PORT "lvds_data[7]" IO_TYPE=LVCMOS33/'
 plant unparsed_line '$a LOCATE COMP sdram_clk SITE A19;'
 plant clock_off_pclk 's/SITE "P5"/SITE "R6"/'
 plant ball_twice 's/SITE "A3"/SITE "A2"/'
@@ -65,7 +65,7 @@ plant_table() {
 plant_table reference_off_pll 's/^osc_25m,B29,/osc_25m,A28,/'
 plant_table table_lvds_complement 's/^lvds_clk\[3\],P28,P29,/lvds_clk[3],P29,P28,/'
 plant_table table_clock_off_pclk 's/^lvds_clk\[1\],P5,P4,/lvds_clk[1],R4,T5,/'
-plant_table table_bank_voltage 's/^lvds_frame\[1\],R6,T6,in,LVDS25,/lvds_frame[1],R6,,in,LVCMOS33,/'
-plant_table table_lvds_top_bank 's/^sdram_dq\[0\],A2,,inout,LVCMOS33,/sdram_dq[0],A2,A3,in,LVDS25,/'
+plant_table table_bank_voltage 's/^lvds_frame\[1\],R6,T6,in,LVDS,/lvds_frame[1],R6,,in,LVCMOS33,/'
+plant_table table_lvds_top_bank 's/^sdram_dq\[0\],A2,,inout,LVCMOS33,/sdram_dq[0],A2,A3,in,LVDS,/'
 
 exit $failures
