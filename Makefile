@@ -1,7 +1,7 @@
 # Build and test entry points; `make results` redoes every result from the
 # committed files (a stage is skipped only when its inputs' content is unchanged).
 
-.PHONY: test lint synth accuracy model ooc pnr release results
+.PHONY: test lint synth accuracy model ooc pnr release release-checks results
 
 test:
 	scripts/ci_test.sh
@@ -27,4 +27,7 @@ pnr:
 release:
 	scripts/release.sh
 
-results: test model accuracy ooc release
+release-checks:
+	scripts/release_checks.sh
+
+results: test model accuracy ooc release release-checks

@@ -118,6 +118,8 @@ module lvds_port #(
     wire [ADDR_WIDTH:0] rd_count;
 
     /* verilator lint_off PINCONNECTEMPTY */
+    wire        rd_valid;
+
     async_fifo #(.WIDTH(14), .ADDR_WIDTH(ADDR_WIDTH)) fifo (
         .wr_clk  (port_clk),
         .wr_rst  (fifo_clear_port),
@@ -205,7 +207,6 @@ module lvds_port #(
     reg  [13:0] word;
     reg         word_full;
     reg         pending_held;
-    wire        rd_valid;
     wire        pending = rd_valid || pending_held;
     wire        word_marker_dsp = word[12];
     wire        word_pulse_dsp  = word[13];
