@@ -198,7 +198,7 @@ def timeline_samples(streams, port_offsets, span_start, span_length):
 
 
 def run_stream(chain, streams, port_offsets, span_start, span_length, table, window_starts, sf_first_slot=0,
-               dropped=(), restarts=()):
+               dropped=(), restarts=(), track_resets=(), mem_resets=()):
     """Run every scheduled occasion of a span through a chain (bit-exact or float).
 
     streams are the four ports' (times, words); timeline sample 0 is slot 0 of
@@ -208,7 +208,12 @@ def run_stream(chain, streams, port_offsets, span_start, span_length, table, win
     superframe phase is loaded. restarts lists (reset slot, resume frame) of
     timeline restarts: nothing is cut from the reset slot until the resume
     frame, after which tl_gen has gone up by one and sf_count starts again
-    from 0. Returns (descriptors, reports)."""
+    from 0. track_resets and mem_resets list the absolute slots in which the
+    host resets that domain. The tracker clears every UE's state before the
+    first occasion of that slot, and a track reset also starts the report
+    sequence again from 0. The resets must fall where no occasion is in
+    flight. The superframe count starts from 0 at the frame of the first
+    phase load. Returns (descriptors, reports)."""
     i_part, q_part, port_lost = timeline_samples(streams, port_offsets, span_start, span_length)
     antenna_lost = np.repeat(port_lost, 2, axis=0)
     corrected = chain.corrected(i_part, q_part, antenna_lost)
@@ -218,10 +223,19 @@ def run_stream(chain, streams, port_offsets, span_start, span_length, table, win
     first_slot = max(sf_first_slot, -(-span_start // sounding.SLOT_SAMPLES))
     last_slot = (span_start + span_length) // sounding.SLOT_SAMPLES
     buffer_index = 0
+    load_base = (sf_first_slot // sounding.SLOTS_PER_FRAME) // 3
+    clears = sorted([(slot, True) for slot in track_resets] + [(slot, False) for slot in mem_resets])
     for absolute in range(first_slot, last_slot + 1):
+        # track and mem resets before this slot's occasions
+        while clears and clears[0][0] <= absolute:
+            _, track_reset = clears.pop(0)
+            chain.tracker.restart()
+            if track_reset:
+                chain.tracker.sequence = 0
+
         # timeline generation and superframe count of this slot
         tl_gen = 1
-        superframe_base = 0
+        superframe_base = load_base
         skipped = False
         for reset_slot, resume_frame in restarts:
             resume_slot = resume_frame * sounding.SLOTS_PER_FRAME

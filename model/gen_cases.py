@@ -15,6 +15,7 @@ FRAME = sounding.FRAME_SAMPLES
 SLOT = sounding.SLOT_SAMPLES
 LEAD = 400
 TAIL_SLOTS = 2
+RESET_OFFSET = 9830
 MEM_CONFIG = {
     "mac_destination": 0x020000000001,
     "mac_source": 0x020000000002,
@@ -127,6 +128,24 @@ def default_cases():
         106, -24.0, 10.0, 1, 6, "96", ues)
     case["chains"]["drift"][3] = 200e-6
     cases.append(case)
+
+    # soft resets driven by the host in the slots of phase 2, which carry no
+    # occasion of these UEs, late enough for the last frame to have left
+    reset_cases = (
+        ("resets_phase0", "track, mem and dsp soft resets in frame 1, the timeline resumes on frame 3 (phase 0)",
+         1, (("track", 29), ("mem", 35), ("dsp", 38))),
+        ("dsp_reset_phase1", "dsp soft reset late in frame 2, the timeline resumes on frame 4 (phase 1)",
+         2, (("dsp", 56),)),
+        ("dsp_reset_phase2", "dsp soft reset late in frame 3, the timeline resumes on frame 5 (phase 2)",
+         3, (("dsp", 77),)),
+    )
+    for seed, (name, description, first_frame, resets) in enumerate(reset_cases, 108):
+        rng = np.random.default_rng(seed)
+        ues = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1))) for ue in (6, 20, 38, 50)]
+        events = [{"domain": domain, "slot": slot, "offset": RESET_OFFSET} for domain, slot in resets]
+        restarts = [[slot, slot // sounding.SLOTS_PER_FRAME + 2] for domain, slot in resets if domain == "dsp"]
+        cases.append(_case(name, description, seed, -24.0, 10.0, first_frame, 43, "96", ues,
+                           events=events, restarts=restarts))
     return cases
 
 
@@ -212,9 +231,12 @@ def expected_reports(case, i_part, q_part, chains, table, starts, arithmetic="fi
                                          chains.drift[port], chains.stops[port]))
     window_starts = {ue: starts.get(ue, 0) for ue in range(128)}
     dropped = {tuple(entry) for entry in (case["dropped"] if dropped is None else dropped)}
+    events = case.get("events", [])
     return receiver, chain.run_stream(receiver, streams, cal["port_offset"], first, case["samples"], table,
                                       window_starts, case["first_cut_slot"], dropped,
-                                      [tuple(entry) for entry in case["restarts"]])
+                                      [tuple(entry) for entry in case["restarts"]],
+                                      [event["slot"] for event in events if event["domain"] == "track"],
+                                      [event["slot"] for event in events if event["domain"] == "mem"])
 
 
 def expand(case, folder, with_expected=True, dropped=None):
@@ -240,7 +262,7 @@ def expand(case, folder, with_expected=True, dropped=None):
                  "window_start": [starts.get(ue, 0) for ue in range(128)], "sf_phase": case["sf_phase"],
                  "first_cut_slot": case["first_cut_slot"], "drift": chains.drift,
                  "dropped": case["dropped"] if dropped is None else dropped,
-                 "restarts": case["restarts"], "mem": MEM_CONFIG}
+                 "restarts": case["restarts"], "events": case.get("events", []), "mem": MEM_CONFIG}
     with open(os.path.join(folder, "registers.json"), "w") as handle:
         json.dump(registers, handle, indent=1)
 

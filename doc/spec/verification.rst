@@ -360,7 +360,7 @@ Run                                        Result
 =========================================  ===================================================
 ``check_parts.sh``                         all 7 checks pass and the 8 planted faults are
                                            caught
-``run.sh short_schedule``                  FAIL, see below
+``run.sh short_schedule``                  PASS, 32 of 32 records, 126 s of simulation
 ``run.sh short_schedule --skew 24``        PASS, 32 of 32 records equal to the model.
                                            Correction, FFT, 32 descriptors, 32 windows,
                                            32 history writes and 38 reads also equal.
@@ -425,19 +425,15 @@ phases), and the same frames compared with no frame restart allowed gave
 the frame sequence problem. The mem reset held for 34 µs stopped on the SDRAM
 model as described above.
 
-The default run fails because the first symbol after a timeline start is
-partial. The timeline starts 17 samples before the port's release point, so
-with the small port offsets of the cases (−3 to 3 samples) it starts inside
-the FFT window of symbol 13 of the last slot of the frame. The correction then
-sends the remaining few dozen words of that window without a ``first``
-strobe, and ``fft1024`` is documented to stay out of step after a short
-symbol until its next reset. Every FFT output after a timeline start is
-therefore wrong. The probe shows the correction output of all eight antennas
-equal to the model and no FFT bin equal, while a scratch testbench that fed
-the same four symbols to ``fft1024`` alone gave bins equal to the model. With ``--skew 24`` the timeline starts in slot 0,
-outside every sounding window, and the whole chain matches. The fault must
-be fixed in the RTL (correction or timeline), and the default run stays
-failing until then.
+The default run used to fail because the first symbol after a timeline start
+was partial. The timeline starts 17 samples before the port's release point,
+so with the small port offsets of the cases (−3 to 3 samples) it starts
+inside the FFT window of symbol 13 of the last slot of the frame. The
+correction sent the rest of that window without a ``first`` strobe, and the
+FFT then stayed out of step until its next reset. The correction now sends a
+window only from its first sample (design review D7), and the default run
+passes. The ``--skew 24`` runs, in which the timeline starts in slot 0,
+remain in the table because they were the only passing runs before the fix.
 
 Not covered yet
 ---------------

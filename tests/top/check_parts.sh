@@ -56,4 +56,13 @@ check compare_frame_repeated planted python3 tests/top/compare_reports.py "$case
 check compare_no_frames planted python3 tests/top/compare_reports.py "$case_dir/expected.txt" /dev/null
 check compare_missing_file planted python3 tests/top/compare_reports.py "$case_dir/expected.txt" "$out/absent.hex"
 
+# a frame sequence restart (mem reset) and a report sequence restart (track
+# reset) that the frames do not show
+check compare_missing_frame_restart planted python3 tests/top/compare_reports.py "$case_dir/expected.txt" \
+    "$case_dir/frames.hex" --frame-restarts 1
+awk 'NR > 16 { $4 = substr($4, 1, 4) sprintf("%04x", NR - 17) } { print }' "$case_dir/expected.txt" \
+    > "$out/expected_sequence_restart.txt"
+check compare_missing_sequence_restart planted python3 tests/top/compare_reports.py \
+    "$out/expected_sequence_restart.txt" "$case_dir/frames.hex"
+
 exit $failures

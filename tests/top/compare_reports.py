@@ -65,35 +65,68 @@ def symbol_of(record):
     return key(record)[1:]
 
 
-def occasion_inside(record, span):
-    """True when the model cuts this occasion, whose window must lie inside the stimulus span."""
+def beyond_stimulus(record, span, superframe_base=0):
+    """True when the occasion's window does not lie inside the stimulus span,
+    so the model never cuts it. superframe_base is the superframe that the
+    last timeline run counts as 0."""
     if span is None:
-        return True
+        return False
     first, count = span
     fields = report.unpack_record(record)
-    absolute = fields["sf_count"] * sounding.SUPERFRAME_SLOTS + fields["slot"]
+    absolute = (fields["sf_count"] + superframe_base) * sounding.SUPERFRAME_SLOTS + fields["slot"]
     offset = absolute * sounding.SLOT_SAMPLES + sounding.window_start(fields["symbol"]) - first
-    return offset >= chain.MARGIN_BEFORE and offset + sounding.FFT_SIZE + chain.MARGIN_AFTER <= count
+    return offset < chain.MARGIN_BEFORE or offset + sounding.FFT_SIZE + chain.MARGIN_AFTER > count
 
 
-def compare(expected, received, sequences, span=None):
+def frame_runs(sequences):
+    """Runs of consecutive frame sequence numbers, as (first index, first number)."""
+    runs = []
+    for index, number in enumerate(sequences):
+        if not runs or number != (sequences[index - 1] + 1) & 0xFFFF:
+            runs.append((index, number))
+    return runs
+
+
+def compare(expected, received, sequences, span=None, frame_restarts=0, superframe_base=0):
     """Problems and notes. The records of one symbol may come in any UE order,
     every other field must equal the model's, and the sequence field must count
-    the records as they arrive."""
+    the records as they arrive, starting again from 0 where the model's does
+    after a track reset. The frame sequence numbers must be consecutive apart
+    from frame_restarts restarts at 0, one after each mem reset."""
     problems = []
     notes = []
-    if sequences and sequences != list(range(sequences[0], sequences[0] + len(sequences))):
-        problems.append(f"frame sequence numbers not consecutive: {sequences[:8]}")
+    runs = frame_runs(sequences)
+    if sequences and len(runs) != 1 + frame_restarts:
+        problems.append(f"frame sequence numbers make {len(runs)} runs, expected {1 + frame_restarts}: "
+                        + ", ".join(f"{number} at frame {index}" for index, number in runs[:6]))
+    elif any(number != 0 for _, number in runs[1:]):
+        problems.append("a frame sequence restart does not start at 0")
+    elif frame_restarts:
+        notes.append("frame sequence restarts at 0 at frames " + ", ".join(str(index) for index, _ in runs[1:]))
 
-    outside = [record for record in received if not occasion_inside(record, span)]
+    # Only the records after the last one the model expects can belong to
+    # occasions beyond the stimulus, because the records come in time order.
+    # Their time is taken in the last timeline run.
+    expected_keys = {key(record) for record in expected}
+    tail = max([position for position, record in enumerate(received) if key(record) in expected_keys],
+               default=-1) + 1
+    inside = [position < tail or not beyond_stimulus(record, span, superframe_base)
+              for position, record in enumerate(received)]
+    outside = [record for position, record in enumerate(received) if not inside[position]]
     if outside:
         notes.append(f"{len(outside)} records of occasions beyond the end of the stimulus are not compared")
+
+    # Within a symbol the RTL numbers records in arrival order and the model
+    # in its own order, so position i carries the model's i-th number.
+    want = received[0][3] & 0xFFFF if received else 0
     for position, record in enumerate(received):
-        want = (received[0][3] + position) & 0xFFFF
+        if position < len(expected):
+            want = expected[position][3] & 0xFFFF
         if record[3] & 0xFFFF != want:
             problems.append(f"report {position} ({describe(record)}): sequence {record[3] & 0xFFFF}, "
                             f"expected {want} from its position")
             break
+        want = (want + 1) & 0xFFFF
 
     # match by occasion, so that a wrong field is named rather than shown as
     # one missing and one extra record
@@ -103,7 +136,7 @@ def compare(expected, received, sequences, span=None):
     matched = set()
     received_symbols = []
     for position, record in enumerate(received):
-        if not occasion_inside(record, span):
+        if not inside[position]:
             continue
         if not received_symbols or received_symbols[-1] != symbol_of(record):
             received_symbols.append(symbol_of(record))
@@ -129,8 +162,8 @@ def compare(expected, received, sequences, span=None):
         problems.append("occasions arrive in a different symbol order than the model's")
     reordered = 0
     position = 0
-    for record in received:
-        if occasion_inside(record, span) and position < len(expected):
+    for index, record in enumerate(received):
+        if inside[index] and position < len(expected):
             reordered += key(record) != key(expected[position])
             position += 1
     if reordered:
@@ -145,6 +178,10 @@ def main(argv=None):
     parser.add_argument("--show", type=int, default=10, help="problems to print")
     parser.add_argument("--span", type=int, nargs=2, metavar=("FIRST", "SAMPLES"),
                         help="timeline span of the stimulus; records of occasions outside it are not compared")
+    parser.add_argument("--superframe-base", type=int, default=0,
+                        help="superframe of the stimulus that the last timeline run counts as 0")
+    parser.add_argument("--frame-restarts", type=int, default=0,
+                        help="mem resets, after each of which the frame sequence starts again at 0")
     args = parser.parse_args(argv)
 
     try:
@@ -157,7 +194,8 @@ def main(argv=None):
         print("compare_reports: the model expects no reports, which checks nothing")
         return 2
 
-    problems, notes = compare(expected, received, sequences, args.span)
+    problems, notes = compare(expected, received, sequences, args.span, args.frame_restarts,
+                              args.superframe_base)
     print(f"compare_reports: {len(expected)} expected, {len(received)} received in {len(sequences)} frames, "
           f"{len(problems)} problems")
     for note in notes:

@@ -66,29 +66,54 @@ def register_writes(registers):
     return writes
 
 
+def cell_writes(schedule, first_slot, last_slot):
+    """Every schedule cell of the absolute slots first_slot to last_slot, empty ones included."""
+    slots = sorted({absolute % sounding.SUPERFRAME_SLOTS for absolute in range(first_slot, last_slot + 1)})
+    return [(0x1000 + cell, schedule[cell]) for slot in slots for cell in range(32 * slot, 32 * slot + 32)]
+
+
 def table_writes(case, registers):
-    """Roots, the window starts of scheduled UEs, and every schedule cell of the slots the case covers.
+    """Roots, the window starts of scheduled UEs, and the schedule cells of the slots the case covers.
 
     The tables are never cleared, so every cell that the timeline can read
-    while the case runs is written, empty ones included."""
-    writes = [(0x0900 + index, root) for index, root in enumerate(registers["roots"])]
+    while the case runs is written, empty ones included. A case with timeline
+    restarts gets one list for each run of the timeline. The first holds the
+    roots and window starts and the slots up to the first reset, and each
+    later one the slots from its resume frame on, written while that
+    timeline waits for its phase."""
     schedule = registers["schedule"]
     scheduled = sorted({word & 0x7F for word in schedule if word & 0x80})
-    writes += [(0x0800 + ue, registers["window_start"][ue]) for ue in scheduled]
+    first = [(0x0900 + index, root) for index, root in enumerate(registers["roots"])]
+    first += [(0x0800 + ue, registers["window_start"][ue]) for ue in scheduled]
 
     last = (case["first_sample"] + case["samples"]) // sounding.SLOT_SAMPLES
-    slots = sorted({absolute % sounding.SUPERFRAME_SLOTS for absolute in range(case["first_cut_slot"], last + 1)})
-    for slot in slots:
-        for cell in range(32 * slot, 32 * slot + 32):
-            writes.append((0x1000 + cell, schedule[cell]))
-    return writes
+    bounds = [case["first_cut_slot"]]
+    for reset_slot, resume_frame in case["restarts"]:
+        bounds += [reset_slot - 1, resume_frame * sounding.SLOTS_PER_FRAME]
+    bounds.append(last)
+    lists = [cell_writes(schedule, bounds[2 * run], bounds[2 * run + 1]) for run in range(len(bounds) // 2)]
+    lists[0] = first + lists[0]
+    return lists
+
+
+def host_events(case):
+    """Lines of events.txt: word index of port 0, domain, and the superframe phase a dsp reset resumes with."""
+    lines = []
+    restarts = iter(case["restarts"])
+    for event in case.get("events", []):
+        position = event["slot"] * sounding.SLOT_SAMPLES + event["offset"] - case["first_sample"]
+        phase = next(restarts)[1] % 3 if event["domain"] == "dsp" else -1
+        lines.append(f"{4 * position} {event['domain']} {phase}")
+    return lines
 
 
 def write_list(path, writes):
+    """A register list, closed by an end line that the testbench requires."""
     with open(path, "w") as handle:
         handle.write(HEADER + "\n")
         for address, data in writes:
             handle.write(f"{address:04x} {data & 0xFFFFFFFF:08x}\n")
+        handle.write("ffffffff ffffffff\n")
 
 
 def plant_report(folder):
@@ -145,11 +170,25 @@ def main(argv=None):
         raise SystemExit("prepare_case: the model wrote no expected reports")
     with open(os.path.join(args.out, "registers.json")) as handle:
         registers = json.load(handle)
-    if registers["restarts"] or registers["dropped"]:
-        raise SystemExit("prepare_case: timeline restarts and dropped occasions are not driven by this testbench")
+    if registers["dropped"]:
+        raise SystemExit("prepare_case: dropped occasions are not driven by this testbench")
+    dsp_events = [event for event in registers["events"] if event["domain"] == "dsp"]
+    if [[event["slot"], event["slot"] // sounding.SLOTS_PER_FRAME + 2] for event in dsp_events] \
+            != registers["restarts"]:
+        raise SystemExit("prepare_case: every timeline restart must be a dsp reset event that resumes two "
+                         "frames later")
 
     write_list(os.path.join(args.out, "registers.txt"), register_writes(registers))
-    write_list(os.path.join(args.out, "tables.txt"), table_writes(case, registers))
+    for run, writes in enumerate(table_writes(case, registers)):
+        write_list(os.path.join(args.out, f"tables{run or ''}.txt"), writes)
+    with open(os.path.join(args.out, "events.txt"), "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.write("".join(line + "\n" for line in host_events(case)))
+    mem_resets = sum(event["domain"] == "mem" for event in registers["events"])
+    with open(os.path.join(args.out, "compare_args.txt"), "w") as handle:
+        last_load = registers["restarts"][-1][1] if registers["restarts"] \
+            else case["first_cut_slot"] // sounding.SLOTS_PER_FRAME
+        handle.write(f"--frame-restarts {mem_resets} --superframe-base {last_load // 3}\n")
     with open(os.path.join(args.out, "ports.txt"), "w") as handle:
         handle.write(HEADER + "\n")
         for port in range(4):
@@ -160,7 +199,8 @@ def main(argv=None):
 
     limit = SETUP_US + int(case["samples"] / 30.72) + TAIL_US
     with open(os.path.join(args.out, "plusargs.txt"), "w") as handle:
-        handle.write(f"+expected={len(reports)} +sf_phase={registers['sf_phase']} +limit_us={limit}\n")
+        handle.write(f"+expected={len(reports)} +sf_phase={registers['sf_phase']} +limit_us={limit} "
+                     f"+events={len(registers['events'])}\n")
 
     note = "no planted error"
     if args.plant == "report":

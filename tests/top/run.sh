@@ -1,6 +1,7 @@
 #!/bin/sh
 # Top-level test of receiver_top against the bit-exact model.
 # Usage: tests/top/run.sh [case] [--plant report|stimulus] [--skew samples]
+# TOP_JOBS sets the Verilator build jobs, all cores when unset.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 1
@@ -43,8 +44,9 @@ cat "$out/prepare.log"
 # Verilator tristate pass rejects, so the build uses a copy with X there
 sed "s/= 8'bz;/= 8'bx;/" tests/sim/sdram_model.v > "$work/sim/sdram_model.v"
 
-# build
-timeout 900 verilator --binary --timing -j 0 -Wno-fatal -Itests/sim \
+# build, with -O2 in place of Verilator's default -Os, which runs the
+# simulation about a quarter faster
+timeout 900 verilator --binary --timing -j "${TOP_JOBS:-0}" -MAKEFLAGS "OPT_FAST=-O2" -Wno-fatal -Itests/sim \
     --top-module tb_receiver_top -Mdir "$work" -o tb_receiver_top \
     tests/top/tb_receiver_top.v tests/sim/ecp5_models.v tests/sim/lvds_driver.v tests/sim/spi_host.v \
     "$work/sim/sdram_model.v" tests/sim/top_rgmii_monitor.v rtl/*/*.v > "$out/build.log" 2>&1 \
@@ -76,8 +78,9 @@ done
 
 # reports, and on a difference the first stage that departs from the model
 if [ -f "$out/frames_received.hex" ]; then
+    # shellcheck disable=SC2046
     if ! python3 tests/top/compare_reports.py "$out/expected.txt" "$out/frames_received.hex" \
-            --span $(cat "$out/span.txt"); then
+            --span $(cat "$out/span.txt") $(cat "$out/compare_args.txt"); then
         note "reports differ from the model"
         if [ -f "$out/probe.txt" ]; then
             python3 tests/top/probe_stages.py "$description" "$out/probe.txt" --skew "$skew" > "$out/probe.log" 2>&1

@@ -12,6 +12,7 @@ module tb_receiver_top;
     localparam [14:0] APPLY        = 15'h0003;
     localparam [14:0] STATUS       = 15'h0004;
     localparam [14:0] IRQ_STATUS   = 15'h0005;
+    localparam [14:0] STATUS_RESULT = 15'h0009;
     localparam [14:0] SF_PHASE     = 15'h000A;
     localparam [14:0] MAC_SOURCE   = 15'h0050;
     localparam [14:0] MAC_DEST     = 15'h0052;
@@ -158,6 +159,18 @@ module tb_receiver_top;
     assign far_dq   = far_dq_enable ? far_dq_value : 32'bz;
     assign sdram_dq = dut.sdram_dq_oe ? 32'bz : near_dq_value;
 
+    // AUTO REFRESH commands at the SDRAM, for placing a mem reset
+    integer refreshes       = 0;
+    real    last_refresh    = 0.0;
+    real    refresh_period  = 0.0;
+    always @(posedge far_clk) begin
+        if (!far_cs_n && !far_ras_n && !far_cas_n && far_we_n && far_cke) begin
+            refresh_period = $realtime - last_refresh;
+            last_refresh   = $realtime;
+            refreshes      = refreshes + 1;
+        end
+    end
+
     sdram_model sdram (
         .clk  (far_clk),
         .cke  (far_cke),
@@ -234,7 +247,10 @@ module tb_receiver_top;
         end
     endtask
 
-    // Register list: a first comment line, then "address data" in hexadecimal
+    // Register list: a first comment line, then "address data" in
+    // hexadecimal, closed by "ffffffff ffffffff". Verilator's $fscanf gives
+    // -1 for a short last line, as at the end of the file, so only the end
+    // line shows that the list was read whole.
     task write_list(input [8*400-1:0] file_name);
         integer          handle;
         integer          code;
@@ -249,14 +265,14 @@ module tb_receiver_top;
             if (code == 0)
                 stop("register list is empty");
             code = $fscanf(handle, "%h %h\n", address, data);
-            while (code == 2) begin
+            while (code == 2 && address != 32'hffff_ffff) begin
                 if (address > 32'h7fff)
                     stop("register address out of range");
                 write_register(address[14:0], data);
                 code = $fscanf(handle, "%h %h\n", address, data);
             end
-            if (code != -1)
-                stop("unparsed line in a register list");
+            if (code != 2)
+                stop("unparsed line or no end line in a register list");
             $fclose(handle);
         end
     endtask
@@ -313,6 +329,134 @@ module tb_receiver_top;
         end
     endtask
 
+    // Host resets from events.txt, "word domain phase" a line. The reset is
+    // written once port 0 has sent that many words, and a dsp reset is
+    // followed by the phase load of the restarted timeline and by
+    // tables<n>.txt. A status read during the reset must return 0xFFFFFFFF
+    // with result 1. The first read after the release must return the word
+    // of a freshly reset domain with result 0, or 0xFFFFFFFF with result 1
+    // (registers chapter, Where requests meet).
+    reg [8*8-1:0]   event_domain;
+    integer         events;
+    integer         expected_events;
+    real            frame_start;
+    real            frame_length;
+    integer         refresh_mark;
+    integer         event_word;
+    integer         event_phase;
+    integer         event_bit;
+    reg [14:0]      event_status;
+    reg [31:0]      event_fresh;
+    reg [31:0]      event_fresh_alternative;
+    reg [31:0]      result;
+
+    task check_status_read(input [14:0] address, input in_reset, input [31:0] fresh, input [31:0] alternative);
+        begin
+            host.spi_read(address, value);
+            host.spi_read(STATUS_RESULT, result);
+            $display("TB status word %04x %0s: %08x, result %0d", address, in_reset ? "during the reset"
+                     : "in the first frame after the release", value, result[1:0]);
+            if (in_reset && (value !== 32'hffff_ffff || result[1:0] !== 2'd1))
+                stop("a status read during a reset must return 0xFFFFFFFF with result 1");
+            if (!in_reset && !(value === 32'hffff_ffff && result[1:0] === 2'd1)
+                          && !((value === fresh || value === alternative) && result[1:0] === 2'd0))
+                stop("a status read after a reset returned neither the fresh word nor result 1");
+        end
+    endtask
+
+    task run_events;
+        integer handle;
+        integer code;
+        integer runs;
+        begin
+            handle = $fopen({case_dir, "/events.txt"}, "r");
+            if (handle == 0)
+                stop("cannot open events.txt");
+            code = $fgets(case_header, handle);
+            if (code == 0)
+                stop("events.txt is empty");
+            runs   = 0;
+            events = 0;
+            code   = $fscanf(handle, "%d %s %d\n", event_word, event_domain, event_phase);
+            while (code == 3) begin
+                events = events + 1;
+
+                // freshly reset status words: DSP_STATUS 3 (timeline stopped),
+                // TRACK_STATUS 2 (no retirements, SDRAM ready) and MEM_STATUS 1
+                // (no frame sent, SDRAM ready or still in its initialization)
+                case (event_domain)
+                    "dsp":   begin event_bit = 4; event_status = 15'h0103; event_fresh = 32'h0;
+                                   event_fresh_alternative = 32'h0; end
+                    "track": begin event_bit = 5; event_status = 15'h0202; event_fresh = 32'h0001_0000;
+                                   event_fresh_alternative = 32'h0001_0000; end
+                    "mem":   begin event_bit = 6; event_status = 15'h0301; event_fresh = 32'h0001_0000;
+                                   event_fresh_alternative = 32'h0; end
+                    default: stop("unknown domain in events.txt");
+                endcase
+                wait (port[0].driver.words_sent >= event_word);
+
+                // The controller issues no refresh while mem is in reset, so
+                // a mem reset is kept to one SPI frame and placed just after
+                // an AUTO REFRESH seen on the SDRAM pins. The IP write goes
+                // first and must arrive with the reload, not on its own.
+                if (event_domain == "mem") begin
+                    frame_start = $realtime;
+                    write_register(IP_DEST, ip_destination ^ 32'h0000_0100);
+                    frame_length = $realtime - frame_start;
+                    refresh_mark = refreshes;
+                    wait (refreshes > refresh_mark + 1);
+                    #(refresh_period - frame_length + 300.0);
+                end
+                $display("TB %0s reset at %0.1f us", event_domain, $realtime / 1000.0);
+                write_register(SOFT_RESET, 32'd1 << event_bit);
+
+                // a status read, and for dsp a phase load that must be rejected
+                if (event_domain != "mem")
+                    check_status_read(event_status, 1'b1, 32'd0, 32'd0);
+                if (event_domain == "dsp") begin
+                    write_register(SF_PHASE, event_phase);
+                    write_register(APPLY, 32'h8);
+                    host.spi_read(STATUS, value);
+                    if (value[15] !== 1'b1)
+                        stop("a superframe phase load during a dsp reset was not rejected");
+                end
+
+                write_register(SOFT_RESET, 32'h0);
+                check_status_read(event_status, 1'b0, event_fresh, event_fresh_alternative);
+                wait_status(event_bit, 1, 5000.0, 20, "configuration not reloaded after a soft reset");
+                write_register(IRQ_STATUS, 32'h200);
+                $display("TB %0s reset over, copy reloaded by %0.1f us", event_domain, $realtime / 1000.0);
+
+                // the restarted timeline, its phase and the tables of the next run
+                if (event_domain == "dsp") begin
+                    runs = runs + 1;
+                    wait_status(7, 1, 100000.0, 150, "timeline did not start again after a dsp reset");
+                    write_register(SF_PHASE, event_phase);
+                    write_register(APPLY, 32'h8);
+                    $display("TB timeline running again, superframe phase %0d requested at %0.1f us",
+                             event_phase, $realtime / 1000.0);
+                    case (runs)
+                        1: write_list({case_dir, "/tables1.txt"});
+                        2: write_list({case_dir, "/tables2.txt"});
+                        3: write_list({case_dir, "/tables3.txt"});
+                        default: stop("more than three timeline restarts in events.txt");
+                    endcase
+                    host.spi_read(STATUS, value);
+                    if (value[7] !== 1'b1)
+                        stop("the superframe phase was taken before the tables were written");
+                    wait_status(7, 0, 100000.0, 120, "superframe phase not taken within a frame after a restart");
+                    if (value[15] !== 1'b0)
+                        stop("STATUS bit 15 still set after an accepted superframe phase load");
+                    $display("TB superframe phase taken by %0.1f us", $realtime / 1000.0);
+                end
+                code = $fscanf(handle, "%d %s %d\n", event_word, event_domain, event_phase);
+            end
+            if (code != -1 || events != expected_events)
+                stop("unparsed line in events.txt, or not the number of events in +events=");
+            $fclose(handle);
+        end
+    endtask
+
     reg [8*200-1:0] case_header;
     integer         index;
     real            phase_requested;
@@ -335,6 +479,8 @@ module tb_receiver_top;
             stop("+sf_phase= is missing");
         if (!$value$plusargs("limit_us=%d", limit_us))
             stop("+limit_us= is missing");
+        if (!$value$plusargs("events=%d", expected_events))
+            stop("+events= is missing");
         load_ports;
 
         // board reset, PLL lock
@@ -371,6 +517,7 @@ module tb_receiver_top;
         $display("TB tables written at %0.1f us, %0d writes in all", $realtime / 1000.0, writes);
         wait_status(7, 0, 100000.0, 120, "superframe phase not taken within a frame");
         $display("TB superframe phase taken by %0.1f us", $realtime / 1000.0);
+        run_events;
 
         // reports, then a quiet time for extra ones
         wait (monitor.records_seen >= expected_reports);

@@ -95,7 +95,7 @@ MISO bits. The summary gives each pin's last unknown time.
 
 Icarus rejects `rtl/port/lvds_port.v` because `rd_valid` is declared after
 the FIFO instance that drives it. The script builds from a copy with the
-declaration moved up and prints a `NOTE` line while that copy differs.
+declaration moved up and prints a `NOTE` line while that copy differs; the RTL was corrected in the same commit as these checks.
 
 `four_state.sh --plant` forces `cal_tone_en` to X for 1 µs at 12 µs, and the
 check must fail.
