@@ -256,16 +256,19 @@ What each reset does alone
 ===========  ================================================================================
 Reset alone  Effect, from the unit chapters
 ===========  ================================================================================
-port p       Not specified yet. There is no front chapter.
+port p       Only that port's two antennas are lost and flagged; the port rejoins at its
+             stored release position on the next frame pulse (front chapter).
 dsp          Both comb units and the window allocator are reset, and the dsp-track crossing
              is cleared on both sides (comb chapter, Resets). A symbol that was in the
              256-cycle input delay is neither transformed nor cut. No window is cut until
              the host has loaded the superframe phase and a frame pulse has passed
              (registers chapter, Bank-free status). The timeline restarts with ``tl_gen``
-             one higher and ``sf_count`` from 0, so track restarts every UE's warm-up (model
-             and tracking chapters). A phase load during the reset is rejected, and the dsp
-             copy is reloaded whole afterwards. The effect on the port readers, the chain
-             correction and the FFT is not specified yet.
+             one higher and ``sf_count`` from 0. The crossing clear holds every track unit
+             in reset, so every UE restarts its warm-up and the report ``sequence`` starts
+             again from 0, as after a track reset. A phase load during the reset is
+             rejected, and the dsp copy is reloaded whole afterwards. The port readers
+             realign at the next frame pulse (front chapter), and the chain correction
+             sends no window until the first sample of the next one.
 track        Every UE's state is cleared: no valid entries, empty sum, both estimates
              unacquired, occasion count 0 (tracking chapter). Aligner accumulators keep their
              contents but commands and the pipeline are emptied (aligner chapter, Reset).

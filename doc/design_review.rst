@@ -27,7 +27,9 @@ Serious
      - 60-slot superframe schedule. The host loads the superframe phase for a
        chosen frame pulse, and no window is cut until it is loaded after a dsp
        reset or PLL A relock (``tl_sf_valid`` gates ``window_alloc``).
-     - Not yet: the top-level reset test at each of the three frame phases.
+     - Pin-level cases ``resets_phase0``, ``dsp_reset_phase1`` and
+       ``dsp_reset_phase2``: a dsp reset resumed at each frame phase, every
+       report's UE checked. Not yet: a PLL A relock.
    * - R2
      - A schedule or window-start change for slot n+1 hits slot n's windows,
        which are cut and aligned after the slot boundary.
@@ -48,7 +50,8 @@ Serious
        stale ones are dropped, and the crossing is cleared by request and
        acknowledge. See also M1.
      - mem unit test (track and mem resets in the middle of a burst).
-       Not yet: the top-level reset tests.
+       The pin-level case ``resets_phase0`` resets track and mem in a quiet
+       slot only. Not yet: resets during a burst at the pins.
    * - R5
      - nextpnr times only paths on one clock net, so a synchronous dsp to track
        path with 3.5 ns of routing passes while it misses the 2.71 ns edge
@@ -105,7 +108,8 @@ Serious
      - Every timeline restart increments ``tl_gen``, which survives a dsp reset.
        A descriptor with a new ``tl_gen`` invalidates every UE's history and
        sums and restarts warm-up before it is processed.
-     - Tracking unit test (``tl_gen`` change).
+     - Tracking unit test (``tl_gen`` change) and the pin-level dsp reset
+       cases (reports after the restart start from warm-up).
    * - M1
      - A mem reset clears the write-data FIFO after a window's data has entered
        it but before its write command. The command then runs without data
@@ -154,7 +158,9 @@ Minor
        happens to differ.
      - Each domain requests a full reload when its reset ends and holds its
        start until it is loaded.
-     - ctrl unit test (shadow load after reset and on apply).
+     - ctrl unit test (shadow load after reset and on apply) and the
+       pin-level case ``resets_phase0`` (first reports after track and mem
+       resets, addresses reloaded).
    * - R14
      - ctrl runs on PLL A, so the host cannot learn why SPI stopped.
      - PLL A lock drives the host interrupt from mem.
@@ -207,3 +213,19 @@ Minor
        so synthesis of the whole design stopped.
      - Operands are declared as signed wires.
      - Synthesis in CI.
+   * - D9
+     - A dsp reset clears the window-buffer crossing, which holds every track
+       unit in reset, so the report sequence started again at 0 while the
+       documents said it counted from the track reset only.
+     - Documented: a timeline restart restarts the sequence as a track reset
+       does, and the model follows.
+     - Pin-level dsp reset cases.
+   * - D10
+     - A mem soft reset lasts at least one SPI frame, and the controller does
+       not refresh while in reset, so a reset longer than the refresh slack
+       breaks the SDRAM's refresh interval.
+     - None yet. History is invalid after a mem reset anyway, but the claim
+       that refresh continues across a short reset does not hold for a soft
+       reset.
+     - The pin-level case places its mem reset right after a refresh. Not yet
+       fixed.

@@ -210,8 +210,8 @@ def run_stream(chain, streams, port_offsets, span_start, span_length, table, win
     frame, after which tl_gen has gone up by one and sf_count starts again
     from 0. track_resets and mem_resets list the absolute slots in which the
     host resets that domain. The tracker clears every UE's state before the
-    first occasion of that slot, and a track reset also starts the report
-    sequence again from 0. The resets must fall where no occasion is in
+    first occasion of that slot, and a track reset or a timeline restart also
+    starts the report sequence again from 0. The resets must fall where no occasion is in
     flight. The superframe count starts from 0 at the frame of the first
     phase load. Returns (descriptors, reports)."""
     i_part, q_part, port_lost = timeline_samples(streams, port_offsets, span_start, span_length)
@@ -225,7 +225,14 @@ def run_stream(chain, streams, port_offsets, span_start, span_length, table, win
     buffer_index = 0
     load_base = (sf_first_slot // sounding.SLOTS_PER_FRAME) // 3
     clears = sorted([(slot, True) for slot in track_resets] + [(slot, False) for slot in mem_resets])
+    restart_slots = {reset_slot for reset_slot, _ in restarts}
     for absolute in range(first_slot, last_slot + 1):
+        # a dsp reset clears the window-buffer crossing, which holds every
+        # track unit in reset, so the report sequence starts again too
+        if absolute in restart_slots:
+            chain.tracker.restart()
+            chain.tracker.sequence = 0
+
         # track and mem resets before this slot's occasions
         while clears and clears[0][0] <= absolute:
             _, track_reset = clears.pop(0)

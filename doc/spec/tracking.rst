@@ -194,7 +194,7 @@ Field              Value
 ``symbol``         symbol number in the slot, 10 to 13
 ``delay``          rounded delay, Q8.8
 ``doppler``        rounded Doppler, 1/16 Hz
-``sequence``       record count since the track reset, across all UEs
+``sequence``       record count since the last track reset or timeline restart, across all UEs
 =================  ==============================================================
 
 Loop parameters

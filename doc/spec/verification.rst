@@ -318,12 +318,11 @@ The build compiles the simulation with ``-O2`` in place of Verilator's
 ``-Os``. The same ``short_schedule --skew 24`` run then took 124 s instead of
 164 s, with identical frames.
 
-The reset cases must run with ``--skew 24`` for the reason given under
-Results. Each simulates 33 ms, because the restarted timeline takes its phase
-two frame pulses after the dsp reset. With three of them side by side on a
-machine with a load of about 7, the expansion took about 55 s, the build
-30 s and the simulation 317 to 334 s (100 to 104 µs per second). With the
-probe that follows a failure, the script took 441 to 470 s, which is above
+Each reset case simulates 33 ms, because the restarted timeline takes its
+phase two frame pulses after the dsp reset. With three of them side by side
+on a machine with a load of about 7, the expansion took about 55 s, the build
+30 s and the simulation 317 to 382 s (88 to 104 µs per second). With the
+probe that follows a failure, the script took 441 to 508 s, which is above
 the six minutes we aim for.
 
 ``--skew n`` adds n samples to every port's frame-pulse position and stored
@@ -379,20 +378,24 @@ Run                                        Result
                                            records come in another UE order within their
                                            symbol, and 21 records of occasions after the
                                            stimulus are not compared
-``run.sh resets_phase0 --skew 24``         FAIL on record 24, the first after the dsp reset:
+``run.sh resets_phase0``                   FAIL on record 24, the first after the dsp reset:
                                            ``sequence`` 0 (model 12). Every other field of
                                            the 32 records equals the model, including the
                                            records after the track reset (warm-up, one
                                            occasion, ``sequence`` from 0) and after the mem
                                            reset (frame sequence from 0 at frame 10, new IP
                                            destination from the reload)
-``run.sh dsp_reset_phase1 --skew 24``      FAIL on record 22, ``sequence`` 0 (model 22), the
+``run.sh dsp_reset_phase1``                FAIL on record 22, ``sequence`` 0 (model 22), the
                                            28 records otherwise equal
-``run.sh dsp_reset_phase2 --skew 24``      FAIL on record 24, ``sequence`` 0 (model 24), the
+``run.sh dsp_reset_phase2``                FAIL on record 24, ``sequence`` 0 (model 24), the
                                            30 records otherwise equal
+``run.sh lost_port --skew 24``             PASS, 58 of 58 records, repeated with the reset
+                                           events in place, 229 s
 =========================================  ===================================================
 
-The rows for ``moving_ues``, ``lost_port``, ``port_offset`` and ``full_96``
+The three reset cases gave the same result with ``--skew 24``, on the RTL
+before the correction multipliers were registered. The rows for
+``moving_ues``, the first ``lost_port`` row, ``port_offset`` and ``full_96``
 come from runs made before the reset events were added. Their frame logs
 were compared again with the present ``compare_reports.py`` and still show
 no problem, but the simulations were not repeated.
@@ -400,21 +403,21 @@ no problem, but the simulations were not repeated.
 In all three reset cases every status read met its rule. During a dsp or
 track reset the read returned 0xFFFFFFFF with result 1, and the first read
 after each release returned the fresh word with result 0 (0 for dsp,
-0x00010000 for track and mem). Every phase load during a dsp reset was rejected, every copy
-was reloaded, and each restarted timeline took its phase (0, 1 and 2) at the
-second frame pulse after the reset.
+0x00010000 for track and mem). Every phase load during a dsp reset was
+rejected, every copy was reloaded, and each restarted timeline took its
+phase (0, 1 and 2) at the second frame pulse after the reset.
 
 The three failures have one cause in the RTL. ``receiver_top`` holds the
 scheduler, the estimator and both aligners in reset while ``wb_clearing`` is
-high (``track_hold``, ``receiver_top.v`` line 611). A dsp reset clears the
+high (``track_hold_next``, ``receiver_top.v`` line 623). A dsp reset clears the
 window-buffer crossing on both sides, so it also clears the scheduler's
 ``report_sequence``. The tracking chapter counts the sequence from the track
 reset, and clocks_and_resets.rst lists no sequence restart for a dsp reset,
 so the model keeps counting. We left the cases failing. The counter must
 either survive ``wb_clearing``, or the chapters must state that a dsp reset
 restarts the sequence, and the model will then follow. With the model
-changed that way in a scratch run, all three cases showed no problem. The
-same hold would also end an occasion that track is working on when a dsp
+changed that way in a scratch run, the frames of all three ``--skew 24`` runs
+showed no problem. The same hold would also end an occasion that track is working on when a dsp
 reset comes, with no report, which no chapter states. Our resets are placed
 where no occasion is in flight, so that case was not run.
 
