@@ -63,69 +63,87 @@ written (commit given in the list).
 | Unit testbenches, bit-exact against the model | pass: front, FFT, comb, aligner, tracking, memory, ctrl, model, pins, crossings | `make test` |
 | Pin-level testbench, short schedule, 32 reports against the bit-exact model | pass | `tests/top/run.sh`, in CI |
 | Pin-level testbench, full 96-UE schedule (696 reports), moving UEs, lost port, port offset | pass, with the port offsets moved 24 samples (run before the window fix, not repeated) | doc/spec/verification.rst |
+| Pin-level reset cases: dsp reset at each frame phase, track and mem resets | pass (`resets_phase0`, `dsp_reset_phase1`, `dsp_reset_phase2`, about 6 minutes each, outside CI) | `tests/top/run.sh <case>` |
+| Release checks: coverage, netlist smoke test, four-state run | coverage 62.6 % (fail), netlist test blocked, four-state pass | runs/2026-12-20-release-checks |
 | Synthesis and packing for LFE5U-85F CABGA756 | pass | `make test` |
 | Accuracy, fixed RMS delay error within 1.2 × float at the four SNR points | pass on both schedules | runs/accuracy.md |
 | Murphi models, under five minutes each | pass (history ordering 184 s, accumulator pipeline 38 s) | runs/2026-12-20-murphi.md |
 | Out-of-context timing, a third above each clock | met on every seed except history_store (0.5 MHz short on two seeds) | runs/2026-12-20-ooc |
-| Whole-design place and route | first run failed dsp (116.0 MHz) and track (80.8 MHz); see the latest run record | runs/2026-12-20-pnr-full-1 |
+| Whole-design place and route | not met; see known issue 1 | runs/2026-12-20-pnr-full-1, -2, -3 |
 
 ## Known issues
 
-1. **Whole-design timing.** The first place and route missed dsp (116.0 of
-   122.88 MHz) and track (80.8 of 92.16 MHz); the causes and fixes are in
-   runs/2026-12-20-pnr-full-1. The four-seed run on the fixed design is
-   recorded in the latest run folder.
-2. **Release checks not built.** Coverage of the RTL by the testbench (90 %
-   line target), the smoke test on the synthesized netlist, the four-state
-   Icarus run after reset and the full-length Verilator rate runs have no
-   script yet. `make release` covers place and route, the crossing check and
-   the bitstream pack only.
-3. **Reset and relock tests at the top level.** R1 (dsp reset and PLL A relock
-   at each frame phase), R4 (track and mem resets mid-burst), R13 (first report
-   after each single-domain reset), R14 (PLL A relock), M1 (mem reset between
-   a window's data and its write command), an access in the first cycle after
-   each reset, and R2 (schedule and window starts rewritten every slot under
-   full load) are not in the pin-level testbench yet. The unit testbenches
-   cover parts of them (see doc/design_review.rst).
-4. **Unit testbenches share their author with the RTL.** Each unit's testbench
-   was written alongside its RTL and model; only the pin-level testbench was
-   written separately, from the documents.
-5. **Resource budgets.** The chain correction uses about 2,650 LUTs against
+1. **Whole-design timing.** Not met yet. The first run failed dsp (116.0 of
+   122.88 MHz) and track (80.8 of 92.16 MHz); the second, on four seeds,
+   failed dsp on every routed seed (95.4 to 105.7 MHz) on bare multipliers in
+   the chain correction, and track on two of three (88.0 and 89.3 MHz, 96.1 on
+   the third); one seed did not finish routing. mem, ctrl and the port clocks
+   met on every routed seed. The third run, with every correction multiplier
+   registered and the aligner inputs sliced, is recorded in its own run folder
+   (runs/2026-12-20-pnr-full-3). The crossing check passes on every routed seed.
+2. **Release checks.** Line coverage of rtl/ by the pin-level testbench is
+   62.6 % against the 90 % bar (89.6 % without the four ROM tables; MDIO,
+   status reads and the calibration tone are not exercised). The smoke test on
+   the synthesized netlist cannot run because no simulation model of DP16KD
+   exists yet (yosys ships it as a black box). The four-state run passes.
+   Full-length Verilator rate runs have no script. See
+   runs/2026-12-20-release-checks.
+3. **Reset tests at the pins.** dsp resets at all three frame phases and quiet
+   track and mem resets pass (R1, S5, R13). Not built: resets during a history
+   burst (R4) and between a window's data and its write command (M1), the PLL A
+   relock (R14), port resets, an SPI access in the first ctrl cycle after a
+   reset (an SPI frame cannot start that early; the first read lands about
+   2.1 µs after release and is checked), and R2 (schedule and window starts
+   rewritten every slot under full load).
+4. **A mem soft reset stops refresh** (review row D10). A soft reset lasts at
+   least one SPI frame and the controller does not refresh while in reset, so
+   a reset longer than the refresh slack breaks the SDRAM's refresh interval.
+   History is invalid after a mem reset anyway; the pin-level case places its
+   mem reset just after a refresh.
+5. **Unit testbenches share their author with the RTL.** Each unit's testbench
+   was written alongside its RTL and model; only the pin-level testbench and
+   its reset cases were written separately, from the documents.
+6. **Resource budgets.** The chain correction uses about 2,650 LUTs against
    2,000, the estimator and scheduler 5,885 against 4,500, and ctrl 3 EBR
-   against 2 (runs/2026-12-20-ooc).
-6. **Loop time.** The scheduler runs one occasion at a time, so the worst slot
+   against 2 (runs/2026-12-20-ooc). history_store misses its out-of-context
+   target (167 MHz) by 0.5 MHz on two of three seeds; its clock is 125 MHz.
+7. **Loop time.** The scheduler runs one occasion at a time, so the worst slot
    of 32 rebuilds ends near 925 µs against the plan's 835 µs, still before the
    next slot's first window at 965 µs (doc/spec/tracking.rst).
-7. **Accuracy check is weak.** The 1.2 ratio is dominated by the estimator's
+8. **Accuracy check is weak.** The 1.2 ratio is dominated by the estimator's
    own interpolation bias, which both chains share; a copy that truncated every
    window tap to 512 LSB still passed. `make accuracy` also prints the RMS of
-   the difference between the chains, which is the better measure, but it has
-   no limit.
-8. **Doppler before acquisition on the 104-UE schedule.** A UE acquires only
+   the difference between the chains, the better measure, but it has no limit.
+9. **Doppler before acquisition on the 104-UE schedule.** A UE acquires only
    from a pair at most 1.607 ms apart; until then it is reported in warm-up
-   with Doppler 0, which the host must tell apart from three missed
-   occasions in a row by remembering the acquiring report.
-9. **Planted multiplier branches.** `fft_mult` and `comb_mult` instantiate
-   MULT18X18D with its registers under `SYNTHESIS`; simulation uses a
-   behavioural branch, checked only against a model of the cell written here,
-   and no netlist simulation was run.
-10. **Assumed external figures.** The SDRAM part (256 Mbit, 32 bits, CL 3,
+   with Doppler 0, which the host must tell apart from three missed occasions
+   in a row by remembering the acquiring report.
+10. **Multiplier cells in simulation.** `mult_registered` instantiates
+    MULT18X18D with its registers under `SYNTHESIS`; simulation uses a
+    behavioural branch, checked only against models of the cell written here.
+11. **Assumed external figures.** The SDRAM part (256 Mbit, 32 bits, CL 3,
     tRCD and tRP 18 ns) and the I/O delays of the SDRAM and RGMII budgets are
     assumed; the read-capture margins are 0.7 and 0.8 ns on those figures. The
     pin-level testbench runs only the nominal board delay.
-11. **Tone correlator.** To stay within 10 multipliers it correlates chains 0
+12. **Tone correlator.** To stay within 10 multipliers it correlates chains 0
     and 1 on even samples and 2 and 3 on odd ones, so the tone must sit on the
     15 kHz grid; off the grid a 0.012-sample timing bias appears between the
     pairs. No calibration loop was run in RTL with a noisy tone.
-12. **Tables are write-only.** The host cannot read back the schedule, UE and
+13. **Tables are write-only.** The host cannot read back the schedule, UE and
     root tables, and a write to a bank in use is not blocked (the host must
     wait for the bank-free bit).
-13. **Murphi abstractions.** The history model runs one reset per run, makes
+14. **Murphi abstractions.** The history model runs one reset per run, makes
     the crossing clear atomic and does not check the second aligner's data;
     the pipeline model cuts passes to 5 words.
-14. **Case generator timing.** The model's cases assume the superframe phase
-    is loaded in the first frame; the testbench starts one frame earlier to
-    match `timeline.v`, and the `dsp_restarts` case cannot run yet.
-15. **UDP checksum** is sent as zero.
-16. **Crossing check sees one path per clock pair.** nextpnr reports only the
+15. **Case timing.** The model's cases assume the superframe phase is loaded
+    in the first frame; the testbench starts one frame earlier to match
+    `timeline.v`, and the old `dsp_restarts` case cannot run.
+16. **UDP checksum** is sent as zero.
+17. **Crossing check sees one path per clock pair.** nextpnr reports only the
     worst path of each pair, so a shorter unlisted path behind it is not seen.
+18. **yosys warns** that entry 0 of the scheduler's `entry_start` and
+    `entry_time` arrays has no driver. Entry 0 is never selected (the new
+    occasion's own fields are used instead), so RTL and netlist agree, but the
+    warning stands.
+19. **Planted faults 5 and 8 are equivalent mutants** and stay listed in
+    tests/mutations_equivalent.csv with the reasoning.
