@@ -141,12 +141,25 @@ module chain_correction (
     wire signed [17:0] diff_operand_i = {{5{diff_i[12]}}, diff_i};
     wire signed [17:0] diff_operand_q = {{5{diff_q[12]}}, diff_q};
     wire signed [17:0] gain_operand   = {2'b00, lane_gain};
-    reg [1:0]          lane_a;
-    reg                lost_a;
+
+    // The lane multiplexer and the subtraction end in fabric registers, so
+    // the route into the multiplier block starts from a register.
+    reg signed [17:0] diff_operand_i_r;
+    reg signed [17:0] diff_operand_q_r;
+    reg signed [17:0] gain_operand_r;
+    reg [1:0]         lane_s;
+    reg               lost_s;
+    reg [1:0]         lane_a;
+    reg               lost_a;
 
     always @(posedge clk) begin
-        lane_a <= lane;
-        lost_a <= in_lost[lane];
+        diff_operand_i_r <= diff_operand_i;
+        diff_operand_q_r <= diff_operand_q;
+        gain_operand_r   <= gain_operand;
+        lane_s           <= lane;
+        lost_s           <= in_lost[lane];
+        lane_a           <= lane_s;
+        lost_a           <= lost_s;
     end
 
     /* verilator lint_off UNUSEDSIGNAL */
@@ -158,8 +171,8 @@ module chain_correction (
     reg [1:0]          lane_b;
     reg                lost_b;
 
-    mult_registered gain_i (.clk(clk), .a(diff_operand_i), .b(gain_operand), .p(gain_product_i));
-    mult_registered gain_q (.clk(clk), .a(diff_operand_q), .b(gain_operand), .p(gain_product_q));
+    mult_registered gain_i (.clk(clk), .a(diff_operand_i_r), .b(gain_operand_r), .p(gain_product_i));
+    mult_registered gain_q (.clk(clk), .a(diff_operand_q_r), .b(gain_operand_r), .p(gain_product_q));
 
     always @(posedge clk) begin
         lane_b   <= lane_a;
@@ -179,12 +192,27 @@ module chain_correction (
         end
     endfunction
 
+    // The product leaves the multiplier block through a fabric register
+    // before rounding, because the route out of the block alone takes about
+    // 4 ns.
+    reg signed [29:0] scaled_i_r;
+    reg signed [29:0] scaled_q_r;
+    reg [1:0]         lane_b_r;
+    reg               lost_b_r;
+
+    always @(posedge clk) begin
+        scaled_i_r <= scaled_i;
+        scaled_q_r <= scaled_q;
+        lane_b_r   <= lane_b;
+        lost_b_r   <= lost_b;
+    end
+
     reg [31:0] corrected;
     reg [1:0]  lane_c;
 
     always @(posedge clk) begin
-        corrected <= lost_b ? 32'd0 : {round_saturate_gain(scaled_i), round_saturate_gain(scaled_q)};
-        lane_c    <= lane_b;
+        corrected <= lost_b_r ? 32'd0 : {round_saturate_gain(scaled_i_r), round_saturate_gain(scaled_q_r)};
+        lane_c    <= lane_b_r;
     end
 
     // ------------------------------------------------------------------
@@ -460,7 +488,7 @@ module chain_correction (
     end
 
     // flags travel with the data from lane 0 of the mux stage
-    localparam FLAG_DELAY = 15;
+    localparam FLAG_DELAY = 17;
     reg [FLAG_DELAY-1:0] window_delay;
     reg [FLAG_DELAY-1:0] first_delay;
     reg [3:0]            lost_delay [0:FLAG_DELAY-1];

@@ -190,6 +190,46 @@ module receiver_top #(
     reset_sync #(.STAGES(32)) mem_reset (
         .clk(mem_clk), .rst_in(board_reset | !pll_b_locked | soft_reset_mem), .rst(mem_rst));
 
+    // One registered copy of the dsp and mem resets per unit, so that each
+    // can be placed beside its unit; the keep on each always block stops
+    // synthesis from merging them. The first full runs failed on the fanout
+    // of single reset nets.
+    reg [3:0] port_reader_rst;
+    reg       timeline_rst;
+    reg [1:0] correction_rst;
+    reg [1:0] fft_rst;
+    reg [1:0] comb_rst;
+    reg       alloc_rst;
+    reg       history_mem_rst;
+    reg       mac_mem_rst;
+    reg       mdio_mem_rst;
+    initial begin
+        port_reader_rst = 4'hF;
+        timeline_rst    = 1'b1;
+        correction_rst  = 2'b11;
+        fft_rst         = 2'b11;
+        comb_rst        = 2'b11;
+        alloc_rst       = 1'b1;
+        history_mem_rst = 1'b1;
+        mac_mem_rst     = 1'b1;
+        mdio_mem_rst    = 1'b1;
+    end
+    (* keep *) always @(posedge dsp_clk) port_reader_rst[0] <= dsp_rst;
+    (* keep *) always @(posedge dsp_clk) port_reader_rst[1] <= dsp_rst;
+    (* keep *) always @(posedge dsp_clk) port_reader_rst[2] <= dsp_rst;
+    (* keep *) always @(posedge dsp_clk) port_reader_rst[3] <= dsp_rst;
+    (* keep *) always @(posedge dsp_clk) timeline_rst       <= dsp_rst;
+    (* keep *) always @(posedge dsp_clk) correction_rst[0]  <= dsp_rst;
+    (* keep *) always @(posedge dsp_clk) correction_rst[1]  <= dsp_rst;
+    (* keep *) always @(posedge dsp_clk) fft_rst[0]         <= dsp_rst;
+    (* keep *) always @(posedge dsp_clk) fft_rst[1]         <= dsp_rst;
+    (* keep *) always @(posedge dsp_clk) comb_rst[0]        <= dsp_rst;
+    (* keep *) always @(posedge dsp_clk) comb_rst[1]        <= dsp_rst;
+    (* keep *) always @(posedge dsp_clk) alloc_rst          <= dsp_rst;
+    (* keep *) always @(posedge mem_clk) history_mem_rst    <= mem_rst;
+    (* keep *) always @(posedge mem_clk) mac_mem_rst        <= mem_rst;
+    (* keep *) always @(posedge mem_clk) mdio_mem_rst       <= mem_rst;
+
     // LVDS capture
     wire [6:0] rise [0:3];
     wire [6:0] fall [0:3];
@@ -257,7 +297,7 @@ module receiver_top #(
 
     timeline timeline (
         .clk            (dsp_clk),
-        .rst            (dsp_rst | !dsp_cfg_loaded),
+        .rst            (timeline_rst | !dsp_cfg_loaded),
         .board_rst      (dsp_board_rst),
         .start_request  (start_request),
         .port_offset    (port_offset),
@@ -285,7 +325,7 @@ module receiver_top #(
                 .rise           (rise[port]),
                 .fall           (fall[port]),
                 .dsp_clk        (dsp_clk),
-                .dsp_rst        (dsp_rst),
+                .dsp_rst        (port_reader_rst[port]),
                 .port_offset    (port_offset[8*port +: 8]),
                 .tl_run         (tl_run),
                 .tl_phase       (tl_phase),
@@ -349,7 +389,7 @@ module receiver_top #(
         for (half = 0; half < 2; half = half + 1) begin : halves
             chain_correction correction (
                 .clk             (dsp_clk),
-                .rst             (dsp_rst),
+                .rst             (correction_rst[half]),
                 .tl_sample       (tl_sample),
                 .tl_slot         (tl_slot),
                 .tl_sf_count     (tl_sf_count),
@@ -388,7 +428,7 @@ module receiver_top #(
 
             fft1024 fft (
                 .clk      (dsp_clk),
-                .rst      (dsp_rst),
+                .rst      (fft_rst[half]),
                 .in_valid (corr_valid[half]),
                 .in_first (corr_first[half]),
                 .in_re    (corr_re[half]),
@@ -403,7 +443,7 @@ module receiver_top #(
 
             comb_unit comb (
                 .dsp_clk      (dsp_clk),
-                .dsp_rst      (dsp_rst),
+                .dsp_rst      (comb_rst[half]),
                 .in_valid     (fft_valid[half]),
                 .in_first     (fft_first[half]),
                 .in_re        (fft_re[half]),
@@ -447,7 +487,7 @@ module receiver_top #(
 
     window_alloc window_alloc (
         .dsp_clk            (dsp_clk),
-        .dsp_rst            (dsp_rst),
+        .dsp_rst            (alloc_rst),
         .left_first         (fft_first[0]),
         .left_tag           (fft_tag[0]),
         .right_first        (fft_first[1]),
@@ -612,20 +652,20 @@ module receiver_top #(
     // window-buffer crossing clears. The hold is registered, because it fans
     // out to every track register and the first routed runs failed on it.
     // One copy per unit, so each can be placed beside the unit it holds.
-    (* keep *) reg scheduler_hold;
-    (* keep *) reg estimator_hold;
-    (* keep *) reg [1:0] aligner_hold;
+    // The keep on each always block stops synthesis from merging the copies.
+    reg       scheduler_hold;
+    reg       estimator_hold;
+    reg [1:0] aligner_hold;
     initial begin
         scheduler_hold = 1'b1;
         estimator_hold = 1'b1;
         aligner_hold   = 2'b11;
     end
     wire track_hold_next = track_rst || !track_cfg_loaded || wb_clearing;
-    always @(posedge track_clk) begin
-        scheduler_hold <= track_hold_next;
-        estimator_hold <= track_hold_next;
-        aligner_hold   <= {2{track_hold_next}};
-    end
+    (* keep *) always @(posedge track_clk) scheduler_hold  <= track_hold_next;
+    (* keep *) always @(posedge track_clk) estimator_hold  <= track_hold_next;
+    (* keep *) always @(posedge track_clk) aligner_hold[0] <= track_hold_next;
+    (* keep *) always @(posedge track_clk) aligner_hold[1] <= track_hold_next;
 
     scheduler #(.UES(UES)) scheduler (
         .clk                     (track_clk),
@@ -852,7 +892,7 @@ module receiver_top #(
         .sdram_ready_track(sdram_ready_track),
         .track_hist_status(track_hist_status),
         .mem_clk          (mem_clk),
-        .mem_rst          (mem_rst),
+        .mem_rst          (history_mem_rst),
         .mem_gen          (mem_history_gen),
         .mem_clk_capture  (mem_clk_capture),
         .sdram_cke        (sdram_cke_reg),
@@ -898,7 +938,7 @@ module receiver_top #(
         .report_dropped      (report_dropped),
         .report_overflow     (report_overflow_track),
         .mem_clk             (mem_clk),
-        .mem_rst             (mem_rst),
+        .mem_rst             (mac_mem_rst),
         .mem_cfg_loaded      (mem_cfg_loaded),
         .mac_source          (mac_source),
         .mac_destination     (mac_destination),
@@ -943,7 +983,7 @@ module receiver_top #(
 
     mdio_master mdio_master (
         .clk      (mem_clk),
-        .rst      (mem_rst),
+        .rst      (mdio_mem_rst),
         .cmd_valid(mdio_cmd_valid),
         .cmd_write(mdio_cmd_write),
         .phy_addr (mdio_phy_addr),
