@@ -11,8 +11,8 @@ DP16KD, 106 of 156 MULT18X18D.
 | dsp_clk | 122.88 | 104.73 (fail) | 97.57 (fail) |
 | track_clk | 92.16 | 97.80 | 108.30 |
 | mem_clk | 125.00 | 132.01 | 124.53 (fail by 0.03 ns) |
-| ctrl_clk | 61.44 | 108.35 | passes |
-| lvds_clk[0..3], worst | 122.88 | 169.43 | passes |
+| ctrl_clk | 61.44 | 108.35 | 95.87 |
+| lvds_clk[0..3], worst | 122.88 | 169.43 | 188.75 |
 
 Seeds 2 and 4 were stopped while still routing, seed 2 with about 4,300
 overused wires after some 2,900 s and seed 4 with 246, at one iteration batch
