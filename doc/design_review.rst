@@ -116,8 +116,10 @@ Serious
        and takes the next window's words.
      - The clear handshake holds the track side as well, which drops the write
        whose data was cleared.
-     - History-ordering model (``make model``, with the planted variant).
-       Not yet: a top-level mem reset between a window's data and its command.
+     - History-ordering model (``make model``, with the planted variant) and
+       the mem unit test, which resets mem with a write burst half pushed and
+       checks that the cut burst and its stale command are dropped. Not yet at
+       the pins.
 
 Minor
 -----

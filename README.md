@@ -89,8 +89,10 @@ written (commit given in the list).
    Full-length Verilator rate runs have no script. See
    runs/2026-12-20-release-checks.
 3. **Reset tests at the pins.** dsp resets at all three frame phases and quiet
-   track and mem resets pass (R1, S5, R13). Not built: resets during a history
-   burst (R4) and between a window's data and its write command (M1), the PLL A
+   track and mem resets pass (R1, S5, R13). Not built at the pins: resets
+   during a history burst (R4) and between a window's data and its write
+   command (M1); the mem unit test covers both for the history store. Also not
+   built: the PLL A
    relock (R14), port resets, an SPI access in the first ctrl cycle after a
    reset (an SPI frame cannot start that early; the first read lands about
    2.1 µs after release and is checked), and R2 (schedule and window starts
