@@ -54,8 +54,10 @@ is unchanged.
 ## Status
 
 Figures below come from the runs recorded in `runs/` and from the commits
-named there; the CI figures from the last CI run before this README was
-written (commit given in the list).
+named there. `.ci/run` on a clean clone of commit d174815 with an empty HOME
+printed `178 passed, 0 failed` after 12 minutes on a machine shared with four
+place-and-route runs; the later commits change documents and run records
+only.
 
 | Item | State | Where it comes from |
 |---|---|---|
