@@ -71,18 +71,24 @@ only.
 | Accuracy, fixed RMS delay error within 1.2 × float at the four SNR points | pass on both schedules | runs/accuracy.md |
 | Murphi models, under five minutes each | pass (history ordering 184 s, accumulator pipeline 38 s) | runs/2026-12-20-murphi.md |
 | Out-of-context timing, a third above each clock | met on every seed except history_store (0.5 MHz short on two seeds) | runs/2026-12-20-ooc |
-| Whole-design place and route | not met; see known issue 1 | runs/2026-12-20-pnr-full-1, -2, -3 |
+| Whole-design place and route | not met (dsp 106.9 MHz best, track met on one seed of two); see known issue 1 | runs/2026-12-20-pnr-full-1 to -4 |
 
 ## Known issues
 
-1. **Whole-design timing.** Not met yet. The first run failed dsp (116.0 of
-   122.88 MHz) and track (80.8 of 92.16 MHz); the second, on four seeds,
-   failed dsp on every routed seed (95.4 to 105.7 MHz) on bare multipliers in
-   the chain correction, and track on two of three (88.0 and 89.3 MHz, 96.1 on
-   the third); one seed did not finish routing. mem, ctrl and the port clocks
-   met on every routed seed. The third run, with every correction multiplier
-   registered and the aligner inputs sliced, is recorded in its own run folder
-   (runs/2026-12-20-pnr-full-3). The crossing check passes on every routed seed.
+1. **Whole-design timing is not met.** Four place-and-route runs are recorded
+   (runs/2026-12-20-pnr-full-1 to -4). In the latest (commit 2768d51), two
+   seeds routed: dsp reached 106.9 and 105.0 MHz against 122.88, limited by
+   the timeline's release comparison reaching the far port readers, because
+   the placer spreads the two halves across the die; track met on one seed
+   (109.5 MHz) and missed on the other (87.5 against 92.16, a 10 ns route from
+   the scheduler to an aligner slice); mem, ctrl and the port clocks met on
+   both. The other two seeds were still routing when they were stopped, so
+   the release bar (the committed seed and one of three others, all four
+   reported) is not met either. The crossing check passes on every routed
+   seed, and both routed seeds pack with ecppack. nextpnr 0.11 printed no hold
+   analysis for this device, so hold is unchecked. The next steps are per-port
+   copies of the timeline signals and region constraints for the halves and
+   the track units.
 2. **Release checks.** Line coverage of rtl/ by the pin-level testbench is
    62.6 % against the 90 % bar (89.6 % without the four ROM tables; MDIO,
    status reads and the calibration tone are not exercised). The smoke test on
