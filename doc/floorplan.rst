@@ -5,13 +5,14 @@ The tile grid of the LFE5U-85F runs from column 0 on the left to 126 on the
 right and from row 0 at the top to 95 at the bottom. Multipliers
 sit in tile rows 10, 34 and 58 and block RAM in rows 22, 46, 70 and 82, each
 row across the whole width, so every column band of the die has the same mix
-of fabric, multipliers and EBR. The LVDS ports enter on the left (ports 0 and
+of fabric, multipliers and EBR. These rows are those of the ``MIB_DSP`` and
+``MIB_EBR`` tiles in the device's tile grid of the Trellis database. The LVDS ports enter on the left (ports 0 and
 1) and the right (ports 2 and 3), the SDRAM and RGMII pins along the top, and
 the host pins at the bottom (see the pin and bank plan).
 
-We follow the plan of the architecture. Each half of the datapath (its two
-port readers, its chain correction, FFT and comb unit) stays on the side of
-its ports. The aligners, the scheduler, the estimator, the window allocator
+Each half of the datapath (its two port readers, its chain correction, FFT
+and comb unit) stays on the side of its ports, because its samples and its
+multipliers are its own. The aligners, the scheduler, the estimator, the window allocator
 and the timeline take the centre, where both halves deliver windows. The
 report MAC and MDIO sit under the top banks. The SDRAM history store belongs
 to the centre, because the scheduler's write and read handshakes pass

@@ -73,10 +73,14 @@ The FIFO primitive clears each side on that side's reset, so a reset of one
 domain alone would leave the other side reading a half-cleared FIFO. We
 therefore take each domain's reset into the other domain through a
 ``reset_sync`` of its own and OR it there with the local reset. Both sides of
-all three FIFOs enter this link reset at once, asynchronously. A side leaves
-it when its own reset has ended and the other domain's reset ended three of
-its own cycles ago, so the two sides are in reset together for at least three
-cycles and both pointers are cleared before either moves again. While it is
+all three FIFOs enter this link reset at once, asynchronously. Each side also
+holds its own reset through a ``reset_sync`` (four stages on the mem side,
+three on the track side, because ``track_clk`` is the slower clock). A side
+leaves the link reset once both holds have run out, so the two sides are in
+reset together for at least three cycles of each clock, whatever the length
+of the reset, and both pointers are cleared before either moves again. A mem
+reset of one cycle, for example, keeps the mem side in link reset for four
+mem cycles and the track side for three track cycles after the reset ends. While it is
 asserted ``hist_cmd_ready`` and ``hist_wdata_ready`` are low and
 ``hist_rdata_valid`` is low.
 
@@ -233,9 +237,11 @@ total                              262.1  57 %
 budget (70 % of 500 MB/s)          350.0  76 %
 =================================  =====  =================
 
-The history traffic and the 70 % budget are those of Receiver architecture,
-"Budgets". Its worst-case load of 128 KB per slot takes 283 µs at the
-measured rate, against the 370 µs allowed at the budget.
+The traffic and the 70 % budget are derived in Receiver specification,
+"Budgets", and the history bandwidth in the tracking chapter, "Budgets". The
+worst slot of 32 rebuilds moves 128 KB (32 entries written and 96 read), which
+takes 283 µs at the measured rate and 374 µs at the 350 MB/s budget, inside
+the 500 µs slot.
 
 Ports
 ^^^^^
@@ -300,9 +306,10 @@ not already on the wire has waited ``flush_timeout`` µs, and
 ``mem_cfg_loaded`` is high. It carries up to 32 records. The configuration is
 copied at the start of each frame, and ``mem_apply_ok`` is high only between
 frames. A record waits at most ``flush_timeout`` plus one frame (8.8 µs) before
-its own frame starts. Receiver architecture, "Budgets", gives frame assembly,
-timer and wire 120 µs of the report latency, so ``flush_timeout`` should not
-exceed 100.
+its own frame starts, and a full frame of 1,086 bytes takes 8.7 µs on the
+wire. Receiver specification, "Budgets", leaves frame assembly, timer and
+wire about 120 µs of the 1 ms report latency, after the transforms and the
+loop, so ``flush_timeout`` should not exceed 100.
 
 Frame layout
 ^^^^^^^^^^^^
@@ -450,10 +457,13 @@ Test                    Contents
 ``history_store_reset`` mem resets of 1 to 25,000 cycles placed after an ACTIVE,
                         inside write and read bursts, after a refresh and just
                         before one is due, and before set-up, at both corners;
-                        refresh during the reset, the command schedule and the
-                        longest refresh gap (13.97 µs) checked
+                        refresh during the reset, the command schedule, the
+                        longest refresh gap (13.97 µs) and at least three cycles
+                        of each clock with both link resets asserted checked
 ``planted_*`` (reset)   refresh in reset removed, PRECHARGE ALL inside tRAS, and
-                        DQ driven during a read, each stopped by the SDRAM model
+                        DQ driven during a read, each stopped by the SDRAM model,
+                        and the link reset without its local hold, stopped by
+                        the testbench on the 1-cycle resets
 ======================  =========================================================
 
 The history testbench issues commands before the SDRAM is ready, then random

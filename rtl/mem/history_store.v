@@ -77,14 +77,22 @@ module history_store #(
     // pointers are cleared together and no half-reset FIFO is ever read.
     // Each reset reaches the other domain through a reset_sync of its own,
     // with no gate in front, and the OR is taken inside each domain.
+    // The local reset is held by a reset_sync too, so that a reset of one
+    // cycle still keeps both sides in link reset together for three cycles
+    // of each clock. The mem hold has four stages because track_clk is the
+    // slower clock.
     wire mem_rst_at_track;
     wire track_rst_at_mem;
+    wire mem_rst_held;
+    wire track_rst_held;
 
     reset_sync mem_reset_to_track (.clk(track_clk), .rst_in(mem_rst),   .rst(mem_rst_at_track));
     reset_sync track_reset_to_mem (.clk(mem_clk),   .rst_in(track_rst), .rst(track_rst_at_mem));
+    reset_sync #(.STAGES(4)) mem_reset_hold (.clk(mem_clk),   .rst_in(mem_rst),   .rst(mem_rst_held));
+    reset_sync track_reset_hold   (.clk(track_clk), .rst_in(track_rst), .rst(track_rst_held));
 
-    wire link_rst_track = track_rst | mem_rst_at_track;
-    wire link_rst_mem   = mem_rst | track_rst_at_mem;
+    wire link_rst_track = track_rst_held | mem_rst_at_track;
+    wire link_rst_mem   = mem_rst_held | track_rst_at_mem;
 
     // ------------------------------------------------------------------
     // FIFOs

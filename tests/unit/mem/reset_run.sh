@@ -91,6 +91,26 @@ plant read_contention \
     's/^( *)(issue\(CMD_READ, .*;)$/\1\2 sdram_dq_oe <= 1'"'"'b1;/' \
     "DQ driven by the controller"
 
+# The link reset without its local hold must fail the testbench's own
+# check on the 1-cycle resets.
+copy="$build/history_store_no_link_hold.v"
+sed -E 's/^( *wire link_rst_(track|mem) *= *)(track|mem)_rst_held/\1\3_rst/' rtl/mem/history_store.v > "$copy"
+if [ "$(grep -c "_rst_held |" "$copy")" -ne 0 ]; then
+    echo "FAIL planted_no_link_hold: the edit did not apply"
+    failures=$((failures + 1))
+elif compile "$build/tb_no_link_hold" $bench "$copy" $common; then
+    timeout $timeout_seconds vvp -n "$build/tb_no_link_hold" > "$build/planted_no_link_hold.log" 2>&1
+    caught=$(grep -m1 "^FAIL.*link resets together" "$build/planted_no_link_hold.log")
+    if [ -n "$caught" ]; then
+        echo "PASS planted_no_link_hold: ${caught#FAIL history_store_reset: }"
+    else
+        echo "FAIL planted_no_link_hold: the short link reset was not caught"
+        failures=$((failures + 1))
+    fi
+else
+    failures=$((failures + 1))
+fi
+
 if [ $failures -ne 0 ]; then
     echo "FAIL mem_reset: $failures failed"
     exit 1

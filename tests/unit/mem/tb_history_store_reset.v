@@ -220,6 +220,28 @@ module tb_history_store_reset;
     always @(posedge sdram_ready)
         ready_cycle = mem_cycle;
 
+    // both link resets together, counted in cycles of each side
+    integer link_run_mem    = 0;
+    integer link_run_track  = 0;
+    integer link_best_mem   = 0;
+    integer link_best_track = 0;
+    always @(posedge mem_clk) begin
+        if (dut.link_rst_mem && dut.link_rst_track)
+            link_run_mem = link_run_mem + 1;
+        else
+            link_run_mem = 0;
+        if (link_run_mem > link_best_mem)
+            link_best_mem = link_run_mem;
+    end
+    always @(posedge track_clk) begin
+        if (dut.link_rst_mem && dut.link_rst_track)
+            link_run_track = link_run_track + 1;
+        else
+            link_run_track = 0;
+        if (link_run_track > link_best_track)
+            link_best_track = link_run_track;
+    end
+
     real cke_rise = 0.0;
     always @(posedge cke)
         cke_rise = $realtime;
@@ -581,6 +603,8 @@ module tb_history_store_reset;
             $display("case %0s, asserted %0.2f ns ahead of the edge", case_name, reset_lead);
             traffic_on = 1'b1;
             wait_for(placement);
+            link_best_mem   = 0;
+            link_best_track = 0;
             mem_reset(cycles);
             reset_total = reset_total + 1;
 
@@ -590,13 +614,19 @@ module tb_history_store_reset;
             if (ready_cycle - release_cycle > 32)
                 fail("set-up after the reset took longer than 32 cycles");
 
+            if (link_best_mem < 3 || link_best_track < 3) begin
+                $display("link reset together: %0d mem cycles, %0d track cycles", link_best_mem, link_best_track);
+                fail("link resets together for fewer than three cycles of each side");
+            end
+
             stop_traffic;
             drop_expectations;
             wait (sdram_ready_track);
             run_traffic(12);
 
-            $display("PASS reset_%0s: %0d refreshes in reset, ready %0d cycles after it, longest gap %0.2f us",
-                     case_name, reset_refreshes, ready_cycle - release_cycle, case_gap / 1000.0);
+            $display("PASS reset_%0s: %0d refreshes in reset, ready %0d cycles after it, link reset %0d/%0d cycles, longest gap %0.2f us",
+                     case_name, reset_refreshes, ready_cycle - release_cycle, link_best_mem, link_best_track,
+                     case_gap / 1000.0);
         end
     endtask
 
