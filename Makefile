@@ -1,7 +1,7 @@
 # Build and test entry points; `make results` redoes every result from the
 # committed files (a stage is skipped only when its inputs' content is unchanged).
 
-.PHONY: test lint synth accuracy model ooc pnr release release-checks results
+.PHONY: test lint synth accuracy model ooc pnr release release-checks rates results
 
 test:
 	scripts/ci_test.sh
@@ -13,7 +13,7 @@ synth:
 	scripts/synth.sh
 
 accuracy:
-	python3 -m model.accuracy
+	scripts/accuracy.sh
 
 model:
 	scripts/run_models.sh
@@ -30,4 +30,7 @@ release:
 release-checks:
 	scripts/release_checks.sh
 
-results: test model accuracy ooc release release-checks
+rates:
+	scripts/rates.sh
+
+results: test model accuracy ooc release release-checks rates

@@ -8,25 +8,28 @@ out=build/ooc
 mkdir -p "$out"
 files=$(scripts/rtl_files.sh | grep -v rtl/top/ | tr '\n' ' ')
 
-# unit, parameter override, target MHz
+# unit, parameter override, target MHz, and the targets of clocks that run
+# slower than the unit's main clock (a unit on two clocks is placed at the
+# higher target and each clock is judged on its own)
 units="lvds_port:-:163
 timeline:-:163
 chain_correction:-:163
 fft1024:-:163
 comb_unit:-:163
-window_alloc:-:163
+window_alloc:-:163:track_clk=123
 aligner:UES=48:123
 aligner:UES=52:123
 scheduler:-:123
 estimator:-:123
-history_store:-:167
-report_mac:-:167
-ctrl_unit:-:82"
+history_store:-:167:track_clk=123
+report_mac:-:167:track_clk=123
+ctrl_unit:-:82:dsp_clk=163,track_clk=123,mem_clk=167"
 
 run_unit() {
     unit=$1
     parameter=$2
     target=$3
+    clock_targets=${4:-}
     name=$unit
     chparam=""
     if [ "$parameter" != "-" ]; then
@@ -48,31 +51,66 @@ run_unit() {
             --log "$out/${name}_seed$seed.log" > /dev/null 2>&1 &
     done
     wait
-    python3 - "$out" "$name" "$target" > "$out/$name.result" <<'PY'
+    python3 - "$out" "$name" "$target" "$clock_targets" > "$out/$name.result" <<'PY'
 import json, sys
 out, name, target = sys.argv[1], sys.argv[2], float(sys.argv[3])
-results = []
+targets = {clock: float(mhz) for clock, mhz in (item.split("=") for item in sys.argv[4].split(",") if item)}
+figures = []
 util = {}
+passed = True
 for seed in (1, 2, 3):
     try:
         report = json.load(open(f"{out}/{name}_seed{seed}.json"))
     except (OSError, ValueError):
-        results.append((seed, None))
+        figures.append("none")
+        passed = False
         continue
-    fmax = min((clock["achieved"] for clock in report["fmax"].values()), default=None)
-    results.append((seed, fmax))
+    clocks = report.get("fmax", {})
+    if not clocks:
+        figures.append("no clock")
+        passed = False
+        continue
+    # the clock with the least margin over its own target
+    clock, achieved = min(((clock, value["achieved"]) for clock, value in clocks.items()),
+                          key=lambda item: item[1] / targets.get(item[0], target))
+    own = targets.get(clock, target)
+    passed &= all(value["achieved"] >= targets.get(clock, target) for clock, value in clocks.items())
+    figures.append(f"{achieved:.1f}" if own == target else f"{achieved:.1f} ({clock}, {own:.0f})")
     util = report.get("utilization", {})
 cells = ", ".join(f"{kind} {util[kind]['used']}" for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D") if kind in util)
-figures = " / ".join("none" if fmax is None else f"{fmax:.1f}" for _, fmax in results)
-worst = min((fmax for _, fmax in results if fmax is not None), default=0)
-missing = any(fmax is None for _, fmax in results)
-verdict = "PASS" if worst >= target and not missing else "FAIL"
-print(f"{verdict} ooc_{name}: worst clock per seed {figures} MHz against {target:.0f} MHz; {cells}")
+verdict = "PASS" if passed else "FAIL"
+print(f"{verdict} ooc_{name}: worst clock per seed {' / '.join(figures)} MHz against {target:.0f} MHz; {cells}")
 PY
     echo "$stamp" > "$out/$name.stamp"
     cat "$out/$name.result"
 }
 
-echo "$units" | while IFS=: read -r unit parameter target; do
-    run_unit "$unit" "$parameter" "$target"
+# OOC_JOBS units at a time, each with its three seeds; the results are
+# printed in the order of the list
+jobs=${OOC_JOBS:-3}
+running=0
+for line in $units; do
+    echo "$line" | { IFS=: read -r unit parameter target clocks; run_unit "$unit" "$parameter" "$target" "$clocks" > /dev/null; } &
+    running=$((running + 1))
+    if [ $running -ge "$jobs" ]; then
+        wait
+        running=0
+    fi
 done
+wait
+status=0
+for line in $units; do
+    unit=${line%%:*}
+    rest=${line#*:}
+    parameter=${rest%%:*}
+    name=$unit
+    [ "$parameter" = "-" ] || name="${unit}_$(echo "$parameter" | tr '=' '_')"
+    if [ -f "$out/$name.result" ]; then
+        cat "$out/$name.result"
+        grep -q "^PASS" "$out/$name.result" || status=1
+    else
+        echo "FAIL ooc_$name: no result"
+        status=1
+    fi
+done
+exit $status

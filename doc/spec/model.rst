@@ -316,7 +316,8 @@ Accuracy
 The accuracy run (``python3 -m model.accuracy``) tracks a single moving UE and
 compares the RMS delay error of the bit-exact chain with that of the
 floating-point chain. It passes when, at every SNR point and for both
-schedules, the bit-exact RMS is at most 1.2 times the floating-point RMS.
+schedules, the bit-exact RMS is at most 1.2 times the floating-point RMS and
+the two precision limits below hold.
 
 The SNR points are fixed here and are not changed after a run:
 
@@ -364,5 +365,72 @@ On the 104-UE schedule, UE 77 has its 3-slot gap between its first two
 occasions, and UE 81 meets it only after gaps of 5 and 4 slots, which alias
 ±300 Hz. The run prints the RMS Doppler error of each chain and counts the
 runs whose mean Doppler error exceeds 50 Hz. That count shows whether
-acquisition waits for a 3-slot pair. It does not enter the verdict, which is
-the delay ratio alone.
+acquisition waits for a 3-slot pair. It does not enter the verdict.
+
+Precision limits
+^^^^^^^^^^^^^^^^
+
+The ratio alone cannot see a coarse loss of precision, because the shared
+interpolation bias hides it. A copy of the bit-exact chain that truncated
+every window tap to a multiple of 512 LSB passed the ratio at every point.
+Two limits on the fixed-minus-float delay difference therefore enter the
+verdict beside the ratio.
+
+The fixed-point error is rounding, which is independent of the noise and of
+the bias, so it adds to the float error in quadrature. The fixed RMS stays
+within 1.2 times the float RMS as long as the RMS of the difference is at most
+sqrt(1.2² − 1) = 0.663 times the float RMS. This is the first limit, on the
+tracked delays of the reports.
+
+The second limit looks at the windows alone, where the tracker's move
+decisions cannot blur the comparison. For every occasion both windows get the
+same estimate, a parabolic fit to the peak of the power summed over the
+eight antennas, which does not depend on the scale of the taps. The float
+window error about its own run mean is the noise that the fixed-point part is
+weighed against, since the mean is the bias that both chains share. The
+fixed-point variance that the first limit allows is shared out equally
+between the five fixed-point stages (correction, FFT, comb transform,
+aligner and estimator), as the drops of a hierarchy share one limit, and
+the windows carry the first three. The RMS of the window difference must
+therefore stay within sqrt(0.44 × 3/5) = 0.514 times the float window noise.
+
+=========================  =================================================
+Quantity                   Limit at every SNR point and schedule
+=========================  =================================================
+fixed RMS                  1.2 × float RMS (the specification's bar)
+tracked difference RMS     0.663 × float RMS
+window difference RMS      0.514 × float window noise
+=========================  =================================================
+
+We derived the window limit after the truncated copy had passed a first
+version of it, which used the whole 0.663 for the windows. With the share
+above the copy fails at −20 dB on both schedules, where the truncation error
+is largest against the signal.
+
+Planted copies and the port path
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make accuracy`` (``scripts/accuracy.sh``) runs four jobs side by side and
+passes only if the first two pass and the last two fail:
+
+===================  ========================================================
+Job                  Contents
+===================  ========================================================
+``ideal``            the run above
+``ports``            the bit-exact chain takes its samples through the port
+                     words (``transceiver.port_words`` and ``deframe``, which
+                     must return them unchanged) and its calibration from a
+                     tone run with the receiver's noise (1.005 MHz, 2,048
+                     samples, about 780 LSB), through ``front.tone_correlate``
+                     and ``front.calibration_registers``
+``plant_truncate``   every window tap truncated to a multiple of 512 LSB
+``plant_late``       every window cut one tap late
+===================  ========================================================
+
+In the ``ports`` job the float chain corrects with the same estimated gains,
+offsets and delays as the bit-exact chain, because a calibration error is not
+a fixed-point loss and would otherwise count against the fixed chain alone.
+The tone measures delays against chain 0, so both chains lie behind the
+ideal alignment by chain 0's own timing error, and the truth moves with them.
+The residual calibration error itself is judged by the calibration case of
+the pin-level testbench.

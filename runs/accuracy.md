@@ -170,3 +170,61 @@ The remarks of the run above on the port stage and the calibration still
 hold. Beyond the identical 96-UE rows, the 96-UE behaviour was checked only
 through the committed tracking cases, which the generator reproduced byte for
 byte with the new rule.
+
+# Accuracy run with precision limits, the port path and planted copies
+
+Run on 2026-12-21 with `make accuracy` (scripts/accuracy.sh), four jobs side
+by side on a loaded machine, in 6 min 18 s. model/accuracy.py (SHA-256
+1169b9579a14) now also checks two limits on the fixed-minus-float delay
+difference, derived in doc/spec/model.rst "Precision limits", and runs a
+path through the port words with the calibration taken from the tone
+estimator. The other model files were working-tree versions of that time
+(model/chain.py 15b3f2e54e4e and model/front.py fcfd39b62162, with changes
+to the case generator that the accuracy run does not call; the files it
+uses for the chain are unchanged since the run above).
+
+## Cause and fix
+
+The ratio could not fail on lost precision, because both chains share the
+estimator's interpolation bias. The new window difference compares the two
+chains' windows occasion by occasion with one estimate, a parabolic fit to
+the summed power, so the tracker's move decisions cannot blur it. Its limit
+first used the whole quadrature allowance of 0.663 times the float window
+noise, and a 30-occasion run of the truncated copy passed it (0.0773 against
+0.081 at −20 dB). The limit now shares that allowance between the five
+fixed-point stages, 0.514 for the three stages of the windows, and the copy
+fails at −20 dB on both schedules. The window limit was set after the
+truncated copy had been measured, and the record says so.
+
+## Result
+
+`ideal` and `ports` pass; both planted copies fail, as they must.
+
+| Job | Schedule | SNR | Ratio | Tracked difference (taps) | Window noise (taps) | Window difference (taps) |
+|---|---|---|---|---|---|---|
+| ideal | 96-UE | −20 dB | 0.999 | 0.0020 | 0.1190 | 0.0002 |
+| ideal | 96-UE | +10 dB | 1.049 | 0.0049 | 0.0353 | 0.0000 |
+| ideal | 104-UE | −20 dB | 0.989 | 0.0022 | 0.1241 | 0.0004 |
+| ideal | 104-UE | +10 dB | 0.963 | 0.0043 | 0.0379 | 0.0000 |
+| ports | 96-UE | −20 dB | 1.001 | 0.0014 | 0.1001 | 0.0002 |
+| ports | 104-UE | −10 dB | 1.046 | 0.0079 | 0.0644 | 0.0001 |
+| plant_truncate | 96-UE | −20 dB | 1.089 | 0.0101 | 0.1190 | 0.0698 (limit 0.0612), FAIL |
+| plant_truncate | 104-UE | −20 dB | 1.012 | 0.0108 | 0.1241 | 0.1491 (limit 0.0638), FAIL |
+| plant_late | all | all | 23.3 to 31.7 | about 1.0 | | 1.0000, FAIL |
+
+The largest ratio of the `ports` job is 1.046 and of `ideal` 1.049. The
+window difference of the design is at most 0.0004 taps, more than a hundred
+times under its limit; the truncated copy passes it at the other six points,
+by factors of 1.3 to 8.
+
+    ideal: accuracy: PASS
+    ports: accuracy: PASS
+    PASS accuracy_plant_truncate: accuracy: FAIL at 2 points
+    PASS accuracy_plant_late: accuracy: FAIL at 8 points
+
+## Not run
+
+The `ports` job uses the model of the port words and of the tone correlator,
+not the RTL. The calibration of the pin-level testbench runs the RTL with the
+tone and judges the residuals. The tone in the `ports` job has the noise of
+the run, at about 780 LSB, and no frequency offset.
