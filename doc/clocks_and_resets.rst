@@ -85,28 +85,103 @@ dsp-to-track path with 3.5 ns of routing misses the 2.71 ns edge spacing once
 every 32.55 ns, and nextpnr still reports every clock met.
 
 We therefore allow no synchronous path between any two clocks. Every
-transfer is one of the crossings listed below, built from a primitive.
-``scripts/check_crossings.py`` takes the worst path of every pair of domains
-in the routed report and requires:
+transfer is one of the crossings listed below, built from a primitive, and
+two checks hold the routed design to that.
 
-* a row for that pair in ``constraints/crossings.csv``,
-* a capture register that matches the row's pattern (``stage1`` of a
-  ``cdc_sync``, ``rd_data`` of a RAM, ``dst_data`` of a handshake, or
-  ``dq_capture``),
-* no logic cell on the path,
-* clock-to-out plus routing within the row's bound.
+``scripts/check_crossing_paths.py`` walks every path between two domains in
+the SDF and routed netlist that nextpnr writes. It starts at every register
+output and input pad, follows the routing and logic arcs, and ends at every
+register input that has a timing check and at every output pad. Pads form
+the domain ``pins``. A path whose ends lie in different domains must meet one
+row of ``constraints/crossings.csv`` for its pair:
 
-It also fails on a clock that matches no domain and on a report with no path
-section. ``tests/unit/crossings/run.sh`` routes a small probe and shows the
-check failing on a planted synchronous path, on an unlisted pair and on a
-truncated report.
+* It ends in the capture register that the row names. For a primitive
+  (``stage1`` of a ``cdc_sync``, ``dst_data`` of a ``cdc_handshake``, the
+  chain of a ``reset_sync``) the register is recognized by its ``src``
+  attribute, because each primitive has exactly one register that takes the
+  other clock's data. The name is not reliable: yosys names a flip-flop after
+  one net on its output, so bit 26 of the MDIO command handshake's
+  ``dst_data`` is called ``ctrl_unit.mdio_cmd_write_TRELLIS_FF_Q``. A
+  register that synthesis has merged with one of a unit does not count. A
+  reset path must end on the LSR pin of an asynchronous ``reset_sync``
+  flip-flop. ``dq_capture`` and the pads go by name.
+* It has no more logic levels than the row allows.
+* Its clock-to-out, routing and logic at the maximum SDF figures stay within
+  the row's bound.
 
-The check sees only the worst path of each pair. A second path of the same
-pair that bypasses the primitives but is shorter would pass. The check is
-therefore half of the argument, and the reading of the RTL in the table below is
-the other half. nextpnr also reports no path from the write clock through a
-dual-clock RAM to its read register. Those crossings rest on their protocol
-alone.
+The check also fails on a clock net that matches no domain, an unlisted pair,
+an unreadable or truncated SDF and a netlist that does not match the SDF. It
+takes about 50 s and 0.95 GB on the whole design and runs in
+``scripts/pnr.sh`` after the hold check.
+
+``scripts/check_crossings.py`` applies the same rows to the worst path of
+each pair in nextpnr's ``--report`` JSON, with the capture matched by name.
+It sees one path per pair, so a shorter path that bypasses the primitives
+hides behind the listed one. It stays in the flow as a cross-check of the
+delays. The slowest path that the walk finds equals the report's worst path
+to 0.01 ns on 32 to 34 of the 34 pairs of each seed. Where they differ, the
+report picked a reset path, whose LSR setup makes it the worst by slack,
+while a data path was slower. On seed 2, for example, the report gives
+``soft_reset_track`` into ``track_reset`` at 1.87 ns for ctrl → track, and
+the walk finds a bit of the track configuration copy at 2.15 ns.
+
+The routed results of the seventh place and route, repeated on the
+refactored RTL (``runs/2026-12-20-pnr-full-7``), give the same 1,649 paths
+in 34 pairs on every seed, and every path passes. The table gives the
+slowest path of each pair. A pair can hold both 6.0 ns data paths and
+16.0 ns reset paths, so the slowest path is not always the closest to its
+bound.
+
+======================  =================  ======  ======  ======  ======
+From → to               Paths              Seed 1  Seed 2  Seed 3  Seed 4
+======================  =================  ======  ======  ======  ======
+port p → dsp            11 for each port   1.21    1.13    1.25    1.34
+dsp → port p            9 for each port    1.13    1.38    1.20    1.19
+dsp → track             8                  1.20    1.36    1.14    1.20
+track → dsp             14                 2.10    2.11    2.02    1.89
+track → mem             39                 2.69    2.75    2.79    3.29
+mem → track             42                 2.23    2.78    1.80    1.86
+ctrl → dsp              599                2.35    2.21    2.14    2.36
+ctrl → track            113                2.29    2.15    2.25    2.17
+ctrl → mem              286                2.69    2.47    2.79    2.83
+ctrl → port p           4 for each port    4.21    3.93    3.05    3.04
+dsp → ctrl              64                 2.82    2.95    2.64    2.30
+track → ctrl            57                 2.29    2.78    2.25    2.10
+mem → ctrl              59                 3.09    1.91    1.69    2.09
+mem_capture → mem       32                 1.13    1.36    1.12    1.41
+pins → port p           4 for each port    5.96    5.97    6.27    5.69
+pins → dsp, track       36, 24             7.00    6.91    7.41    6.51
+pins → ctrl, mem        7, 33              7.04    6.87    8.27    6.79
+pins → mem_capture      32                 2.03    2.07    2.02    2.01
+ctrl, mem → pins        3, 89              6.57    6.81    7.01    7.09
+======================  =================  ======  ======  ======  ======
+
+Delays are in ns. The least margin of each seed is on the SDRAM capture pair
+against its 3.0 ns bound: 1.87, 1.64, 1.88 and 1.59 ns. Among the 6.0 ns data
+crossings it is 2.91 ns (seed 1, mem → ctrl), 3.05 ns (seed 2, dsp → ctrl)
+and 3.21 ns (seeds 3 and 4, ctrl → mem).
+
+We planted two faults in copies of the seed 2 SDF. An interconnect arc from
+``ctrl_unit.soft_reset_track`` straight into a scheduler register
+(``stream_count``, 0.90 ns, shorter than the 2.15 ns listed path of
+ctrl → track) fails as captured outside a crossing primitive, and the
+configuration-copy bit above raised to 7.10 ns fails as over its 6.0 ns
+bound. ``tests/unit/crossings/run.sh`` runs the check on a small probe that
+``tests/unit/crossings/make_cases.sh`` places and routes into
+``build/crossings/cases`` in a few seconds. In the probe a block RAM
+launches the listed crossing at 4.91 ns and a planted register named
+``early_stage1`` takes a dsp flip-flop at 0.92 ns. The report check passes
+that probe and the walk fails it. The unit test also requires failures with
+the dsp → track bound tightened to 4.0 ns, an unlisted pair, an unknown
+clock, a truncated SDF, a missing file and the netlist of the other probe.
+
+Three kinds of transfer have no routed path to check. nextpnr writes no arc
+from the write clock through a dual-clock RAM (block or distributed) to its
+read register, so those crossings rest on their protocol alone. The data
+input of an ``IDDRX1F`` has no timing check, so the LVDS and RGMII capture
+registers belong to the interface budgets. A path from a register into a
+clock pin would not be a crossing path either, and the hold check counts
+those (none in the design).
 
 Crossings
 ---------
@@ -250,6 +325,59 @@ example, a status read of a domain in reset returns 0xFFFFFFFF with result 1,
 an MDIO command during a mem reset is rejected, a superframe-phase load during
 a dsp reset is rejected, and ``report_ready`` is low during the link reset.
 
+Power-up
+^^^^^^^^
+
+ctrl and the ports have no PLL lock term, so between the end of
+configuration and the first edges of their clocks only their own
+synchronizers hold them in reset, and ``board_reset_n`` may already be high
+by then. Every ``reset_sync`` must therefore leave configuration asserted.
+
+An ECP5 slice flip-flop leaves configuration at its REGSET value. Its GSR
+setting only connects it to the user global set/reset, which the design does
+not use (nextpnr writes ``GSR DISABLED``). This is assumed, as yosys's ECP5
+mapping assumes it when it turns an initial value into REGSET, and it has not
+been measured. The chain of ``rtl/common/reset_sync.v`` has an asynchronous
+set and the initial value all ones, so every stage becomes a ``TRELLIS_FF``
+with REGSET SET and SRMODE ASYNC. The asynchronous set alone already gives
+REGSET SET. Without the initial statement the netlist is the same, and yosys
+rejects an initial value of zero on a flip-flop with a set. The initial value
+decides only for a chain without a set, which otherwise comes out with REGSET
+RESET and leaves configuration deasserted.
+
+``scripts/check_power_up.py`` finds every ``reset_sync`` chain in the
+synthesized netlist by the ``chain`` net that the module declares, and
+requires each of its flip-flops to be a ``TRELLIS_FF`` with REGSET SET.
+``ctrl_reset`` and ``capture[0..3].port_reset`` must be present. With
+``--routed`` and ``--config`` it follows the same cells into the routed
+netlist and into the REGSET bit of the slice that holds each of them in the
+textual configuration that ``ecppack`` packs. The chain is followed from its
+named bits through the DI and Q connections, because yosys can leave the name
+of the last stage on a dangling copy of its output and merges identical
+synchronizers (the two ``track_reset_to_mem`` of ``history_store`` and
+``report_mac``). The check fails on a missing instance, a chain whose
+flip-flops are not all found, a constant stage, an ``init`` attribute that is
+not all ones and an unreadable file. ``scripts/pnr.sh`` runs it on each seed.
+
+=========================================================  =============  ==========  ====================================
+Netlist                                                    Synchronizers  Flip-flops  Result
+=========================================================  =============  ==========  ====================================
+Synthesized netlist in ``build/synth``                     13             124         pass, REGSET SET
+Routed netlists and configurations, seeds 1 to 4           13             124 each    pass, REGSET SET, GSR DISABLED
+Tree with a ``reset_sync`` without set or initial value    15             131         fail, every flip-flop REGSET RESET
+Seed 4 configuration with one REGSET bit cleared           13             124         fail, names tile R38C34
+=========================================================  =============  ==========  ====================================
+
+The cell names of the synthesized netlist match all four routed seeds. The
+planted copy was taken from a newer working tree, whose ``history_store`` has
+two more hold synchronizers, hence 15. ``tests/unit/power_up/run.sh`` synthesizes a
+small top with the ctrl and port synchronizers from the committed
+``reset_sync.v`` and from three planted copies. The committed module and the
+copy without the initial statement pass, a chain without a set fails, and
+the same chain with its initial value passes. The test also requires failures
+on a missing instance, a truncated or missing netlist and a routed netlist
+without the ctrl cells.
+
 What each reset does alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -300,8 +428,8 @@ PLL B loss   mem reset as above, held 256 ns past relock. ctrl treats it as a me
 Open points
 -----------
 
-These were found while reading the RTL for the crossing table. All but one
-have since been dealt with.
+These were found while reading the RTL for the crossing table. All have
+since been dealt with.
 
 #. **Reset paths and the crossing check.** Register-driven soft-reset levels
    and link resets reach another domain's ``reset_sync`` through an OR gate.
@@ -315,10 +443,9 @@ have since been dealt with.
    ``pll_a_relock`` stops the reference and checks the pin.
 #. **History-late event.** ``history_late`` is now driven by the scheduler.
 #. **Power-up of ctrl and the ports.** ``ctrl_rst`` and ``port_rst[p]`` have
-   no PLL lock term and rely on ``board_reset_n`` being low at the end of
-   configuration. The state of the synthesized synchronizer flip-flops after
-   configuration (global set/reset disabled) has not been checked. This point
-   is open.
+   no PLL lock term. Their synchronizers now leave configuration asserted in
+   the synthesized and routed netlists and in the configuration of every
+   seed, up to the assumption stated under Power-up.
 #. **Front-end reset behaviour.** The front chapter now specifies a port
    reset alone and a dsp reset's effect on the port readers, the timeline, the
    chain correction and the FFT.
@@ -337,10 +464,12 @@ and capture registers are clocked by the same net and computes::
     slack = launch clock arrival + clock-to-out + data path − capture clock arrival − hold
 
 with the minimum of every delay triple and the largest figure of the hold
-triple. It prints the worst slack of each clock with its start and end point,
-the number of endpoints with negative slack and a final ``PASS hold`` or
-``FAIL hold`` line. The counts are endpoints (one per register input and
-launching clock), not paths.
+triple. On a clock of the primary network the slack must also exceed a skew
+allowance, because nextpnr gives that network no delay (see Clock skew
+below). The check prints the worst slack of each clock with its start and end
+point, the number of endpoints with negative slack and the number short of
+the allowance, and a final ``PASS hold`` or ``FAIL hold`` line. The counts are
+endpoints (one per register input and launching clock), not paths.
 
 What the SDF holds
 ^^^^^^^^^^^^^^^^^^
@@ -380,7 +509,8 @@ registers are only as good as those figures.
 
 The clock nets are in the file, but nextpnr gives the global network no
 delay. Every arc from a ``DCCA`` output to a clock pin is (0:0:0), so the
-check sees no skew inside a global clock. Before the buffer the arcs are
+SDF shows no skew inside a global clock, and the allowance described under
+Clock skew stands in for it. Before the buffer the arcs are
 fixed, 150 ps from a PLL output and 250 ps from an input pad. A clock that
 stays on general routing does get real delays. The probe's second clock, which
 nextpnr did not promote, reaches its one register 1.91 ns after the pad.
@@ -407,6 +537,26 @@ read-back takes 65 to 98 s and 2.9 GB::
 With ``--sdf`` on the place-and-route command itself the read-back is not
 needed. The check takes 35 to 55 s and 0.9 GB on the whole design.
 
+Clock skew
+^^^^^^^^^^
+
+The skew of the primary clock network cannot be derived from the timing data
+that the tools carry. nextpnr's ECP5 model gives the ``DCCA`` no delay, and
+its routing delays come from the interconnect classes of the Trellis
+database. For speed grade 8 those are 371 classes of general routing (spans,
+local connections, slice and block RAM internals) and none of the spines,
+branches and taps of the clock tree.
+
+We therefore take an allowance of 0.300 ns for the primary clock skew within
+the device. The figure is assumed, following the ECP5 and ECP5-5G Family
+Data Sheet, External Switching Characteristics (primary clock skew within a
+device), and has not been checked against that table. It is the default of
+``--skew`` in ``scripts/check_hold.py`` and must be replaced by the data-sheet
+figure once that is recorded. The allowance applies to every endpoint whose
+clock pin is driven by a ``DCCA``. A clock on general routing gets none,
+because its SDF arcs carry real delays. A flat allowance is pessimistic for
+registers close together, whose clock skew is much smaller.
+
 Rules of the check
 ^^^^^^^^^^^^^^^^^^
 
@@ -424,8 +574,11 @@ Rules of the check
 * A launch and capture on opposite edges would be checked as a same-edge
   path, which is pessimistic by half a period. The design has none.
 * ``--uncertainty`` takes a clock uncertainty in ns off every slack.
+* ``--skew`` sets the allowance of the primary clock network (default
+  0.300 ns). A negative value of either option is refused.
 
-The check fails on negative slack, on an unknown cell type, an unparsed line,
+The check fails on negative slack, on a slack below the skew allowance, on an
+unknown cell type, an unparsed line,
 an empty or truncated file, a register input that data reaches without a
 hold check, a clock pin without an arrival, a combinational loop and a
 netlist that does not match the SDF.
@@ -433,45 +586,43 @@ netlist that does not match the SDF.
 Results
 ^^^^^^^
 
-We ran the check on seeds 1, 2 and 4 of the place and route with floorplan
-regions (seed 3 was still routing) and on seeds 1 and 4 of the fourth place
-and route (``runs/2026-12-20-pnr-full-4``). Every one passes with no negative
-endpoint. The table gives the floorplanned run, which has 71,797 endpoints in
-eight clocks.
+We ran the check on the four seeds of the seventh place and route, repeated
+on the refactored RTL (``runs/2026-12-20-pnr-full-7``). Each seed has 72,540
+endpoints in eight clocks, and every seed passes with no endpoint below the
+0.300 ns allowance. The table gives the worst slack of each clock before the
+allowance is taken off.
 
-========================  =========  ========  ========  ========
-Clock net                 Endpoints  Seed 1    Seed 2    Seed 4
-========================  =========  ========  ========  ========
-``dsp_clk``               38,931     0.317 ns  0.317 ns  0.263 ns
-``track_clk``             19,662     0.359 ns  0.359 ns  0.359 ns
-``ctrl_clk``              7,058      0.359 ns  0.359 ns  0.359 ns
-``mem_clk``               5,558      0.359 ns  0.359 ns  0.359 ns
-``lvds_clk[p]``, worst    147 each   0.359 ns  0.361 ns  0.359 ns
-========================  =========  ========  ========  ========
+=======================  =========  ========  ========  ========  ========
+Clock net                Endpoints  Seed 1    Seed 2    Seed 3    Seed 4
+=======================  =========  ========  ========  ========  ========
+``dsp_clk``              39,393     0.317 ns  0.359 ns  0.359 ns  0.317 ns
+``track_clk``            19,923     0.317 ns  0.317 ns  0.359 ns  0.359 ns
+``ctrl_clk``             7,058      0.359 ns  0.359 ns  0.359 ns  0.359 ns
+``mem_clk``              5,578      0.359 ns  0.359 ns  0.359 ns  0.359 ns
+``lvds_clk[p]``, worst   147 each   0.359 ns  0.359 ns  0.359 ns  0.359 ns
+Above the allowance                 0.017 ns  0.017 ns  0.059 ns  0.017 ns
+=======================  =========  ========  ========  ========  ========
 
-The worst path of seed 4 runs from ``halves[0].correction.tone.add_label`` to
-a write address of the distributed RAM ``halves[0].correction.tone.corr_ram``
-(0.530 ns of data against a hold of 0.267 ns). On seeds 1 and 2 it runs from a
-read address register of a comb delay line to the address pin of its DP16KD
-(0.403 ns against 0.086 ns). The 56 paths from an ``IDDRX1F`` have at least
-0.923 ns and the 10 paths into an ``ODDRX1F`` at least 1.283 ns. Each seed
-skips 1,409 endpoints in 23 pairs of clock nets and 91 pin outputs, and 1,949
-register inputs are reached only from pins or constants. The fourth run gave
-71,273 endpoints and a worst slack of 0.317 ns (seed 1) and 0.263 ns (seed 4),
-on the same two kinds of path.
+The 0.317 ns paths run from an address register to the address pin of a
+DP16KD (0.403 ns of data against a hold of 0.086 ns), for example a read
+address of a comb delay line on seed 4 and the aligner's accumulator read
+address on seed 2. The 0.359 ns paths run between two nearby flip-flops into
+the M input (0.590 ns against 0.231 ns), as in the ctrl reset chain.
+Between 1,379 and 1,427 endpoints per seed lie below 0.400 ns, so a data-sheet
+skew above 0.317 ns would fail seeds 1, 2 and 4, and one above 0.359 ns every
+seed. Each seed skips 1,409 endpoints in 23 pairs of clock nets and 91 pin
+outputs, and 2,050 register inputs are reached only from pins or constants.
 
-Three things are not covered. The clock skew of the global network is not in
-nextpnr's model. The worst slack, 0.263 ns, is the margin left for it, and the
-primary clock skew of the device data sheet should be applied with
-``--uncertainty`` once that figure is recorded in the project. The
-write-through of the 1,796 distributed-RAM LUTs is not checked, because the
-SDF has no arc from WCK to F. Only nextpnr's minimum figures are used, with no
-fast-corner derating.
+Two things are not covered. The write-through of the 1,796 distributed-RAM
+LUTs is not checked, because the SDF has no arc from WCK to F. Only
+nextpnr's minimum figures are used, with no fast-corner derating.
 
 ``tests/unit/hold/run.sh`` routes the probe (``tests/unit/hold/hold_probe.v``),
-requires a pass, recomputes the worst slack by hand from the three SDF lines
-of that register pair, and then requires a failure that names the register on
-copies with a hold raised to 5 ns, a capture clock delayed by 3 ns and a
+requires a pass with the 0.300 ns allowance, recomputes the worst slack by
+hand from the three SDF lines of that register pair, and requires a failure
+on that endpoint alone with an allowance 5 ps above its slack and a refusal
+of a negative allowance. It then requires a failure that names the register
+on copies with a hold raised to 5 ns, a capture clock delayed by 3 ns and a
 deleted check. It also requires a failure on an unknown cell type, an unparsed
 line, a truncated, empty or missing file, the out-of-context SDF, and that
 SDF given with the netlist of the other routing. It runs in about 10 s.

@@ -4,7 +4,8 @@
 Every register-to-register path whose launch and capture registers are clocked
 by the same net gets slack = launch clock + clock-to-out + data path - capture
 clock - hold, with the minimum of every delay triple and the largest hold
-figure. Paths between two clock nets are counted and left to the crossing
+figure, and on the primary clock network that slack must exceed a skew
+allowance. Paths between two clock nets are counted and left to the crossing
 check. Anything the check cannot read or match is an error, so a check that
 cannot run fails.
 """
@@ -33,6 +34,13 @@ LOGIC_CELLS = {"TRELLIS_COMB", "TRELLIS_RAMW"}
 PIN_CELLS = {"TRELLIS_IO"}
 
 TIMESCALES = {"ps": 0.001, "ns": 1.0, "us": 1000.0}
+
+# nextpnr gives every arc from a DCCA to a clock pin zero delay, and the Trellis
+# timing database has no class for the clock tree, so the skew of the primary
+# clock network is not in the SDF. The allowance is assumed from the ECP5 and
+# ECP5-5G Family Data Sheet, External Switching Characteristics (primary clock
+# skew within a device), and must be replaced once the figure is recorded.
+PRIMARY_CLOCK_SKEW_NS = 0.300
 
 
 class SdfError(Exception):
@@ -84,6 +92,7 @@ class Design:
         self.into_output = collections.defaultdict(list)
         self.checks = collections.defaultdict(dict)   # (cell, data port) -> {(clock port, edge): hold}
         self.clock_edges = collections.defaultdict(set)
+        self.slowest = {}                 # (from pin, to pin) -> max delay, for the crossing check
 
 
 def read_sdf(path):
@@ -144,16 +153,21 @@ def read_sdf(path):
                     raise SdfError(f"line {number}: {kind.upper()} outside a cell instance")
                 if kind == "interconnect":
                     source, sink = split_pin(match.group(1)), split_pin(match.group(2))
-                    delay = min(triple(match.group(3), scale)[0], triple(match.group(4), scale)[0])
+                    rise, fall = triple(match.group(3), scale), triple(match.group(4), scale)
+                    delay = min(rise[0], fall[0])
                     if sink in design.interconnect:
                         raise SdfError(f"line {number}: pin {sink[0]}/{sink[1]} has two drivers")
                     design.interconnect[sink] = (source, delay)
                     design.fanout[source].append((sink, delay))
+                    design.slowest[(source, sink)] = max(rise[-1], fall[-1])
                 elif kind == "iopath":
                     source, sink = unescape(match.group(1)), unescape(match.group(2))
-                    delay = min(triple(match.group(3), scale)[0], triple(match.group(4), scale)[0])
+                    rise, fall = triple(match.group(3), scale), triple(match.group(4), scale)
+                    delay = min(rise[0], fall[0])
                     design.iopath[(cell, source)].append((sink, delay))
                     design.into_output[(cell, sink)].append((source, delay))
+                    arc = ((cell, source), (cell, sink))
+                    design.slowest[arc] = max(design.slowest.get(arc, 0.0), rise[-1], fall[-1])
                 else:
                     data, edge, clock = unescape(match.group(2)), match.group(3), unescape(match.group(4))
                     triple(match.group(5), scale)  # setup, read only for its format
@@ -230,6 +244,11 @@ def topological_order(design, starts):
 
 def net_names(path, design):
     """Map each driver pin to its net name, and check that the netlist matches the SDF."""
+    return read_netlist(path, design)[0]
+
+
+def read_netlist(path, design):
+    """Net names of driver pins and the netlist cells, checked against the SDF."""
     with open(path) as handle:
         netlist = json.load(handle)
     modules = list(netlist.get("modules", {}).values())
@@ -255,7 +274,7 @@ def net_names(path, design):
     missing = [cell for cell, kind in design.cell_type.items() if kind != "top" and cell not in netlist_cells]
     if missing:
         raise SdfError(f"{path}: SDF cell {missing[0]} is not in the netlist ({len(missing)} in all)")
-    return names
+    return names, netlist_cells
 
 
 def main():
@@ -264,15 +283,20 @@ def main():
     parser.add_argument("routed", nargs="?", help="nextpnr --write output, for clock names and a netlist match")
     parser.add_argument("--uncertainty", type=float, default=0.0,
                         help="clock uncertainty in ns taken from every slack (default 0)")
+    parser.add_argument("--skew", type=float, default=PRIMARY_CLOCK_SKEW_NS,
+                        help="skew allowance in ns that every slack on the primary clock network must exceed "
+                             f"(default {PRIMARY_CLOCK_SKEW_NS}, assumed)")
     parser.add_argument("--worst", type=int, default=5, help="worst endpoints listed (default 5)")
     args = parser.parse_args()
     if args.uncertainty < 0:
         parser.error("a negative uncertainty would ease the check")
+    if args.skew < 0:
+        parser.error("a negative skew allowance would ease the check")
 
     try:
         design = read_sdf(args.sdf)
         names = net_names(args.routed, design) if args.routed else {}
-        result = analyse(design, names, args.uncertainty)
+        result = analyse(design, names, args.uncertainty, args.skew)
     except (SdfError, OSError, ValueError, KeyError) as error:
         print(f"check_hold: ERROR {error}")
         print("FAIL hold: the check could not run")
@@ -280,7 +304,7 @@ def main():
     sys.exit(report(result, args.worst))
 
 
-def analyse(design, names, uncertainty):
+def analyse(design, names, uncertainty, skew=0.0):
     clock_cache = {}
 
     def clock_of(cell, port):
@@ -290,6 +314,10 @@ def analyse(design, names, uncertainty):
         driver = design.interconnect[pin][0]
         name = names.get(driver, f"{driver[0]}/{driver[1]}")
         return name, clock_arrival(design, pin, clock_cache)
+
+    def on_primary_network(cell, port):
+        driver = design.interconnect[(cell, port)][0]
+        return design.cell_type[driver[0]] == "DCCA"
 
     # launch points
     arrival = {}
@@ -329,7 +357,8 @@ def analyse(design, names, uncertainty):
 
     # hold checks at every register input
     result = {
-        "clocks": collections.defaultdict(lambda: {"endpoints": 0, "negative": 0, "worst": None}),
+        "clocks": collections.defaultdict(lambda: {"endpoints": 0, "negative": 0, "short": 0, "worst": None,
+                                                   "allowance": 0.0, "shortfall": 0.0}),
         "skipped": collections.Counter(), "half_cycle": 0, "unchecked_io": [], "pin_outputs": 0,
         "errors": [], "endpoints": [], "not_launched": 0, "clock_pins_reached": 0, "dead_ends": 0,
     }
@@ -355,6 +384,7 @@ def analyse(design, names, uncertainty):
             continue
         for (clock_port, edge), hold in checks.items():
             capture, capture_at = clock_of(cell, clock_port)
+            allowance = skew if on_primary_network(cell, clock_port) else 0.0
             for launch, (at, start, edges) in tags.items():
                 if launch != capture:
                     result["skipped"][(launch, capture)] += 1
@@ -364,11 +394,16 @@ def analyse(design, names, uncertainty):
                 slack = at - capture_at - hold - uncertainty
                 record = result["clocks"][capture]
                 record["endpoints"] += 1
+                record["allowance"] = max(record["allowance"], allowance)
                 if slack < 0:
                     record["negative"] += 1
+                if slack < allowance:
+                    record["short"] += 1
+                    record["shortfall"] = max(record["shortfall"], allowance - slack)
                 if record["worst"] is None or slack < record["worst"][0]:
                     record["worst"] = (slack, start, f"{cell}/{port}")
-                result["endpoints"].append((slack, capture, start, f"{cell}/{port}", at - capture_at, hold))
+                result["endpoints"].append((slack, capture, start, f"{cell}/{port}", at - capture_at, hold,
+                                            allowance))
     for pin in design.checks:
         if pin not in arrival:
             result["not_launched"] += 1
@@ -376,14 +411,17 @@ def analyse(design, names, uncertainty):
     return result
 
 
-def report(result, worst):
+def report(result, worst, listed=50):
     clocks = result["clocks"]
     negative = sum(record["negative"] for record in clocks.values())
+    short = sum(record["short"] for record in clocks.values())
     for clock in sorted(clocks):
         record = clocks[clock]
         slack, start, end = record["worst"]
+        allowance = (f"skew allowance {record['allowance']:.3f} ns, {record['short']} short of it"
+                     if record["allowance"] else "no skew allowance (clock on general routing)")
         print(f"check_hold: {clock}: {record['endpoints']} endpoints, worst hold slack {slack:.3f} ns "
-              f"from {start} to {end}, {record['negative']} negative")
+              f"from {start} to {end}, {record['negative']} negative, {allowance}")
     for (launch, capture), count in sorted(result["skipped"].items()):
         print(f"check_hold: skipped {launch} -> {capture}: {count} endpoints between two clocks")
     if result["pin_outputs"]:
@@ -401,25 +439,38 @@ def report(result, worst):
         print(f"check_hold: {result['clock_pins_reached']} clock pins are reached from register outputs")
     if result["dead_ends"]:
         print(f"check_hold: {result['dead_ends']} logic inputs lead nowhere (their outputs are unused)")
-    for slack, clock, start, end, arrival, hold in sorted(result["endpoints"])[:worst]:
+    for slack, clock, start, end, arrival, hold, _ in sorted(result["endpoints"])[:worst]:
         print(f"check_hold: {slack:8.3f} ns  {clock}  {start} -> {end} "
               f"(data {arrival:.3f} ns, hold {hold:.3f} ns)")
-    for slack, clock, start, end, arrival, hold in sorted(result["endpoints"]):
-        if slack >= 0:
-            break
-        print(f"check_hold: ERROR negative hold slack {slack:.3f} ns at {end} ({clock}, from {start})")
+    failing = [endpoint for endpoint in sorted(result["endpoints"]) if endpoint[0] < endpoint[6]]
+    for slack, clock, start, end, arrival, hold, allowance in failing[:listed]:
+        if slack < 0:
+            print(f"check_hold: ERROR negative hold slack {slack:.3f} ns at {end} ({clock}, from {start})")
+        else:
+            print(f"check_hold: ERROR hold slack {slack:.3f} ns at {end} is {allowance - slack:.3f} ns short "
+                  f"of the {allowance:.3f} ns skew allowance ({clock}, from {start})")
+    if len(failing) > listed:
+        print(f"check_hold: ERROR {len(failing) - listed} more endpoints short of their allowance not listed")
+    for clock in sorted(clocks):
+        record = clocks[clock]
+        if record["short"]:
+            print(f"check_hold: ERROR {clock}: {record['short']} endpoints short of the "
+                  f"{record['allowance']:.3f} ns skew allowance, the worst by {record['shortfall']:.3f} ns")
     for error in result["errors"]:
         print(f"check_hold: ERROR {error}")
     if not clocks:
         result["errors"].append("no register-to-register path in any clock")
         print("check_hold: ERROR no register-to-register path in any clock")
     endpoints = sum(record["endpoints"] for record in clocks.values())
-    if negative or result["errors"]:
-        print(f"FAIL hold: {negative} endpoints with negative slack, {len(result['errors'])} other errors")
+    if negative or short or result["errors"]:
+        print(f"FAIL hold: {negative} endpoints with negative slack, {short} short of the skew allowance, "
+              f"{len(result['errors'])} other errors")
         return 1
     overall = min(record["worst"][0] for record in clocks.values())
+    margin = min(slack - allowance for slack, _, _, _, _, _, allowance in result["endpoints"])
     plural = "" if len(clocks) == 1 else "s"
-    print(f"PASS hold: {endpoints} endpoints in {len(clocks)} clock{plural}, worst slack {overall:.3f} ns")
+    print(f"PASS hold: {endpoints} endpoints in {len(clocks)} clock{plural}, worst slack {overall:.3f} ns, "
+          f"{margin:.3f} ns above the skew allowance")
     return 0
 
 

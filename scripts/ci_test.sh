@@ -70,6 +70,10 @@ fi
 
 wait
 
+# power-up state of the reset synchronizers in the synthesized netlist
+python3 scripts/check_power_up.py build/synth/receiver_top.json > "$work/power_up.log" 2>&1
+grep -q "^PASS\|^FAIL" "$work/power_up.log" || echo "FAIL power-up: no result" >> "$work/power_up.log"
+
 # planted faults must each be caught
 scripts/mutate.py run > "$work/mutants.log" 2>&1 || true
 grep -q "^PASS\|^FAIL" "$work/mutants.log" || echo "FAIL mutants: no result" >> "$work/mutants.log"

@@ -1,6 +1,6 @@
 #!/bin/sh
-# place and route of the whole design on one seed, with the crossing check,
-# the bitstream pack and a placement picture
+# place and route of the whole design on one seed, with the crossing, hold and
+# power-up checks, the bitstream pack and a placement picture
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -20,7 +20,9 @@ if [ "$floorplan" = on ]; then
 fi
 
 stamp=$(scripts/stage_stamp.sh $(scripts/rtl_files.sh) constraints/receiver.lpf constraints/floorplan.csv \
-        scripts/floorplan.py scripts/floorplan_check.py scripts/synth.sh scripts/pnr.sh scripts/check_hold.py)-$placer-$floorplan
+        scripts/floorplan.py scripts/floorplan_check.py scripts/synth.sh scripts/pnr.sh scripts/check_hold.py \
+        scripts/check_crossing_paths.py scripts/check_power_up.py constraints/crossings.csv \
+        constraints/clocks.csv)-$placer-$floorplan
 if [ -f "$out/stamp" ] && [ "$(cat "$out/stamp")" = "$stamp" ] && [ -f "$out/result.txt" ]; then
     cat "$out/result.txt"
     exit "$(cat "$out/status")"
@@ -66,8 +68,13 @@ else
 fi
 if [ -f "$out/routed.sdf" ] && [ -f "$out/routed.json" ]; then
     python3 scripts/check_hold.py "$out/routed.sdf" "$out/routed.json" >> "$out/result.txt" 2>&1 || status=1
+    python3 scripts/check_crossing_paths.py "$out/routed.sdf" "$out/routed.json" >> "$out/result.txt" 2>&1 || status=1
+    python3 scripts/check_power_up.py build/synth/receiver_top.json --routed "$out/routed.json" \
+        --config "$out/receiver.config" >> "$out/result.txt" 2>&1 || status=1
 else
     echo "FAIL hold: nextpnr wrote no SDF or routed netlist" >> "$out/result.txt"
+    echo "FAIL crossing paths: nextpnr wrote no SDF or routed netlist" >> "$out/result.txt"
+    echo "FAIL power-up: nextpnr wrote no routed netlist" >> "$out/result.txt"
     status=1
 fi
 echo "$stamp" > "$out/stamp"

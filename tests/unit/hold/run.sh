@@ -41,6 +41,7 @@ expect() {
 }
 
 expect clean_probe pass "-> other_clk" "$work/clean.sdf" "$work/routed.json"
+expect clean_probe_skew pass "skew allowance 0.300 ns, 0 short of it" "$work/clean.sdf" "$work/routed.json"
 
 # the capture register of the worst path carries the planted faults
 victim=$(sed -n 's/^check_hold: .* worst hold slack .* to \([^ /]*\)\/[A-Z]*, .*/\1/p' "$work/clean_probe.log" | head -n 1)
@@ -114,6 +115,18 @@ if new == block and fault != "clock_skewed":
 open(target, "w").write(text.replace(block, new))
 EOF
 }
+
+# a skew allowance just above the worst slack must fail on that endpoint alone
+worst=$(sed -n 's/^check_hold: .* worst hold slack \([0-9.]*\) ns .*/\1/p' "$work/clean_probe.log" | head -n 1)
+allowance=$(awk "BEGIN { printf \"%.3f\", $worst + 0.005 }")
+expect skew_over_worst fail "1 endpoints short of the $allowance ns skew allowance, the worst by 0.005 ns" \
+    "$work/clean.sdf" "$work/routed.json" --skew "$allowance"
+if python3 scripts/check_hold.py "$work/clean.sdf" --skew -0.1 > "$work/negative_skew.log" 2>&1; then
+    echo "FAIL negative_skew: a negative skew allowance was accepted"
+    failures=$((failures + 1))
+else
+    echo "PASS negative_skew ($(tail -n 1 "$work/negative_skew.log" | cut -c 1-100))"
+fi
 
 for fault in hold_raised clock_skewed missing_check unknown_cell unparsed_line; do
     if ! plant $fault; then
