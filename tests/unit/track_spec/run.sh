@@ -1,0 +1,81 @@
+#!/bin/sh
+# scheduler, estimator and aligners against model/track.py, from the specification only
+set -u
+cd "$(dirname "$0")/../../.."
+work=${TRACK_SPEC_OUT:-build/h7/track_spec}
+rtl=${TRACK_SPEC_RTL:-rtl/track}
+rm -rf "$work"
+mkdir -p "$work/run"
+log=$work/unit.log
+: > "$log"
+
+for tool in python3 verilator timeout; do
+    if ! command -v $tool > /dev/null 2>&1; then
+        echo "FAIL track_spec_tools: $tool not found"
+        exit 1
+    fi
+done
+
+# committed cases must equal the generator's output
+if python3 tests/unit/track_spec/make_cases.py "$work/cases" > /dev/null 2>&1 &&
+        diff -r -q tests/cases/track_spec "$work/cases" > /dev/null; then
+    echo "PASS track_spec_cases_current" >> "$log"
+else
+    echo "FAIL track_spec_cases_current: tests/cases/track_spec differs from make_cases.py" >> "$log"
+fi
+
+sources="tests/unit/track_spec/tb_track_spec.v $rtl/scheduler.v $rtl/estimator.v $rtl/aligner.v
+    $rtl/align_farrow.v $rtl/align_sine_rom.v $rtl/track_cordic.v $rtl/track_divider.v
+    $rtl/track_multiplier.v rtl/common/ram_simple.v rtl/common/mult_registered.v"
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_track_spec \
+        -Mdir "$work/sim" -o tb -j 2 $sources > "$work/compile.log" 2>&1; then
+    cases=tests/cases/track_spec
+    for name in $(grep -v '^#' $cases/cases.txt); do
+        timeout 120 "$work/sim/tb" +stim=$cases/$name.stim +out="$work/run/$name.out" \
+            +windows=$cases/windows.hex > "$work/run/$name.log" 2>&1
+        status=$?
+        if [ $status -ne 0 ]; then
+            echo "FAIL track_spec_$name: simulation exit $status" >> "$log"
+        else
+            python3 tests/unit/track_spec/check.py $cases/$name.expect "$work/run/$name.out" $name >> "$log" 2>&1
+        fi
+    done
+
+    # Planted fault: the estimator sees at most one other occasion, a
+    # one-line change of its port list in a copy. The cases must catch it.
+    mkdir -p "$work/planted"
+    cp $rtl/*.v "$work/planted/"
+    sed 's/^\( *input *\)\[1:0\]\( *others,\)$/\1[0:0]\2/' $rtl/estimator.v > "$work/planted/estimator.v"
+    planted=$(echo "$sources" | sed "s#$rtl/#$work/planted/#g")
+    if cmp -s $rtl/estimator.v "$work/planted/estimator.v"; then
+        echo "FAIL track_spec_planted: the others port line was not found" >> "$log"
+    elif verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_track_spec \
+            -Mdir "$work/planted/sim" -o tb -j 2 $planted > "$work/planted/compile.log" 2>&1; then
+        timeout 120 "$work/planted/sim/tb" +stim=$cases/thresholds.stim +out="$work/planted/thresholds.out" \
+            +windows=$cases/windows.hex > "$work/planted/thresholds.log" 2>&1
+        python3 tests/unit/track_spec/check.py $cases/thresholds.expect "$work/planted/thresholds.out" \
+            thresholds > "$work/planted/check.log" 2>&1
+        if grep -q '^FAIL track_spec_thresholds: report' "$work/planted/check.log"; then
+            echo "PASS track_spec_planted_others (caught: $(head -1 "$work/planted/check.log" | cut -d: -f2))" >> "$log"
+        else
+            echo "FAIL track_spec_planted_others: a one-bit others port went unnoticed" >> "$log"
+        fi
+    else
+        echo "FAIL track_spec_planted: the planted copy does not build" >> "$log"
+    fi
+else
+    tail -20 "$work/compile.log"
+    echo "FAIL track_spec_compile: verilator failed" >> "$log"
+fi
+
+grep -v '^- ' "$log"
+passed=$(grep -c '^PASS ' "$log")
+failed=$(grep -c '^FAIL ' "$log")
+other=$(grep -v '^PASS \|^FAIL \|^- ' "$log" | grep -c .)
+
+# a crash, a time-out or a line we do not understand is a failure
+if [ "$failed" -ne 0 ] || [ "$other" -ne 0 ] || [ "$passed" -lt 10 ]; then
+    echo "FAIL track_spec_tests: $passed passed, $failed failed, $other unparsed lines"
+    exit 1
+fi
+echo "PASS track_spec_tests ($passed checks)"
