@@ -32,7 +32,7 @@ modular adders and no division::
 and writes ``C(n) = ZC[p(n)]`` for n = 0 to 152 (153 cycles). Because
 ``p(n+151) = p(n)``, the recursion runs straight through 151 and 152 and gives
 the cyclic extension of the sequence. A root of 151 or more is reduced by 151
-first.
+when its plan record is stored.
 
 Bin ``4m + c`` of comb c carries sequence element ``n = (m + 76) mod 256`` for
 combs 0 and 1 and ``n = (m + 77) mod 256`` for combs 2 and 3. Bins with
@@ -133,10 +133,11 @@ last tap to its window write                     2
 Of the 1,308 cycles, 256 are the input delay and 1,020 are the delay lines of
 the eight stages. ``written_valid`` is high in the cycle in which the last word
 of a comb is written, and the allocator queues the descriptor at the earliest
-one cycle later. A symbol is therefore complete 5,405 cycles (44.0 µs) after
-its first word, 1.23 symbol periods, and 10.7 µs after its last word. The
-transform holds at most two symbols at a time, so back-to-back sounding
-symbols need no buffering beyond the delay lines.
+three cycles later (see "Paths across the die"). A symbol is therefore
+complete 5,405 cycles (44.0 µs) after its first word, 1.23 symbol periods, and
+10.7 µs after its last word. The transform holds at most two symbols at a
+time, so back-to-back sounding symbols need no buffering beyond the delay
+lines.
 
 Allocator
 ---------
@@ -302,6 +303,80 @@ halves' written reports, the counters above and, in track, ``desc_valid``,
 The plan carries no UE number, because the comb units do not need one. The
 UE travels only in the descriptor.
 
+Paths across the die
+--------------------
+
+The allocator is placed in the centre region of the floorplan and each comb
+unit in its own half (doc/floorplan.rst), so every wire between them crosses
+a large part of the die. In the seventh whole-design run such a wire took 1.3
+to 1.8 ns of routing alone. We therefore register the plan and the written
+reports at both ends, with no logic between the two registers:
+
+==========================================  ==============================  ==========================================
+Signals                                     Launched by                     Captured by
+==========================================  ==============================  ==========================================
+``plan_valid``, ``plan_*``                  ``window_alloc`` plan outputs   ``comb_unit`` ``plan_arrived``,
+                                                                            ``plan_record``
+``written_valid``, ``written_count``,       ``comb_unit`` report outputs    ``window_alloc`` ``left_report_*``,
+``written_epoch``                                                           ``right_report_*``
+==========================================  ==============================  ==========================================
+
+Both comb units receive the same plan, so synthesis would merge their
+capture registers, and the plan-write logic behind them, into one copy that
+sits in one half and feeds the other half across the whole die. The capture
+block of the comb unit carries ``keep`` to prevent that. The root is reduced
+mod 151 between the capture register and the plan store, so the coefficient
+generator starts from a plain read of the store.
+
+Without the capture registers in the allocator, synthesis named the credit
+adders after the comb units' nets and the floorplan placed them in the
+halves, so the loop from the pending queue through the push and the credit
+adder back to ``left_credit`` or ``right_credit`` crossed the die twice in one
+cycle. It was the worst dsp path on every seed of that run (8.23 ns on seed 1).
+
+The head of the pending queue is registered as well. Every cycle the
+allocator reads the head entry and registers it together with its drop bit
+and ``head_ready``, which is set when the queue is not empty and the entry is
+a drop or both credits are above zero. A push needs ``head_ready``, FIFO room
+and no clear. It is not allowed in the cycle after a push, because
+``head_ready`` still describes the entry just pushed in that cycle. Between
+the read and the push a credit can only grow, except through the push
+itself, so a set ``head_ready`` is never out of date. The queue moves at most
+one entry every two dsp cycles (61.44 M/s), which is still faster than track
+takes descriptors (one every two track cycles, 46.08 M/s).
+
+A report reaches its credit two cycles after ``written_valid`` and
+``head_ready`` one cycle later, so a descriptor enters the FIFO at the
+earliest three cycles after the last window of its occasion is written. The
+credits stay 6 bits wide. A credit counts windows written for accepted
+entries still in the queue, and the queue never holds more than 31.
+
+These registers all sit after the decisions. Every occasion is decided in the
+same cycle as without them, from the same lookup pipeline and the same copy
+of the free pointer, so the accept and drop rules are unchanged, and the
+queue is still emptied from its head in allocation order. The only input of a
+decision that depends on when the queue pushes is the descriptor-room test
+(see Overload):
+
+* Its limit on the queue alone does not bind. An entry waits for credits
+  only from its decision until its windows are written, about 5,400 cycles,
+  and the decisions of successive symbols are at least 4,096 cycles apart, so
+  at most 16 entries wait for credits. More entries collect only while the
+  FIFO is full, and then the sum limit refuses first.
+* The sum of queue and FIFO does not depend on which of the two holds an
+  entry, except that the FIFO count is one cycle older, so the sum reads one
+  low in the cycle after a push, and that cycle moves with the push. Only
+  when track has stopped taking descriptors and the sum sits exactly at its
+  limit can an occasion decided in that cycle get a descriptor where it would
+  have been unreported, or the reverse.
+
+In the five runs of the unit testbench, including the one that fills the
+descriptor path, we traced every decision (time, cell, result) and every
+descriptor pushed, and compared them with the RTL of commit 08bdf6f, which had
+neither the capture registers nor the head register. Every decision fell in
+the same cycle with the same result, and the descriptors were pushed in the
+same order, each one to ten cycles later.
+
 Resources and timing
 --------------------
 
@@ -311,13 +386,15 @@ Out-of-context results with the flow of the project (yosys ``synth_ecp5
 ==================  ===========  =====  ===  ====  ===================  ===================
 Unit                Target MHz   LUTs   EBR  MULT  dsp Fmax, seeds 1-3  track Fmax
 ==================  ===========  =====  ===  ====  ===================  ===================
-``comb_unit``       163 / 123    4,043  16   16    172.5, 175.6, 170.0  see below
-``window_alloc``    163 / 123    662    2    0     177.6, 171.8, 182.8  183.6, 192.3, 183.4
+``comb_unit``       163 / 123    4,042  16   16    171.1, 173.3, 173.9  see below
+``window_alloc``    163 / 123    663    2    0     224.0, 213.0, 216.1  190.8, 189.1, 195.7
 ==================  ===========  =====  ===  ====  ===================  ===================
 
 LUTs are the logic cells nextpnr reports (``TRELLIS_COMB``). The comb unit
-also uses 74 distributed-RAM write cells and 2,480 flip-flops, the allocator
-32 and 473. Every run was placed for 163 MHz on both clocks. The comb unit's
+also uses 74 distributed-RAM write cells and 2,519 flip-flops, the allocator
+32 and 560. Every run was placed for 163 MHz on both clocks. Out of context
+each unit is placed alone, so the paths between the centre and the halves
+described above show only in the whole-design run. The comb unit's
 track side ends in its output port, so it has no internal track path. With a
 register on ``wb_rd_addr`` and one on ``wb_rd_data`` around it, the read
 path reaches 160.6 MHz against the 123 MHz target.
@@ -347,6 +424,7 @@ the descriptor path full, with a track reset and with a dsp reset. The
 testbench drives both halves from the case files, serves the three tables
 with one cycle of latency, reads every descriptor and every window of both
 halves, and compares them with the model. The whole script takes about 15 s.
+``COMB_WORK`` sets its work folder (``build/comb`` by default).
 
 ============================  ==========================================================
 Test                          What is checked

@@ -45,7 +45,25 @@ module comb_unit (
     wire signed [15:0] d_re    = delayed[31:16];
     wire signed [15:0] d_im    = delayed[15:0];
 
-    // plan records
+    // plan records, registered where they enter this half
+    // The allocator sits in the centre of the die, so the plan is taken into
+    // registers with no logic in front of them. The other half's copy has the
+    // same inputs, and keep stops synthesis from merging the two, which would
+    // leave one copy in one half feeding the other half across the die.
+    reg         plan_arrived;
+    reg  [37:0] plan_record;
+
+    (* keep *)
+    always @(posedge dsp_clk) begin
+        plan_arrived <= plan_valid;
+        plan_record  <= {plan_root, plan_accept, plan_index0, plan_index1,
+                         plan_start0, plan_start1, plan_epoch};
+    end
+
+    // the root is stored reduced mod 151
+    wire [7:0]  root_arrived = plan_record[37:30];
+    wire [7:0]  root_mod     = root_arrived >= 8'd151 ? root_arrived - 8'd151 : root_arrived;
+
     reg  [37:0] plan [0:7];
     reg  [3:0]  plan_wr;
     reg  [3:0]  plan_gen;
@@ -55,9 +73,8 @@ module comb_unit (
     always @(posedge dsp_clk) begin
         if (dsp_rst) begin
             plan_wr <= 4'd0;
-        end else if (plan_valid) begin
-            plan[plan_wr[2:0]] <= {plan_root, plan_accept, plan_index0, plan_index1,
-                                   plan_start0, plan_start1, plan_epoch};
+        end else if (plan_arrived) begin
+            plan[plan_wr[2:0]] <= {root_mod, plan_record[29:0]};
             plan_wr            <= plan_wr + 1'b1;
         end
     end
@@ -74,7 +91,6 @@ module comb_unit (
     wire [35:0] zc_word;
 
     wire [7:0] root_next = plan[plan_gen[2:0]][37:30];
-    wire [7:0] root_mod  = root_next >= 8'd151 ? root_next - 8'd151 : root_next;
     // the start condition is registered, so it never meets a start in flight
     wire [3:0] gen_lead  = plan_gen - despread_done;
     reg        gen_start;
@@ -100,8 +116,8 @@ module comb_unit (
             if (gen_start) begin
                 gen_busy <= 1'b1;
                 gen_bank <= plan_gen[0];
-                gen_q    <= root_mod;
-                gen_step <= root_mod;
+                gen_q    <= root_next;
+                gen_step <= root_next;
                 gen_p    <= 8'd0;
                 gen_n    <= 8'd0;
             end else if (gen_busy) begin

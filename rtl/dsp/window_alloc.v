@@ -350,24 +350,57 @@ module window_alloc (
         end
     end
 
-    // written reports of the current epoch
+    // written reports, registered where they enter the centre
+    // Each comb unit sits in its own half of the die. These registers take
+    // the reports with no logic in front of them, so the credit adders below
+    // see only local registers and no path crosses the die with logic at both ends.
+    reg        left_report_valid, right_report_valid;
+    reg  [1:0] left_report_count, right_report_count;
+    reg  [1:0] left_report_epoch, right_report_epoch;
+
+    always @(posedge dsp_clk) begin
+        left_report_valid  <= left_written_valid;
+        left_report_count  <= left_written_count;
+        left_report_epoch  <= left_written_epoch;
+        right_report_valid <= right_written_valid;
+        right_report_count <= right_written_count;
+        right_report_epoch <= right_written_epoch;
+    end
+
     reg  [5:0] left_credit, right_credit;
-    wire       left_report  = left_written_valid && left_written_epoch == epoch;
-    wire       right_report = right_written_valid && right_written_epoch == epoch;
+    wire       left_report  = left_report_valid && left_report_epoch == epoch;
+    wire       right_report = right_report_valid && right_report_epoch == epoch;
 
     // pending descriptors in allocation order
+    // The head entry, its drop bit and its readiness are registered a cycle
+    // ahead of the push. A push therefore blocks the next cycle, in which the
+    // new head is looked up, and the queue moves at most every other cycle.
     reg  [60:0] pending [0:31];
     reg  [4:0]  pending_head, pending_tail;
-    wire [60:0] head        = pending[pending_head];
-    wire        head_drop   = head[20];
-    wire        head_ready  = pending_count != 6'd0 &&
-                              (head_drop || (left_credit != 6'd0 && right_credit != 6'd0));
-    wire        push        = head_ready && fifo_room && !dsp_clear;
+    reg  [60:0] head;
+    reg         head_drop;
+    reg         head_ready;
+    reg         pushed;
+    wire [60:0] head_entry  = pending[pending_head];
+    wire        push        = head_ready && !pushed && fifo_room && !dsp_clear;
     wire        use_credit  = push && !head_drop;
 
     always @(posedge dsp_clk) begin
         if (described)
             pending[pending_tail] <= fields;
+    end
+
+    always @(posedge dsp_clk) begin
+        head      <= head_entry;
+        head_drop <= head_entry[20];
+        if (dsp_rst || dsp_clear) begin
+            head_ready <= 1'b0;
+            pushed     <= 1'b0;
+        end else begin
+            head_ready <= pending_count != 6'd0 &&
+                          (head_entry[20] || (left_credit != 6'd0 && right_credit != 6'd0));
+            pushed     <= push;
+        end
     end
 
     always @(posedge dsp_clk) begin
@@ -383,9 +416,9 @@ module window_alloc (
             if (push)
                 pending_head <= pending_head + 1'b1;
             pending_count <= pending_count + {5'd0, described} - {5'd0, push};
-            left_credit   <= left_credit + (left_report ? {4'd0, left_written_count} : 6'd0)
+            left_credit   <= left_credit + (left_report ? {4'd0, left_report_count} : 6'd0)
                                          - {5'd0, use_credit};
-            right_credit  <= right_credit + (right_report ? {4'd0, right_written_count} : 6'd0)
+            right_credit  <= right_credit + (right_report ? {4'd0, right_report_count} : 6'd0)
                                           - {5'd0, use_credit};
         end
     end

@@ -2,7 +2,7 @@
 # comb unit and window allocator tests
 set -u
 cd "$(dirname "$0")/../../.."
-work=build/comb
+work=${COMB_WORK:-build/comb}
 mkdir -p "$work"
 status=0
 
@@ -29,7 +29,7 @@ sources="tests/unit/comb/tb_comb.v rtl/dsp/window_alloc.v rtl/dsp/comb_unit.v rt
     rtl/common/cdc_sync.v rtl/common/async_fifo.v rtl/common/ram_dual_clock.v"
 rm -rf "$work/sim"
 if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_comb \
-        -Mdir "$work/sim" -o tb_comb -j 4 $sources > "$work/compile.log" 2>&1; then
+        -Mdir "$work/sim" -o tb_comb -j 2 $sources > "$work/compile.log" 2>&1; then
     : > "$work/sim.log"
     for run in ${COMB_RUNS:-normal skew desc_stall track_reset dsp_reset}; do
         timeout 60 "$work/sim/tb_comb" +$run >> "$work/sim.log" 2>&1 || status=1
@@ -41,7 +41,7 @@ if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_c
 lines = open(sys.argv[1]).read().split("\n")
 lines[5000] = "%08x" % (int(lines[5000], 16) ^ 1)
 open(sys.argv[2], "w").write("\n".join(lines))' tests/cases/comb/taps.hex "$work/planted/taps.hex"
-    timeout 60 "$work/sim/tb_comb" +normal +planted > "$work/planted.log" 2>&1
+    timeout 60 "$work/sim/tb_comb" +normal +planted="$work/planted/taps.hex" > "$work/planted.log" 2>&1
     if grep -q '^FAIL window_taps' "$work/planted.log" && ! grep -q '^PASS comb_windows' "$work/planted.log"; then
         echo "PASS comb_planted_tap_caught" >> "$work/sim.log"
     else

@@ -13,6 +13,7 @@ module tb_comb;
 
     integer symbols;
     integer expected_total;
+    reg [8*256-1:0] planted_file;
 
     // run options and shared state
     integer mode           = 0;
@@ -207,8 +208,8 @@ module tb_comb;
             symbol_list[i] = {1'b1, 56'd0};
         for (i = 0; i <= 256; i = i + 1)
             expected[i] = {1'b1, 64'd0};
-        if ($test$plusargs("planted"))
-            $readmemh("build/comb/planted/taps.hex", taps, 0, 16383);
+        if ($value$plusargs("planted=%s", planted_file))
+            $readmemh(planted_file, taps, 0, 16383);
         else
             $readmemh("tests/cases/comb/taps.hex", taps, 0, 16383);
         $readmemh("tests/cases/comb/bins_left.hex", bins_left, 0, 8191);
