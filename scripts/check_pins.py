@@ -12,6 +12,7 @@ PACKAGE = "CABGA756"
 BANK_VCCIO = {0: 3.3, 1: 3.3, 2: 2.5, 3: 2.5, 4: 3.3, 6: 2.5, 7: 2.5}
 IO_VOLTAGE = {"LVDS": 2.5, "LVCMOS25": 2.5, "LVCMOS33": 3.3}
 TRUE_LVDS_BANKS = {2, 3, 6, 7}
+CAPTURE_DELAY_TAPS = 54
 
 STATEMENT = re.compile(r'^(LOCATE COMP "([^"]+)" SITE "([A-Z]+[0-9]+)"|'
                        r'IOBUF PORT "([^"]+)"((?: [A-Z_]+=[A-Z0-9_.]+)+)|'
@@ -52,6 +53,43 @@ def parse_lpf(path, errors):
             else:
                 frequency[match.group(6)] = float(match.group(7))
     return locate, iobuf, frequency
+
+
+def check_capture(top, table):
+    """Every LVDS data and frame pair passes its fixed DELAYG into an IDDRX1F, the clock pair never."""
+    errors = []
+    bit_of = {}
+    for name, port in top["ports"].items():
+        for index, bit in enumerate(port["bits"]):
+            bit_of[name if len(port["bits"]) == 1 else f"{name}[{index}]"] = bit
+    sinks = {}
+    for name, cell in top["cells"].items():
+        for pin, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(pin, "input") != "output":
+                for bit in bits:
+                    sinks.setdefault(bit, []).append((name, cell, pin))
+
+    for row in table:
+        if row["io_type"] != "LVDS" or row["port"] not in bit_of:
+            continue
+        loads = sinks.get(bit_of[row["port"]], [])
+        delays = [(name, cell) for name, cell, pin in loads if cell["type"] == "DELAYG"]
+        if row["role"] == "clock":
+            if delays:
+                errors.append(f"{row['port']}: port clock passes a DELAYG ({delays[0][0]})")
+            continue
+        if len(loads) != 1 or len(delays) != 1:
+            errors.append(f"{row['port']}: drives {[cell['type'] for _, cell, _ in loads]}, not one DELAYG")
+            continue
+        name, cell = delays[0]
+        mode = cell["parameters"].get("DEL_MODE", "USER_DEFINED")
+        taps = int(str(cell["parameters"].get("DEL_VALUE", "0")), 2)
+        if mode != "USER_DEFINED" or taps != CAPTURE_DELAY_TAPS:
+            errors.append(f"{row['port']}: {name} is {mode} {taps} taps, not USER_DEFINED {CAPTURE_DELAY_TAPS}")
+        captured = [load[1]["type"] for load in sinks.get(cell["connections"]["Z"][0], [])]
+        if captured != ["IDDRX1F"]:
+            errors.append(f"{row['port']}: {name} drives {captured}, not one IDDRX1F")
+    return errors
 
 
 def main():
@@ -148,6 +186,7 @@ def main():
                 for bit in bits:
                     if bit not in listed:
                         errors.append(f"{bit}: top-level port with no pin")
+            errors += check_capture(tops[0], table)
 
     for error in errors:
         print("check_pins: " + error)

@@ -27,6 +27,9 @@ endmodule
 
 module ODDRX1F (input D0, D1, SCLK, RST, output Q);
 endmodule
+
+module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE = 0) (input A, output Z);
+endmodule
 /* verilator lint_on UNDRIVEN */
 /* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on UNUSEDSIGNAL */

@@ -68,4 +68,20 @@ plant_table table_clock_off_pclk 's/^lvds_clk\[1\],P5,P4,/lvds_clk[1],R4,T5,/'
 plant_table table_bank_voltage 's/^lvds_frame\[1\],R6,T6,in,LVDS,/lvds_frame[1],R6,,in,LVCMOS33,/'
 plant_table table_lvds_top_bank 's/^sdram_dq\[0\],A2,,inout,LVCMOS33,/sdram_dq[0],A2,A3,in,LVDS,/'
 
+# the capture cells in a synthesized netlist, and two planted faults there
+synth_capture() {
+    yosys -q -p "read_verilog $2; synth_ecp5 -top capture_top -json $work/$1.json" > "$work/$1_synth.log" 2>&1 \
+        || { echo "FAIL $1: synthesis failed (see $work/$1_synth.log)"; failures=$((failures + 1)); }
+}
+synth_capture capture tests/unit/pins/capture_top.v
+check capture_netlist pass --netlist "$work/capture.json"
+
+sed '0,/"DEL_VALUE": "00000000000000000000000000110110"/s//"DEL_VALUE": "00000000000000000000000000110000"/' \
+    "$work/capture.json" > "$work/capture_taps.json"
+check capture_taps fail --netlist "$work/capture_taps.json"
+
+sed 's/\.D(delayed)/.D(bit_index == 3 ? pad : delayed)/' tests/unit/pins/capture_top.v > "$work/capture_bypassed.v"
+synth_capture capture_bypassed "$work/capture_bypassed.v"
+check capture_bypassed fail --netlist "$work/capture_bypassed.json"
+
 exit $failures

@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+"""Receive timing budget of the four LVDS ports from a routed design."""
+import argparse
+import json
+import os
+import re
+import sys
+
+PORTS = 4
+PAIRS = 7
+BIT_NS = 1000.0 / 245.76
+
+# assumed figures in ns, derived in doc/spec/front.rst, Receive timing
+TRANSCEIVER_SKEW = 0.25
+BOARD_SKEW = 0.05
+WANDER = 0.30
+DUTY_CYCLE = 0.10
+NETWORK_INSERTION = (0.8, 1.6)
+TAP = (0.020, 0.030)
+
+NAME = r"((?:[^\s()\\]|\\.)+)"
+TRIPLE = r"\((-?\d+(?:\.\d+)?):(-?\d+(?:\.\d+)?):(-?\d+(?:\.\d+)?)\)"
+LINE_FORMS = [
+    ("open", re.compile(r"\((DELAYFILE|CELL|DELAY|ABSOLUTE|TIMINGCHECK)$")),
+    ("header", re.compile(r'\((SDFVERSION|DESIGN|VENDOR|PROGRAM|VERSION|DATE) "[^"]*"\)$')),
+    ("divider", re.compile(r"\(DIVIDER [/.]\)$")),
+    ("timescale", re.compile(r"\(TIMESCALE (1|10|100) ?(ps|ns)\)$")),
+    ("celltype", re.compile(r'\(CELLTYPE "([^"]+)"\)$')),
+    ("instance", re.compile(r"\(INSTANCE ?" + NAME + r"?\)$")),
+    ("interconnect", re.compile(r"\(INTERCONNECT " + NAME + " " + NAME + " " + TRIPLE + " " + TRIPLE + r"\)$")),
+    ("iopath", re.compile(r"\(IOPATH " + NAME + " " + NAME + " " + TRIPLE + " " + TRIPLE + r"\)$")),
+    ("setuphold", re.compile(r"\(SETUPHOLD \((?:posedge|negedge) " + NAME + r"\) \((?:posedge|negedge) "
+                             + NAME + r"\) " + TRIPLE + " " + TRIPLE + r"\)$")),
+    ("close", re.compile(r"\)$")),
+]
+
+
+class BudgetError(Exception):
+    pass
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_sdf(path):
+    """Interconnect arcs by (driver pin, sink pin) and DCCA arcs by instance, in ns."""
+    scale = None
+    interconnect = {}
+    dcca = {}
+    celltype = None
+    instance = None
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.strip()
+            if not line:
+                continue
+            for kind, form in LINE_FORMS:
+                match = form.match(line)
+                if match:
+                    break
+            else:
+                raise BudgetError(f"{path}:{number}: unparsed line: {line[:120]}")
+            if kind == "timescale":
+                scale = {"ps": 0.001, "ns": 1.0}[match.group(2)] * int(match.group(1))
+            elif kind == "celltype":
+                celltype = match.group(1)
+                instance = None
+            elif kind == "instance":
+                instance = unescape(match.group(1) or "")
+            elif kind in ("interconnect", "iopath"):
+                if scale is None:
+                    raise BudgetError(f"{path}:{number}: delay before TIMESCALE")
+                delays = [float(match.group(i)) * scale for i in range(3, 9)]
+                low, high = min(delays), max(delays)
+                if kind == "interconnect":
+                    interconnect[(unescape(match.group(1)), unescape(match.group(2)))] = (low, high)
+                elif celltype == "DCCA" and match.group(1) == "CLKI" and match.group(2) == "CLKO":
+                    dcca[instance] = (low, high)
+    if scale is None or not interconnect:
+        raise BudgetError(f"{path}: no TIMESCALE or no INTERCONNECT arc, empty or truncated file")
+    return interconnect, dcca
+
+
+def read_database(folder):
+    path = os.path.join(folder, "cells.json")
+    if not os.path.exists(path):
+        raise BudgetError(f"{path}: Trellis cell timing not found")
+    with open(path) as handle:
+        cells = json.load(handle)
+    try:
+        iddr = [entry for entry in cells["IOLOGIC:MODE=IDDRX1F"]
+                if entry["type"] == "SetupHold" and entry["pin"] == "DI"][0]
+        buffer = [entry for entry in cells["PIO:IOTYPE=LVDS"]
+                  if entry["type"] == "IOPath" and entry["from_pin"] == "PAD" and entry["to_pin"] == "PADDI"][0]
+    except (KeyError, IndexError):
+        raise BudgetError(f"{path}: no IDDRX1F DI check or LVDS input buffer arc")
+    return {
+        "setup": max(iddr["setup"]) / 1000.0,
+        "hold": max(iddr["hold"]) / 1000.0,
+        "buffer": (min(buffer["rising"] + buffer["falling"]) / 1000.0,
+                   max(buffer["rising"] + buffer["falling"]) / 1000.0),
+    }
+
+
+def read_netlist(path):
+    with open(path) as handle:
+        design = json.load(handle)
+    modules = design.get("modules", {})
+    if len(modules) != 1:
+        raise BudgetError(f"{path}: expected one module, found {len(modules)}")
+    return next(iter(modules.values()))["cells"]
+
+
+def pair_name(port, pair):
+    return f"lvds_frame[{port}]" if pair == 6 else f"lvds_data[{6 * port + pair}]"
+
+
+def arc(interconnect, driver, sink):
+    if (driver, sink) not in interconnect:
+        raise BudgetError(f"missing arc {driver} -> {sink}")
+    return interconnect[(driver, sink)]
+
+
+def port_budget(port, interconnect, dcca, cells, device):
+    clock_buffer = f"$gbuf$lvds_clk[{port}]$TRELLIS_IO_IN"
+    pad_to_dcca = arc(interconnect, f"lvds_clk[{port}]$tr_io/O", f"{clock_buffer}/CLKI")
+    if clock_buffer not in dcca:
+        raise BudgetError(f"missing arc {clock_buffer} CLKI -> CLKO")
+    through_dcca = dcca[clock_buffer]
+
+    rows = []
+    for pair in range(PAIRS):
+        pad = pair_name(port, pair)
+        iologic = f"{pad}$tr_io$IOL"
+        cell = cells.get(iologic)
+        if cell is None or cell["type"] != "IOLOGIC":
+            raise BudgetError(f"no IOLOGIC cell {iologic} in the netlist")
+        connected = [pin for pin in ("RXDATA0", "RXDATA1") if cell["connections"].get(pin)]
+        if cell["parameters"].get("MODE") != "IDDRX1_ODDRX1" or len(connected) != 2:
+            raise BudgetError(f"{iologic} is not an IDDRX1F (mode {cell['parameters'].get('MODE')}, "
+                              f"outputs {connected})")
+        taps = int(cell["parameters"].get("DELAY.DEL_VALUE", "0"), 2)
+        to_clock = arc(interconnect, f"{clock_buffer}/CLKO", f"{iologic}/CLK")
+        to_data = arc(interconnect, f"{pad}$tr_io/O", f"{iologic}/PADDI")
+
+        clock = (device["buffer"][0] + pad_to_dcca[0] + through_dcca[0] + to_clock[0] + NETWORK_INSERTION[0],
+                 device["buffer"][1] + pad_to_dcca[1] + through_dcca[1] + to_clock[1] + NETWORK_INSERTION[1])
+        data = (device["buffer"][0] + to_data[0] + taps * TAP[0],
+                device["buffer"][1] + to_data[1] + taps * TAP[1])
+        uncertainty = TRANSCEIVER_SKEW + BOARD_SKEW + WANDER + DUTY_CYCLE
+        setup = BIT_NS / 2 + clock[0] - data[1] - device["setup"] - uncertainty
+        hold = BIT_NS / 2 - (clock[1] - data[0]) - device["hold"] - uncertainty
+        rows.append((pad, taps, clock, data, setup, hold))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("sdf")
+    parser.add_argument("netlist", help="routed JSON written by nextpnr-ecp5 --write")
+    parser.add_argument("--timing", default="/usr/local/share/trellis/database/ECP5/timing/speed_8",
+                        help="Trellis timing folder of the speed grade")
+    args = parser.parse_args()
+
+    try:
+        for path in (args.sdf, args.netlist):
+            if not os.path.exists(path):
+                raise BudgetError(f"{path}: not found")
+        device = read_database(args.timing)
+        interconnect, dcca = read_sdf(args.sdf)
+        cells = read_netlist(args.netlist)
+        results = [port_budget(port, interconnect, dcca, cells, device) for port in range(PORTS)]
+    except (BudgetError, OSError, ValueError) as error:
+        print(f"lvds_budget: {error}")
+        print("FAIL lvds budget")
+        return 1
+
+    print(f"bit {BIT_NS:.3f} ns, IDDRX1F setup {device['setup']:.3f} ns hold {device['hold']:.3f} ns, "
+          f"LVDS input buffer {device['buffer'][1]:.3f} ns")
+    print(f"{'port':<5} {'taps':>5} {'clock path ns':>14} {'data path ns':>14} {'setup ns':>9} {'hold ns':>8}  worst pair")
+    negative = []
+    for port, rows in enumerate(results):
+        taps = sorted({row[1] for row in rows})
+        clock = (min(row[2][0] for row in rows), max(row[2][1] for row in rows))
+        data = (min(row[3][0] for row in rows), max(row[3][1] for row in rows))
+        setup_row = min(rows, key=lambda row: row[4])
+        hold_row = min(rows, key=lambda row: row[5])
+        print(f"{port:<5} {'/'.join(map(str, taps)):>5} {clock[0]:6.3f}..{clock[1]:<6.3f} "
+              f"{data[0]:6.3f}..{data[1]:<6.3f} {setup_row[4]:9.3f} {hold_row[5]:8.3f}  "
+              f"{setup_row[0]} (setup), {hold_row[0]} (hold)")
+        negative += [row for row in rows if row[4] < 0 or row[5] < 0]
+    for pad, _, _, _, setup, hold in negative:
+        print(f"lvds_budget: {pad}: negative margin, setup {setup:.3f} ns, hold {hold:.3f} ns")
+    print("FAIL lvds budget" if negative else "PASS lvds budget")
+    return 1 if negative else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
