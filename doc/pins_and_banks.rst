@@ -131,12 +131,18 @@ missing. It reports an error when:
 * a port clock is not on a ``PCLKT`` ball, a reference is not on a
   ``GPLLxT_IN`` ball, or an input clock has no ``FREQUENCY``,
 * given a synthesized netlist (``--netlist``, as ``scripts/synth.sh`` does),
-  a bit of a top-level port has no row in the table.
+  a bit of a top-level port has no row in the table, or an LVDS data or frame
+  pair does not pass through exactly one ``DELAYG`` of 54 taps
+  (``USER_DEFINED``) into one ``IDDRX1F``, or a port clock passes through a
+  ``DELAYG`` (front chapter, "Receive timing").
 
 ``tests/unit/pins/run.sh`` regenerates the LPF and fails if it differs from
 the committed one, checks the committed pair, and then plants the faults
-below. Each must be rejected with exit status 1. The last run passed all 13
-steps, and the message column gives the first error printed for each fault.
+below. Each must be rejected with exit status 1. It then synthesizes a small
+top with the capture cells (``tests/unit/pins/capture_top.v``) and checks it
+as it is, with a wrong tap count and with a pair that bypasses its delay. The
+last run passed all 17 steps, and the message column gives the first error
+printed for each fault.
 
 =========================  ===========================================  ==============================================
 Planted fault              Change                                       First error
@@ -152,6 +158,9 @@ Planted fault              Change                                       First er
 ``table_clock_off_pclk``   table: ``lvds_clk[1]`` on R4                 clock on R4, not a PCLKT pin
 ``table_bank_voltage``     table: ``lvds_frame[1]`` as LVCMOS33         LVCMOS33 in bank 6 at 2.5 V
 ``table_lvds_top_bank``    table: ``sdram_dq[0]`` as an LVDS pair       LVDS in bank 0 at 3.3 V
+``capture_taps``           netlist: 48 taps on ``lvds_data[0]``         USER_DEFINED 48 taps, not USER_DEFINED 54
+``capture_bypassed``       netlist: ``lvds_data[3]`` straight into its  drives IDDRX1F, not one DELAYG
+                           ``IDDRX1F``
 =========================  ===========================================  ==============================================
 
 The LPF faults are all caught first by the table comparison, because the
@@ -162,4 +171,4 @@ complement ball taken from ``sdram_dq[1]`` and the mixed bank voltage.
 The check does not cover the board itself. The bank voltages in the script
 are the board's and are typed in, not read from anywhere. Whether nextpnr
 puts each PLL at the corner of its reference ball shows only in a routed
-design, and pin timing is budgeted in the unit chapters, not here.
+design, and pin timing is budgeted in the timing budgets document, not here.

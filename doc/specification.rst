@@ -189,6 +189,7 @@ Chapter                    Contents
 ``clocks_and_resets.rst``  clock plan, crossings with bounds, reset plan
 ``pins_and_banks.rst``     pin and bank plan
 ``floorplan.rst``          placement regions of the units and their capacity
+``timing_budgets.rst``     timing budgets of every external interface
 =========================  ==============================================================
 
 History ordering

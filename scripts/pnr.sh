@@ -21,7 +21,7 @@ fi
 
 stamp=$(scripts/stage_stamp.sh $(scripts/rtl_files.sh) constraints/receiver.lpf constraints/floorplan.csv \
         scripts/floorplan.py scripts/floorplan_check.py scripts/synth.sh scripts/pnr.sh scripts/check_hold.py \
-        scripts/check_crossing_paths.py scripts/check_power_up.py constraints/crossings.csv \
+        scripts/check_crossing_paths.py scripts/check_power_up.py scripts/lvds_budget.py constraints/crossings.csv \
         constraints/clocks.csv)-$placer-$floorplan
 if [ -f "$out/stamp" ] && [ "$(cat "$out/stamp")" = "$stamp" ] && [ -f "$out/result.txt" ]; then
     cat "$out/result.txt"
@@ -71,10 +71,13 @@ if [ -f "$out/routed.sdf" ] && [ -f "$out/routed.json" ]; then
     python3 scripts/check_crossing_paths.py "$out/routed.sdf" "$out/routed.json" >> "$out/result.txt" 2>&1 || status=1
     python3 scripts/check_power_up.py build/synth/receiver_top.json --routed "$out/routed.json" \
         --config "$out/receiver.config" >> "$out/result.txt" 2>&1 || status=1
+    python3 scripts/lvds_budget.py "$out/routed.sdf" "$out/routed.json" > "$out/lvds_budget.txt" 2>&1 || status=1
+    tail -n 1 "$out/lvds_budget.txt" >> "$out/result.txt"
 else
     echo "FAIL hold: nextpnr wrote no SDF or routed netlist" >> "$out/result.txt"
     echo "FAIL crossing paths: nextpnr wrote no SDF or routed netlist" >> "$out/result.txt"
     echo "FAIL power-up: nextpnr wrote no routed netlist" >> "$out/result.txt"
+    echo "FAIL lvds budget: nextpnr wrote no SDF or routed netlist" >> "$out/result.txt"
     status=1
 fi
 echo "$stamp" > "$out/stamp"
