@@ -94,6 +94,62 @@ or mem reset elsewhere) clears the state as well, and an occasion that was
 in flight at that moment completes with zeros in place of its missing
 history words and reports the history-late flag.
 
+Scheduler sequence
+------------------
+
+The scheduler takes an occasion through the states below. The cycle counts
+are those of a run without stalls.
+
+==============  ===========  ===================================================
+State           Cycles       Work
+==============  ===========  ===================================================
+``READ``        17           13 words of state and entries, through a register
+                             after the block RAM output
+``GAP``         5            time from k − 1 to k, then ``near``
+``CHECK``       1            slide decision and rebuild window, registered
+``DECIDE``      1            pass table, applied delay and Doppler, members
+``SPREAD``      15           time spread of the sum, pass words decoded
+``HIST_READ``   1 per read   ``READ`` commands in pass order
+``PASS_SETUP``  5 per pass   current pass word and the time from the epoch
+``PASS_PHASE``  44 per pass  derotation phase, two sequential products
+``PASS_CMD``    1 or more    pass command, the new occasion waits for its ``WRITE``
+``PASS_DATA``   256 or more  window words to the aligner
+==============  ===========  ===================================================
+
+``WAIT_SUM``, ``BOOKKEEP`` and ``RETIRE`` then hand the occasion to the
+estimator and retire its window buffer entry.
+
+The pass states select registered words and compute no offsets. ``CHECK``
+registers the slide decision, whether entry k − 4 is a member, and which of
+k − 3 to k − 1 can join a rebuild, and ``DECIDE`` writes the table of passes
+from those bits alone. The table gives each pass slot its distance back from the new occasion
+(0 to 4) and its ``op``. During ``SPREAD`` the table is decoded into words
+held in registers: per slot the history entry and whether it is the new
+occasion, and per distance back the top byte of the Farrow offset,
+``applied_delay[15:8] − s_j − 8``. The low byte of the offset is
+``applied_delay[7:0]`` for every pass. ``PASS_SETUP`` copies the word of the
+current slot into the current-pass registers, and ``PASS_CMD`` only joins them
+with the phase. The table, the applied delay and the entry fields stay
+unchanged from ``DECIDE`` to the last pass, which is what makes the decoded
+words valid for the whole occasion.
+
+Take a rebuild of occasion k = 10 with the Doppler acquired, occasions 7 and
+9 stored, occasion 8 dropped, ``applied_delay`` 0x1540 (21.25 taps) and a
+window start of 12 throughout. The table then holds three passes:
+
+====  ====  =====  ======  =======================
+Slot  Back  Entry  ``op``  Offset
+====  ====  =====  ======  =======================
+0     3     7      load    0x0140 (shift 1, mu 64)
+1     1     1      add     0x0140
+2     0     2      add     0x0140, last
+====  ====  =====  ======  =======================
+
+The entry of back b is ``(k − b) mod 8``. In simulation, ``scheduler.v``
+compares every decoded word and the current pass with a direct decode of the
+table in each state from ``HIST_READ`` to ``PASS_DATA`` and stops on the first
+difference.
+
 Doppler acquisition
 -------------------
 
@@ -253,8 +309,8 @@ the scheduler never reads an entry it does not use.
 
 **Loop time.** The scheduler handles one occasion at a time up to the
 hand-over to the estimator, and the estimator finishes it while the next
-occasion runs. With the aligner RTL and no stalls from the history store,
-the cycle counts are:
+occasion runs. Only one aligner runs at a time. With the aligner RTL and no
+stalls from the history store, the cycle counts are:
 
 ==============================  ==========  =========================================
 Step                            Cycles      Notes
@@ -271,24 +327,43 @@ In the testbench with the aligner RTL and no stalls from the history store,
 an occasion that rebuilds from three stored entries takes 1,324 cycles
 (14.4 µs), measured over 16 such occasions. The slide and rebuild cases
 average 787 and 886 cycles per occasion, and there the estimator sets the
-pace. The worst slot, 32 full rebuilds, therefore takes 460 µs against the
-500 µs slot, so the loop keeps up with the grid. The SDRAM needs about
-370 µs for the same slot (plan), and both work at once. The plan's target to
-finish a slot's loop by 835 µs after the slot starts (windows ready from
-465 µs) is not met in that worst slot, which ends near 925 µs. It still ends
-before the next slot's first window at 965 µs, and the window buffer holds a
-full slot. Only one aligner runs at a time.
+pace. The gap check of Doppler acquisition came after these measurements and
+adds five cycles to every occasion. Runs without stalls of the slide, rebuild
+and dropped cases took 20, 50 and 80 cycles longer in all than before it.
 
-The gap check of Doppler acquisition came after these measurements and adds
-five cycles to every occasion. Runs without stalls of the
-slide, rebuild and dropped cases took 20, 50 and 80 cycles longer in all than
-before it, so the figures above move by well under 1 %.
+The worst slot holds 32 such rebuilds. The pin-level case ``worst_loop``
+(verification chapter, "Loop and latency") runs that load for two
+superframes with the SDRAM refreshing, and from slot 38 on every slot gives
+the same times, counted from the slot's first sample at the LVDS pins:
 
-**Report latency.** An occasion waits behind at most 31 others of its slot
-(446 µs at 14.4 µs each) and its estimate takes up to 767 cycles (8.3 µs).
-With the 72 µs of the transforms and the 120 µs of frame assembly of the
-plan, the worst report leaves about 650 µs after the occasion, within the
-specification's 1 ms.
+=================================  ==================
+Event                              Time
+=================================  ==================
+first descriptor at the scheduler  413.3 µs
+last record out of the scheduler   884.3 µs
+last record out on RGMII           900.0 to 986.2 µs
+first descriptor of the next slot  913.3 µs
+=================================  ==================
+
+A slot therefore takes 471.0 µs from its first descriptor to its last
+record, or 1,333 cycles per rebuild once the last estimate (8.3 µs) is taken
+off. The loop keeps up with the grid with 29 µs to spare, about two
+rebuilds, and drops nothing. The SDRAM is busy for about 273 µs of that time
+(one 266-cycle write and three 265-cycle reads per occasion, with refresh),
+so the single aligner sets the pace and not the history store. The plan's
+aim to end a slot's loop by 835 µs after the slot starts is missed by 49 µs.
+With both aligners working at once the worst slot would come down to about
+the 273 µs of the SDRAM.
+
+**Report latency.** Every record of ``worst_loop`` is timed from the last
+sample of its occasion's FFT window at the LVDS pins to the last byte of its
+frame on RGMII. The worst is 486.2 µs and the mean 260.7 µs, against the
+specification's 1 ms. The worst records are those of symbol 13, whose window
+ends with the slot. The scheduler sends the slot's last record 384.3 µs
+after that, and the report MAC adds up to 101.9 µs, because a frame starts
+once its oldest record has waited ``flush_timeout`` (100 µs) and then takes
+about 2 µs on the wire. The latency follows the loop time one for one, so the
+1 ms holds with about 500 µs to spare for as long as the loop keeps up.
 
 **Resources.** Out-of-context place and route on the LFE5U-85F (CABGA756,
 speed 8) with a 123 MHz target, which leaves a third of margin over
@@ -298,18 +373,26 @@ speed 8) with a 123 MHz target, which leaves a third of margin over
 =============  =======================  ====  ====  =====  =====
 Unit           Fmax (MHz)               EBR   MULT  LUT    FF
 =============  =======================  ====  ====  =====  =====
-``scheduler``  138.5, 140.7, 138.9      4     0     2,588  1,494
-``estimator``  136.0, 134.8, 125.4      2     2     3,297  2,002
-total                                   6     2     5,885  3,496
+``scheduler``  161.0, 154.6, 162.4      4     0     2,617  1,619
+``estimator``  140.1, 134.5, 131.2      2     2     3,292  2,003
+total                                   6     2     5,909  3,622
 =============  =======================  ====  ====  =====  =====
 
 The block RAM and multiplier counts meet the budget of 6 EBR and 4
 multipliers. The LUT count is about 31 % over the budget of 4,500. The gap
-check of Doppler acquisition costs the scheduler about 50 LUTs. The wide
+check of Doppler acquisition costs the scheduler about 50 LUTs, and the
+registered pass words and state RAM output about 100 LUTs and 125
+flip-flops. The wide
 sequential arithmetic (a 50-bit phase product, a 55-bit divider and a 40-bit
 CORDIC input) and the many wide registers of the estimator take most of it.
 Each ``ram_simple`` instance also brings about 50 LUTs and 80 flip-flops of
 read-during-write logic from synthesis.
+
+The scheduler's worst paths (6.2 to 6.5 ns) differ from seed to seed: the
+offset byte selected in ``PASS_SETUP``, the members written in ``DECIDE`` and
+the state RAM write data, each with more routing than logic. The estimator's
+worst path on every seed is one rotation step of the CORDIC, a variable
+arithmetic shift into a 21-bit adder (7.1 to 7.6 ns).
 
 Interfaces
 ----------

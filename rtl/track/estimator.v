@@ -153,6 +153,7 @@ module estimator (
     wire [38:0] centre = pairing ? power_tap8 : best;
     reg  signed [40:0] curvature;
     reg  signed [40:0] slope;
+    reg                fraction_divide;
     wire [39:0] slope_magnitude = slope[40] ? -slope[39:0] : slope[39:0];
 
     // sequential multiplier, divider and CORDIC
@@ -295,19 +296,20 @@ module estimator (
                 end
 
                 CURVATURE: begin
-                    curvature <= {1'b0, centre, 1'b0} - {2'b0, best_left} - {2'b0, best_right};
-                    slope     <= {2'b0, best_right} - {2'b0, best_left};
-                    state     <= FRACTION;
+                    fraction_divide <= !pairing && !curvature[40] && curvature != 41'sd0;
+                    state           <= FRACTION;
                 end
 
+                // The divider operands are loaded either way, since the divider
+                // ignores them without a start.
                 FRACTION: begin
-                    fraction <= 17'sd0;
-                    negative <= slope[40];
-                    if (!pairing && !curvature[40] && curvature != 41'sd0) begin
-                        divider_dividend <= {slope_magnitude, 15'd0};
-                        divider_divisor  <= curvature;
-                        divider_start    <= 1'b1;
-                        state            <= FRACTION_WAIT;
+                    fraction         <= 17'sd0;
+                    negative         <= slope[40];
+                    divider_dividend <= {slope_magnitude, 15'd0};
+                    divider_divisor  <= curvature;
+                    if (fraction_divide) begin
+                        divider_start <= 1'b1;
+                        state         <= FRACTION_WAIT;
                     end else begin
                         state <= DELAY;
                     end
@@ -469,6 +471,12 @@ module estimator (
                 end
             endcase
 
+            // Curvature and slope follow the peak search every cycle. The last
+            // peak update is a cycle before POWER leaves, so both are final in
+            // CURVATURE.
+            curvature <= {1'b0, centre, 1'b0} - {2'b0, best_left} - {2'b0, best_right};
+            slope     <= {2'b0, best_right} - {2'b0, best_left};
+
             // power pipeline: read, RAM, data, operands, products, pair, tap power, peak
             if (stage_valid[2]) begin
                 mul0_a <= sum_re;
@@ -497,4 +505,15 @@ module estimator (
             stage_tap_done <= stage_valid[5] && power_antenna == 3'd7;
         end
     end
+`ifndef SYNTHESIS
+    // curvature and slope must already hold the final peak when they are used
+    always @(posedge clk) begin
+        if (!rst && (state == CURVATURE || state == FRACTION)
+                && (curvature != {1'b0, centre, 1'b0} - {2'b0, best_left} - {2'b0, best_right}
+                    || slope != {2'b0, best_right} - {2'b0, best_left})) begin
+            $display("ERROR estimator: curvature not settled at %0t", $time);
+            $finish(1);
+        end
+    end
+`endif
 endmodule

@@ -142,6 +142,12 @@ module scheduler #(
         .rd_en(ram_read), .rd_addr(ram_read_addr), .rd_data(ram_read_data)
     );
 
+    // The block RAM output is slow, so it gets a register before the state
+    // fields are picked out of it.
+    reg  [35:0] ram_word;
+    always @(posedge clk)
+        ram_word <= ram_read_data;
+
     // per-UE state
     reg  [7:0]  count;
     reg  [7:0]  valid;
@@ -179,15 +185,30 @@ module scheduler #(
                      && (members & ~(window_mask | outgoing)) == 8'd0
                      && (members & window_mask) == (valid_with_new & window_mask);
 
+    // CHECK registers what DECIDE needs, so the pass table is written from
+    // flip-flops and not from the count and window logic.
+    reg         slide_registered;
+    reg         slide_outgoing;
+    reg  [3:1]  rebuild_usable;
+
     // passes, back 0 is the new occasion
     reg  [2:0]  pass_total;
     reg  [2:0]  pass_index;
     reg  [2:0]  pass_back [0:3];
     reg  [1:0]  pass_op [0:3];
-    wire [2:0]  current_back = pass_back[pass_index[1:0]];
-    wire        current_new = current_back == 3'd0;
-    wire        current_last = pass_index == pass_total - 3'd1;
-    wire [2:0]  current_entry = entry_new - current_back;
+
+    // pass flags per slot and offsets per entry, decoded during SPREAD
+    reg  [2:0]  pass_entry [0:3];
+    reg  [3:0]  pass_new;
+    reg  [7:0]  back_shift [0:4];
+    reg  [7:0]  shift_base;
+
+    // the current pass, loaded in PASS_SETUP
+    reg  [1:0]  current_op;
+    reg         current_new;
+    reg         current_last;
+    reg  [2:0]  current_entry;
+    reg  [7:0]  current_shift;
 
     // samples between two compact occasion times, three register stages
     reg  [19:0]        delta_later, delta_earlier;
@@ -210,10 +231,26 @@ module scheduler #(
         delta            <= delta_frame_part + {{12{delta_slot_part[21]}}, delta_slot_part};
     end
 
-    // current pass alignment
-    wire [7:0]  pass_window_start = current_new ? d_window_start : entry_start[current_back];
-    wire [19:0] pass_time = current_new ? d_time : entry_time[current_back];
-    wire [15:0] pass_offset = applied_delay - {pass_window_start + 8'd8, 8'd0};
+    // Pass words. The table and applied_delay are written in DECIDE and hold
+    // still through the 15 cycles of SPREAD, so both stages here settle before
+    // the first pass. The offset applied_delay - 256 * (start + 8) differs from
+    // applied_delay in its top byte only, which we keep per entry.
+    integer slot;
+    always @(posedge clk) begin
+        if (state == SPREAD) begin
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                pass_entry[slot] <= entry_new - pass_back[slot];
+                pass_new[slot]   <= pass_back[slot] == 3'd0;
+            end
+            shift_base    <= applied_delay[15:8] - 8'd8;
+            back_shift[0] <= shift_base - d_window_start;
+            for (slot = 1; slot <= 4; slot = slot + 1)
+                back_shift[slot] <= shift_base - entry_start[slot];
+        end
+    end
+
+    wire [2:0]  setup_back = pass_back[pass_index[1:0]];
+    wire [19:0] setup_time = setup_back == 3'd0 ? d_time : entry_time[setup_back];
 
     // derotation phase, (doppler * delta mod 2**48) * 572662 rounded at bit 32
     reg                phase_start;
@@ -359,12 +396,11 @@ module scheduler #(
     reg  [3:0]  timeline_gen;
     reg  [3:0]  gen_last;
     reg  [3:0]  read_step;
-    reg  [3:0]  read_tag [0:1];
-    reg  [1:0]  read_tag_valid;
+    reg  [3:0]  read_tag [0:2];
+    reg  [2:0]  read_tag_valid;
     reg  [2:0]  write_step;
     reg  [1:0]  write_step_completion;
     reg         occasion_rebuilt;
-    reg         slide_registered;
     reg  [1:0]  spread_step;
     reg  [2:0]  delta_wait;
     reg  [33:0] spread;
@@ -440,7 +476,7 @@ module scheduler #(
             skid_count          <= 2'd0;
             phase_start         <= 1'b0;
             phase_second        <= 1'b0;
-            read_tag_valid      <= 2'd0;
+            read_tag_valid      <= 3'd0;
             report_sequence            <= 16'd0;
             dropped_total       <= 8'd0;
             header_errors       <= 8'd0;
@@ -633,7 +669,7 @@ module scheduler #(
                         state <= RETIRE;
                     end else begin
                         read_step      <= 4'd0;
-                        read_tag_valid <= 2'd0;
+                        read_tag_valid <= 3'd0;
                         state          <= READ;
                     end
                 end
@@ -647,40 +683,41 @@ module scheduler #(
                     end
                     read_tag[0]    <= read_step < 4'd5 ? STATE_WORD + read_step : read_step - 4'd5;
                     read_tag[1]    <= read_tag[0];
-                    read_tag_valid <= {read_tag_valid[0], read_step != 4'd13};
-                    if (read_tag_valid[1]) begin
-                        case (read_tag[1])
+                    read_tag[2]    <= read_tag[1];
+                    read_tag_valid <= {read_tag_valid[1:0], read_step != 4'd13};
+                    if (read_tag_valid[2]) begin
+                        case (read_tag[2])
                             4'd8: begin
-                                count            <= ram_read_data[35:28];
-                                valid            <= ram_read_data[27:20];
-                                members          <= ram_read_data[19:12];
-                                epoch_count      <= ram_read_data[11:4];
-                                moved            <= ram_read_data[3];
-                                delay_acquired   <= ram_read_data[2];
-                                doppler_acquired <= ram_read_data[1];
+                                count            <= ram_word[35:28];
+                                valid            <= ram_word[27:20];
+                                members          <= ram_word[19:12];
+                                epoch_count      <= ram_word[11:4];
+                                moved            <= ram_word[3];
+                                delay_acquired   <= ram_word[2];
+                                doppler_acquired <= ram_word[1];
                             end
-                            4'd9:  delay           <= ram_read_data[23:0];
-                            4'd10: doppler         <= ram_read_data[23:0];
+                            4'd9:  delay           <= ram_word[23:0];
+                            4'd10: doppler         <= ram_word[23:0];
                             4'd11: begin
-                                applied_delay   <= ram_read_data[31:16];
-                                applied_doppler <= ram_read_data[15:0];
+                                applied_delay   <= ram_word[31:16];
+                                applied_doppler <= ram_word[15:0];
                             end
                             4'd12: begin
-                                last_window_start <= ram_read_data[35:28];
-                                epoch             <= ram_read_data[19:0];
+                                last_window_start <= ram_word[35:28];
+                                epoch             <= ram_word[19:0];
                             end
                             default: begin
-                                entry_lost[read_tag[1][2:0]] <= ram_read_data[7:0];
+                                entry_lost[read_tag[2][2:0]] <= ram_word[7:0];
                                 for (i = 1; i <= 4; i = i + 1) begin
-                                    if (read_tag[1][2:0] == count[2:0] - i[2:0]) begin
-                                        entry_start[i] <= ram_read_data[35:28];
-                                        entry_time[i]  <= ram_read_data[27:8];
+                                    if (read_tag[2][2:0] == count[2:0] - i[2:0]) begin
+                                        entry_start[i] <= ram_word[35:28];
+                                        entry_time[i]  <= ram_word[27:8];
                                     end
                                 end
                             end
                         endcase
                     end
-                    if (read_step == 4'd13 && read_tag_valid == 2'd0) begin
+                    if (read_step == 4'd13 && read_tag_valid == 3'd0) begin
                         delta_wait <= 3'd0;
                         state      <= GAP;
                     end
@@ -700,6 +737,8 @@ module scheduler #(
 
                 CHECK: begin
                     slide_registered <= slide;
+                    slide_outgoing   <= (members & outgoing) != 8'd0;
+                    rebuild_usable   <= {usable[entry_new - 3'd3], usable[entry_new - 3'd2], usable[entry_new - 3'd1]};
                     state            <= DECIDE;
                 end
 
@@ -716,7 +755,7 @@ module scheduler #(
                         pass_index            <= 3'd0;
                         if (slide_registered) begin
                             occasion_rebuilt <= 1'b0;
-                            if ((members & outgoing) != 8'd0) begin
+                            if (slide_outgoing) begin
                                 pass_back[0] <= 3'd4;
                                 pass_op[0]   <= 2'd2;
                                 pass_back[1] <= 3'd0;
@@ -741,13 +780,13 @@ module scheduler #(
                             epoch_count     <= count;
                             members         <= usable | bit_new;
                             // oldest first, the first pass loads
-                            pass_total <= 3'd1 + {2'd0, usable[entry_new - 3'd3]} + {2'd0, usable[entry_new - 3'd2]}
-                                        + {2'd0, usable[entry_new - 3'd1]};
+                            pass_total <= 3'd1 + {2'd0, rebuild_usable[3]} + {2'd0, rebuild_usable[2]}
+                                        + {2'd0, rebuild_usable[1]};
                             begin : order
                                 reg [2:0] slot_index;
                                 slot_index = 3'd0;
                                 for (i = 3; i >= 1; i = i - 1) begin
-                                    if (usable[entry_new - i[2:0]]) begin
+                                    if (rebuild_usable[i]) begin
                                         pass_back[slot_index[1:0]] <= i[2:0];
                                         pass_op[slot_index[1:0]]   <= slot_index == 3'd0 ? 2'd0 : 2'd1;
                                         slot_index = slot_index + 1'b1;
@@ -794,7 +833,8 @@ module scheduler #(
                             pass_index      <= 3'd0;
                             state           <= PASS_SETUP;
                         end else begin
-                            hist_cmd_word    <= {1'b1, gen, aligner, d_ue, current_entry, {1'b0, pass_index}, 4'd0};
+                            hist_cmd_word    <= {1'b1, gen, aligner, d_ue, pass_entry[pass_index[1:0]],
+                                                 {1'b0, pass_index}, 4'd0};
                             hist_cmd_pending <= !generation_changed;
                             pass_index       <= pass_index + 1'b1;
                         end
@@ -802,7 +842,12 @@ module scheduler #(
                 end
 
                 PASS_SETUP: begin
-                    delta_later   <= pass_time;
+                    current_op    <= pass_op[pass_index[1:0]];
+                    current_new   <= pass_new[pass_index[1:0]];
+                    current_last  <= pass_index == pass_total - 3'd1;
+                    current_entry <= pass_entry[pass_index[1:0]];
+                    current_shift <= back_shift[setup_back];
+                    delta_later   <= setup_time;
                     delta_earlier <= epoch;
                     delta_wait    <= delta_wait + 1'b1;
                     if (delta_wait == 3'd4) begin
@@ -828,8 +873,8 @@ module scheduler #(
                 end
 
                 PASS_CMD: if (!current_new || (!write_streaming && !hist_cmd_pending)) begin
-                    pass_command <= {d_ue[6:1], pass_op[pass_index[1:0]], current_new, current_last,
-                                     {{2{pass_offset[15]}}, pass_offset[15:8]}, pass_offset[7:0],
+                    pass_command <= {d_ue[6:1], current_op, current_new, current_last,
+                                     {{2{current_shift[7]}}, current_shift}, applied_delay[7:0],
                                      pass_phase, !current_new};
                     cmd_pending  <= 1'b1;
                     est_aligner  <= aligner;
@@ -964,10 +1009,32 @@ module scheduler #(
         end
     end
 `ifndef SYNTHESIS
-    // data_new stands in for current_new while data flow, so pass_index and
-    // pass_back must not move in PASS_DATA
+    // The registered pass words must equal a direct decode of the table, and
+    // the table must hold still from HIST_READ to the end of the last pass.
+    wire [2:0]  check_back   = pass_back[pass_index[1:0]];
+    wire        check_new    = check_back == 3'd0;
+    wire [7:0]  check_start  = check_new ? d_window_start : entry_start[check_back];
+    wire [15:0] check_offset = applied_delay - {check_start + 8'd8, 8'd0};
+    wire [2:0]  check_entry  = entry_new - check_back;
+    wire        check_last   = pass_index == pass_total - 3'd1;
+    wire        in_passes    = state == HIST_READ || state == PASS_SETUP || state == PASS_PHASE
+                            || state == PASS_CMD || state == PASS_DATA;
+
     always @(posedge clk) begin
-        if (!rst && state == PASS_DATA && data_new != current_new) begin
+        if (!rst && in_passes && pass_index < pass_total
+                && (pass_entry[pass_index[1:0]] != check_entry || pass_new[pass_index[1:0]] != check_new
+                    || {back_shift[check_back], applied_delay[7:0]} != check_offset)) begin
+            $display("ERROR scheduler: pass word %0d differs from the table at %0t", pass_index, $time);
+            $finish(1);
+        end
+        if (!rst && (state == PASS_CMD || state == PASS_DATA)
+                && ({current_op, current_new, current_last, current_entry} !=
+                    {pass_op[pass_index[1:0]], check_new, check_last, check_entry}
+                    || {current_shift, applied_delay[7:0]} != check_offset)) begin
+            $display("ERROR scheduler: current pass differs from the table at %0t", $time);
+            $finish(1);
+        end
+        if (!rst && state == PASS_DATA && data_new != check_new) begin
             $display("ERROR scheduler: pass changed in PASS_DATA at %0t", $time);
             $finish(1);
         end
