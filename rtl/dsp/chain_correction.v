@@ -61,15 +61,37 @@ module chain_correction (
     reg        in_first;
     reg        window_open;
 
-    wire window_10 = tl_sample >= 14'd11048 && tl_sample <= 14'd12071;
-    wire window_11 = tl_sample >= 14'd12144 && tl_sample <= 14'd13167;
-    wire window_12 = tl_sample >= 14'd13240 && tl_sample <= 14'd14263;
-    wire window_13 = tl_sample >= 14'd14336;
-    wire [3:0] symbol = tl_sample >= 14'd14336 ? 4'd13
-                      : tl_sample >= 14'd13240 ? 4'd12
-                      : tl_sample >= 14'd12144 ? 4'd11 : 4'd10;
-    wire at_start = tl_sample == 14'd11048 || tl_sample == 14'd12144
-                 || tl_sample == 14'd13240 || tl_sample == 14'd14336;
+    // The window flags are decoded from a local copy of tl_sample, one cycle
+    // old, so that no compare logic sits between the timeline in the centre
+    // of the die and this half. Port samples arrive in the phase-0 cycle, the
+    // first of their sample, so the copy then holds the sample before and the
+    // bounds are taken one lower. Slot sample 0 follows 15359, which the
+    // bound of symbol 13 leaves out.
+    reg [13:0] sample_before;
+
+    always @(posedge clk)
+        sample_before <= tl_sample;
+
+    wire window_10 = sample_before >= 14'd11047 && sample_before <= 14'd12070;
+    wire window_11 = sample_before >= 14'd12143 && sample_before <= 14'd13166;
+    wire window_12 = sample_before >= 14'd13239 && sample_before <= 14'd14262;
+    wire window_13 = sample_before >= 14'd14335 && sample_before != 14'd15359;
+    wire [3:0] symbol = sample_before >= 14'd14335 ? 4'd13
+                      : sample_before >= 14'd13239 ? 4'd12
+                      : sample_before >= 14'd12143 ? 4'd11 : 4'd10;
+    wire at_start = sample_before == 14'd11047 || sample_before == 14'd12143
+                 || sample_before == 14'd13239 || sample_before == 14'd14335;
+
+`ifndef SYNTHESIS
+    // the copy must name the sample before the one being taken
+    always @(posedge clk) begin
+        if (!rst && port0_valid && (sample_before == 14'd15359 ? 14'd0 : sample_before + 14'd1) !== tl_sample) begin
+            $display("ERROR chain_correction: sample copy %0d is not the one before %0d at %0t",
+                     sample_before, tl_sample, $time);
+            $finish(1);
+        end
+    end
+`endif
 
     always @(posedge clk) begin
         if (rst) begin

@@ -269,6 +269,9 @@ module tb_chain_correction;
                 #1 rst = 1'b0;
                 @(posedge clk);
             end
+            // the timeline steps to the sample in the cycle that brings it
+            #1 tl_sample = in_position[n] == 14'd0 ? 14'd15359 : in_position[n] - 14'd1;
+            @(posedge clk);
             #1;
             n_presented = n;
             port_valid = 1'b1;
@@ -277,7 +280,7 @@ module tb_chain_correction;
             lost_ports = in_lost[n];
             @(posedge clk);
             #1 port_valid = 1'b0;
-            repeat (3) @(posedge clk);
+            repeat (2) @(posedge clk);
         end
         repeat (40) @(posedge clk);
 
