@@ -101,3 +101,79 @@ PLL A unlocked                              ctrl has no clock and SPI does not a
                                             ``host_irq_n`` is held low from the mem domain
                                             until PLL A locks again.
 ==========================================  ===================================================
+
+Resets in mid-traffic
+=====================
+
+A reset of one domain while reports are in flight costs only the occasions
+that the domain holds at that moment. Every other report stays bit-exact,
+and from a recovery point on every report is bit-exact again, starting from
+a cleared state wherever the reset clears UE state. The table gives, per
+reset, the reports that may be lost, the flag that a changed report must
+carry and the recovery point.
+
+Times are taken at the pins. A soft reset begins at the last rising SCK
+edge of the SPI frame that sets its SOFT_RESET bit (the domain's
+synchronizer asserts about 0.1 µs later) and ends at the last rising SCK
+edge of the frame that clears it. A PLL loss begins when the PLL's LOCK
+falls and ends 260 ns (PLL A) or 256 ns (PLL B) after LOCK rises again. The
+window end of an occasion is the last sample of its FFT window on the
+timeline. Records leave the RGMII pins in occasion order and within 1 ms of
+their window end, so a reset can take with it only records that come after
+the last one on the pins and whose window ended less than 1 ms earlier.
+
+=================  ==================================  =============  ===========================================
+Reset              Reports that may be lost            Changed        Recovery, every later report bit-exact
+=================  ==================================  =============  ===========================================
+dsp, PLL A loss    records not yet in mem's report     none           first occasion of the frame at which the
+                   queue. No occasion is cut from                     restarted timeline takes its phase, at the
+                   the reset until the recovery                       latest the second frame pulse after the
+                                                                      release. Warm-up, ``sequence`` from 0
+track              records not yet on the pins, and    none           first occasion whose window ends 64
+                   occasions whose window-buffer                      samples (2.1 µs) or more after the release.
+                   entry was allocated before the                     Warm-up, ``sequence`` from 0
+                   clear ended (window end before the
+                   release)
+mem, PLL B loss    records not yet on the pins. A      flag bit 5     first occasion whose window ends 64
+                   frame on the wire is cut and the    (history       samples or more after the release. Warm-up,
+                   frame sequence starts again at 0    late)          ``sequence`` continues
+port p, soft       none                                flag bit 2     none needed: the port's samples are zero
+reset or clock                                         and            from the loss to its next frame pulse, as
+stop                                                   ``antenna_``   the model places them, and a sum holding a
+                                                       ``lost`` bits  lost occasion keeps flag bit 2
+                                                       2p, 2p + 1
+=================  ==================================  =============  ===========================================
+
+The occasion that track is working on when ``history_gen`` changes
+completes with zeros in place of the history words it has not read, and
+its report carries flag bit 5. Every UE's state is then cleared, so the
+next occasion of every UE starts its warm-up. A track reset instead loses
+the occasion. A port reset is seen by the reader within about 0.1 µs, and
+every record stays bit-exact when the model zeroes the port's samples from
+that point.
+
+Note that the RTL does not yet meet the mem row. When a mem reset or PLL B
+loss comes while track is writing a history burst, the scheduler abandons
+the burst at the ``history_gen`` change, while the history store keeps the
+word position and discards the rest of that burst as the memory chapter
+describes. The discard then takes the first words of the next burst, every
+later burst is written out of step, and reports built from history are
+wrong without a flag until the next track reset. Pin-level case
+``mid_mem`` shows it (design review M2).
+
+Nor does it meet the dsp row when track is working on an occasion at the
+reset. The window-buffer clear holds every track unit in reset, but the
+history link is reset only by track and mem, so the store is left in the
+middle of the occasion's read and write bursts. The restarted timeline's
+first occasions report correctly, and track stops for good at the first
+occasion that needs history. Pin-level case ``mid_dsp_busy`` shows it
+(design review D14).
+
+Nor does it meet the port row when the loss falls inside a window. The lost
+bits of an occasion are those of its window's first sample (front chapter),
+and ``sample_lost``, which the correction presents for the rest of the
+window, is not used by any later unit. An occasion whose window a port
+loss cuts into is therefore reported with the port's samples zero from the
+loss on but without flag bit 2 or its ``antenna_lost`` bits. Pin-level case
+``mid_port`` shows it for a soft reset and for a stopped clock (design
+review D13).

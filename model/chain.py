@@ -203,8 +203,14 @@ def port_rejoin(sample, port_offset):
     return frame * sounding.FRAME_SAMPLES + port_offset
 
 
+def occasion_before(slot, symbol, boundary):
+    """True when the occasion of (absolute slot, symbol) comes before a boundary (slot, symbol)."""
+    return (slot, symbol) < tuple(boundary)
+
+
 def run_stream(chain, streams, port_offsets, span_start, span_length, table, window_starts, sf_first_slot=0,
-               dropped=(), restarts=(), track_resets=(), mem_resets=(), banks=None, port_resets=()):
+               dropped=(), restarts=(), track_resets=(), mem_resets=(), banks=None, port_resets=(),
+               restart_boundaries=None):
     """Run every scheduled occasion of a span through a chain (bit-exact or float).
 
     streams are the four ports' (times, words); timeline sample 0 is slot 0 of
@@ -214,13 +220,19 @@ def run_stream(chain, streams, port_offsets, span_start, span_length, table, win
     superframe phase is loaded. restarts lists (reset slot, resume frame) of
     timeline restarts: nothing is cut from the reset slot until the resume
     frame, after which tl_gen has gone up by one and sf_count starts again
-    from 0. track_resets and mem_resets list the absolute slots in which the
-    host resets that domain. The tracker clears every UE's state before the
-    first occasion of that slot, and a track reset or a timeline restart also
-    starts the report sequence again from 0. The resets must fall where no occasion is in
-    flight. The superframe count starts from 0 at the frame of the first
-    phase load. port_resets lists (port, timeline sample) of port soft resets:
-    the port is lost from that sample until its next frame pulse. Returns
+    from 0. track_resets and mem_resets list the (absolute slot, symbol) of
+    the first occasion after a host reset of that domain, or only the slot
+    for a reset where nothing is in flight, which is symbol 10. The tracker
+    clears every UE's state before that occasion, and a track reset or a
+    timeline restart also starts the report sequence again from 0.
+    restart_boundaries maps the reset slot of a timeline restart to the
+    (slot, symbol) of its first occasion that is not cut; occasions before
+    it are cut as usual, and by default the whole reset slot is skipped.
+    The model reports every occasion it cuts, and compare_reports.py judges
+    which of them the receiver may lose near a reset in mid-traffic. The
+    superframe count starts from 0 at the frame of the first phase load.
+    port_resets lists (port, timeline sample) of port soft resets: the port
+    is lost from that sample until its next frame pulse. Returns
     (descriptors, reports)."""
     i_part, q_part, port_lost = timeline_samples(streams, port_offsets, span_start, span_length)
     for port, sample in port_resets:
@@ -238,43 +250,52 @@ def run_stream(chain, streams, port_offsets, span_start, span_length, table, win
     last_slot = (span_start + span_length) // sounding.SLOT_SAMPLES
     buffer_index = 0
     load_base = (sf_first_slot // sounding.SLOTS_PER_FRAME) // 3
-    clears = sorted([(slot, True) for slot in track_resets] + [(slot, False) for slot in mem_resets])
-    restart_slots = {reset_slot for reset_slot, _ in restarts}
+
+    def boundary(entry):
+        return tuple(entry) if isinstance(entry, (list, tuple)) else (entry, sounding.SOUNDING_SYMBOLS[0])
+
+    clears = sorted([(boundary(entry), True) for entry in track_resets]
+                    + [(boundary(entry), False) for entry in mem_resets])
+    restart_boundaries = dict(restart_boundaries or {})
+    restart_points = sorted(tuple(restart_boundaries.get(reset_slot, (reset_slot, sounding.SOUNDING_SYMBOLS[0])))
+                            for reset_slot, _ in restarts)
     if banks is None:
         banks = [(None, 0, table, window_starts)]
     for absolute in range(first_slot, last_slot + 1):
-        # a dsp reset clears the window-buffer crossing, which holds every
-        # track unit in reset, so the report sequence starts again too
-        if absolute in restart_slots:
-            chain.tracker.restart()
-            chain.tracker.sequence = 0
-
-        # track and mem resets before this slot's occasions
-        while clears and clears[0][0] <= absolute:
-            _, track_reset = clears.pop(0)
-            chain.tracker.restart()
-            if track_reset:
-                chain.tracker.sequence = 0
-
         # timeline generation and superframe count of this slot
         tl_gen = 1
         superframe_base = load_base
-        skipped = False
         for reset_slot, resume_frame in restarts:
-            resume_slot = resume_frame * sounding.SLOTS_PER_FRAME
-            if reset_slot <= absolute < resume_slot:
-                skipped = True
-            if absolute >= resume_slot:
+            if absolute >= resume_frame * sounding.SLOTS_PER_FRAME:
                 tl_gen += 1
                 superframe_base = resume_frame // 3
-        if skipped:
-            continue
         slot = absolute % sounding.SUPERFRAME_SLOTS
         sf_count = (absolute // sounding.SUPERFRAME_SLOTS - superframe_base) & 0xFFFF
         _, bank, table, window_starts = [period for period in banks
                                          if period[0] is None or period[0] <= absolute][-1]
 
         for symbol in sounding.SOUNDING_SYMBOLS:
+            # A dsp reset clears the window-buffer crossing, which holds
+            # every track unit in reset, so the report sequence starts again
+            # too. Track and mem resets clear the state before their
+            # boundary occasion.
+            while restart_points and not occasion_before(absolute, symbol, restart_points[0]):
+                restart_points.pop(0)
+                chain.tracker.restart()
+                chain.tracker.sequence = 0
+            while clears and not occasion_before(absolute, symbol, clears[0][0]):
+                _, track_reset = clears.pop(0)
+                chain.tracker.restart()
+                if track_reset:
+                    chain.tracker.sequence = 0
+            skipped = False
+            for reset_slot, resume_frame in restarts:
+                first_lost = restart_boundaries.get(reset_slot, (reset_slot, sounding.SOUNDING_SYMBOLS[0]))
+                if not occasion_before(absolute, symbol, first_lost) \
+                        and absolute < resume_frame * sounding.SLOTS_PER_FRAME:
+                    skipped = True
+            if skipped:
+                continue
             window = absolute * sounding.SLOT_SAMPLES + sounding.window_start(symbol)
             offset = window - span_start
             if offset - MARGIN_BEFORE < 0 or offset + sounding.FFT_SIZE + MARGIN_AFTER > span_length:

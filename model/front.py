@@ -26,6 +26,17 @@ TONE_OUTPUT_SHIFT = 8
 TONE_LENGTH_MIN = 1
 TONE_LENGTH_MAX = 20
 
+# A run applied at a slot boundary takes slot samples 1 to N. dsp takes the
+# copy at the end of the dsp_slot_start cycle, which is the capture cycle of
+# sample 0, so the correlator sees the edge while sample 0 is already in lane 0.
+TONE_RUN_START = 1
+
+# host calibration: base delay of every chain, and the residual limits
+CALIBRATION_BASE_DELAY = 2
+RESIDUAL_OFFSET_LSB = 1.0
+RESIDUAL_GAIN = 0.01
+RESIDUAL_DELAY = 0.01
+
 
 def saturate(value, bits):
     """Clamp an int or int64 array to a signed range of the given width."""
@@ -196,6 +207,73 @@ def tone_estimate(words, step, length_log2):
         corr /= TONE_AMPLITUDE
         results.append((offset_i, offset_q, abs(corr), math.atan2(corr.imag, corr.real)))
     return results
+
+
+def _signed(word):
+    return word - (1 << 32) if word >= 1 << 31 else word
+
+
+def _round(value):
+    return int(math.floor(value + 0.5))
+
+
+def _tone_chain(words, chain):
+    """(sum_i, sum_q, magnitude, phase) of a chain from the 34 words of both halves.
+
+    The operations and their order are those of the testbench host, so that
+    both give the same registers from the same words."""
+    base = 17 * (chain // 4) + 4 * (chain % 4)
+    sum_i, sum_q, real, imag = (_signed(words[base + k]) for k in range(4))
+    return sum_i, sum_q, math.sqrt(float(real) * real + float(imag) * imag), math.atan2(imag, real)
+
+
+def _wrap(angle):
+    while angle >= math.pi:
+        angle -= 2 * math.pi
+    while angle < -math.pi:
+        angle += 2 * math.pi
+    return angle
+
+
+def calibration_registers(words, step, length_log2, base_delay=CALIBRATION_BASE_DELAY):
+    """Gain, offset and delay registers of the eight chains from one tone run.
+
+    words are the 34 words of both halves (17 each). Chain 0 is the reference
+    for gain and timing."""
+    length = tone_length(length_log2)
+    omega = 2 * math.pi * step / 4294967296.0
+    chains = [_tone_chain(words, chain) for chain in range(8)]
+    cal = {"gain": [], "offset_i": [], "offset_q": [], "int_delay": [], "mu": []}
+    for sum_i, sum_q, magnitude, phase in chains:
+        delay = base_delay + _wrap(phase - chains[0][3]) / omega
+        int_delay = int(math.floor(delay))
+        mu = _round((delay - int_delay) * 65536.0)
+        if mu == 65536:
+            int_delay, mu = int_delay + 1, 0
+        if not 0 <= int_delay <= 15:
+            raise ValueError("chain delay out of the 0..15 sample range")
+        cal["gain"].append(min(_round(16384.0 * chains[0][2] / magnitude), 65535))
+        cal["offset_i"].append(_round(sum_i / float(1 << length)))
+        cal["offset_q"].append(_round(sum_q / float(1 << length)))
+        cal["int_delay"].append(int_delay)
+        cal["mu"].append(mu)
+    return cal
+
+
+def calibration_residuals(words, cal, step, length_log2, base_delay=CALIBRATION_BASE_DELAY):
+    """Per chain (offset I, offset Q in LSB, gain, delay in samples) left after cal, seen by a tone run."""
+    length = tone_length(length_log2)
+    omega = 2 * math.pi * step / 4294967296.0
+    chains = [_tone_chain(words, chain) for chain in range(8)]
+    reference = cal["gain"][0] * chains[0][2]
+    residuals = []
+    for chain, (sum_i, sum_q, magnitude, phase) in enumerate(chains):
+        applied = cal["int_delay"][chain] + cal["mu"][chain] / 65536.0
+        residuals.append((sum_i / float(1 << length) - cal["offset_i"][chain],
+                          sum_q / float(1 << length) - cal["offset_q"][chain],
+                          cal["gain"][chain] * magnitude / reference - 1.0,
+                          base_delay + _wrap(phase - chains[0][3]) / omega - applied))
+    return residuals
 
 
 # generator

@@ -17,8 +17,9 @@ LEAD = 400
 TAIL_SLOTS = 2
 RESET_OFFSET = 9830
 BANK_DELAY_SLOTS = 2
+WORST_LOOP_RATE = 100.0
 REWRITE_OFFSET = 1536
-TONE_STARTS = range(-4, 13)
+TONE_MARGIN = 64
 MEM_CONFIG = {
     "mac_destination": 0x020000000001,
     "mac_source": 0x020000000002,
@@ -41,11 +42,17 @@ def _chains(rng, level_dbfs):
     return values
 
 
-def _ue(rng, ue, doppler, moving=True):
-    """One UE entry with a random delay and antenna phases."""
+def _ue(rng, ue, doppler, moving=True, delay_rate=None):
+    """One UE entry with a random delay and antenna phases.
+
+    A delay_rate (samples per second) replaces the drift that the Doppler
+    implies, which lets a case move a path faster than any real UE."""
     delay = round(float(rng.uniform(4.0, 40.0)), 4)
-    return {"ue": ue, "delay": delay, "doppler": doppler, "moving": moving,
-            "phases": [round(float(v), 6) for v in rng.uniform(0, 2 * np.pi, 8)]}
+    entry = {"ue": ue, "delay": delay, "doppler": doppler, "moving": moving,
+             "phases": [round(float(v), 6) for v in rng.uniform(0, 2 * np.pi, 8)]}
+    if delay_rate is not None:
+        entry["delay_rate"] = delay_rate
+    return entry
 
 
 def _case(name, description, seed, level_dbfs, snr_db, first_frame, slots, schedule, ues, **extra):
@@ -88,6 +95,17 @@ def default_cases():
     cases.append(_case(
         "full_96", "all 96 UEs of the default schedule over one radio frame, 10 dB SNR",
         102, -30.0, 10.0, 1, 20, "96", ues))
+
+    # Every UE of the full grid moves 0.15 tap per 3-slot period, more than
+    # twice track_move_delay, so once the delay loop has settled (from each
+    # UE's seventh occasion) every occasion rebuilds from three entries. The
+    # paths move about 7 taps later in the window over the two superframes.
+    rng = np.random.default_rng(120)
+    ues = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1)), delay_rate=WORST_LOOP_RATE)
+           for ue in range(96)]
+    cases.append(_case(
+        "worst_loop", "all 96 UEs moving 0.15 tap per occasion over two superframes, every occasion rebuilds",
+        120, -30.0, 10.0, 1, 2 * sounding.SUPERFRAME_SLOTS, "96", ues))
 
     # eight UEs, each on two symbols of slots 0 and 1, four UEs per symbol.
     # A UE keeps its comb and shift, because both set the phase of its taps.
@@ -179,7 +197,54 @@ def default_cases():
     cases.append(_case("host_checks", "status words, interrupts and MDIO in slot 23, the calibration tone "
                        "over slot 26", 114, -24.0, 10.0, 1, 12, "96", ues, host_slot=23,
                        tone={"slot": 26, "step": 67 << 21, "length_log2": 11, "amplitude": 6.0}))
+    cases.append(_calibration_case())
+    cases += mid_traffic_cases()
     return cases
+
+
+def _calibration_case():
+    """Eight chains with their own errors, calibrated by the host from the tone and disturbed afterwards.
+
+    Tone runs 1 and 2 (slots -12 and -8) give the calibration and its
+    residual in the frame that the expansion adds before the description,
+    while no superframe phase is loaded. A dsp reset in slot -5 restarts the
+    timeline at frame 0, a PLL A relock in slot 3 restarts it at frame 1, and
+    port 1 loses its clock in slot 23 and rejoins at frame 2. Runs 3 to 5
+    follow each of them on the same tone and noise record as run 2. The
+    phase is loaded again after the relock and taken at frame 2, and eight
+    UEs in slots 43 and 44 are reported through the calibrated chains."""
+    rng = np.random.default_rng(121)
+    cells = []
+    for slot in (43, 44):
+        for ue in range(8):
+            for symbol in ((10, 12) if ue < 4 else (11, 13)):
+                cells.append([slot, symbol, (ue // 2) % 4, ue % 2, ue])
+    ues = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1))) for ue in range(8)]
+    case = _case("calibration", "host calibration from the tone through SPI, then a dsp reset, a PLL A relock "
+                 "and a port loss with the tone run again after each", 121, -24.0, 10.0, 0, 45,
+                 {"cells": cells}, ues)
+    case["first_cut_slot"] = 2 * sounding.SLOTS_PER_FRAME
+    case["sf_phase"] = 2
+
+    # gain within 1 dB, offsets within 20 LSB, timing spread of at least 0.4 sample
+    scale = transceiver.FULL_SCALE * 10 ** (-24.0 / 20)
+    timing = rng.uniform(-0.35, 0.35, transceiver.CHAINS)
+    if np.ptp(timing) < 0.4:
+        raise ValueError("calibration case: timing spread below 0.4 sample")
+    chains = transceiver.Chains(scale, gain=10 ** (rng.uniform(-1.0, 1.0, transceiver.CHAINS) / 20),
+                                offset_i=np.round(rng.uniform(-20, 20, transceiver.CHAINS), 2),
+                                offset_q=np.round(rng.uniform(-20, 20, transceiver.CHAINS), 2),
+                                timing=timing, skew=[int(v) for v in rng.integers(-3, 4, transceiver.PORTS)])
+    chains.stops[1] = [[23 * SLOT + 2000, 40]]
+    values = chains.to_dict()
+    for key in ("gain", "timing"):
+        values[key] = [round(v, 6) for v in values[key]]
+    values["scale"] = round(values["scale"], 6)
+    case["chains"] = values
+    case["calibration"] = {"step": 67 << 21, "length_log2": 14, "amplitude": 6.0, "noise_lsb": 10.0,
+                           "noise_seed": 1210, "runs": [[-12, 0], [-8, 1], [1, 1], [21, 1], [41, 1]],
+                           "dsp_reset": [-5, 2000], "pll_a": [3, 2000]}
+    return case
 
 
 def _bank_rewrite_case():
@@ -235,6 +300,60 @@ def _bank_rewrite_case():
                          "cells": cells, "window_starts": moved})
     case["rewrites"] = rewrites
     return case
+
+
+def mid_traffic_cases():
+    """Resets placed while their domain is busy.
+
+    The six UEs of port_reset give occasions on symbols 10 and 11 of every
+    slot. The host starts each reset early and holds the last SCK edge of
+    the SOFT_RESET write until the trigger traffic is seen, so the reset
+    meets it. boundary names the first occasion that starts from a cleared
+    state (track, mem, PLL B) or that is not cut (dsp, PLL A), by absolute
+    slot and symbol. A PLL B loss also waits for an AUTO REFRESH, and the
+    first one followed by a read burst comes in slot 28."""
+    ues = (4, 12, 37, 45, 70, 78)
+    descriptions = (
+        ("mid_dsp", "dsp reset in the middle of the slot 24 symbol 11 window, with symbol 10 in the FFT and "
+         "comb transforms; the timeline resumes on frame 3", 130, 43,
+         [{"domain": "dsp", "slot": 24, "offset": 12100, "trigger": "window", "boundary": [24, 10]}],
+         [[24, 3]], {}),
+        ("mid_dsp_busy", "dsp reset in slot 24 while track writes UE 4's window to the history with half the "
+         "burst pushed; the timeline resumes on frame 3", 136, 43,
+         [{"domain": "dsp", "slot": 24, "offset": 12300, "trigger": "write", "boundary": [24, 10]}],
+         [[24, 3]], {}),
+        ("mid_track", "track resets during an aligner pass (slot 24) and a history read burst (slot 29)", 131, 14,
+         [{"domain": "track", "slot": 24, "offset": 12300, "trigger": "pass", "boundary": [25, 10]},
+          {"domain": "track", "slot": 29, "offset": 12300, "trigger": "read", "boundary": [30, 10]}], [], {}),
+        ("mid_mem", "mem resets during the report frame at the end of slot 22, during an MDIO frame (slot 25), "
+         "with a history write burst half pushed (slot 29) and during a read burst (slot 33)", 132, 20,
+         [{"domain": "mem", "slot": 22, "offset": 12300, "trigger": "frame", "boundary": [23, 10]},
+          {"domain": "mem", "slot": 25, "offset": 2000, "trigger": "mdio", "boundary": [25, 10]},
+          {"domain": "mem", "slot": 29, "offset": 12300, "trigger": "write", "boundary": [29, 11]},
+          {"domain": "mem", "slot": 33, "offset": 12300, "trigger": "read", "boundary": [33, 11]}], [], {}),
+        ("mid_pll_b", "25 MHz oscillator stopped during a history read burst with a slow lock detector "
+         "(status-read time-out), and again early in slot 32", 133, 16,
+         [{"domain": "pll_b", "slot": 27, "offset": 12300, "trigger": "read", "hold": 1, "boundary": [28, 11]},
+          {"domain": "pll_b", "slot": 32, "offset": 4000, "trigger": "none", "boundary": [32, 10]}], [], {}),
+        ("mid_pll_a", "30.72 MHz reference stopped in the middle of the slot 25 symbol 11 window, PLL A relocks "
+         "and the timeline resumes on frame 3", 134, 43,
+         [{"domain": "pll_a", "slot": 25, "offset": 10800, "trigger": "window", "bank": 1, "boundary": [25, 10]}],
+         [[25, 3]], {}),
+        ("mid_port", "port 1 soft reset in the middle of the slot 24 symbol 10 window, port 2 clock stopped for "
+         "2,000 cycles inside the slot 27 symbol 11 window", 135, 33,
+         [{"domain": "port1", "slot": 24, "offset": 10600, "trigger": "symbol"}], [],
+         {2: [[27 * SLOT + sounding.window_start(11) + 300, 2000]]}),
+    )
+    cases = []
+    for name, description, seed, slots, events, restarts, stops in descriptions:
+        rng = np.random.default_rng(seed)
+        ue_list = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1))) for ue in ues]
+        case = _case(name, description, seed, -24.0, 10.0, 1, slots, "96", ue_list, events=events,
+                     restarts=restarts)
+        for port, port_stops in stops.items():
+            case["chains"]["stops"][port] = port_stops
+        cases.append(case)
+    return cases
 
 
 def write_case(case, folder):
@@ -313,7 +432,9 @@ def case_ues(case):
     ues = {}
     starts = {}
     for entry in case["ues"]:
-        if entry["moving"]:
+        if "delay_rate" in entry:
+            ue = channel.UE(entry["ue"], entry["delay"], entry["delay_rate"], entry["doppler"], entry["phases"])
+        elif entry["moving"]:
             ue = channel.moving_ue(entry["ue"], entry["delay"], entry["doppler"], entry["phases"])
         else:
             ue = channel.UE(entry["ue"], entry["delay"], 0.0, entry["doppler"], entry["phases"])
@@ -340,29 +461,51 @@ def stimulus(case):
                             noise_variance=variance, rng=rng)
     if case.get("tone"):
         add_tone(signal, case["tone"], first, chains.timing)
+    if case.get("calibration"):
+        place_tone_runs(signal, case["calibration"], first, chains)
     i_part, q_part = transceiver.quantize(signal, chains)
     return i_part, q_part, chains, table, starts
 
 
 def add_tone(signal, tone, first, timing):
-    """Add the calibration tone over one slot, delayed by each chain's timing error."""
+    """Add the calibration tone over one slot, sampled by each chain with its own timing error."""
     samples = first + np.arange(signal.shape[1])
     inside = (samples >= tone["slot"] * SLOT) & (samples < (tone["slot"] + 1) * SLOT)
     omega = 2 * np.pi * tone["step"] / 2.0 ** 32
     for antenna in range(signal.shape[0]):
-        signal[antenna, inside] += tone["amplitude"] * np.exp(1j * omega * (samples[inside] - timing[antenna]))
+        signal[antenna, inside] += tone["amplitude"] * np.exp(1j * omega * (samples[inside] + timing[antenna]))
 
 
-def tone_words(case, i_part, q_part, chains, starts):
+def place_tone_runs(signal, tone, first, chains):
+    """Replace the input around each tone run of a calibration case by the tone and a noise record.
+
+    Each block covers the run and TONE_MARGIN samples either side. Runs that
+    name the same record get identical blocks, so two runs at the same
+    alignment must read identical words."""
+    from model import front
+    length = (1 << front.tone_length(tone["length_log2"])) + 2 * TONE_MARGIN
+    omega = 2 * np.pi * tone["step"] / 2.0 ** 32
+    times = np.arange(length)[None, :] + chains.timing[:, None]
+    sigma = tone["noise_lsb"] / chains.scale
+    for slot, record in tone["runs"]:
+        start = slot * SLOT + front.TONE_RUN_START - TONE_MARGIN - first
+        if start < 0 or start + length > signal.shape[1]:
+            raise ValueError(f"tone run in slot {slot} is not inside the stimulus")
+        rng = np.random.default_rng(tone["noise_seed"] + record)
+        noise = rng.standard_normal((signal.shape[0], length)) + 1j * rng.standard_normal((signal.shape[0], length))
+        signal[:, start:start + length] = tone["amplitude"] * np.exp(1j * omega * times) + sigma * noise
+
+
+def tone_words(case, i_part, q_part, chains, starts, tone=None):
     """Correlator words of both halves for runs that start at each of the given timeline samples."""
     from model import chain, front
+    tone = case["tone"] if tone is None else tone
     cal = transceiver.ideal_calibration(chains)
     first = case["first_sample"]
     streams = [chain.port_stream(i_part, q_part, port, first, chains.skew[port], chains.drift[port],
                                  chains.stops[port]) for port in range(transceiver.PORTS)]
     raw_i, raw_q, lost = chain.timeline_samples(streams, cal["port_offset"], first, case["samples"])
     antenna_lost = np.repeat(lost, 2, axis=0)
-    tone = case["tone"]
     rows = []
     for start in starts:
         offset = start - first
@@ -376,6 +519,28 @@ def tone_words(case, i_part, q_part, chains, starts):
     return rows
 
 
+def setup_calibration(case, chains):
+    """Calibration registers written at setup: ideal, or nominal for a case that calibrates through the host."""
+    cal = transceiver.ideal_calibration(chains)
+    if case.get("calibration"):
+        from model import front
+        cal.update({"gain": [16384] * transceiver.CHAINS, "offset_i": [0] * transceiver.CHAINS,
+                    "offset_q": [0] * transceiver.CHAINS,
+                    "int_delay": [front.CALIBRATION_BASE_DELAY] * transceiver.CHAINS, "mu": [0] * transceiver.CHAINS})
+    return cal
+
+
+def applied_calibration(case, i_part, q_part, chains):
+    """Calibration in force for the reports: ideal, or what the host computes from the first tone run."""
+    cal = transceiver.ideal_calibration(chains)
+    if case.get("calibration"):
+        from model import front
+        tone = case["calibration"]
+        words = tone_words(case, i_part, q_part, chains, [tone["runs"][0][0] * SLOT + front.TONE_RUN_START], tone)
+        cal.update(front.calibration_registers(words[0], tone["step"], tone["length_log2"]))
+    return cal
+
+
 def expected_reports(case, i_part, q_part, chains, table, starts, arithmetic="fixed", dropped=None,
                      bank_shift=0):
     """Receiver, descriptors and reports of the bit-exact (or float) chain for a case.
@@ -384,7 +549,7 @@ def expected_reports(case, i_part, q_part, chains, table, starts, arithmetic="fi
     rewrites give the later ones, moved by bank_shift slots."""
     from model import chain
     from model.float_chain import FloatChain
-    cal = transceiver.ideal_calibration(chains)
+    cal = applied_calibration(case, i_part, q_part, chains)
     ues = 104 if case["schedule"] == "104" else 96
     if arithmetic == "fixed":
         receiver = chain.BitExactChain(cal, case["roots"], ues=ues)
@@ -405,14 +570,20 @@ def expected_reports(case, i_part, q_part, chains, table, starts, arithmetic="fi
                 banks.append((resume_frame * sounding.SLOTS_PER_FRAME, event["bank"], table, window_starts))
     dropped = {tuple(entry) for entry in (case["dropped"] if dropped is None else dropped)}
     events = case.get("events", [])
-    port_resets = [(int(event["domain"][4:]), event["slot"] * SLOT + event["offset"]) for event in events
-                   if event["domain"].startswith("port")]
+    port_resets = [(int(event["domain"][4:]), event.get("loss_sample", event["slot"] * SLOT + event["offset"]))
+                   for event in events if event["domain"].startswith("port")]
+    # A reset in mid-traffic names the first occasion on its far side
+    # (boundary); one where nothing is in flight falls before its slot.
+    def boundary(event):
+        return tuple(event.get("boundary", (event["slot"], sounding.SOUNDING_SYMBOLS[0])))
+
+    restart_boundaries = {event["slot"]: boundary(event) for event in events if event["domain"] in ("dsp", "pll_a")}
     return receiver, chain.run_stream(receiver, streams, cal["port_offset"], first, case["samples"], table,
                                       window_starts, case["first_cut_slot"], dropped,
                                       [tuple(entry) for entry in case["restarts"]],
-                                      [event["slot"] for event in events if event["domain"] == "track"],
-                                      [event["slot"] for event in events if event["domain"] == "mem"],
-                                      banks, port_resets)
+                                      [boundary(event) for event in events if event["domain"] == "track"],
+                                      [boundary(event) for event in events if event["domain"] in ("mem", "pll_b")],
+                                      banks, port_resets, restart_boundaries)
 
 
 def expand(case, folder, with_expected=True, dropped=None, bank_shift=0):
@@ -433,7 +604,7 @@ def expand(case, folder, with_expected=True, dropped=None, bank_shift=0):
                 removed += cycles
 
     # registers
-    cal = transceiver.ideal_calibration(chains)
+    cal = setup_calibration(case, chains)
     registers = {"calibration": cal, "schedule": sounding.table_words(table), "roots": case["roots"],
                  "window_start": [starts.get(ue, 0) for ue in range(128)], "sf_phase": case["sf_phase"],
                  "first_cut_slot": case["first_cut_slot"], "drift": chains.drift,
@@ -447,14 +618,20 @@ def expand(case, folder, with_expected=True, dropped=None, bank_shift=0):
     with open(os.path.join(folder, "registers.json"), "w") as handle:
         json.dump(registers, handle, indent=1)
 
-    if case.get("tone"):
-        # candidate run starts around the slot boundary, one line each
-        boundary = case["tone"]["slot"] * SLOT
+    # words of every tone run, one line each with its slot
+    tone = case.get("tone") or case.get("calibration")
+    if tone:
+        from model import front
+        slots = [tone["slot"]] if "slot" in tone else [run[0] for run in tone["runs"]]
+        rows = tone_words(case, i_part, q_part, chains, [slot * SLOT + front.TONE_RUN_START for slot in slots], tone)
         with open(os.path.join(folder, "tone_expected.txt"), "w") as handle:
             handle.write("# Written by python3 -m model.gen_cases\n")
-            for delta, words in zip(TONE_STARTS, tone_words(case, i_part, q_part, chains,
-                                                            [boundary + delta for delta in TONE_STARTS])):
-                handle.write(f"{delta} " + " ".join(f"{word:08x}" for word in words) + "\n")
+            for slot, words in zip(slots, rows):
+                handle.write(f"{slot} " + " ".join(f"{word:08x}" for word in words) + "\n")
+        if case.get("calibration"):
+            registers["host_calibration"] = applied_calibration(case, i_part, q_part, chains)
+            with open(os.path.join(folder, "registers.json"), "w") as handle:
+                json.dump(registers, handle, indent=1)
 
     if not with_expected:
         return
@@ -478,6 +655,8 @@ def main(argv=None):
     """Write the descriptions or expand one case."""
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--write", action="store_true", help="rewrite the descriptions in tests/cases/top")
+    parser.add_argument("--write-mid", action="store_true",
+                        help="rewrite only the descriptions of the resets in mid-traffic")
     parser.add_argument("--expand", metavar="CASE", help="expand a description into stimulus")
     parser.add_argument("--out", default=os.path.join("build", "model", "cases"), help="expansion folder")
     parser.add_argument("--no-expected", action="store_true", help="write stimulus only")
@@ -488,6 +667,9 @@ def main(argv=None):
     if args.write:
         os.makedirs(CASE_FOLDER, exist_ok=True)
         for case in default_cases():
+            print(write_case(case, CASE_FOLDER))
+    if args.write_mid and not args.write:
+        for case in mid_traffic_cases():
             print(write_case(case, CASE_FOLDER))
     if args.expand:
         case = load_case(args.expand)
@@ -500,7 +682,7 @@ def main(argv=None):
                 parser.error(f"{args.dropped}: every line must hold a slot and a UE")
         reports = expand(case, folder, not args.no_expected, dropped)
         print(f"{folder}: {case['samples']} samples" + ("" if reports is None else f", {len(reports)} reports"))
-    if not args.write and not args.expand:
+    if not args.write and not args.write_mid and not args.expand:
         parser.error("nothing to do")
     return 0
 

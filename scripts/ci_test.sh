@@ -37,6 +37,8 @@ top_case r2_bank_rewrites
 top_case pll_a_relock
 top_case port_reset
 top_case host_checks
+top_case mid_track
+top_case mid_pll_b
 
 # lint
 scripts/lint.sh > "$work/lint.log" 2>&1

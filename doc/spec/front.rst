@@ -44,6 +44,116 @@ four port cycles. Because the divider keeps running while the port is in
 reset, the clock-stop detector in dsp never holds the port's reset on its
 own.
 
+Receive timing
+^^^^^^^^^^^^^^
+
+Every pair runs at 245.76 Mb/s, so a bit lasts 4.069 ns, and the transceiver
+centres each bit on a clock edge. At the balls the data are therefore stable
+2.035 ns before and after every edge of ``lvds_clk[p]``. The port clock enters
+on its ``PCLKT`` ball and reaches the ``IDDRX1F`` cells through a ``DCCA`` and
+the primary clock network, while each data pair goes straight from its own
+ball into the I/O logic. The clock thus arrives late by the insertion delay of
+the network, which moves the sample towards the end of the bit and takes it
+out of the hold side. We hold every data and frame pair back by a ``DELAYG``
+of 54 taps in ``rtl/top/receiver_top.v`` so that the sample sits near the
+middle of the bit again. The port clock has no delay.
+
+The delay is a fixed value in the bitstream (``USER_DEFINED``, 54). Nothing
+trains or moves it, so every reset and relock samples the same bit in the same
+place, and the word alignment of the port is unchanged by the delay. Over the
+whole range below the sample stays between 0.62 ns before and 0.72 ns after
+the centre of its bit.
+
+The budget uses these figures. The clock and data paths are per port, and the
+routed ones come from the SDF that nextpnr-ecp5 writes.
+
+==========================================  =================  ======================================
+Term                                        Value              Source
+==========================================  =================  ======================================
+Bit period, half bit                        4.069, 2.035 ns    245.76 Mb/s
+Transceiver clock-to-data output skew       ±0.25 ns           **assumed**
+Board skew, clock pair to any data pair     ±0.05 ns           **assumed**
+Clock duty-cycle error                      ±0.10 ns           **assumed**
+Phase wander                                ±0.30 ns           the pin-level testbench (verification
+                                                               chapter, Models)
+LVDS input buffer, ball to PADDI            0.437 ns           Trellis speed-8 data, clock and data
+Clock ball to ``DCCA`` input                0.250 ns           routed SDF
+``DCCA`` output to IOLOGIC ``CLK``          0 ns               routed SDF
+Primary network insertion to edge IOLOGIC   0.8 to 1.6 ns      **assumed**, see below
+Data PADDI to IOLOGIC                       0.050 ns           routed SDF
+``DELAYG`` tap                              20 to 30 ps        **assumed** (25 ps nominal)
+``IDDRX1F`` setup and hold of DI            0.305, 0.197 ns    Trellis speed-8 data
+==========================================  =================  ======================================
+
+The testbench wander moves clock and data together. We count it in full
+because the transceiver's clock-to-data relation under wander is not
+specified.
+
+nextpnr gives every arc from a ``DCCA`` output zero delay, and the Trellis
+timing data hold nothing for the global network, so the insertion delay is our
+own figure. We set it from the vendor's zero-hold input delay
+(``SCLK_ZEROHOLD``, 59 taps in nextpnr-ecp5's packer), which is meant to
+cancel the clock path minus the data path plus the register hold for a pin on
+a primary clock. At 20 to 30 ps a tap that is 1.2 to 1.8 ns, so 0.8 to 1.4 ns
+of network after the 0.2 ns of the SDF and a hold of 0.2 ns. We widen the top
+to 1.6 ns. The figure should be replaced by the generic DDR receive figures of
+"ECP5 and ECP5-5G Family Data Sheet", section External Switching
+Characteristics, once they are recorded in the project.
+
+With s the clock path minus the data path at the ``IDDRX1F`` and U = 0.25 +
+0.05 + 0.10 + 0.30 = 0.70 ns the sum of the uncertainties, the margins of a
+pair are
+
+    setup = 2.035 + s_min − 0.305 − U
+    hold  = 2.035 − s_max − 0.197 − U
+
+Without the delay s runs from 0.250 + 0.8 − 0.050 = 1.0 ns to 1.8 ns, and
+hold is short by up to 0.66 ns. With n taps s falls by 0.020 n to 0.030 n, so
+setup = 2.029 − 0.030 n and hold = 0.020 n − 0.663, which balance at n = 54.
+
+======  ============  ============  ============  ============
+Port    Setup before  Hold before   Setup, 54     Hold, 54
+======  ============  ============  ============  ============
+0       2.030 ns      −0.662 ns     0.410 ns      0.418 ns
+1       2.030 ns      −0.662 ns     0.410 ns      0.418 ns
+2       2.030 ns      −0.662 ns     0.410 ns      0.418 ns
+3       2.030 ns      −0.662 ns     0.410 ns      0.418 ns
+======  ============  ============  ============  ============
+
+The ports agree because nextpnr writes fixed figures for the pad arcs and the
+global network, so the per-port terms in the SDF do not differ. The figures
+before the fix are from the whole-design routing of seed 4. Those after it are
+from ``tests/unit/pins/capture_top.v`` (the 28 capture cells under the
+receiver's port names) placed and routed on ``constraints/receiver.lpf``,
+where nextpnr packed every ``DELAYG`` into the ``IDDRX1F``'s IOLOGIC with
+``DEL_VALUE`` 54 and ecppack accepted the result. A whole-design place and
+route of seed 4 with the delay (static placer, floorplan regions) gives the
+same margins. It met every clock (dsp 134.43 MHz, track 99.62 MHz, ctrl
+114.39 MHz, mem 150.83 MHz, ports 185.25 MHz and above), passed the hold check
+with 0.317 ns and packed. That run used RTL later than the seventh run's,
+with other units' changes in progress, so it is not a release result.
+
+``scripts/lvds_budget.py`` reads the SDF and the routed JSON of a design and
+prints these margins for every pair, with the tap count it finds in each
+IOLOGIC::
+
+   python3 scripts/lvds_budget.py build/pnr/seed4/routed.sdf build/pnr/seed4/routed.json
+
+It fails on an unparsed SDF line, a missing arc or cell, an I/O logic cell
+that is not an ``IDDRX1F``, a missing Trellis database and a negative margin.
+We saw it fail on seed 4 as routed (hold −0.662 ns on all 28 pairs), on that
+SDF without the PADDI arc of ``lvds_data[9]``, with one corrupted figure and
+cut after 2 MB, and with a wrong database folder.
+``scripts/check_pins.py`` checks in every synthesized netlist that each data
+and frame pair passes through one ``DELAYG`` of 54 taps into one ``IDDRX1F``
+and that no port clock has a delay, and ``tests/unit/pins/run.sh`` plants a
+wrong tap count and a bypassed pair. The ``DELAYG`` model of
+``tests/sim/ecp5_models.v`` delays by 25 ps a tap. The simulation has no clock
+insertion, so there the sample sits 1.35 ns before the centre of each bit,
+and the pin-level case ``short_schedule`` still returns every report
+bit-exact. The other external interfaces are budgeted in
+doc/timing_budgets.rst.
+
 Crossing
 ^^^^^^^^
 
@@ -399,54 +509,183 @@ the run. The results are meaningful only when a tone of frequency
 cycles over N samples, and the timeline must run. Reading while a run is
 active returns partial sums.
 
+Run start
+^^^^^^^^^
+
+The host raises ``tone_enable`` through the dsp copy, which is taken only at
+a slot boundary, so a run always starts at the same place in its slot. A run
+applied at the boundary into slot s takes slot samples 1 to N of slot s, and
+sample 1 has the reference phase 0 and goes to chains 0 and 1. Slot sample 0
+is never part of the run, for these reasons:
+
+==========  ======================  ==================================================
+dsp cycle   ``tl_sample``, phase    What happens
+==========  ======================  ==================================================
+c           15,359, 3               the timeline sets ``slot_start``, the readers
+                                    register the words of the next sample
+c + 1       0, 0                    ``slot_start`` and ``port0_valid`` are high. The
+                                    correction captures slot sample 0, and the dsp
+                                    copy is taken at the end of the cycle
+c + 2       0, 1                    ``tone_enable`` is high and the correlator starts.
+                                    Sample 0 sits in lane 0, but ``counting`` is
+                                    still low, so neither it nor its lanes 1 to 3 are
+                                    taken
+c + 6       1, 1                    sample 1 in lane 0 is the first sample taken, with
+                                    θ = 0
+==========  ======================  ==================================================
+
+This is the intended behaviour of ``tone_correlator``, which never takes a
+sample in the cycle in which it sees the edge. The edge always comes in lane
+0 of sample 0 because the copy is taken in that sample's capture cycle. The
+bit-exact model uses the same start (``model.front.TONE_RUN_START``), and the
+pin-level testbench prints the cycle of the edge and the first sample taken.
+A copy that sets ``tone_enable`` on its first load after a dsp reset does not
+pass through a slot boundary, so its run starts at no defined sample, and
+the host keeps ``tone_enable`` low outside a run.
+
 Calibration procedure
 ^^^^^^^^^^^^^^^^^^^^^
 
-The procedure follows "Multi-channel Parallel Signal Acquisition and 10G
-High-speed Transmission System", section 3, which estimates gain, offset and
-timing errors of each channel from a sine of chosen frequency observed over
-2\ :sup:`n` samples, from the magnitude and phase at the tone's bin, and
-corrects the timing with a Farrow fractional-delay filter. Since we know the
-tone frequency we correlate with that single bin instead of taking a full
-transform.
+The host calibrates the eight chains from a tone that the transceivers inject
+on ``cal_tone_en``. The method follows "Multi-channel Parallel Signal
+Acquisition and 10G High-speed Transmission System", section 3, which
+estimates gain, offset and timing errors of each channel from a sine of
+chosen frequency observed over 2\ :sup:`n` samples, from the magnitude and
+phase at the tone's bin, and corrects the timing with a Farrow
+fractional-delay filter. Since we know the tone frequency we correlate with
+that single bin instead of taking a full transform. The fixed delays found
+this way are stored per chain and applied again after every restart, as
+"Study on Key Techniques in Sampling for Wide-Band Signal", section 2, does
+with a preset phase deviation per channel once synchronized starts leave
+only fixed path differences.
 
-1. Choose L of at least 11 (16 gives 65,536 samples, 2.13 ms) and a tone
-   on the 15 kHz grid, f = m·30.72 MHz / 2048 with m odd, and set
-   ``tone_step = m·2^21``. For example m = 67 gives 1.005 MHz. Such a tone
-   completes whole cycles over the run and has an exact reference phase.
-   This matters because the chain pairs use even and odd samples. With an
-   off-grid step the table quantizes the two sample sets differently, which
-   showed up in the model as a 0.012-sample timing error between the pairs.
-   A timing error τ appears as a phase of 2πfτ, so f must keep it below π
-   for the largest residual error after the port offsets (±15 samples at
-   1 MHz).
-2. Set ``cal_tone_en`` so the transceivers inject the tone, let it settle,
-   and raise ``tone_enable``. Poll ``tone_done`` and read addresses 0 to 16 of
-   both halves. Check that ``lost_seen`` is zero.
-3. For each chain a, with S the sums and C = (word 4a+2) + j·(word 4a+3):
+Tone and run length
+"""""""""""""""""""
 
-   * offset: ``chain_offset_i = round(S_i / 2^L)``, ``chain_offset_q = round(S_q / 2^L)``
-   * amplitude: ``A = C · 2^15 / (32767 · 2^(L−1))`` in input LSB
-   * gain: ``chain_gain = round(16384 · |A_ref| / |A|)``, with A_ref the
-     amplitude chosen as the target (for example that of chain 0)
-   * timing: ``τ_a = (arg A − arg A_ref) / (2π·tone_step / 2^32)`` samples,
-     with the phase difference wrapped into ±π, positive for a chain that
-     samples late
+The tone sits on the 15 kHz grid, f = m·30.72 MHz / 2048 with m odd, and
+``tone_step = m·2^21``. Such a tone completes whole cycles over the run and
+has an exact reference phase, which matters because the chain pairs use even
+and odd samples. With an off-grid step the table quantizes the two sample
+sets differently, which showed up in the model as a 0.012-sample timing error
+between the pairs. A timing error τ appears as a phase of 2πfτ, so f must
+keep it below π for the largest error that the tone has to resolve. We use
+m = 67 (1.005 MHz), which resolves ±15 samples.
 
-4. Pick one base delay D for all eight chains so that ``D + τ_a`` lies in
-   [0, 16) for every chain (D = 2 covers |τ| < 2), and write
-   ``chain_int_delay = floor(D + τ_a)`` and
-   ``chain_mu = round(65536·frac(D + τ_a))``, carrying a μ of 65,536 into the
-   integer delay. Write gains and offsets, then apply the copy (it takes
-   effect at the next slot boundary).
-5. Clear ``tone_enable`` and ``cal_tone_en``.
+We use L = 14 (16,384 samples, 0.53 ms). With a tone of about 780 LSB and
+10 LSB rms of noise per rail, the one-sigma scatter of one run is 0.08 LSB in
+offset, 0.02 % in gain and 0.001 sample in delay between two chains, well
+inside the limits below. A longer run is needed when the noise is higher,
+because the offset scatter falls only with the square root of N.
 
-The phases include the phase of the tone at each transceiver input, so the
-tone must reach the eight inputs with matched phase, or its known
-differences are subtracted first. The correlator reads the raw samples, so a
-second run after the write-back measures the same errors again. The
-correction itself is checked through the FFT path or in the model.
-``tests/unit/front/check_calibration.py`` runs these formulas on the
+Steps
+"""""
+
+1. With ``tone_enable`` low, write TONE_STEP, TONE_CONTROL with bits 0 and 1
+   set and L in bits 12 to 8, and APPLY bit 0, all within slot s − 1. The
+   run then takes slot samples 1 to N of slot s.
+2. Once the run is over (N + 1 samples after the boundary, plus 16 dsp
+   cycles), read words 0 to 16 of both halves (DSP_STATUS 0x20 to 0x30 and
+   0x40 to 0x50). Word 16 of each half must show ``done``, not ``running``,
+   ``lost_seen`` of zero and L, and interrupt cause 9 must not have been set
+   by the reads.
+3. Clear TONE_CONTROL bits 0 and 1 and set APPLY bit 0. The next run needs a
+   new rising edge, so it can start two slots later at the earliest.
+4. Compute the registers of every chain as below, write them (24 writes),
+   read them back and set APPLY bit 0. They take effect at the next slot
+   boundary.
+5. Run the tone again and check the residual of every chain against the
+   limits below.
+
+For chain a in half h = a / 4, with b = a mod 4, the words at 17h + 4b to
+17h + 4b + 3 give the sums S_i and S_q and the correlation C = C_re + j·C_im,
+all signed. With m_a = sqrt(C_re² + C_im²), φ_a = atan2(C_im, C_re),
+ω = 2π·``tone_step``/2\ :sup:`32`, round(x) = floor(x + 0.5), wrap() into
+[−π, π), chain 0 as the reference and the base delay D = 2:
+
+===================  ==========================================================
+Register             Value
+===================  ==========================================================
+``chain_offset_i``   round(S_i / 2\ :sup:`L`), and ``chain_offset_q`` from S_q
+``chain_gain``       round(16384·m_0 / m_a), at most 65,535
+delay d_a            D + τ_a with τ_a = wrap(φ_a − φ_0) / ω, positive for a
+                     chain that samples late
+``chain_int_delay``  floor(d_a)
+``chain_mu``         round(65536·(d_a − floor(d_a))), a value of 65,536
+                     carried into the integer delay
+===================  ==========================================================
+
+Every chain's correlation sum has the same scale, so the scale cancels in
+the gain and the phase. The amplitude in input LSB is
+m_a·2\ :sup:`15` / (32767·2\ :sup:`L−1`) if it is wanted. D = 2 keeps
+d_a inside 0 to 15 for τ_a between −2 and 2. All chains then sit D + τ_0
+samples behind the timeline, and every UE delay carries that common offset.
+
+For example, in the first run of the pin-level case chain 0 reads
+C = 5,044,551 + j·3,097,697 and chain 1 reads C = 4,776,976 + j·3,682,144,
+S_i = 282,281 and S_q = −33,920. Chain 1 is 0.1060 rad ahead, so
+τ_1 = 0.5156 sample, and it gets ``chain_int_delay`` 2, ``chain_mu`` 33,792,
+``chain_gain`` round(16,080.68) = 16,081 and offsets 17 and −2.
+
+The tone phase at each input is part of φ_a, so the tone must reach the
+eight inputs with matched phase, or its known differences are subtracted
+first. With one tone, any phase offset of a chain of its own (for example
+from a transceiver that does not share the local oscillator) is taken for a
+delay. If the board has such offsets, a second run at m' = 3m separates the
+two: τ_a = wrap(Δφ'_a − Δφ_a) / (ω' − ω), with Δφ the phase differences to
+chain 0, and the phase offset θ_a = wrap(Δφ_a − ω·τ_a). The correction has no
+phase rotation, so the host removes θ_a from the per-antenna phases of the
+reports. The chain model has no phase offset, and the testbench runs the
+single-tone form.
+
+The registers are in the register file, which only the board reset clears.
+A dsp reset and a PLL A relock reload the dsp copy from it, a port loss
+leaves the copy alone, and the readers restore the stored port alignment in
+every case, so the chains need no recalibration afterwards.
+
+Residual limits
+"""""""""""""""
+
+One sample is 32.55 ns of range (9.8 m). The accuracy bar allows the
+fixed-point RMS delay error 1.2 times the floating-point one. At the tightest
+point of the accuracy run (96-UE schedule, +10 dB) the floating-point RMS is
+0.0315 sample (a tap of the 256-point window is one sample) and the
+fixed-point chain with ideal calibration reaches 0.0330, so the bar leaves
+sqrt((1.2·0.0315)² − 0.0330²) = 0.0184 sample to add in quadrature. The
+estimator sums the tap power of all eight antennas, so residual delays of the
+chains move every UE's delay by about their mean, a bias that the accuracy
+run does not contain. We give calibration half of that headroom in power,
+0.0184/√2 = 0.013 sample, and take 0.01 sample per chain, which holds even
+when all eight residuals have the same sign.
+
+Tap powers are weighted by the squared chain gains, so a gain residual ε
+moves the combined peak by about 2ε times the delay residuals. At 1 % and
+0.01 sample that is 0.0002 sample, and the 1 % limit costs nothing in
+range. It keeps the eight chains at the level that the fixed-point scaling
+was sized for.
+
+A residual offset puts a line on subcarrier 0, which belongs to comb 0, and
+the de-spread spreads it over the 256 taps of that comb like the noise of one
+subcarrier. At the highest SNR point (+10 dB) and the −24 dBFS UE level of
+the pin-level cases the noise is about 2,800 LSB² per sample, or
+2.9·10\ :sup:`6` per subcarrier of the 1,024-point transform, while 1 LSB on
+each rail gives 2·1024² = 2.1·10\ :sup:`6`. The registers hold whole LSB, so
+rounding alone leaves up to 0.5 LSB.
+
+==========================  ===========  ==================================================
+Residual                    Limit        Measured from a run
+==========================  ===========  ==================================================
+offset, I and Q             1 LSB        S/2\ :sup:`L` − ``chain_offset``
+gain, relative to chain 0   1 %          ``chain_gain``·m_a / (``chain_gain[0]``·m_0) − 1
+delay, relative to chain 0  0.01 sample  d_a − (``chain_int_delay`` + ``chain_mu``/65,536)
+==========================  ===========  ==================================================
+
+The correlator reads the samples before the correction, so a run after the
+write-back compares a new, independent estimate with what is applied. This
+residual holds the estimation noise of both runs and the register rounding.
+The correction datapath itself is checked bit-exact against the model, on
+the reports of UEs sent through the calibrated chains. The limits are
+``RESIDUAL_*`` in ``model/front.py``, from where the testbench takes them.
+``tests/unit/front/check_calibration.py`` runs the formulas on the
 bit-exact correlator with known errors and recovers offsets within 0.05 LSB,
 amplitudes within 0.2 % and timing within 0.003 samples.
 
@@ -509,5 +748,6 @@ planted faults         a wrong expected offset and a corrupted vector must both 
 
 The tests use a 640-sample frame, set by parameters. We have not run the
 correction behind real port readers and a running timeline (its testbench
-drives the timeline inputs), a calibration loop through the RTL with a noisy
-tone, or four-state and gate-level simulation.
+drives the timeline inputs), or four-state and gate-level simulation, in
+these unit tests. The calibration loop with a noisy tone runs at the pins in
+the ``calibration`` case (verification chapter, Calibration end to end).

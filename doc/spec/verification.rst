@@ -65,21 +65,24 @@ other slots keep the simulator's initial value of zero.
 The SPI clock period is 144 ns, just inside the 7 MHz limit of the register
 chapter, so a register write takes about 8.5 µs.
 
-Resets in mid-traffic
----------------------
+Host resets
+-----------
 
 A case can list host resets as events, each with a domain (dsp, track,
-mem, ``port0`` to ``port3``, or ``pll_a`` for a stop of the reference), an
-absolute slot and a sample offset into that slot. The expansion writes them
-to ``events.txt`` as the port-0 word count at which the host begins, the
-domain and a third number. That is the superframe phase that the restarted
-timeline must take after a dsp reset or a PLL A relock, and the port-0 word
-of the frame pulse at which a reset port rejoins. The host goes through the
-events after the first phase has been taken, and waits for the records only
-after the last one.
+mem, ``port0`` to ``port3``, ``pll_a`` for a stop of the reference or
+``pll_b`` for a stop of the 25 MHz oscillator), an absolute slot, a sample
+offset into that slot and, for a reset in mid-traffic, a trigger and a
+boundary. The expansion writes them to ``events.txt`` as the port-0 word
+count at which the host begins, the domain, a third number, the bank and
+the trigger (``none`` for the cases of this section). The third number is
+the superframe phase that the restarted timeline must take after a dsp
+reset or a PLL A relock, the port-0 word of the frame pulse at which a
+reset port rejoins, and 1 for a PLL B loss with a slow lock detector. The
+host goes through the events after the first phase has been taken, and
+waits for the records only after the last one.
 
-We place every reset where nothing is in flight, so the model can predict
-every record rather than waive the ones near the reset. The reset cases use
+The cases of this section place every reset where nothing is in flight,
+so the model predicts every record. The reset cases use
 UEs 6, 20, 38 and 50 of the 96-UE schedule, which are served only in slots
 0 and 1 modulo 3. A reset starts 9,830 samples (320 µs) into a slot of
 phase 2. By then the windows of the slot before have been cut (72 µs), tracked
@@ -168,6 +171,157 @@ refreshing through a mem reset (or the SDRAM model accepts a gap that ends
 in a new initialization), the testbench measures the refresh period on the
 SDRAM pins and places the mem reset 0.3 µs after a refresh, with nothing
 inside it.
+
+Resets in mid-traffic
+---------------------
+
+The cases ``mid_dsp``, ``mid_track``, ``mid_mem``, ``mid_pll_a``,
+``mid_pll_b`` and ``mid_port`` reset a domain while it is busy. They use
+the six UEs of ``port_reset`` (4, 12, 37, 45, 70 and 78), which give two
+occasions in every slot, on symbols 10 and 11.
+
+Placement
+^^^^^^^^^
+
+A reset in mid-traffic names a trigger in its event. The host starts the
+SOFT_RESET write at the event's sample, sends 55 bits and then holds SCK
+low before the last rising edge until the testbench sees the trigger
+traffic inside ``receiver_top``. The write commits at that edge, and the
+domain's synchronizer asserts about 0.1 µs later. A PLL loss waits for the
+trigger in the same way before the clock is stopped. The SPI chapter puts
+no upper limit on the SCK low time, so this is a legal frame.
+
+=========  ================================================================
+Trigger    Traffic seen
+=========  ================================================================
+window     correction output 1,024 to 3,072 words into a sounding symbol,
+           and the FFT output 512 to 3,584 words into the symbol before
+symbol     the correction part of ``window`` alone
+pass       an aligner pass 64 to 160 words in
+read       a history read burst 64 to 192 words in on the track side
+write      a history write burst 96 to 160 words pushed on the track side
+frame      ``rgmii_tx_ctl`` high for 100 ns
+mdio       an MDIO frame on the ``mdc`` pin 8 µs in
+=========  ================================================================
+
+For a dsp reset or PLL A stop in mid-traffic the first table list also
+holds the cells of the reset slot, so the reset meets that slot's
+occasions. (The first runs of ``mid_dsp`` and ``mid_pll_a`` lacked them and
+met the transforms with no occasion in flight. They passed and were
+repeated.)
+
+A trigger that does not come within 400 µs stops the run. At the rising
+edge of the domain's reset the testbench prints what was in flight, for
+example:
+
+.. code-block:: none
+
+   TB IN FLIGHT track reset at 12820.045 us, port-0 word 1528190: correction 3347 words of
+   symbol 11, FFT 3585 words of symbol 10, descriptors 9, aligner pass words 69 256, read
+   burst 69 words, write burst 118 words, report words 64, frame on the wire no, MDIO frame no,
+   records 8
+
+and it writes the port-0 word of the assertion and of the release, the
+records and the cut frames seen so far to ``events_seen.txt``.
+
+Checking
+^^^^^^^^
+
+The model clears the UE state before the event's boundary occasion, which
+the case names, and reports every occasion it cuts. ``prepare_case.py``
+writes ``tolerance.json`` with the window end of every expected record and,
+per event, the first record at or after the boundary, the flag and the
+recovery of the interface chapter ("Resets in mid-traffic"). With the
+measured reset times, ``compare_reports.py`` then allows exactly this:
+
+* a record may be missing only if no later record had arrived before the
+  reset, it comes before the boundary and its window ended less than 1 ms
+  before the reset,
+* such a record may differ from the model only if it carries the event's
+  flag (bit 5 for mem and PLL B, none otherwise),
+* the boundary must come no later than the first record whose window ends
+  64 samples after the release (track, mem, PLL B), or, for dsp and PLL A,
+  the model must cut no occasion whose window ends after the reset,
+* the ``sequence`` field may move on at a mem reset or PLL B loss by the
+  records lost with it, and restarts at 0 exactly at the boundary of a
+  track or dsp reset,
+* each track, mem or PLL B event may cut one frame on the wire.
+
+Everything else stays strict: a missing, extra or wrong record elsewhere,
+or any difference after the boundary, fails. ``+expected`` is lowered by
+the records that may be lost, and the host then also waits for the last
+port word.
+
+A port reset in mid-window is modelled from the sample at which the run
+lost the port. ``run.sh`` expands the case a second time with that sample
+from ``TB PORT`` lines of the log. The offset between the reader's frame
+sample at the rise of ``port_lost`` and the first zero sample on the
+timeline is taken from the port 2 clock stop of the same case, which the
+model places on its own from the fill and marker rules.
+
+PLL B loss and the status-read time-out
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The testbench stops ``osc_25m`` for 6 µs and resumes it in its old phase.
+It waits for an AUTO REFRESH first, and then up to 2.5 µs for the trigger,
+so the refresh interval holds over the stop and the 2 µs relock. A PLL
+whose lock detector is slow to see a lost reference stops its outputs
+while LOCK is still high. The PLL model can do this
+(``lock_hold_ns``), and the first loss of ``mid_pll_b`` holds LOCK for
+5 µs. ctrl then still counts mem as running, so a status read of mem
+started at once must time out (0xFFFFFFFF, result 2, cause 9), as the
+registers chapter gives for no answer within 48 ctrl cycles. Once LOCK has
+fallen, STATUS must show bits 2 set and 3 clear, a status read of mem
+must give result 1 and an MDIO command must be rejected. After the relock
+mem must reload, ``history_gen`` must have stepped exactly once and the
+first status read must give the fresh word.
+
+MDIO abort
+^^^^^^^^^^
+
+The fourth reset of ``mid_mem`` starts a write to PHY register 4 and holds
+the mem reset until the MDIO frame has run 8 µs. An MDIO command during
+the reset must be rejected (bit 18). After the release MDIO_RESULT must
+show the command aborted (bit 19) and neither busy nor complete, and a read
+of register 2 must then complete with 0x0141 and clear bit 19. The PHY
+model takes ``phy_reset_n`` low as the end of any frame, and it must have
+seen exactly one whole frame, the read, and no error.
+
+Cases
+^^^^^
+
+Every case starts in frame 1 and loads phase 1. The in-flight state is
+that of the ``TB IN FLIGHT`` line at the reset.
+
+=================  ==================================================================  =========
+Case               Resets and what was in flight                                       Simulated
+=================  ==================================================================  =========
+``mid_dsp``        dsp soft reset in slot 24, correction 1,031 words into symbol 11,   36 ms
+                   FFT output 1,269 words into symbol 10 with the comb transform
+                   taking it; the timeline resumes on frame 3
+``mid_dsp_busy``   dsp soft reset in slot 24 while track works on UE 4's occasion,     36 ms
+                   its read burst 52 and its write burst 101 words in
+``mid_track``      track soft resets in slot 24, UE 4's occasion 69 words into its     22 ms
+                   aligner pass with its history read burst and a write burst of
+                   118 words under way (R4), and in slot 29, UE 70's read burst 69
+                   words in
+``mid_mem``        mem soft resets at the end of slot 22 with a frame on the wire, in  25 ms
+                   slot 25 8 µs into an MDIO write, in slot 29 with a write burst
+                   half pushed (M1) and in slot 33 during a read burst
+``mid_pll_a``      reference stopped for 30 µs in slot 25, correction 1,025 words      36 ms
+                   into symbol 11, FFT output 1,263 words into symbol 10; the
+                   timeline resumes on frame 3 on bank 1
+``mid_pll_b``      oscillator stopped for 9.5 µs during a read burst in slot 28 with   23 ms
+                   LOCK held 4 µs (status-read time-out), and early in slot 32
+``mid_port``       port 1 soft reset 317 samples into the symbol 10 window of slot     31 ms
+                   24, port 2 clock stopped for 2,000 cycles 300 samples into the
+                   symbol 11 window of slot 27; both rejoin on the frame pulse of
+                   slot 40
+=================  ==================================================================  =========
+
+CI runs ``mid_track`` and ``mid_pll_b`` beside its other pin-level cases.
+The others are release checks (``scripts/release_checks.sh``, and the case
+list of ``coverage_all.sh``).
 
 Bank rewrites under full load
 -----------------------------
@@ -375,11 +529,18 @@ Step  Action and check
 4     SOFT_RESET = 0
 5     4,000 port-0 words (33 µs) before the frame pulse, port 1 still lost
 6     4,000 words after it, no port lost, and the fault count of port 1
-      moved
+      exactly one higher
 ====  =====================================================================
 
-The count moved from 0 to 2 in the run. We did not trace which fault the
-second count belongs to, so step 6 asks only that the count moves.
+The count used to move from 0 to 2. The port error that the reset raises
+lasts, so ``fault_now`` of the reader in ``lvds_port`` is still high in the
+cycle after the fault, in which ``fault`` is high and the state machine has
+not yet left RUN. ``fault`` was a copy of ``fault_now`` and stayed high for
+two dsp cycles, and ``receiver_top`` counts every cycle of it. A stopped
+clock counted twice in the same way, while marker, pulse and fill faults,
+which last one cycle, counted once. ``fault`` is now a single pulse
+(``fault <= fault_now && !fault``), so every fault counts once and step 6
+requires exactly one.
 
 Host checks
 -----------
@@ -554,12 +715,13 @@ A run fails on any of these:
 * a missing tool, case file, register list or port file, or an unparsed line
   in any of them,
 * a Verilator build error, a simulation crash, an SDRAM violation, or a run
-  longer than 600 s of wall time,
+  longer than 600 s of wall time (40 s per simulated millisecond for a
+  case longer than 15 ms),
 * IDENTITY wrong, a domain copy not loaded, a timeline that does not start, a
   superframe phase taken before the tables were written or not taken within
   a frame,
-* around a host reset, a status read that breaks the rules of "Resets in
-  mid-traffic", a phase load during a dsp reset that is not rejected, a copy
+* around a host reset, a status read that breaks the rules of "Host
+  resets", a phase load during a dsp reset that is not rejected, a copy
   not reloaded, or a timeline that does not start again or take its new
   phase within a frame,
 * a symbol at the correction or FFT output of either half that is not exactly
@@ -578,6 +740,10 @@ A run fails on any of these:
   mem reset,
 * around a PLL A stop or a port reset, any check of the steps in "PLL A
   relock" and "Port resets",
+* around a reset in mid-traffic, a trigger that does not come within
+  400 µs, a record lost or changed outside the rules of "Checking", more
+  cut frames than such resets, or a step of "PLL B loss and the
+  status-read time-out" or "MDIO abort" that does not hold,
 * in ``host_checks``, a status word that breaks its rule, a read result other
   than 0, an IRQ_STATUS or ``host_irq_n`` state other than the steps give,
   an MDIO result, a PHY model error (``MDIO PHY ERROR``) or a frame count at
@@ -668,6 +834,15 @@ the six minutes we aim for.
 took 44 s and the simulations 371 s and 316 s. ``host_checks`` simulates
 17 ms.
 
+The resets in mid-traffic simulate 22 ms (``mid_track``), 25 ms
+(``mid_mem``), 23 ms (``mid_pll_b``), 31 ms (``mid_port``) and 36 ms
+(``mid_dsp``, ``mid_pll_a``). With four of them side by side on a machine
+with a load of about 20, the simulations took 700 to 1,070 s (21 to 34 µs
+per second), so ``run.sh`` allows 40 s per simulated millisecond for cases
+longer than 15 ms. ``--prebuilt folder`` runs the build of another run
+without building, which lets several cases share one build, and ``--rtl
+folder`` builds from a copy of ``rtl/`` in which a fault has been planted.
+
 ``--skew n`` adds n samples to every port's frame-pulse position and stored
 port offset. ``--plant report`` raises one delay in the expected list, and
 ``--plant stimulus`` adds 300 LSB to the I samples of antenna 2 over the first
@@ -680,11 +855,12 @@ Coverage
 ``--coverage-line`` in ``build/top/coverage_obj`` and writes its data to the
 file. That build is made once with ``--build-only`` and shared by every
 case, so the cases can run side by side, and the probe is left out. The
-wall-time limit is then 1,500 s.
+wall-time limit is then at least 1,500 s.
 
 ``tests/top/coverage_all.sh [case ...]`` makes the coverage build, runs the
-cases (by default the twelve that pass) ``COVERAGE_JOBS`` at a time,
-merges the data of the passing ones with ``verilator_coverage --write``, and
+cases (by default the twelve of the table below and the seven resets in
+mid-traffic) ``COVERAGE_JOBS`` at a time, merges the data of the passing
+ones with ``verilator_coverage --write``, and
 prints a table per file of ``rtl/``, the figures with and without the four
 ROM tables, and one ``PASS`` or ``FAIL`` line against the 90 % of the
 requirements, which applies to the total. ``tests/top/coverage_report.py``
@@ -788,6 +964,54 @@ info line, ``coverage_all.sh`` with an     ``coverage_all.sh`` turns into FAIL, 
 unknown case                               case description"
 ``coverage_all.sh``                        all 12 cases PASS, line coverage FAIL at 86.6 %
                                            (95.5 % without the ROM tables), see below
+``run.sh mid_dsp``                         PASS, 18 of 18 records, slot 24's occasions lost
+                                           with the symbols in the transforms, nothing else
+                                           lost, timeline resumed on frame 3, 1,258 s
+``run.sh mid_track``                       PASS, 28 of 32 records. The 4 lost are the two
+                                           occasions of each reset slot, as allowed; every
+                                           later record bit-exact with ``sequence`` from 0,
+                                           725 s
+``mid_track``, boundary of the first       FAIL with 8 problems: "first bit-exact record 14
+reset two slots late in the model          comes after record 10, the latest recovery", and
+                                           the records of slots 25 to 28 differ
+``mid_track``, ``history_store.v`` copy    FAIL: track waits for read bursts that the store
+with the read-burst generation check       drops, no aligner pass comes for the trigger, and
+inverted (``--rtl``)                       26 records are missing
+``run.sh mid_port``                        FAIL with 15 problems (design review D13). UE 4 in
+                                           slot 24 reports ``antenna_lost`` 0, flags 0x11,
+                                           against 0x0C and 0x15, and UE 12 in slot 27 lacks
+                                           port 2's bits. Port 1's fault count moved from 0
+                                           to 1, every host step held
+``run.sh mid_pll_b``, first placement      FAIL with 13 problems. The first loss came in slot
+                                           28, one slot after the case's boundary, and the
+                                           second, with a write burst of 100 words under way,
+                                           shifted every later delay by 256 (M2). Time-out
+                                           (result 2, cause 9), STATUS and reload steps held,
+                                           702 s
+``run.sh mid_pll_b``                       PASS, 36 of 36 records, boundary in slot 28 and the
+                                           second loss early in slot 32. UE 37's occasion in
+                                           flight reported with flags 0x23 (history late).
+                                           Read with LOCK held: 0xFFFFFFFF, result 2, cause 9;
+                                           with LOCK low: result 1, STATUS bits 2 and 3 right.
+                                           793 s
+``run.sh mid_pll_a``                       PASS, 20 of 20 records, every step of "PLL A
+                                           relock" held, restarted timeline on bank 1, 1,241 s
+``run.sh mid_mem``                         FAIL with 10 problems (design review M2). The first
+                                           two resets hold: the frame on the wire was cut and
+                                           left out with its two records, the MDIO write ended
+                                           aborted (MDIO_RESULT 0x000C0000) and the next read
+                                           completed with 0x0141, the PHY saw no error. After
+                                           the third, UE 70's occasion in flight came with
+                                           flags 0x21, and the first report built from history
+                                           written after the reset (UE 78, slot 32) differs in
+                                           Doppler, peak power and phases, as every later one
+``run.sh port_reset``                      PASS, 70 of 70 records, fault count of port 1 from
+                                           0 to 1, 1,186 s
+``run.sh mid_dsp_busy``                    FAIL (design review D14): the six warm-up reports
+                                           of the restarted timeline are bit-exact, then track
+                                           stops at the first occasion that needs history and
+                                           the run times out with 14 of 15 records
+``run.sh mid_track``, final scripts        PASS, 28 of 32 records as before, 702 s
 =========================================  ===================================================
 
 The three reset cases gave the same result with ``--skew 24``, on the RTL
@@ -810,9 +1034,9 @@ dsp reset clears the window-buffer crossing on both sides, so it also
 clears the scheduler's ``report_sequence``. The clocks and resets chapter
 now states that a dsp reset restarts the sequence as a track reset does,
 ``model.chain.run_stream`` follows it, and the three cases pass. The same
-hold would also end an occasion that track is working on when a dsp reset
-comes, with no report, which no chapter states. Our resets are placed where
-no occasion is in flight, so that case was not run.
+hold also ends an occasion that track is working on when a dsp reset comes,
+and ``mid_dsp_busy`` shows that it leaves the history store in the middle
+of that occasion's bursts (design review D14).
 
 Line coverage
 ^^^^^^^^^^^^^
@@ -942,6 +1166,226 @@ window only from its first sample (design review D7), and the default run
 passes. The ``--skew 24`` runs, in which the timeline starts in slot 0,
 remain in the table because they were the only passing runs before the fix.
 
+Reset coverage
+--------------
+
+The requirements ask for each reset alone, in mid-traffic, and for a
+transfer presented in the first cycle after the reset ends. The table
+covers every clock domain and every crossing of
+``constraints/crossings.csv``. Pin-level cases are named by their case
+file, unit tests by their runner and test name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 24 38
+
+   * - Domain or crossing
+     - Reset alone
+     - Reset in mid-traffic
+     - Transfer in the first cycle after the reset
+   * - port p
+     - ``port_reset``; front unit test ``port_reset``
+       (``tests/unit/front/run.sh``)
+     - ``mid_port`` (soft reset and clock stop inside a sounding window),
+       ``lost_port`` (40-cycle stop)
+     - Every port case: a transceiver sends a word in every port cycle, so
+       one meets the first cycle after the release. The port then seeks a
+       marker and waits for its frame pulse.
+   * - dsp
+     - ``resets_phase0``, ``dsp_reset_phase1``, ``dsp_reset_phase2``
+     - ``mid_dsp``
+     - Port words, as above. Front unit tests ``chain_correction`` (the
+       next sample in the first cycle after a dsp reset) and ``timeline`` (a
+       start in the first cycle), comb unit test (reset released in the
+       cycle before the next symbol)
+   * - track
+     - ``resets_phase0``
+     - ``mid_track`` (aligner pass, history read burst)
+     - Comb unit test ``track_reset`` (descriptor request in the first
+       cycle), mem unit tests ``history_store`` (write in the first cycle)
+       and ``report_mac`` (record in the first cycle). Missing: a scheduler
+       or aligner command in the first cycle after a track reset, in
+       ``tests/unit/track`` or ``tests/unit/aligner``
+   * - mem
+     - ``resets_phase0``
+     - ``mid_mem`` (write burst half pushed, read burst, frame on the wire,
+       MDIO frame), ``mid_pll_b``
+     - mem unit test ``mdio_master`` (command in the first cycle). Missing:
+       a history command or a record offered by track in the first mem
+       cycle after a mem reset alone (``history_store_reset`` starts its
+       traffic after ``sdram_ready``)
+   * - ctrl
+     - Board reset at the start of every case
+     - None can be made: ctrl has no reset but the board's, which resets
+       every domain
+     - Not reachable at the pins: a 56-bit SPI frame through the SCK
+       synchronizer. ctrl unit test ``reset_values_and_initial_load``
+   * - PLL A (reference)
+     - ``pll_a_relock``
+     - ``mid_pll_a``
+     - As dsp and track; ctrl has no clock until the relock
+   * - PLL B (oscillator)
+     - ``mid_pll_b`` (second loss, no lock hold)
+     - ``mid_pll_b``
+     - As mem
+   * - port p ↔ dsp (word FIFO, clear request and acknowledge, error,
+       activity)
+     - ``port_reset``, dsp reset cases
+     - ``mid_port``, ``mid_dsp``
+     - Front unit test ``port_reset`` and the dsp reset of
+       ``tests/unit/front/run.sh``; at the pins as for port p
+   * - dsp ↔ track (descriptors, window buffer, free pointer, clear levels)
+     - ``resets_phase0``
+     - ``mid_dsp``, ``mid_track``
+     - Comb unit test ``track_reset``; comb unit test with the dsp reset
+       released before a symbol. At the pins a window cannot be offered
+       before the superframe phase is loaded again
+   * - track ↔ mem (history commands, write and read data, records,
+       report overflow, link reset)
+     - ``resets_phase0``
+     - ``mid_track``, ``mid_mem``, ``mid_pll_b``
+     - mem unit tests ``history_store`` and ``report_mac`` after a track
+       reset. Missing after a mem reset alone, as above
+   * - ctrl → dsp, track, mem (copies, phase load, status requests,
+       tables, ``history_gen``, MDIO command)
+     - ``resets_phase0``, ``pll_a_relock``, ``host_checks``
+     - Status reads and reloads of every ``mid_*`` case, MDIO abort in
+       ``mid_mem``, status-read time-out in ``mid_pll_b``
+     - ctrl unit tests ``status_read_at_reset_release`` and
+       ``apply_at_reset_release`` (release swept around the request).
+       At the pins the read after the release meets the domain 2.1 µs late
+       (see Host resets). No table is read before a phase load
+   * - dsp, track, mem → ctrl (status, loaded, lock and reset levels,
+       counts, events, MDIO result)
+     - as above
+     - as above
+     - ctrl unit tests ``status_read_at_reset_release`` and
+       ``bank_free_after_dsp_reset``
+   * - pins → ctrl (SPI), pins → mem (``mdio``)
+     - Board reset; ``mid_mem``
+     - ``mid_mem`` (MDIO frame cut by a mem reset)
+     - SPI as ctrl. ``mdio`` in: mem unit test ``mdio_master``
+
+Loop and latency
+----------------
+
+``worst_loop`` loads the tracking loop as hard as the 96-UE schedule can. All
+96 UEs transmit for two superframes (slots 20 to 139 of the timeline), and
+every path moves 0.15 tap per 3-slot period (a delay rate of 100 samples per
+second in the description), more than twice ``track_move_delay``. Once the
+delay loop has settled, every occasion therefore rebuilds its sum from three
+stored entries, so each slot carries 32 rebuilds, 96 history reads and 32
+history writes while the SDRAM model refreshes. In the model every occasion
+from each UE's seventh on rebuilds. The 164 occasions that slide (4 % of
+3,896) are third to sixth occasions in slots 28 to 37, where the delay
+estimate still moves less than 1/16 tap per occasion after the Doppler
+acquisition.
+
+``tests/top/rate_monitor.v`` sits in the testbench and measures at the pins.
+Only ``scripts/rates.sh`` builds it in (``RATE_MONITOR`` defined), and it is
+idle unless ``+rate_log=<file>`` is given.
+
+========================  =====================================================
+Figure                    Measured as
+========================  =====================================================
+pin time of a sample      the moment the last of the four LVDS drivers has sent
+                          the sample's fourth word
+report latency            from the pin time of the last sample of the
+                          occasion's FFT window (slot sample 1096·symbol +
+                          1111) to the last byte of the frame that carries the
+                          record on RGMII
+loop end of a slot        from the pin time of the slot's first sample to the
+                          last byte of the frame with the slot's last record
+scheduler end of a slot   from the same point to the last word of the slot's
+                          last record at the scheduler's report port, a probe
+                          inside ``receiver_top``
+port rate                 ``sample_valid`` of each port
+occasions                 descriptors taken by the scheduler
+SDRAM traffic             READ and WRITE commands at the SDRAM pins, 4 bytes
+                          each. A burst is counted by the first column command
+                          after its ACTIVE
+records and frames        frames on RGMII that end in the window
+drops                     the counters behind DSP_STATUS 2, TRACK_STATUS 0 and
+                          1 and MEM_STATUS 0 at the end of the run
+========================  =====================================================
+
+Rates are counted over one superframe, from the first sample of slot 60 to
+that of slot 120 at the port-0 pins, which is well past the warm-up.
+
+Running
+^^^^^^^
+
+``make rates`` runs ``scripts/rates.sh``, which takes ``worst_loop`` unless
+another case is named. ``run.sh`` cannot run this case for three reasons,
+so the script builds and runs it itself:
+
+* the port words of two superframes and the lead frame are about 8.7
+  million per port, and the build therefore uses a copy of the LVDS driver
+  that holds 16,777,216 words instead of 4,194,304,
+* the host writes about 1,100 registers before the superframe phase is
+  taken, and two superframes need all 1,920 schedule cells. The script keeps
+  the roots, the window starts and the cells of the slots that come first in
+  ``tables.txt`` (1,000 writes) and puts the other 1,032 cells in
+  ``tables_late.txt``. The monitor writes those through the same SPI host
+  once the host's last STATUS poll has seen the phase taken, in the order the
+  slots come up. Writing cells of the bank in force is allowed (registers
+  chapter, "Where requests meet"), and each of them is written at least
+  13 ms before its slot is read,
+* the simulation of 71.7 ms took 41 minutes on a loaded machine, far
+  beyond the 600 s limit of ``run.sh``. The script's limit is 3,600 s
+  (``RATES_LIMIT``).
+
+The expansion is redone only when the case, the model or
+``prepare_case.py`` has changed, and the build only when a Verilog source is
+newer than it. The run fails on anything that fails ``run.sh``, on a record
+that differs from the model, on an occasion from a UE's seventh on that does
+not rebuild in the model, and on any figure outside these bounds or missing:
+
+===========================  ================  ===========================
+Figure                       Target            Bounds
+===========================  ================  ===========================
+samples per port             30.72 Msps        ±0.05 %
+occasions                    64,000 per s      ±1 %
+SDRAM written                65.5 MB/s         ±1 %
+SDRAM read                   196.6 MB/s        ±1 %
+records                      64,000 per s      ±1 %
+frames                                         2,000 to 64,000 per s
+worst report latency         1 ms              at most
+late records, drop counters  0                 exactly
+===========================  ================  ===========================
+
+The 1 % covers the bursts and records that the two ends of the window cut
+in different phases of their slot.
+
+Results
+^^^^^^^
+
+The run recorded in ``runs/2026-12-21-rates`` passed. All 3,896 records equal the
+model (26 records of occasions after the stimulus are not compared), and no
+record is late or dropped. The loop and latency figures are given in the
+tracking chapter, "Budgets".
+
+=====================  =============================================
+Figure                 Measured over slots 60 to 120
+=====================  =============================================
+samples per port       30.7200 Msps on each of the four ports
+occasions              64,000 per s
+SDRAM written          65.54 MB/s, 1,920 bursts
+SDRAM read             196.61 MB/s, 5,760 bursts
+AUTO REFRESH           2,500, one per 12.0 µs
+records, frames        64,000 and 9,600 per s
+drop counters          all zero
+=====================  =============================================
+
+The checks were also run on a copy of the logs with the read rate set to
+131.07 MB/s (two reads per rebuild) and with one port line removed, and
+failed on each.
+
+A run of ``full_96`` through the same script, with the host writing only 400
+registers before the phase, passed its comparison (696 records, 448 late
+cell writes) and failed as it must with "no figure for port0_msps", because
+that case ends before slot 60.
+
 Not covered yet
 ---------------
 
@@ -951,21 +1395,321 @@ that do not come from a dsp reset or PLL A event. The tables must be written
 within the first frame, which limits a case to about 1,100 table writes (30
 slots of the schedule). These are not driven yet:
 
-* resets while an occasion or a history burst is in flight (design review
-  R4, and M1 with a mem reset between a window's data and its write
-  command), a mem reset held longer than one SPI frame, and accesses in the
-  first ctrl cycle after a reset (see Resets in mid-traffic),
-* PLL B loss of lock, a PLL A stop while an occasion is in flight, and a
-  port reset during a sounding symbol,
+* a mem reset held longer than about three SPI frames, and accesses in
+  the first ctrl cycle after a reset (see Host resets),
 * the ``dsp_restarts`` and ``dropped_occasions`` cases and the 104-UE
   schedule. ``dsp_restarts`` resumes one frame after each reset, which the
   timeline cannot do, and would simulate about 45 ms,
 * bank rewrites combined with host resets (``prepare_case.py`` refuses
   them), a rewrite that misses its slot, and the bank-free bit after a dsp
   or track reset,
-* a status read that times out (result 2), the report-overflow and
-  history-late interrupts, an MDIO command aborted by a mem reset, and a
-  tone run with a port lost,
+* a second status read while the first is still unanswered (result 2 at
+  once), the report-overflow and history-late interrupts, and a tone run
+  with a port lost,
 * the slow corner of the SDRAM board delays,
 * the netlist smoke test and the four-state run, which are release checks
   of their own.
+
+Independent testbenches
+-----------------------
+
+Two unit testbenches were written from the specification chapters, the word
+formats and the bit-exact model alone, without the RTL bodies or the unit
+testbenches written beside them. They see the units only through their port
+lists, so they check the contract between units rather than the
+implementation.
+
+``tests/unit/track_spec/`` runs ``scheduler`` (``UES`` 104), ``estimator``
+and two ``aligner`` instances (``UES`` 52) connected as the tracking chapter
+connects them. The window buffer and the history store are behavioural
+stand-ins. The store follows the memory chapter at the track boundary: a
+command FIFO of 16, at most two write bursts ahead of their WRITE commands,
+read bursts with a header, both generation checks, and the link reset with
+its kept word position. ``make_cases.py`` writes the cases to
+``tests/cases/track_spec/``, runs them through ``model/track.py`` with the
+passes recorded, and writes every expected report record, history command
+(with a checksum of the data written or read) and aligner pass command.
+``check.py`` compares the three streams with the run. The commands of an
+occasion cut by a gen change or a track reset are not compared, and the
+report of an occasion cut by a gen change is compared only in its UE, its
+sequence number and the history-late flag.
+
+============  =================================================================
+Case          Contents
+============  =================================================================
+slide         warm-up and slides on both aligners, one UE at 83 Hz
+thresholds    rebuilds on the delay, Doppler, age (``track_max_age`` 9) and
+              window-start rules, each on its own UE
+dropped       a dropped occasion, an early drop before acquisition, two drops
+              in a row and two lost antennas
+gen_change    gen changes between occasions, at the first read header of a
+              slide and 100 aligner words into an occasion, UE 110 ignored
+gen_at_read   gen change as the first READ of a slide is taken
+tl_gen        timeline restart after six occasions
+track_reset   track reset 100 aligner words into an occasion, next
+              descriptor in the first cycle after it
+stalls        30 to 50 % stalls on every handshake, reads up to 3,000 cycles late
+report_hold   report ready low for 20,000 cycles at a time
+ues104        UEs 76, 81, 100 and 103 of the 104-UE schedule, UEs 104 and 127
+============  =================================================================
+
+The testbench also checks the window buffer (no read of a freed entry, one
+retire per stored occasion), ``retired_count_bank0`` against every descriptor
+taken since the last reset, ``report_last`` on word 7 only, single-cycle
+``history_late`` pulses that match the late records, and no unknown control
+output after reset. A copy of the estimator whose ``others`` port is one bit
+wide must fail ``thresholds``, and the committed cases must equal the
+generator's output.
+
+``tests/unit/mem_spec/`` runs ``history_store`` with its default parameters on
+``tests/sim/sdram_model.v`` behind the board delays of both corners (4.8 and
+3.1 ns out, 0.8 and 0.6 ns back). A track-side driver writes entries with
+unique words and a reader with random stalls checks every header against the
+issue order and every word against a reference of the last WRITE issued
+before the READ. A monitor on the SDRAM commands checks that each command
+becomes one closed-page burst of 256 consecutive columns at the bank, row and
+column of the address map, in issue order, that the mode word is ``0x030``
+and that DQM stays high until it is set. The sequence covers commands before
+the power-up wait ends, reads of one to three entries, a READ just behind a
+WRITE of the same entry, a READ issued between a WRITE's data and its command,
+two bursts ahead of their commands, a reader held while every FIFO fills,
+throughput, mem resets of 1, 2, 3, 9, 40, 2,000 and 3,000 cycles in write and
+read bursts, after an ACTIVE and half-way through a write burst on the track
+side, track resets in a read burst and in a write burst, stale READs and
+WRITEs, and track and mem generations that differ. After every reset the next
+command is offered in the first cycle the port is ready. A copy with
+``READ_LATENCY`` 4 must fail on its read data.
+
+In the run recorded here the throughput step moved 16,384 words at
+479.9 MB/s, the shortest ACTIVE-to-ACTIVE spacing was 266 cycles after a
+write and 265 after a read, the longest refresh gap 13.98 µs, PRECHARGE ALL
+came 10 cycles and AUTO REFRESH 14 cycles after a long mem reset was first
+seen by the monitor, and ``sdram_ready`` rose 28 cycles after a mem reset.
+
+==============  =====  ==========================================================
+Testbench       Time   Result
+==============  =====  ==========================================================
+track_spec      50 s   9 of 11 cases pass. ``gen_change`` and ``gen_at_read`` fail
+mem_spec        60 s   both corners pass
+==============  =====  ==========================================================
+
+``gen_at_read`` fails because the scheduler waits without end for a read
+burst that the link reset removed, against the memory chapter's rule that
+every READ outstanding at a gen change is lost. ``gen_change`` fails because
+the scheduler stops its raw-window burst at a gen change (after 49 and 198 of
+256 words) and sends no WRITE for it. A store that keeps the word position,
+as the memory chapter describes, then shifts every later burst, and the
+first slide that reads a shifted entry reports a wrong estimate.
+
+Not covered by these testbenches: the real window buffer, descriptor FIFO and
+configuration apply point, a history header that does not match the expected
+read, a stale read burst on the track side (a link reset always empties the
+read FIFO first, so no case reaches it), the report MAC and MDIO master, the
+SDRAM beyond the assumed figures, and the gate-level netlist.
+
+Calibration end to end
+----------------------
+
+``calibration`` runs the calibration procedure of the front chapter through
+SPI on chains that carry their own errors, sends eight UEs through the
+calibrated chains and compares their reports with the model, and then checks
+that a dsp reset, a PLL A relock and a port loss leave every chain at the
+alignment it had after calibration, without recalibration. It simulates
+34 ms, so it is one of the release checks (``scripts/release_checks.sh``) and
+not part of CI.
+
+Case
+^^^^
+
+The transceiver model gives each chain the errors below. The timing spread is
+0.64 sample, and the ports carry skews of 3, −1, 0 and −1 samples, which the
+stored port offsets cancel.
+
+=====  =========  ==========  ==========  ===============  =====================
+Chain  Gain (dB)  Offset I    Offset Q    Timing (sample)  Timing to chain 0
+=====  =========  ==========  ==========  ===============  =====================
+0      −0.61      18.63       16.06       −0.187           0
+1      −0.45      17.40       −1.93       0.330            0.516
+2      +0.48      17.77       −16.20      −0.312           −0.126
+3      +0.62      16.15       0.20        0.029            0.216
+4      +0.37      −3.26       −19.79      −0.206           −0.019
+5      −0.96      −2.03       13.85       −0.276           −0.089
+6      −0.61      16.78       15.90       −0.288           −0.101
+7      +0.01      4.55        −7.95       −0.166           0.021
+=====  =========  ==========  ==========  ===============  =====================
+
+The tone has m = 67 (1.005 MHz) and L = 14, an amplitude of 6.0 model units
+(about 780 LSB before the chain gain) and 10 LSB rms of noise per rail. For
+each run ``model.gen_cases.place_tone_runs`` replaces the antenna signal over
+the run and 64 samples either side with the tone, sampled by each chain with
+its own timing error, and a fixed noise record. Run 1 has a record of its
+own and runs 2 to 5 share another, so runs 2 to 5 see the same samples, and
+at the same alignment they must read the same 34 words bit for bit. A port
+that comes back one sample off changes the eight words of its two chains.
+
+The port driver holds at most 4,194,304 words (34.1 ms of stimulus), and each
+restart of the timeline waits for a frame pulse, as does the phase load for
+the reports. The events therefore share the frame pulses of slots 0, 20 and
+40, and the first two runs fall in the frame that the expansion adds before
+the description, in which the timeline runs without a phase.
+
+=====  ====================================================================
+Slot   Event
+=====  ====================================================================
+−20    the timeline starts at the first frame pulse, superframe phase 2
+       requested by the main host sequence
+−12    run 1, applied in slot −13
+−10    calibration written (24 registers), applied with the tone off at the
+       boundary into slot −9
+−8     run 2, residual
+−5     dsp reset, which also drops the pending phase load
+0      the timeline starts again at the frame pulse
+1      run 3
+3      reference of PLL A held low for 30 µs
+20     the timeline starts again, the host loads phase 2
+21     run 4
+23     port 1 clock stopped for 40 cycles (in the stimulus), port 1 lost
+40     port 1 rejoins at its frame pulse and the timeline takes the phase
+41     run 5
+43–44  eight UEs with four occasions each, 32 records
+=====  ====================================================================
+
+Host sequence
+^^^^^^^^^^^^^
+
+``tests/top/host_calibration.vh`` holds the host's tasks.
+``tb_receiver_top`` calls ``host_calibration`` when the plusarg
+``+calibration`` is given, after the tables are written and before it waits
+for the phase. ``tests/top/calibration_case.py``, called by
+``prepare_case.py``, writes ``calibration.txt`` with the tone settings, the
+residual limits of ``model/front.py``, the registers that the model's host
+computes and the port-0 words of every step.
+
+#. A run is applied at 4,096 samples into the slot before it. Every earlier
+   apply must have been written before that slot began, or the two would be
+   taken at one boundary. STATUS must show the apply pending and dsp out of
+   reset, and ``cal_tone_en`` must be set.
+#. At 1,536 samples into the slot after the run the host reads the 34 words,
+   checks word 16 of both halves for 0x8000000E (done, L = 14, nothing lost)
+   and interrupt cause 9 for a failed read, writes the words to
+   ``tone_read.txt`` and switches the tone off with TONE_CONTROL 0x0E00 and
+   APPLY bit 0.
+#. From run 1 it computes the registers with the formulas of the front
+   chapter in Verilog real arithmetic (``$sqrt``, ``$atan2``, ``$floor``, in
+   the order of ``model.front.calibration_registers``), stops if they differ
+   from the model's, and writes them.
+#. From run 2 it reads the registers back and measures the residual of every
+   chain, which must be within the limits of the front chapter.
+#. dsp reset: SOFT_RESET 0x10, STATUS bit 0 set, release, dsp copy reloaded,
+   run 3.
+#. PLL A: the reference is held low for 30 µs, then IDENTITY must read
+   correctly again and the dsp and track copies must be reloaded. At 1,024
+   samples into slot 20 STATUS bit 7 must be set, and the host writes
+   SF_PHASE and APPLY bit 3 before run 4.
+#. Port 1: STATUS bits 19 to 16 must read 0x2 4,000 samples after the clock
+   stop, and 0 with bit 7 clear (phase taken) before run 5.
+
+Runs 3, 4 and 5 must read exactly the words of run 2. ``check_tone.py`` then
+compares the words of all five runs with ``tone_expected.txt``, and
+``compare_reports.py`` compares the 32 records with the model, which runs the
+UEs through the registers of the model's host.
+
+The model knows nothing of the dsp reset and the relock, so it predicts no
+record between them. None is cut there either, because the timeline runs
+without a phase from slot −5 to slot 40. The port stop is in the stimulus,
+and the model follows it.
+
+Run start
+^^^^^^^^^
+
+The front chapter now states where a run starts (Run start), and the model
+writes the words of that start alone (``model.front.TONE_RUN_START``), so
+``check_tone.py`` has no candidates to choose from. In ``host_checks`` the
+tone words must therefore equal those of a run from slot sample 1, which
+replaces the search over starts from −4 to 12 described under Host checks.
+The testbench prints the cycle in which the left correlator sees the edge and
+the first sample it takes. Every one of the five runs showed the same::
+
+   TB tone edge seen at slot sample 0, timeline phase 1, lane 0
+   TB tone run takes its first sample at slot sample 1
+
+The rendered tone was also corrected. ``model.gen_cases.add_tone`` delayed
+the tone by each chain's timing error, while ``model.channel`` samples the UE
+signal at ``n + τ_a``, so a calibration from that tone would have doubled
+the timing errors instead of removing them. Both now sample at ``n + τ_a``.
+
+Results
+^^^^^^^
+
+The residual that the host measured from run 2 at the pins, and the residual
+of the same registers against the chains' own errors, which
+``calibration_case.py`` prints at the expansion. Every figure is inside the
+limits of the front chapter (1 LSB, 1 %, 0.01 sample).
+
+=====  =================  ========  ==========  =================  ========  ==========
+       At the pins (run 2)                      Against the chain errors
+-----  ---------------------------------------  ---------------------------------------
+Chain  Offset I, Q (LSB)  Gain (%)  Delay       Offset I, Q (LSB)  Gain (%)  Delay
+=====  =================  ========  ==========  =================  ========  ==========
+0      −0.402, −0.013     0.0000    0.00000     −0.370, +0.060     0.0000    0.00000
+1      +0.427, +0.084     −0.0168   +0.00030    +0.400, +0.070     +0.0021   +0.00077
+2      −0.230, −0.187     −0.0200   −0.00178    −0.230, −0.200     −0.0151   +0.00002
+3      +0.128, +0.252     −0.0358   −0.00273    +0.150, +0.200     −0.0251   −0.00075
+4      −0.373, +0.224     −0.0009   −0.00132    −0.260, +0.210     −0.0089   −0.00100
+5      +0.053, −0.104     +0.0076   −0.00003    −0.030, −0.150     +0.0178   +0.00104
+6      −0.144, −0.244     +0.0023   +0.00001    −0.220, −0.100     +0.0110   +0.00049
+7      +0.487, +0.042     +0.0007   −0.00261    +0.550, +0.050     +0.0222   −0.00086
+=====  =================  ========  ==========  =================  ========  ==========
+
+The offsets are mostly the rounding to whole LSB. The delay residual at the
+pins is up to 0.0027 sample, about twice the scatter expected from two
+independent runs (0.0014 sample), and 3.7 times below the limit.
+
+The registers that the testbench computed from run 1 equal those of the model,
+runs 3, 4 and 5 read the words of run 2 exactly, and check_tone.py found all
+five runs equal to the model. STATUS read 0x002220F8 after the port 1 stop
+(port 1 lost) and showed every port back and the phase taken before run 5.
+
+``tests/top/run.sh calibration`` passed. The expansion took about 75 s, the
+build with two jobs about 2 minutes, and the simulation of 33.4 ms took
+1,202 s (28 µs a second, with the machine at a load of 15 to 20), about 24
+minutes in all. The last lines of the run:
+
+.. code-block:: none
+
+   TB tone run 5 after the port 1 rejoin: 0 of 34 words differ from run 2
+   TB calibration checks done at 31765.1 us
+   TB 32 records by 33032.7 us
+   check_tone: 5 runs, 34 of 34 words each equal to the model
+   compare_reports: 32 expected, 32 received in 4 frames, 0 problems
+
+The checks were seen to fail on these plants:
+
+===========================================  ==========================================================
+Plant                                        Result
+===========================================  ==========================================================
+``tone_correlator`` takes a sample in the    FAIL at 5,248 µs, "calibration registers differ from those
+cycle of the edge (RTL copy, ``--rtl``)      of the model" (chain 2 gain 0x386B, model 0x386D), and
+                                             check_tone.py "1 runs read, the model has 5"
+delay limit of 0.002 in ``calibration.txt``  FAIL at 7,466 µs on chain 3 (−0.00273 sample)
+port 1 one sample late over the samples of   FAIL at 11,765 µs, "tone words after a disturbance differ",
+run 3 in ``port1.hex``                       8 of 34 words (chains 2 and 3)
+host_checks words against the model's        check_tone.py fails with 32 of 34 words for starts 0 and
+words for starts 0 and 2                     2, and passes for start 1
+check_tone.py with an unparsed line or a     exit 2
+missing file
+===========================================  ==========================================================
+
+The first full run stopped at 30,538 µs with "host too slow for the slot of a
+tone run", because the host checked port 1 at the apply word of run 5 and
+then found that word already passed. The host now checks 2,048 samples into
+the slot.
+
+Not covered by the case: the correction datapath is checked through the
+reports and not by the tone, because the correlator reads the samples before
+the correction. The two-tone form of the procedure, a tone with a phase
+offset per chain, a run with a port lost during it and a recalibration after
+the events are not run. The model does not predict records between the dsp
+reset and the phase load at slot 40, and ``python3 -m model.gen_cases
+--expand`` cannot expand this description on its own, because runs 1 and 2
+lie in the frame that ``prepare_case.py`` adds.

@@ -319,10 +319,12 @@ module lvds_port #(
             fill       <= rd_count;
             fill_bad   <= fill > fill_high || fill < fill_low;
             fill_short <= fill < 2;
-            // the state machine acts on a fault one cycle after it is seen,
-            // while the output stage takes it at once
+            // The state machine acts on a fault one cycle after it is seen,
+            // while the output stage takes it at once. A lasting condition
+            // (port error, stopped clock) is still seen in that cycle, so
+            // fault is a single pulse to count each fault once.
             hold_ready <= state == HOLD && word_full && pending;
-            fault      <= fault_now;
+            fault      <= fault_now && !fault;
             if (fault_now)
                 fault_cause <= cause_now;
 

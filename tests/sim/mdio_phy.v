@@ -19,7 +19,7 @@ module mdio_phy #(
     reg [15:0] registers [0:31];
     reg        drive;
     reg        drive_value;
-    assign mdio = drive ? drive_value : 1'bz;
+    assign mdio = drive && reset_n === 1'b1 ? drive_value : 1'bz;
 
     integer frames;
     integer reads;
@@ -101,10 +101,28 @@ module mdio_phy #(
         data_time = $realtime;
     end
 
+    // A PHY reset ends any frame and releases the line at once, because a
+    // mem reset holds phy_reset_n low with MDC stopped. The frame state is
+    // cleared at the next MDC edge.
+    integer resets;
+    integer resets_handled;
+    initial begin
+        resets         = 0;
+        resets_handled = 0;
+    end
+    always @(negedge reset_n)
+        resets = resets + 1;
+
     // Frame: 32 preamble ones, ST 01, OP 10 read or 01 write, PHYAD, REGAD,
     // TA (10 from the master on a write, Z then 0 from the PHY on a read),
     // 16 data bits, MSB first, sampled on the rising MDC edge.
     always @(posedge mdc) begin
+        if (resets != resets_handled) begin
+            resets_handled = resets;
+            state          = IDLE;
+            ones           = 0;
+            drive         <= 1'b0;
+        end
         if (reset_n !== 1'b1) begin
             state = IDLE;
             ones  = 0;

@@ -13,11 +13,24 @@ module spi_host #(
     localparam integer FRAME_BITS = 56;
 
     integer miso_errors;
+
+    // With hold_last set, a frame stops before its last rising SCK edge,
+    // raises holding and goes on once the testbench sets release_last. The
+    // write then commits at the moment the testbench chooses.
+    reg hold_last;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg holding;  // read by the testbench only
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg release_last;
+
     initial begin
-        sck         = 1'b0;
-        cs_n        = 1'b1;
-        mosi        = 1'b0;
-        miso_errors = 0;
+        sck          = 1'b0;
+        cs_n         = 1'b1;
+        mosi         = 1'b0;
+        miso_errors  = 0;
+        hold_last    = 1'b0;
+        holding      = 1'b0;
+        release_last = 1'b0;
     end
 
     // One full frame. The word sampled on MISO in the data bits is returned
@@ -33,6 +46,11 @@ module spi_host #(
             for (i = FRAME_BITS - 1; i >= 0; i = i - 1) begin
                 mosi = out_bits[i];
                 #(SCK_PERIOD_NS / 2.0);
+                if (i == 0 && hold_last) begin
+                    holding = 1'b1;
+                    wait (release_last);
+                    holding = 1'b0;
+                end
                 sck = 1'b1;
                 if (i < 32) begin
                     if (!miso_oe || miso === 1'bx || miso === 1'bz)

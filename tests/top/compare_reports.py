@@ -1,6 +1,7 @@
 """Compare the report records received on RGMII with the bit-exact model's reports."""
 
 import argparse
+import json
 import os
 import sys
 
@@ -9,6 +10,7 @@ sys.path.insert(0, ROOT)
 
 from model import chain, report, sounding  # noqa: E402
 
+LATENCY_SAMPLES = 30720
 FIELDS = ("ue", "flags", "occasions", "antenna_lost", "sf_count", "slot", "symbol", "delay", "doppler",
           "peak_power", "sequence", "phase")
 
@@ -27,10 +29,14 @@ def read_expected(path):
     return records
 
 
-def read_received(path):
-    """Records of the monitor's frame log, one frame in hexadecimal a line, and the frame sequence numbers."""
+def read_received(path, cut_allowed=0):
+    """Records of the monitor's frame log, one frame in hexadecimal a line, and the frame sequence numbers.
+
+    Up to cut_allowed frames that do not parse, those cut by a reset in
+    mid-traffic, are left out and named in the returned notes."""
     records = []
     sequences = []
+    cut = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             if not line.strip():
@@ -39,9 +45,12 @@ def read_received(path):
                 frame = bytes.fromhex(line.strip())
                 records += report.parse_frame(frame)
             except ValueError as error:
+                if len(cut) < cut_allowed:
+                    cut.append(f"frame {number} left out as cut by a reset: {error}")
+                    continue
                 raise ValueError(f"{path} frame {number}: {error}") from None
             sequences.append(report.frame_sequence(frame))
-    return records, sequences
+    return records, sequences, cut
 
 
 def key(record):
@@ -78,6 +87,68 @@ def beyond_stimulus(record, span, superframe_base=0):
     return offset < chain.MARGIN_BEFORE or offset + sounding.FFT_SIZE + chain.MARGIN_AFTER > count
 
 
+def read_tolerance(path, seen_path):
+    """The expansion's tolerance.json joined with the reset edges that the testbench saw.
+
+    Each reset in mid-traffic gets its assert and release sample on the
+    timeline and the records and cut frames seen before it."""
+    with open(path) as handle:
+        tolerance = json.load(handle)
+    seen = {}
+    with open(seen_path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) not in (6, 7):
+                raise ValueError(f"{seen_path} line {number}: {len(fields)} fields instead of 7")
+            index, _, assert_word, release_word, records, cut = fields[:6]
+            queued = fields[6] if len(fields) == 7 else 0
+            seen[int(index)] = [int(value) for value in (assert_word, release_word, records, cut, queued)]
+    first = tolerance["first_sample"]
+    for event in tolerance["events"]:
+        if event["index"] not in seen:
+            raise ValueError(f"{seen_path}: no reset edges of event {event['index']} ({event['domain']})")
+        assert_word, release_word, records, cut, queued = seen[event["index"]]
+        event.update(assert_sample=first + assert_word // 4, release_sample=first + release_word // 4,
+                     records_before=records, cut_before=cut, queued_before=queued)
+    return tolerance
+
+
+def tolerated_sets(tolerance, expected_of_received, problems, notes):
+    """Expected record indices that each reset in mid-traffic may lose or, with its flag, change.
+
+    They are the records after the last one received before the reset and
+    before the event's boundary occasion, with a window that ended within
+    the report latency before the reset. The boundary must come no later
+    than the interface chapter's recovery after the release."""
+    ends = tolerance["window_ends"]
+    sets = []
+    for event in tolerance["events"]:
+        before = [index for index in expected_of_received[:event["records_before"]] if index is not None]
+        last = max(before, default=-1)
+        # dsp and PLL A leave mem running, so a record already handed to it
+        # must still arrive
+        if event["domain"] in ("dsp", "pll_a"):
+            last = max(last, event["queued_before"] - 1)
+        earliest = event["assert_sample"] - LATENCY_SAMPLES
+        members = {index for index in range(last + 1, event["first"]) if ends[index] > earliest}
+        if event["recovery"] is not None:
+            latest = next((index for index, end in enumerate(ends)
+                           if end >= event["release_sample"] + event["recovery"]), len(ends))
+            if event["first"] > latest:
+                problems.append(f"event {event['index']} ({event['domain']}): first bit-exact record {event['first']} "
+                                f"comes after record {latest}, the latest recovery after the release")
+        elif event["first"] > 0 and ends[event["first"] - 1] > event["assert_sample"]:
+            problems.append(f"event {event['index']} ({event['domain']}): the model cuts record "
+                            f"{event['first'] - 1}, whose window ends after the reset")
+        notes.append(f"event {event['index']} ({event['domain']}) at sample {event['assert_sample']}, released at "
+                     f"{event['release_sample']}: records {sorted(members)} may be lost"
+                     + (f" or carry flags {event['flags']:#x}" if event["flags"] else ""))
+        sets.append(members)
+    return sets
+
+
 def frame_runs(sequences):
     """Runs of consecutive frame sequence numbers, as (first index, first number)."""
     runs = []
@@ -87,22 +158,32 @@ def frame_runs(sequences):
     return runs
 
 
-def compare(expected, received, sequences, span=None, frame_restarts=0, superframe_base=0):
+def compare(expected, received, sequences, span=None, frame_restarts=0, superframe_base=0, tolerance=None):
     """Problems and notes. The records of one symbol may come in any UE order,
     every other field must equal the model's, and the sequence field must count
     the records as they arrive, starting again from 0 where the model's does
     after a track reset. The frame sequence numbers must be consecutive apart
-    from frame_restarts restarts at 0, one after each mem reset."""
+    from frame_restarts restarts at 0, one after each mem reset. tolerance
+    (read_tolerance) lets each reset in mid-traffic lose the records it
+    names, or change them if they carry its flag, and allows one frame
+    sequence number to be skipped per track reset of that kind."""
     problems = []
     notes = []
+    events = tolerance["events"] if tolerance else []
+    skips = sum(event["domain"] == "track" for event in events)
     runs = frame_runs(sequences)
-    if sequences and len(runs) != 1 + frame_restarts:
-        problems.append(f"frame sequence numbers make {len(runs)} runs, expected {1 + frame_restarts}: "
+    restarts = [(index, number) for index, number in runs[1:] if number == 0]
+    gaps = [(index, number) for index, number in runs[1:]
+            if number != 0 and number == (sequences[index - 1] + 2) & 0xFFFF]
+    if sequences and (len(restarts) != frame_restarts or len(gaps) > skips
+                      or len(runs) != 1 + len(restarts) + len(gaps)):
+        problems.append(f"frame sequence numbers make {len(runs)} runs, expected {1 + frame_restarts}"
+                        + (f" and up to {skips} skipped numbers" if skips else "") + ": "
                         + ", ".join(f"{number} at frame {index}" for index, number in runs[:6]))
-    elif any(number != 0 for _, number in runs[1:]):
-        problems.append("a frame sequence restart does not start at 0")
     elif frame_restarts:
-        notes.append("frame sequence restarts at 0 at frames " + ", ".join(str(index) for index, _ in runs[1:]))
+        notes.append("frame sequence restarts at 0 at frames " + ", ".join(str(index) for index, _ in restarts))
+    if gaps:
+        notes.append("frame sequence skips one number at frames " + ", ".join(str(index) for index, _ in gaps))
 
     # Only the records after the last one the model expects can belong to
     # occasions beyond the stimulus, because the records come in time order.
@@ -116,23 +197,20 @@ def compare(expected, received, sequences, span=None, frame_restarts=0, superfra
     if outside:
         notes.append(f"{len(outside)} records of occasions beyond the end of the stimulus are not compared")
 
-    # Within a symbol the RTL numbers records in arrival order and the model
-    # in its own order, so position i carries the model's i-th number.
-    want = received[0][3] & 0xFFFF if received else 0
-    for position, record in enumerate(received):
-        if position < len(expected):
-            want = expected[position][3] & 0xFFFF
-        if record[3] & 0xFFFF != want:
-            problems.append(f"report {position} ({describe(record)}): sequence {record[3] & 0xFFFF}, "
-                            f"expected {want} from its position")
-            break
-        want = (want + 1) & 0xFFFF
-
     # match by occasion, so that a wrong field is named rather than shown as
     # one missing and one extra record
     wanted = {}
     for index, record in enumerate(expected):
         wanted.setdefault(key(record), []).append(index)
+    expected_of_received = []
+    for position, record in enumerate(received):
+        indices = wanted.get(key(record)) if inside[position] else None
+        expected_of_received.append(indices.pop(0) if indices else None)
+    tolerated = tolerated_sets(tolerance, expected_of_received, problems, notes) if events else []
+    may_change = {}
+    for event, members in zip(events, tolerated):
+        for index in members:
+            may_change[index] = may_change.get(index, 0) | event["flags"] | 0x100
     matched = set()
     received_symbols = []
     for position, record in enumerate(received):
@@ -140,22 +218,74 @@ def compare(expected, received, sequences, span=None, frame_restarts=0, superfra
             continue
         if not received_symbols or received_symbols[-1] != symbol_of(record):
             received_symbols.append(symbol_of(record))
-        indices = wanted.get(key(record))
-        if not indices:
+        index = expected_of_received[position]
+        if index is None:
             problems.append(f"extra report {position}: {describe(record)}")
             continue
-        index = indices.pop(0)
         matched.add(index)
         diff = [item for item in differences(expected[index], record) if not item.startswith("sequence ")]
-        if diff:
+        if diff and index in may_change:
+            flags = report.unpack_record(record)["flags"]
+            if flags & may_change[index] & 0xFF:
+                notes.append(f"report {position} ({describe(record)}) differs with its flag {flags:#x}: "
+                             + ", ".join(diff[:3]))
+                continue
+            problems.append(f"report {position} ({describe(record)}) near a reset differs without the flag: "
+                            + ", ".join(diff))
+        elif diff:
             problems.append(f"report {position} ({describe(record)}): " + ", ".join(diff))
+    lost = []
     for index, record in enumerate(expected):
-        if index not in matched:
+        if index in matched:
+            continue
+        if index in may_change:
+            lost.append(index)
+        else:
             problems.append(f"missing report {index}: {describe(record)}")
+    if lost:
+        notes.append(f"records {lost} lost at a reset, as allowed")
 
-    # symbols in the model's order, UEs within a symbol in any order
-    expected_symbols = []
+    # Sequence numbers. Within a symbol the RTL numbers records in arrival
+    # order and the model in its own order, so the k-th record of a symbol
+    # to arrive carries the model's k-th number of that symbol. After a mem
+    # reset or PLB B loss the numbers may move on by the records lost with
+    # it, so the offset to the model is learnt again at the first record
+    # after the reset. After a track or dsp reset both restart at 0.
+    first_of_symbol = {}
     for record in expected:
+        first_of_symbol.setdefault(symbol_of(record), record[3] & 0xFFFF)
+    relearn = set()
+    for event in events:
+        if event["restart"]:
+            continue
+        later = [position for position, index in enumerate(expected_of_received)
+                 if position >= event["records_before"] and index is not None]
+        if later:
+            relearn.add(later[0])
+    offset = 0
+    rank = {}
+    for position, record in enumerate(received):
+        index = expected_of_received[position]
+        if index is None:
+            continue
+        symbol = symbol_of(expected[index])
+        want = (first_of_symbol[symbol] + rank.get(symbol, 0) + offset) & 0xFFFF
+        rank[symbol] = rank.get(symbol, 0) + 1
+        got = record[3] & 0xFFFF
+        if got != want and (position in relearn or index in may_change):
+            offset = (got - want + offset) & 0xFFFF
+            notes.append(f"report {position}: sequence {got}, the model's number moved on by {offset} at a reset")
+        elif got != want:
+            problems.append(f"report {position} ({describe(record)}): sequence {got}, expected {want} "
+                            f"from its position")
+            break
+
+    # symbols in the model's order, UEs within a symbol in any order; a
+    # symbol whose records were all lost at a reset is left out
+    expected_symbols = []
+    for index, record in enumerate(expected):
+        if index in lost and all(other in lost for other in wanted_all(expected, symbol_of(record))):
+            continue
         if not expected_symbols or expected_symbols[-1] != symbol_of(record):
             expected_symbols.append(symbol_of(record))
     if received_symbols != expected_symbols[:len(received_symbols)]:
@@ -171,6 +301,11 @@ def compare(expected, received, sequences, span=None, frame_restarts=0, superfra
     return problems, notes
 
 
+def wanted_all(expected, symbol):
+    """Indices of the expected records of one symbol."""
+    return [index for index, record in enumerate(expected) if symbol_of(record) == symbol]
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("expected", help="expected.txt of the expanded case")
@@ -182,12 +317,16 @@ def main(argv=None):
                         help="superframe of the stimulus that the last timeline run counts as 0")
     parser.add_argument("--frame-restarts", type=int, default=0,
                         help="mem resets, after each of which the frame sequence starts again at 0")
+    parser.add_argument("--tolerance", nargs=2, metavar=("TOLERANCE", "SEEN"),
+                        help="tolerance.json of the expansion and events_seen.txt of the testbench, for resets "
+                             "in mid-traffic")
     args = parser.parse_args(argv)
 
     try:
         expected = read_expected(args.expected)
-        received, sequences = read_received(args.received)
-    except (OSError, ValueError) as error:
+        tolerance = read_tolerance(*args.tolerance) if args.tolerance else None
+        received, sequences, cut = read_received(args.received, tolerance["cut_frames"] if tolerance else 0)
+    except (OSError, ValueError, KeyError) as error:
         print(f"compare_reports: {error}")
         return 2
     if not expected:
@@ -195,10 +334,10 @@ def main(argv=None):
         return 2
 
     problems, notes = compare(expected, received, sequences, args.span, args.frame_restarts,
-                              args.superframe_base)
+                              args.superframe_base, tolerance)
     print(f"compare_reports: {len(expected)} expected, {len(received)} received in {len(sequences)} frames, "
           f"{len(problems)} problems")
-    for note in notes:
+    for note in cut + notes:
         print("  note: " + note)
     for problem in problems[:args.show]:
         print("  " + problem)

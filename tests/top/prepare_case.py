@@ -3,12 +3,16 @@
 import argparse
 import json
 import os
+import re
 import sys
+
+import numpy as np
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 sys.path.insert(0, ROOT)
 
-from model import chain, gen_cases, sounding, track  # noqa: E402
+from model import chain, gen_cases, sounding, track, transceiver  # noqa: E402
+import calibration_case  # noqa: E402
 
 HEADER = "# Written by tests/top/prepare_case.py"
 
@@ -34,6 +38,19 @@ TONE_READ_OFFSET = 4096
 
 # events after which the timeline restarts and the host loads a new phase
 RESTART_DOMAINS = ("dsp", "pll_a")
+
+# Resets in mid-traffic. A record leaves within 1 ms of its window (the
+# report requirement), which bounds the records a reset can take with it.
+# The flag that a wrong record must carry, and the latest recovery after
+# the release, are those of the interface chapter, "Resets in mid-traffic".
+REPORT_LATENCY_SAMPLES = 30720
+MID_FLAGS = {"dsp": 0, "pll_a": 0, "track": 0, "mem": 0x20, "pll_b": 0x20}
+RECOVERY_SAMPLES = {"dsp": None, "pll_a": None, "track": 64, "mem": 64, "pll_b": 64}
+CUT_FRAME_DOMAINS = ("track", "mem", "pll_b")
+
+# a port reader's frame sample when its lost flag rises, against the first
+# zero sample on the timeline
+PORT_LOSS_OFFSET = 0
 
 
 def extended_case(path, skew=0):
@@ -102,8 +119,12 @@ def table_writes(case, registers):
 
     last = (case["first_sample"] + case["samples"]) // sounding.SLOT_SAMPLES
     bounds = [case["first_cut_slot"]]
+    # A restart in mid-traffic meets occasions of its own slot, so that
+    # slot's cells go into the first list as well.
+    mid_slots = {event["slot"] for event in case.get("events", [])
+                 if event["domain"] in RESTART_DOMAINS and event.get("trigger", "none") != "none"}
     for reset_slot, resume_frame in case["restarts"]:
-        bounds += [reset_slot - 1, resume_frame * sounding.SLOTS_PER_FRAME]
+        bounds += [reset_slot - (reset_slot not in mid_slots), resume_frame * sounding.SLOTS_PER_FRAME]
     bounds.append(last)
     lists = [cell_writes(schedule, bounds[2 * run], bounds[2 * run + 1]) for run in range(len(bounds) // 2)]
     lists[0] = first + lists[0]
@@ -203,8 +224,10 @@ def host_events(case, port_offsets):
 
     The third number is the superframe phase that the timeline takes after a
     dsp reset or a PLL A relock, the port-0 word of the frame pulse at which
-    a reset port rejoins, and -1 otherwise. The bank is the one the host
-    writes to ACTIVE_BANK, without an apply, before a PLL A stop."""
+    a reset port rejoins, 1 for a PLL B loss with a slow lock detector, and
+    -1 otherwise. The bank is the one the host writes to ACTIVE_BANK,
+    without an apply, before a PLL A stop. The trigger names the traffic
+    that the reset must meet, or none."""
     lines = []
     restarts = iter(case["restarts"])
     for event in case.get("events", []):
@@ -214,10 +237,54 @@ def host_events(case, port_offsets):
         elif event["domain"].startswith("port"):
             port = int(event["domain"][4:])
             third = 4 * (chain.port_rejoin(sample, port_offsets[port]) - case["first_sample"])
+        elif event["domain"] == "pll_b":
+            third = event.get("hold", 0)
         else:
             third = -1
-        lines.append(f"{4 * (sample - case['first_sample'])} {event['domain']} {third} {event.get('bank', 0)}")
+        lines.append(f"{4 * (sample - case['first_sample'])} {event['domain']} {third} {event.get('bank', 0)} "
+                     f"{event.get('trigger', 'none')}")
     return lines
+
+
+def write_tolerance(path, case, registers, reports, descriptors):
+    """tolerance.json for compare_reports.py, and the least number of records that must arrive.
+
+    Every expected record gets the timeline sample at which its window ends.
+    Each reset in mid-traffic gets its domain, the index of the first record
+    at or after its boundary occasion, the flag that a wrong record before
+    it must carry and the latest recovery after the release. The records
+    that may be lost are those before the boundary whose window ends within
+    the report latency before the reset."""
+    bases = [(case["first_cut_slot"] // sounding.SLOTS_PER_FRAME) // 3] \
+        + [resume_frame // 3 for _, resume_frame in case["restarts"]]
+    generations = {(entry["ue"], entry["sf_count"], entry["slot"], entry["symbol"] % 10): entry["tl_gen"]
+                   for entry in descriptors}
+    occasions = []
+    for report in reports:
+        symbol = report["symbol"] % 10
+        generation = generations[(report["ue"], report["sf_count"], report["slot"], symbol)]
+        absolute = (report["sf_count"] + bases[generation - 1]) * sounding.SUPERFRAME_SLOTS + report["slot"]
+        occasions.append((absolute, 10 + symbol))
+    ends = [slot * sounding.SLOT_SAMPLES + sounding.window_start(symbol) + sounding.FFT_SIZE
+            for slot, symbol in occasions]
+
+    events = []
+    may_lose = 0
+    for index, event in enumerate(case.get("events", []), 1):
+        if "trigger" not in event or event["domain"].startswith("port"):
+            continue
+        boundary = tuple(event["boundary"])
+        first = next((position for position, occasion in enumerate(occasions) if occasion >= boundary),
+                     len(occasions))
+        start = event["slot"] * sounding.SLOT_SAMPLES + event["offset"]
+        may_lose += sum(1 for position in range(first) if ends[position] > start - REPORT_LATENCY_SAMPLES)
+        events.append({"index": index, "domain": event["domain"], "boundary": list(boundary), "first": first,
+                       "flags": MID_FLAGS[event["domain"]], "recovery": RECOVERY_SAMPLES[event["domain"]],
+                       "restart": event["domain"] in ("dsp", "pll_a", "track")})
+    with open(path, "w") as handle:
+        json.dump({"first_sample": case["first_sample"], "window_ends": ends, "events": events,
+                   "cut_frames": sum(event["domain"] in CUT_FRAME_DOMAINS for event in events)}, handle, indent=1)
+    return max(len(reports) - may_lose, 1), bool(events)
 
 
 def host_line(case):
@@ -234,6 +301,59 @@ def host_line(case):
     return (f"{word(slot * sounding.SLOT_SAMPLES + HOST_OFFSET)} {slot % sounding.SUPERFRAME_SLOTS} {superframe} "
             f"{word((tone['slot'] - 1) * sounding.SLOT_SAMPLES + gen_cases.RESET_OFFSET)} "
             f"{word(tone['slot'] * sounding.SLOT_SAMPLES + TONE_READ_OFFSET)} {tone['step']} {tone['length_log2']}")
+
+
+def measured_port_losses(case, log_path):
+    """Set loss_sample of every port reset in mid-window from the testbench log.
+
+    The log gives the port's frame sample at each rise of its lost flag. The
+    offset between that count and the first zero sample on the timeline is
+    taken from a port clock stop of the same run, which the model places on
+    its own from the fill and marker rules, or is PORT_LOSS_OFFSET when the
+    case has none. Returns a note for the log."""
+    pattern = re.compile(r"^TB PORT (\d) LOST at frame sample (\d+), port-0 word (\d+)$")
+    losses = []
+    with open(log_path) as handle:
+        for line in handle:
+            found = pattern.match(line.strip())
+            if found:
+                losses.append(tuple(int(value) for value in found.groups()))
+
+    def absolute(frame_sample, word):
+        near = case["first_sample"] + word // 4
+        return round((near - frame_sample) / sounding.FRAME_SAMPLES) * sounding.FRAME_SAMPLES + frame_sample
+
+    def first_loss(port, after_word):
+        later = [(absolute(sample, word), word) for lost_port, sample, word in losses
+                 if lost_port == port and word >= after_word]
+        if not later:
+            raise SystemExit(f"prepare_case: no loss of port {port} in {log_path}")
+        return later[0]
+
+    offset = PORT_LOSS_OFFSET
+    source = "fixed"
+    chains = transceiver.Chains.from_dict(case["chains"])
+    for port, stops in enumerate(chains.stops):
+        if stops:
+            sample, _ = stops[0]
+            streams = chain.port_stream(*gen_cases.stimulus(case)[:2], port, case["first_sample"],
+                                        chains.skew[port], chains.drift[port], stops)
+            _, _, _, _, lost = chain.place_port(*streams, transceiver.ideal_calibration(chains)["port_offset"][port],
+                                                case["first_sample"], case["samples"])
+            begin = sample - case["first_sample"]
+            model_first = case["first_sample"] + begin + int(np.argmax(lost[begin:]))
+            offset = model_first - first_loss(port, 4 * begin - 4096)[0]
+            source = f"port {port} clock stop"
+            break
+    notes = []
+    for event in case.get("events", []):
+        if event["domain"].startswith("port") and event.get("trigger", "none") != "none":
+            start = event["slot"] * sounding.SLOT_SAMPLES + event["offset"]
+            loss, word = first_loss(int(event["domain"][4:]), 4 * (start - case["first_sample"]))
+            event["loss_sample"] = loss + offset
+            notes.append(f"{event['domain']} lost from sample {event['loss_sample']} "
+                         f"({event['loss_sample'] - start} after the host started)")
+    return ", ".join(notes) + f", count offset {offset} from the {source}"
 
 
 def write_list(path, writes):
@@ -291,9 +411,12 @@ def main(argv=None):
                              "the model apply every rewritten bank one slot early")
     parser.add_argument("--skew", type=int, default=0,
                         help="samples added to every port's frame-pulse skew and port offset")
+    parser.add_argument("--port-loss", metavar="LOG",
+                        help="simulation log whose port losses place the port resets in mid-window")
     args = parser.parse_args(argv)
 
     case = extended_case(args.case, args.skew)
+    loss_note = measured_port_losses(case, args.port_loss) if args.port_loss else None
     if args.plant == "bank_early" and not case.get("rewrites"):
         raise SystemExit("prepare_case: --plant bank_early needs a case with bank rewrites")
 
@@ -309,7 +432,7 @@ def main(argv=None):
             != registers["restarts"]:
         raise SystemExit("prepare_case: every timeline restart must be a dsp reset or PLL A event that resumes "
                          "two frames later")
-    known = ("track", "mem", "port0", "port1", "port2", "port3") + RESTART_DOMAINS
+    known = ("track", "mem", "pll_b", "port0", "port1", "port2", "port3") + RESTART_DOMAINS
     if any(event["domain"] not in known for event in registers["events"]):
         raise SystemExit("prepare_case: unknown event domain")
 
@@ -327,11 +450,15 @@ def main(argv=None):
     with open(os.path.join(args.out, "events.txt"), "w") as handle:
         handle.write(HEADER + "\n")
         handle.write("".join(line + "\n" for line in host_events(case, registers["calibration"]["port_offset"])))
-    mem_resets = sum(event["domain"] == "mem" for event in registers["events"])
+    mem_resets = sum(event["domain"] in ("mem", "pll_b") for event in registers["events"])
     with open(os.path.join(args.out, "compare_args.txt"), "w") as handle:
         last_load = registers["restarts"][-1][1] if registers["restarts"] \
             else case["first_cut_slot"] // sounding.SLOTS_PER_FRAME
-        handle.write(f"--frame-restarts {mem_resets} --superframe-base {last_load // 3}\n")
+        handle.write(f"--frame-restarts {mem_resets} --superframe-base {last_load // 3}")
+        if any("trigger" in event and not event["domain"].startswith("port") for event in registers["events"]):
+            handle.write(f" --tolerance {os.path.join(args.out, 'tolerance.json')} "
+                         f"{os.path.join(args.out, 'events_seen.txt')}")
+        handle.write("\n")
     with open(os.path.join(args.out, "ports.txt"), "w") as handle:
         handle.write(HEADER + "\n")
         for port in range(4):
@@ -344,13 +471,21 @@ def main(argv=None):
     with open(os.path.join(args.out, "span.txt"), "w") as handle:
         handle.write(f"{case['first_sample']} {case['samples']}\n")
 
+    with open(os.path.join(args.out, "descriptors.json")) as handle:
+        descriptors = json.load(handle)
+    least, mid_traffic = write_tolerance(os.path.join(args.out, "tolerance.json"), case, registers, reports,
+                                         descriptors)
+    wait_words = 4 * case["samples"] if mid_traffic else 0
+
     limit = SETUP_US + int(case["samples"] / 30.72) + TAIL_US
     with open(os.path.join(args.out, "plusargs.txt"), "w") as handle:
-        handle.write(f"+expected={len(reports)} +sf_phase={registers['sf_phase']} +limit_us={limit} "
+        handle.write(f"+expected={least} +wait_words={wait_words} +sf_phase={registers['sf_phase']} +limit_us={limit} "
                      f"+events={len(registers['events'])} +rewrites={len(registers['rewrites'])} "
                      f"+host={int(line is not None)}\n")
 
     note = "no planted error"
+    if case.get("calibration"):
+        note = calibration_case.write(case, args.out, registers) + ", " + note
     if args.plant == "report":
         note = plant_report(args.out)
     elif args.plant == "stimulus":
@@ -360,6 +495,12 @@ def main(argv=None):
     if registers["rewrites"]:
         note += f", {len(registers['rewrites'])} bank rewrites of " \
             + "/".join(str(len(writes)) for writes in rewrite_lists) + " writes"
+    if loss_note:
+        note += ", " + loss_note
+    elif any(event["domain"].startswith("port") and event.get("trigger", "none") != "none"
+             for event in registers["events"]):
+        with open(os.path.join(args.out, "port_events.txt"), "w") as handle:
+            handle.write(HEADER + "\nexpected reports to be made again from the port losses of the run\n")
     print(f"{case['name']}: {case['samples']} samples, {len(reports)} reports, limit {limit} us, {note}")
     return 0
 

@@ -86,10 +86,22 @@ module tb_receiver_top;
         end
     end
 
+    // The oscillator can be held low between osc_stop_start and
+    // osc_stop_end for a PLL B loss, and resumes in its old phase.
+    integer osc_edge;
+    real    osc_stop_start = -1.0;
+    real    osc_stop_end   = -1.0;
     initial begin
-        osc_25m = 1'b0;
-        #7.3;
-        forever #(OSC_PERIOD / 2.0) osc_25m = ~osc_25m;
+        osc_25m  = 1'b0;
+        osc_edge = 0;
+        forever begin
+            osc_edge = osc_edge + 1;
+            #(7.3 + osc_edge * OSC_PERIOD / 2.0 - $realtime);
+            if ($realtime >= osc_stop_start && $realtime < osc_stop_end)
+                osc_25m = 1'b0;
+            else
+                osc_25m = osc_edge % 2 == 1;
+        end
     end
 
     genvar p;
@@ -216,6 +228,23 @@ module tb_receiver_top;
         .expect_udp_source     (udp_ports[31:16]),
         .expect_udp_destination(udp_ports[15:0])
     );
+
+    // loop time, latency and rates, built by scripts/rates.sh only
+`ifdef RATE_MONITOR
+    rate_monitor rates (
+        .port_words0(port[0].driver.words_sent), .port_words1(port[1].driver.words_sent),
+        .port_words2(port[2].driver.words_sent), .port_words3(port[3].driver.words_sent),
+        .dsp_clk(dut.dsp_clk), .sample_valid(dut.sample_valid), .tl_sf_valid(dut.tl_sf_valid),
+        .track_clk(dut.track_clk), .desc_valid(dut.desc_valid), .desc_ready(dut.desc_ready), .desc(dut.desc),
+        .report_valid(dut.report_valid), .report_ready(dut.report_ready), .report_last(dut.report_last),
+        .report_word(dut.report_word), .sdram_clk(far_clk), .sdram_cke(far_cke), .sdram_cs_n(far_cs_n),
+        .sdram_ras_n(far_ras_n), .sdram_cas_n(far_cas_n), .sdram_we_n(far_we_n), .txc(rgmii_txc),
+        .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd), .spi_cs_n(spi_cs_n), .alloc_dropped(dut.dropped_count),
+        .alloc_unreported(dut.unreported_count), .scheduler_status(dut.scheduler_status),
+        .report_dropped(dut.report_dropped), .track_hist_status(dut.track_hist_status),
+        .history_status(dut.history_status)
+    );
+`endif
 
     mdio_phy #(.PHY_ADDRESS(5'd1)) phy (
         .mdc    (mdc),
@@ -359,6 +388,7 @@ module tb_receiver_top;
     // of a freshly reset domain with result 0, or 0xFFFFFFFF with result 1
     // (registers chapter, Where requests meet).
     reg [8*8-1:0]   event_domain;
+    reg [8*8-1:0]   event_trigger;
     integer         events;
     integer         expected_events;
     real            frame_start;
@@ -450,6 +480,7 @@ module tb_receiver_top;
                 stop("superframe-phase cause or host_irq_n set before the reference stops");
 
             // loss of lock
+            wait_trigger(event_trigger);
             ref_stop_start = $realtime;
             ref_stop_end   = $realtime + REF_STOP_NS;
             $display("TB reference stopped at %0.1f us for %0.1f us", $realtime / 1000.0, REF_STOP_NS / 1000.0);
@@ -522,10 +553,347 @@ module tb_receiver_top;
         end
     endtask
 
+    // ------------------------------------------------------------------
+    // traffic in flight, for placing a reset and for the log
+    // ------------------------------------------------------------------
+
+    // aligner passes, history bursts on the track side, frames on the wire
+    integer pass_words [0:1];
+    integer read_words     = 0;
+    reg     read_active    = 1'b0;
+    integer write_words    = 0;
+    integer descriptors    = 0;
+    integer report_words   = 0;
+    real    frame_rise     = -1.0;
+    real    mdio_rise      = -1.0;
+    real    mdc_seen       = -1.0e9;
+    initial begin
+        pass_words[0] = 0;
+        pass_words[1] = 0;
+    end
+
+    always @(posedge dut.track_clk) begin
+        if (dut.al_cmd_valid[0] && dut.al_cmd_ready[0])
+            pass_words[0] = 0;
+        else if (dut.feed_valid[0] && dut.feed_ready[0])
+            pass_words[0] = pass_words[0] + 1;
+        if (dut.al_cmd_valid[1] && dut.al_cmd_ready[1])
+            pass_words[1] = 0;
+        else if (dut.feed_valid[1] && dut.feed_ready[1])
+            pass_words[1] = pass_words[1] + 1;
+        if (dut.hist_rdata_valid && dut.hist_rdata_ready) begin
+            if (dut.hist_rdata_header) begin
+                read_words  = 0;
+                read_active = 1'b1;
+            end else begin
+                read_words  = read_words + 1;
+                read_active = read_words < 256;
+            end
+        end
+        if (dut.hist_wdata_valid && dut.hist_wdata_ready)
+            write_words = (write_words + 1) % 256;
+        if (dut.desc_valid && dut.desc_ready)
+            descriptors = descriptors + 1;
+        if (dut.report_valid && dut.report_ready)
+            report_words = report_words + 1;
+        if (dut.track_rst) begin
+            read_active = 1'b0;
+            write_words = 0;
+        end
+    end
+
+    // TX_CTL carries TX_EN and TX_EN ^ TX_ER on the two edges, so a frame is
+    // taken as TX_CTL high at least every 20 ns, from its first rise after a
+    // gap of 100 ns.
+    real ctl_seen = -1.0e9;
+    always @(rgmii_tx_ctl) begin
+        if (rgmii_tx_ctl && $realtime - ctl_seen > 100.0)
+            frame_rise = $realtime;
+        ctl_seen = $realtime;
+    end
+    // MDC runs only during an MDIO frame, so a frame starts at the first
+    // rising MDC edge after 2 us without one.
+    always @(posedge mdc) begin
+        if ($realtime - mdc_seen > 2000.0)
+            mdio_rise = $realtime;
+        mdc_seen = $realtime;
+    end
+
+    // A trigger names the traffic that a reset must meet: the middle of a
+    // sounding window at the correction with the FFT mid-symbol too
+    // (window), or at the correction alone (symbol), an aligner pass
+    // (pass), a history read or write burst half way (read, write), a frame
+    // on the wire (frame) or an MDIO frame 8 us in (mdio). none places the
+    // reset by time alone.
+    function trigger_met(input [8*8-1:0] name);
+        begin
+            case (name)
+                "window": trigger_met = probe[0].seen && probe[0].symbol >= 4'd10
+                                        && probe[0].length >= 1024 && probe[0].length <= 3072
+                                        && probe[2].seen && probe[2].length >= 512 && probe[2].length <= 3584;
+                "symbol": trigger_met = probe[0].seen && probe[0].symbol >= 4'd10
+                                        && probe[0].length >= 1024 && probe[0].length <= 3072;
+                "pass":   trigger_met = (pass_words[0] >= 64 && pass_words[0] <= 160)
+                                        || (pass_words[1] >= 64 && pass_words[1] <= 160);
+                "read":   trigger_met = read_active && read_words >= 64 && read_words <= 192;
+                "write":  trigger_met = write_words >= 96 && write_words <= 160;
+                "frame":  trigger_met = frame_rise >= 0.0 && (rgmii_tx_ctl || $realtime - ctl_seen < 20.0)
+                                        && $realtime - frame_rise >= 100.0;
+                "mdio":   trigger_met = mdio_rise >= 0.0 && $realtime - mdc_seen < 1000.0
+                                        && $realtime - mdio_rise >= 8000.0;
+                default:  trigger_met = 1'b1;
+            endcase
+        end
+    endfunction
+
+    localparam real TRIGGER_LIMIT_NS = 400000.0;
+
+    task wait_trigger(input [8*8-1:0] name);
+        real started;
+        begin
+            started = $realtime;
+            while (!trigger_met(name) && $realtime - started < TRIGGER_LIMIT_NS)
+                #4.0;
+            if (!trigger_met(name))
+                stop("the traffic named by the trigger of a reset did not come within 400 us");
+        end
+    endtask
+
+    // A write whose last SCK edge waits for the trigger, so the reset meets
+    // the traffic within about 100 ns of it.
+    task write_held(input [14:0] address, input [31:0] data, input [8*8-1:0] trigger);
+        begin
+            host.hold_last    = 1'b1;
+            host.release_last = 1'b0;
+            fork
+                write_register(address, data);
+                begin
+                    wait (host.holding);
+                    wait_trigger(trigger);
+                    host.release_last = 1'b1;
+                end
+            join
+            host.hold_last    = 1'b0;
+            host.release_last = 1'b0;
+        end
+    endtask
+
+    // Reset edges of the domain that the current event resets, with the
+    // port-0 word, the records and frames seen so far, and what was in
+    // flight. Each event gives one line of events_seen.txt for
+    // compare_reports.py: index, domain, assert and release word, records
+    // and cut frames seen before the reset, and records handed to mem.
+    localparam integer WATCH_NONE = 0, WATCH_DSP = 1, WATCH_TRACK = 2, WATCH_MEM = 3, WATCH_PORT = 4;
+    integer    watch         = WATCH_NONE;
+    integer    watch_port    = 0;
+    integer    seen_file     = 0;
+    integer    assert_word   = -1;
+    integer    assert_records;
+    integer    assert_cut;
+    integer    assert_queued;
+    reg [8*8-1:0] watch_name;
+
+    task log_in_flight;
+        begin
+            $display("TB IN FLIGHT %0s reset at %0.3f us, port-0 word %0d: correction %0d words of symbol %0d, FFT %0d words of symbol %0d, descriptors %0d, aligner pass words %0d %0d, read burst %0s%0d words, write burst %0d words, report words %0d, frame on the wire %0s, MDIO frame %0s, records %0d",
+                     watch_name, $realtime / 1000.0, port[0].driver.words_sent, probe[0].length, probe[0].symbol,
+                     probe[2].length, probe[2].symbol, descriptors, pass_words[0], pass_words[1],
+                     read_active ? "" : "none, last ", read_words, write_words, report_words,
+                     rgmii_tx_ctl || $realtime - ctl_seen < 20.0 ? "yes" : "no",
+                     $realtime - mdc_seen < 1000.0 ? "yes" : "no", monitor.records_seen);
+        end
+    endtask
+
+    task reset_edge(input rising);
+        begin
+            if (rising && assert_word < 0) begin
+                assert_word    = port[0].driver.words_sent;
+                assert_records = monitor.records_seen;
+                assert_cut     = monitor.bad_frames + monitor.error_frames;
+                assert_queued  = report_words / 8;
+                log_in_flight;
+            end else if (!rising && assert_word >= 0) begin
+                $display("TB %0s reset released at %0.3f us, port-0 word %0d", watch_name, $realtime / 1000.0,
+                         port[0].driver.words_sent);
+                $fwrite(seen_file, "%0d %0s %0d %0d %0d %0d %0d\n", events, watch_name, assert_word,
+                        port[0].driver.words_sent, assert_records, assert_cut, assert_queued);
+                $fflush(seen_file);
+                watch       = WATCH_NONE;
+                assert_word = -1;
+            end
+        end
+    endtask
+
+    always @(dut.dsp_rst)
+        if (watch == WATCH_DSP) reset_edge(dut.dsp_rst);
+    always @(dut.track_rst)
+        if (watch == WATCH_TRACK) reset_edge(dut.track_rst);
+    always @(dut.mem_rst)
+        if (watch == WATCH_MEM) reset_edge(dut.mem_rst);
+    always @(dut.port_rst[0])
+        if (watch == WATCH_PORT && watch_port == 0) reset_edge(dut.port_rst[0]);
+    always @(dut.port_rst[1])
+        if (watch == WATCH_PORT && watch_port == 1) reset_edge(dut.port_rst[1]);
+    always @(dut.port_rst[2])
+        if (watch == WATCH_PORT && watch_port == 2) reset_edge(dut.port_rst[2]);
+    always @(dut.port_rst[3])
+        if (watch == WATCH_PORT && watch_port == 3) reset_edge(dut.port_rst[3]);
+
+    task arm_watch(input [8*8-1:0] name);
+        begin
+            watch_name  = name;
+            assert_word = -1;
+            case (name)
+                "dsp", "pll_a":   watch = WATCH_DSP;
+                "track":          watch = WATCH_TRACK;
+                "mem", "pll_b":   watch = WATCH_MEM;
+                "port0":          begin watch = WATCH_PORT; watch_port = 0; end
+                "port1":          begin watch = WATCH_PORT; watch_port = 1; end
+                "port2":          begin watch = WATCH_PORT; watch_port = 2; end
+                default:          begin watch = WATCH_PORT; watch_port = 3; end
+            endcase
+        end
+    endtask
+
+    // Each change of a port reader's lost flag, with the port's frame
+    // sample, so that a port reset in mid-window can be modelled from the
+    // sample at which the port was really lost.
+    genvar lost_port;
+    generate
+        for (lost_port = 0; lost_port < 4; lost_port = lost_port + 1) begin : loss
+            reg last = 1'b1;
+            always @(posedge dut.dsp_clk) begin
+                if (dut.port_lost[lost_port] !== last) begin
+                    if (ports_start)
+                        $display("TB PORT %0d %0s at frame sample %0d, port-0 word %0d", lost_port,
+                                 dut.port_lost[lost_port] ? "LOST" : "BACK",
+                                 dut.port_tl_frame_sample[19 * lost_port +: 19], port[0].driver.words_sent);
+                    last = dut.port_lost[lost_port];
+                end
+            end
+        end
+    endgenerate
+
+    // PLL B loss. The host waits for an AUTO REFRESH and then for the
+    // trigger, so the SDRAM refresh interval holds over the stop, and stops
+    // the oscillator for OSC_STOP_NS. A status read of mem starts at once.
+    // With a lock hold the PLL outputs stop while LOCK stays high for
+    // LOCK_HOLD_NS, so ctrl still counts mem as running and the read must
+    // time out (result 2). Without one, mem is in reset within 0.1 us and
+    // the read must give result 1. Either sets cause 9. The next frame reads
+    // STATUS while PLL B is still unlocked (bits 2 and 3). After the relock
+    // mem is reloaded and history_gen has stepped exactly once.
+    localparam real OSC_STOP_NS     = 9500.0;
+    localparam real LOCK_HOLD_NS    = 4000.0;
+    localparam real REFRESH_WINDOW  = 2500.0;
+
+    task pll_b_loss(input [8*8-1:0] trigger, input integer with_hold);
+        integer tries;
+        reg     found;
+        real    refresh_seen;
+        begin
+            host.spi_read(STATUS, value);
+            generation_before = value[23:20];
+            if (value[2] !== 1'b0 || value[3] !== 1'b1)
+                stop("mem in reset or PLL B unlocked before the oscillator stops");
+            write_register(IRQ_STATUS, 32'h3ff);
+
+            tries = 0;
+            found = 1'b0;
+            while (!found && tries < 100) begin
+                refresh_mark = refreshes;
+                wait (refreshes > refresh_mark);
+                refresh_seen = $realtime;
+                while (!trigger_met(trigger) && $realtime - refresh_seen < REFRESH_WINDOW)
+                    #4.0;
+                found = trigger_met(trigger);
+                tries = tries + 1;
+            end
+            if (!found)
+                stop("no refresh followed by the trigger traffic for the PLL B loss");
+
+            dut.pll_b.lock_hold_ns = with_hold != 0 ? LOCK_HOLD_NS : 0.0;
+            osc_stop_start = $realtime;
+            osc_stop_end   = $realtime + OSC_STOP_NS;
+            $display("TB oscillator stopped at %0.3f us for %0.1f us, %0.0f ns after an AUTO REFRESH, lock hold %0.0f ns",
+                     $realtime / 1000.0, OSC_STOP_NS / 1000.0, $realtime - refresh_seen, dut.pll_b.lock_hold_ns);
+            if (with_hold != 0)
+                log_in_flight;
+
+            // status read of mem with its clock stopped, then STATUS
+            host.spi_read(MEM_STATUS + 1, value);
+            $display("TB status read of mem with the oscillator stopped: %08x", value);
+            host.spi_read(STATUS, result);
+            $display("TB STATUS %08x at %0.3f us with the oscillator stopped", result, $realtime / 1000.0);
+            if (result[2] !== 1'b1 || result[3] !== 1'b0)
+                stop("STATUS does not show mem in reset and PLL B unlocked while the oscillator is stopped");
+            host.spi_read(STATUS_RESULT, result);
+            $display("TB STATUS_RESULT %0d", result[1:0]);
+            if (value !== 32'hffff_ffff || result[1:0] !== (with_hold != 0 ? 2'd2 : 2'd1))
+                stop(with_hold != 0 ? "a status read of mem with its clock stopped and LOCK high did not time out"
+                                    : "a status read of mem with PLL B unlocked did not give result 1");
+            host.spi_read(IRQ_STATUS, value);
+            if (value[9] !== 1'b1)
+                stop("the failed status read did not set interrupt cause 9");
+            write_register(IRQ_STATUS, 32'h200);
+
+            wait ($realtime >= osc_stop_end + LOCK_NS + 500.0);
+            host.spi_read(STATUS, value);
+            if (value[2] !== 1'b0 || value[3] !== 1'b1)
+                stop("mem still in reset, or PLL B not locked, 2.5 us after the oscillator returned");
+            wait_status(6, 1, 5000.0, 20, "mem configuration not reloaded after the PLL B relock");
+            if (value[23:20] !== generation_before + 4'd1)
+                stop("history_gen did not step exactly once over the PLL B loss");
+            check_status_read(15'h0301, 1'b0, 32'h0001_0000, 32'h0);
+            write_register(IRQ_STATUS, 32'h200);
+            $display("TB PLL B relocked, mem reloaded by %0.1f us, STATUS %08x", $realtime / 1000.0, value);
+        end
+    endtask
+
+    // MDIO abort. A write to PHY register 4 is started, and the mem reset is
+    // placed 8 us into its frame. The command must end aborted (bit 19,
+    // neither busy nor complete), a command during the reset is rejected,
+    // and the next command after the release completes. The PHY sees the
+    // cut frame only as a reset and must report no error.
+    integer phy_frames_before;
+
+    task mdio_abort_start;
+        begin
+            phy_frames_before = phy.frames;
+            write_register(MDIO_COMMAND, {5'd0, 1'b1, 5'd1, 5'd4, 16'h5a3c});
+        end
+    endtask
+
+    task mdio_abort_check;
+        integer polls;
+        begin
+            host.spi_read(MDIO_RESULT, value);
+            $display("TB MDIO_RESULT %08x after the mem reset", value);
+            if (value[19] !== 1'b1 || value[16] !== 1'b0 || value[17] !== 1'b0)
+                stop("MDIO command in flight at a mem reset did not end aborted");
+            write_register(MDIO_COMMAND, {5'd0, 1'b0, 5'd1, 5'd2, 16'h0});
+            polls = 0;
+            host.spi_read(MDIO_RESULT, value);
+            while ((value[16] !== 1'b0 || value[17] !== 1'b1) && polls < 10) begin
+                #10000.0;
+                host.spi_read(MDIO_RESULT, value);
+                polls = polls + 1;
+            end
+            $display("TB MDIO_RESULT %08x for the command after the abort, PHY frames %0d (%0d before), errors %0d",
+                     value, phy.frames, phy_frames_before, phy.errors);
+            if (value[16] !== 1'b0 || value[17] !== 1'b1 || value[19] !== 1'b0 || value[15:0] !== 16'h0141)
+                stop("the MDIO command after an abort did not complete with PHY identifier 1");
+            if (phy.errors != 0 || phy.frames != phy_frames_before + 1)
+                stop("the PHY saw an error or other than one whole frame around the MDIO abort");
+            write_register(IRQ_STATUS, 32'h100);
+        end
+    endtask
+
     // Port soft reset. The port must be lost at once (STATUS, interrupt
     // cause, fault cause 5 "port" in DSP_STATUS 1), stay lost after the
     // release until its next frame pulse at port-0 word rejoin_word, and be
-    // back shortly after it. No other port may be touched.
+    // back shortly after it, with its fault count one higher. No other port
+    // may be touched.
     localparam integer REJOIN_MARGIN = 4 * 1000;
 
     task port_reset(input integer port_index, input integer rejoin_word);
@@ -535,7 +903,7 @@ module tb_receiver_top;
         begin
             host.spi_read(DSP_STATUS + 4 + port_index / 2, faults_before);
             write_register(IRQ_STATUS, 32'h2 << port_index);
-            write_register(SOFT_RESET, 32'h1 << port_index);
+            write_held(SOFT_RESET, 32'h1 << port_index, event_trigger);
             $display("TB port %0d reset at %0.1f us", port_index, $realtime / 1000.0);
             host.spi_read(STATUS, value);
             if (value[19:16] !== 4'h1 << port_index)
@@ -563,8 +931,8 @@ module tb_receiver_top;
             $display("TB port %0d back by %0.1f us, fault count %0d before and %0d after", port_index,
                      $realtime / 1000.0, faults_before[16 * (port_index % 2) +: 16],
                      faults_after[16 * (port_index % 2) +: 16]);
-            if (faults_after[16 * (port_index % 2) +: 16] == faults_before[16 * (port_index % 2) +: 16])
-                stop("port fault count did not move over the port reset");
+            if (faults_after[16 * (port_index % 2) +: 16] != faults_before[16 * (port_index % 2) +: 16] + 16'd1)
+                stop("port fault count did not move by exactly one over the port reset");
             write_register(IRQ_STATUS, 32'h2 << port_index);
         end
     endtask
@@ -581,17 +949,22 @@ module tb_receiver_top;
                 stop("events.txt is empty");
             runs   = 0;
             events = 0;
-            code   = $fscanf(handle, "%d %s %d %d\n", event_word, event_domain, event_phase, event_bank);
-            while (code == 4) begin
+            code   = $fscanf(handle, "%d %s %d %d %s\n", event_word, event_domain, event_phase, event_bank,
+                             event_trigger);
+            while (code == 5) begin
                 events = events + 1;
-                if (event_domain == "pll_a" || event_domain == "port0" || event_domain == "port1"
-                        || event_domain == "port2" || event_domain == "port3") begin
+                if (event_domain == "pll_a" || event_domain == "pll_b" || event_domain == "port0"
+                        || event_domain == "port1" || event_domain == "port2" || event_domain == "port3") begin
                     wait (port[0].driver.words_sent >= event_word);
+                    arm_watch(event_domain);
                     if (event_domain == "pll_a")
                         pll_a_relock(event_phase, event_bank);
+                    else if (event_domain == "pll_b")
+                        pll_b_loss(event_trigger, event_phase);
                     else
                         port_reset(event_domain[3:0] == 4'h0 ? 0 : event_domain[3:0] == 4'h1 ? 1
                                    : event_domain[3:0] == 4'h2 ? 2 : 3, event_phase);
+                    wait (watch == WATCH_NONE);
                 end else begin
                     // freshly reset status words: DSP_STATUS 3 (timeline stopped),
                     // TRACK_STATUS 2 (no retirements, SDRAM ready) and MEM_STATUS 1
@@ -611,7 +984,7 @@ module tb_receiver_top;
                     // a mem reset is kept to one SPI frame and placed just after
                     // an AUTO REFRESH seen on the SDRAM pins. The IP write goes
                     // first and must arrive with the reload, not on its own.
-                    if (event_domain == "mem") begin
+                    if (event_domain == "mem" && event_trigger == "none") begin
                         frame_start = $realtime;
                         write_register(IP_DEST, ip_destination ^ 32'h0000_0100);
                         frame_length = $realtime - frame_start;
@@ -619,8 +992,19 @@ module tb_receiver_top;
                         wait (refreshes > refresh_mark + 1);
                         #(refresh_period - frame_length + 300.0);
                     end
-                    $display("TB %0s reset at %0.1f us", event_domain, $realtime / 1000.0);
-                    write_register(SOFT_RESET, 32'd1 << event_bit);
+                    if (event_domain == "mem" && event_trigger == "write")
+                        write_register(IP_DEST, ip_destination ^ 32'h0000_0100);
+                    if (event_trigger == "mdio")
+                        mdio_abort_start;
+                    arm_watch(event_domain);
+                    $display("TB %0s reset at %0.1f us, trigger %0s", event_domain, $realtime / 1000.0, event_trigger);
+                    write_held(SOFT_RESET, 32'd1 << event_bit, event_trigger);
+                    if (event_domain == "mem" && event_trigger != "none") begin
+                        write_register(MDIO_COMMAND, {5'd0, 1'b0, 5'd1, 5'd2, 16'h0});
+                        host.spi_read(MDIO_RESULT, value);
+                        if (value[18] !== 1'b1)
+                            stop("an MDIO command during a mem reset was not rejected");
+                    end
 
                     // a status read, and for dsp a phase load that must be rejected
                     if (event_domain != "mem")
@@ -637,6 +1021,9 @@ module tb_receiver_top;
                     check_status_read(event_status, 1'b0, event_fresh, event_fresh_alternative);
                     wait_status(event_bit, 1, 5000.0, 20, "configuration not reloaded after a soft reset");
                     write_register(IRQ_STATUS, 32'h200);
+                    wait (watch == WATCH_NONE);
+                    if (event_trigger == "mdio")
+                        mdio_abort_check;
                     $display("TB %0s reset over, copy reloaded by %0.1f us", event_domain, $realtime / 1000.0);
 
                     // the restarted timeline, its phase and the tables of the next run
@@ -645,7 +1032,8 @@ module tb_receiver_top;
                         load_restart_phase(event_phase);
                     end
                 end
-                code = $fscanf(handle, "%d %s %d %d\n", event_word, event_domain, event_phase, event_bank);
+                code = $fscanf(handle, "%d %s %d %d %s\n", event_word, event_domain, event_phase, event_bank,
+                              event_trigger);
             end
             if (code != -1 || events != expected_events)
                 stop("unparsed line in events.txt, or not the number of events in +events=");
@@ -1012,9 +1400,12 @@ module tb_receiver_top;
         end
     endtask
 
+    `include "tests/top/host_calibration.vh"
+
     reg [8*200-1:0] case_header;
     integer         index;
     integer         host_run;
+    integer         wait_words;
     real            phase_requested;
 
     initial begin
@@ -1041,6 +1432,12 @@ module tb_receiver_top;
             stop("+rewrites= is missing");
         if (!$value$plusargs("host=%d", host_run))
             stop("+host= is missing");
+        if (!$value$plusargs("wait_words=%d", wait_words))
+            wait_words = 0;
+        seen_file = $fopen({case_dir, "/events_seen.txt"}, "w");
+        if (seen_file == 0)
+            stop("cannot write events_seen.txt");
+        $fwrite(seen_file, "# Written by tests/top/tb_receiver_top.v\n");
         load_ports;
 
         // board reset, PLL lock
@@ -1075,6 +1472,8 @@ module tb_receiver_top;
         if (value[7] !== 1'b1)
             stop("the superframe phase was taken before the tables were written");
         $display("TB tables written at %0.1f us, %0d writes in all", $realtime / 1000.0, writes);
+        if ($test$plusargs("calibration"))
+            host_calibration;
         wait_status(7, 0, 100000.0, 120, "superframe phase not taken within a frame");
         $display("TB superframe phase taken by %0.1f us", $realtime / 1000.0);
         run_events;
@@ -1082,8 +1481,12 @@ module tb_receiver_top;
         if (host_run != 0)
             host_checks;
 
-        // reports, then a quiet time for extra ones
+        // Reports, then a quiet time for extra ones. Where resets may lose
+        // records, +expected is the least that must come, and the host
+        // also waits for the end of the port words.
         wait (monitor.records_seen >= expected_reports);
+        wait (port[0].driver.words_sent >= wait_words);
+        $fclose(seen_file);
         $display("TB %0d records by %0.1f us", monitor.records_seen, $realtime / 1000.0);
         #(QUIET_TIME);
 
@@ -1141,6 +1544,7 @@ module tb_receiver_top;
             // again after it.
             integer length = 0;
             reg     seen   = 1'b0;
+            reg [3:0] symbol = 4'd0;
             always @(posedge dut.dsp_clk) begin
                 if (dut.dsp_rst) begin
                     if (seen && length != 4096 && length != 0)
@@ -1158,6 +1562,7 @@ module tb_receiver_top;
                     end
                     seen   = 1'b1;
                     length = 1;
+                    symbol = tag[9:6];
                 end else if (valid) begin
                     if (!seen || length == 4096) begin
                         if (stream_errors < 4)
