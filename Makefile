@@ -33,4 +33,5 @@ release-checks:
 rates:
 	scripts/rates.sh
 
-results: test model accuracy ooc release release-checks rates
+results:
+	scripts/results.sh

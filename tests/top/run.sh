@@ -99,7 +99,7 @@ limit=$(( ${span_us:-0} / 25 > 600 ? ${span_us:-0} / 25 : 600 ))
 if [ -n "$coverage" ]; then
     rm -f "$coverage"
     extra="+verilator+coverage+file+$coverage"
-    limit=$(( limit > 1500 ? limit : 1500 ))
+    limit=$(( 2 * limit > 1500 ? 2 * limit : 1500 ))
 fi
 start=$(date +%s)
 # shellcheck disable=SC2046,SC2086
