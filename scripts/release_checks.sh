@@ -15,7 +15,7 @@ run_check() {
     echo "$? $(( $(date +%s) - start ))" > "$out/$check.status"
 }
 
-COVERAGE_JOBS=${COVERAGE_JOBS:-6} run_check coverage tests/top/coverage_all.sh &
+run_check coverage env COVERAGE_JOBS="${COVERAGE_JOBS:-6}" tests/top/coverage_all.sh &
 run_check dp16kd_model tests/release/dp16kd_check.sh &
 run_check netlist_smoke tests/release/netlist_smoke.sh short_schedule &
 run_check four_state tests/release/four_state.sh &

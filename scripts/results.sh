@@ -23,9 +23,9 @@ run test scripts/ci_test.sh
 wait
 
 run release scripts/release.sh &
-OOC_JOBS=${OOC_JOBS:-2} run ooc scripts/ooc.sh &
+run ooc env OOC_JOBS="${OOC_JOBS:-2}" scripts/ooc.sh &
 run release_checks scripts/release_checks.sh &
-RATES_LIMIT=${RATES_LIMIT:-7200} run rates scripts/rates.sh worst_loop &
+run rates env RATES_LIMIT="${RATES_LIMIT:-7200}" scripts/rates.sh worst_loop &
 wait
 
 status=0
