@@ -30,7 +30,7 @@ track        ``track_clk``        PLL A CLKOS                             92.16 
 ctrl         ``ctrl_clk``         PLL A CLKOS2                            61.44 MHz   16.276 ns  82 MHz
 mem          ``mem_clk``          PLL B CLKOP                             125 MHz     8.000 ns   167 MHz
 mem_tx       ``mem_clk90``        PLL B CLKOS, 2.0 ns after ``mem_clk``   125 MHz     8.000 ns   n/a
-mem_capture  ``mem_clk_capture``  PLL B CLKOS2, 0.4 ns after ``mem_clk``  125 MHz     8.000 ns   n/a
+mem_capture  ``mem_clk_capture``  PLL B CLKOS2, 2.4 ns after ``mem_clk``  125 MHz     8.000 ns   n/a
 reference    ``refclk_30m72``     board oscillator, PLL A input           30.72 MHz   32.552 ns  n/a
 oscillator   ``osc_25m``          board oscillator, PLL B input           25 MHz      40.000 ns  n/a
 ===========  ===================  ======================================  ==========  =========  ==========
@@ -58,7 +58,7 @@ Phase detector               30.72 MHz                           25 MHz
 VCO                          122.88 × 6 = 737.28 MHz (1.356 ns)  125 × 5 = 625 MHz (1.600 ns)
 CLKOP: DIV, CPHASE, FPHASE   6, 5, 0: 122.88 MHz, 0°             5, 4, 0: 125 MHz, 0°
 CLKOS: DIV, CPHASE, FPHASE   8, 7, 0: 92.16 MHz, 0°              5, 5, 2: 125 MHz, +2.0 ns (90°)
-CLKOS2: DIV, CPHASE, FPHASE  12, 11, 0: 61.44 MHz, 0°            5, 4, 2: 125 MHz, +0.4 ns (18°)
+CLKOS2: DIV, CPHASE, FPHASE  12, 11, 0: 61.44 MHz, 0°            5, 5, 4: 125 MHz, +2.4 ns (108°)
 CLKOS3                       disabled                            disabled
 LOCK                         ``pll_a_locked``                    ``pll_b_locked``
 ===========================  ==================================  ===============================
@@ -66,7 +66,7 @@ LOCK                         ``pll_a_locked``                    ``pll_b_locked`
 A CPHASE of DIV − 1 gives zero phase against CLKOP. Each CPHASE step above
 that delays the output by one VCO period and each FPHASE step by an eighth of
 one. For PLL B, CLKOS has one coarse step and two fine steps, 1.25 × 1.6 ns =
-2.0 ns, and CLKOS2 has two fine steps, 0.4 ns. All PLL A outputs have zero
+2.0 ns, and CLKOS2 has one coarse step and four fine steps, 2.4 ns. All PLL A outputs have zero
 phase, and their rising edges coincide every 32.552 ns (24 VCO periods, four
 dsp cycles, three track cycles, two ctrl cycles). Between those points a dsp
 edge and a track edge can be as close as 2 VCO periods (2.71 ns), and a track
@@ -266,10 +266,10 @@ pointer. A window-buffer entry is read only after its descriptor has crossed
 and is rewritten only after track retires it. The host must write only a
 free bank of the schedule and UE tables, as the registers chapter states.
 
-**SDRAM capture pair.** ``dq_sample`` takes DQ on the capture edge, 0.4 ns
+**SDRAM capture pair.** ``dq_sample`` takes DQ on the capture edge, 2.4 ns
 after a ``mem_clk`` edge, and ``dq_capture`` takes it on the next ``mem_clk``
-edge, 7.6 ns later. nextpnr does not know this offset. The 3.0 ns bound
-leaves 4.6 ns for setup, the PLL B phase error (±0.2 ns, memory chapter) and
+edge, 5.6 ns later. nextpnr does not know this offset. The 3.0 ns bound
+leaves 2.6 ns for setup, the PLL B phase error (±0.2 ns, memory chapter) and
 the skew between the two clock nets.
 
 **Resets.** A reset asserts asynchronously and is released by the receiving

@@ -9,8 +9,9 @@ here by hand. The LVDS receive budget, with its fix, is in the front chapter
 (doc/spec/front.rst, Receive timing). This document covers the rest.
 
 Every routed figure comes from the SDF of seed 4 of the seventh whole-design
-place and route (runs/2026-12-20-pnr-full-7), the committed seed. The cell
-figures below complete them. nextpnr leaves the I/O buffers and the I/O logic
+place and route (runs/2026-12-20-pnr-full-7), the committed seed, except in
+the SDRAM and SPI sections, which name their own routing. The cell figures
+below complete them. nextpnr leaves the I/O buffers and the I/O logic
 out of its SDF, so those come from the Trellis timing data for speed grade 8.
 
 =====================================  ===================  ==========
@@ -20,7 +21,12 @@ LVCMOS33 output buffer, PADDO to ball  1.819 to 2.193 ns    Trellis
 LVCMOS33 output enable, PADDT to ball  2.113 to 2.542 ns    Trellis
 LVCMOS33 input buffer, ball to PADDI   0.921 to 0.970 ns    Trellis
 ``ODDRX1F`` clock to IOLDO             0.739 to 0.743 ns    Trellis
+Output register clock to IOLDO         1.018 ns             Trellis
+Tristate register clock to IOLTO       0.763 ns             Trellis
+Input register setup / hold of DI      0.317 / 0.258 ns     Trellis
 IOLDO to the ball's buffer             0.100 ns             SDF
+IOLTO to the ball's buffer             0.050 ns             SDF
+Input buffer to the I/O cell (PADDI)   0.050 ns             SDF
 Fabric flip-flop, setup of M           0 ns                 SDF
 Fabric flip-flop, clock to Q           0.329 to 0.395 ns    SDF
 Fabric flip-flop, hold of M            0.196 to 0.231 ns    SDF
@@ -40,17 +46,19 @@ Interface           Check                                      Worst margin    S
 ==================  =========================================  ==============  =======
 LVDS ports 0 to 3   ``IDDRX1F`` setup and hold, 54-tap delay   0.410 ns        met
 RGMII transmit      TXC skew against data at the PHY           0.246 ns        met
-SDRAM write         command, address and DQ setup at the part  −0.670 ns       **not met**
-SDRAM read          capture setup on ``mem_clk_capture``       −0.816 ns       **not met**
+SDRAM write         first write word setup at the part         1.603 ns        met
+SDRAM read          capture setup on ``mem_clk_capture``       0.886 ns        met
 MDIO                PHY output delay at the read sample        186.0 ns        met
-SPI                 SCK low time at the specified limit        −2.74 ns        **not met**
+SPI                 SCK low time at the specified limit        3.26 ns         met
 Slow pins           register or pin to ball, crossing bound    6.72 ns         met
 ==================  =========================================  ==============  =======
 
-The SDRAM and SPI failures have one cause. Their registers sit in the
-fabric, and the routed path between a register and its ball takes 0.6 to
-5.9 ns, where the earlier budgets assumed registers in the I/O logic. None of
-them is fixed yet, and each section gives the options.
+The SDRAM and SPI budgets failed in the seventh run for one reason. Their
+registers sat in the fabric, 0.6 to 5.9 ns of routing away from their balls,
+where the earlier budgets had assumed registers in the I/O logic. The SDRAM
+outputs and the SCK and MOSI inputs now have their registers in the I/O
+cells, and the SDRAM read capture has moved to 2.4 ns. Each section gives
+the figures before and after.
 
 RGMII transmit
 --------------
@@ -98,64 +106,60 @@ SDRAM
 The memory chapter (doc/spec/memory.rst, I/O timing) holds the SDRAM part's
 figures, all assumed: tIS 1.5 ns, tIH 0.8 ns, tAC 5.4 ns and tOH 2.7 ns at
 CL 3, a board trace of 0.6 to 0.8 ns each way and ±0.2 ns of mismatch and PLL
-phase error. Its FPGA figures were assumed too (2.5 to 4.0 ns from an I/O
-register to the ball, 0.5 and 1.0 ns of input setup and hold at the ball). We
-replace those with the routed paths of seed 4. Only ``sdram_clk`` leaves an
-I/O register (an ``ODDRX1F``). Every command, address, DQM and DQ output comes
-from a fabric register, and the DQ inputs go to the fabric registers
-``dq_sample``.
+phase error. ``sdram_clk`` leaves an ``ODDRX1F``. Every other output leaves a
+register in its own I/O cell (``OFS1P3DX``, or ``OFS1P3BX`` where it must
+power up high), one ``mem_clk`` after the controller's register, and each DQ
+cell registers its output enable as well. The DQ inputs still go to the
+fabric registers ``dq_sample`` on ``mem_clk_capture``, because a DQ cell
+already runs its two output registers on ``mem_clk`` and an I/O cell takes
+only one clock.
 
-=============================  ====================  ==============================
-Path                           Routed segment (SDF)  ``mem_clk`` to ball, or ball
-                                                     to ``dq_sample``
-=============================  ====================  ==============================
-``sdram_clk``, ``ODDRX1F``     0.100 ns              2.658 to 3.036 ns
-Command                        1.009 to 2.630 ns     3.157 to 5.218 ns
-Address, registered bits       2.355 to 2.993 ns     4.503 to 5.581 ns
-DQM                            0.862 to 1.106 ns     3.010 to 3.694 ns
-DQ out                         1.103 to 3.040 ns     3.251 to 5.628 ns
-DQ in                          0.629 to 2.010 ns     1.550 to 2.980 ns
-=============================  ====================  ==============================
+In the seventh run every output came from a fabric register 0.9 to 3.0 ns of
+routing away from its ball, and the capture edge 0.4 ns after ``mem_clk`` had
+been set for input registers at the balls. The figures below come from seed 4
+of a place and route of commit 3bc4874 with the I/O registers and the
+capture phase of 2.4 ns added. The output side now depends on cell figures
+only, which are the same on every pin and every routing.
 
-The command group is ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``,
-``sdram_ba`` and ``sdram_cke``.
+===========================  ====================  =============================================
+Path                         Routed segment (SDF)  ``mem_clk`` to ball, or ball to ``dq_sample``
+===========================  ====================  =============================================
+``sdram_clk``, ``ODDRX1F``   0.100 ns              2.658 to 3.036 ns
+Other outputs, I/O register  0.100 ns              2.937 to 3.311 ns
+DQ enable, I/O register      0.050 ns              2.926 to 3.355 ns
+DQ in                        0.901 to 2.308 ns     1.822 to 3.278 ns
+===========================  ====================  =============================================
 
-``sdram_cs_n``, ``sdram_addr[9]`` and ``sdram_addr[11]`` are constant and
-have no budget. The arithmetic of the memory chapter becomes:
+An output register reaches its ``IOLDO`` pin 1.018 ns after the clock and the
+tristate register its ``IOLTO`` pin after 0.763 ns. The outputs then add the
+output buffer and the DQ enable the buffer's enable path.
 
-=======================  ================================================  ==========  ==========
-Check                    Arithmetic with routed figures                     Margin      Before
-=======================  ================================================  ==========  ==========
-command setup            4 + 2.658 − 5.218 − 1.5 (tIS) − 0.2               −0.260 ns   0.8 ns
-address setup            4 + 2.658 − 5.581 − 1.5 − 0.2                     −0.623 ns   0.8 ns
-DQ setup (write)         4 + 2.658 − 5.628 − 1.5 − 0.2                     −0.670 ns   0.8 ns
-DQM setup                4 + 2.658 − 3.694 − 1.5 − 0.2                     1.264 ns    0.8 ns
-command hold             8 + 3.157 − 4 − 3.036 − 0.8 (tIH) − 0.2           3.121 ns    1.5 ns
-DQ hold (write)          8 + 3.251 − 4 − 3.036 − 0.8 − 0.2                 3.215 ns    1.5 ns
-DQM hold                 8 + 3.010 − 4 − 3.036 − 0.8 − 0.2                 2.974 ns    1.5 ns
-read data valid from     16 + 4 + 3.036 + 0.8 + 5.4 (tAC) + 0.8 = 30.036
-read data valid until    24 + 4 + 2.658 + 0.6 + 2.7 (tOH) + 0.6 = 34.558
-capture setup            32.4 − 30.036 − 2.980 − 0 − 0.2                   −0.816 ns   0.7 ns
-capture hold             34.558 + 1.550 − 32.4 − 0.231 − 0.2               3.277 ns    0.8 ns
-=======================  ================================================  ==========  ==========
+========================  ===============================================  ========  ===========
+Check                     Arithmetic                                       Margin    Before
+========================  ===============================================  ========  ===========
+command setup             4 + 2.658 − 3.311 − 1.5 (tIS) − 0.2              1.647 ns  −0.260 ns
+address setup             the same                                         1.647 ns  −0.623 ns
+DQ setup (write)          the same                                         1.647 ns  −0.670 ns
+DQM setup                 the same                                         1.647 ns  1.264 ns
+first write word, enable  4 + 2.658 − 3.355 − 1.5 − 0.2                    1.603 ns  not checked
+command hold              8 + 2.937 − 4 − 3.036 − 0.8 (tIH) − 0.2          2.901 ns  3.121 ns
+DQ hold (write)           the same                                         2.901 ns  3.215 ns
+DQM hold                  the same                                         2.901 ns  2.974 ns
+read data valid from      16 + 4 + 3.036 + 0.8 + 5.4 (tAC) + 0.8 = 30.036
+read data valid until     24 + 4 + 2.658 + 0.6 + 2.7 (tOH) + 0.6 = 34.558
+capture setup             34.4 − 30.036 − 3.278 − 0 − 0.2                  0.886 ns  −0.816 ns
+capture hold              34.558 + 1.822 − 34.4 − 0.231 − 0.2              1.549 ns  3.277 ns
+========================  ===============================================  ========  ===========
 
-The write side is short by up to 0.67 ns because the fabric route adds 1 to
-3 ns that the ``ODDRX1F`` of ``sdram_clk`` does not see. Registering every
-output in its I/O logic would fix it, for example an ``ODDRX1F`` with D0 = D1
-per output, as ``sdram_clk`` already uses, with the DQ output enable
-registered there as well. With the ``sdram_clk`` path on both sides the
-command setup becomes 4 + 2.658 − 3.036 − 1.5 − 0.2 = 1.922 ns and the hold
-8 + 2.658 − 4 − 3.036 − 0.8 − 0.2 = 2.622 ns.
-
-The read side is short for the same reason. The capture edge at 0.4 ns
-assumed input registers at the balls, and the route from the DQ balls to
-``dq_sample`` takes up to 2.0 ns. Moving ``mem_clk_capture`` to 2.0 ns
-(CLKOS2 at CPHASE 5 and FPHASE 2, the phase of CLKOS) gives a setup of
-0.784 ns and a hold of 1.677 ns on the same figures. The move into
-``mem_clk`` then has 6.0 ns, which the 3.0 ns bound of the crossing list
-still fits. An input register in the I/O logic would remove most of the
-1.4 ns spread between the DQ bits and is the better fix. The capture sweep of
-the unit testbench runs on the old assumed delays.
+Every check takes the worse end of each range, so it covers the fast and the
+slow corner and any mix of the two. The capture window at ``dq_sample`` runs
+from 1.514 to 3.949 ns after a ``mem_clk`` edge on this routing, and
+``mem_clk_capture`` at 2.4 ns (CLKOS2 at CPHASE 5 and FPHASE 4) sits inside
+it with 0.886 and 1.549 ns to spare. The next step, 2.8 ns, would balance the
+two at 1.286 and 1.149 ns, but the DQ input routes move by a few tenths of a
+nanosecond with every routing, and 2.4 ns keeps setup positive even with the
+DQ route 0.8 ns longer. The move into ``mem_clk`` has 5.6 ns against the
+3.0 ns bound of the crossing list, and the routed pair took 1.61 ns.
 
 MDIO
 ----
@@ -189,34 +193,40 @@ SPI
 ---
 
 The registers chapter (doc/spec/registers.rst, Timing) derives the SCK limits
-from the synchronizer at ``ctrl_clk`` (T = 16.276 ns) with four assumed
-figures. The board delay (2 ns each way) and the host's MISO setup (5 ns)
-stay assumed. The two FPGA figures are now routed:
+from the synchronizer at ``ctrl_clk`` (T = 16.276 ns). The board delay (2 ns
+each way) and the host's MISO setup (5 ns) stay assumed. SCK and MOSI are
+taken by input registers in their I/O cells, the first stage of their
+synchronizers, so their d_in is the input buffer, the fixed 0.050 ns into the
+I/O cell and the register's setup. ``spi_cs_n`` keeps a fabric synchronizer,
+because its pin also drives the MISO enable. The routed figures come from the
+same place and route as the SDRAM section.
 
-===========================  ===========  ===================  =====================
-Figure                       Assumed      Seed 4               From
-===========================  ===========  ===================  =====================
-d_in, SCK to ``stage1``      4 ns         6.172 to 6.826 ns    0.921 to 0.970 buffer + 5.251 to 5.856
-d_in, MOSI to ``stage1``     4 ns         5.503 to 6.091 ns    buffer + 4.582 to 5.121
-d_in, ``spi_cs_n``           4 ns         4.853 to 5.382 ns    buffer + 3.932 to 4.412
-t_co, ``ctrl_clk`` to MISO   8 ns         6.972 to 8.086 ns    0.329 to 0.395 + 4.824 to 5.498 + 1.819 to 2.193
-===========================  ===========  ===================  =====================
+==========================  =================  =================  ========================================
+Figure                      Seventh run        Now                From
+==========================  =================  =================  ========================================
+d_in, SCK                   6.172 to 6.826 ns  0.971 to 1.337 ns  buffer + 0.050 + 0.317 (setup)
+d_in, MOSI                  5.503 to 6.091 ns  0.971 to 1.337 ns  the same
+d_in, ``spi_cs_n``          4.853 to 5.382 ns  5.420 to 6.016 ns  buffer + 4.499 to 5.046
+t_co, ``ctrl_clk`` to MISO  6.972 to 8.086 ns  6.511 to 7.574 ns  0.329 to 0.395 + 4.363 to 4.986 + buffer
+==========================  =================  =================  ========================================
 
-=====================  ==================================================  ========  ========  =========
-Check                  Arithmetic                                          Needs     Limit     Margin
-=====================  ==================================================  ========  ========  =========
-SCK low time           2 + 6.826 + 3 × 16.276 + 8.086 + 2 + 5              72.74 ns  ≥ 70 ns   −2.74 ns
-SCK low time, 7 MHz    the same, against 71.43 ns at 50 % duty             72.74 ns  71.43 ns  −1.31 ns
-SCK high time          2 × 16.276 + 6.826                                  39.38 ns  ≥ 40 ns   0.62 ns
-=====================  ==================================================  ========  ========  =========
+The lower d_in of SCK and MOSI leaves out the setup, since only the
+earlier edge matters there.
 
-The synchronizer sits 5 to 6 ns of routing away from bank 4, which alone
-costs the 2.7 ns. Registering SCK, MOSI and ``spi_cs_n`` in their I/O logic
-(``IREG``) before the ``cdc_sync`` would bring d_in near 1.3 ns and the low
-time to 67.2 ns, inside the limit. Otherwise the low-time limit of the
-registers chapter must rise to 75 ns (6.6 MHz at 50 % duty). MISO is released
-4.39 to 5.20 ns after ``spi_cs_n`` rises at the ball (buffer, one LUT and the
-output enable).
+========================  =======================================  ========  ========  ========  ===========
+Check                     Arithmetic                               Needs     Limit     Margin    Before
+========================  =======================================  ========  ========  ========  ===========
+SCK low time              2 + 1.337 + 3 × 16.276 + 7.574 + 2 + 5   66.74 ns  ≥ 70 ns   3.26 ns   −2.74 ns
+SCK low time, 7 MHz       the same, against 71.43 ns at 50 % duty  66.74 ns  71.43 ns  4.69 ns   −1.31 ns
+SCK high time             2 × 16.276 + 1.337                       33.89 ns  ≥ 40 ns   6.11 ns   0.62 ns
+``spi_cs_n`` against SCK  (6.016 − 0.971) + 16.276                 21.32 ns  50 ns     28.68 ns  not checked
+========================  =======================================  ========  ========  ========  ===========
+
+The last row asks that ``spi_cs_n`` is seen low no later than the sample
+that first sees SCK high, and that the last rising SCK edge is seen before
+``spi_cs_n`` high. The registers chapter gives 50 ns for each. MISO is
+released 4.67 to 5.80 ns after ``spi_cs_n`` rises at the ball (buffer, two
+LUTs and the output enable).
 
 Slow pins
 ---------
@@ -253,11 +263,14 @@ What was not covered
 The budgets use one routed seed and nextpnr's single corner, with the Trellis
 cell figures for speed grade 8 at their minimum and maximum. The global
 network is given no delay and no skew, which the RGMII and SDRAM budgets
-cover only through the PLL phase error. No budget was checked in simulation
-with these delays, and no board or device was measured. The SDRAM, SPI and
-MDIO figures come from a one-off reading of the SDF, not from a committed
-script, so a new routing needs them read again. A later routing of seed 4 with
-the LVDS delay gave routes of the same size but not the same figures (DQ in
-up to 2.58 ns, address out up to 2.99 ns, SCK in up to 4.78 ns, MISO out up
-to 5.98 ns), so every conclusion above stands and every figure moves with the
-routing.
+cover only through the PLL phase error. Only the SDRAM delays were
+simulated, in the unit testbench of the memory chapter, and no board or
+device was measured. The SDRAM, SPI and MDIO figures come from a one-off
+reading of the SDF, not from a committed script, so a new routing needs them
+read again. The SDRAM outputs and the SCK and MOSI inputs no longer depend on
+the routing, but the DQ inputs, ``spi_cs_n`` and MISO still do. A routing of
+seed 4 with the LVDS delay and the old fabric registers had DQ in up to
+2.58 ns and MISO out up to 5.98 ns, against 2.308 and 4.986 ns here. The
+SDRAM and SPI routing was made without the LVDS input delays, and its history
+store still pushed the read header at the ACTIVATE. Neither touches the I/O
+paths.

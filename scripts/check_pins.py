@@ -13,6 +13,10 @@ BANK_VCCIO = {0: 3.3, 1: 3.3, 2: 2.5, 3: 2.5, 4: 3.3, 6: 2.5, 7: 2.5}
 IO_VOLTAGE = {"LVDS": 2.5, "LVCMOS25": 2.5, "LVCMOS33": 3.3}
 TRUE_LVDS_BANKS = {2, 3, 6, 7}
 CAPTURE_DELAY_TAPS = 54
+# ports whose last or first register must sit in the I/O cell; yosys maps the
+# I/O-cell flip-flops to TRELLIS_FF with syn_useioff, which nextpnr packs there
+IO_OUTPUT_REGISTERS = re.compile(r"^sdram_(cke|cs_n|ras_n|cas_n|we_n|ba|addr|dqm|dq)$")
+IO_INPUT_REGISTERS = {"spi_sck", "spi_mosi"}
 
 STATEMENT = re.compile(r'^(LOCATE COMP "([^"]+)" SITE "([A-Z]+[0-9]+)"|'
                        r'IOBUF PORT "([^"]+)"((?: [A-Z_]+=[A-Z0-9_.]+)+)|'
@@ -89,6 +93,43 @@ def check_capture(top, table):
         captured = [load[1]["type"] for load in sinks.get(cell["connections"]["Z"][0], [])]
         if captured != ["IDDRX1F"]:
             errors.append(f"{row['port']}: {name} drives {captured}, not one IDDRX1F")
+    return errors
+
+
+def check_io_registers(top):
+    """SDRAM outputs leave an I/O-cell register, SCK and MOSI enter one."""
+    errors = []
+    drivers = {}
+    sinks = {}
+    for name, cell in top["cells"].items():
+        for pin, bits in cell["connections"].items():
+            direction = cell.get("port_directions", {}).get(pin, "input")
+            for bit in bits:
+                if direction == "output":
+                    drivers[bit] = (name, cell, pin)
+                else:
+                    sinks.setdefault(bit, []).append((name, cell, pin))
+
+    def io_register(load, pin):
+        name, cell, cell_pin = load
+        return cell["type"] == "TRELLIS_FF" and "syn_useioff" in cell.get("attributes", {}) and cell_pin == pin
+
+    for port, info in top["ports"].items():
+        for index, bit in enumerate(info["bits"]):
+            label = port if len(info["bits"]) == 1 else f"{port}[{index}]"
+            if IO_OUTPUT_REGISTERS.match(port):
+                pad = [load for load in sinks.get(bit, []) if load[1]["type"] == "TRELLIS_IO"]
+                if pad:
+                    feeds = [drivers.get(pad[0][1]["connections"][pin][0]) for pin in ("I", "T")]
+                else:
+                    feeds = [drivers.get(bit)]
+                if not all(feed and io_register(feed, "Q") for feed in feeds):
+                    errors.append(f"{label}: not driven by an I/O-cell register")
+            elif port in IO_INPUT_REGISTERS:
+                loads = sinks.get(bit, [])
+                if len(loads) != 1 or not io_register(loads[0], "DI"):
+                    errors.append(f"{label}: drives {[load[1]['type'] for load in loads]}, "
+                                  f"not one I/O-cell register")
     return errors
 
 
@@ -187,6 +228,7 @@ def main():
                     if bit not in listed:
                         errors.append(f"{bit}: top-level port with no pin")
             errors += check_capture(tops[0], table)
+            errors += check_io_registers(tops[0])
 
     for error in errors:
         print("check_pins: " + error)

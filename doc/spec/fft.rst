@@ -33,11 +33,15 @@ Port           Bits  Dir  Function
 ``in_re``      16    in   I, antenna ``word mod 4``
 ``in_im``      16    in   Q
 ``in_tag``     36    in   symbol tag, sampled with ``in_first``
+``in_lost``    4     in   antennas lost in this sample (``sample_lost`` of the
+                          correction), one bit per antenna
 ``out_valid``  1     out  output word valid
 ``out_first``  1     out  antenna 0 of the first bin (bin 0) of a symbol
 ``out_re``     16    out  I of bin ``bitrev10(j)`` of antenna a on word ``4j + a``
 ``out_im``     16    out  Q
-``out_tag``    36    out  tag of the symbol, valid with ``out_first``
+``out_tag``    36    out  tag of the symbol, valid with ``out_first``, its
+                          lost bits (34 to 31) ORed with ``in_lost`` of every
+                          word of the symbol
 =============  ====  ===  ======================================================
 
 A symbol is exactly 4,096 valid words starting with ``in_first``. The input
@@ -100,7 +104,11 @@ Every butterfly and rotator counts its own valid input words (12 bits, set
 to 0 by ``first``) and takes its half-block and twiddle index from that
 count. ``first`` travels with the first sum of each butterfly. The tag waits
 in a four-entry queue from ``in_first`` to ``out_first``. Two symbols are in
-flight at most, when they arrive back to back.
+flight at most, when they arrive back to back. Beside each entry a four-bit
+register collects ``in_lost`` over the symbol's words, so that a port lost
+after the first sample of a window still flags the occasion (design review
+D13). The last word of a symbol enters 51 cycles before its first bin leaves,
+so the collection is complete when the tag goes out.
 
 Word formats and scaling
 ------------------------

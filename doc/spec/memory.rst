@@ -163,43 +163,73 @@ I/O timing
 
 The top level drives ``sdram_clk`` through an ODDRX1F with D0 = 0 and D1 = 1
 on ``mem_clk``, so the SDRAM clock rises at the falling edge of ``mem_clk``
-(180°). Command, address, DQM and write data leave registered on the rising
-edge, which centres them on the SDRAM clock.
+(180°). Every other output (CKE, command, bank, address, DQM, write data and
+the DQ output enable) is registered once more in its I/O cell on the rising
+edge of ``mem_clk``, which centres it on the SDRAM clock. We use ``OFS1P3BX``
+for ``sdram_cs_n``, RAS, CAS, WE, DQM and the DQ enable, which power up high
+(deselect, masked, released), and ``OFS1P3DX`` for the rest. The route from
+each I/O register to its ball is the same 0.100 ns on every pin, so the output
+timing no longer depends on placement.
 
-Read data are sampled on ``mem_clk_capture``, PLL B CLKOS2 set 0.4 ns after
-CLKOP (18°, two fine-phase steps of the 625 MHz VCO), on the fourth
-``mem_clk`` edge after the READ leaves. The budget uses these figures, all
-**assumed**:
+The I/O register comes one cycle after the controller's own register, because
+write data come straight from the write FIFO's block RAM and could not reach
+an I/O cell in the same cycle. The SDRAM therefore sees every command one
+cycle later than the controller issues it, and ``READ_LATENCY`` is 6 in the
+receiver. The unit testbench drives the SDRAM model from the controller's
+registers directly and keeps the default of 5. The header word of a read
+burst goes down a pipe of the same length as the data, so it reaches the
+return FIFO after the last word of the previous burst. With the header
+pushed at the ACTIVATE, as before, a READ_LATENCY of 6 put it in the same
+cycle as that word, which was lost.
 
-==============================================  =============
+Read data cannot use an input register in the I/O cell, because an I/O cell
+takes one clock and the DQ cells already run their output registers on
+``mem_clk``. DQ is sampled by the fabric registers ``dq_sample`` on
+``mem_clk_capture``, PLL B CLKOS2 set 2.4 ns after CLKOP (CPHASE 5, FPHASE 4,
+one and a half cycles of the 625 MHz VCO), on the fourth ``mem_clk`` edge
+after the READ leaves the I/O register. The phase sits in the middle of the
+data window at ``dq_sample`` for the routed DQ inputs.
+
+The SDRAM figures are **assumed**. The FPGA figures come from the routed
+design and the Trellis timing data for speed grade 8, as derived in External
+interface timing, SDRAM.
+
+==============================================  =================
 Figure                                          Value
-==============================================  =============
-FPGA output delay, I/O register to pin          2.5 to 4.0 ns
+==============================================  =================
+``mem_clk`` to ``sdram_clk`` at the ball        2.658 to 3.036 ns
+``mem_clk`` to an output ball, I/O register     2.937 to 3.311 ns
+``mem_clk`` to the DQ enable at the ball        2.926 to 3.355 ns
+DQ ball to ``dq_sample``, routed                1.822 to 3.278 ns
+``dq_sample`` setup / hold                      0 / 0.231 ns
 board trace, each way (clock and data matched)  0.6 to 0.8 ns
 SDRAM tIS / tIH                                 1.5 / 0.8 ns
 SDRAM tAC (CL 3) / tOH                          5.4 / 2.7 ns
-FPGA input register setup / hold at the pin     0.5 / 1.0 ns
-PLL B output phase error                        ±0.2 ns
-==============================================  =============
+PLL B output phase error and trace mismatch     ±0.2 ns
+==============================================  =================
 
-Times below are from the ``mem_clk`` edge that launches the command.
+Times below are from the ``mem_clk`` edge at which the I/O register launches
+the command. Each check takes the worse end of every range, so it holds at
+both the fast and the slow corner.
 
-======================  ================================================  ======
-Check                   Arithmetic                                        Margin
-======================  ================================================  ======
-command setup at SDRAM  4 + 2.5 − 4.0 − 1.5 (tIS) − 0.2 (trace mismatch)  0.8 ns
-command hold at SDRAM   4 + 2.5 − 4.0 − 0.8 (tIH) − 0.2                   1.5 ns
-read data valid from    16 + 4 + 4.0 + 0.8 + 5.4 (tAC) + 0.8 = 31.0
-read data valid until   24 + 4 + 2.5 + 0.6 + 2.7 (tOH) + 0.6 = 34.4
-capture setup           32.4 − 31.0 − 0.5 − 0.2                           0.7 ns
-capture hold            34.4 − 32.4 − 1.0 − 0.2                           0.8 ns
-======================  ================================================  ======
+======================  ===============================================  ========
+Check                   Arithmetic                                       Margin
+======================  ===============================================  ========
+command setup at SDRAM  4 + 2.658 − 3.311 − 1.5 (tIS) − 0.2              1.647 ns
+command hold at SDRAM   8 + 2.937 − 4 − 3.036 − 0.8 (tIH) − 0.2          2.901 ns
+first write word setup  4 + 2.658 − 3.355 (enable) − 1.5 − 0.2           1.603 ns
+read data valid from    16 + 4 + 3.036 + 0.8 + 5.4 (tAC) + 0.8 = 30.036
+read data valid until   24 + 4 + 2.658 + 0.6 + 2.7 (tOH) + 0.6 = 34.558
+capture setup           34.4 − 30.036 − 3.278 − 0 − 0.2                  0.886 ns
+capture hold            34.558 + 1.822 − 34.4 − 0.231 − 0.2              1.549 ns
+======================  ===============================================  ========
 
-Write data use the command arithmetic. The sampled word moves into
-``mem_clk`` on the next edge, 7.6 ns later, five cycles after the READ
-leaves (``READ_LATENCY``). The unit testbench runs both corners of the output
-delay and trace against the SDRAM model, which drives DQ unknown from tOH to
-tAC after each edge and checks tIS and tIH on every input.
+Write data, DQM and CKE use the command arithmetic, and the first word of a
+burst is limited by its output enable. The sampled word moves
+into ``mem_clk`` on the next edge, 5.6 ns later, six cycles after the
+controller issues the READ. The unit testbench runs the fast and the slow
+corner of these delays against the SDRAM model, which drives DQ unknown from
+tOH to tAC after each edge and checks tIS and tIH on every input.
 
 Crossings
 ^^^^^^^^^
@@ -214,7 +244,7 @@ mem_capture → mem  ``dq_sample`` to ``dq_capture``  one register pair  3.0 ns
 track, mem → both  ``track_rst``, ``mem_rst``       ``reset_sync``     none
 =================  ===============================  =================  ======
 
-The capture-to-mem pair has 7.6 ns available, and the list's 3.0 ns bound
+The capture-to-mem pair has 5.6 ns available, and the list's 3.0 ns bound
 keeps it well inside. Each reset enters the other domain straight into a
 ``reset_sync``, with no gate in front, like every other domain reset, and has
 no bound.
@@ -444,27 +474,27 @@ minute. Every testbench prints ``PASS <name>`` or ``FAIL <name>: reason``, and
 the runner fails on a missing tool or file, a compile error, a time-out or a
 missing PASS line.
 
-======================  =========================================================
-Test                    Contents
-======================  =========================================================
-``lint_*``              Verilator ``-Wall`` on the three units
-``report_case``         committed MAC case equals a fresh ``model/report.py`` run
-``history_store_slow``  history store with the SDRAM model, slow pin delays
-``history_store_fast``  the same with fast pin delays
-``report_mac``          9 frames byte-exact against ``model/report.py``
-``mdio_master``         clause 22 frames against a PHY stand-in
-``planted_trcd``        a 2-cycle tRCD build must be stopped by the SDRAM model
-``history_store_reset`` mem resets of 1 to 25,000 cycles placed after an ACTIVE,
-                        inside write and read bursts, after a refresh and just
-                        before one is due, and before set-up, at both corners;
-                        refresh during the reset, the command schedule, the
-                        longest refresh gap (13.97 µs) and at least three cycles
-                        of each clock with both link resets asserted checked
-``planted_*`` (reset)   refresh in reset removed, PRECHARGE ALL inside tRAS, and
-                        DQ driven during a read, each stopped by the SDRAM model,
-                        and the link reset without its local hold, stopped by
-                        the testbench on the 1-cycle resets
-======================  =========================================================
+=======================  =========================================================
+Test                     Contents
+=======================  =========================================================
+``lint_*``               Verilator ``-Wall`` on the three units
+``report_case``          committed MAC case equals a fresh ``model/report.py`` run
+``history_store_slow``   history store with the SDRAM model, slow pin delays
+``history_store_fast``   the same with fast pin delays
+``report_mac``           9 frames byte-exact against ``model/report.py``
+``mdio_master``          clause 22 frames against a PHY stand-in
+``planted_trcd``         a 2-cycle tRCD build must be stopped by the SDRAM model
+``history_store_reset``  mem resets of 1 to 25,000 cycles placed after an ACTIVE,
+                         inside write and read bursts, after a refresh and just
+                         before one is due, and before set-up, at both corners;
+                         refresh during the reset, the command schedule, the
+                         longest refresh gap (13.97 µs) and at least three cycles
+                         of each clock with both link resets asserted checked
+``planted_*`` (reset)    refresh in reset removed, PRECHARGE ALL inside tRAS, and
+                         DQ driven during a read, each stopped by the SDRAM model,
+                         and the link reset without its local hold, stopped by
+                         the testbench on the 1-cycle resets
+=======================  =========================================================
 
 The history testbench issues commands before the SDRAM is ready, then random
 writes with two interleaved readers. It stops the reader until the command,
@@ -491,10 +521,15 @@ The history testbench also asserts that no FIFO is ever written while full.
 In the run recorded here the throughput step moved 16,384 words in 141.5 µs
 (463 MB/s), the longest refresh gap was 13.89 µs, and the planted 2-cycle
 tRCD was stopped at 100.28 µs with ``read or write within tRCD of the
-activate``. The capture phase can be swept with ``+capture_delay=<ns>``. A
-sweep in 0.4 ns steps passed from 0.0 to 2.2 ns at the fast corner and failed
-from 2.6 ns, against 2.4 ns from the budget. At the slow corner it passed from
-0.0 to 3.0 ns. Negative offsets were not simulated.
+activate``. The capture phase can be swept with ``+capture_delay=<ns>``.
+With the routed delays above, a sweep in 0.4 ns steps passed from 0.0 to
+4.0 ns at the fast corner and failed at 4.4 ns, and at the slow corner it
+failed at 1.2 ns and below, passed from 1.6 to 6.4 ns and failed at 6.8 ns.
+The testbench's delays give windows of up to 4.38 ns and of 1.31 to 6.61 ns,
+so the default of 2.4 ns has 1.09 ns below it and 1.98 ns above it. The
+points next to each edge ran with the delays above, and the points between
+them with DQ input delays 0.27 to 0.30 ns shorter. Negative offsets were not
+simulated.
 
 ``tests/sim/sdram_model.v`` checks every figure in the timing table, tIS and
 tIH on all inputs, the power-up sequence, reads and writes of closed banks,
@@ -504,8 +539,8 @@ interval, and stops the simulation on the first violation.
 checksum, UDP header, lengths, addresses and the payload header, and prints
 every record as a line of words.
 
-Not covered here: the top-level ODDR and tristate cells, the real PLL phases,
-and any timing of the SDRAM or PHY beyond the assumed figures. The gate-level
+Not covered here: the top-level ODDR and I/O registers, the real PLL phases,
+and any timing of the SDRAM or PHY beyond the assumed and routed figures. The gate-level
 netlist was not simulated.
 
 Implementation

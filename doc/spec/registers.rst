@@ -46,29 +46,42 @@ of chain 3 (address 0x0023) sends 0x8023, eight turnaround bits and
 Timing
 ^^^^^^
 
-SCK, ``spi_cs_n`` and MOSI pass through one three-bit two-flop synchronizer
-(``cdc_sync``) at ctrl_clk, period T = 16.28 ns. An edge on the pin is taken
-by the first flop within T after it arrives, because a sample too close to
-the edge is simply repeated one cycle later. The edge is detected one cycle
-after the second flop, and MISO changes at the next clock edge. We therefore
-need these figures:
+SCK and MOSI are taken by input registers (``IFS1P3DX``) in their I/O cells
+on ctrl_clk, period T = 16.28 ns, and pass through one more flop in
+``ctrl_spi``. The pair is a two-flop synchronizer whose first stage sits at a
+fixed distance from the ball, so SCK and MOSI see the same input delay.
+``spi_cs_n`` goes through a ``cdc_sync`` in the fabric instead, because its
+pin also drives the MISO output enable directly, and a pin that feeds an
+input register can have no other load. Its longer route does not matter,
+because ``spi_cs_n`` changes at least 50 ns away from any rising SCK edge,
+and the falling edges next to it carry no bit.
 
-===================  ========  =============================================
+An edge on the pin is taken by the first flop within T after it arrives,
+because a sample too close to the edge is simply repeated one cycle later.
+The edge is detected one cycle after the second flop, and MISO changes at the
+next clock edge. We need these figures:
+
+===================  ========  ==========================================================
 Item                 Value     Note
-===================  ========  =============================================
-d_in                 4 ns      pin to first synchronizer flop (assumed)
-t_co                 8 ns      ctrl_clk to the MISO pin (assumed)
+===================  ========  ==========================================================
+d_in                 1.337 ns  ball to the I/O register of SCK or MOSI, with its setup
+t_co                 7.574 ns  ctrl_clk to the MISO ball, routed
 t_board              2 ns      each way between host and FPGA (assumed)
 t_su                 5 ns      host MISO setup (assumed)
-===================  ========  =============================================
+===================  ========  ==========================================================
+
+d_in is the input buffer (0.921 to 0.970 ns), the fixed 0.050 ns route into
+the I/O cell and the register's setup (0.317 ns). t_co is the largest of the
+routed design in External interface timing, SPI, and moves with the routing.
 
 A falling SCK edge at the host reaches our pin after t_board. MISO then
 changes on the pin at most d_in + 3T + t_co later and reaches the host after
 another t_board. The host samples at the next rising edge, so the SCK low
-time must cover 2 + 4 + 48.8 + 8 + 2 + 5 = 69.8 ns. The high time must cover
-two samples of the level (2T) plus d_in, 36.6 ns, because MOSI is taken from
-the same synchronizer sample as the rising SCK edge and must not change
-until that sample is safe.
+time must cover 2 + 1.337 + 48.83 + 7.574 + 2 + 5 = 66.74 ns. The high time
+must cover two samples of the level (2T) plus d_in, 33.89 ns, because MOSI is
+taken from the same synchronizer sample as the rising SCK edge and must not
+change until that sample is safe. The limits below leave 3.26 ns and 6.11 ns
+of margin, and 4.69 ns on the low time at 7 MHz with 50 % duty.
 
 ============================================  ========
 Parameter                                     Limit
@@ -434,7 +447,9 @@ limit above. Stand-ins for dsp, track and mem give a slot strobe every 600
 dsp cycles, apply windows, status words, Gray counters and an MDIO master.
 Monitors fail the run if any copy changes away from its apply point or if
 MISO is undriven or unknown when sampled. The bank-free hold is cut to 200
-cycles for the run.
+cycles for the run. The testbench drives ``ctrl_unit`` without the I/O
+registers of the top level, so SCK and MOSI reach the logic one cycle earlier
+than in the receiver. The pin-level ``host_checks`` case runs the whole path.
 
 ==============================  ============================================================
 Test                            Checks
@@ -459,9 +474,9 @@ mdio                            write, read, rejection while busy
 history_generation              soft track reset and PLL B loss step the count, reloads
 ==============================  ============================================================
 
-All 18 tests pass in about 20 s. In the reset-release sweep, 18 reads were
-answered and 5 met the reset, and in the apply sweep 7 applies were carried
-by the reload and 5 followed it. We saw the checks fail on planted faults: a
+All 18 tests pass in about 20 s. In the reset-release sweep, 16 reads were
+answered and 7 met the reset, and in the apply sweep 9 applies were carried
+by the reload and 3 followed it. We saw the checks fail on planted faults: a
 copy that applies on arrival, a status read that ignores the tag, and SCK
 at 25 MHz. Timing with real pad delays and the ctrl-side effect of PLL A
 loss were not simulated.

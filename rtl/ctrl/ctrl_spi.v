@@ -3,6 +3,8 @@
 // data bits, MSB first. The addressed register is read once the header is in,
 // its value leaves on MISO in the data bits, and a write frame commits the
 // MOSI data after the last bit, so a write frame returns the old value.
+// spi_sck and spi_mosi come from input registers on clk in the I/O cells of
+// the top level, which are the first stage of their synchronizers.
 module ctrl_spi (
     input             clk,
     input             rst,
@@ -26,15 +28,13 @@ module ctrl_spi (
     localparam [5:0] FRAME_BITS  = 6'd56;
 
     // pin synchronizers
-    wire [2:0] pins;
-    cdc_sync #(.WIDTH(3), .INIT(3'b100)) pin_synchronizer (
-        .clk(clk), .rst(rst),
-        .d({spi_cs_n, spi_sck, spi_mosi}),
-        .q(pins)
-    );
-    wire cs_n = pins[2];
-    wire sck  = pins[1];
-    wire mosi = pins[0];
+    // A full cdc_sync behind the I/O registers would add a clk cycle to the
+    // SCK low time, which the 7 MHz limit cannot spare.
+    wire cs_n;
+    cdc_sync #(.WIDTH(1), .INIT(1'b1)) cs_synchronizer (.clk(clk), .rst(rst), .d(spi_cs_n), .q(cs_n));
+    (* async_reg = "true" *) reg sck, mosi;
+    always @(posedge clk)
+        {sck, mosi} <= rst ? 2'b00 : {spi_sck, spi_mosi};
 
     reg        sck_last;
     reg [5:0]  bit_count;

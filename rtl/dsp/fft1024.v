@@ -3,7 +3,8 @@
 // twiddle multiplier after the first four, give bins in bit-reversed order.
 // Every stage halves once with rounding, so the output is X[k]/32 saturated
 // to 16 bits. Each stage drains on its own when the input goes idle, and the
-// tag of a symbol is queued at the input and leaves with its first bin.
+// tag of a symbol is queued at the input and leaves with its first bin, its
+// lost bits ORed with those of every sample of the symbol.
 module fft1024 (
     input                    clk,
     input                    rst,
@@ -12,6 +13,7 @@ module fft1024 (
     input      signed [15:0] in_re,
     input      signed [15:0] in_im,
     input             [35:0] in_tag,
+    input             [3:0]  in_lost,
     output reg               out_valid,
     output reg               out_first,
     output reg signed [15:0] out_re,
@@ -128,13 +130,21 @@ module fft1024 (
     endfunction
 
     // tag queue
-    // At most two symbols are in flight, when they arrive back to back.
+    // At most two symbols are in flight, when they arrive back to back. A
+    // port lost after the first sample of a window must still flag it, so
+    // the lost bits of every sample are gathered beside the tag.
     reg [35:0] tag_queue [0:3];
+    reg [3:0]  lost_queue [0:3];
     reg [1:0]  tag_write, tag_read;
+    wire [1:0] tag_current = tag_write - 2'd1;
 
     always @(posedge clk) begin
-        if (in_valid & in_first)
-            tag_queue[tag_write] <= in_tag;
+        if (in_valid & in_first) begin
+            tag_queue[tag_write]  <= in_tag;
+            lost_queue[tag_write] <= in_lost;
+        end else if (in_valid) begin
+            lost_queue[tag_current] <= lost_queue[tag_current] | in_lost;
+        end
         if (rst) begin
             tag_write <= 2'd0;
             tag_read  <= 2'd0;
@@ -150,7 +160,7 @@ module fft1024 (
     always @(posedge clk) begin
         out_re  <= clamp(last_re);
         out_im  <= clamp(last_im);
-        out_tag <= tag_queue[tag_read];
+        out_tag <= tag_queue[tag_read] | {1'b0, lost_queue[tag_read], 31'd0};
         if (rst) begin
             out_valid <= 1'b0;
             out_first <= 1'b0;

@@ -303,8 +303,10 @@ module history_store #(
     // ------------------------------------------------------------------
 
     // DQ is sampled on the capture phase and taken into mem_clk by
-    // dq_capture on the next mem_clk edge, 7.6 ns later. This register pair is
-    // the listed capture-to-mem crossing, with nothing between them.
+    // dq_capture on the next mem_clk edge, 5.6 ns later. This register pair is
+    // the listed capture-to-mem crossing, with nothing between them. Where the
+    // top level adds I/O registers after the SDRAM outputs, READ_LATENCY
+    // must count that cycle too (6 instead of 5).
     reg [31:0] dq_sample;
     reg [31:0] dq_capture;
 
@@ -402,6 +404,7 @@ module history_store #(
     reg [3:0]  job_gen;
     reg [7:0]  column;
     reg [READ_LATENCY:0] read_pipe;
+    reg [READ_LATENCY:0] header_pipe;
     reg [3:0]  ras_count;
 
     reg [7:0]  stale_commands;
@@ -500,11 +503,17 @@ module history_store #(
     end
 
     // read return path
+    // The header runs down a pipe of the same length as the data, so it
+    // reaches the return FIFO after the last word of the previous burst
+    // however short the gap between the bursts and whatever READ_LATENCY is.
     always @(posedge mem_clk) begin
-        if (mem_rst || link_rst_mem)
-            read_pipe <= {(READ_LATENCY+1){1'b0}};
-        else
-            read_pipe <= {read_pipe[READ_LATENCY-1:0], state == S_READ};
+        if (mem_rst || link_rst_mem) begin
+            read_pipe   <= {(READ_LATENCY+1){1'b0}};
+            header_pipe <= {(READ_LATENCY+1){1'b0}};
+        end else begin
+            read_pipe   <= {read_pipe[READ_LATENCY-1:0], state == S_READ};
+            header_pipe <= {header_pipe[READ_LATENCY-1:0], state == S_ACTIVATE && job_read};
+        end
     end
 
     always @(posedge mem_clk) begin
@@ -520,7 +529,7 @@ module history_store #(
         if (mem_rst || link_rst_mem) begin
             rdata_fifo_wr_en   <= 1'b0;
             rdata_fifo_wr_data <= 33'd0;
-        end else if (state == S_ACTIVATE && job_read) begin
+        end else if (header_pipe[READ_LATENCY]) begin
             rdata_fifo_wr_en   <= 1'b1;
             rdata_fifo_wr_data <= {1'b1, header_word};
         end else begin

@@ -110,7 +110,8 @@ module receiver_top #(
     );
 
     // PLL B: CLKOS 90 degrees (2.0 ns, one VCO cycle plus two eighths) for
-    // the RGMII clock, CLKOS2 0.4 ns late for the SDRAM read capture
+    // the RGMII clock, CLKOS2 2.4 ns late for the SDRAM read capture, which
+    // centres the fabric capture register on the read data window
     (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125", FREQUENCY_PIN_CLKOS2 = "125", ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
     EHXPLLL #(
         .CLKI_DIV        (1),
@@ -125,11 +126,11 @@ module receiver_top #(
         .CLKOS3_ENABLE   ("DISABLED"),
         .CLKOP_CPHASE    (4),
         .CLKOS_CPHASE    (5),
-        .CLKOS2_CPHASE   (4),
+        .CLKOS2_CPHASE   (5),
         .CLKOS3_CPHASE   (0),
         .CLKOP_FPHASE    (0),
         .CLKOS_FPHASE    (2),
-        .CLKOS2_FPHASE   (2),
+        .CLKOS2_FPHASE   (4),
         .CLKOS3_FPHASE   (0),
         .FEEDBK_PATH     ("CLKOP"),
         .OUTDIVIDER_MUXA ("DIVA"),
@@ -243,8 +244,16 @@ module receiver_top #(
 
             for (bit_index = 0; bit_index < 7; bit_index = bit_index + 1) begin : pair
                 wire pad = (bit_index == 6) ? lvds_frame[port] : lvds_data[6*port + bit_index];
+                wire delayed;
+
+                // The port clock reaches the IDDRX1F through the primary clock network and
+                // the data do not, so the data are held back by a fixed 54 taps to bring the
+                // sample back to the middle of the bit. The delay is never trained, which
+                // keeps the alignment the same after every reset and relock.
+                DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(54)) capture_delay (.A(pad), .Z(delayed));
+
                 IDDRX1F capture_register (
-                    .D   (pad),
+                    .D   (delayed),
                     .SCLK(lvds_clk[port]),
                     .RST (1'b0),
                     .Q0  (rise[port][bit_index]),
@@ -358,10 +367,7 @@ module receiver_top #(
     wire [15:0] corr_re [0:1];
     wire [15:0] corr_im [0:1];
     wire [35:0] corr_tag [0:1];
-    // the lost bits travel in the tag; the per-sample copy is for debug
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0]  corr_lost [0:1];
-    /* verilator lint_on UNUSEDSIGNAL */
     wire [31:0] tone_rd_data [0:1];
     wire [1:0]  tone_done;
     wire [4:0]  tone_rd_addr;
@@ -442,6 +448,7 @@ module receiver_top #(
                 .in_re    (corr_re[half]),
                 .in_im    (corr_im[half]),
                 .in_tag   (corr_tag[half]),
+                .in_lost  (corr_lost[half]),
                 .out_valid(fft_valid[half]),
                 .out_first(fft_first[half]),
                 .out_re   (fft_re[half]),
@@ -535,6 +542,7 @@ module receiver_top #(
 
     // dsp status
     wire [7:0]  dsp_status_addr;
+    reg  [31:0] dsp_status_word;
     reg  [31:0] dsp_status_data;
     reg  [15:0] port_fault_count [0:3];
     integer     count_index;
@@ -553,23 +561,34 @@ module receiver_top #(
     assign tone_rd_addr = dsp_status_addr[4:0];
 
     always @(*) begin
+        case (dsp_status_addr[4:0])
+            5'd0: dsp_status_word = {10'd0, tl_gen, tl_bank, tl_sf_valid, tl_run, 1'b0,
+                                     clock_stopped, port_lost, tone_done, coef_late, 2'd0};
+            5'd1: dsp_status_word = {1'b0, fault_cause[3], 1'b0, fault_cause[2],
+                                     1'b0, fault_cause[1], 1'b0, fault_cause[0], 16'd0};
+            5'd2: dsp_status_word = {dropped_count, unreported_count};
+            5'd3: dsp_status_word = {tl_sf_count, 10'd0, tl_slot};
+            5'd4: dsp_status_word = {port_fault_count[1], port_fault_count[0]};
+            5'd5: dsp_status_word = {port_fault_count[3], port_fault_count[2]};
+            5'd6: dsp_status_word = {16'd0, issued_count_bank1, issued_count_bank0};
+            default: dsp_status_word = 32'd0;
+        endcase
+    end
+
+    // The status link samples one cycle after the address changes, so the
+    // status words are registered here, because their inputs come from every
+    // region of the die. The tone words are already one cycle behind their
+    // address and are not registered again.
+    reg [31:0] dsp_status_held;
+
+    always @(posedge dsp_clk)
+        dsp_status_held <= dsp_status_word;
+
+    always @(*) begin
         case (dsp_status_addr[7:5])
-            3'd0: begin
-                case (dsp_status_addr[4:0])
-                    5'd0: dsp_status_data = {10'd0, tl_gen, tl_bank, tl_sf_valid, tl_run, 1'b0,
-                                             clock_stopped, port_lost, tone_done, coef_late, 2'd0};
-                    5'd1: dsp_status_data = {1'b0, fault_cause[3], 1'b0, fault_cause[2],
-                                             1'b0, fault_cause[1], 1'b0, fault_cause[0], 16'd0};
-                    5'd2: dsp_status_data = {dropped_count, unreported_count};
-                    5'd3: dsp_status_data = {tl_sf_count, 10'd0, tl_slot};
-                    5'd4: dsp_status_data = {port_fault_count[1], port_fault_count[0]};
-                    5'd5: dsp_status_data = {port_fault_count[3], port_fault_count[2]};
-                    5'd6: dsp_status_data = {16'd0, issued_count_bank1, issued_count_bank0};
-                    default: dsp_status_data = 32'd0;
-                endcase
-            end
-            3'd1: dsp_status_data = tone_rd_data[0];
-            3'd2: dsp_status_data = tone_rd_data[1];
+            3'd0:    dsp_status_data = dsp_status_held;
+            3'd1:    dsp_status_data = tone_rd_data[0];
+            3'd2:    dsp_status_data = tone_rd_data[1];
             default: dsp_status_data = 32'd0;
         endcase
     end
@@ -880,8 +899,9 @@ module receiver_top #(
     wire [1:0]  sdram_ba_reg;
     wire [11:0] sdram_addr_reg;
     wire [3:0]  sdram_dqm_reg;
-    wire [31:0] sdram_dq_out;
-    wire        sdram_dq_oe;
+    wire [31:0] sdram_dq_out_reg;
+    wire        sdram_dq_oe_reg;
+    wire [31:0] sdram_dq_in;
 
     // the aligners' ready reaches the read-data FIFO enable only through this
     // register slice, which keeps it off the EBR clock-enable path
@@ -901,9 +921,17 @@ module receiver_top #(
         .out_data ({hist_rdata_header, hist_rdata})
     );
 
-    history_store history_store (
+    // The window-buffer clear of a dsp reset holds the scheduler, so it
+    // also resets the history link. Otherwise the store would keep the
+    // burst positions of the occasion that the scheduler abandoned.
+    reg history_link_rst;
+    initial history_link_rst = 1'b1;
+    always @(posedge track_clk)
+        history_link_rst <= track_rst || wb_clearing;
+
+    history_store #(.READ_LATENCY(6)) history_store (
         .track_clk        (track_clk),
-        .track_rst        (track_rst),
+        .track_rst        (history_link_rst),
         .track_gen        (track_history_gen),
         .hist_cmd_valid   (hist_cmd_valid),
         .hist_cmd_ready   (hist_cmd_ready),
@@ -929,22 +957,58 @@ module receiver_top #(
         .sdram_ba         (sdram_ba_reg),
         .sdram_addr       (sdram_addr_reg),
         .sdram_dqm        (sdram_dqm_reg),
-        .sdram_dq_out     (sdram_dq_out),
-        .sdram_dq_oe      (sdram_dq_oe),
-        .sdram_dq_in      (sdram_dq),
+        .sdram_dq_out     (sdram_dq_out_reg),
+        .sdram_dq_oe      (sdram_dq_oe_reg),
+        .sdram_dq_in      (sdram_dq_in),
         .sdram_ready      (sdram_ready),
         .mem_status       (history_status)
     );
 
-    assign sdram_cke   = sdram_cke_reg;
-    assign sdram_cs_n  = sdram_cs_n_reg;
-    assign sdram_ras_n = sdram_ras_n_reg;
-    assign sdram_cas_n = sdram_cas_n_reg;
-    assign sdram_we_n  = sdram_we_n_reg;
-    assign sdram_ba    = sdram_ba_reg;
-    assign sdram_addr  = sdram_addr_reg;
-    assign sdram_dqm   = sdram_dqm_reg;
-    assign sdram_dq    = sdram_dq_oe ? sdram_dq_out : 32'bz;
+    // SDRAM output registers
+    // Every SDRAM output is registered once more in its I/O cell, one mem_clk
+    // after the controller's register, so the route to the ball is the same
+    // short one for every pin. The controller counts this cycle in its
+    // READ_LATENCY. The controller's register stays in the fabric because
+    // write data come straight from the FIFO's block RAM, which leaves no
+    // time to reach an I/O cell in the same cycle.
+    OFS1P3DX cke_register (.D(sdram_cke_reg), .SP(1'b1), .SCLK(mem_clk), .CD(1'b0), .Q(sdram_cke));
+
+    // command and DQM registers power up high, as a deselect with masked data
+    wire [7:0] sdram_high_reg = {sdram_cs_n_reg, sdram_ras_n_reg, sdram_cas_n_reg, sdram_we_n_reg, sdram_dqm_reg};
+    wire [7:0] sdram_high_pin;
+    wire [13:0] sdram_low_reg = {sdram_ba_reg, sdram_addr_reg};
+    wire [13:0] sdram_low_pin;
+    wire [31:0] sdram_dq_tristate;
+    // the enable as seen at the pins, which only the testbench's board model reads
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        sdram_dq_oe = !sdram_dq_tristate[0];
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [31:0] sdram_dq_out;
+
+    genvar sdram_bit;
+    generate
+        for (sdram_bit = 0; sdram_bit < 8; sdram_bit = sdram_bit + 1) begin : sdram_high
+            OFS1P3BX output_register (.D(sdram_high_reg[sdram_bit]), .SP(1'b1), .SCLK(mem_clk), .PD(1'b0),
+                                      .Q(sdram_high_pin[sdram_bit]));
+        end
+        for (sdram_bit = 0; sdram_bit < 14; sdram_bit = sdram_bit + 1) begin : sdram_low
+            OFS1P3DX output_register (.D(sdram_low_reg[sdram_bit]), .SP(1'b1), .SCLK(mem_clk), .CD(1'b0),
+                                      .Q(sdram_low_pin[sdram_bit]));
+        end
+
+        // DQ data and enable, one enable register per pin
+        for (sdram_bit = 0; sdram_bit < 32; sdram_bit = sdram_bit + 1) begin : sdram_data
+            OFS1P3DX output_register (.D(sdram_dq_out_reg[sdram_bit]), .SP(1'b1), .SCLK(mem_clk), .CD(1'b0),
+                                      .Q(sdram_dq_out[sdram_bit]));
+            OFS1P3BX tristate_register (.D(!sdram_dq_oe_reg), .SP(1'b1), .SCLK(mem_clk), .PD(1'b0),
+                                        .Q(sdram_dq_tristate[sdram_bit]));
+            BB pad (.I(sdram_dq_out[sdram_bit]), .T(sdram_dq_tristate[sdram_bit]), .O(sdram_dq_in[sdram_bit]),
+                    .B(sdram_dq[sdram_bit]));
+        end
+    endgenerate
+
+    assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dqm} = sdram_high_pin;
+    assign {sdram_ba, sdram_addr} = sdram_low_pin;
 
     // SDRAM clock rises on the falling edge of mem_clk
     ODDRX1F sdram_clock_cell (.D0(1'b0), .D1(1'b1), .SCLK(mem_clk), .RST(1'b0), .Q(sdram_clk));
@@ -1057,6 +1121,15 @@ module receiver_top #(
     // ctrl
     wire spi_miso_out;
     wire spi_miso_oe;
+
+    // SCK and MOSI take the first synchronizer stage in their I/O cells, so
+    // both reach it over the same fixed path. spi_cs_n stays on the fabric
+    // path, because its pin also drives the MISO enable directly and a pin
+    // feeding an input register can have no other load.
+    wire spi_sck_registered;
+    wire spi_mosi_registered;
+    IFS1P3DX spi_sck_register (.D(spi_sck), .SP(1'b1), .SCLK(ctrl_clk), .CD(1'b0), .Q(spi_sck_registered));
+    IFS1P3DX spi_mosi_register (.D(spi_mosi), .SP(1'b1), .SCLK(ctrl_clk), .CD(1'b0), .Q(spi_mosi_registered));
     // the domains take their own synchronized copies of the generation
     /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0] history_gen;
@@ -1072,9 +1145,9 @@ module receiver_top #(
         .mem_clk             (mem_clk),
         .mem_rst             (mem_rst),
         .pll_b_locked        (pll_b_locked),
-        .spi_sck             (spi_sck),
+        .spi_sck             (spi_sck_registered),
         .spi_cs_n            (spi_cs_n),
-        .spi_mosi            (spi_mosi),
+        .spi_mosi            (spi_mosi_registered),
         .spi_miso            (spi_miso_out),
         .spi_miso_oe         (spi_miso_oe),
         .host_irq_n          (ctrl_irq_n),

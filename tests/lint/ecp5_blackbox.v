@@ -30,6 +30,18 @@ endmodule
 
 module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE = 0) (input A, output Z);
 endmodule
+
+module OFS1P3DX #(parameter GSR = "ENABLED") (input D, SP, SCLK, CD, output Q);
+endmodule
+
+module OFS1P3BX #(parameter GSR = "ENABLED") (input D, SP, SCLK, PD, output Q);
+endmodule
+
+module IFS1P3DX #(parameter GSR = "ENABLED") (input D, SP, SCLK, CD, output Q);
+endmodule
+
+module BB (input I, T, output O, inout B);
+endmodule
 /* verilator lint_on UNDRIVEN */
 /* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on UNUSEDSIGNAL */

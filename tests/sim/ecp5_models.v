@@ -152,11 +152,14 @@ module EHXPLLL #(
         end
     end
 
-    // loss of input or reset
+    // Loss of input or reset. The outputs stop with the input, and LOCK
+    // falls lock_hold_ns later, so that a testbench can model a lock
+    // detector that is slow to notice a lost reference.
+    real lock_hold_ns = 0.0;
     initial begin
         forever begin
             #(input_period > 10.0 ? input_period : 10.0);
-            if (RST || ((running || acquiring) && $realtime - last_edge > 1.5 * input_period)) begin
+            if (RST || ((running || acquiring) && $realtime - last_edge > 1.5 * input_period + lock_hold_ns)) begin
                 running   = 1'b0;
                 acquiring = 1'b0;
             end
@@ -325,4 +328,89 @@ module DCCA (
     output CLKO
 );
     assign CLKO = CLKI & CE;
+endmodule
+
+// Fixed input delay, 25 ps a tap. Only USER_DEFINED is modelled, because the
+// named modes take their tap counts from the tools.
+module DELAYG #(
+    parameter DEL_MODE  = "USER_DEFINED",
+    parameter DEL_VALUE = 0
+) (
+    input  A,
+    output Z
+);
+    localparam real DELAY_NS = DEL_VALUE * 0.025;
+
+    initial
+        if (DEL_MODE != "USER_DEFINED")
+            $fatal(1, "DELAYG: mode %0s is not modelled", DEL_MODE);
+
+    assign #(DELAY_NS) Z = A;
+endmodule
+
+// I/O-cell flip-flops with clock enable. The DX cells clear and the BX cells
+// preset, asynchronously and at configuration.
+module OFS1P3DX #(
+    parameter GSR = "ENABLED"
+) (
+    input      D,
+    input      SP,
+    input      SCLK,
+    input      CD,
+    output reg Q
+);
+    initial Q = 1'b0;
+
+    always @(posedge SCLK or posedge CD)
+        if (CD)
+            Q <= 1'b0;
+        else if (SP)
+            Q <= D;
+endmodule
+
+module OFS1P3BX #(
+    parameter GSR = "ENABLED"
+) (
+    input      D,
+    input      SP,
+    input      SCLK,
+    input      PD,
+    output reg Q
+);
+    initial Q = 1'b1;
+
+    always @(posedge SCLK or posedge PD)
+        if (PD)
+            Q <= 1'b1;
+        else if (SP)
+            Q <= D;
+endmodule
+
+module IFS1P3DX #(
+    parameter GSR = "ENABLED"
+) (
+    input      D,
+    input      SP,
+    input      SCLK,
+    input      CD,
+    output reg Q
+);
+    initial Q = 1'b0;
+
+    always @(posedge SCLK or posedge CD)
+        if (CD)
+            Q <= 1'b0;
+        else if (SP)
+            Q <= D;
+endmodule
+
+// Bidirectional pad, driven while T is low
+module BB (
+    input  I,
+    input  T,
+    output O,
+    inout  B
+);
+    assign B = T ? 1'bz : I;
+    assign O = B;
 endmodule

@@ -11,9 +11,15 @@ module tb_history_store_reset;
 
     always #4.0 mem_clk = ~mem_clk;
     always #5.4253 track_clk = ~track_clk;
-    always @(mem_clk) mem_clk_capture <= #0.4 mem_clk;
+    always @(mem_clk) mem_clk_capture <= #2.4 mem_clk;
 
+    // Pin delays of one corner, from the routed design: the SDRAM clock from
+    // its ODDR and every other output from its I/O register to the ball, plus
+    // the trace. Read data come back over the trace and the route from the
+    // ball to dq_sample.
+    real clock_delay;
     real out_delay;
+    real enable_delay;
     real back_delay;
     reg [8*8-1:0] corner;
 
@@ -21,11 +27,15 @@ module tb_history_store_reset;
         if (!$value$plusargs("corner=%s", corner))
             corner = "slow";
         if (corner == "fast") begin
-            out_delay  = 2.5 + 0.6;
-            back_delay = 0.6;
+            clock_delay  = 2.658 + 0.6;
+            out_delay    = 2.937 + 0.6;
+            enable_delay = 2.926 + 0.6;
+            back_delay   = 0.6 + 1.822;
         end else begin
-            out_delay  = 4.0 + 0.8;
-            back_delay = 0.8;
+            clock_delay  = 3.036 + 0.8;
+            out_delay    = 3.311 + 0.8;
+            enable_delay = 3.355 + 0.8;
+            back_delay   = 0.8 + 3.278;
         end
     end
 
@@ -92,13 +102,11 @@ module tb_history_store_reset;
     reg         pin_dq_oe = 1'b0;
     wire [31:0] dq_bus = pin_dq_oe ? pin_dq : 32'bz;
 
-    always @(mem_clk) pin_clk <= #(out_delay) ~mem_clk;
+    always @(mem_clk) pin_clk <= #(clock_delay) ~mem_clk;
     always @(cke or cs_n or ras_n or cas_n or we_n or ba or addr or dqm)
         pin_command <= #(out_delay) {cke, cs_n, ras_n, cas_n, we_n, ba, addr, dqm};
-    always @(dq_out or dq_oe) begin
-        pin_dq    <= #(out_delay) dq_out;
-        pin_dq_oe <= #(out_delay) dq_oe;
-    end
+    always @(dq_out) pin_dq <= #(out_delay) dq_out;
+    always @(dq_oe) pin_dq_oe <= #(enable_delay) dq_oe;
     always @(dq_bus) dq_in <= #(back_delay) dq_bus;
 
     sdram_model sdram (
