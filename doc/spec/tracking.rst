@@ -250,7 +250,8 @@ Field              Value
 ``symbol``         symbol number in the slot, 10 to 13
 ``delay``          rounded delay, Q8.8
 ``doppler``        rounded Doppler, 1/16 Hz
-``sequence``       record count since the last track reset or timeline restart, across all UEs
+``sequence``       record count across all UEs, from 0 at a track reset and
+                   continuing through a timeline restart
 =================  ==============================================================
 
 Loop parameters
@@ -333,8 +334,10 @@ and dropped cases took 20, 50 and 80 cycles longer in all than before it.
 
 The worst slot holds 32 such rebuilds. The pin-level case ``worst_loop``
 (verification chapter, "Loop and latency") runs that load for two
-superframes with the SDRAM refreshing, and from slot 38 on every slot gives
-the same times, counted from the slot's first sample at the LVDS pins:
+superframes with the SDRAM refreshing. In the run of
+``runs/2026-12-21-rates``, made on the scheduler before commit f5964f8, every
+slot from 38 on gives the same times, counted from the slot's first sample
+at the LVDS pins:
 
 =================================  ==================
 Event                              Time
@@ -406,6 +409,21 @@ ignore ``source``. A history read header is taken as ``{gen[18:15],
 aligner[14], seq[13:10], ue[9:3], entry[2:0]}``. A burst whose header
 generation differs from ``gen`` is dropped whole, and a header that does not
 match the expected read is counted in ``track_status`` and used.
+
+A change of ``gen`` during an occasion follows the link reset rules of the
+memory chapter ("Link reset"). Every READ outstanding at the change is lost.
+A READ that has not been accepted yet is withdrawn, and each history pass is
+fed zeros in place of the words it has not received, so the occasion
+completes and reports history late. A write burst that has started always
+runs to its 256th word and is followed by its WRITE, which carries the
+generation the occasion started with. The store discards the rest of a cut
+burst and drops its WRITE, and mem drops the WRITE as stale if the store had
+taken no word before the link reset. For example, a link reset after word 49
+leaves the store at word position 49. The scheduler then sends the other 207
+words, which the store discards, and the WRITE. Had it stopped at word 49,
+the store would count the first 207 words of the next burst into the cut
+one, and every later burst would be shifted against its command. A burst
+that has not started when ``gen`` changes is not started.
 
 ==============================  =====  ==================================================
 Scheduler port                  Dir    Function

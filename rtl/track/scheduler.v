@@ -531,7 +531,10 @@ module scheduler #(
             // command handshakes
             if (cmd_pending && cmd_ready)
                 cmd_pending <= 1'b0;
-            if (hist_cmd_pending && (hist_cmd_ready || generation_changed))
+            // A READ of the old generation is dropped, but a WRITE must go out
+            // even then, because the store matches WRITEs to finished bursts in
+            // order and accepts and drops the one of a cut burst.
+            if (hist_cmd_pending && (hist_cmd_ready || (generation_changed && hist_cmd_word[23])))
                 hist_cmd_pending <= 1'b0;
 
             // history read bursts: header, then 256 words or a dropped burst
@@ -559,18 +562,14 @@ module scheduler #(
 
             // The raw window goes to the history ring while the stored
             // occasions are aligned, and its write command follows its data.
-            if (write_streaming) begin
-                if (generation_changed) begin
-                    stream_active   <= 1'b0;
-                    write_streaming <= 1'b0;
-                    skid_count      <= 2'd0;
-                    late            <= 1'b1;
-                end else if (stream_finished) begin
-                    stream_active    <= 1'b0;
-                    write_streaming  <= 1'b0;
-                    hist_cmd_word    <= {1'b0, gen, aligner, d_ue, entry_new, 4'd0, 4'd0};
-                    hist_cmd_pending <= 1'b1;
-                end
+            // A started burst always runs to its end with the generation it
+            // started in. The store keeps its word position through a link
+            // reset, so a cut burst would shift every later one.
+            if (write_streaming && stream_finished) begin
+                stream_active    <= 1'b0;
+                write_streaming  <= 1'b0;
+                hist_cmd_word    <= {1'b0, occasion_gen, aligner, d_ue, entry_new, 4'd0, 4'd0};
+                hist_cmd_pending <= 1'b1;
             end
 
             // completion: estimate into the UE state, then the report
@@ -892,7 +891,10 @@ module scheduler #(
 
                 PASS_DATA: begin
                     if (!cmd_pending && (data_new ? stream_finished : forward_done)) begin
-                        stream_active <= 1'b0;
+                        // A history pass cut short by a new generation can end
+                        // before the raw window burst, which owns the stream then.
+                        if (data_new)
+                            stream_active <= 1'b0;
                         if (current_last) begin
                             state <= WAIT_SUM;
                         end else begin
