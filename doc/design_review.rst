@@ -57,8 +57,10 @@ Serious
        stale ones are dropped, and the crossing is cleared by request and
        acknowledge. See also M1.
      - mem unit test (track and mem resets in the middle of a burst).
-       The pin-level case ``resets_phase0`` resets track and mem in a quiet
-       slot only. Not yet: resets during a burst at the pins.
+       Pin-level case ``mid_track``: track resets during an aligner pass and
+       during a history read burst, every record outside the reset's
+       tolerance bit-exact. Pin-level cases ``mid_mem`` and ``mid_pll_b``
+       for mem, which fail on M2.
    * - R5
      - nextpnr times only paths on one clock net, so a synchronous dsp to track
        path with 3.5 ns of routing passes while it misses the 2.71 ns edge
@@ -125,8 +127,54 @@ Serious
        whose data was cleared.
      - History-ordering model (``make model``, with the planted variant) and
        the mem unit test, which resets mem with a write burst half pushed and
-       checks that the cut burst and its stale command are dropped. Not yet at
-       the pins.
+       checks that the cut burst and its stale command are dropped. At the
+       pins, ``mid_mem`` (third reset, 96 to 160 words pushed) and the second
+       loss of ``mid_pll_b``.
+   * - M2
+     - A mem reset or PLL B loss while track writes a history burst. At the
+       ``history_gen`` change the scheduler stops streaming the burst, but
+       the history store keeps the word position through the link reset and
+       discards the rest of that burst, as its unit test assumes. The
+       discard takes the first words of the next occasion's burst, every
+       later burst is written out of step, and reports built from history
+       are wrong without a flag until a track reset. ``mid_mem``: after
+       the reset with 101 words pushed, the first report with a history
+       read (UE 12, slot 27) differs in Doppler, peak power and phases.
+     - The scheduler finishes every write burst it has started and sends
+       its WRITE with the generation of the occasion. The store drops that
+       WRITE with the cut burst, or as stale (tracking chapter,
+       "Interfaces"). A history pass that the new generation fills with
+       zeros can now end before the burst, so only the new occasion's pass
+       stops the window stream.
+     - Unit test ``track_spec`` case ``gen_change``: generation changes
+       after 49 and 198 words of a burst, every later write and report
+       checked. Pin-level cases ``mid_mem`` and ``mid_pll_b`` (release
+       checks).
+   * - D11
+     - The port clock reaches every ``IDDRX1F`` through the primary clock
+       network and the data pairs do not, so the clock path is 1.0 to 1.8 ns
+       longer. With 2.035 ns of bit on each side of the edge, a hold of
+       0.197 ns and 0.70 ns of skew and wander, the hold margin of every pair
+       on seed 4 is 2.035 − 1.8 − 0.197 − 0.70 = −0.66 ns, and a sample can
+       take the next bit.
+     - A fixed ``DELAYG`` of 54 taps on every data and frame pair, never
+       trained, gives 0.410 ns of setup and 0.418 ns of hold on every port
+       (front chapter, Receive timing).
+     - ``scripts/lvds_budget.py`` on a routed design, outside CI. The
+       ``DELAYG`` rule of ``scripts/check_pins.py`` on the synthesized
+       netlist and in ``tests/unit/pins``, in CI.
+   * - D15
+     - A generation change just after the first READ of an occasion is
+       taken, while the raw window burst has started. The scheduler cut the
+       burst and cleared its skid buffer, but a window word already read
+       from the buffer landed there a cycle later. The new occasion's pass
+       then offered 257 words, the aligner took 256, and the scheduler
+       waited for the last word for ever (``track_status`` 0x00000001, no
+       report, no further descriptor).
+     - The burst is no longer cut (M2), so the skid buffer only empties
+       into the store or the aligner.
+     - Unit test ``track_spec`` case ``gen_at_read``: the occasion completes
+       with history late and every later report is checked.
 
 Minor
 -----
@@ -243,3 +291,40 @@ Minor
      - mem unit test ``history_store_reset``: resets of 1 to 25,000 cycles
        at five points of the traffic, longest refresh gap 13.97 µs, and a
        build without the refresh in reset stopped by the SDRAM model.
+   * - D12
+     - In ``port_reset`` the fault count of the reset port moved by two. A
+       lasting port condition (port error, stopped clock) keeps
+       ``fault_now`` high in the cycle in which ``fault`` is high and the
+       reader has not yet left RUN, so ``fault`` stayed high two dsp cycles
+       and ``receiver_top`` counted both.
+     - ``fault`` is a single pulse in ``lvds_port`` (``fault <= fault_now &&
+       !fault``), so every fault counts once.
+     - Pin-level case ``port_reset`` (step 6 requires exactly one more) and
+       ``mid_port``.
+   * - D13
+     - A port lost inside a sounding window, by a soft reset or a stopped
+       clock. The descriptor takes its lost bits from the tag of the
+       window's first sample, and the correction's ``sample_lost`` goes to
+       no unit, so the occasion is reported with the port's samples zeroed
+       from the loss but without flag bit 2. ``mid_port``: UE 4 in slot 24
+       (port 1 lost 317 samples into the window) reports ``antenna_lost`` 0
+       and flags 0x11 against 0x0C and 0x15.
+     - ``fft1024`` ORs ``sample_lost`` of every word of a symbol into the
+       lost bits of its tag, so the descriptor and the report carry them.
+     - Pin-level case ``mid_port`` (release checks): the flags and
+       ``antenna_lost`` now match the model. The lost antennas' phases still
+       differ by a few LSB, which is an open item (interface document).
+   * - D14
+     - A dsp reset while track works on an occasion. The window-buffer clear
+       holds the scheduler, aligners and estimator in reset, but the history
+       link is reset only by ``track_rst | mem_rst``, so the store keeps the
+       read burst and the write position of the abandoned occasion.
+       ``mid_dsp_busy``: reset with the read burst 52 and the write burst
+       101 words in. The restarted timeline's six warm-up reports are
+       bit-exact, and no report comes after them, from the first occasion
+       that needs history on.
+     - The window-buffer clear also resets the track side of the history
+       link (``history_link_rst`` in ``receiver_top``), as a track reset
+       does, so the store drops the abandoned bursts.
+     - Pin-level case ``mid_dsp_busy`` (release checks) passes, 18 of 18
+       records bit-exact.

@@ -152,28 +152,19 @@ the occasion. A port reset is seen by the reader within about 0.1 µs, and
 every record stays bit-exact when the model zeroes the port's samples from
 that point.
 
-Note that the RTL does not yet meet the mem row. When a mem reset or PLL B
-loss comes while track is writing a history burst, the scheduler abandons
-the burst at the ``history_gen`` change, while the history store keeps the
-word position and discards the rest of that burst as the memory chapter
-describes. The discard then takes the first words of the next burst, every
-later burst is written out of step, and reports built from history are
-wrong without a flag until the next track reset. Pin-level case
-``mid_mem`` shows it (design review M2).
+Three faults kept the RTL from these rules when the reset found its domain
+busy, and each is fixed (design review M2, D13 and D14). The scheduler now
+finishes a history write burst that a ``history_gen`` change interrupts, so
+the store's discard never takes the next burst. The window-buffer clear of a
+dsp reset also resets the history link, so the store does not keep the bursts
+of the occasion that track abandoned. The FFT gathers the lost bits of every
+sample of a window, so a port lost inside a window flags the occasion.
 
-Nor does it meet the dsp row when track is working on an occasion at the
-reset. The window-buffer clear holds every track unit in reset, but the
-history link is reset only by track and mem, so the store is left in the
-middle of the occasion's read and write bursts. The restarted timeline's
-first occasions report correctly, and track stops for good at the first
-occasion that needs history. Pin-level case ``mid_dsp_busy`` shows it
-(design review D14).
-
-Nor does it meet the port row when the loss falls inside a window. The lost
-bits of an occasion are those of its window's first sample (front chapter),
-and ``sample_lost``, which the correction presents for the rest of the
-window, is not used by any later unit. An occasion whose window a port
-loss cuts into is therefore reported with the port's samples zero from the
-loss on but without flag bit 2 or its ``antenna_lost`` bits. Pin-level case
-``mid_port`` shows it for a soft reset and for a stopped clock (design
-review D13).
+Two residues remain at the pins. In ``mid_port`` the occasion that the
+port loss cuts, and the sums that hold it, are flagged as they must be, but
+the phases of the lost port's antennas differ from the model by a few LSB,
+and the window taps of those antennas differ. The model zeroes the port
+from the loss sample that the testbench measures in the run, and we have
+not traced whether that sample or the RTL is off. In ``mid_mem`` three
+reports of UE 12 around the fourth reset differ, and the case may name the
+wrong occasion as the one in flight. Both are open items of the release.

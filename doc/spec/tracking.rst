@@ -376,13 +376,13 @@ speed 8) with a 123 MHz target, which leaves a third of margin over
 =============  =======================  ====  ====  =====  =====
 Unit           Fmax (MHz)               EBR   MULT  LUT    FF
 =============  =======================  ====  ====  =====  =====
-``scheduler``  161.0, 154.6, 162.4      4     0     2,617  1,619
+``scheduler``  163.4, 163.3, 171.1      4     0     2,600  1,619
 ``estimator``  140.1, 134.5, 131.2      2     2     3,292  2,003
-total                                   6     2     5,909  3,622
+total                                   6     2     5,892  3,622
 =============  =======================  ====  ====  =====  =====
 
 The block RAM and multiplier counts meet the budget of 6 EBR and 4
-multipliers. The LUT count is about 31 % over the budget of 4,500. The gap
+multipliers. The LUT count is about 31 % over the budget of 4,500 (scheduler figures after the generation-change fix). The gap
 check of Doppler acquisition costs the scheduler about 50 LUTs, and the
 registered pass words and state RAM output about 100 LUTs and 125
 flip-flops. The wide
@@ -509,6 +509,10 @@ the folder named in ``TRACK_UNIT_OUT``.
   ``rtl/track/aligner.v`` against ``model/align.py``. The testbench is
   built with ``UES`` of 8, and of 104 for ``acquire_104``.
 
-Not covered by a test: a ``gen`` change while the raw window is being
-written, history headers that do not match, both aligners running at once
-(the scheduler never does this) and the configuration apply point.
+A ``gen`` change while the raw window is being written, and one just after
+the first READ of an occasion is taken, are covered by the independent
+testbench ``tests/unit/track_spec`` (cases ``gen_change`` and
+``gen_at_read``) and at the pins by ``mid_mem``. Not covered by a test:
+history headers that do not match, a WRITE waiting at a ``gen`` change,
+both aligners running at once (the scheduler never does this) and the
+configuration apply point.

@@ -1011,6 +1011,16 @@ inverted (``--rtl``)                       26 records are missing
                                            of the restarted timeline are bit-exact, then track
                                            stops at the first occasion that needs history and
                                            the run times out with 14 of 15 records
+``run.sh mid_dsp_busy`` after the D14 fix  PASS, 18 of 18 records, 877 s (commit c9f7461)
+``run.sh mid_port`` after the D13 fix      FAIL with 15 problems: the flags and
+                                           ``antenna_lost`` match the model, and the phases
+                                           of the lost port's antennas (and the Doppler of
+                                           two reports) differ by a few LSB in the cut
+                                           occasion and the sums that hold it (commit
+                                           c9f7461, not traced)
+``run.sh mid_mem`` after the M2 fix        FAIL with 3 problems, all UE 12 around the
+                                           fourth reset; the shifted-history errors are gone
+                                           (scheduler of commit 0edadb7 on the RTL of a8d48f2)
 ``run.sh mid_track``, final scripts        PASS, 28 of 32 records as before, 702 s
 =========================================  ===================================================
 
@@ -1036,7 +1046,8 @@ now states that a dsp reset restarts the sequence as a track reset does,
 ``model.chain.run_stream`` follows it, and the three cases pass. The same
 hold also ends an occasion that track is working on when a dsp reset comes,
 and ``mid_dsp_busy`` shows that it leaves the history store in the middle
-of that occasion's bursts (design review D14).
+of that occasion's bursts (design review D14). The clear now resets the
+history link too, and the case passes.
 
 Line coverage
 ^^^^^^^^^^^^^
@@ -1489,17 +1500,18 @@ seen by the monitor, and ``sdram_ready`` rose 28 cycles after a mem reset.
 ==============  =====  ==========================================================
 Testbench       Time   Result
 ==============  =====  ==========================================================
-track_spec      50 s   9 of 11 cases pass. ``gen_change`` and ``gen_at_read`` fail
+track_spec      50 s   all 11 cases and the planted fault pass
 mem_spec        60 s   both corners pass
 ==============  =====  ==========================================================
 
-``gen_at_read`` fails because the scheduler waits without end for a read
-burst that the link reset removed, against the memory chapter's rule that
-every READ outstanding at a gen change is lost. ``gen_change`` fails because
-the scheduler stops its raw-window burst at a gen change (after 49 and 198 of
-256 words) and sends no WRITE for it. A store that keeps the word position,
-as the memory chapter describes, then shifts every later burst, and the
-first slide that reads a shifted entry reports a wrong estimate.
+The first runs of ``track_spec`` failed two cases, which found design review
+M2 and D15. In ``gen_at_read`` the scheduler waited without end after a gen
+change, because a window word landed in the skid buffer it had just cleared,
+and the next pass offered 257 words. In ``gen_change`` the scheduler stopped
+its raw-window burst at a gen change (after 49 and 198 of 256 words) and sent
+no WRITE, so a store that keeps the word position, as the memory chapter
+describes, shifted every later burst. The scheduler now finishes every burst
+it has started and sends its WRITE, and both cases pass.
 
 Not covered by these testbenches: the real window buffer, descriptor FIFO and
 configuration apply point, a history header that does not match the expected
