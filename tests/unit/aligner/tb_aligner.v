@@ -51,7 +51,7 @@ module tb_aligner;
     );
 
     // case storage
-    reg [8*64:1]  case_file;
+    reg [8*400:1] case_file;
     reg [8*256:1] case_name;
     reg [8*256:1] text;
     reg [8*8:1]   keyword;

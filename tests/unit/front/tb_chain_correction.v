@@ -51,7 +51,7 @@ module tb_chain_correction;
     integer errors = 0;
     integer file, status, line_number;
     reg [8*256-1:0] line;
-    reg [8*64-1:0]  case_path;
+    reg [8*400-1:0] case_path;
     reg [8*16-1:0]  mode;
 
     // expected words by input index and antenna
