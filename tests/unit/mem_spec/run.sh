@@ -34,11 +34,12 @@ if ! iverilog -g2012 -s tb_mem_spec -o "$work/tb.vvp" $common "$rtl" > "$work/co
     tail -20 "$work/compile.log" "$work/planted/compile.log"
     echo "FAIL mem_spec_compile: iverilog failed" >> "$log"
 else
-    # two simulations at a time
-    timeout 150 vvp -n "$work/tb.vvp" > "$work/slow.log" 2>&1 &
-    timeout 150 vvp -n "$work/tb.vvp" +fast > "$work/fast.log" 2>&1
+    # two simulations at a time; a run takes about 60 s on an idle machine and
+    # over 150 s at a load of 25
+    timeout 600 vvp -n "$work/tb.vvp" > "$work/slow.log" 2>&1 &
+    timeout 600 vvp -n "$work/tb.vvp" +fast > "$work/fast.log" 2>&1
     wait
-    timeout 150 vvp -n "$work/planted.vvp" > "$work/planted.log" 2>&1
+    timeout 600 vvp -n "$work/planted.vvp" > "$work/planted.log" 2>&1
     for corner in slow fast; do
         if grep -q "^PASS mem_spec_$corner" "$work/$corner.log"; then
             grep "^PASS\|^- " "$work/$corner.log" >> "$log"

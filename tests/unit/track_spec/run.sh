@@ -31,7 +31,7 @@ if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_t
         -Mdir "$work/sim" -o tb -j 2 $sources > "$work/compile.log" 2>&1; then
     cases=tests/cases/track_spec
     for name in $(grep -v '^#' $cases/cases.txt); do
-        timeout 120 "$work/sim/tb" +stim=$cases/$name.stim +out="$work/run/$name.out" \
+        timeout 600 "$work/sim/tb" +stim=$cases/$name.stim +out="$work/run/$name.out" \
             +windows=$cases/windows.hex > "$work/run/$name.log" 2>&1
         status=$?
         if [ $status -ne 0 ]; then
@@ -51,7 +51,7 @@ if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_t
         echo "FAIL track_spec_planted: the others port line was not found" >> "$log"
     elif verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_track_spec \
             -Mdir "$work/planted/sim" -o tb -j 2 $planted > "$work/planted/compile.log" 2>&1; then
-        timeout 120 "$work/planted/sim/tb" +stim=$cases/thresholds.stim +out="$work/planted/thresholds.out" \
+        timeout 600 "$work/planted/sim/tb" +stim=$cases/thresholds.stim +out="$work/planted/thresholds.out" \
             +windows=$cases/windows.hex > "$work/planted/thresholds.log" 2>&1
         python3 tests/unit/track_spec/check.py $cases/thresholds.expect "$work/planted/thresholds.out" \
             thresholds > "$work/planted/check.log" 2>&1
