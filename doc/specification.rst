@@ -157,17 +157,21 @@ at 96 % of the raw rate outside refresh; the unit test measured 463 MB/s
 (92.6 %) under random traffic with refresh.
 
 **Loop time.** An aligner handles one tap per cycle, so a rebuild takes 1,071
-cycles (11.6 µs) in the aligner and 1,324 cycles (14.4 µs) with the
-scheduler's overhead. The scheduler runs one occasion at a time, so the worst
-slot (32 rebuilds) ends near 925 µs after the slot starts, later than the
-plan's 835 µs but before the next slot's first window at 965 µs. The tracking
-chapter gives the arithmetic.
+cycles (11.6 µs) in the aligner and 1,333 cycles (14.5 µs) with the
+scheduler's overhead. The scheduler runs one occasion at a time. In the
+pin-level case ``worst_loop``, where every UE rebuilds on every occasion, the
+scheduler ends a slot at 884 µs after the slot starts and the next slot's
+first descriptor arrives at 913 µs, so the loop keeps up with 29 µs to spare.
+We aimed at 835 µs (windows ready at 465 µs plus 370 µs of SDRAM time for the
+worst slot), which is missed by 49 µs. The tracking chapter gives the
+arithmetic and the runs.
 
-**Report latency.** From the last sample of an occasion to its report on the
-RGMII pins: about 2 symbols in the FFT and comb transform (72 µs), at most
-460 µs behind 31 other occasions, about 8 µs for the estimate, and at most
-the flush timer plus one frame on the wire (100 µs plus 8.8 µs at the default
-timer). The worst case is about 650 µs against the 1 ms requirement.
+**Report latency.** From the last sample of an occasion at the LVDS pins to
+the last byte of its frame on RGMII: about 2 symbols in the FFT and comb
+transform (72 µs), at most 471 µs for the occasions of the slot, about 8 µs
+for the estimate, and at most the flush timer plus one frame on the wire
+(100 µs plus 8.8 µs at the default timer). ``worst_loop`` measured 486 µs at
+worst and 261 µs on average against the 1 ms limit.
 
 Unit chapters
 =============

@@ -305,7 +305,8 @@ Budgets
 reads one entry (none during warm-up) and a rebuild at most three. At the
 full grid of 32 occasions per slot (64,000 per second) the worst case is
 65.5 MB/s written and 196.6 MB/s read, 262 MB/s in all. That is 75 % of the
-350 MB/s that the SDRAM gives at 70 % efficiency, the figure of the plan, and
+350 MB/s that the SDRAM gives at 70 % efficiency (Receiver specification,
+"Budgets"), and
 the scheduler never reads an entry it does not use.
 
 **Loop time.** The scheduler handles one occasion at a time up to the
@@ -353,8 +354,10 @@ record, or 1,333 cycles per rebuild once the last estimate (8.3 µs) is taken
 off. The loop keeps up with the grid with 29 µs to spare, about two
 rebuilds, and drops nothing. The SDRAM is busy for about 273 µs of that time
 (one 266-cycle write and three 265-cycle reads per occasion, with refresh),
-so the single aligner sets the pace and not the history store. The plan's
-aim to end a slot's loop by 835 µs after the slot starts is missed by 49 µs.
+so the single aligner sets the pace and not the history store. We aimed to
+end a slot's loop by 835 µs after the slot starts, that is the 465 µs at
+which a slot's last windows are ready plus the 370 µs that the SDRAM needs
+for the worst slot at its 350 MB/s budget. That aim is missed by 49 µs.
 With both aligners working at once the worst slot would come down to about
 the 273 µs of the SDRAM.
 
