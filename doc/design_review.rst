@@ -60,7 +60,8 @@ Serious
        Pin-level case ``mid_track``: track resets during an aligner pass and
        during a history read burst, every record outside the reset's
        tolerance bit-exact. Pin-level cases ``mid_mem`` and ``mid_pll_b``
-       for mem, which fail on M2.
+       for mem (M2 fixed; ``mid_mem`` keeps one residue, interface
+       document).
    * - R5
      - nextpnr times only paths on one clock net, so a synchronous dsp to track
        path with 3.5 ns of routing passes while it misses the 2.71 ns edge

@@ -1214,17 +1214,20 @@ file, unit tests by their runner and test name.
      - ``mid_track`` (aligner pass, history read burst)
      - Comb unit test ``track_reset`` (descriptor request in the first
        cycle), mem unit tests ``history_store`` (write in the first cycle)
-       and ``report_mac`` (record in the first cycle). Missing: a scheduler
-       or aligner command in the first cycle after a track reset, in
-       ``tests/unit/track`` or ``tests/unit/aligner``
+       and ``report_mac`` (record in the first cycle). Independent unit
+       test ``track_spec`` case ``track_reset``: the scheduler is offered
+       the next descriptor in the first cycle after a track reset, and the
+       aligner commands that follow are checked against the model
    * - mem
      - ``resets_phase0``
      - ``mid_mem`` (write burst half pushed, read burst, frame on the wire,
        MDIO frame), ``mid_pll_b``
-     - mem unit test ``mdio_master`` (command in the first cycle). Missing:
-       a history command or a record offered by track in the first mem
-       cycle after a mem reset alone (``history_store_reset`` starts its
-       traffic after ``sdram_ready``)
+     - mem unit test ``mdio_master`` (command in the first cycle).
+       Independent unit test ``mem_spec``: after mem resets of 1 to 3,000
+       cycles a history command is offered in the first cycle in which the
+       store is ready again. A record offered by track in the first mem
+       cycle after a mem reset alone is not tested
+       (``history_store_reset`` starts its traffic after ``sdram_ready``)
    * - ctrl
      - Board reset at the start of every case
      - None can be made: ctrl has no reset but the board's, which resets
@@ -1256,7 +1259,7 @@ file, unit tests by their runner and test name.
      - ``resets_phase0``
      - ``mid_track``, ``mid_mem``, ``mid_pll_b``
      - mem unit tests ``history_store`` and ``report_mac`` after a track
-       reset. Missing after a mem reset alone, as above
+       reset, ``mem_spec`` after a mem reset alone (history side only)
    * - ctrl → dsp, track, mem (copies, phase load, status requests,
        tables, ``history_gen``, MDIO command)
      - ``resets_phase0``, ``pll_a_relock``, ``host_checks``
