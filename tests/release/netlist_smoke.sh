@@ -92,7 +92,7 @@ grep -q "^module DP16KD" "$work/sim/cells_sim.v" && fail "DP16KD black box still
 # mult18x18d_model.v and dp16kd_model.v, and the tristate buffers from
 # simcells.v.
 start=$(date +%s)
-timeout 3600 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP \
+timeout 3600 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP -DNETLIST_SMOKE \
     -Itests/sim -I"$cells" \
     --top-module tb_receiver_top -Mdir "$work" -o tb_receiver_top \
     tests/top/tb_receiver_top.v tests/sim/ecp5_models.v tests/sim/lvds_driver.v tests/sim/spi_host.v \

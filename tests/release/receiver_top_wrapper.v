@@ -65,7 +65,8 @@ module receiver_top (
     wire        dsp_clk      = netlist.dsp_clk;
     wire        dsp_rst      = netlist.dsp_rst;
     wire        track_clk    = netlist.track_clk;
-    wire        sdram_dq_oe  = netlist.sdram_dq_oe;
+    // the DQ enable and data as the I/O-cell registers drive the pads
+    wire        sdram_dq_oe  = !netlist.sdram_dq_tristate[0];
     wire [31:0] sdram_dq_out = netlist.sdram_dq_out;
 
     // sample streams for the stream check

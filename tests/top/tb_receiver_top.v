@@ -572,7 +572,11 @@ module tb_receiver_top;
         pass_words[1] = 0;
     end
 
+    // The netlist smoke test (NETLIST_SMOKE) runs short_schedule on the
+    // synthesized netlist, which has none of the inner signals that the
+    // reset triggers watch, so those watches are left out of its build.
     always @(posedge dut.track_clk) begin
+`ifndef NETLIST_SMOKE
         if (dut.al_cmd_valid[0] && dut.al_cmd_ready[0])
             pass_words[0] = 0;
         else if (dut.feed_valid[0] && dut.feed_ready[0])
@@ -581,6 +585,7 @@ module tb_receiver_top;
             pass_words[1] = 0;
         else if (dut.feed_valid[1] && dut.feed_ready[1])
             pass_words[1] = pass_words[1] + 1;
+`endif
         if (dut.hist_rdata_valid && dut.hist_rdata_ready) begin
             if (dut.hist_rdata_header) begin
                 read_words  = 0;
@@ -594,12 +599,14 @@ module tb_receiver_top;
             write_words = (write_words + 1) % 256;
         if (dut.desc_valid && dut.desc_ready)
             descriptors = descriptors + 1;
+`ifndef NETLIST_SMOKE
         if (dut.report_valid && dut.report_ready)
             report_words = report_words + 1;
         if (dut.track_rst) begin
             read_active = 1'b0;
             write_words = 0;
         end
+`endif
     end
 
     // TX_CTL carries TX_EN and TX_EN ^ TX_ER on the two edges, so a frame is
@@ -726,6 +733,7 @@ module tb_receiver_top;
 
     always @(dut.dsp_rst)
         if (watch == WATCH_DSP) reset_edge(dut.dsp_rst);
+`ifndef NETLIST_SMOKE
     always @(dut.track_rst)
         if (watch == WATCH_TRACK) reset_edge(dut.track_rst);
     always @(dut.mem_rst)
@@ -738,6 +746,7 @@ module tb_receiver_top;
         if (watch == WATCH_PORT && watch_port == 2) reset_edge(dut.port_rst[2]);
     always @(dut.port_rst[3])
         if (watch == WATCH_PORT && watch_port == 3) reset_edge(dut.port_rst[3]);
+`endif
 
     task arm_watch(input [8*8-1:0] name);
         begin
@@ -758,6 +767,7 @@ module tb_receiver_top;
     // Each change of a port reader's lost flag, with the port's frame
     // sample, so that a port reset in mid-window can be modelled from the
     // sample at which the port was really lost.
+`ifndef NETLIST_SMOKE
     genvar lost_port;
     generate
         for (lost_port = 0; lost_port < 4; lost_port = lost_port + 1) begin : loss
@@ -773,6 +783,7 @@ module tb_receiver_top;
             end
         end
     endgenerate
+`endif
 
     // PLL B loss. The host waits for an AUTO REFRESH and then for the
     // trigger, so the SDRAM refresh interval holds over the stop, and stops
@@ -812,11 +823,13 @@ module tb_receiver_top;
             if (!found)
                 stop("no refresh followed by the trigger traffic for the PLL B loss");
 
+`ifndef NETLIST_SMOKE
             dut.pll_b.lock_hold_ns = with_hold != 0 ? LOCK_HOLD_NS : 0.0;
+`endif
             osc_stop_start = $realtime;
             osc_stop_end   = $realtime + OSC_STOP_NS;
-            $display("TB oscillator stopped at %0.3f us for %0.1f us, %0.0f ns after an AUTO REFRESH, lock hold %0.0f ns",
-                     $realtime / 1000.0, OSC_STOP_NS / 1000.0, $realtime - refresh_seen, dut.pll_b.lock_hold_ns);
+            $display("TB oscillator stopped at %0.3f us for %0.1f us, %0.0f ns after an AUTO REFRESH, lock hold %0d",
+                     $realtime / 1000.0, OSC_STOP_NS / 1000.0, $realtime - refresh_seen, with_hold);
             if (with_hold != 0)
                 log_in_flight;
 
@@ -1400,7 +1413,9 @@ module tb_receiver_top;
         end
     endtask
 
+`ifndef NETLIST_SMOKE
     `include "tests/top/host_calibration.vh"
+`endif
 
     reg [8*200-1:0] case_header;
     integer         index;
@@ -1472,8 +1487,10 @@ module tb_receiver_top;
         if (value[7] !== 1'b1)
             stop("the superframe phase was taken before the tables were written");
         $display("TB tables written at %0.1f us, %0d writes in all", $realtime / 1000.0, writes);
+`ifndef NETLIST_SMOKE
         if ($test$plusargs("calibration"))
             host_calibration;
+`endif
         wait_status(7, 0, 100000.0, 120, "superframe phase not taken within a frame");
         $display("TB superframe phase taken by %0.1f us", $realtime / 1000.0);
         run_events;
