@@ -31,157 +31,221 @@ The test command is
     make test
 
 and `.ci/run` installs what it needs and calls it. It lints every unit with
-Verilator, runs the unit testbenches and five cases of the pin-level
-testbench (`short_schedule`, `r2_bank_rewrites`, `pll_a_relock`,
-`port_reset`, `host_checks`), synthesizes the whole design with
+Verilator, runs the unit testbenches (among them the independent testbenches
+of the scheduler and the history store, and the crossing, hold, power-up and
+pin checks on small routed probes), seven cases of the pin-level testbench
+(`short_schedule`, `r2_bank_rewrites`, `pll_a_relock`, `port_reset`,
+`host_checks`, `mid_track`, `mid_pll_b`), synthesizes the whole design with
 `synth_ecp5`, packs it for the device, checks every port against the pin
-table, and plants the faults of `tests/mutations.csv` in copies of the tree. It ends with a line `N passed, N failed`, and it fails on
-any failure that `tests/known_failures.txt` does not list.
+table and the power-up state of every reset synchronizer, and plants the
+faults of `tests/mutations.csv` in copies of the tree. It ends with a line
+`N passed, N failed`, and it fails on any failure that
+`tests/known_failures.txt` does not list.
 
 Other targets, run outside CI:
 
 | Target | Does |
 |---|---|
-| `make accuracy` | fixed-point against floating-point RMS delay error at the specification's SNR points |
+| `make accuracy` | fixed-point against floating-point delay error at the specification's SNR points, with the precision limits, the port-word path with tone calibration and two planted copies that must fail |
 | `make model` | both Murphi models (needs `apt-get install rumur`) |
-| `make ooc` | every unit out of context on three seeds |
-| `make release` | place and route on four seeds inside the floorplan regions, crossing and hold checks, bitstream pack |
-| `make release-checks` | line coverage over every pin-level case, netlist smoke test, four-state run |
-| `make results` | all of the above from the committed files |
+| `make ooc` | every unit out of context on three seeds, each clock against its own target |
+| `make release` | place and route on four seeds inside the floorplan regions, with the hold (skew allowance), all-path crossing, power-up and LVDS budget checks and the bitstream pack |
+| `make release-checks` | every pin-level case on the line-coverage build with the coverage merged, DP16KD model check, netlist smoke test, four-state run |
+| `make rates` | the full-rate `worst_loop` case: sample, occasion, SDRAM and frame rates, drops, loop time and report latency |
+| `make results` | all of the above from the committed files, in two stages (`scripts/results.sh`) |
 
 `build/` is where every stage writes. Make it a link to a folder outside the
 checkout if you like; a stage is skipped only when the content of its inputs
 is unchanged.
 
+## Release 1.0
+
+Release 1.0 is commit a3fcfcd. Every release check ran on it from a clean
+clone with an empty build folder and an empty HOME (`make results`, record
+in runs/2026-12-21-release-1.0). Later commits change testbench lines,
+documents and run records only; the RTL, constraints and flow scripts are
+those of the release commit.
+
+| Release check | Result on a3fcfcd |
+|---|---|
+| CI | **not met on this commit**, on test-harness limits only: 287 passed and 14 failed in the release clone (aligner and chain-correction testbenches held case paths of at most 64 characters), 295 passed and 2 failed in a short-path clone at a load of about 25 (`mem_spec` slow corner past its 150 s time-out). Commits 32eb368 and 5a06ae9 lift both limits and change no RTL |
+| Murphi models | pass, 279 s and 47 s, both planted variants caught |
+| Accuracy, fixed RMS within 1.2 × float at four SNR points, with the precision limits | pass on both schedules, ratios at most 1.049, and through the port words with tone calibration at most 1.046; both planted copies fail |
+| Out of context, a third above each clock | pass, all 13 entries on three seeds |
+| Place and route, committed seed 4 and one other pass every check, four seeds reported | **not met**: seed 4 meets every clock (dsp 135.15, track 115.49 MHz) and has no negative hold slack, but four endpoints are 37 ps short of the assumed 0.300 ns skew allowance; seed 1 passes every check; seeds 2 and 3 had not finished routing after about 90 minutes (100 and 465 wires still overused) and are reported as not finished |
+| Every port has its pin and I/O standard | pass (`check_pins.py` in CI, with the LVDS capture delays and the SDRAM and SPI I/O-cell registers) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | pass on the routed seeds: 1,566 paths in 34 pairs, least margin 1.55 ns |
+| External interfaces budgeted, assumed figures marked | every margin positive on seed 4 of the runs behind doc/timing_budgets.rst; LVDS 0.410 ns setup and 0.418 ns hold on every port of the release run |
+| Line coverage of at least 90 % | pass, 91.9 % (95.6 % without the ROM tables) over the 18 passing cases of 20 |
+| Pin-level cases | 18 of 20 pass; `mid_mem` and `mid_port` differ on a few reports (known issue 5) |
+| Netlist smoke test | **not met**: the testbench does not build on the netlist (known issue 4) |
+| Four-state run (Icarus) | pass, no unknown control output after reset |
+| Bitstream packs | pass on every routed seed |
+| Full-length rates (`make rates`) | pass: 30.7200 Msps on every port, 64,000 occasions/s, SDRAM 65.54 MB/s written and 196.61 MB/s read, 9,600 frames/s, no drop, worst report latency 486.5 µs |
+
+The hand-off set:
+
+| Document | Contents |
+|---|---|
+| doc/pins_and_banks.rst, constraints/pins.csv | pin and bank plan, frozen pinout, the LPF generated from it |
+| doc/clocks_and_resets.rst, constraints/crossings.csv | clock and reset plan, crossing list with routed bounds, hold and power-up checks |
+| doc/floorplan.rst, constraints/floorplan.csv | floorplan regions |
+| doc/interface.rst | what is seen at the ports and registers, resets in mid-traffic |
+| doc/timing_budgets.rst, doc/spec/front.rst "Receive timing" | external timing budgets |
+| doc/specification.rst and doc/spec/ | the specification hub and unit chapters |
+| doc/design_review.rst | review table |
+
 ## Status
 
 Figures below come from the runs recorded in `runs/` and from the commits
-named there. `.ci/run` on a clean clone of commit ccc1050 with an empty HOME
-printed `256 passed, 0 failed` after 15 minutes on a machine shared with four
-place-and-route runs; the later commits change documents, run records and
-the release scripts, which CI does not run.
+named there.
 
 | Item | State | Where it comes from |
 |---|---|---|
-| Lint of every unit and the top level, Verilator `-Wall` | clean | `make test`, scripts/lint.sh |
-| Unit testbenches, bit-exact against the model | pass: front, FFT, comb, aligner, tracking, memory (with mem resets of every length), ctrl, model, pins, crossings, floorplan, hold | `make test` |
-| Pin-level testbench in CI: `short_schedule`, `r2_bank_rewrites` (tables rewritten under full load), `pll_a_relock`, `port_reset`, `host_checks` (status words, IRQ, MDIO, tone) | pass, every report bit-exact against the model | `make test` |
-| Pin-level cases outside CI: dsp reset at each frame phase, track and mem resets, full 96-UE schedule, lost port, moving UEs, port offset | pass in the coverage build of commit 77f42e5 | `tests/top/run.sh <case>`, doc/spec/verification.rst |
-| Release checks: line coverage over twelve pin-level cases, netlist smoke test, four-state run | coverage 91.5 % (95.5 % without the ROM tables, RTL of commit 77f42e5), netlist smoke test pass (netlist of commit 583edbe), four-state pass (commit ccc1050) | runs/2026-12-20-release-checks |
-| Synthesis and packing for LFE5U-85F CABGA756 | pass | `make test` |
-| Accuracy, fixed RMS delay error within 1.2 × float at the four SNR points | pass on both schedules | runs/accuracy.md |
-| Murphi models, under five minutes each | pass (history ordering 184 s, accumulator pipeline 38 s) | runs/2026-12-20-murphi.md |
-| Out-of-context timing, a third above each clock | met on every seed except history_store (0.5 MHz short on two seeds) and the scheduler (0.4 MHz short on two seeds after the sixth run's changes) | runs/2026-12-20-ooc, runs/2026-12-20-ooc-2 |
-| Whole-design place and route, four seeds | met: seeds 3 and 4 meet every clock with the crossing, hold and pack checks passing; the committed seed is 4. Seeds 1 and 2 miss dsp (121.5 and 116.3 MHz) | runs/2026-12-20-pnr-full-7 (commit 812d7d6, repeated on df1d43e) |
-| Hold, from nextpnr's SDF | no negative slack on any checked seed of the last three runs (worst 0.263 ns) | runs/2026-12-20-pnr-full-5 to -7 |
+| CI on the landing commit | `297 passed, 0 failed` at commit e380f14 in about 25 minutes, with two other CI runs and two place-and-route runs on the machine; the later commits change documents and run records only | `.ci/run` on a clean clone |
+| Whole-design place and route before the release | all four seeds met every clock and passed every check (the tree of 1472c2e plus the registered dsp status words) | runs/2026-12-21-pnr-full-8 |
+| Release 1.0 | see above | runs/2026-12-21-release-1.0 |
+| Accuracy | pass, precision limits derived in doc/spec/model.rst | runs/accuracy.md |
+| Loop and latency at the pins | `worst_loop` (every UE rebuilding, two superframes): 3,896 records equal to the model, worst latency 486 µs, loop keeps up with 29 µs to spare | runs/2026-12-21-rates, runs/2026-12-21-release-1.0 |
+| Calibration end to end | residuals at most 0.49 LSB offset, 0.036 % gain and 0.0027 sample delay per chain against limits of 1 LSB, 1 % and 0.01 sample; alignment unchanged after a dsp reset, a PLL A relock and a port rejoin | doc/spec/verification.rst, "Calibration end to end" |
+| Resets in mid-traffic | dsp, track, mem, port, PLL A and PLL B cases built; all pass but `mid_mem` and `mid_port` | doc/spec/verification.rst, reset table |
 
 ## Known issues
 
-1. **Timing margin.** In the seventh run (commit 812d7d6,
-   runs/2026-12-20-pnr-full-7) seeds 3 and 4 meet every clock and pass the
-   crossing and hold checks, which meets the release rule with seed 4
-   committed. The committed seed was moved from 1 to 4 after that run, on its
-   results. Seeds 1 and 2 miss dsp by 1.4 and 6.6 MHz, so dsp has no margin
-   to speak of: its worst paths run through the window allocator's credit loop
-   between the centre and each comb unit, and track's through the scheduler's
-   pass-table mux into the pass command. The run was repeated on the
-   refactored RTL of commit ccc1050 (tree of df1d43e) with the same figures
-   on every seed. Place and route takes 22 to 35 minutes a seed.
+1. **Timing margin.** The window allocator's credit loop and the scheduler's
+   pass-table mux, the limits of the seventh run, are gone. In the eighth run
+   every seed met every clock (runs/2026-12-21-pnr-full-8), and in the
+   release run dsp reached 134 to 135 MHz and track 113 to 115 MHz on the
+   seeds that finished. The committed seed 4 failed the release only on the
+   hold allowance (issue 3). The remaining dsp limits are the port reader's
+   fault logic (six LUT levels) and, on seed 4, the two halves' copies of the
+   timeline sample, which yosys merged into one that crosses the die; a
+   `keep` per half would separate them. Place and route takes 28 to more than
+   60 minutes a seed on a loaded machine.
 2. **Floorplan and the placer.** The regions of constraints/floorplan.csv
    are applied by a pre-place script because nextpnr's LPF has no region
    constraint. The static placer leaves a few LUTs one or two columns outside
-   their region (4 to 19 per seed), and its refining annealer searches
-   without end for a cell whose region has no site of its type near it: three
-   of four seeds stopped there once, which is why block RAMs are left free.
-   nextpnr 0.11 times a multiplier's registers on CLK0 even when it has moved
-   them to another clock line of a shared DSP block, which hid track paths in
-   the sixth run; the multiplier bands avoid that sharing rather than fix
-   the timing model.
-3. **Hold check limits.** nextpnr's SDF gives every arc from a global clock
-   buffer to a clock pin zero delay, so no clock skew is modelled, and the
-   worst hold slack (0.263 ns) is all the margin left for it. The write-through
-   of 1,796 LUT RAM cells is not checked (the SDF has no arc for it), the I/O
-   register figures look like placeholders, and only one corner is checked.
-4. **Release checks.** Line coverage passes only over the twelve pin-level
-   cases together (91.5 %); drops and overflows, history and link faults, most
-   port faults, the status-read time-out, the MDIO abort, saturation and the
-   timeline wrap stay unreached. The DP16KD model used by the netlist smoke
+   their region (10 to 33 per seed in the last two runs), and its refining annealer searches without end
+   for a cell whose region has no site of its type near it, which is why
+   block RAMs are left free. nextpnr 0.11 times a multiplier's registers on
+   CLK0 even when it has moved them to another clock line of a shared DSP
+   block; the multiplier bands avoid that sharing rather than fix the timing
+   model.
+3. **Hold and clock skew.** nextpnr gives every arc of a global clock zero
+   delay. `check_hold.py` therefore requires every hold slack to exceed a
+   skew allowance of 0.300 ns, which is assumed (cited as the family data
+   sheet's primary clock skew and not checked against it), not derived from
+   device data: the Trellis timing database has no figure for the clock tree.
+   In the release run the committed seed 4 has four
+   write-address inputs of one LUT RAM in the right half's tone correlator
+   with 0.263 ns of hold slack, 0.037 ns short of the allowance, so it fails
+   the check although no slack is negative. The write-through of the LUT RAM cells has no SDF arc and is not
+   checked, and only one corner is checked.
+4. **Release checks.** Line coverage passes over the 18 pin-level cases that
+   pass (91.9 %). The netlist smoke test does not build: Verilator rejects the
+   netlist's bidirectional SDRAM pads, whose enables come from I/O-cell
+   registers (`Unsupported: tristate in top-level IO`), after commit e380f14
+   removed the testbench's inner-signal references that stopped it first. It
+   has no pass on the release RTL. The coverage build runs each case with
+   line counters, and a case's pass there is counted as its release run. The DP16KD model of the netlist smoke
    test follows yosys's memory library description and the memory guide's
-   section names; it was not checked against hardware or a vendor model, and
-   it sees a read-write collision only at exactly the same simulation time.
-   The netlist smoke test takes about 50 minutes. Full-length Verilator rate
-   runs have no script.
-5. **Pin-level tests not built.** Resets during a history burst (R4) and
-   between a window's data and its write command (M1) are covered by the mem
-   unit test, not at the pins. PLL B loss, the status-read time-out, the MDIO
-   abort and an SPI access in the first ctrl cycle after a reset (a frame
-   cannot start that early; the first read lands about 2.1 µs after release
-   and is checked) are not driven. In `port_reset` the second port-fault
-   count moves from 0 to 2, which was not traced; the case only requires that
-   it moves. The tone case starts one sample after the slot boundary, an
-   offset found by trial and not traced in the RTL.
+   section names; it was not checked against hardware or a vendor model.
+5. **Pin-level residues.** In `mid_port` the occasion that a port loss cuts
+   inside its window, and the sums that hold it, carry the right flags and
+   `antenna_lost` bits, but the phases of the lost port's antennas (and the
+   Doppler of two reports) differ from the model by a few LSB. The model
+   zeroes the port from the loss sample that the testbench measures in the
+   run, and we have not traced whether that sample or the RTL is off. In
+   `mid_mem` three reports of UE 12 around the fourth mem reset differ; the
+   case may name the wrong occasion as the one in flight. Both are listed in
+   tests/known_failures.txt as release-check misses. Unit tests that present
+   a transfer in the first cycle after a reset are missing for a scheduler or
+   aligner command after a track reset and for a history command or record
+   after a mem reset alone; the SPI frame length keeps the pins from the first
+   ctrl cycle (verification chapter, reset table).
 6. **R2 cadence.** The review asks for the tables to be rewritten every slot.
    The bank-free rule allows a rewrite every third slot at most, which is
    what `r2_bank_rewrites` does. Because the UE grouping also has a period of
    three slots, its window-start moves always hit the same group, and the only
    planted variant applies a bank one slot early.
-7. **Short mem resets.** A mem reset of one cycle holds the FIFO link reset
-   for one mem cycle, not the three that the memory chapter states. In the
-   system every mem reset lasts at least 32 cycles (the reset synchronizer),
-   and a 1-cycle reset at the unit passed only because the controller spends
-   about 28 cycles re-initializing before it touches a FIFO.
-8. **Unit testbenches share their author with the RTL.** Each unit's testbench
-   was written alongside its RTL and model. The pin-level testbench and its
-   cases, the mem reset test, the hold check and the DP16KD model check were
-   written separately, from the documents.
-9. **Resource budgets.** The chain correction uses about 2,650 LUTs against
-   2,000, the estimator and scheduler 5,885 against 4,500, and ctrl 3 EBR
-   against 2 (runs/2026-12-20-ooc). history_store misses its out-of-context
-   target (167 MHz) by 0.5 MHz on two of three seeds (its clock is 125 MHz),
-   and the scheduler misses 123 MHz by 0.4 MHz on two of three seeds (its
-   clock is 92.16 MHz; runs/2026-12-20-ooc-2).
-10. **Loop time.** The scheduler runs one occasion at a time, so the worst slot
-    of 32 rebuilds ends near 925 µs against the plan's 835 µs, still before
-    the next slot's first window at 965 µs (doc/spec/tracking.rst).
-11. **Accuracy check is weak.** The 1.2 ratio is dominated by the estimator's
-    own interpolation bias, which both chains share; a copy that truncated
-    every window tap to 512 LSB still passed. `make accuracy` also prints the
-    RMS of the difference between the chains, the better measure, but it has
-    no limit.
-12. **Doppler before acquisition on the 104-UE schedule.** A UE acquires only
+7. **Unit testbenches share their author with the RTL**, except the scheduler
+   with estimator and aligners (`tests/unit/track_spec`) and the history store
+   (`tests/unit/mem_spec`), which were written from the chapters alone. The
+   independent tracking testbench has no case for a WRITE waiting at a
+   generation change, nor for the mid-pass hang that `mid_mem` found.
+8. **Resource budgets.** The chain correction uses 2,679 LUTs against 2,000,
+   the estimator and scheduler 5,892 against 4,500, and ctrl 3 EBR against 2
+   (out-of-context runs of the release, runs/2026-12-21-release-1.0).
+9. **Loop time.** The scheduler runs one occasion at a time. In `worst_loop`,
+   where every UE rebuilds on every occasion, the scheduler ends a slot's loop
+   at 884 µs after the slot starts and the last report leaves RGMII by
+   986 µs; the next slot's first descriptor comes at 913 µs, so about 29 µs
+   (two rebuilds) of margin are left, and the plan's 835 µs is missed by
+   49 µs. The worst report latency is 486 µs against 1 ms and no occasion
+   is dropped. Both aligners at once would end the slot near 695 µs,
+   limited by the SDRAM (doc/spec/tracking.rst); it is not built.
+10. **Accuracy limits.** The window-difference limit of `make accuracy` was
+    set after a truncated copy had passed a first version of it; the record
+    says so (runs/accuracy.md). The truncated copy fails only at −20 dB.
+11. **Doppler before acquisition on the 104-UE schedule.** A UE acquires only
     from a pair at most 1.607 ms apart; until then it is reported in warm-up
     with Doppler 0, which the host must tell apart from three missed occasions
     in a row by remembering the acquiring report.
-13. **Multiplier cells in simulation.** `mult_registered` instantiates
+12. **Multiplier cells in simulation.** `mult_registered` instantiates
     MULT18X18D with its registers under `SYNTHESIS`; RTL simulation uses a
     behavioural branch, checked against the cell only through the netlist
     smoke test and models written here.
-14. **Assumed external figures.** The SDRAM part (256 Mbit, 32 bits, CL 3,
-    tRCD and tRP 18 ns) and the I/O delays of the SDRAM and RGMII budgets are
-    assumed; the read-capture margins are 0.7 and 0.8 ns on those figures. The
-    pin-level testbench runs only the nominal board delay.
-15. **Tone correlator.** To stay within 10 multipliers it correlates chains 0
+13. **Assumed external figures.** The LVDS clock insertion delay
+    (0.8 to 1.6 ns), the DELAYG tap (20 to 30 ps), the transceiver and board
+    skews, the SDRAM part (256 Mbit, 32 bits, CL 3, tRCD and tRP 18 ns) and the
+    RGMII and clause 22 figures of doc/timing_budgets.rst are assumed or typed
+    from memory and marked there; none was checked against a data sheet or
+    the standard. The budgets use one corner. The pin-level testbench keeps
+    the SDRAM board delays of the budget before the I/O-cell registers
+    (3.95 ns out, 0.7 ns back), and the simulation has no clock insertion, so
+    the LVDS sample sits 1.35 ns early in each bit there.
+14. **Tone correlator.** To stay within 10 multipliers it correlates chains 0
     and 1 on even samples and 2 and 3 on odd ones, so the tone must sit on the
     15 kHz grid; off the grid a 0.012-sample timing bias appears between the
-    pairs. No calibration loop was run in RTL with a noisy tone.
-16. **Tables are write-only.** The host cannot read back the schedule, UE and
+    pairs. The calibration case runs the tone on the grid only.
+15. **Tables are write-only.** The host cannot read back the schedule, UE and
     root tables, and a write to a bank in use is not blocked (the host must
     wait for the bank-free bit).
-17. **Murphi abstractions.** The history model runs one reset per run, makes
+16. **Murphi abstractions.** The history model runs one reset per run, makes
     the crossing clear atomic and does not check the second aligner's data;
     the pipeline model cuts passes to 5 words.
-18. **Case timing.** The model's cases assume the superframe phase is loaded
+17. **Case timing.** The model's cases assume the superframe phase is loaded
     in the first frame; the testbench starts one frame earlier to match
-    `timeline.v`, and the old `dsp_restarts` case cannot run.
-19. **UDP checksum** is sent as zero.
-20. **Crossing check sees one path per clock pair.** nextpnr reports only the
-    worst path of each pair, so a shorter unlisted path behind it is not seen.
-21. **Power-up of ctrl and the ports.** `ctrl_rst` and `port_rst[p]` rely on
-    `board_reset_n` being low at the end of configuration; the state of their
-    synchronizer flip-flops after configuration has not been checked.
+    `timeline.v`, and the old `dsp_restarts` case cannot run. The
+    `calibration` case cannot be expanded by `model.gen_cases --expand` on
+    its own, and `worst_loop` runs only through `scripts/rates.sh`.
+18. **UDP checksum** is sent as zero.
+19. **Crossing paths the check cannot see.** nextpnr writes no arc through a
+    dual-clock RAM, so those crossings rest on their protocol, and the data
+    inputs of the LVDS and RGMII input DDR cells have no timing check (they
+    belong to the interface budgets). The check ignores clock insertion delay
+    and relies on yosys keeping `src` attributes. The SPI synchronizers' second
+    stage is a plain `async_reg` flip-flop behind the I/O-cell first stage,
+    not a `cdc_sync`, because a full `cdc_sync` would take the SCK low time
+    over its 70 ns limit.
+20. **Power-up state.** The check assumes that a slice flip-flop leaves
+    configuration at its REGSET value with the global set/reset unused; this
+    was not measured. Removing only the initial statement of `reset_sync`
+    does not fail the check, because the asynchronous set alone gives
+    REGSET SET.
+21. **`host_irq_n`** is the AND of two registers in different clock domains
+    and can glitch.
 22. **yosys warns** that entry 0 of the scheduler's `entry_start` and
     `entry_time` arrays has no driver. Entry 0 is never selected (the new
     occasion's own fields are used instead), so RTL and netlist agree, but the
     warning stands.
 23. **Planted faults 5 and 8 are equivalent mutants** and stay listed in
     tests/mutations_equivalent.csv with the reasoning.
+24. **Duplicated SDF reading.** `check_hold.py`, `check_crossing_paths.py`
+    and `lvds_budget.py` each parse the SDF with their own copy of the same
+    code.
+25. **Wall-clock time-outs in unit tests.** Most unit runners stop a
+    simulation after 60 to 180 s of wall time. CI passes at its own load,
+    but on a machine running three CI runs and place and route at once
+    `history_store_slow` and `mem_spec` ran past their limits. The
+    independent testbenches now allow 600 s; the others do not.
