@@ -641,13 +641,11 @@ tone off. A slot after that apply ``done`` must be clear again.
 
 ``model.gen_cases`` renders the tone and writes ``tone_expected.txt`` with the
 34 words of ``model.front.tone_correlate`` on the port samples as placed on
-the timeline, for run starts from 4 samples before to 12 after the
-boundary. ``tests/top/check_tone.py`` requires the words of the start one
-sample after the boundary, bit for bit. In the first run that start matched
-all 34 words and none of the other 16 did. The registers chapter has dsp
-take a copy at the end of the ``dsp_slot_start`` cycle, which fits a run
-that misses sample 0, but we have not traced the cycle in the RTL, so the
-offset rests on that run.
+the timeline, for the run start of the front chapter ("Run start"): the run
+takes slot samples 1 to 2,048, because dsp takes its copy at the end of the
+cycle that brings sample 0 and the correlator starts counting one cycle
+later. ``tests/top/check_tone.py`` requires those words bit for bit; the
+words of starts 0 and 2 differ in 32 of 34 words.
 
 Models
 ------
