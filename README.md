@@ -102,7 +102,7 @@ named there.
 
 | Item | State | Where it comes from |
 |---|---|---|
-| CI on the landing commit | `297 passed, 0 failed` at commit e380f14 in about 25 minutes, with two other CI runs and two place-and-route runs on the machine; the later commits change documents and run records only | `.ci/run` on a clean clone |
+| CI on the landing commit | `297 passed, 0 failed` at commit e380f14 (about 25 minutes, beside two other CI runs and two place-and-route runs) and again at cdb8f68 (26 minutes, beside two place-and-route runs); the later commits change documents only. CI takes longer than the 20 minutes we aim at on a loaded machine | `.ci/run` on a clean clone |
 | Whole-design place and route before the release | all four seeds met every clock and passed every check (the tree of 1472c2e plus the registered dsp status words) | runs/2026-12-21-pnr-full-8 |
 | Release 1.0 | see above | runs/2026-12-21-release-1.0 |
 | Accuracy | pass, precision limits derived in doc/spec/model.rst | runs/accuracy.md |
