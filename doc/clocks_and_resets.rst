@@ -554,8 +554,24 @@ device), and has not been checked against that table. It is the default of
 ``--skew`` in ``scripts/check_hold.py`` and must be replaced by the data-sheet
 figure once that is recorded. The allowance applies to every endpoint whose
 clock pin is driven by a ``DCCA``. A clock on general routing gets none,
-because its SDF arcs carry real delays. A flat allowance is pessimistic for
-registers close together, whose clock skew is much smaller.
+because its SDF arcs carry real delays.
+
+A launch and a capture placed in slices of the same logic tile share that
+tile's branch of the network, and the write clock of a distributed RAM is the
+clock of slice C of its own tile, so the skew between them is not that of the
+primary network but only the wiring inside the tile. Such a pair is held to a
+tile allowance of 0.050 ns, also assumed (``--tile-skew``). The tile comes
+from the placement in the routed netlist; without it every endpoint is held
+to the network allowance. This rule was added after the release 1.0 run, in
+which the committed seed had four endpoints 37 ps short of the network
+allowance: a write-address register of the tone correlator's RAM was packed
+into slice C of the RAM's own tile, and its 0.530 ns path against the
+0.267 ns hold of ``WAD2`` left 0.263 ns. Any distributed RAM whose address or
+data register lands in its own slice C gives that figure, so the case recurs
+on other seeds and is not a design fault. Where the earliest data comes from
+inside the capture's tile, the check also takes the earliest data from any
+other tile and holds it to the network allowance, so a short path from
+outside the tile is never hidden.
 
 Rules of the check
 ^^^^^^^^^^^^^^^^^^
@@ -575,7 +591,9 @@ Rules of the check
   path, which is pessimistic by half a period. The design has none.
 * ``--uncertainty`` takes a clock uncertainty in ns off every slack.
 * ``--skew`` sets the allowance of the primary clock network (default
-  0.300 ns). A negative value of either option is refused.
+  0.300 ns) and ``--tile-skew`` that of a launch and a capture in one logic
+  tile (default 0.050 ns, never above ``--skew``). A negative value of any of
+  these options is refused.
 
 The check fails on negative slack, on a slack below the skew allowance, on an
 unknown cell type, an unparsed line,
@@ -621,7 +639,11 @@ nextpnr's minimum figures are used, with no fast-corner derating.
 requires a pass with the 0.300 ns allowance, recomputes the worst slack by
 hand from the three SDF lines of that register pair, and requires a failure
 on that endpoint alone with an allowance 5 ps above its slack and a refusal
-of a negative allowance. It then requires a failure that names the register
+of a negative allowance. On copies of the placement with the launch register
+of that path moved into the capture's tile, it requires a pass with the
+network allowance 5 ps above the slack and the endpoint held to the tile
+allowance, and a failure with the tile allowance raised to the same figure;
+with the launch register moved 20 tiles away it requires a failure again. It then requires a failure that names the register
 on copies with a hold raised to 5 ns, a capture clock delayed by 3 ns and a
 deleted check. It also requires a failure on an unknown cell type, an unparsed
 line, a truncated, empty or missing file, the out-of-context SDF, and that

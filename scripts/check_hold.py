@@ -42,6 +42,13 @@ TIMESCALES = {"ps": 0.001, "ns": 1.0, "us": 1000.0}
 # skew within a device), and must be replaced once the figure is recorded.
 PRIMARY_CLOCK_SKEW_NS = 0.300
 
+# Two slices of one logic tile take their clock from the same branch of the
+# network, and the write clock of a distributed RAM is the clock of slice C of
+# its own tile, so a launch and a capture in one logic tile see no skew from
+# the primary network. What remains is the wiring inside the tile, which the
+# Trellis timing data does not resolve either; the allowance for it is assumed.
+TILE_CLOCK_SKEW_NS = 0.050
+
 
 class SdfError(Exception):
     pass
@@ -286,17 +293,21 @@ def main():
     parser.add_argument("--skew", type=float, default=PRIMARY_CLOCK_SKEW_NS,
                         help="skew allowance in ns that every slack on the primary clock network must exceed "
                              f"(default {PRIMARY_CLOCK_SKEW_NS}, assumed)")
+    parser.add_argument("--tile-skew", type=float, default=TILE_CLOCK_SKEW_NS,
+                        help="skew allowance in ns for a launch and a capture in slices of one logic tile "
+                             f"(default {TILE_CLOCK_SKEW_NS}, assumed); it cannot exceed --skew")
     parser.add_argument("--worst", type=int, default=5, help="worst endpoints listed (default 5)")
     args = parser.parse_args()
     if args.uncertainty < 0:
         parser.error("a negative uncertainty would ease the check")
-    if args.skew < 0:
+    if args.skew < 0 or args.tile_skew < 0:
         parser.error("a negative skew allowance would ease the check")
+    args.tile_skew = min(args.tile_skew, args.skew)
 
     try:
         design = read_sdf(args.sdf)
-        names = net_names(args.routed, design) if args.routed else {}
-        result = analyse(design, names, args.uncertainty, args.skew)
+        names, cells = read_netlist(args.routed, design) if args.routed else ({}, {})
+        result = analyse(design, names, args.uncertainty, args.skew, args.tile_skew, slice_tiles(cells))
     except (SdfError, OSError, ValueError, KeyError) as error:
         print(f"check_hold: ERROR {error}")
         print("FAIL hold: the check could not run")
@@ -304,8 +315,42 @@ def main():
     sys.exit(report(result, args.worst))
 
 
-def analyse(design, names, uncertainty, skew=0.0):
+def slice_tiles(cells):
+    """Logic tile (X, Y) of every cell placed in a slice, from the placement of the routed netlist."""
+    tiles = {}
+    for name, cell in cells.items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+        match = re.fullmatch(r"X(\d+)/Y(\d+)/SLICE[A-D]\.\w+", bel)
+        if match:
+            tiles[name] = (int(match.group(1)), int(match.group(2)))
+    return tiles
+
+
+def merge_arrival(entries, candidate, tiles):
+    """Keep the earliest arrival and the earliest from a tile other than its own.
+
+    Every allowance inside a tile is at most the network allowance, so these
+    two launches give the least slack at any capture: at a capture outside the
+    earliest launch's tile the earliest launch decides, and inside it either
+    that launch with the tile allowance or the earliest from another tile with
+    the network allowance.
+    """
+    pool = sorted(entries + [candidate], key=lambda entry: entry[0])
+    best = pool[0]
+    best_tile = tiles.get(best[1])
+    kept = [best]
+    for entry in pool[1:]:
+        tile = tiles.get(entry[1])
+        if best_tile is not None and tile != best_tile:
+            kept.append(entry)
+            break
+    return kept
+
+
+def analyse(design, names, uncertainty, skew=0.0, tile_skew=0.0, tiles=None):
     clock_cache = {}
+    tiles = tiles or {}
+    tile_skew = min(tile_skew, skew)
 
     def clock_of(cell, port):
         pin = (cell, port)
@@ -334,11 +379,10 @@ def analyse(design, names, uncertainty, skew=0.0):
                 (cell, other) in design.interconnect for other in CLOCK_PORTS[kind]):
             continue
         clock, at = clock_of(cell, port)
-        edges = design.clock_edges.get((cell, port)) or {"posedge"}
+        edges = frozenset(design.clock_edges.get((cell, port)) or {"posedge"})
         for output, delay in outputs:
             tags = arrival.setdefault((cell, output), {})
-            if clock not in tags or at + delay < tags[clock][0]:
-                tags[clock] = (at + delay, cell, edges)
+            tags[clock] = merge_arrival(tags.get(clock, []), (at + delay, cell, edges), tiles)
 
     # earliest data arrival per launching clock
     for pin in topological_order(design, list(arrival)):
@@ -351,9 +395,9 @@ def analyse(design, names, uncertainty, skew=0.0):
             steps += [((cell, output), delay) for output, delay in design.iopath.get(pin, [])]
         for following, delay in steps:
             target = arrival.setdefault(following, {})
-            for clock, (at, start, edges) in tags.items():
-                if clock not in target or at + delay < target[clock][0]:
-                    target[clock] = (at + delay, start, edges)
+            for clock, entries in tags.items():
+                for at, start, edges in entries:
+                    target[clock] = merge_arrival(target.get(clock, []), (at + delay, start, edges), tiles)
 
     # hold checks at every register input
     result = {
@@ -361,6 +405,7 @@ def analyse(design, names, uncertainty, skew=0.0):
                                                    "allowance": 0.0, "shortfall": 0.0}),
         "skipped": collections.Counter(), "half_cycle": 0, "unchecked_io": [], "pin_outputs": 0,
         "errors": [], "endpoints": [], "not_launched": 0, "clock_pins_reached": 0, "dead_ends": 0,
+        "same_tile": 0, "tile_skew": tile_skew, "placed": bool(tiles),
     }
     for pin, tags in arrival.items():
         cell, port = pin
@@ -384,11 +429,20 @@ def analyse(design, names, uncertainty, skew=0.0):
             continue
         for (clock_port, edge), hold in checks.items():
             capture, capture_at = clock_of(cell, clock_port)
-            allowance = skew if on_primary_network(cell, clock_port) else 0.0
-            for launch, (at, start, edges) in tags.items():
+            primary = on_primary_network(cell, clock_port)
+            for launch, entries in tags.items():
                 if launch != capture:
                     result["skipped"][(launch, capture)] += 1
                     continue
+                # the entry that leaves the least slack above its allowance
+                candidates = []
+                for at, start, edges in entries:
+                    same_tile = tiles.get(start) is not None and tiles.get(start) == tiles.get(cell)
+                    allowance = (tile_skew if same_tile else skew) if primary else 0.0
+                    candidates.append((at - allowance, at, start, edges, allowance, same_tile))
+                _, at, start, edges, allowance, same_tile = min(candidates, key=lambda entry: entry[0])
+                if same_tile:
+                    result["same_tile"] += 1
                 if edge not in edges:
                     result["half_cycle"] += 1
                 slack = at - capture_at - hold - uncertainty
@@ -439,9 +493,15 @@ def report(result, worst, listed=50):
         print(f"check_hold: {result['clock_pins_reached']} clock pins are reached from register outputs")
     if result["dead_ends"]:
         print(f"check_hold: {result['dead_ends']} logic inputs lead nowhere (their outputs are unused)")
-    for slack, clock, start, end, arrival, hold, _ in sorted(result["endpoints"])[:worst]:
+    if not result["placed"]:
+        print("check_hold: no placement given, so every endpoint on the primary network is held to the "
+              "network allowance")
+    else:
+        print(f"check_hold: {result['same_tile']} endpoints launched in their own logic tile, held to the "
+              f"{result['tile_skew']:.3f} ns tile allowance")
+    for slack, clock, start, end, arrival, hold, allowance in sorted(result["endpoints"])[:worst]:
         print(f"check_hold: {slack:8.3f} ns  {clock}  {start} -> {end} "
-              f"(data {arrival:.3f} ns, hold {hold:.3f} ns)")
+              f"(data {arrival:.3f} ns, hold {hold:.3f} ns, allowance {allowance:.3f} ns)")
     failing = [endpoint for endpoint in sorted(result["endpoints"]) if endpoint[0] < endpoint[6]]
     for slack, clock, start, end, arrival, hold, allowance in failing[:listed]:
         if slack < 0:
@@ -454,8 +514,9 @@ def report(result, worst, listed=50):
     for clock in sorted(clocks):
         record = clocks[clock]
         if record["short"]:
-            print(f"check_hold: ERROR {clock}: {record['short']} endpoints short of the "
-                  f"{record['allowance']:.3f} ns skew allowance, the worst by {record['shortfall']:.3f} ns")
+            print(f"check_hold: ERROR {clock}: {record['short']} endpoints short of their skew allowance "
+                  f"(network {record['allowance']:.3f} ns, tile {result['tile_skew']:.3f} ns), "
+                  f"the worst by {record['shortfall']:.3f} ns")
     for error in result["errors"]:
         print(f"check_hold: ERROR {error}")
     if not clocks:

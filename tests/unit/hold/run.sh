@@ -119,8 +119,43 @@ EOF
 # a skew allowance just above the worst slack must fail on that endpoint alone
 worst=$(sed -n 's/^check_hold: .* worst hold slack \([0-9.]*\) ns .*/\1/p' "$work/clean_probe.log" | head -n 1)
 allowance=$(awk "BEGIN { printf \"%.3f\", $worst + 0.005 }")
-expect skew_over_worst fail "1 endpoints short of the $allowance ns skew allowance, the worst by 0.005 ns" \
-    "$work/clean.sdf" "$work/routed.json" --skew "$allowance"
+expect skew_over_worst fail "1 endpoints short of their skew allowance (network $allowance ns, tile $allowance ns), the worst by 0.005 ns" \
+    "$work/clean.sdf" "$work/routed.json" --skew "$allowance" --tile-skew "$allowance"
+
+# the tile rule: copies of the placement with the launch register of the worst
+# path moved into the capture register's logic tile, and moved far from it
+move_launch() {
+    python3 - "$work/routed.json" "$work/$1.json" "$launch" "$victim" "$1" <<'EOF'
+import json
+import re
+import sys
+
+source, target, launch, capture, where = sys.argv[1:]
+netlist = json.load(open(source))
+cells = list(netlist["modules"].values())[0]["cells"]
+bel = cells[capture]["attributes"]["NEXTPNR_BEL"]
+x, y = map(int, re.fullmatch(r"X(\d+)/Y(\d+)/SLICE[A-D]\.\w+", bel).groups())
+if where == "launch_in_tile":
+    cells[launch]["attributes"]["NEXTPNR_BEL"] = f"X{x}/Y{y}/SLICED.FF1"
+else:
+    cells[launch]["attributes"]["NEXTPNR_BEL"] = f"X{x + 20}/Y{y}/SLICEA.FF0"
+json.dump(netlist, open(target, "w"))
+EOF
+}
+for where in launch_in_tile launch_far; do
+    if ! move_launch $where; then
+        echo "FAIL $where: could not move the launch register"
+        failures=$((failures + 1))
+    fi
+done
+# in the tile the 0.050 ns tile allowance applies, so a network allowance above the slack passes
+expect launch_in_tile pass "$launch -> $victim/" "$work/clean.sdf" "$work/launch_in_tile.json" --skew "$allowance" --worst 1
+grep -F "$launch -> $victim/" "$work/launch_in_tile.log" | grep -qF "allowance 0.050 ns" \
+    || { echo "FAIL launch_in_tile: the endpoint is not held to the tile allowance"; failures=$((failures + 1)); }
+expect launch_in_tile_over fail "at $victim/" "$work/clean.sdf" "$work/launch_in_tile.json" \
+    --skew "$allowance" --tile-skew "$allowance"
+# far from the tile the network allowance applies again
+expect launch_far fail "at $victim/" "$work/clean.sdf" "$work/launch_far.json" --skew "$allowance"
 if python3 scripts/check_hold.py "$work/clean.sdf" --skew -0.1 > "$work/negative_skew.log" 2>&1; then
     echo "FAIL negative_skew: a negative skew allowance was accepted"
     failures=$((failures + 1))
