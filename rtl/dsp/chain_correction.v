@@ -67,9 +67,12 @@ module chain_correction (
     // first of their sample, so the copy then holds the sample before and the
     // bounds are taken one lower. Slot sample 0 follows 15359, which the
     // bound of symbol 13 leaves out.
+    // Each half keeps its own copy: without the keep, synthesis merges the two
+    // halves' registers, as both take tl_sample, and one half's flags then
+    // come from a register in the other half.
     reg [13:0] sample_before;
 
-    always @(posedge clk)
+    (* keep *) always @(posedge clk)
         sample_before <= tl_sample;
 
     wire window_10 = sample_before >= 14'd11047 && sample_before <= 14'd12070;
