@@ -5,12 +5,18 @@ set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 seed=${1:-1}
-# PNR_PLACER and PNR_FLOORPLAN=off select trial variants; a release run uses
-# neither, so it places with the static placer inside the floorplan regions
+# PNR_PLACER, PNR_ROUTER and PNR_FLOORPLAN=off select trial variants; a
+# release run uses none of them, so it places with the static placer inside
+# the floorplan regions and routes with router1. PNR_LIMIT (seconds, default
+# 7200) ends a run whose router has not finished, which is then reported as
+# not finished.
 placer=${PNR_PLACER:-static}
+router=${PNR_ROUTER:-router1}
 floorplan=${PNR_FLOORPLAN:-on}
+limit=${PNR_LIMIT:-7200}
 variant=
 [ "$placer" = static ] || variant=${variant}$placer-
+[ "$router" = router1 ] || variant=${variant}$router-
 [ "$floorplan" = on ] || variant=${variant}nofloorplan-
 out=build/pnr/${variant}seed$seed
 mkdir -p "$out"
@@ -22,7 +28,7 @@ fi
 stamp=$(scripts/stage_stamp.sh $(scripts/rtl_files.sh) constraints/receiver.lpf constraints/floorplan.csv \
         scripts/floorplan.py scripts/floorplan_check.py scripts/synth.sh scripts/pnr.sh scripts/check_hold.py \
         scripts/check_crossing_paths.py scripts/check_power_up.py scripts/lvds_budget.py constraints/crossings.csv \
-        constraints/clocks.csv)-$placer-$floorplan
+        constraints/clocks.csv)-$placer-$router-$floorplan-$limit
 if [ -f "$out/stamp" ] && [ "$(cat "$out/stamp")" = "$stamp" ] && [ -f "$out/result.txt" ]; then
     cat "$out/result.txt"
     exit "$(cat "$out/status")"
@@ -36,13 +42,14 @@ fi
 
 rm -f "$out/report.json" "$out/routed.json" "$out/routed.sdf" "$out/receiver.config" "$out/receiver.bit" "$out/placement.png"
 start=$(date +%s)
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/receiver.lpf \
-    --json build/synth/receiver_top.json --placer "$placer" --seed "$seed" $regions \
+timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/receiver.lpf \
+    --json build/synth/receiver_top.json --placer "$placer" --router "$router" --seed "$seed" $regions \
     --report "$out/report.json" --write "$out/routed.json" --sdf "$out/routed.sdf" --textcfg "$out/receiver.config" \
     --log "$out/nextpnr.log" > "$out/stdout.txt" 2>&1
 status=$?
 {
-    echo "nextpnr seed $seed: exit $status after $(( $(date +%s) - start )) s"
+    echo "nextpnr seed $seed: exit $status after $(( $(date +%s) - start )) s ($placer placer, $router)"
+    [ $status -eq 124 ] && echo "FAIL nextpnr seed $seed: not finished, ended by the ${limit} s limit"
     grep -E "^floorplan" "$out/stdout.txt"
     grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D):" "$out/nextpnr.log" | tail -4
     grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -8

@@ -84,6 +84,17 @@ awk '/^\(\* *blackbox *\*\)/ { held = $0; next }
      !skip { print }
      skip && /^endmodule/ { skip = 0 }' "$cells/cells_sim.v" > "$work/sim/cells_sim.v"
 grep -q "^module DP16KD" "$work/sim/cells_sim.v" && fail "DP16KD black box still in the copy of cells_sim.v"
+
+# The pad model TRELLIS_IO turns a floating T into an enable with "T === 1'bz",
+# which makes Verilator treat every pad enable as a tristate net and reject the
+# netlist ("tristate in top-level IO"). Every T in the netlist is driven, so the
+# copy of common_sim.vh reads T as it is; the copy must differ in that line only.
+sed "s/if (T === 1'bz) T_pd = 1'b0; else T_pd = T;/T_pd = T;/" "$cells/common_sim.vh" > "$work/sim/common_sim.vh"
+[ "$(diff "$cells/common_sim.vh" "$work/sim/common_sim.vh" | grep -c '^[<>]')" -eq 2 ] \
+    || fail "the TRELLIS_IO enable line of common_sim.vh was not found once"
+sed -i "s|^\`include \"common_sim.vh\"|\`include \"$work/sim/common_sim.vh\"|" "$work/sim/cells_sim.v"
+grep -q "^\`include \"$work/sim/common_sim.vh\"" "$work/sim/cells_sim.v" \
+    || fail "the copy of cells_sim.v does not include the copy of common_sim.vh"
 [ "$(grep -c "^module " "$work/sim/cells_sim.v")" -eq $(( $(grep -c "^module " "$cells/cells_sim.v") - 1 )) ] \
     || fail "copy of cells_sim.v lost more than the DP16KD black box"
 
