@@ -314,6 +314,14 @@ synchronizers the timeline also waits for ``dsp_cfg_loaded``, the track units
 for ``track_cfg_loaded`` and the end of the window-buffer clear, and
 ``phy_reset_n`` follows ``mem_rst``.
 
+Each unit takes its own registered copy of ``dsp_rst``, ``mem_rst`` and the
+track hold, so that the copy can be placed beside the unit. Synthesis merges
+equal registers, so every copy is kept. ``scripts/check_copies.py`` checks in
+CI that every copy bit, and each half's copy of the timeline sample in the
+correction (design review D16), is a flip-flop of its own in the synthesized
+netlist, and CI requires it to fail on a copy of the netlist whose two
+timeline copies are merged.
+
 A port clock that stops is not a reset of the port domain, because that
 domain has no clock to release it with. The dsp side of ``lvds_port`` sees the
 activity bit (``activity_count[2]``, which changes every four port cycles)

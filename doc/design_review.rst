@@ -176,6 +176,17 @@ Serious
        into the store or the aligner.
      - Unit test ``track_spec`` case ``gen_at_read``: the occasion completes
        with history late and every later report is checked.
+   * - D16
+     - Both halves of the correction decode their window flags from a copy
+       of ``tl_sample`` one cycle old. Synthesis merged the two copies into
+       one register, so one half's flags came from a register in the other
+       half. On seed 4 of the release 1.0 run the worst dsp path ran from
+       ``halves[1].correction.sample_before`` to the clock enable of
+       ``halves[0].correction.tag``, across the die.
+     - Each half keeps its copy (``keep`` on its always block).
+     - ``scripts/check_copies.py`` on the synthesized netlist in CI, which
+       fails on the release 1.0 netlist and on a planted merge; place and
+       route of the release run.
 
 Minor
 -----

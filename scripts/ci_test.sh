@@ -76,6 +76,27 @@ wait
 python3 scripts/check_power_up.py build/synth/receiver_top.json > "$work/power_up.log" 2>&1
 grep -q "^PASS\|^FAIL" "$work/power_up.log" || echo "FAIL power-up: no result" >> "$work/power_up.log"
 
+# each unit's register copies kept apart, and a planted merge caught
+python3 scripts/check_copies.py build/synth/receiver_top.json > "$work/copies.log" 2>&1
+grep -q "^PASS\|^FAIL" "$work/copies.log" || echo "FAIL copies: no result" >> "$work/copies.log"
+python3 - build/synth/receiver_top.json "$work/copies_planted.json" > "$work/copies_plant.log" 2>&1 <<'EOF2'
+import json
+import sys
+
+netlist = json.load(open(sys.argv[1]))
+names = netlist["modules"]["receiver_top"]["netnames"]
+names["halves[1].correction.sample_before"]["bits"] = names["halves[0].correction.sample_before"]["bits"]
+json.dump(netlist, open(sys.argv[2], "w"))
+EOF2
+if python3 scripts/check_copies.py "$work/copies_planted.json" > "$work/copies_planted.out" 2>&1; then
+    echo "FAIL copies_planted: a merged timeline sample copy passed" >> "$work/copies.log"
+elif grep -q "sample_before\[0\] is the same register as" "$work/copies_planted.out"; then
+    echo "PASS copies_planted: the merged timeline sample copy is caught" >> "$work/copies.log"
+else
+    echo "FAIL copies_planted: $(tail -n 1 "$work/copies_planted.out")" >> "$work/copies.log"
+fi
+rm -f "$work/copies_planted.json"
+
 # planted faults must each be caught
 scripts/mutate.py run > "$work/mutants.log" 2>&1 || true
 grep -q "^PASS\|^FAIL" "$work/mutants.log" || echo "FAIL mutants: no result" >> "$work/mutants.log"
