@@ -1,8 +1,9 @@
 #!/bin/sh
-# every result of a release from the committed files: CI, the models and the
-# accuracy run first, then place and route, out of context, the release checks
-# and the full-rate run side by side. CI goes first because it synthesizes
-# into build/synth, which place and route reads.
+# every result of a release from the committed files: the models alone, then
+# CI and the accuracy run, then place and route, out of context, the release
+# checks and the full-rate run side by side. The models go alone because their
+# five-minute limit is wall-clock time. CI goes before place and route because
+# it synthesizes into build/synth, which place and route reads.
 set -u
 cd "$(dirname "$0")/.."
 out=build/results
@@ -17,7 +18,8 @@ run() {
 }
 
 rm -f "$out"/*.status
-run model scripts/run_models.sh &
+run model scripts/run_models.sh
+
 run accuracy scripts/accuracy.sh &
 run test scripts/ci_test.sh
 wait
