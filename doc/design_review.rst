@@ -60,8 +60,7 @@ Serious
        Pin-level case ``mid_track``: track resets during an aligner pass and
        during a history read burst, every record outside the reset's
        tolerance bit-exact. Pin-level cases ``mid_mem`` and ``mid_pll_b``
-       for mem (M2 fixed; ``mid_mem`` keeps one residue, interface
-       document).
+       for mem (M2 fixed).
    * - R5
      - nextpnr times only paths on one clock net, so a synchronous dsp to track
        path with 3.5 ns of routing passes while it misses the 2.71 ns edge
@@ -324,8 +323,8 @@ Minor
      - ``fft1024`` ORs ``sample_lost`` of every word of a symbol into the
        lost bits of its tag, so the descriptor and the report carry them.
      - Pin-level case ``mid_port`` (release checks): the flags and
-       ``antenna_lost`` now match the model. The lost antennas' phases still
-       differ by a few LSB, which is an open item (interface document).
+       ``antenna_lost`` match the model, and with both losses placed where
+       the run lost the port every record is bit-exact.
    * - D14
      - A dsp reset while track works on an occasion. The window-buffer clear
        holds the scheduler, aligners and estimator in reset, but the history

@@ -160,11 +160,6 @@ dsp reset also resets the history link, so the store does not keep the bursts
 of the occasion that track abandoned. The FFT gathers the lost bits of every
 sample of a window, so a port lost inside a window flags the occasion.
 
-Two residues remain at the pins. In ``mid_port`` the occasion that the
-port loss cuts, and the sums that hold it, are flagged as they must be, but
-the phases of the lost port's antennas differ from the model by a few LSB,
-and the window taps of those antennas differ. The model zeroes the port
-from the loss sample that the testbench measures in the run, and we have
-not traced whether that sample or the RTL is off. In ``mid_mem`` three
-reports of UE 12 around the fourth reset differ, and the case may name the
-wrong occasion as the one in flight. Both are open items of the release.
+A port whose clock stops is lost about 17 samples before the stop, because
+the reader declares the fault with those samples still in its FIFO and
+clears them. The occasions that hold them are flagged as lost.

@@ -231,9 +231,9 @@ def run_stream(chain, streams, port_offsets, span_start, span_length, table, win
     The model reports every occasion it cuts, and compare_reports.py judges
     which of them the receiver may lose near a reset in mid-traffic. The
     superframe count starts from 0 at the frame of the first phase load.
-    port_resets lists (port, timeline sample) of port soft resets: the port
-    is lost from that sample until its next frame pulse. Returns
-    (descriptors, reports)."""
+    port_resets lists (port, timeline sample) of port soft resets and of
+    port losses measured in a run: the port is lost from that sample until
+    its next frame pulse. Returns (descriptors, reports)."""
     i_part, q_part, port_lost = timeline_samples(streams, port_offsets, span_start, span_length)
     for port, sample in port_resets:
         rejoin = port_rejoin(sample, port_offsets[port])

@@ -310,8 +310,11 @@ def mid_traffic_cases():
     the SOFT_RESET write until the trigger traffic is seen, so the reset
     meets it. boundary names the first occasion that starts from a cleared
     state (track, mem, PLL B) or that is not cut (dsp, PLL A), by absolute
-    slot and symbol. A PLL B loss also waits for an AUTO REFRESH, and the
-    first one followed by a read burst comes in slot 28."""
+    slot and symbol. A mem or PLL B reset lets the occasion that track holds
+    finish with flag bit 5, so its boundary is the occasion after that one,
+    not the one whose history burst the trigger meets. A PLL B loss also
+    waits for an AUTO REFRESH, and the first one followed by a read burst
+    comes in slot 28."""
     ues = (4, 12, 37, 45, 70, 78)
     descriptions = (
         ("mid_dsp", "dsp reset in the middle of the slot 24 symbol 11 window, with symbol 10 in the FFT and "
@@ -330,7 +333,7 @@ def mid_traffic_cases():
          [{"domain": "mem", "slot": 22, "offset": 12300, "trigger": "frame", "boundary": [23, 10]},
           {"domain": "mem", "slot": 25, "offset": 2000, "trigger": "mdio", "boundary": [25, 10]},
           {"domain": "mem", "slot": 29, "offset": 12300, "trigger": "write", "boundary": [29, 11]},
-          {"domain": "mem", "slot": 33, "offset": 12300, "trigger": "read", "boundary": [33, 11]}], [], {}),
+          {"domain": "mem", "slot": 33, "offset": 12300, "trigger": "read", "boundary": [34, 10]}], [], {}),
         ("mid_pll_b", "25 MHz oscillator stopped during a history read burst with a slow lock detector "
          "(status-read time-out), and again early in slot 32", 133, 16,
          [{"domain": "pll_b", "slot": 27, "offset": 12300, "trigger": "read", "hold": 1, "boundary": [28, 11]},
@@ -572,6 +575,8 @@ def expected_reports(case, i_part, q_part, chains, table, starts, arithmetic="fi
     events = case.get("events", [])
     port_resets = [(int(event["domain"][4:]), event.get("loss_sample", event["slot"] * SLOT + event["offset"]))
                    for event in events if event["domain"].startswith("port")]
+    # losses measured in a run, which override the fill rule's placement
+    port_resets += [tuple(loss) for loss in case.get("port_losses", [])]
     # A reset in mid-traffic names the first occasion on its far side
     # (boundary); one where nothing is in flight falls before its slot.
     def boundary(event):

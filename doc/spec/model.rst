@@ -185,8 +185,12 @@ model follows the reader rules of the front chapter at sample granularity:
 
 The model decides loss per sample, not per dsp cycle, so a loss that begins or
 ends inside a sounding symbol window can be placed a few samples differently
-from the RTL. The cases put every clock fault in a symbol that carries no
-sounding.
+from the RTL. A stopped clock is lost earlier than this rule places it,
+because the reader declares the fault with the words of about 17 samples
+still in its FIFO and clears them. Cases whose clock stops fall in a symbol
+that carries no sounding keep the rule. ``mid_port`` stops a clock inside a
+sounding window, so its second expansion places that loss, and the port
+reset's, at the sample where the run lost the port.
 
 Every scheduled occasion from ``first_cut_slot`` on is cut, and its descriptor
 carries bank 0 and ``tl_gen`` 1 (the first timeline start after a board

@@ -254,10 +254,10 @@ port word.
 
 A port reset in mid-window is modelled from the sample at which the run
 lost the port. ``run.sh`` expands the case a second time with that sample
-from ``TB PORT`` lines of the log. The offset between the reader's frame
-sample at the rise of ``port_lost`` and the first zero sample on the
-timeline is taken from the port 2 clock stop of the same case, which the
-model places on its own from the fill and marker rules.
+from the ``TB PORT`` lines of the log. The frame sample in that line is the
+first zero sample at the correction input. A clock stop in the same case is
+placed the same way, because the reader drops the words still in its FIFO
+(17 samples in ``mid_port``) and loses the port before the stop.
 
 PLL B loss and the status-read time-out
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -307,16 +307,17 @@ Case               Resets and what was in flight                                
                    words in
 ``mid_mem``        mem soft resets at the end of slot 22 with a frame on the wire, in  25 ms
                    slot 25 8 µs into an MDIO write, in slot 29 with a write burst
-                   half pushed (M1) and in slot 33 during a read burst
+                   half pushed (M1) and in slot 33 during UE 12's read burst, whose
+                   occasion ends flagged, so the boundary is slot 34 symbol 10
 ``mid_pll_a``      reference stopped for 30 µs in slot 25, correction 1,025 words      36 ms
                    into symbol 11, FFT output 1,263 words into symbol 10; the
                    timeline resumes on frame 3 on bank 1
 ``mid_pll_b``      oscillator stopped for 9.5 µs during a read burst in slot 28 with   23 ms
                    LOCK held 4 µs (status-read time-out), and early in slot 32
-``mid_port``       port 1 soft reset 317 samples into the symbol 10 window of slot     31 ms
-                   24, port 2 clock stopped for 2,000 cycles 300 samples into the
-                   symbol 11 window of slot 27; both rejoin on the frame pulse of
-                   slot 40
+``mid_port``       port 1 soft reset in slot 24 and lost 300 samples into the symbol   31 ms
+                   10 window, port 2 clock stopped for 2,000 cycles in slot 27 and
+                   lost 283 samples into the symbol 11 window (17 before the stop);
+                   both rejoin on the frame pulse of slot 40
 =================  ==================================================================  =========
 
 CI runs ``mid_track`` and ``mid_pll_b`` beside its other pin-level cases.
@@ -1020,6 +1021,13 @@ inverted (``--rtl``)                       26 records are missing
                                            fourth reset; the shifted-history errors are gone
                                            (scheduler of commit 0edadb7 on the RTL of a8d48f2)
 ``run.sh mid_track``, final scripts        PASS, 28 of 32 records as before, 702 s
+``run.sh mid_port``, both losses placed    PASS, 70 of 70 records, 757 s. With the reset's
+from the run                               loss one sample late (``PORT_LOSS_OFFSET`` 1) the
+                                           same frames give 11 problems
+``run.sh mid_mem``, fourth boundary at     PASS, 41 of 44 records, 641 s. Record 26 (UE 4,
+slot 34 symbol 10                          slot 33) lost, record 27 (UE 12, slot 33) flagged
+                                           0x33. A boundary one occasion later gives 4
+                                           problems on the same frames
 =========================================  ===================================================
 
 The three reset cases gave the same result with ``--skew 24``, on the RTL

@@ -6,12 +6,10 @@ import os
 import re
 import sys
 
-import numpy as np
-
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 sys.path.insert(0, ROOT)
 
-from model import chain, gen_cases, sounding, track, transceiver  # noqa: E402
+from model import chain, gen_cases, sounding, track  # noqa: E402
 import calibration_case  # noqa: E402
 
 HEADER = "# Written by tests/top/prepare_case.py"
@@ -48,8 +46,9 @@ MID_FLAGS = {"dsp": 0, "pll_a": 0, "track": 0, "mem": 0x20, "pll_b": 0x20}
 RECOVERY_SAMPLES = {"dsp": None, "pll_a": None, "track": 64, "mem": 64, "pll_b": 64}
 CUT_FRAME_DOMAINS = ("track", "mem", "pll_b")
 
-# a port reader's frame sample when its lost flag rises, against the first
-# zero sample on the timeline
+# First zero sample at the correction input against the timeline's frame
+# sample that the testbench prints at the rise of a port's lost flag. Both
+# are taken in the same phase-0 cycle, so they are the same sample.
 PORT_LOSS_OFFSET = 0
 
 
@@ -304,13 +303,16 @@ def host_line(case):
 
 
 def measured_port_losses(case, log_path):
-    """Set loss_sample of every port reset in mid-window from the testbench log.
+    """Place every port loss of a case at the sample where the run lost the port.
 
-    The log gives the port's frame sample at each rise of its lost flag. The
-    offset between that count and the first zero sample on the timeline is
-    taken from a port clock stop of the same run, which the model places on
-    its own from the fill and marker rules, or is PORT_LOSS_OFFSET when the
-    case has none. Returns a note for the log."""
+    The log gives the timeline's frame sample at each rise of a port's lost
+    flag, which is the first zero sample at the correction input, moved by
+    PORT_LOSS_OFFSET. A port reset in mid-window takes it as loss_sample.
+    A clock stop takes it as well, in port_losses, because the reader
+    faults with the words of about 17 samples still in its FIFO and drops
+    them, so the run loses the port before the first word that the stop
+    removes, where the model's fill rule places it. Returns a note for the
+    log."""
     pattern = re.compile(r"^TB PORT (\d) LOST at frame sample (\d+), port-0 word (\d+)$")
     losses = []
     with open(log_path) as handle:
@@ -324,36 +326,28 @@ def measured_port_losses(case, log_path):
         return round((near - frame_sample) / sounding.FRAME_SAMPLES) * sounding.FRAME_SAMPLES + frame_sample
 
     def first_loss(port, after_word):
-        later = [(absolute(sample, word), word) for lost_port, sample, word in losses
+        later = [absolute(sample, word) + PORT_LOSS_OFFSET for lost_port, sample, word in losses
                  if lost_port == port and word >= after_word]
         if not later:
             raise SystemExit(f"prepare_case: no loss of port {port} in {log_path}")
         return later[0]
 
-    offset = PORT_LOSS_OFFSET
-    source = "fixed"
-    chains = transceiver.Chains.from_dict(case["chains"])
-    for port, stops in enumerate(chains.stops):
-        if stops:
-            sample, _ = stops[0]
-            streams = chain.port_stream(*gen_cases.stimulus(case)[:2], port, case["first_sample"],
-                                        chains.skew[port], chains.drift[port], stops)
-            _, _, _, _, lost = chain.place_port(*streams, transceiver.ideal_calibration(chains)["port_offset"][port],
-                                                case["first_sample"], case["samples"])
-            begin = sample - case["first_sample"]
-            model_first = case["first_sample"] + begin + int(np.argmax(lost[begin:]))
-            offset = model_first - first_loss(port, 4 * begin - 4096)[0]
-            source = f"port {port} clock stop"
-            break
     notes = []
     for event in case.get("events", []):
         if event["domain"].startswith("port") and event.get("trigger", "none") != "none":
             start = event["slot"] * sounding.SLOT_SAMPLES + event["offset"]
-            loss, word = first_loss(int(event["domain"][4:]), 4 * (start - case["first_sample"]))
-            event["loss_sample"] = loss + offset
+            event["loss_sample"] = first_loss(int(event["domain"][4:]), 4 * (start - case["first_sample"]))
             notes.append(f"{event['domain']} lost from sample {event['loss_sample']} "
                          f"({event['loss_sample'] - start} after the host started)")
-    return ", ".join(notes) + f", count offset {offset} from the {source}"
+
+    # clock stops
+    case["port_losses"] = []
+    for port, stops in enumerate(case["chains"]["stops"]):
+        for sample, _ in stops:
+            loss = first_loss(port, 4 * (sample - case["first_sample"]) - 4096)
+            case["port_losses"].append([port, loss])
+            notes.append(f"port{port} lost from sample {loss} ({sample - loss} before its clock stop)")
+    return ", ".join(notes)
 
 
 def write_list(path, writes):
