@@ -22,8 +22,10 @@ module comb_stage #(
     reg               armed;
     wire              second = position[LOG_SPAN];
 
+    wire [LOG_SPAN:0] position_next = in_first_ahead ? {(LOG_SPAN+1){1'b0}} : position + 1'b1;
+
     always @(posedge clk) begin
-        position <= in_first_ahead ? {(LOG_SPAN+1){1'b0}} : position + 1'b1;
+        position <= position_next;
         if (rst)
             armed <= 1'b0;
         else if (in_first_ahead)
@@ -36,8 +38,28 @@ module comb_stage #(
     wire signed [17:0] a_re = feedback[35:18];
     wire signed [17:0] a_im = feedback[17:0];
 
-    // trivial twiddle +j on the second quarter of the block
-    wire rotate = (ROTATE != 0) && position[LOG_SPAN-1];
+    // Trivial twiddle +j on the second quarter of the block. The bit selects
+    // the operand and the carry-in of all four adders, so each adder takes
+    // its own registered copy to keep the fan-out off the carry chains.
+    wire rotate_next = (ROTATE != 0) && position_next[LOG_SPAN-1];
+    reg  rotate_sum_re, rotate_sum_im, rotate_diff_re, rotate_diff_im;
+
+    (* keep *) always @(posedge clk) rotate_sum_re  <= rotate_next;
+    (* keep *) always @(posedge clk) rotate_sum_im  <= rotate_next;
+    (* keep *) always @(posedge clk) rotate_diff_re <= rotate_next;
+    (* keep *) always @(posedge clk) rotate_diff_im <= rotate_next;
+
+`ifndef SYNTHESIS
+    // every copy must equal the quarter bit of the position
+    always @(posedge clk) begin
+        if (!rst && armed
+            && {rotate_sum_re, rotate_sum_im, rotate_diff_re, rotate_diff_im}
+               !== {4{(ROTATE != 0) && position[LOG_SPAN-1]}}) begin
+            $display("ERROR comb_stage: twiddle copies do not match the position at %0t", $time);
+            $finish(1);
+        end
+    end
+`endif
 
     // Each output is one carry chain a + y or a - y. Halved sums round half
     // up and halved differences round half down, so the carry-in is always
@@ -60,13 +82,10 @@ module comb_stage #(
         end
     endfunction
 
-    wire signed [17:0] y_re = rotate ? in_im : in_re;
-    wire signed [17:0] y_im = rotate ? in_re : in_im;
-
-    wire signed [17:0] sum_re  = butterfly(a_re, y_re, rotate);
-    wire signed [17:0] sum_im  = butterfly(a_im, y_im, 1'b0);
-    wire signed [17:0] diff_re = butterfly(a_re, y_re, !rotate);
-    wire signed [17:0] diff_im = butterfly(a_im, y_im, 1'b1);
+    wire signed [17:0] sum_re  = butterfly(a_re, rotate_sum_re  ? in_im : in_re, rotate_sum_re);
+    wire signed [17:0] sum_im  = butterfly(a_im, rotate_sum_im  ? in_re : in_im, 1'b0);
+    wire signed [17:0] diff_re = butterfly(a_re, rotate_diff_re ? in_im : in_re, !rotate_diff_re);
+    wire signed [17:0] diff_im = butterfly(a_im, rotate_diff_im ? in_re : in_im, 1'b1);
 
     // the feed register is one cycle of the SPAN-cycle loop
     reg [35:0] feed;

@@ -297,6 +297,22 @@ module lvds_port #(
         end
     end
 
+    // The output stage zeroes a sample in the phase-3 cycle of RUN, where the
+    // release and seek terms of fault_now cannot be true. It takes this
+    // shorter form, which keeps the release compare off the output path.
+    wire fault_in_run = clock_stopped || error_dsp || word_marker_dsp || word_pulse_dsp || !pending
+                        || (run_cycles == 3'd4 && fill_bad) || (run_cycles == 3'd3 && fill_short);
+
+`ifndef SYNTHESIS
+    always @(posedge dsp_clk) begin
+        if (!dsp_rst && state == RUN && tl_phase == 2'd3 && fault_in_run !== fault_now) begin
+            $display("ERROR lvds_port: output fault term %b differs from fault_now %b at %0t",
+                     fault_in_run, fault_now, $time);
+            $finish(1);
+        end
+    end
+`endif
+
     always @(posedge dsp_clk) begin
         if (dsp_rst) begin
             state          <= CLEAR_REQUEST;
@@ -418,7 +434,7 @@ module lvds_port #(
         end else begin
             sample_valid <= tl_run && tl_phase == 2'd3;
             if (tl_phase == 2'd3) begin
-                if (state == RUN && !fault_now && !fault) begin
+                if (state == RUN && !fault_in_run && !fault) begin
                     ant0_i <= word0;
                     ant0_q <= word1;
                     ant1_i <= word2;
