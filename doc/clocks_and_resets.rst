@@ -570,7 +570,7 @@ clock of slice C of its own tile, so the skew between them is not that of the
 primary network but only the wiring inside the tile. Such a pair is held to a
 tile allowance of 0.050 ns, also assumed (``--tile-skew``). The tile comes
 from the placement in the routed netlist; without it every endpoint is held
-to the network allowance. This rule was added after the release 1.0 run, in
+to the network allowance. This rule was added after the first release 1.0 run, in
 which the committed seed had four endpoints 37 ps short of the network
 allowance: a write-address register of the tone correlator's RAM was packed
 into slice C of the RAM's own tile, and its 0.530 ns path against the
@@ -638,6 +638,12 @@ Between 1,379 and 1,427 endpoints per seed lie below 0.400 ns, so a data-sheet
 skew above 0.317 ns would fail seeds 1, 2 and 4, and one above 0.359 ns every
 seed. Each seed skips 1,409 endpoints in 23 pairs of clock nets and 91 pin
 outputs, and 2,050 register inputs are reached only from pins or constants.
+
+In the second release 1.0 run (``runs/2026-12-21-release-1.0-run2``) every
+seed passed with 73,324 endpoints. The worst slack was 0.317 ns on seeds 1,
+3 and 4, and 0.263 ns on seed 2, at the tone correlator's RAM write address
+launched in its own tile and held to the tile allowance. Between 4,643 and
+4,810 endpoints per seed were launched in their own tile.
 
 Two things are not covered. The write-through of the 1,796 distributed-RAM
 LUTs is not checked, because the SDF has no arc from WCK to F. Only

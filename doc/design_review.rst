@@ -179,12 +179,12 @@ Serious
      - Both halves of the correction decode their window flags from a copy
        of ``tl_sample`` one cycle old. Synthesis merged the two copies into
        one register, so one half's flags came from a register in the other
-       half. On seed 4 of the release 1.0 run the worst dsp path ran from
+       half. On seed 4 of the first release 1.0 run the worst dsp path ran from
        ``halves[1].correction.sample_before`` to the clock enable of
        ``halves[0].correction.tag``, across the die.
      - Each half keeps its copy (``keep`` on its always block).
      - ``scripts/check_copies.py`` on the synthesized netlist in CI, which
-       fails on the release 1.0 netlist and on a planted merge; place and
+       fails on the first release 1.0 netlist and on a planted merge; place and
        route of the release run.
 
 Minor

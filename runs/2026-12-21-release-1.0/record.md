@@ -126,3 +126,8 @@ pass on the release RTL.
   (case path length, a wall-clock time-out under load) that later commits
   remove.
 - `mid_mem` and `mid_port` differ from the model on a few reports.
+
+## Superseded
+
+A second run of release 1.0, on commit f14ab3d, met every release check
+(runs/2026-12-21-release-1.0-run2).
