@@ -51,8 +51,8 @@ status=$?
     echo "nextpnr seed $seed: exit $status after $(( $(date +%s) - start )) s ($placer placer, $router)"
     [ $status -eq 124 ] && echo "FAIL nextpnr seed $seed: not finished, ended by the ${limit} s limit"
     grep -E "^floorplan" "$out/stdout.txt"
-    grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D):" "$out/nextpnr.log" | tail -4
-    grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -8
+    grep -a -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D):" "$out/nextpnr.log" | tail -4
+    grep -a -E "Max frequency for clock" "$out/nextpnr.log" | tail -8
 } > "$out/result.txt"
 # the pack, the crossing check and the picture run whatever the timing result
 if [ -f "$out/receiver.config" ]; then
