@@ -109,12 +109,12 @@ named there.
 | Item | State | Where it comes from |
 |---|---|---|
 | CI on the landing commit | `297 passed, 0 failed` at commit e380f14 (about 25 minutes, beside two other CI runs and two place-and-route runs) and again at cdb8f68 (26 minutes, beside two place-and-route runs); the later commits change documents only. CI takes longer than the 20 minutes we aim at on a loaded machine | `.ci/run` on a clean clone |
-| Whole-design place and route before the release | all four seeds met every clock and passed every check (the tree of 1472c2e plus the registered dsp status words) | runs/2026-12-21-pnr-full-8 |
+| Whole-design place and route after the release | all four seeds meet every clock and pass every check on commit d15632a (dsp 128.78 to 138.18 MHz, track 102.95 to 116.40 MHz) | runs/2026-12-21-pnr-full-9 |
 | Release 1.0 | commit f14ab3d, every release check met (see above) | runs/2026-12-21-release-1.0-run2 |
 | Accuracy | pass, precision limits derived in doc/spec/model.rst | runs/accuracy.md |
 | Loop and latency at the pins | `worst_loop` (every UE rebuilding, two superframes): 3,896 records equal to the model, worst latency 486 µs, loop keeps up with 29 µs to spare | runs/2026-12-21-rates, runs/2026-12-21-release-1.0-run2 |
 | Calibration end to end | residuals at most 0.49 LSB offset, 0.036 % gain and 0.0027 sample delay per chain against limits of 1 LSB, 1 % and 0.01 sample; alignment unchanged after a dsp reset, a PLL A relock and a port rejoin | doc/spec/verification.rst, "Calibration end to end" |
-| Resets in mid-traffic | dsp, track, mem, port, PLL A and PLL B cases built; all pass but `mid_mem` and `mid_port` | doc/spec/verification.rst, reset table |
+| Resets in mid-traffic | dsp, track, mem, port, PLL A and PLL B cases all pass; `mid_mem` and `mid_port` since their case fixes (commit eeb5640, coverage-build runs of 740 s and 925 s) | doc/spec/verification.rst, reset table |
 
 ## Known issues
 
@@ -124,8 +124,10 @@ named there.
    stage's +j bit, which drove the operand mux and carry-in of four adders
    from one register, and on seed 3 the port reader's release compare
    through `fault_now` into the output stage. Commit d15632a, after the
-   release, removes both (runs/2026-12-21-pnr-full-9). Place and route takes
-   26 to 31 minutes a seed.
+   release, removes both, and on it all four seeds meet every clock and pass
+   every check (dsp 128.8 to 138.2 MHz, track 103.0 to 116.4 MHz,
+   runs/2026-12-21-pnr-full-9); that commit has no release run. Place and
+   route takes 23 to 31 minutes a seed.
 2. **Floorplan and the placer.** The regions of constraints/floorplan.csv
    are applied by a pre-place script because nextpnr's LPF has no region
    constraint. The static placer leaves a few LUTs one or two columns outside
