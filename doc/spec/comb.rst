@@ -101,7 +101,10 @@ Window tap               2×16   I in bits 31:16, Q in bits 15:0
 With the +j rotation a sum or difference of the real parts can be a
 subtraction, and the rule above follows the operation actually done. An
 addition rounds half up and a subtraction rounds half down. This lets every
-butterfly output be one carry chain with carry-in 1. Seven halvings and the
+butterfly output be one carry chain with carry-in 1. The +j bit selects the
+operand and the carry-in of all four chains of a stage, so each chain takes
+its own registered copy of it, and a simulation check compares the copies
+with the block position. Seven halvings and the
 factor 2 of the de-spread give taps of ``x[t]/64``, where ``x[t]`` is the
 unscaled 256-point inverse transform of ``X·conj(z)``.
 

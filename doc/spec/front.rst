@@ -342,7 +342,11 @@ Cause  Name        Condition
 =====  ==========  ============================================================
 
 The output stage sees a fault in the cycle it is found, so the sample being
-assembled is already replaced by zeros. The state machine acts a cycle later:
+assembled is already replaced by zeros. It takes the sample in the phase-3
+cycle of RUN, where only the clock, port-error, marker, pulse, empty and
+fill causes can hold, so it decodes those alone and the release compare
+stays off its path. A simulation check requires that shorter term to equal
+the full fault condition in every such cycle. The state machine acts a cycle later:
 it clears the FIFO by the handshake and seeks the next frame-pulse word. A
 lost port presents zeros with ``lost`` set. It rejoins at its stored release
 position on its next frame pulse, which is a slot and symbol boundary, so no
