@@ -37,7 +37,8 @@ pin checks on small routed probes), seven cases of the pin-level testbench
 (`short_schedule`, `r2_bank_rewrites`, `pll_a_relock`, `port_reset`,
 `host_checks`, `mid_track`, `mid_pll_b`), synthesizes the whole design with
 `synth_ecp5`, packs it for the device, checks every port against the pin
-table and the power-up state of every reset synchronizer, and plants the
+table, the power-up state of every reset synchronizer and the register
+copies that each unit keeps, and plants the
 faults of `tests/mutations.csv` in copies of the tree. It ends with a line
 `N passed, N failed`, and it fails on any failure that
 `tests/known_failures.txt` does not list.
@@ -108,7 +109,7 @@ named there.
 
 | Item | State | Where it comes from |
 |---|---|---|
-| CI on the landing commit | `297 passed, 0 failed` at commit e380f14 (about 25 minutes, beside two other CI runs and two place-and-route runs) and again at cdb8f68 (26 minutes, beside two place-and-route runs); the later commits change documents only. CI takes longer than the 20 minutes we aim at on a loaded machine | `.ci/run` on a clean clone |
+| CI on the landing commit | `302 passed, 0 failed` at commit 34ecf6d (about 25 minutes, beside four place-and-route runs), and in the release clone of f14ab3d (19 minutes); the later commits change documents and run records only. CI takes longer than the 20 minutes we aim at on a loaded machine | `.ci/run` on a clean clone |
 | Whole-design place and route after the release | all four seeds meet every clock and pass every check on commit d15632a (dsp 128.78 to 138.18 MHz, track 102.95 to 116.40 MHz) | runs/2026-12-21-pnr-full-9 |
 | Release 1.0 | commit f14ab3d, every release check met (see above) | runs/2026-12-21-release-1.0-run2 |
 | Accuracy | pass, precision limits derived in doc/spec/model.rst | runs/accuracy.md |
