@@ -109,7 +109,7 @@ named there.
 
 | Item | State | Where it comes from |
 |---|---|---|
-| CI on the landing commit | `302 passed, 0 failed` at commit 34ecf6d (about 25 minutes, beside four place-and-route runs), and in the release clone of f14ab3d (19 minutes); the later commits change documents and run records only. CI takes longer than the 20 minutes we aim at on a loaded machine | `.ci/run` on a clean clone |
+| CI on the landing commit | `302 passed, 0 failed` at commit 34ecf6d (about 25 minutes, beside two to four place-and-route runs), and in the release clone of f14ab3d (19 minutes); the later commits change documents and run records only. CI takes longer than the 20 minutes we aim at on a loaded machine | `.ci/run` on a clean clone |
 | Whole-design place and route after the release | all four seeds meet every clock and pass every check on commit d15632a (dsp 128.78 to 138.18 MHz, track 102.95 to 116.40 MHz) | runs/2026-12-21-pnr-full-9 |
 | Release 1.0 | commit f14ab3d, every release check met (see above) | runs/2026-12-21-release-1.0-run2 |
 | Accuracy | pass, precision limits derived in doc/spec/model.rst | runs/accuracy.md |
