@@ -263,4 +263,6 @@ named there.
     48 to 71, rows 24 to 63, where the left, right and centre regions
     overlap and where ctrl, which belongs to no region, sits. All four seeds
     of the second run routed in 31 minutes or less, so the release is not
-    held up, but the 104-UE release adds logic there.
+    held up, but the 104-UE release adds logic there. Holding ctrl to the
+    top region's area routed more slowly in a trial on two seeds
+    (runs/2026-12-21-pnr-full-9), so no floorplan change is made.

@@ -65,5 +65,7 @@ refused by the floorplan script, because ctrl is packed with cells of the
 top region. A second copy holds ctrl to the top region's area (columns 30
 to 100, rows 0 to 36). On seeds 2 and 3 its placement estimate of dsp was
 94.5 and 89.7 MHz, against 99.7 and 101.0 MHz for the same seeds in the
-table above. A first attempt was stopped while routing; the outcome of the
-second is given in the README's known issues.
+table above. After 1,480 and 1,510 s of routing, 53,558 and 68,038 arcs
+were still to be routed, where the same seeds of this run had finished
+routing after 706 and 1,130 s. The trial was stopped there. Holding ctrl
+at the top makes routing slower, so the floorplan is unchanged.
