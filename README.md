@@ -84,8 +84,8 @@ seed and the netlist smoke test; the commits between the two fix both.
 | Bitstream packs | pass on every seed |
 | Full-length rates (`make rates`) | pass: 30.7200 Msps on every port, 64,000 occasions/s, SDRAM 65.54 MB/s written and 196.61 MB/s read, 9,600 frames/s, no drop, worst report latency 486.5 µs |
 
-Later commits fix the two pin-level cases (testbench and model only), add
-the register-copy check to CI, and change two RTL paths for dsp margin
+Later commits fix the two pin-level cases (testbench and model only) and
+change two RTL paths for dsp margin
 (commit d15632a, the comb stage's +j bit and the port reader's output
 fault term). Those RTL changes are not in release 1.0; their place and
 route is runs/2026-12-21-pnr-full-9.

@@ -14,6 +14,7 @@ Between the two runs:
 | 5939058 | hold check: a launch and a capture in one logic tile are held to a tile allowance of 0.050 ns (assumed) instead of the network's 0.300 ns (clock and reset plan, Clock skew) |
 | 511e247 | each half of the chain correction keeps its own copy of the timeline sample (review D16) |
 | 1362f1e | place and route names its router and ends a run after 7,200 s as not finished; the netlist smoke build reads the pad enables through a copy of the pad model without its floating-enable test |
+| 73abc96 | `check_copies.py` in CI: every unit's register copy is a flip-flop of its own, and a planted merge fails |
 | f14ab3d | `results.sh` runs the Murphi models alone |
 
 A first attempt on commit 1362f1e was stopped after its first stage:
