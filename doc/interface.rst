@@ -256,7 +256,11 @@ track              records not yet on the pins, and    none           first occa
                    release)
 mem, PLL B loss    records not yet on the pins. A      flag bit 5     first occasion whose window ends 64
                    frame on the wire is cut and the    (history       samples or more after the release. Warm-up,
-                   frame sequence starts again at 0    late)          ``sequence`` continues
+                   frame sequence starts again at 0.   late)          ``sequence`` continues. From it on records
+                   Records that the reset holds up                    leave within 1 ms of their window end again
+                   may instead leave after the
+                   release, up to about the reset's
+                   length late
 port p, soft       none                                flag bit 2     none needed: the port's samples are zero
 reset or clock                                         and            from the loss to its next frame pulse, as
 stop                                                   ``antenna_``   the model places them, and a sum holding a

@@ -534,7 +534,13 @@ one. A start also clears ``tl_sf_valid`` and any pending superframe load.
 ``sf_phase_load`` stores ``sf_phase``. At the next frame boundary of a
 running timeline the slot counter is loaded with ``sf_phase × 20`` and
 ``tl_sf_valid`` is set. Until then ``tl_slot`` counts within an arbitrary
-superframe and is not trusted. A load issued before the timeline has started
+superframe and is not trusted. The load takes the place of the slot step at
+that boundary, so a load at the end of slot 59 leaves ``tl_sf_count``
+unstepped. A load into a timeline that already holds a phase must therefore
+name the frame that comes next, and that frame must be frame 1 or 2.
+Otherwise records repeat the (sf_count, slot) of an earlier frame. The phase
+is changed only by a dsp reset and a new load. A load issued before the
+timeline has started
 is dropped, so the host loads the phase after it has seen the new
 generation. ``tl_sf_count`` counts superframes from the start. ``tl_bank``
 takes ``active_bank`` at every slot boundary and at the start, and
@@ -636,8 +642,10 @@ stays off its path. A simulation check requires that shorter term to equal
 the full fault condition in every such cycle. The state machine acts a cycle later:
 it clears the FIFO by the handshake and seeks the next frame-pulse word. A
 lost port presents zeros with ``lost`` set. It rejoins at its stored release
-position on its next frame pulse, which is a slot and symbol boundary, so no
-FFT sees a partial symbol. In the unit test every disturbance of 1, 3, 4 and
+position, frame sample ``port_offset[p]`` modulo the frame, on its next frame
+pulse. For a negative offset that position lies inside the window of symbol
+13 of slot 19, and the occasions of that symbol carry the port's lost bits.
+In the unit test every disturbance of 1, 3, 4 and
 40 missing cycles was flagged 9 dsp cycles after the clock edit, and no wrong
 sample left a reader unflagged.
 

@@ -107,8 +107,9 @@ Register map
 ------------
 
 Addresses are 15-bit word addresses. Unlisted addresses read 0 and ignore
-writes. RO registers ignore writes. Reset values apply after the board reset
-only.
+writes, and so do the bits of a register that lie above its width or in none
+of its fields (TONE_CONTROL 7:2, CHAIN_OFFSET 15:12). RO registers ignore
+writes. Reset values apply after the board reset only.
 
 The map is kept in one machine-readable table, ``doc/spec/registers.toml``.
 It gives every register its address (with the base, count and stride of each
@@ -245,8 +246,10 @@ Bits   TRIM_STATUS
 TRIM_STATUS reads 0x000F000F right after a board reset on a board whose
 ports run: trim mode and the pattern hold set, no acknowledge yet. Bits 7:4
 rise a few ctrl cycles later, and bits 19:16 fall once each port has sent
-eight groups of samples that do not match the pattern. The other bits
-follow from the host's writes.
+eight groups of samples that do not match the pattern. A port whose clock
+does not run keeps bit 16 + p at its last value, which is undefined until
+the clock has run once after configuration. The other bits follow from the
+host's writes.
 
 A write to TRIM_TARGET or TRIM_TARGET_ALL takes effect at once. During a move
 the stepper heads for the new target from its next step on. A target written
@@ -318,7 +321,9 @@ Bits   Meaning
 8      dsp apply pending (requested and not yet taken by dsp)
 9      track apply pending
 10     mem apply pending
-11     superframe phase load pending
+11     superframe phase load pending, clears a few ctrl cycles after
+       ``sf_phase_load`` reaches dsp (bit 24 rises later, at the frame
+       boundary) or when dsp enters reset, which drops the load
 12     schedule and UE bank 0 free
 13     schedule and UE bank 1 free
 14     bank in force in dsp (``tl_bank``)
@@ -565,7 +570,9 @@ History generation
 
 ``history_gen[3:0]`` counts track and mem resets. It steps once at the
 start of every period in which ctrl sees track in reset, mem in reset or
-``pll_b_locked`` low. It is cleared only by the board reset. The count is
+``pll_b_locked`` low. It is cleared only by the board reset and reads 0
+after it, because the reset periods of track and mem that the board reset
+starts are not counted. The count is
 carried in Gray code through ``cdc_sync`` into track (``track_history_gen``)
 and mem (``mem_history_gen``). These synchronizers are not reset, so the
 value stays valid through the receiving domain's own reset. The new value

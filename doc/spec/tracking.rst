@@ -332,17 +332,29 @@ aligned taps ``N`` (16-bit) from its capture buffer.
 1. Tap power ``P[t] = Σ_a (S_re² + S_im²)`` over the eight antennas.
 2. The peak p is the first maximum of ``P[1..30]``.
 3. With ``l, c, r = P[p−1], P[p], P[p+1]`` and ``g = 2c − l − r``, the
-   fraction is ``δ = sign(r − l)·⌊|r − l|·2^15 / g⌋`` in Q0.16 (zero when g is
-   zero). The measured delay is ``256·applied_delay + 65536·(p − 8) + δ``
-   modulo 2^24.
+   fraction is ``δ = sign(r − l)·⌊|r − l|·2^15 / g⌋`` in Q0.16, and zero when
+   g ≤ 0. Only the low 16 bits of the quotient are kept, with its sign. This
+   matters only for a peak on tap 1 or 30 whose outer neighbour is larger,
+   where ``|r − l|`` can reach ``2g`` and the measurement then loses the
+   quotient's whole taps. ``model/track.py`` keeps the whole quotient there,
+   so the two differ for such a peak. The measured delay is
+   ``256·applied_delay + 65536·(p − 8) + δ`` modulo 2^24.
 4. On the first window the delay is set to the measurement. After that,
    ``delay += (delay_gain·e + 2^15) >> 16`` with e the measurement minus the
    current delay, read as a signed 24-bit value.
 5. If the sum holds other occasions besides the new one, the correlation
    ``C = Σ_a N_a[p]·conj((S_a[p] − N_a[p]) >> 1)`` is shifted right until both
    parts fit in 18 bits and its angle θ (65536 per turn) is taken by a
-   16-step CORDIC (``cordic_angle`` in ``model/track.py`` gives the exact
-   steps). With m other occasions and ``D = Σ Δ(t_new, t_other)`` samples,
+   16-step vectoring CORDIC. A vector (x, y) with x < 0 is negated first and
+   z starts at half a turn, otherwise at 0. Step i (0 to 15) takes x, y and z
+   to ``x + (y >> i), y − (x >> i), z + a_i`` when y ≥ 0 and to
+   ``x − (y >> i), y + (x >> i), z − a_i`` otherwise, with arithmetic shifts
+   and ``a_i = atan(2^−i)`` rounded to the nearest 2^−20 turn (131072,
+   77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20,
+   10 and 5). θ is ``((z + 8) >> 4) mod 65536``. A zero vector gives 18183,
+   the sum of the steps, so a UE that sends nothing acquires about 185 Hz
+   from its near pair under warm-up and has it withdrawn at its next error.
+   With m other occasions and ``D = Σ Δ(t_new, t_other)`` samples,
    the Doppler error is ``θ·1920000·m / D`` rounded toward zero, in 1/4096
    Hz, and the step is skipped unless D is positive. The near pair that
    acquires sets ``doppler = 256·applied_doppler + error`` and the ``check``
@@ -355,7 +367,8 @@ aligned taps ``N`` (16-bit) from its capture buffer.
    delay by at least ``track_move_delay`` (Q8.8, read modulo 256 taps) or the
    rounded Doppler differs from the applied Doppler by at least
    ``track_move_doppler``. It also counts as moved when ``(k − epoch_count)
-   mod 256`` reaches ``track_max_age``. The next occasion then rebuilds.
+   mod 256`` reaches or exceeds ``track_max_age``. The next occasion then
+   rebuilds.
 
 The pair that acquires the Doppler is summed with no Doppler applied, and at
 ±300 Hz its two occasions nearly cancel. For that occasion the peak is
