@@ -336,8 +336,7 @@ aligned taps ``N`` (16-bit) from its capture buffer.
    g ≤ 0. Only the low 16 bits of the quotient are kept, with its sign. This
    matters only for a peak on tap 1 or 30 whose outer neighbour is larger,
    where ``|r − l|`` can reach ``2g`` and the measurement then loses the
-   quotient's whole taps. ``model/track.py`` keeps the whole quotient there,
-   so the two differ for such a peak. The measured delay is
+   quotient's whole taps. The measured delay is
    ``256·applied_delay + 65536·(p − 8) + δ`` modulo 2^24.
 4. On the first window the delay is set to the measurement. After that,
    ``delay += (delay_gain·e + 2^15) >> 16`` with e the measurement minus the

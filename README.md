@@ -395,4 +395,10 @@ named there.
     so every figure of the LVDS budget but the routed ones stays assumed. A
     count with k above 24, a count across a stopped port clock and a
     `CFLAG` that disagrees with a count at 127 are not simulated. The trim
-    registers and steppers make ctrl the densest routing area (issue 25).
+    registers and steppers make ctrl the densest routing area (item 25).
+28. **Fraction at the edge of the search.** For a peak on tap 1 or 30 whose
+    outer neighbour is larger, the estimator keeps the low 16 bits of the
+    interpolation quotient with its sign (tracking chapter, Estimator, step
+    3), while `model/track.py` keeps the whole quotient, so the model and the
+    RTL differ when |r − l| reaches 2g. The committed cases agree with the
+    model bit for bit, so none of them reaches that point.
