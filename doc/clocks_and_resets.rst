@@ -195,10 +195,10 @@ input pin, which nextpnr does not time into a clock.
 ======================  ============================================  =========================  ==========================  =======
 From → to               Signals                                       Instance                   Method                      Bound
 ======================  ============================================  =========================  ==========================  =======
-port p → dsp            port words (14 bits), write pointer           lvds_port.v:350            ``async_fifo``, 128 words   6.0 ns
-port p → dsp            ``clear_ack``, ``port_error``, activity bit   lvds_port.v:370-372        ``cdc_sync``                6.0 ns
-dsp → port p            read pointer                                  lvds_port.v:350            ``async_fifo``              6.0 ns
-dsp → port p            ``clear_req``                                 lvds_port.v:88             ``cdc_sync``                6.0 ns
+port p → dsp            port words (14 bits), write pointer           lvds_port.v:360            ``async_fifo``, 256 words   6.0 ns
+port p → dsp            ``clear_ack``, ``port_error``, activity bit   lvds_port.v:380-382        ``cdc_sync``                6.0 ns
+dsp → port p            read pointer                                  lvds_port.v:360            ``async_fifo``              6.0 ns
+dsp → port p            ``clear_req``                                 lvds_port.v:90             ``cdc_sync``                6.0 ns
 dsp → track             window descriptors (61 bits)                  window_alloc.v:410         ``async_fifo``, 64 entries  6.0 ns
 dsp → track             dsp clear level                               window_alloc.v:78          ``cdc_sync``                6.0 ns
 dsp → track             window buffer, both halves                    comb_unit.v:309, 320       ``ram_dual_clock``          no path

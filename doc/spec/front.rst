@@ -444,7 +444,7 @@ into ctrl. The crossings are listed in doc/clocks_and_resets.rst.
 Crossing
 ^^^^^^^^
 
-The FIFO is ``async_fifo`` with 14-bit words and 128 entries (one EBR). Three
+The FIFO is ``async_fifo`` with 14-bit words and 256 entries (one EBR). Three
 levels go to dsp through ``cdc_sync``: the clear acknowledge, the port error
 and the activity bit. One level goes to the port, the clear request.
 
@@ -506,8 +506,8 @@ Port                Bits  Dir    Function
 ``fault_cause``     3     out    cause of the last fault, table below
 ==================  ====  =====  ===================================================
 
-Parameters are ``RELEASE_LATENCY`` (16, at most 29 for the 7-bit hold
-timer), ``FRAME_SAMPLES`` (307,200) and ``ADDR_WIDTH`` (7, a 128-word FIFO).
+Parameters are ``RELEASE_LATENCY`` (16, at most 30 for the 8-bit hold
+timer), ``FRAME_SAMPLES`` (307,200) and ``ADDR_WIDTH`` (8, a 256-word FIFO).
 
 Timeline
 --------
@@ -572,17 +572,33 @@ then place each chain on the common grid.
 Ports whose frame pulse reaches the FIFO head at most ``RELEASE_LATENCY``
 samples after that of the first port (both counted after their offsets) meet
 their release. A port that is later misses it and is kept out with cause 7
-at every frame pulse until the offsets are corrected. This follows the
+at every frame pulse until the offsets are corrected. The first port after
+the offsets need not be the one that starts the timeline, which is the first
+in time. This follows the
 multi-channel synchronization of "Study on Key Techniques in Sampling for
 Wide-Band Signal", section 2, where all channels start from a common trigger
 and a preset per-channel offset cancels fixed delay differences. Here the
 frame pulse is the trigger and ``port_offset`` the preset.
 
-The hold time is bounded by a timer. A port held for 72 cycles
-(4 × (RELEASE_LATENCY + 2)) without release is faulted. The starting port
-holds for 64 cycles, and its FIFO holds 68 words at release in the unit
-test. No port can hold more than about 76, which sets the 128-word FIFO. A
-port must also have at least two words in the FIFO at release.
+The starting port holds its frame-pulse word for 4 × RELEASE_LATENCY = 64
+cycles. A port that is e samples ahead of the starting port after the
+offsets holds for 4 × (RELEASE_LATENCY + e) cycles. Under the rule above the
+starting port is itself at most RELEASE_LATENCY samples behind the first
+port, so e is at most RELEASE_LATENCY, and a port that meets its release
+holds for at most 8 × RELEASE_LATENCY = 128 cycles. For example, with
+PORT_OFFSET 0x88888080 and ports 0 and 1 eight samples behind ports 2 and 3,
+port 0 starts the timeline, and ports 2 and 3 hold for 96 cycles and leave
+their frame-pulse samples at −120.
+
+A timer faults a port (cause 7) that has held for 4 × (2 × RELEASE_LATENCY + 2)
+= 136 cycles without release. The two extra samples cover the clock phases
+of the ports, as the two of the late side do. A port more than about 18
+samples ahead of the starting port is therefore kept out at every frame
+pulse, like a late one. The fill at release is four words above the hold in
+cycles. In the unit test the starting port has 68 words and a port 16
+samples ahead has 132, so no port holds more than 140 words before the timer
+ends its hold. This sets the 256-word FIFO, which still fits one EBR. A port must also have at least two words in
+the FIFO at release.
 
 Fill budget
 ^^^^^^^^^^^
@@ -1033,6 +1049,9 @@ port_pulse             a frame pulse moved by five samples is caught (cause 4) a
 port_port_reset        a port reset alone in mid-traffic (cause 5) and rejoin
 port_late              a port 20 samples behind is kept out (cause 7)
 port_late_edge         a port exactly 16 samples behind still joins
+port_early_edge        a port 16 samples ahead of the starting port after the offsets (later in time)
+                       holds 128 cycles, has 132 words at release and joins at its offset
+port_early             a port 20 samples ahead is kept out by the hold timer (cause 7)
 port_wander            7 ns peak-to-peak wander on every port clock for six frames, no fault
 planted faults         a wrong expected offset and a corrupted vector must both fail
 =====================  ====================================================================

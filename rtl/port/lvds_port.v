@@ -10,7 +10,7 @@
 module lvds_port #(
     parameter RELEASE_LATENCY = 16,
     parameter FRAME_SAMPLES   = 307200,
-    parameter ADDR_WIDTH      = 7
+    parameter ADDR_WIDTH      = 8
 ) (
     input             port_clk,
     input             port_rst,
@@ -54,7 +54,9 @@ module lvds_port #(
     localparam [2:0] CAUSE_CLOCK    = 3'd6;
     localparam [2:0] CAUSE_RELEASE  = 3'd7;
 
-    localparam HOLD_LIMIT = 4 * (RELEASE_LATENCY + 2);
+    // A port may reach the FIFO head up to RELEASE_LATENCY samples before the
+    // starting port (after the offsets) and then holds for twice the latency.
+    localparam HOLD_LIMIT = 4 * (2 * RELEASE_LATENCY + 2);
 
     // ------------------------------------------------------------------
     // port side
@@ -433,7 +435,7 @@ module lvds_port #(
 
     reg [2:0]            state;
     reg [1:0]            seek_word;
-    reg [6:0]            hold_cycles;
+    reg [7:0]            hold_cycles;
     reg [2:0]            run_cycles;
     reg [ADDR_WIDTH:0]   fill;
     reg [ADDR_WIDTH:0]   fill_high;
@@ -510,7 +512,7 @@ module lvds_port #(
             cause_now = CAUSE_MARKER;
         end
         if (state == HOLD && tl_run
-            && (hold_cycles == HOLD_LIMIT[6:0] || (tl_phase == 2'd1 && release_hit && !hold_ready))) begin
+            && (hold_cycles == HOLD_LIMIT[7:0] || (tl_phase == 2'd1 && release_hit && !hold_ready))) begin
             fault_now = 1'b1;
             cause_now = CAUSE_RELEASE;
         end
@@ -561,7 +563,7 @@ module lvds_port #(
             clear_req      <= 1'b1;
             fifo_clear_dsp <= 1'b1;
             seek_word      <= 2'd0;
-            hold_cycles    <= 7'd0;
+            hold_cycles    <= 8'd0;
             run_cycles     <= 3'd0;
             fill           <= {(ADDR_WIDTH+1){1'b0}};
             fill_high      <= {(ADDR_WIDTH+1){1'b0}};
@@ -613,7 +615,7 @@ module lvds_port #(
                             seek_word <= seek_word + 2'd1;
                             if (word_pulse_dsp) begin
                                 state       <= HOLD;
-                                hold_cycles <= 7'd0;
+                                hold_cycles <= 8'd0;
                             end
                         end
                     end
@@ -621,7 +623,7 @@ module lvds_port #(
                     HOLD: begin
                         start_request <= !tl_run;
                         if (tl_run)
-                            hold_cycles <= hold_cycles + 7'd1;
+                            hold_cycles <= hold_cycles + 8'd1;
                         if (release_now) begin
                             state         <= RUN;
                             run_cycles    <= 3'd0;

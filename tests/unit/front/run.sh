@@ -106,7 +106,7 @@ check correction_reset vvp -n "$out/correction.vvp" +case="$cases/correction_nom
 check correction_tone vvp -n "$out/correction.vvp" +case="$cases/tone.txt" +mode=tone
 
 # port alignment, loss and rejoin
-for scenario in align dropout1 dropout3 dropout40 miss4 frequency stopped pulse port_reset late late_edge wander; do
+for scenario in align dropout1 dropout3 dropout40 miss4 frequency stopped pulse port_reset late late_edge early early_edge wander; do
     check port_$scenario "$out/port/Vtb_port_alignment" +scenario=$scenario
 done
 

@@ -305,6 +305,20 @@ module tb_port_alignment;
         end
     endtask
 
+    // a new offset for one port, written while dsp is in reset so that no
+    // sample in flight is checked against it
+    task reset_dsp_offset(input integer port, input integer shift);
+        begin
+            @(posedge dsp_clk);
+            #100 dsp_rst = 1'b1;
+            repeat (2) @(posedge dsp_clk);
+            offset[port] = offset[port] + shift;
+            repeat (6) @(posedge dsp_clk);
+            #100 dsp_rst = 1'b0;
+            lost_last = 4'hF;
+        end
+    endtask
+
     integer i, gen_before, lateness;
 
     initial begin
@@ -472,6 +486,28 @@ module tb_port_alignment;
             wait_samples(3 * FRAME);
             expect_running(4'hF);
             expect_quiet(4'hF);
+        end else if (scenario == "early_edge") begin
+            // Port 2 reaches the FIFO head the release latency before the
+            // starting port after the offsets, while its pulse still comes
+            // later in time, so it holds for twice the latency and joins.
+            reset_dsp_offset(2, 16);
+            clear_counts;
+            wait_samples(3 * FRAME);
+            expect_running(4'hF);
+            expect_quiet(4'hF);
+            if (rejoins[2] != 1 || rejoin_position[2] != ((offset[2] % FRAME) + FRAME) % FRAME)
+                fail("early port did not join at its offset");
+            $display("  fill at release: %0d %0d %0d %0d words", dut[0].port.fill_high - 1,
+                     dut[1].port.fill_high - 1, dut[2].port.fill_high - 1, dut[3].port.fill_high - 1);
+        end else if (scenario == "early") begin
+            // further ahead than the hold timer allows
+            reset_dsp_offset(2, 20);
+            clear_counts;
+            wait_samples(3 * FRAME);
+            expect_running(4'b1011);
+            expect_quiet(4'b1011);
+            if (good[2] != 0 || last_cause[2] != 7)
+                fail("early port was not kept out by the hold timer");
         end else begin
             fail("unknown scenario");
         end
