@@ -308,15 +308,8 @@ def hex_word(value, bits):
     return "%0*x" % ((bits + 3) // 4, int(value) & ((1 << bits) - 1))
 
 
-def correction_case(name, rng, first_position, count, cal, amplitude, lost_span=None):
-    """Inputs and expected stream of one correction run.
-
-    The file holds a header, a calibration line per chain, one input line per
-    sample (timeline sample, four antennas' I and Q, lost bits), the number
-    of leading samples whose outputs are not checked, and one expected line
-    per valid output word (input index, first flag, antenna, I, Q, symbol at
-    a first)."""
-    positions = np.arange(first_position, first_position + count)
+def case_samples(rng, count, amplitude):
+    """(4, count) complex port samples: one tone per antenna with noise."""
     t = np.arange(count)
     samples = np.zeros((4, count), dtype=complex)
     for a in range(4):
@@ -326,6 +319,45 @@ def correction_case(name, rng, first_position, count, cal, amplitude, lost_span=
         noise = rng.normal(0, amplitude / 8, count) + 1j * rng.normal(0, amplitude / 8, count)
         value = tone + noise
         samples[a] = np.clip(np.round(value.real), -2048, 2047) + 1j * np.clip(np.round(value.imag), -2048, 2047)
+    return samples
+
+
+def apply_case(rng, first_position, count, cal, new_cal, amplitude):
+    """A new calibration copy applied at the slot boundary inside the run.
+
+    The file is that of correction_case with the old copy, plus N lines with
+    the new copy and A lines with outputs of the new slot that must come from
+    the new copy alone. A lines are checked whether or not the word is in a
+    window. An output of the new slot is whole once all its taps come from
+    slot sample 1 on, because sample 0 is still corrected with the old copy."""
+    samples = case_samples(rng, count, amplitude)
+    text, _ = correction_case("apply", rng, first_position, count, cal, amplitude, samples=samples)
+    lines = text.rstrip("\n").split("\n")
+    out = correct_half(samples, new_cal)
+    settle = max(int(v) for v in new_cal["int_delay"]) + 3
+    boundary = SLOT_SAMPLES - first_position % SLOT_SAMPLES
+    extra = []
+    for a in range(4):
+        extra.append("N %d %d %d %d %d %d" % (a, new_cal["gain"][a], new_cal["offset_i"][a],
+                                              new_cal["offset_q"][a], new_cal["int_delay"][a], new_cal["mu"][a]))
+    for k in range(boundary + settle, count - 2):
+        for a in range(4):
+            extra.append("A %d %d %s %s" % (k, a, hex_word(np.real(out[a, k]), 16),
+                                            hex_word(np.imag(out[a, k]), 16)))
+    return "\n".join(lines[:5] + extra + lines[5:]) + "\n"
+
+
+def correction_case(name, rng, first_position, count, cal, amplitude, lost_span=None, samples=None):
+    """Inputs and expected stream of one correction run.
+
+    The file holds a header, a calibration line per chain, one input line per
+    sample (timeline sample, four antennas' I and Q, lost bits), the number
+    of leading samples whose outputs are not checked, and one expected line
+    per valid output word (input index, first flag, antenna, I, Q, symbol at
+    a first)."""
+    positions = np.arange(first_position, first_position + count)
+    if samples is None:
+        samples = case_samples(rng, count, amplitude)
     lost = np.zeros((4, count), dtype=bool)
     if lost_span is not None:
         port, start, stop = lost_span
@@ -417,6 +449,12 @@ def main(root="."):
 
     with open(os.path.join(cases, "tone.txt"), "w") as handle:
         handle.write(tone_case(rng, 10, 0x0A3D70A4 * 3))
+
+    # a copy applied at the boundary after window 13, every delay moved
+    moved = {"gain": [16876, 17520, 16274, 17201], "offset_i": [16, -3, 7, -36],
+             "offset_q": [-9, 5, 18, -3], "int_delay": [3, 1, 4, 14], "mu": [19661, 45000, 32768, 13107]}
+    with open(os.path.join(cases, "correction_apply.txt"), "w") as handle:
+        handle.write(apply_case(rng, 14300, 1300, nominal, moved, 1200))
 
 
 if __name__ == "__main__":

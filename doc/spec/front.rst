@@ -774,8 +774,24 @@ Port                Bits  Dir    Function
 ``sample_lost``     4     out    lost bits of the sample of this word
 ==================  ====  =====  ===================================================
 
-The calibration inputs change only at a slot boundary, when dsp applies a new
-shadow copy, which is far from any window.
+The calibration inputs come from the dsp copy. A copy applied in a running
+timeline changes them at the end of the capture cycle of slot sample 0, but
+the window of symbol 13 ends with the last sample of the slot, and its last
+outputs are formed after that cycle. The correction therefore stages the
+copy with the samples, so that every output of a slot is formed with the
+slot's own copy:
+
+* Gain and offset are taken with each sample at its capture, so slot sample
+  0 is still corrected with the old copy.
+* The output for position n is formed while sample n + 2 is written into the
+  delay line. Its integer delay and μ are those taken with sample n + 1.
+
+The last output of a slot thus uses the old copy in every field, including
+for slot sample 0 of the next slot, which it draws at a delay of zero. From
+output ``int_delay`` + 3 of the new slot on, every tap and field comes from
+the new copy. The outputs in between mix the two, but they lie far ahead of
+the first window (slot sample 11,048) and are never sent. A copy taken while
+the timeline is stopped is in force from the first sample after the start.
 
 Tone correlator
 ---------------
@@ -1036,6 +1052,9 @@ Test                   Check
 =====================  ====================================================================
 correction_nominal     700 samples into window 10, 2,600 words bit-exact, latency 21 cycles
 correction_wrap        end of window 13 and the wrap into the next slot, 640 words
+correction_apply       the wrap with a new copy applied at the boundary: window 13 bit-exact with the
+                       old copy, and 884 words from output ``int_delay`` + 3 of the new slot on with
+                       the new one, in or out of a window
 correction_reset       dsp reset in mid-window, the next sample in the first cycle after it, bit-exact again from ``int_delay`` + 3 samples on
 correction_extreme     full-scale input, saturating gains, port 1 lost for 80 samples
 correction_tone        1,024-sample run, all 32 result words bit-exact, ``tone_done`` set and cleared

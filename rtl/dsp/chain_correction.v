@@ -3,7 +3,8 @@
 // The corrected samples pass a 32-deep delay line per chain in one EBR, and
 // the Farrow takes taps n+1 to n-2 of the delayed chain. The window flags are
 // therefore taken two samples late, so the output at position n is the input
-// interpolated at n - int_delay - mu.
+// interpolated at n - int_delay - mu. The calibration is staged with the
+// samples, so a new copy is in force from the first output of the next slot.
 module chain_correction (
     input             clk,
     input             rst,
@@ -129,6 +130,30 @@ module chain_correction (
         end
     end
 
+    // ------------------------------------------------------------------
+    // calibration staging
+    // ------------------------------------------------------------------
+
+    // A new copy arrives at the end of the capture cycle of slot sample 0.
+    // Gain and offset go with each sample's capture, and the output for
+    // position n, formed while sample n + 2 is written, takes the integer
+    // delay and mu captured with sample n + 1, so the last output of a slot
+    // keeps the old copy in every field.
+    reg [63:0] sample_gain;
+    reg [47:0] sample_offset_i;
+    reg [47:0] sample_offset_q;
+    reg [79:0] delay_capture [0:2];
+
+    always @(posedge clk) begin
+        if (port0_valid) begin
+            sample_gain      <= chain_gain;
+            sample_offset_i  <= chain_offset_i;
+            sample_offset_q  <= chain_offset_q;
+            delay_capture[0] <= {chain_int_delay, chain_mu};
+            delay_capture[1] <= delay_capture[0];
+            delay_capture[2] <= delay_capture[1];
+        end
+    end
 
     // ------------------------------------------------------------------
     // offset and gain
@@ -142,20 +167,20 @@ module chain_correction (
     always @(*) begin
         case (lane)
             2'd0: begin
-                lane_x = in_x[23:0];   lane_gain = chain_gain[15:0];
-                lane_off_i = chain_offset_i[11:0];  lane_off_q = chain_offset_q[11:0];
+                lane_x = in_x[23:0];   lane_gain = sample_gain[15:0];
+                lane_off_i = sample_offset_i[11:0];  lane_off_q = sample_offset_q[11:0];
             end
             2'd1: begin
-                lane_x = in_x[47:24];  lane_gain = chain_gain[31:16];
-                lane_off_i = chain_offset_i[23:12]; lane_off_q = chain_offset_q[23:12];
+                lane_x = in_x[47:24];  lane_gain = sample_gain[31:16];
+                lane_off_i = sample_offset_i[23:12]; lane_off_q = sample_offset_q[23:12];
             end
             2'd2: begin
-                lane_x = in_x[71:48];  lane_gain = chain_gain[47:32];
-                lane_off_i = chain_offset_i[35:24]; lane_off_q = chain_offset_q[35:24];
+                lane_x = in_x[71:48];  lane_gain = sample_gain[47:32];
+                lane_off_i = sample_offset_i[35:24]; lane_off_q = sample_offset_q[35:24];
             end
             default: begin
-                lane_x = in_x[95:72];  lane_gain = chain_gain[63:48];
-                lane_off_i = chain_offset_i[47:36]; lane_off_q = chain_offset_q[47:36];
+                lane_x = in_x[95:72];  lane_gain = sample_gain[63:48];
+                lane_off_i = sample_offset_i[47:36]; lane_off_q = sample_offset_q[47:36];
             end
         endcase
     end
@@ -244,8 +269,18 @@ module chain_correction (
     // integer delay
     // ------------------------------------------------------------------
 
+    // Sample m reaches this stage after sample m + 1 has been captured, so
+    // the copy taken with sample m - 1 sits in the third capture register.
+    reg  [15:0] output_delay;
+    reg  [63:0] output_mu;
+
+    always @(posedge clk) begin
+        if (lane_c == 2'd3)
+            {output_delay, output_mu} <= delay_capture[2];
+    end
+
     reg  [4:0]  write_index;
-    wire [3:0]  lane_delay = chain_int_delay[4*lane_c +: 4];
+    wire [3:0]  lane_delay = output_delay[4*lane_c +: 4];
     wire [4:0]  read_index = write_index - {1'b0, lane_delay};
     wire [31:0] delayed;
 
@@ -273,6 +308,14 @@ module chain_correction (
     always @(posedge clk) begin
         lane_d <= lane_c;
         lane_t <= lane_d;
+    end
+
+    // mu follows its delay two cycles later
+    reg [63:0] tap_mu;
+
+    always @(posedge clk) begin
+        if (lane_t == 2'd3)
+            tap_mu <= output_mu;
     end
 
     // Farrow taps, one sample apart on the interleaved stream
@@ -330,7 +373,7 @@ module chain_correction (
     always @(posedge clk) begin
         base_i_pipe[0] <= next_i;
         base_q_pipe[0] <= next_q;
-        mu_pipe[0]     <= chain_mu[16*lane_t +: 16];
+        mu_pipe[0]     <= tap_mu[16*lane_t +: 16];
         for (depth = 1; depth < 4; depth = depth + 1) begin
             base_i_pipe[depth] <= base_i_pipe[depth-1];
             base_q_pipe[depth] <= base_q_pipe[depth-1];

@@ -57,7 +57,7 @@ check_caught() {
 # the committed vectors must match what the model writes now
 python3 -m model.front "$out/generated" > "$out/generator.log" 2>&1 \
     || { cat "$out/generator.log"; echo "FAIL front: model/front.py failed"; exit 1; }
-for file in correction_nominal.txt correction_extreme.txt correction_wrap.txt tone.txt; do
+for file in correction_nominal.txt correction_extreme.txt correction_wrap.txt correction_apply.txt tone.txt; do
     if ! cmp -s "$cases/$file" "$out/generated/tests/cases/front/$file"; then
         echo "FAIL vectors: $file differs from model/front.py"
         failures=$((failures + 1))
@@ -99,7 +99,7 @@ done
 check timeline vvp -n "$out/timeline.vvp"
 
 # correction and tone
-for case in nominal extreme wrap; do
+for case in nominal extreme wrap apply; do
     check correction_$case vvp -n "$out/correction.vvp" +case="$cases/correction_$case.txt" +mode=$case
 done
 check correction_reset vvp -n "$out/correction.vvp" +case="$cases/correction_nominal.txt" +mode=reset +reset_at=300

@@ -63,6 +63,18 @@ module tb_chain_correction;
     reg        expected_here  [0:4*MAX_SAMPLES-1];
     reg        expected_seen  [0:4*MAX_SAMPLES-1];
     integer    expected_count, seen_count, warm_up = 0;
+
+    // the copy applied at the slot boundary and outputs that must come from it
+    reg [63:0] new_gain = 64'd0;
+    reg [47:0] new_offset_i = 48'd0;
+    reg [47:0] new_offset_q = 48'd0;
+    reg [15:0] new_int_delay = 16'd0;
+    reg [63:0] new_mu = 64'd0;
+    reg [15:0] after_re   [0:4*MAX_SAMPLES-1];
+    reg [15:0] after_im   [0:4*MAX_SAMPLES-1];
+    reg        after_here [0:4*MAX_SAMPLES-1];
+    reg        after_seen [0:4*MAX_SAMPLES-1];
+    integer    after_count = 0, after_checked = 0;
     integer    reset_at = -1;
     integer    e_index, e_first, e_ant, e_re, e_im, e_sym;
 
@@ -100,6 +112,22 @@ module tb_chain_correction;
                         chain_offset_q[12*a +: 12]  = oq;
                         chain_int_delay[4*a +: 4]   = d;
                         chain_mu[16*a +: 16]        = m;
+                    end else if (kind == "N") begin
+                        status = $sscanf(line, "N %d %d %d %d %d %d", a, g, oi, oq, d, m);
+                        if (status != 6 || a < 0 || a > 3) bad_line;
+                        new_gain[16*a +: 16]     = g;
+                        new_offset_i[12*a +: 12] = oi;
+                        new_offset_q[12*a +: 12] = oq;
+                        new_int_delay[4*a +: 4]  = d;
+                        new_mu[16*a +: 16]       = m;
+                    end else if (kind == "A") begin
+                        status = $sscanf(line, "A %d %d %h %h", e_index, e_ant, e_re, e_im);
+                        if (status != 4 || e_index < 0 || e_index >= MAX_SAMPLES || e_ant < 0 || e_ant > 3)
+                            bad_line;
+                        after_re[4*e_index + e_ant]   = e_re;
+                        after_im[4*e_index + e_ant]   = e_im;
+                        after_here[4*e_index + e_ant] = 1'b1;
+                        after_count = after_count + 1;
                     end else if (kind == "I") begin
                         if (mode == "tone") begin
                             status = $sscanf(line, "I %h %h %h %h %h %h %h %h", v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7]);
@@ -168,7 +196,7 @@ module tb_chain_correction;
     integer cycle = 0;
     integer presented [0:63];
     integer n_presented = -1;
-    integer a_out, index_out, slot_out;
+    integer a_out, index_out, slot_out, a_after, slot_after;
 
     // inputs near a reset lose their outputs, which are not checked, and so
     // does the rest of a window whose first sample came before the reset
@@ -196,6 +224,21 @@ module tb_chain_correction;
     always @(posedge clk) begin
         cycle = cycle + 1;
         presented[cycle % 64] = port_valid ? n_presented : -1;
+        // outputs of the new copy are checked whether or not they are in a window
+        for (a_after = 0; a_after < 4; a_after = a_after + 1)
+            if (presented[(cycle - LATENCY - a_after + 64) % 64] >= 2) begin
+                slot_after = 4 * (presented[(cycle - LATENCY - a_after + 64) % 64] - 2) + a_after;
+                if (after_here[slot_after]) begin
+                    after_seen[slot_after] = 1'b1;
+                    after_checked = after_checked + 1;
+                    if (re !== after_re[slot_after] || im !== after_im[slot_after]) begin
+                        if (errors < 10)
+                            $display("  input %0d antenna %0d after the apply: %h %h, expected %h %h",
+                                     slot_after / 4, a_after, re, im, after_re[slot_after], after_im[slot_after]);
+                        errors = errors + 1;
+                    end
+                end
+            end
         if (valid) begin
             index_out = -1;
             for (a_out = 0; a_out < 4; a_out = a_out + 1)
@@ -252,13 +295,15 @@ module tb_chain_correction;
         for (n = 0; n < 4 * MAX_SAMPLES; n = n + 1) begin
             expected_here[n] = 1'b0;
             expected_seen[n] = 1'b0;
+            after_here[n]    = 1'b0;
+            after_seen[n]    = 1'b0;
         end
         for (n = 0; n < 64; n = n + 1)
             presented[n] = -1;
         if (!$value$plusargs("reset_at=%d", reset_at))
             reset_at = -1;
         read_case;
-        if (in_count == 0 || (mode != "tone" && expected_count == 0)) begin
+        if (in_count == 0 || (mode != "tone" && expected_count == 0) || (mode == "apply" && after_count == 0)) begin
             $display("FAIL chain_correction: empty case %0s", case_path);
             $fatal(1);
         end
@@ -290,6 +335,14 @@ module tb_chain_correction;
             lost_ports = in_lost[n];
             @(posedge clk);
             #1 port_valid = 1'b0;
+            // dsp takes a new copy at the end of the capture cycle of slot sample 0
+            if (mode == "apply" && in_position[n] == 0) begin
+                chain_gain      = new_gain;
+                chain_offset_i  = new_offset_i;
+                chain_offset_q  = new_offset_q;
+                chain_int_delay = new_int_delay;
+                chain_mu        = new_mu;
+            end
             repeat (2) @(posedge clk);
         end
         repeat (40) @(posedge clk);
@@ -325,6 +378,13 @@ module tb_chain_correction;
                 $display("  no output checked");
                 errors = errors + 1;
             end
+            for (n = 0; n < 4 * MAX_SAMPLES; n = n + 1)
+                if (after_here[n] && !after_seen[n]) begin
+                    if (errors < 10) $display("  no output after the apply for input %0d antenna %0d", n / 4, n % 4);
+                    errors = errors + 1;
+                end
+            if (mode == "apply")
+                $display("  %0d window words and %0d words after the apply checked", seen_count, after_checked);
         end
 
         if (errors == 0)
