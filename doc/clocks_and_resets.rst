@@ -213,34 +213,34 @@ mem → track             ``sdram_ready``                               history_
 track ↔ mem             link reset, ``track_rst | mem_rst``           history_store.v:74-77,     ``reset_sync``              none
                                                                       report_mac.v:61-62
 mem_capture → mem       ``dq_sample`` to ``dq_capture``               history_store.v:293-297    register pair               3.0 ns
-ctrl → dsp              configuration copy (551 bits)                 ctrl_unit.v:354            ``cdc_handshake``           6.0 ns
-ctrl → dsp              superframe phase                              ctrl_unit.v:443            ``cdc_handshake``           6.0 ns
-ctrl → dsp              status address and tag                        ctrl_unit.v:626            ``cdc_handshake``           6.0 ns
-ctrl → dsp              schedule, UE and root tables                  ctrl_unit.v:520, 531, 542  ``ctrl_table_ram``          no path
-ctrl → track            configuration copy (72 bits)                  ctrl_unit.v:380            ``cdc_handshake``           6.0 ns
-ctrl → track            status address and tag                        ctrl_unit.v:641            ``cdc_handshake``           6.0 ns
-ctrl → track            ``history_gen`` (Gray)                        ctrl_unit.v:604            ``cdc_sync``, never reset   6.0 ns
-ctrl → mem              configuration copy (208 bits)                 ctrl_unit.v:405            ``cdc_handshake``           6.0 ns
-ctrl → mem              status address and tag                        ctrl_unit.v:656            ``cdc_handshake``           6.0 ns
+ctrl → dsp              configuration copy (551 bits)                 ctrl_unit.v:361            ``cdc_handshake``           6.0 ns
+ctrl → dsp              superframe phase                              ctrl_unit.v:450            ``cdc_handshake``           6.0 ns
+ctrl → dsp              status address and tag                        ctrl_unit.v:633            ``cdc_handshake``           6.0 ns
+ctrl → dsp              schedule, UE and root tables                  ctrl_unit.v:527, 538, 549  ``ctrl_table_ram``          no path
+ctrl → track            configuration copy (72 bits)                  ctrl_unit.v:387            ``cdc_handshake``           6.0 ns
+ctrl → track            status address and tag                        ctrl_unit.v:648            ``cdc_handshake``           6.0 ns
+ctrl → track            ``history_gen`` (Gray)                        ctrl_unit.v:611            ``cdc_sync``, never reset   6.0 ns
+ctrl → mem              configuration copy (208 bits)                 ctrl_unit.v:412            ``cdc_handshake``           6.0 ns
+ctrl → mem              status address and tag                        ctrl_unit.v:663            ``cdc_handshake``           6.0 ns
 ctrl → mem              MDIO command (27 bits)                        ctrl_mdio_link.v:65        ``cdc_handshake``           6.0 ns
-ctrl → mem              ``history_gen`` (Gray)                        ctrl_unit.v:607            ``cdc_sync``, never reset   6.0 ns
+ctrl → mem              ``history_gen`` (Gray)                        ctrl_unit.v:614            ``cdc_sync``, never reset   6.0 ns
 ctrl → mem              interrupt level for ``host_irq_n``            ctrl_irq_pin.v:10          ``cdc_sync``, never reset   6.0 ns
-dsp, track, mem → ctrl  domain resets, ``!pll_b_locked``              ctrl_unit.v:195            ``cdc_sync``                6.0 ns
+dsp, track, mem → ctrl  domain resets, ``!pll_b_locked``              ctrl_unit.v:196            ``cdc_sync``                6.0 ns
 dsp, track, mem → ctrl  ``loaded``, ``waiting`` of each copy          ctrl_shadow.v:74           ``cdc_sync``                6.0 ns
 dsp, track, mem → ctrl  status word and tag (34 bits)                 ctrl_status_link.v:112     ``cdc_handshake``           6.0 ns
-dsp → ctrl              ``active_bank``, ``tl_bank``,                 ctrl_unit.v:460            ``cdc_sync``                6.0 ns
+dsp → ctrl              ``active_bank``, ``tl_bank``,                 ctrl_unit.v:467            ``cdc_sync``                6.0 ns
                         ``tl_sf_valid``, ``sf_phase_needed``,
                         ``port_lost``
 dsp → ctrl              issued counts (Gray)                          ctrl_bank_monitor.v:35     ``cdc_sync``                6.0 ns
 track → ctrl            retired counts (Gray)                         ctrl_bank_monitor.v:40     ``cdc_sync``                6.0 ns
-track → ctrl            ``history_late``                              ctrl_unit.v:701            ``cdc_pulse``               6.0 ns
-mem → ctrl              ``report_overflow``                           ctrl_unit.v:705            ``cdc_pulse``               6.0 ns
+track → ctrl            ``history_late``                              ctrl_unit.v:708            ``cdc_pulse``               6.0 ns
+mem → ctrl              ``report_overflow``                           ctrl_unit.v:712            ``cdc_pulse``               6.0 ns
 mem → ctrl              MDIO result (16 bits)                         ctrl_mdio_link.v:100       ``cdc_handshake``           6.0 ns
-ctrl → dsp              ``trim_mode`` of port p                       lvds_port.v:377            ``cdc_sync``, reset to 1    6.0 ns
+ctrl → dsp              ``trim_mode`` of port p                       lvds_port.v:387            ``cdc_sync``, reset to 1    6.0 ns
 dsp → ctrl              ``trim_held`` of every port                   ctrl_trim.v:49             ``cdc_sync``                6.0 ns
-ctrl → port p           count start word (tag and k, 7 bits)          lvds_port.v:310            ``cdc_handshake``           6.0 ns
-port p → ctrl           count result (tag, seven counts, 114 bits)    lvds_port.v:323            ``cdc_handshake``           6.0 ns
-port p → dsp            ``pattern_hold``                              lvds_port.v:378            ``cdc_sync``, reset to 1    6.0 ns
+ctrl → port p           count start word (tag and k, 7 bits)          lvds_port.v:320            ``cdc_handshake``           6.0 ns
+port p → ctrl           count result (tag, seven counts, 114 bits)    lvds_port.v:333            ``cdc_handshake``           6.0 ns
+port p → dsp            ``pattern_hold``                              lvds_port.v:388            ``cdc_sync``, reset to 1    6.0 ns
 port p → ctrl           ``pattern_hold``                              ctrl_trim.v:50             ``cdc_sync``, reset to 1    6.0 ns
 ctrl → port p           ``MOVE``, ``DIRECTION`` (7 each), ``LOADN``   receiver_top.v:266         registered in ctrl, see     16.0 ns
                                                                                                  below

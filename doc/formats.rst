@@ -332,8 +332,9 @@ Configuration and status (ctrl ↔ domains)
 ``ctrl_unit`` keeps the register file and hands each domain a shadow copy.
 A domain's copy is loaded whole, after the domain's reset (full reload,
 ``*_cfg_loaded`` rises when done) and on the host's apply command. dsp and
-track apply a new copy at a slot boundary, mem between frames. The names and
-widths below are the contract between ``ctrl_unit`` and the units.
+track apply a new copy at a slot boundary, mem between frames. dsp also
+takes one at once while its timeline is stopped. The names and widths below
+are the contract between ``ctrl_unit`` and the units.
 
 =========================  ======  ======  ================================================
 Signal                     Domain  Bits    Meaning

@@ -64,6 +64,10 @@ Power-up order
 5. Write TRIM_CONTROL to 0. Each port rejoins on its next frame pulse, and
    the timeline starts from the first one.
 
+The dsp fields applied in step 1 are in force from that start, because dsp
+takes a copy at once while its timeline is stopped. Every port therefore
+leaves its frame-pulse sample at its written offset from the start.
+
 A port whose words still match the test pattern is held lost after step 5,
 with its TRIM_STATUS bit 16 + p set, until the transceiver leaves the
 pattern. It then rejoins on its next frame pulse without another write.
@@ -210,7 +214,9 @@ Table write after a dsp or track reset      No bank reads free from the start of
                                             UE write in that time is refused after a track
                                             reset and accepted after a dsp reset, which
                                             leaves no phase loaded.
-Host changes calibration in mid-slot        Taken at the next slot boundary.
+Host changes calibration in mid-slot        Taken at the next slot boundary, and in force from
+                                            the first output sample of the new slot. While the
+                                            timeline is stopped it is taken at once.
 SPI access during a domain reset            Served by ctrl. A status read of the domain in
                                             reset returns 0xFFFFFFFF with result 1.
 SPI access in the first cycle after a       Either the domain's answer or 0xFFFFFFFF with

@@ -835,8 +835,9 @@ active returns partial sums.
 Run start
 ^^^^^^^^^
 
-The host raises ``tone_enable`` through the dsp copy, which is taken only at
-a slot boundary, so a run always starts at the same place in its slot. A run
+The host raises ``tone_enable`` through the dsp copy, which a running
+timeline takes only at a slot boundary, so a run always starts at the same
+place in its slot. A run
 applied at the boundary into slot s takes slot samples 1 to N of slot s, and
 sample 1 has the reference phase 0 and goes to chains 0 and 1. Slot sample 0
 is never part of the run, for these reasons:
@@ -862,9 +863,10 @@ sample in the cycle in which it sees the edge. The edge always comes in lane
 0 of sample 0 because the copy is taken in that sample's capture cycle. The
 bit-exact model uses the same start (``model.front.TONE_RUN_START``), and the
 pin-level testbench prints the cycle of the edge and the first sample taken.
-A copy that sets ``tone_enable`` on its first load after a dsp reset does not
-pass through a slot boundary, so its run starts at no defined sample, and
-the host keeps ``tone_enable`` low outside a run.
+A copy that sets ``tone_enable`` on its first load after a dsp reset, or
+that is taken while the timeline is stopped, does not pass through a slot
+boundary, so its run starts at no defined sample, and the host keeps
+``tone_enable`` low outside a run.
 
 Calibration procedure
 ^^^^^^^^^^^^^^^^^^^^^

@@ -285,7 +285,8 @@ the end of the frame that clears it, at least one frame (8 µs).
 ===  =====================================================================
 Bit  APPLY (write 1 to request; a read returns the same bits as pending)
 ===  =====================================================================
-0    send the dsp fields, taken at the next ``dsp_slot_start``
+0    send the dsp fields, taken at the next ``dsp_slot_start``, or at once
+     while the timeline is stopped
 1    send the track fields, taken while ``track_apply_ok`` is high
 2    send the mem fields, taken while ``mem_apply_ok`` is high
 3    load SF_PHASE: ``sf_phase_load`` pulses once in dsp with ``sf_phase``
@@ -414,12 +415,23 @@ fields in the start cycle, so a copy is always one coherent set of fields.
 In the domain, the first copy after its reset is taken at once and
 ``*_cfg_loaded`` rises. The domain holds its start (timeline, warm-up, report
 transmit) until then. Later copies wait in the handshake register and are
-taken at the domain's apply point: the cycle of ``dsp_slot_start``, any
-cycle with ``track_apply_ok`` high, or any cycle with ``mem_apply_ok`` high.
-The outputs change at the end of that cycle, so a unit that samples a field
-in the ``dsp_slot_start`` cycle still sees the old value. For example, the
-timeline takes ``active_bank`` into ``tl_bank`` at a slot boundary, and a new
-bank applied at boundary n is used from boundary n + 1.
+taken at the domain's apply point: the cycle of ``dsp_slot_start`` or any
+cycle with ``dsp_timeline_idle`` high, any cycle with ``track_apply_ok``
+high, or any cycle with ``mem_apply_ok`` high. The outputs change at the end
+of that cycle, so a unit that samples a field in the ``dsp_slot_start`` cycle
+still sees the old value. For example, the timeline takes ``active_bank``
+into ``tl_bank`` at a slot boundary, and a new bank applied at boundary n is
+used from boundary n + 1. The chain correction stages its fields so that the
+new copy is in force from the first output of the slot (front chapter,
+Sample stream).
+
+``dsp_timeline_idle`` is high while the timeline is stopped and no port
+reader asks for a start. A copy applied before the timeline starts, as in
+the power-up order of the interface document, is then in force from the
+start, with the port offsets that place it. The flag is low in the cycle of
+a start request, because the timeline loads its start position from the
+offsets in force in that cycle. An apply that meets a request waits for the
+next slot boundary.
 
 While a domain is in reset its copy reads 0 and ``*_cfg_loaded`` is low. A
 full reload starts two to three ctrl cycles after ctrl sees the reset
@@ -605,6 +617,8 @@ symbols are processed                        the new root, and a read in the sam
 Host writes calibration or other fields      Only the register file changes. Each domain keeps
 in use                                       its copy until the next apply point after an
                                              apply command.
+dsp apply while the timeline is stopped      Taken at once, unless a port asks for a start
+                                             in that cycle.
 Two applies before one apply point           The later copy replaces the earlier one.
 Apply while the domain is in reset           The reload after the reset carries it.
 Apply in the first cycle after a reset       Either the reload carries it or it follows as a
@@ -641,6 +655,7 @@ Port                       Domain  Bits  Function
 ``cal_tone_en``            ctrl    1     calibration tone pin, TONE_CONTROL bit 1
 ``pll_b_locked``           async   1     PLL B lock, treated as a mem reset while low
 ``tl_bank``                dsp     1     bank in force from the timeline
+``dsp_timeline_idle``      dsp     1     timeline stopped and no start request
 ``tl_sf_valid``            dsp     1     the timeline holds a loaded superframe phase
 ``sf_phase_needed``        dsp     1     timeline running without a loaded phase
 ``port_lost``              dsp     4     port p lost
@@ -687,6 +702,9 @@ table_write_dsp_read               schedule, UE and root entries read back from 
 table_read_back                    the same entries read over SPI, and write frames that
                                    return the old entry
 apply_at_slot_boundary             no change without apply, one change each at the apply point
+apply_while_idle                   with the stand-in timeline stopped, an apply taken without a slot
+                                   strobe, held while a start is requested and taken once the
+                                   request falls
 reload_after_dsp_reset             full reload carries unapplied writes
 spi_during_dsp_reset               registers, tables, status read result 1, phase load rejected
 status_read_at_reset_release       release swept over 23 points around the request

@@ -53,10 +53,9 @@ Step  Time          Action
                     for extra ones, read STATUS and IRQ_STATUS
 ====  ============  =============================================================
 
-We configure with every domain in soft reset so that each domain leaves reset
-with a full reload of the current register file. This matters for dsp, which
-applies later copies only at a slot boundary, so a copy applied before the
-timeline runs would never be taken. The tables are written while the first
+We configure with every domain in soft reset so that each domain leaves
+reset with a full reload of the current register file, and no apply is
+needed. The tables are written while the first
 frame passes, which is safe because no table is read before the superframe
 phase is loaded. Every schedule cell of the slots that the case covers is
 written, empty ones included, because the tables are never cleared. Cells of

@@ -39,6 +39,7 @@ module ctrl_unit #(
 
     // dsp configuration
     input          dsp_slot_start,
+    input          dsp_timeline_idle,
     output         dsp_cfg_loaded,
     output [31:0]  port_offset,
     output [127:0] chain_gain,
@@ -351,6 +352,12 @@ module ctrl_unit #(
     wire                 dsp_loaded_seen;
     wire                 dsp_transfer_start;
 
+    // While the timeline is idle the copy is taken as soon as it arrives, so
+    // the offsets written before a start are in force from that start. The
+    // idle flag is low in the cycle of a start request, because the timeline
+    // loads its start position from the offsets in force in that cycle.
+    wire dsp_apply_point = dsp_slot_start || dsp_timeline_idle;
+
     ctrl_shadow #(.WIDTH(DSP_WIDTH)) dsp_shadow (
         .ctrl_clk      (ctrl_clk),
         .ctrl_rst      (ctrl_rst),
@@ -362,7 +369,7 @@ module ctrl_unit #(
         .transfer_start(dsp_transfer_start),
         .domain_clk    (dsp_clk),
         .domain_rst    (dsp_rst),
-        .apply_point   (dsp_slot_start),
+        .apply_point   (dsp_apply_point),
         .shadow        (dsp_copy),
         .loaded        (dsp_cfg_loaded)
     );

@@ -1193,6 +1193,7 @@ module receiver_top #(
         .soft_reset_mem      (soft_reset_mem),
         .history_gen         (history_gen),
         .dsp_slot_start      (slot_start),
+        .dsp_timeline_idle   (!tl_run && start_request == 4'd0),
         .dsp_cfg_loaded      (dsp_cfg_loaded),
         .port_offset         (port_offset),
         .chain_gain          (chain_gain),

@@ -83,6 +83,9 @@ module tb_ctrl_unit;
     localparam integer SLOT_CYCLES = 600;
     reg  [10:0] slot_counter;
     reg         dsp_slot_start;
+    reg         timeline_stopped = 1'b0;
+    reg         start_requested = 1'b0;
+    wire        dsp_timeline_idle = timeline_stopped && !start_requested;
     reg         tl_bank;
     reg         tl_sf_valid;
     reg         sf_valid_request = 1'b0;
@@ -112,7 +115,7 @@ module tb_ctrl_unit;
         end else begin
             dsp_slot_start <= 1'b0;
             if (sf_valid_request) tl_sf_valid <= 1'b1;
-            if (dsp_cfg_loaded) begin
+            if (dsp_cfg_loaded && !timeline_stopped) begin
                 slot_counter <= slot_counter == SLOT_CYCLES - 1 ? 11'd0 : slot_counter + 11'd1;
                 if (slot_counter == SLOT_CYCLES - 1) begin
                     dsp_slot_start <= 1'b1;
@@ -213,7 +216,7 @@ module tb_ctrl_unit;
         .soft_reset_port(soft_reset_port), .soft_reset_dsp(soft_reset_dsp),
         .soft_reset_track(soft_reset_track), .soft_reset_mem(soft_reset_mem),
         .history_gen(history_gen),
-        .dsp_slot_start(dsp_slot_start), .dsp_cfg_loaded(dsp_cfg_loaded),
+        .dsp_slot_start(dsp_slot_start), .dsp_timeline_idle(dsp_timeline_idle), .dsp_cfg_loaded(dsp_cfg_loaded),
         .port_offset(port_offset), .chain_gain(chain_gain), .chain_offset_i(chain_offset_i),
         .chain_offset_q(chain_offset_q), .chain_int_delay(chain_int_delay), .chain_mu(chain_mu),
         .tone_enable(tone_enable), .tone_step(tone_step), .tone_length_log2(tone_length_log2),
@@ -304,7 +307,7 @@ module tb_ctrl_unit;
         end
         dsp_last        <= dsp_view;
         dsp_loaded_last <= dsp_cfg_loaded;
-        dsp_point_last  <= dsp_slot_start;
+        dsp_point_last  <= dsp_slot_start || dsp_timeline_idle;
     end
     always @(posedge track_clk) begin
         if (track_loaded_last && track_cfg_loaded && track_view !== track_last) begin
@@ -577,6 +580,37 @@ module tb_ctrl_unit;
         check(track_delay_gain == 16'h1111 && track_max_age == 8'h21, "track copy did not take the applied values");
         check(flush_timeout == 16'd200 && udp_source_port == 16'h1234, "mem copy did not take the applied values");
         check(dsp_changes == 1 && track_changes == 1 && mem_changes == 1, "a copy changed more than once");
+        check(apply_violations == 0, "a copy changed away from its apply point");
+        end_test;
+
+        // With the timeline stopped a copy is taken as soon as it arrives,
+        // but not while a port asks for a start.
+        begin_test("apply_while_idle");
+        dsp_changes = 0; apply_violations = 0;
+        @(posedge dsp_clk);
+        while (!dsp_slot_start) @(posedge dsp_clk);
+        #1 timeline_stopped = 1'b1;
+        write_reg(PORT_OFFSET, 32'h9C9C_9C9C);
+        write_reg(CHAIN_GAIN + 2, 32'h0000_3456);
+        write_reg(APPLY, 32'h1);
+        wait_status_clear(8, 20);
+        check(port_offset == 32'h9C9C_9C9C && chain_gain[16*2 +: 16] == 16'h3456,
+              "apply while the timeline is stopped did not take effect");
+        check(dsp_changes == 1, "the idle apply did not change the copy exactly once");
+        #1 start_requested = 1'b1;
+        write_reg(PORT_OFFSET, 32'h8888_8080);
+        write_reg(APPLY, 32'h1);
+        wait_ctrl(400);
+        read_reg(STATUS, value);
+        check(value[8] && port_offset == 32'h9C9C_9C9C, "apply taken while a start was requested");
+        #1 start_requested = 1'b0;
+        wait_status_clear(8, 20);
+        check(port_offset == 32'h8888_8080, "apply not taken once the request fell");
+        write_reg(PORT_OFFSET, 32'hFE01_7F80);
+        write_reg(APPLY, 32'h1);
+        wait_status_clear(8, 20);
+        check(port_offset == 32'hFE01_7F80 && dsp_changes == 3, "the last idle apply was not taken");
+        #1 timeline_stopped = 1'b0;
         check(apply_violations == 0, "a copy changed away from its apply point");
         end_test;
 
