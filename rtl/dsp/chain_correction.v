@@ -524,13 +524,15 @@ module chain_correction (
     end
 
     // stage l: y = sat16(b + step)
+    // The range is judged on the top bits of the sum, because signed
+    // compares put a second carry chain behind the adder on the critical path.
     function [15:0] interpolate(input signed [15:0] base, input signed [20:0] step);
         reg signed [20:0] sum;
         begin
             sum = $signed({{5{base[15]}}, base}) + step;
-            if (sum > 21'sd32767)
+            if (!sum[20] && sum[19:15] != 5'b00000)
                 interpolate = 16'h7FFF;
-            else if (sum < -21'sd32768)
+            else if (sum[20] && sum[19:15] != 5'b11111)
                 interpolate = 16'h8000;
             else
                 interpolate = sum[15:0];

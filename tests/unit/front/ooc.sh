@@ -7,7 +7,7 @@ mkdir -p "$out"
 cd "$root"
 
 common="rtl/common/cdc_sync.v rtl/common/cdc_handshake.v rtl/common/async_fifo.v rtl/common/ram_dual_clock.v rtl/common/ram_simple.v"
-correction="rtl/dsp/front_tone_rom.v rtl/dsp/tone_correlator.v rtl/dsp/front_farrow_coefficients.v rtl/dsp/chain_correction.v"
+correction="rtl/dsp/front_tone_rom.v rtl/dsp/tone_correlator.v rtl/dsp/front_farrow_coefficients.v rtl/dsp/chain_correction.v rtl/common/mult_registered.v"
 
 yosys -q -l "$out/lvds_port_yosys.log" -p "read_verilog $common rtl/port/lvds_port.v; synth_ecp5 -nowidelut -top lvds_port -json $out/lvds_port.json"
 yosys -q -l "$out/timeline_yosys.log" -p "read_verilog rtl/dsp/timeline.v; synth_ecp5 -nowidelut -top timeline -json $out/timeline.json"
