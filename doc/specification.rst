@@ -127,16 +127,18 @@ Budgets
 Resources, from the out-of-context runs of each unit on commit ae800d6 with
 104 UEs (LUT4 as nextpnr's TRELLIS_COMB cells, EBR as DP16KD, multipliers as
 MULT18X18D, runs/2026-12-21-pnr-104-2), against the requirement's table. The
-rows of the LVDS port and the registers come from the out-of-context runs of
-commit b0b0057 and the MAC row from those of commit 15abefb, which add the
-capture trim and the UDP checksum of release 2.1:
+rows of the LVDS port, the chain correction and the registers come from the
+out-of-context runs of commit c03dfb1 and the MAC row from those of commit
+15abefb. They add the capture trim and the UDP checksum of release 2.1, the
+256-word port FIFO (still one EBR) and the staged calibration of the
+correction:
 
 =======================================  =====  ==============  ===============  ==============
 Unit                                     Count  LUTs each       EBR each         MULT each
                                                 (budget)        (budget)         (budget)
 =======================================  =====  ==============  ===============  ==============
-LVDS port, deframe, crossing, checker    4      889 (400)       1 (1)            0 (0)
-Chain correction and tone estimator      2      2,678 (2,000)   2 (2)            10 (10)
+LVDS port, deframe, crossing, checker    4      906 (400)       1 (1)            0 (0)
+Chain correction and tone estimator      2      2,631 (2,000)   2 (2)            10 (10)
 1,024-point FFT                          2      5,240 (6,000)   14 (20)          16 (16)
 Comb de-spread, IFFT, window buffer      2      4,046 (4,500)   16 (8, plus 8    16 (16)
                                                                 for the buffer)
@@ -145,7 +147,7 @@ UE aligner and accumulator, 52 UEs       2      2,963 (4,250)   27 (28)         
 Estimator and scheduler                  1      5,974 (4,500)   6 (6)            2 (4)
 SDRAM history store                      1      806 (3,000)     2 (8)            0 (0)
 Report MAC and MDIO                      1      1,795 (3,000)   2 (6)            0 (0)
-Registers, SPI, tables, capture trim     1      4,566 (1,500)   3 (2)            0 (0)
+Registers, SPI, tables, capture trim     1      4,571 (1,500)   3 (2)            0 (0)
 Timeline                                 1      409             0                0
 =======================================  =====  ==============  ===============  ==============
 

@@ -574,11 +574,11 @@ samples after that of the first port (both counted after their offsets) meet
 their release. A port that is later misses it and is kept out with cause 7
 at every frame pulse until the offsets are corrected. The first port after
 the offsets need not be the one that starts the timeline, which is the first
-in time. This follows the
-multi-channel synchronization of "Study on Key Techniques in Sampling for
-Wide-Band Signal", section 2, where all channels start from a common trigger
-and a preset per-channel offset cancels fixed delay differences. Here the
-frame pulse is the trigger and ``port_offset`` the preset.
+in time. This follows the multi-channel synchronization of "Study on Key
+Techniques in Sampling for Wide-Band Signal", section 2, where all channels
+start from a common trigger and a preset per-channel offset cancels fixed
+delay differences. Here the frame pulse is the trigger and ``port_offset``
+the preset.
 
 The starting port holds its frame-pulse word for 4 × RELEASE_LATENCY = 64
 cycles. A port that is e samples ahead of the starting port after the
@@ -586,19 +586,20 @@ offsets holds for 4 × (RELEASE_LATENCY + e) cycles. Under the rule above the
 starting port is itself at most RELEASE_LATENCY samples behind the first
 port, so e is at most RELEASE_LATENCY, and a port that meets its release
 holds for at most 8 × RELEASE_LATENCY = 128 cycles. For example, with
-PORT_OFFSET 0x88888080 and ports 0 and 1 eight samples behind ports 2 and 3,
-port 0 starts the timeline, and ports 2 and 3 hold for 96 cycles and leave
-their frame-pulse samples at −120.
+PORT_OFFSET 0x88888080 and ports 0 and 1 eight samples behind ports 2 and 3
+after the offsets, port 0 still comes first in time and starts the timeline.
+Ports 2 and 3 then hold for 96 cycles, and their frame-pulse samples leave
+at −120.
 
-A timer faults a port (cause 7) that has held for 4 × (2 × RELEASE_LATENCY + 2)
-= 136 cycles without release. The two extra samples cover the clock phases
-of the ports, as the two of the late side do. A port more than about 18
-samples ahead of the starting port is therefore kept out at every frame
+A timer faults a port (cause 7) that has held for
+4 × (2 × RELEASE_LATENCY + 2) = 136 cycles without release. The two extra
+samples leave room for the clock phases of the ports. A port more than about
+18 samples ahead of the starting port is therefore kept out at every frame
 pulse, like a late one. The fill at release is four words above the hold in
 cycles. In the unit test the starting port has 68 words and a port 16
 samples ahead has 132, so no port holds more than 140 words before the timer
-ends its hold. This sets the 256-word FIFO, which still fits one EBR. A port must also have at least two words in
-the FIFO at release.
+ends its hold. This sets the 256-word FIFO, which still fits one EBR. A port
+must also have at least two words in the FIFO at release.
 
 Fill budget
 ^^^^^^^^^^^
@@ -837,10 +838,9 @@ Run start
 
 The host raises ``tone_enable`` through the dsp copy, which a running
 timeline takes only at a slot boundary, so a run always starts at the same
-place in its slot. A run
-applied at the boundary into slot s takes slot samples 1 to N of slot s, and
-sample 1 has the reference phase 0 and goes to chains 0 and 1. Slot sample 0
-is never part of the run, for these reasons:
+place in its slot. A run applied at the boundary into slot s takes slot
+samples 1 to N of slot s, and sample 1 has the reference phase 0 and goes to
+chains 0 and 1. Slot sample 0 is never part of the run, for these reasons:
 
 ==========  ======================  ==================================================
 dsp cycle   ``tl_sample``, phase    What happens
@@ -1020,24 +1020,27 @@ Resources and timing
 The out-of-context runs of ``tests/unit/front/ooc.sh`` use yosys
 ``synth_ecp5 -nowidelut`` and nextpnr-ecp5 for the LFE5U-85F (CABGA756,
 grade 8) with the static placer, 163 MHz on every clock and seeds 1 to 3.
+The rows of ``lvds_port`` and ``chain_correction`` are from commit c03dfb1,
+and the timeline row is from an earlier run of the unchanged timeline.
 
 =================  =============================  ======  =====  ===  ====
 Unit               Fmax seeds 1/2/3 (MHz)         LUT4    FF     EBR  MULT
 =================  =============================  ======  =====  ===  ====
-lvds_port, dsp     190.6 / 197.1 / 189.5          330     302    1    0
-lvds_port, port    273.9 / 256.1 / 258.5
+lvds_port, dsp     190.8 / 197.0 / 184.3          816     782    1    0
+lvds_port, port    204.3 / 216.5 / 204.0
 timeline           230.4 / 228.1 / 224.3          171     68     0    0
-chain_correction   167.5 / 170.4 / 168.3          2,429   2,585  2    10
+chain_correction   179.3 / 185.9 / 184.6          2,414   3,013  2    10
 =================  =============================  ======  =====  ===  ====
 
-The LUT4 figure includes the carry LUTs (96, 66 and 1,026) and, for the
+The LUT4 figure includes the carry LUTs (282, 66 and 1,034) and, for the
 correction, 104 LUTs of distributed RAM. The critical path of the port reader
 is the EBR output into the word register, which is why no decision is taken
-on the RAM output directly. The critical path of the correction is a
-multiplier with fabric registers on both sides, because the flow does not
-pack registers into the MULT18X18D. The correction uses about 2,400 LUT4s
-against the 2,000 of its budget, most of them carry logic of the Farrow
-coefficients and the wide sums of the tone correlator.
+on the RAM output directly. In the correction the delay-line EBR output into
+the first Farrow tap and the tone correlator's run counter limit the clock.
+The correction uses about 2,400 LUT4s against
+the 2,000 of its budget, most of them carry logic of the Farrow coefficients
+and the wide sums of the tone correlator, and the staged calibration adds
+544 flip-flops.
 
 Verification
 ------------

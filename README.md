@@ -107,7 +107,7 @@ from VERSION.
 | Check | Result so far | Run |
 |---|---|---|
 | Place and route of commit 87373ea | all four seeds meet every clock (dsp 124.42 to 140.51 MHz against 122.88, track 102.90 to 107.07 MHz against 92.16, ctrl 91.27 to 103.01 MHz against 61.44) and pass the hold, crossing-path, power-up, LVDS and pack checks, seed 2 after the crossing list gained the delay-line controls; seed 3 keeps 1.3 % on dsp and routing takes up to 3,782 s | runs/2026-12-21-pnr-2.1-first |
-| Out of context, changed units | `lvds_port` 188.4 to 194.4 MHz against 163, `ctrl_unit` every clock above its target, `report_mac` 181.5 to 181.9 MHz against 167 | `make ooc` entries of commit b0b0057 and 15abefb, doc/specification.rst |
+| Out of context, changed units | `lvds_port` 190.9 to 192.2 MHz against 163, `chain_correction` 176.9 to 183.0 MHz against 163, `ctrl_unit` every clock above its target (ctrl 100.6 to 113.0 MHz against 82), `report_mac` 181.5 to 181.9 MHz against 167 | the `make ooc` entries on seeds 1 to 3, run one seed at a time, of commit c03dfb1 (ports, correction, registers) and 15abefb (MAC), doc/specification.rst |
 
 ## Release 2.0
 
@@ -282,11 +282,11 @@ named there.
    its own history-store stand-in, and no record names a hang that `mid_mem`
    found, so `mid_pass` tests what the chapters specify for a reset in the
    middle of a rebuild.
-8. **Resource budgets.** Out of context on commit ae800d6 the chain
-   correction uses 2,678 LUTs against 2,000 and the estimator and scheduler
-   5,974 against 4,500 (runs/2026-12-21-pnr-104-2). With the capture trim
-   (commit b0b0057) ctrl uses 4,566 LUTs and 3 EBR against 1,500 and 2, and
-   each LVDS port 889 LUTs against 400 (doc/specification.rst).
+8. **Resource budgets.** Out of context on commit ae800d6 the estimator and
+   scheduler use 5,974 LUTs against 4,500 (runs/2026-12-21-pnr-104-2). On
+   commit c03dfb1 the chain correction uses 2,631 LUTs against 2,000, ctrl
+   with the capture trim 4,571 LUTs and 3 EBR against 1,500 and 2, and each
+   LVDS port 906 LUTs against 400 (doc/specification.rst).
 9. **Loop time.** The scheduler runs one occasion at a time. In the 96-UE
    `worst_loop`, where every UE rebuilds on every occasion, the scheduler
    ends a slot's loop at 884 µs after the slot starts, and the plan's 835 µs
