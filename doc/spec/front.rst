@@ -444,7 +444,7 @@ into ctrl. The crossings are listed in doc/clocks_and_resets.rst.
 Crossing
 ^^^^^^^^
 
-The FIFO is ``async_fifo`` with 14-bit words and 128 entries (one EBR). Three
+The FIFO is ``async_fifo`` with 14-bit words and 256 entries (one EBR). Three
 levels go to dsp through ``cdc_sync``: the clear acknowledge, the port error
 and the activity bit. One level goes to the port, the clear request.
 
@@ -506,8 +506,8 @@ Port                Bits  Dir    Function
 ``fault_cause``     3     out    cause of the last fault, table below
 ==================  ====  =====  ===================================================
 
-Parameters are ``RELEASE_LATENCY`` (16, at most 29 for the 7-bit hold
-timer), ``FRAME_SAMPLES`` (307,200) and ``ADDR_WIDTH`` (7, a 128-word FIFO).
+Parameters are ``RELEASE_LATENCY`` (16, at most 30 for the 8-bit hold
+timer), ``FRAME_SAMPLES`` (307,200) and ``ADDR_WIDTH`` (8, a 256-word FIFO).
 
 Timeline
 --------
@@ -578,17 +578,34 @@ then place each chain on the common grid.
 Ports whose frame pulse reaches the FIFO head at most ``RELEASE_LATENCY``
 samples after that of the first port (both counted after their offsets) meet
 their release. A port that is later misses it and is kept out with cause 7
-at every frame pulse until the offsets are corrected. This follows the
-multi-channel synchronization of "Study on Key Techniques in Sampling for
-Wide-Band Signal", section 2, where all channels start from a common trigger
-and a preset per-channel offset cancels fixed delay differences. Here the
-frame pulse is the trigger and ``port_offset`` the preset.
+at every frame pulse until the offsets are corrected. The first port after
+the offsets need not be the one that starts the timeline, which is the first
+in time. This follows the multi-channel synchronization of "Study on Key
+Techniques in Sampling for Wide-Band Signal", section 2, where all channels
+start from a common trigger and a preset per-channel offset cancels fixed
+delay differences. Here the frame pulse is the trigger and ``port_offset``
+the preset.
 
-The hold time is bounded by a timer. A port held for 72 cycles
-(4 × (RELEASE_LATENCY + 2)) without release is faulted. The starting port
-holds for 64 cycles, and its FIFO holds 68 words at release in the unit
-test. No port can hold more than about 76, which sets the 128-word FIFO. A
-port must also have at least two words in the FIFO at release.
+The starting port holds its frame-pulse word for 4 × RELEASE_LATENCY = 64
+cycles. A port that is e samples ahead of the starting port after the
+offsets holds for 4 × (RELEASE_LATENCY + e) cycles. Under the rule above the
+starting port is itself at most RELEASE_LATENCY samples behind the first
+port, so e is at most RELEASE_LATENCY, and a port that meets its release
+holds for at most 8 × RELEASE_LATENCY = 128 cycles. For example, with
+PORT_OFFSET 0x88888080 and ports 0 and 1 eight samples behind ports 2 and 3
+after the offsets, port 0 still comes first in time and starts the timeline.
+Ports 2 and 3 then hold for 96 cycles, and their frame-pulse samples leave
+at −120.
+
+A timer faults a port (cause 7) that has held for
+4 × (2 × RELEASE_LATENCY + 2) = 136 cycles without release. The two extra
+samples leave room for the clock phases of the ports. A port more than about
+18 samples ahead of the starting port is therefore kept out at every frame
+pulse, like a late one. The fill at release is four words above the hold in
+cycles. In the unit test the starting port has 68 words and a port 16
+samples ahead has 132, so no port holds more than 140 words before the timer
+ends its hold. This sets the 256-word FIFO, which still fits one EBR. A port
+must also have at least two words in the FIFO at release.
 
 Fill budget
 ^^^^^^^^^^^
@@ -766,8 +783,24 @@ Port                Bits  Dir    Function
 ``sample_lost``     4     out    lost bits of the sample of this word
 ==================  ====  =====  ===================================================
 
-The calibration inputs change only at a slot boundary, when dsp applies a new
-shadow copy, which is far from any window.
+The calibration inputs come from the dsp copy. A copy applied in a running
+timeline changes them at the end of the capture cycle of slot sample 0, but
+the window of symbol 13 ends with the last sample of the slot, and its last
+outputs are formed after that cycle. The correction therefore stages the
+copy with the samples, so that every output of a slot is formed with the
+slot's own copy:
+
+* Gain and offset are taken with each sample at its capture, so slot sample
+  0 is still corrected with the old copy.
+* The output for position n is formed while sample n + 2 is written into the
+  delay line. Its integer delay and μ are those taken with sample n + 1.
+
+The last output of a slot thus uses the old copy in every field, including
+for slot sample 0 of the next slot, which it draws at a delay of zero. From
+output ``int_delay`` + 3 of the new slot on, every tap and field comes from
+the new copy. The outputs in between mix the two, but they lie far ahead of
+the first window (slot sample 11,048) and are never sent. A copy taken while
+the timeline is stopped is in force from the first sample after the start.
 
 Tone correlator
 ---------------
@@ -811,11 +844,11 @@ active returns partial sums.
 Run start
 ^^^^^^^^^
 
-The host raises ``tone_enable`` through the dsp copy, which is taken only at
-a slot boundary, so a run always starts at the same place in its slot. A run
-applied at the boundary into slot s takes slot samples 1 to N of slot s, and
-sample 1 has the reference phase 0 and goes to chains 0 and 1. Slot sample 0
-is never part of the run, for these reasons:
+The host raises ``tone_enable`` through the dsp copy, which a running
+timeline takes only at a slot boundary, so a run always starts at the same
+place in its slot. A run applied at the boundary into slot s takes slot
+samples 1 to N of slot s, and sample 1 has the reference phase 0 and goes to
+chains 0 and 1. Slot sample 0 is never part of the run, for these reasons:
 
 ==========  ======================  ==================================================
 dsp cycle   ``tl_sample``, phase    What happens
@@ -838,9 +871,10 @@ sample in the cycle in which it sees the edge. The edge always comes in lane
 0 of sample 0 because the copy is taken in that sample's capture cycle. The
 bit-exact model uses the same start (``model.front.TONE_RUN_START``), and the
 pin-level testbench prints the cycle of the edge and the first sample taken.
-A copy that sets ``tone_enable`` on its first load after a dsp reset does not
-pass through a slot boundary, so its run starts at no defined sample, and
-the host keeps ``tone_enable`` low outside a run.
+A copy that sets ``tone_enable`` on its first load after a dsp reset, or
+that is taken while the timeline is stopped, does not pass through a slot
+boundary, so its run starts at no defined sample, and the host keeps
+``tone_enable`` low outside a run.
 
 Calibration procedure
 ^^^^^^^^^^^^^^^^^^^^^
@@ -994,24 +1028,27 @@ Resources and timing
 The out-of-context runs of ``tests/unit/front/ooc.sh`` use yosys
 ``synth_ecp5 -nowidelut`` and nextpnr-ecp5 for the LFE5U-85F (CABGA756,
 grade 8) with the static placer, 163 MHz on every clock and seeds 1 to 3.
+The rows of ``lvds_port`` and ``chain_correction`` are from commit c03dfb1,
+and the timeline row is from an earlier run of the unchanged timeline.
 
 =================  =============================  ======  =====  ===  ====
 Unit               Fmax seeds 1/2/3 (MHz)         LUT4    FF     EBR  MULT
 =================  =============================  ======  =====  ===  ====
-lvds_port, dsp     190.6 / 197.1 / 189.5          330     302    1    0
-lvds_port, port    273.9 / 256.1 / 258.5
+lvds_port, dsp     190.8 / 197.0 / 184.3          816     782    1    0
+lvds_port, port    204.3 / 216.5 / 204.0
 timeline           230.4 / 228.1 / 224.3          171     68     0    0
-chain_correction   167.5 / 170.4 / 168.3          2,429   2,585  2    10
+chain_correction   179.3 / 185.9 / 184.6          2,414   3,013  2    10
 =================  =============================  ======  =====  ===  ====
 
-The LUT4 figure includes the carry LUTs (96, 66 and 1,026) and, for the
+The LUT4 figure includes the carry LUTs (282, 66 and 1,034) and, for the
 correction, 104 LUTs of distributed RAM. The critical path of the port reader
 is the EBR output into the word register, which is why no decision is taken
-on the RAM output directly. The critical path of the correction is a
-multiplier with fabric registers on both sides, because the flow does not
-pack registers into the MULT18X18D. The correction uses about 2,400 LUT4s
-against the 2,000 of its budget, most of them carry logic of the Farrow
-coefficients and the wide sums of the tone correlator.
+on the RAM output directly. In the correction the delay-line EBR output into
+the first Farrow tap and the tone correlator's run counter limit the clock.
+The correction uses about 2,400 LUT4s against
+the 2,000 of its budget, most of them carry logic of the Farrow coefficients
+and the wide sums of the tone correlator, and the staged calibration adds
+544 flip-flops.
 
 Verification
 ------------
@@ -1028,6 +1065,9 @@ Test                   Check
 =====================  ====================================================================
 correction_nominal     700 samples into window 10, 2,600 words bit-exact, latency 21 cycles
 correction_wrap        end of window 13 and the wrap into the next slot, 640 words
+correction_apply       the wrap with a new copy applied at the boundary: window 13 bit-exact with the
+                       old copy, and 884 words from output ``int_delay`` + 3 of the new slot on with
+                       the new one, in or out of a window
 correction_reset       dsp reset in mid-window, the next sample in the first cycle after it, bit-exact again from ``int_delay`` + 3 samples on
 correction_extreme     full-scale input, saturating gains, port 1 lost for 80 samples
 correction_tone        1,024-sample run, all 32 result words bit-exact, ``tone_done`` set and cleared
@@ -1041,6 +1081,9 @@ port_pulse             a frame pulse moved by five samples is caught (cause 4) a
 port_port_reset        a port reset alone in mid-traffic (cause 5) and rejoin
 port_late              a port 20 samples behind is kept out (cause 7)
 port_late_edge         a port exactly 16 samples behind still joins
+port_early_edge        a port 16 samples ahead of the starting port after the offsets (later in time)
+                       holds 128 cycles, has 132 words at release and joins at its offset
+port_early             a port 20 samples ahead is kept out by the hold timer (cause 7)
 port_wander            7 ns peak-to-peak wander on every port clock for six frames, no fault
 planted faults         a wrong expected offset and a corrupted vector must both fail
 =====================  ====================================================================
