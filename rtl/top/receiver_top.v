@@ -173,10 +173,13 @@ module receiver_top #(
     wire       soft_reset_track;
     wire       soft_reset_mem;
     wire       ctrl_rst;
+    // these also set the unit copies below
+    /* verilator lint_off SYNCASYNCNET */
     wire       dsp_rst;
     wire       dsp_board_rst;
     wire       track_rst;
     wire       mem_rst;
+    /* verilator lint_on SYNCASYNCNET */
     wire [3:0] port_rst;
 
     // ctrl keeps its registers through every reset but the board's
@@ -194,7 +197,10 @@ module receiver_top #(
     // One registered copy of the dsp and mem resets per unit, so that each
     // can be placed beside its unit; the keep on each always block stops
     // synthesis from merging them. The first full runs failed on the fanout
-    // of single reset nets.
+    // of single reset nets. Each copy is set by its reset and released on its
+    // clock, because dsp_clk and mem_clk stop on a PLL loss and a copy that
+    // waited for an edge would leave its unit, and every crossing behind it,
+    // out of reset until the clock came back.
     reg [3:0] port_reader_rst;
     reg       timeline_rst;
     reg [1:0] correction_rst;
@@ -215,21 +221,38 @@ module receiver_top #(
         mac_mem_rst     = 1'b1;
         mdio_mem_rst    = 1'b1;
     end
-    (* keep *) always @(posedge dsp_clk) port_reader_rst[0] <= dsp_rst;
-    (* keep *) always @(posedge dsp_clk) port_reader_rst[1] <= dsp_rst;
-    (* keep *) always @(posedge dsp_clk) port_reader_rst[2] <= dsp_rst;
-    (* keep *) always @(posedge dsp_clk) port_reader_rst[3] <= dsp_rst;
-    (* keep *) always @(posedge dsp_clk) timeline_rst       <= dsp_rst;
-    (* keep *) always @(posedge dsp_clk) correction_rst[0]  <= dsp_rst;
-    (* keep *) always @(posedge dsp_clk) correction_rst[1]  <= dsp_rst;
-    (* keep *) always @(posedge dsp_clk) fft_rst[0]         <= dsp_rst;
-    (* keep *) always @(posedge dsp_clk) fft_rst[1]         <= dsp_rst;
-    (* keep *) always @(posedge dsp_clk) comb_rst[0]        <= dsp_rst;
-    (* keep *) always @(posedge dsp_clk) comb_rst[1]        <= dsp_rst;
-    (* keep *) always @(posedge dsp_clk) alloc_rst          <= dsp_rst;
-    (* keep *) always @(posedge mem_clk) history_mem_rst    <= mem_rst;
-    (* keep *) always @(posedge mem_clk) mac_mem_rst        <= mem_rst;
-    (* keep *) always @(posedge mem_clk) mdio_mem_rst       <= mem_rst;
+
+    (* keep *) always @(posedge dsp_clk or posedge dsp_rst)
+        if (dsp_rst) port_reader_rst[0] <= 1'b1; else port_reader_rst[0] <= 1'b0;
+    (* keep *) always @(posedge dsp_clk or posedge dsp_rst)
+        if (dsp_rst) port_reader_rst[1] <= 1'b1; else port_reader_rst[1] <= 1'b0;
+    (* keep *) always @(posedge dsp_clk or posedge dsp_rst)
+        if (dsp_rst) port_reader_rst[2] <= 1'b1; else port_reader_rst[2] <= 1'b0;
+    (* keep *) always @(posedge dsp_clk or posedge dsp_rst)
+        if (dsp_rst) port_reader_rst[3] <= 1'b1; else port_reader_rst[3] <= 1'b0;
+    (* keep *) always @(posedge dsp_clk or posedge dsp_rst)
+        if (dsp_rst) timeline_rst <= 1'b1; else timeline_rst <= 1'b0;
+    (* keep *) always @(posedge dsp_clk or posedge dsp_rst)
+        if (dsp_rst) correction_rst[0] <= 1'b1; else correction_rst[0] <= 1'b0;
+    (* keep *) always @(posedge dsp_clk or posedge dsp_rst)
+        if (dsp_rst) correction_rst[1] <= 1'b1; else correction_rst[1] <= 1'b0;
+    (* keep *) always @(posedge dsp_clk or posedge dsp_rst)
+        if (dsp_rst) fft_rst[0] <= 1'b1; else fft_rst[0] <= 1'b0;
+    (* keep *) always @(posedge dsp_clk or posedge dsp_rst)
+        if (dsp_rst) fft_rst[1] <= 1'b1; else fft_rst[1] <= 1'b0;
+    (* keep *) always @(posedge dsp_clk or posedge dsp_rst)
+        if (dsp_rst) comb_rst[0] <= 1'b1; else comb_rst[0] <= 1'b0;
+    (* keep *) always @(posedge dsp_clk or posedge dsp_rst)
+        if (dsp_rst) comb_rst[1] <= 1'b1; else comb_rst[1] <= 1'b0;
+    (* keep *) always @(posedge dsp_clk or posedge dsp_rst)
+        if (dsp_rst) alloc_rst <= 1'b1; else alloc_rst <= 1'b0;
+
+    (* keep *) always @(posedge mem_clk or posedge mem_rst)
+        if (mem_rst) history_mem_rst <= 1'b1; else history_mem_rst <= 1'b0;
+    (* keep *) always @(posedge mem_clk or posedge mem_rst)
+        if (mem_rst) mac_mem_rst <= 1'b1; else mac_mem_rst <= 1'b0;
+    (* keep *) always @(posedge mem_clk or posedge mem_rst)
+        if (mem_rst) mdio_mem_rst <= 1'b1; else mdio_mem_rst <= 1'b0;
 
     // LVDS capture
     wire [6:0] rise [0:3];
@@ -718,11 +741,16 @@ module receiver_top #(
         estimator_hold = 1'b1;
         aligner_hold   = 2'b11;
     end
-    wire track_hold_next = track_rst || !track_cfg_loaded || wb_clearing;
-    (* keep *) always @(posedge track_clk) scheduler_hold  <= track_hold_next;
-    (* keep *) always @(posedge track_clk) estimator_hold  <= track_hold_next;
-    (* keep *) always @(posedge track_clk) aligner_hold[0] <= track_hold_next;
-    (* keep *) always @(posedge track_clk) aligner_hold[1] <= track_hold_next;
+    // track_rst sets the copies directly, as for the dsp and mem copies
+    wire track_hold_next = !track_cfg_loaded || wb_clearing;
+    (* keep *) always @(posedge track_clk or posedge track_rst)
+        if (track_rst) scheduler_hold <= 1'b1; else scheduler_hold <= track_hold_next;
+    (* keep *) always @(posedge track_clk or posedge track_rst)
+        if (track_rst) estimator_hold <= 1'b1; else estimator_hold <= track_hold_next;
+    (* keep *) always @(posedge track_clk or posedge track_rst)
+        if (track_rst) aligner_hold[0] <= 1'b1; else aligner_hold[0] <= track_hold_next;
+    (* keep *) always @(posedge track_clk or posedge track_rst)
+        if (track_rst) aligner_hold[1] <= 1'b1; else aligner_hold[1] <= track_hold_next;
 
     scheduler #(.UES(UES)) scheduler (
         .clk                     (track_clk),
@@ -956,10 +984,12 @@ module receiver_top #(
     // The window-buffer clear of a dsp reset holds the scheduler, so it
     // also resets the history link. Otherwise the store would keep the
     // burst positions of the occasion that the scheduler abandoned.
+    // track_rst sets this register directly, because the store passes it on
+    // to the mem side, whose clock keeps running when PLL A stops.
     reg history_link_rst;
     initial history_link_rst = 1'b1;
-    always @(posedge track_clk)
-        history_link_rst <= track_rst || wb_clearing;
+    always @(posedge track_clk or posedge track_rst)
+        if (track_rst) history_link_rst <= 1'b1; else history_link_rst <= wb_clearing;
 
     history_store #(.READ_LATENCY(6)) history_store (
         .track_clk        (track_clk),
