@@ -7,6 +7,10 @@ registers unless they are kept, and a merged copy crosses the die again. The
 check reads the synthesized netlist and fails when two members of a group
 share a bit, when a bit is a constant or not a flip-flop output, or when a net
 is missing.
+
+The reset copies must also assert without their clock, because dsp_clk,
+track_clk and mem_clk stop on a PLL loss. Each of their flip-flops must be
+set asynchronously (SRMODE ASYNC, REGSET SET) by the reset it copies.
 """
 import json
 import sys
@@ -18,6 +22,11 @@ GROUPS = {
     "track hold copies": ["scheduler_hold", "estimator_hold", "aligner_hold"],
     "timeline sample copies": ["halves[0].correction.sample_before", "halves[1].correction.sample_before"],
 }
+
+# register: the reset net that must set it
+ASYNC_SET = {name: "dsp_rst" for name in GROUPS["dsp reset copies"]}
+ASYNC_SET.update({name: "mem_rst" for name in GROUPS["mem reset copies"]})
+ASYNC_SET.update({name: "track_rst" for name in GROUPS["track hold copies"] + ["history_link_rst"]})
 
 
 def main():
@@ -34,7 +43,8 @@ def main():
         return 1
 
     driver = {}
-    for name, cell in module.get("cells", {}).items():
+    cells = module.get("cells", {})
+    for name, cell in cells.items():
         for port, bits in cell["connections"].items():
             if cell["port_directions"].get(port) == "output":
                 for bit in bits:
@@ -59,12 +69,30 @@ def main():
                 else:
                     owner[bit] = label
                     registers += 1
+    set_registers = 0
+    for member, reset in ASYNC_SET.items():
+        if member not in netnames or reset not in netnames:
+            errors.append(f"asynchronous set: net {member if member not in netnames else reset} is not in the netlist")
+            continue
+        reset_bit = netnames[reset]["bits"][0]
+        for index, bit in enumerate(netnames[member]["bits"]):
+            name, kind = driver.get(bit, (None, None))
+            if kind != "TRELLIS_FF":
+                continue
+            parameters = cells[name]["parameters"]
+            lsr = cells[name]["connections"].get("LSR", [None])[0]
+            if parameters.get("SRMODE") != "ASYNC" or parameters.get("REGSET") != "SET" or lsr != reset_bit:
+                errors.append(f"asynchronous set: {member}[{index}] is not set asynchronously by {reset} "
+                              f"(SRMODE {parameters.get('SRMODE')}, REGSET {parameters.get('REGSET')})")
+            else:
+                set_registers += 1
     for error in errors:
         print(f"check_copies: ERROR {error}")
     if errors:
-        print(f"FAIL copies: {len(errors)} copies merged, constant, not registered or missing")
+        print(f"FAIL copies: {len(errors)} copies merged, constant, not registered, missing or clocked into reset")
         return 1
-    print(f"PASS copies: {len(GROUPS)} groups, {registers} copy bits each on a register of its own")
+    print(f"PASS copies: {len(GROUPS)} groups, {registers} copy bits each on a register of its own, "
+          f"{set_registers} reset copies set asynchronously by their reset")
     return 0
 
 

@@ -143,6 +143,28 @@ else
 fi
 rm -f "$work/copies_planted.json"
 
+# a mem reset copy clocked into reset, as one that waits for mem_clk, is caught
+python3 - build/synth/receiver_top.json "$work/copies_clocked.json" > "$work/copies_clocked_plant.log" 2>&1 <<'EOF2'
+import json
+import sys
+
+netlist = json.load(open(sys.argv[1]))
+module = netlist["modules"]["receiver_top"]
+bit = module["netnames"]["mac_mem_rst"]["bits"][0]
+for cell in module["cells"].values():
+    if cell["type"] == "TRELLIS_FF" and cell["connections"]["Q"] == [bit]:
+        cell["parameters"]["SRMODE"] = "LSR_OVER_CE"
+json.dump(netlist, open(sys.argv[2], "w"))
+EOF2
+if python3 scripts/check_copies.py "$work/copies_clocked.json" > "$work/copies_clocked.out" 2>&1; then
+    echo "FAIL copies_clocked: a mem reset copy set on the clock passed" >> "$work/copies.log"
+elif grep -q "mac_mem_rst\[0\] is not set asynchronously by mem_rst" "$work/copies_clocked.out"; then
+    echo "PASS copies_clocked: the mem reset copy set on the clock is caught" >> "$work/copies.log"
+else
+    echo "FAIL copies_clocked: $(tail -n 1 "$work/copies_clocked.out")" >> "$work/copies.log"
+fi
+rm -f "$work/copies_clocked.json"
+
 # summary
 cat "$work"/*.log | grep -E "^(PASS|FAIL)" > "$work/results.txt"
 passed=$(grep -c "^PASS" "$work/results.txt")

@@ -201,15 +201,15 @@ module receiver_top #(
     // clock, because dsp_clk and mem_clk stop on a PLL loss and a copy that
     // waited for an edge would leave its unit, and every crossing behind it,
     // out of reset until the clock came back.
-    reg [3:0] port_reader_rst;
-    reg       timeline_rst;
-    reg [1:0] correction_rst;
-    reg [1:0] fft_rst;
-    reg [1:0] comb_rst;
-    reg       alloc_rst;
-    reg       history_mem_rst;
-    reg       mac_mem_rst;
-    reg       mdio_mem_rst;
+    (* keep *) reg [3:0] port_reader_rst;
+    (* keep *) reg       timeline_rst;
+    (* keep *) reg [1:0] correction_rst;
+    (* keep *) reg [1:0] fft_rst;
+    (* keep *) reg [1:0] comb_rst;
+    (* keep *) reg       alloc_rst;
+    (* keep *) reg       history_mem_rst;
+    (* keep *) reg       mac_mem_rst;
+    (* keep *) reg       mdio_mem_rst;
     initial begin
         port_reader_rst = 4'hF;
         timeline_rst    = 1'b1;
