@@ -204,15 +204,15 @@ dsp → track             dsp clear level                               window_a
 dsp → track             window buffer, both halves                    comb_unit.v:309, 320       ``ram_dual_clock``          no path
 track → dsp             free pointer (6-bit Gray)                     window_alloc.v:238         ``cdc_sync``                6.0 ns
 track → dsp             ``track_rst``                                 window_alloc.v:71          ``cdc_sync``                6.0 ns
-track → mem             history commands (20 bits)                    history_store.v:93         ``async_fifo``, 16 entries  6.0 ns
-track → mem             history write data                            history_store.v:110        ``async_fifo``, 512 words   6.0 ns
-track → mem             report records                                report_mac.v:79            ``async_fifo``, 512 words   6.0 ns
-track → mem             ``report_overflow``                           receiver_top.v:1081        ``cdc_pulse``               6.0 ns
-mem → track             history read data and headers                 history_store.v:129        ``async_fifo``, 512 words   6.0 ns
-mem → track             ``sdram_ready``                               history_store.v:279        ``cdc_sync``                6.0 ns
-track ↔ mem             link reset, ``track_rst | mem_rst``           history_store.v:74-77,     ``reset_sync``              none
-                                                                      report_mac.v:61-62
-mem_capture → mem       ``dq_sample`` to ``dq_capture``               history_store.v:293-297    register pair               3.0 ns
+track → mem             history commands (20 bits)                    history_store.v:114        ``async_fifo``, 16 entries  6.0 ns
+track → mem             history write data                            history_store.v:131        ``async_fifo``, 512 words   6.0 ns
+track → mem             report records                                report_mac.v:82            ``async_fifo``, 512 words   6.0 ns
+track → mem             ``report_overflow``                           receiver_top.v:1118        ``cdc_pulse``               6.0 ns
+mem → track             history read data and headers                 history_store.v:150        ``async_fifo``, 512 words   6.0 ns
+mem → track             ``sdram_ready``                               history_store.v:314        ``cdc_sync``                6.0 ns
+track ↔ mem             link reset, ``history_link_rst`` or           history_store.v:90-93,     ``reset_sync``              none
+                        ``track_rst``, and the mem reset copies       report_mac.v:62-63
+mem_capture → mem       ``dq_sample`` to ``dq_capture``               history_store.v:330-334    register pair               3.0 ns
 ctrl → dsp              configuration copy (551 bits)                 ctrl_unit.v:354            ``cdc_handshake``           6.0 ns
 ctrl → dsp              superframe phase                              ctrl_unit.v:443            ``cdc_handshake``           6.0 ns
 ctrl → dsp              status address and tag                        ctrl_unit.v:626            ``cdc_handshake``           6.0 ns
@@ -242,13 +242,13 @@ ctrl → port p           count start word (tag and k, 7 bits)          lvds_por
 port p → ctrl           count result (tag, seven counts, 114 bits)    lvds_port.v:323            ``cdc_handshake``           6.0 ns
 port p → dsp            ``pattern_hold``                              lvds_port.v:378            ``cdc_sync``, reset to 1    6.0 ns
 port p → ctrl           ``pattern_hold``                              ctrl_trim.v:50             ``cdc_sync``, reset to 1    6.0 ns
-ctrl → port p           ``MOVE``, ``DIRECTION`` (7 each), ``LOADN``   receiver_top.v:266         registered in ctrl, see     16.0 ns
+ctrl → port p           ``MOVE``, ``DIRECTION`` (7 each), ``LOADN``   receiver_top.v:289         registered in ctrl, see     16.0 ns
                                                                                                  below
 port p → ctrl           ``CFLAG`` (7)                                 ctrl_trim.v:52             ``cdc_sync``                6.0 ns
-ctrl → other domains    soft-reset levels of port p, dsp, track, mem  receiver_top.v:186-255     ``reset_sync``              none
+ctrl → other domains    soft-reset levels of port p, dsp, track, mem  receiver_top.v:186-278     ``reset_sync``              none
 pins → ctrl             ``spi_sck``, ``spi_cs_n``, ``spi_mosi``       ctrl_spi.v:30              ``cdc_sync``                untimed
 pins → mem              ``mdio``                                      mdio_master.v:29           ``cdc_sync``                untimed
-pins, PLLs → all        ``board_reset_n``, PLL lock                   receiver_top.v:183-255     ``reset_sync``              untimed
+pins, PLLs → all        ``board_reset_n``, PLL lock                   receiver_top.v:183-278     ``reset_sync``              untimed
 PLL A → mem             ``pll_a_locked`` for ``host_irq_n``           ctrl_irq_pin.v:13          ``cdc_sync``, never reset   untimed
 ======================  ============================================  =========================  ==========================  =======
 
@@ -342,11 +342,21 @@ for ``track_cfg_loaded`` and the end of the window-buffer clear, and
 
 Each unit takes its own registered copy of ``dsp_rst``, ``mem_rst`` and the
 track hold, so that the copy can be placed beside the unit. Synthesis merges
-equal registers, so every copy is kept. ``scripts/check_copies.py`` checks in
-CI that every copy bit, and each half's copy of the timeline sample in the
-correction (design review D16), is a flip-flop of its own in the synthesized
-netlist, and CI requires it to fail on a copy of the netlist whose two
-timeline copies are merged.
+equal registers, so every copy is kept. A copy is set asynchronously by the
+reset it copies and released on the next edge of its clock. Its clock stops
+with its PLL, and a copy that waited for an edge would leave its unit out of
+reset for the whole loss, and with it every crossing the unit drives.
+``mem_reset_to_track`` in the history store and the MAC would then never see
+a PLL B loss, and the mem side of the history link would never see a PLL A
+loss. ``history_link_rst``, which resets the track side of the history link
+on a track reset or a window-buffer clear, is set by ``track_rst`` in the same
+way. ``scripts/check_copies.py`` checks in CI that every copy bit, and each
+half's copy of the timeline sample in the correction (design review D16), is
+a flip-flop of its own in the synthesized netlist, and that each reset copy
+and ``history_link_rst`` is a ``TRELLIS_FF`` with SRMODE ASYNC and REGSET SET
+whose LSR is its reset. CI requires it to fail on a copy of the netlist whose
+two timeline copies are merged and on one whose ``mac_mem_rst`` is set
+synchronously.
 
 A port clock that stops is not a reset of the port domain, because that
 domain has no clock to release it with. The dsp side of ``lvds_port`` sees the
@@ -448,7 +458,9 @@ mem          The link reset empties the history FIFOs and the record queue, so e
              sequence restarts at 0. The SDRAM is re-initialized in about 30 cycles. An MDIO
              command in flight is aborted (memory chapter, Resets). Every history ring is
              invalid, ``history_gen`` steps and track clears every UE's state (tracking
-             chapter). MDIO commands are rejected while mem is in reset (registers chapter).
+             chapter). Until the link reset ends, track retires every occasion it takes
+             without a record, so the window buffer keeps draining (tracking chapter,
+             Interfaces). MDIO commands are rejected while mem is in reset (registers chapter).
 PLL A loss   dsp and track reset together, held 260 ns past relock, with the effects of
              both rows above. ``ctrl_clk`` stops without a reset, so the register file
              survives and SPI is unavailable until relock. The top level drives

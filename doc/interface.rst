@@ -194,7 +194,12 @@ Read and write of one UE's history ring     Occasion k writes entry k mod 8 and 
                                             entries k − 1 to k − 4, all written by earlier
                                             commands, so the order is fixed by the FIFO.
 Window buffer full                          The occasion is dropped, counted and flagged in its
-                                            report, and nothing queued is disturbed.
+                                            report, and nothing queued is disturbed. If track
+                                            has also stopped taking descriptors long enough
+                                            to fill the descriptor path (61 descriptors),
+                                            further occasions get no record and are counted
+                                            as unreported (comb chapter). A mem reset does
+                                            not stop track in this way.
 Report queue full                           The newest record is dropped and counted, and the
                                             report-overflow interrupt is raised.
 Host rewrites a bank in use                 Refused while the timeline holds a phase, and
@@ -254,9 +259,12 @@ track              records not yet on the pins, and    none           first occa
                    entry was allocated before the                     Warm-up, ``sequence`` from 0
                    clear ended (window end before the
                    release)
-mem, PLL B loss    records not yet on the pins. A      flag bit 5     first occasion whose window ends 64
-                   frame on the wire is cut and the    (history       samples or more after the release. Warm-up,
-                   frame sequence starts again at 0    late)          ``sequence`` continues
+mem, PLL B loss    records not yet on the pins, and    flag bit 5     first occasion whose window ends 64
+                   occasions that track takes while    (history       samples or more after the release. Warm-up,
+                   the history link is in reset,       late)          ``sequence`` continues
+                   which give no record. A frame on
+                   the wire is cut and the frame
+                   sequence starts again at 0
 port p, soft       none                                flag bit 2     none needed: the port's samples are zero
 reset or clock                                         and            from the loss to its next frame pulse, as
 stop                                                   ``antenna_``   the model places them, and a sum holding a
@@ -267,7 +275,13 @@ stop                                                   ``antenna_``   the model 
 The occasion that track is working on when ``history_gen`` changes
 completes with zeros in place of the history words it has not read, and
 its report carries flag bit 5. Every UE's state is then cleared, so the
-next occasion of every UE starts its warm-up. A track reset instead loses
+next occasion of every UE starts its warm-up. During a mem reset track does
+not wait for mem. Until the link reset ends, about three track cycles after
+mem's release, it retires every occasion it takes without a record and without
+touching UE state or history, so the window buffer never fills, and the first
+occasion it takes after that starts from the cleared state. That occasion can
+have a window that ended shortly before the release, because its descriptor
+arrives only after the FFT and the comb have passed its window. A track reset instead loses
 the occasion. A port reset is seen by the reader within about 0.1 µs, and
 every record stays bit-exact when the model zeroes the port's samples from
 that point.

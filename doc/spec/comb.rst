@@ -168,7 +168,8 @@ Condition                                 Result
 ========================================  ===========================================
 fewer than 32 entries in use              accepted, ``buffer_index`` = next index
 32 entries in use                         dropped, descriptor with ``dropped`` set
-no room in the descriptor path            unreported, no descriptor, counted
+no room in the descriptor path            unreported, no descriptor, no record,
+                                          counted
 ========================================  ===========================================
 
 Entries in use are ``alloc_pointer − free_pointer`` (6-bit counts). Track
@@ -248,9 +249,12 @@ A drop still needs a descriptor slot. The allocator decides only while the
 pending queue holds fewer than 30 entries and the queue plus the FIFO fewer
 than 61, judged on counts two cycles old, so neither can overflow. When track
 stops reading descriptors for long enough to fill both, further occasions are
-unreported. They get no descriptor and no window, and ``unreported_count``
-counts them. Track then sees a gap in the occasions of those UEs, as after a
-lost port.
+unreported. They get no descriptor, no window and no record, and
+``unreported_count`` counts them. Track then sees a gap in the occasions of
+those UEs, as after a lost port. Track keeps taking descriptors through a mem
+reset of any length (tracking chapter, Interfaces), so this can happen only
+while track itself is held or stalled, for example before its configuration
+is loaded.
 
 Resets
 ------

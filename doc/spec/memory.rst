@@ -82,15 +82,23 @@ of the reset, and both pointers are cleared before either moves again. A mem
 reset of one cycle, for example, keeps the mem side in link reset for four
 mem cycles and the track side for three track cycles after the reset ends. While it is
 asserted ``hist_cmd_ready`` and ``hist_wdata_ready`` are low and
-``hist_rdata_valid`` is low.
+``hist_rdata_valid`` is low. The track side of the link reset leaves the store
+as ``hist_link_reset``.
 
 The scheduler is not reset by a mem reset, so it may be in the middle of a
-write burst when the link reset comes. The track side keeps the word position
-within the burst through the link reset and discards the rest of that burst.
-A WRITE command is matched to the finished bursts in order, and the command of
-a discarded burst is accepted and dropped. A read burst in progress simply
-ends early. The next word track presents is a header. The scheduler must treat
-every READ outstanding at a change of ``gen`` as lost.
+write burst when the link reset comes. While ``hist_link_reset`` is high the
+scheduler does not wait for the store. It lets every write word and every
+WRITE it presents go in the cycle it presents them, without a handshake, so
+that track keeps emptying the window buffer however long the reset lasts. The
+track side counts these words with the accepted ones, so it keeps the word
+position within the burst through the link reset and discards the rest of
+that burst, whether the words come during the reset or after it. A WRITE
+command is matched to the finished bursts in order, and the command of a
+discarded burst is dropped, whether it is let go during the link reset or
+accepted after it. A read burst in progress simply ends early. The next word
+track presents is a header, because the register slice between the store and
+the scheduler in ``receiver_top`` is cleared by ``hist_link_reset`` too. The
+scheduler must treat every READ outstanding at a change of ``gen`` as lost.
 
 Address map
 ^^^^^^^^^^^
@@ -292,6 +300,7 @@ Port                            Dir     Bits  Function
 ``hist_rdata_valid/ready``      out/in  1     read-data stream
 ``hist_rdata``                  out     32
 ``hist_rdata_header``           out     1     marks the header word
+``hist_link_reset``             out     1     track side of the link reset
 ``sdram_ready_track``           out     1     ``sdram_ready`` synchronized to track
 ``track_hist_status``           out     16    track status, below
 ``mem_clk``, ``mem_rst``        in      1     mem domain
@@ -318,7 +327,7 @@ Status bits                  Domain  Meaning
 ``mem_status[15:12]``        mem     ``mem_gen``
 ``mem_status[31:16]``        mem     transfers completed, wrapping
 ``track_hist_status[7:0]``   track   stale read bursts dropped, saturating
-``track_hist_status[15:8]``  track   write bursts cut by a link reset, saturating
+``track_hist_status[15:8]``  track   WRITEs of bursts cut by a link reset, saturating
 ===========================  ======  ==================================================
 
 Report MAC
@@ -333,7 +342,11 @@ record the track side decides whether the whole record fits. If it does not,
 all eight words are accepted and dropped, ``report_dropped`` counts the record
 and ``report_overflow`` pulses for one cycle. The newest record is therefore
 the one lost, and nothing already queued is disturbed. ``report_ready`` is low
-only during the link reset.
+only during the link reset, whose track side leaves the MAC as
+``report_link_reset``. In that time track lets its record words go without a
+handshake, and the track side follows them to ``report_last`` so that the
+first record after the reset starts on a record boundary. A record cut by the
+link reset is lost whole.
 
 A frame is due when 32 records are queued, or when the oldest record that is
 not already in a frame has waited ``flush_timeout`` µs, and it starts when
@@ -428,6 +441,7 @@ Port                     Dir     Bits        Function
 ``report_last``          in      1           eighth word of a record
 ``report_dropped``       out     16          records dropped on a full queue (track)
 ``report_overflow``      out     1           one-cycle pulse per dropped record (track)
+``report_link_reset``    out     1           track side of the link reset (track)
 ``mem_cfg_loaded``       in      1           frames start only while high
 ``mac_source`` …         in      48, 32, 16  mem configuration of doc/formats.rst
 ``flush_timeout``        in      16          µs

@@ -368,7 +368,9 @@ Report record
 -------------
 
 Every occasion of a UE below the UE count gives one record in the format of
-doc/formats.rst. The fields are filled as follows.
+doc/formats.rst, apart from the occasions that the scheduler retires while
+the history link is in reset (Interfaces, below). The fields are filled as
+follows.
 
 =================  ==============================================================
 Field              Value
@@ -553,7 +555,9 @@ doc/formats.rst "Aligner passes" in table order from bit 44 down, with
 ignore ``source``. A history read header is taken as ``{gen[18:15],
 aligner[14], seq[13:10], ue[9:3], entry[2:0]}``. A burst whose header
 generation differs from ``gen`` is dropped whole, and a header that does not
-match the expected read is counted in ``track_status`` and used.
+match the expected read is counted in ``track_status`` and used. A data word
+where a header is due is skipped and counted there too, so a word left over
+from a cut burst cannot stand in for the next header.
 
 A change of ``gen`` during an occasion follows the link reset rules of the
 memory chapter ("Link reset"). Every READ outstanding at the change is lost.
@@ -570,6 +574,19 @@ the store would count the first 207 words of the next burst into the cut
 one, and every later burst would be shifted against its command. A burst
 that has not started when ``gen`` changes is not started.
 
+A mem reset holds the history link and the report link in reset for as long
+as it lasts, with ``hist_wdata_ready``, ``hist_cmd_ready`` and
+``report_ready`` low. The scheduler does not wait for them then. While
+``hist_link_reset`` is high it lets every write word and WRITE go without a
+handshake, and the store counts them as above. While ``report_link_reset`` is
+high it does the same with record words, and those records are lost. A
+descriptor taken while ``hist_link_reset`` is high is retired at once, with no
+state read, no history command and no record, and counted with the dropped
+occasions. The window buffer therefore keeps draining through a reset of any
+length. The UE state is cleared on the change of ``gen`` that comes with the
+reset, so the first occasion taken after the link reset ends starts from the
+cleared state, and no occasion reads an entry written before the clear.
+
 ==============================  =====  ==================================================
 Scheduler port                  Dir    Function
 ==============================  =====  ==================================================
@@ -577,6 +594,9 @@ Scheduler port                  Dir    Function
 ``wb_rd_*``, ``wb_retire``      out    window buffer reads, one retire per stored occasion
 ``hist_cmd``, ``hist_wdata``    out    history commands and write data
 ``hist_rdata``                  in     history read bursts
+``hist_link_reset``             in     history link in reset, write words and WRITEs
+                                       are let go and descriptors retired unread
+``report_link_reset``           in     report link in reset, record words are let go
 ``report_word/last``            out    report records
 ``al0_*``, ``al1_*``            out    pass commands and words, ``sum_done`` back
 ``est_*``                       out    estimator context, capture and read half
@@ -602,8 +622,10 @@ open.
 Bits        ``track_status``
 ==========  ================================================================
 31:24       state clears (timeline restarts and generation changes)
-23:16       history headers that did not match the expected read
-15:8        dropped occasions
+23:16       history headers that did not match the expected read, and data
+            words where a header was due
+15:8        dropped occasions, and occasions retired unread while the history
+            link was in reset
 1           clearing the UE state
 0           busy with an occasion
 ==========  ================================================================
@@ -680,7 +702,14 @@ reports against the rules of this chapter as well as against the model.
 ``tests/unit/reset_edges`` offers a descriptor in the first cycle after a
 track reset, and in the cycles around it, and requires ``desc_ready`` low in
 reset and during the UE state clear that follows (five cycles per UE), and
-exactly one occasion from a cleared state afterwards.
+exactly one occasion from a cleared state afterwards. Its testbench
+``tb_scheduler_link.v`` places a stray data word ahead of a history header,
+which must be skipped and counted with the burst behind it used whole. It then
+holds both links in reset while 40 descriptors arrive, which must all be
+retired with no command, write word or record, and cuts a raw window write
+after 100 words, after which the occasion and ten more must be retired while
+the links stay in reset. Three planted copies of the scheduler, one per rule,
+must each fail its check.
 
 A ``gen`` change while the raw window is being written, one just after the
 first READ of an occasion is taken, one while the WRITE waits, and changes

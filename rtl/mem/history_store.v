@@ -42,6 +42,7 @@ module history_store #(
     input             hist_rdata_ready,
     output     [31:0] hist_rdata,
     output            hist_rdata_header,
+    output            hist_link_reset,
 
     output            sdram_ready_track,
     output     [15:0] track_hist_status,
@@ -93,6 +94,8 @@ module history_store #(
 
     wire link_rst_track = track_rst_held | mem_rst_at_track;
     wire link_rst_mem   = mem_rst_held | track_rst_at_mem;
+
+    assign hist_link_reset = link_rst_track;
 
     // ------------------------------------------------------------------
     // FIFOs
@@ -164,7 +167,9 @@ module history_store #(
     // The word position survives a link reset because the scheduler keeps
     // sending the burst it had started. Words up to the next burst boundary
     // are then discarded, and WRITE commands are matched to finished bursts
-    // in order, the discarded ones first.
+    // in order, the discarded ones first. During the link reset the
+    // scheduler lets its words and WRITEs go without a handshake, and we
+    // count them as discarded so that the next burst starts on a boundary.
     reg [7:0] word_position;
     reg       discarding;
     reg [1:0] pushed_bursts;
@@ -173,6 +178,9 @@ module history_store #(
     reg [7:0] write_bursts_discarded;
 
     wire wdata_accept = hist_wdata_valid && hist_wdata_ready;
+    wire wdata_passed = hist_wdata_valid && link_rst_track;
+    wire write_passed = hist_cmd_valid && !cmd_read && link_rst_track;
+    wire passed_end   = wdata_passed && word_position == 8'd255;
     wire burst_end    = wdata_accept && word_position == 8'd255;
     wire write_owned  = pushed_bursts != 2'd0 || discarded_bursts != 3'd0;
     wire write_drop   = discarded_bursts != 3'd0;
@@ -199,9 +207,18 @@ module history_store #(
             discarded_bursts       <= 3'd0;
             write_bursts_discarded <= 8'd0;
         end else if (link_rst_track) begin
-            discarding       <= discarding || word_position != 8'd0;
-            discarded_bursts <= discarded_bursts + {1'b0, pushed_bursts};
+            if (wdata_passed) begin
+                word_position <= word_position + 8'd1;
+                discarding    <= !passed_end;
+            end else begin
+                discarding <= discarding || word_position != 8'd0;
+            end
+            discarded_bursts <= discarded_bursts + {1'b0, pushed_bursts} + {2'b0, passed_end}
+                                                 - {2'b0, write_passed};
             pushed_bursts    <= 2'd0;
+
+            if (write_passed && write_bursts_discarded != 8'hff)
+                write_bursts_discarded <= write_bursts_discarded + 8'd1;
         end else begin
             if (wdata_accept)
                 word_position <= word_position + 8'd1;

@@ -23,6 +23,7 @@ module report_mac #(
 
     output reg [15:0] report_dropped,
     output reg        report_overflow,
+    output            report_link_reset,
 
     // mem side
     input             mem_clk,
@@ -64,6 +65,8 @@ module report_mac #(
     wire link_rst_track = track_rst | mem_rst_at_track;
     wire link_rst_mem   = mem_rst | track_rst_at_mem;
 
+    assign report_link_reset = link_rst_track;
+
     wire        fifo_wr_en;
     // only the top bits of the track-side fill are compared
     /* verilator lint_off UNUSEDSIGNAL */
@@ -90,12 +93,14 @@ module report_mac #(
 
     // The word position survives a link reset, because track keeps sending
     // the record it had started. Its remaining words are skipped up to
-    // report_last.
+    // report_last. During the link reset track lets its words go without a
+    // handshake, and we follow them to the end of their record.
     reg [2:0] word_position;
     reg       record_keep;
     reg       skipping;
 
     wire accept = report_valid && report_ready;
+    wire passed = report_valid && link_rst_track;
 
     // The fill is registered for timing and so misses at most the word
     // written in the cycle before. A record is taken when that fill is under
@@ -116,7 +121,7 @@ module report_mac #(
             report_dropped  <= 16'd0;
             report_overflow <= 1'b0;
         end else if (link_rst_track) begin
-            skipping        <= skipping || word_position != 3'd0;
+            skipping        <= passed ? !report_last : skipping || word_position != 3'd0;
             word_position   <= 3'd0;
             report_overflow <= 1'b0;
         end else begin

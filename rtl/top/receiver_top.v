@@ -678,6 +678,8 @@ module receiver_top #(
     wire        report_last;
     wire [15:0] report_dropped;
     wire        report_overflow_track;
+    wire        report_link_reset;
+    wire        history_link_reset;
 
     // The aligner's ready comes through its own logic, so a register slice
     // keeps it out of the scheduler's paths.
@@ -774,10 +776,12 @@ module receiver_top #(
         .hist_rdata_ready        (hist_rdata_ready),
         .hist_rdata              (hist_rdata),
         .hist_rdata_header       (hist_rdata_header),
+        .hist_link_reset         (history_link_reset),
         .report_valid            (report_valid),
         .report_ready            (report_ready),
         .report_word             (report_word),
         .report_last             (report_last),
+        .report_link_reset       (report_link_reset),
         .al0_cmd_valid           (al_cmd_valid[0]),
         .al0_cmd_ready           (al_cmd_ready[0]),
         .al0_cmd                 (al_cmd[0]),
@@ -970,9 +974,10 @@ module receiver_top #(
     wire [31:0] store_rdata;
     wire        store_rdata_header;
 
+    // cleared with the history link, so no word of a cut burst is left here
     skid_buffer #(.WIDTH(33)) read_data_slice (
         .clk      (track_clk),
-        .rst      (track_rst),
+        .rst      (history_link_reset),
         .in_valid (store_rdata_valid),
         .in_ready (store_rdata_ready),
         .in_data  ({store_rdata_header, store_rdata}),
@@ -1005,6 +1010,7 @@ module receiver_top #(
         .hist_rdata_ready (store_rdata_ready),
         .hist_rdata       (store_rdata),
         .hist_rdata_header(store_rdata_header),
+        .hist_link_reset  (history_link_reset),
         .sdram_ready_track(sdram_ready_track),
         .track_hist_status(track_hist_status),
         .mem_clk          (mem_clk),
@@ -1089,6 +1095,7 @@ module receiver_top #(
         .report_last         (report_last),
         .report_dropped      (report_dropped),
         .report_overflow     (report_overflow_track),
+        .report_link_reset   (report_link_reset),
         .mem_clk             (mem_clk),
         .mem_rst             (mac_mem_rst),
         .mem_cfg_loaded      (mem_cfg_loaded),

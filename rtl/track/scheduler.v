@@ -37,12 +37,14 @@ module scheduler #(
     output                hist_rdata_ready,
     input         [31:0]  hist_rdata,
     input                 hist_rdata_header,
+    input                 hist_link_reset,
 
     // report records
     output                report_valid,
     input                 report_ready,
     output reg    [31:0]  report_word,
     output                report_last,
+    input                 report_link_reset,
 
     // aligner passes
     output                al0_cmd_valid,
@@ -331,7 +333,11 @@ module scheduler #(
 
     assign hist_wdata_valid = write_streaming && skid_count != 2'd0;
     assign hist_wdata       = skid_head;
-    assign stream_sink_ready = write_streaming ? hist_wdata_ready : new_feed && in_ready;
+    // While a link is in reset its ready is low, and we let every word go
+    // ourselves, so that the window buffer keeps draining however long the
+    // reset lasts. The store and the MAC count these words to stay in step.
+    assign stream_sink_ready = write_streaming ? hist_wdata_ready || hist_link_reset : new_feed && in_ready;
+    wire   report_taken      = report_ready || report_link_reset;
 
     assign hist_rdata_ready = forward_mode && !generation_changed && !forward_done
                            && (!forward_header_seen || forward_dropping || in_ready);
@@ -546,19 +552,25 @@ module scheduler #(
             // A READ of the old generation is dropped, but a WRITE must go out
             // even then, because the store matches WRITEs to finished bursts in
             // order and accepts and drops the one of a cut burst.
-            if (hist_cmd_pending && (hist_cmd_ready || (generation_changed && hist_cmd_word[23])))
+            if (hist_cmd_pending && (hist_cmd_ready || (generation_changed && hist_cmd_word[23])
+                                     || (hist_link_reset && !hist_cmd_word[23])))
                 hist_cmd_pending <= 1'b0;
 
             // history read bursts: header, then 256 words or a dropped burst
+            // A data word where a header is due is skipped and counted, so a
+            // word left over from a cut burst cannot stand in for the header.
             if (hist_rdata_valid && hist_rdata_ready) begin
                 if (!forward_header_seen) begin
-                    if (!hist_rdata_header || hist_rdata[18:15] != gen) begin
-                        forward_dropping <= 1'b1;
-                    end else if (hist_rdata[14:0] != {aligner, {1'b0, pass_index}, d_ue, current_entry}) begin
+                    if (!hist_rdata_header) begin
                         header_errors <= header_errors + 1'b1;
+                    end else begin
+                        if (hist_rdata[18:15] != gen)
+                            forward_dropping <= 1'b1;
+                        else if (hist_rdata[14:0] != {aligner, {1'b0, pass_index}, d_ue, current_entry})
+                            header_errors <= header_errors + 1'b1;
+                        forward_header_seen <= 1'b1;
+                        forward_count       <= 9'd0;
                     end
-                    forward_header_seen <= 1'b1;
-                    forward_count       <= 9'd0;
                 end else begin
                     forward_count <= forward_count + 1'b1;
                     if (forward_count == 9'd255) begin
@@ -616,7 +628,7 @@ module scheduler #(
                             end
                         endcase
                     end
-                    default: if (report_ready) begin
+                    default: if (report_taken) begin
                         report_index <= report_index + 1'b1;
                         if (report_index == 3'd7) begin
                             report_sequence   <= report_sequence + 1'b1;
@@ -649,6 +661,12 @@ module scheduler #(
                     if (gen != gen_last) begin
                         restarts <= restarts + 1'b1;
                         state    <= CLEAR;
+                    end else if (desc_valid && hist_link_reset) begin
+                        // history link in reset, the occasion is retired unread
+                        d_bank        <= desc[45];
+                        d_dropped     <= desc[23];
+                        dropped_total <= dropped_total + 1'b1;
+                        state         <= RETIRE;
                     end else if (desc_valid) begin
                         d_ue           <= desc[63:57];
                         d_slot         <= desc[56:51];
@@ -1001,7 +1019,7 @@ module scheduler #(
                 end
 
                 REPORT: begin
-                    if (report_ready) begin
+                    if (report_taken) begin
                         report_index <= report_index + 1'b1;
                         if (report_index == 3'd7) begin
                             report_sequence <= report_sequence + 1'b1;

@@ -68,6 +68,7 @@ module tb_history_store_reset;
     wire        hist_rdata_valid;
     wire [31:0] hist_rdata;
     wire        hist_rdata_header;
+    wire        hist_link_reset;
     wire        sdram_ready_track;
     wire [15:0] track_hist_status;
     wire        sdram_ready;
@@ -87,6 +88,7 @@ module tb_history_store_reset;
         .hist_wdata_valid(hist_wdata_valid), .hist_wdata_ready(hist_wdata_ready), .hist_wdata(hist_wdata),
         .hist_rdata_valid(hist_rdata_valid), .hist_rdata_ready(hist_rdata_ready),
         .hist_rdata(hist_rdata), .hist_rdata_header(hist_rdata_header),
+        .hist_link_reset(hist_link_reset),
         .sdram_ready_track(sdram_ready_track), .track_hist_status(track_hist_status),
         .mem_clk(mem_clk), .mem_rst(mem_rst), .mem_gen(mem_gen), .mem_clk_capture(mem_clk_capture),
         .sdram_cke(cke), .sdram_cs_n(cs_n), .sdram_ras_n(ras_n), .sdram_cas_n(cas_n), .sdram_we_n(we_n),
@@ -380,7 +382,8 @@ module tb_history_store_reset;
             hist_cmd_valid <= 1'b1;
             hist_cmd       <= {read, gen, aligner, ue, entry, seq, 4'd0};
             @(posedge track_clk);
-            while (!hist_cmd_ready)
+            // the scheduler lets a WRITE go during a link reset
+            while (!hist_cmd_ready && !(hist_link_reset && !read))
                 @(posedge track_clk);
             hist_cmd_valid <= 1'b0;
         end
@@ -396,7 +399,7 @@ module tb_history_store_reset;
                 hist_wdata_valid <= 1'b1;
                 hist_wdata       <= pattern(ue, entry, ver, w[7:0]);
                 @(posedge track_clk);
-                while (!hist_wdata_ready)
+                while (!hist_wdata_ready && !hist_link_reset)
                     @(posedge track_clk);
             end
             hist_wdata_valid <= 1'b0;

@@ -39,13 +39,15 @@ module tb_mem_spec;
     reg  [31:0] sdram_dq_in;
     wire        sdram_ready;
     wire [31:0] mem_status;
+    wire        hist_link_reset;
 
     history_store dut (
         .track_clk(track_clk), .track_rst(track_rst), .track_gen(track_gen),
         .hist_cmd_valid(hist_cmd_valid), .hist_cmd_ready(hist_cmd_ready), .hist_cmd(hist_cmd),
         .hist_wdata_valid(hist_wdata_valid), .hist_wdata_ready(hist_wdata_ready), .hist_wdata(hist_wdata),
         .hist_rdata_valid(hist_rdata_valid), .hist_rdata_ready(hist_rdata_ready), .hist_rdata(hist_rdata),
-        .hist_rdata_header(hist_rdata_header), .sdram_ready_track(sdram_ready_track),
+        .hist_rdata_header(hist_rdata_header), .hist_link_reset(hist_link_reset),
+        .sdram_ready_track(sdram_ready_track),
         .track_hist_status(track_hist_status),
         .mem_clk(mem_clk), .mem_rst(mem_rst), .mem_gen(mem_gen), .mem_clk_capture(mem_clk_capture),
         .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n),
@@ -152,7 +154,8 @@ module tb_mem_spec;
                 hist_wdata_valid = 1'b1;
                 hist_wdata = word;
                 #1;
-                while (!hist_wdata_ready && !abandon) begin
+                // words presented during the link reset are let go, as by the scheduler
+                while (!hist_wdata_ready && !hist_link_reset && !abandon) begin
                     @(negedge track_clk);
                     #1;
                 end
@@ -174,12 +177,13 @@ module tb_mem_spec;
             hist_cmd_valid = 1'b1;
             hist_cmd = command;
             #1;
-            while (!hist_cmd_ready) begin
+            while (!hist_cmd_ready && !(hist_link_reset && !command[23])) begin
                 @(negedge track_clk);
                 #1;
             end
+            // a WRITE let go during the link reset is never run
+            accepted_epoch = hist_cmd_ready ? reset_epoch : -1;
             @(posedge track_clk);
-            accepted_epoch = reset_epoch;
             @(negedge track_clk);
             hist_cmd_valid = 1'b0;
         end
@@ -203,6 +207,9 @@ module tb_mem_spec;
         input [2:0] entry;
         input integer data_version;
         begin
+            // the scheduler takes no occasion while the link is in reset
+            while (hist_link_reset)
+                @(negedge track_clk);
             for (word = 0; word < 256; word = word + 1)
                 push_word(pattern(data_version, {ue, entry}, word));
         end

@@ -88,6 +88,16 @@ else
     echo "FAIL reset_edges_scheduler_compile: iverilog failed" >> "$log"
 fi
 
+# the scheduler with its history and report links in reset, and a stray read word
+if build "$work/unit/link" tb_scheduler_link $track/scheduler.v $scheduler_rest $here/tb_scheduler_edges.v; then
+    timeout "$limit" vvp -n "$work/unit/link.vvp" $plusargs > "$work/unit/link.log" 2>&1
+    echo $? > "$work/unit/link.status"
+    collect "$work/unit/link" link 3
+else
+    tail -5 "$work/unit/link.compile.log"
+    echo "FAIL reset_edges_link_compile: iverilog failed" >> "$log"
+fi
+
 # Planted faults, one line each in a copy of the unit. Each must end in the
 # named FAIL line.
 # plant <name> <unit file> <sed expression> <testbench> <expected FAIL> <plusarg> <other files>
@@ -132,6 +142,15 @@ plant scheduler_ready_in_reset $track/scheduler.v \
 plant scheduler_first_dropped $track/scheduler.v \
     's/^\( *end else if (desc_valid\)) begin$/\1 \&\& generation_seen) begin/' \
     tb_scheduler_edges reset_edges_scheduler_occasion "" $scheduler_rest
+plant scheduler_stray_header $track/scheduler.v \
+    "s/^\( *if (\)!hist_rdata_header) begin\$/\11'b0) begin/" \
+    tb_scheduler_link reset_edges_link_stray "" $scheduler_rest $here/tb_scheduler_edges.v
+plant scheduler_no_drain $track/scheduler.v \
+    "s/^\( *end else if (desc_valid\) \&\& hist_link_reset) begin\$/\1 \&\& 1'b0) begin/" \
+    tb_scheduler_link reset_edges_link_drain "" $scheduler_rest $here/tb_scheduler_edges.v
+plant scheduler_write_waits $track/scheduler.v \
+    's/^\( *assign stream_sink_ready = write_streaming ? hist_wdata_ready\) || hist_link_reset :/\1 :/' \
+    tb_scheduler_link reset_edges_link_cut "" $scheduler_rest $here/tb_scheduler_edges.v
 plant history_ready_in_reset rtl/mem/history_store.v \
     's/^\( *assign hist_cmd_ready = \)!link_rst_track &&$/\1!track_rst_held \&\&/' \
     tb_history_edges reset_edges_history_mem_refused +mem_only $history_rest
@@ -150,7 +169,7 @@ failed=$(grep -c '^FAIL ' "$log")
 other=$(grep -v '^PASS \|^FAIL \|^- ' "$log" | grep -c .)
 
 # a crash, a time-out or a line we do not understand is a failure
-if [ "$failed" -ne 0 ] || [ "$other" -ne 0 ] || [ "$passed" -lt 19 ]; then
+if [ "$failed" -ne 0 ] || [ "$other" -ne 0 ] || [ "$passed" -lt 25 ]; then
     echo "FAIL reset_edges_tests: $passed passed, $failed failed, $other unparsed lines"
     exit 1
 fi

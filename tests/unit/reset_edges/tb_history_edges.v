@@ -33,7 +33,8 @@ module tb_history_edges;
 
     reg         hist_cmd_valid   = 1'b0;
     reg  [23:0] hist_cmd         = 24'd0;
-    reg         hist_wdata_valid = 1'b0;
+    reg         word_offer       = 1'b0;
+    integer     words_left, word_index;
     reg  [31:0] hist_wdata       = 32'd0;
     reg         hist_rdata_ready = 1'b0;
     wire        hist_cmd_ready;
@@ -41,6 +42,11 @@ module tb_history_edges;
     wire        hist_rdata_valid;
     wire [31:0] hist_rdata;
     wire        hist_rdata_header;
+    wire        hist_link_reset;
+
+    // As the scheduler, the driver starts no burst while the link is in
+    // reset, and it holds back the first word until the reset ends.
+    wire        hist_wdata_valid = word_offer && (word_index != 0 || !hist_link_reset);
     wire        sdram_ready_track;
     wire [15:0] track_hist_status;
     wire        sdram_ready;
@@ -61,7 +67,7 @@ module tb_history_edges;
         .hist_cmd_valid(hist_cmd_valid), .hist_cmd_ready(hist_cmd_ready), .hist_cmd(hist_cmd),
         .hist_wdata_valid(hist_wdata_valid), .hist_wdata_ready(hist_wdata_ready), .hist_wdata(hist_wdata),
         .hist_rdata_valid(hist_rdata_valid), .hist_rdata_ready(hist_rdata_ready),
-        .hist_rdata(hist_rdata), .hist_rdata_header(hist_rdata_header),
+        .hist_rdata(hist_rdata), .hist_rdata_header(hist_rdata_header), .hist_link_reset(hist_link_reset),
         .sdram_ready_track(sdram_ready_track), .track_hist_status(track_hist_status),
         .mem_clk(mem_clk), .mem_rst(mem_rst), .mem_gen(mem_gen), .mem_clk_capture(mem_clk_capture),
         .sdram_cke(cke), .sdram_cs_n(cs_n), .sdram_ras_n(ras_n), .sdram_cas_n(cas_n), .sdram_we_n(we_n),
@@ -277,7 +283,6 @@ module tb_history_edges;
 
     reg  [23:0] queue [0:2];
     integer     queue_length, queue_head;
-    integer     words_left, word_index;
     reg  [7:0]  word_version;
     reg  [2:0]  word_entry;
     integer     reads_wanted, cycles, next_edge;
@@ -294,7 +299,7 @@ module tb_history_edges;
             end
             if (word_fire) begin
                 word_index = word_index + 1;
-                hist_wdata_valid = word_index < words_left;
+                word_offer = word_index < words_left;
                 hist_wdata = pattern(word_version, word_entry, word_index[7:0]);
             end
             if (read_fire)
@@ -317,7 +322,7 @@ module tb_history_edges;
             word_entry = entry;
             hist_cmd_valid = queue_length > 0;
             hist_cmd = queue[0];
-            hist_wdata_valid = words > 0;
+            word_offer = words > 0;
             hist_wdata = pattern(version, entry, 8'd0);
             hist_rdata_ready = reads_wanted > 0;
         end
@@ -332,7 +337,7 @@ module tb_history_edges;
             if (cycles >= 8000)
                 complain(data_errors[mem_case], "transfers", what);
             hist_cmd_valid = 1'b0;
-            hist_wdata_valid = 1'b0;
+            word_offer = 1'b0;
             hist_rdata_ready = 1'b0;
         end
     endtask

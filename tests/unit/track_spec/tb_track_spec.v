@@ -105,9 +105,9 @@ module tb_track_spec;
         .hist_cmd_valid(hist_cmd_valid), .hist_cmd_ready(hist_cmd_ready), .hist_cmd(hist_cmd),
         .hist_wdata_valid(hist_wdata_valid), .hist_wdata_ready(hist_wdata_ready), .hist_wdata(hist_wdata),
         .hist_rdata_valid(hist_rdata_valid), .hist_rdata_ready(hist_rdata_ready),
-        .hist_rdata(hist_rdata), .hist_rdata_header(hist_rdata_header),
+        .hist_rdata(hist_rdata), .hist_rdata_header(hist_rdata_header), .hist_link_reset(link),
         .report_valid(report_valid), .report_ready(report_ready),
-        .report_word(report_word), .report_last(report_last),
+        .report_word(report_word), .report_last(report_last), .report_link_reset(1'b0),
         .al0_cmd_valid(al0_cmd_valid), .al0_cmd_ready(al0_cmd_ready), .al0_cmd(al0_cmd),
         .al0_in_valid(al0_in_valid), .al0_in_ready(al0_in_ready), .al0_in_data(al0_in_data),
         .al0_sum_done(al0_sum_done),
@@ -255,6 +255,21 @@ module tb_track_spec;
                 word_position = 0;
                 bursts_finished = bursts_finished + 1;
             end
+        end
+
+        // words and WRITEs that the scheduler lets go during a link reset
+        if (hist_wdata_valid && link) begin
+            burst_discarded[bursts_finished % 4] = 1'b1;
+            word_position = word_position + 1;
+            if (word_position == 256) begin
+                word_position = 0;
+                bursts_finished = bursts_finished + 1;
+            end
+        end
+        if (hist_cmd_valid && link && !hist_cmd[23]) begin
+            $fdisplay(out, "W %x %x %02x %x let go", hist_cmd[22:19], hist_cmd[18], hist_cmd[17:11],
+                      hist_cmd[10:8]);
+            bursts_matched = bursts_matched + 1;
         end
 
         // commands
