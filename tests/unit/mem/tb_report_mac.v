@@ -50,6 +50,7 @@ module tb_report_mac;
     reg  [31:0] report_word  = 32'd0;
     reg         report_last  = 1'b0;
     wire        report_ready;
+    wire        report_link_reset;
     wire [15:0] report_dropped;
     wire        report_overflow;
     wire        mem_apply_ok;
@@ -62,6 +63,7 @@ module tb_report_mac;
         .report_valid(report_valid), .report_ready(report_ready),
         .report_word(report_word), .report_last(report_last),
         .report_dropped(report_dropped), .report_overflow(report_overflow),
+        .report_link_reset(report_link_reset),
         .mem_clk(mem_clk), .mem_rst(mem_rst), .mem_cfg_loaded(mem_cfg_loaded),
         .mac_source(config_words[1]), .mac_destination(config_words[0]),
         .ip_source(config_words[2][31:0]), .ip_destination(config_words[3][31:0]),
@@ -152,7 +154,8 @@ module tb_report_mac;
                 report_word  <= record_words[record*8 + w];
                 report_last  <= w == 7;
                 @(posedge track_clk);
-                while (!report_ready)
+                // the scheduler lets a word go during the link reset
+                while (!report_ready && !report_link_reset)
                     @(posedge track_clk);
             end
             report_valid <= 1'b0;
@@ -201,6 +204,11 @@ module tb_report_mac;
             mem_cfg_loaded = 1'b1;
         end
     endtask
+
+    reg last_let_go = 1'b0;
+    always @(posedge track_clk)
+        if (report_valid && report_last && report_link_reset)
+            last_let_go <= 1'b1;
 
     real t_first;
     real t_frame;
@@ -258,12 +266,15 @@ module tb_report_mac;
         push_records(181, 186);
         wait_frames(7);
 
-        // E: mem reset in mid-record, track finishes that record
+        // E: mem reset in mid-record, track lets the rest of that record go
+        // in the link reset, and the next record must arrive whole
         push_words(186, 0, 4);
         fork
             pulse_mem_reset;
             push_words(186, 4, 4);
         join
+        if (!last_let_go)
+            fail("the last word of the cut record did not fall in the link reset");
         push_records(187, 191);
         wait_frames(8);
 
