@@ -11,7 +11,7 @@ from model import sounding  # noqa: E402
 import compare_reports  # noqa: E402
 
 RESTART_DOMAINS = ("dsp", "pll_a")
-TRACE_FIELDS = {"take": 7, "record": 5, "clear": 1}
+TRACE_FIELDS = {"take": 7, "drain": 7, "record": 5, "clear": 1}
 
 
 def read_trace(path):
@@ -46,7 +46,8 @@ def occasions_of(entries, tolerance):
     generations = {}
     found = {}
     for position, (kind, values) in enumerate(entries):
-        if kind == "clear":
+        # a descriptor retired unread in a history link reset starts nothing
+        if kind in ("clear", "drain"):
             continue
         word, ue, sf_count, slot, symbol = values[:5]
         key = (ue, sf_count, slot, symbol)
@@ -72,7 +73,8 @@ def check(tolerance, entries):
 
     After a track, mem or PLL B reset the scheduler clears every UE's state
     and then takes its next descriptor, whose occasion must be the first
-    that the model starts from a cleared state. After a dsp reset or PLL A
+    that the model starts from a cleared state. Descriptors that it retires
+    unread while the history link is in reset (drain lines) do not count. After a dsp reset or PLL A
     loss the last record that the scheduler sends before its clear must be
     of the last occasion that the model cuts before the restart."""
     problems = []

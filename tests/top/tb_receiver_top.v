@@ -756,8 +756,10 @@ module tb_receiver_top #(
 
     // Occasions at the scheduler, for check_boundaries.py. Each line has
     // the port-0 word: every descriptor taken (UE, superframe count, slot,
-    // symbol, timeline generation, dropped), every record sent whole (UE,
-    // superframe count, slot, symbol) and every end of a state clear.
+    // symbol, timeline generation, dropped), as "drain" when the history
+    // link is in reset and the scheduler retires it unread, every record
+    // sent whole (UE, superframe count, slot, symbol) and every end of a
+    // state clear.
     integer    trace_file     = 0;
     reg        trace_clearing = 1'b1;
     integer    trace_word     = 0;
@@ -766,7 +768,11 @@ module tb_receiver_top #(
 `ifndef NETLIST_SMOKE
     always @(posedge dut.track_clk) begin
         if (trace_file != 0) begin
-            if (dut.desc_valid && dut.desc_ready)
+            if (dut.desc_valid && dut.desc_ready && dut.history_link_reset)
+                $fwrite(trace_file, "drain %0d %0d %0d %0d %0d %0d %0d\n", port[0].driver.words_sent,
+                        dut.desc[63:57], dut.desc[18:3], dut.desc[56:51], 10 + dut.desc[50:49], dut.desc[22:19],
+                        dut.desc[23]);
+            else if (dut.desc_valid && dut.desc_ready)
                 $fwrite(trace_file, "take %0d %0d %0d %0d %0d %0d %0d\n", port[0].driver.words_sent,
                         dut.desc[63:57], dut.desc[18:3], dut.desc[56:51], 10 + dut.desc[50:49], dut.desc[22:19],
                         dut.desc[23]);
