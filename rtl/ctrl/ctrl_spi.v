@@ -4,10 +4,13 @@
 // its value leaves on MISO in the data bits, and a write frame commits the
 // MOSI data after the last bit, so a write frame returns the old value.
 // spi_sck and spi_mosi come from input registers on clk in the I/O cells of
-// the top level, which are the first stage of their synchronizers.
+// the top level, which are the first stage of their synchronizers. A loss of
+// PLL A lock stops clk, so it drops the frame in progress, and no bit is taken
+// until the host has deselected us once the clock is back.
 module ctrl_spi (
     input             clk,
     input             rst,
+    input             pll_locked,
 
     input             spi_sck,
     input             spi_cs_n,
@@ -27,6 +30,14 @@ module ctrl_spi (
     localparam [5:0] DATA_START  = 6'd24;
     localparam [5:0] FRAME_BITS  = 6'd56;
 
+    // PLL A loss
+    // The lock falls while clk is stopped, so the chain takes it
+    // asynchronously and still holds it for the first two edges after the
+    // relock. By then cs_n carries fresh samples of the pin.
+    wire lock_reset;
+    reset_sync #(.STAGES(2)) lock_reset_sync (.clk(clk), .rst_in(!pll_locked), .rst(lock_reset));
+    wire frame_reset = rst || lock_reset;
+
     // pin synchronizers
     // A full cdc_sync behind the I/O registers would add a clk cycle to the
     // SCK low time, which the 7 MHz limit cannot spare.
@@ -42,17 +53,29 @@ module ctrl_spi (
     reg [31:0] response;
     reg        response_locked;
     reg        miso_bit;
+    reg        armed;
 
-    wire sck_rise = !cs_n && sck && !sck_last;
-    wire sck_fall = !cs_n && !sck && sck_last;
+    wire sck_rise = armed && !cs_n && sck && !sck_last;
+    wire sck_fall = armed && !cs_n && !sck && sck_last;
 
     // The output enable follows the pin itself, so MISO is released as soon as
     // the host deselects us and never fights another device on the bus.
     assign spi_miso    = miso_bit;
     assign spi_miso_oe = !spi_cs_n;
 
+    // The host may be inside a frame when the clock returns, so after a loss
+    // of lock we wait for a deselect. The board reset counts as one.
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
+            armed <= 1'b1;
+        else if (lock_reset)
+            armed <= 1'b0;
+        else if (cs_n)
+            armed <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (frame_reset) begin
             sck_last        <= 1'b0;
             bit_count       <= 6'd0;
             shift_in        <= 31'd0;

@@ -19,6 +19,7 @@ module ctrl_unit #(
     input          track_rst,
     input          mem_clk,
     input          mem_rst,
+    input          pll_a_locked,
     input          pll_b_locked,
 
     // host pins
@@ -174,6 +175,7 @@ module ctrl_unit #(
     ctrl_spi spi (
         .clk           (ctrl_clk),
         .rst           (ctrl_rst),
+        .pll_locked    (pll_a_locked),
         .spi_sck       (spi_sck),
         .spi_cs_n      (spi_cs_n),
         .spi_mosi      (spi_mosi),
@@ -716,6 +718,7 @@ module ctrl_unit #(
     reg  [4:0]  dsp_levels_last;
     reg  [1:0]  bank_free_last;
     reg  [10:0] irq_status;
+    reg  [10:0] irq_returned;
     reg  [1:0]  status_result;
     wire        status_done = |link_done;
     wire [1:0]  status_code = link_done[0] ? link_result[0] :
@@ -731,7 +734,11 @@ module ctrl_unit #(
         overflow_delay[1] && mem_active,
         dsp_rises
     };
-    wire [10:0] irq_clear = write_strobe && header_address == ADDR_IRQ_STATUS ? write_data[10:0] : 11'd0;
+
+    // A write frame clears only causes that its own read returned, because a
+    // cause set between the header and the commit was never seen by the host.
+    wire [10:0] irq_clear = write_strobe && header_address == ADDR_IRQ_STATUS ?
+                            write_data[10:0] & irq_returned : 11'd0;
 
     always @(posedge ctrl_clk) begin
         if (ctrl_rst) begin
@@ -740,6 +747,7 @@ module ctrl_unit #(
             dsp_levels_last <= 5'd0;
             bank_free_last  <= 2'd0;
             irq_status      <= 11'd0;
+            irq_returned    <= 11'd0;
             status_result   <= 2'd0;
             host_irq_n      <= 1'b1;
         end else begin
@@ -748,6 +756,8 @@ module ctrl_unit #(
             dsp_levels_last <= dsp_levels;
             bank_free_last  <= bank_free;
             irq_status      <= (irq_status & ~irq_clear) | irq_set;
+            if (header_valid && header_address == ADDR_IRQ_STATUS)
+                irq_returned <= irq_status;
             if (status_done)
                 status_result <= status_code;
             host_irq_n      <= !(|(irq_status & irq_enable_r));

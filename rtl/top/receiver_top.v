@@ -1179,6 +1179,7 @@ module receiver_top #(
         .track_rst           (track_rst),
         .mem_clk             (mem_clk),
         .mem_rst             (mem_rst),
+        .pll_a_locked        (pll_a_locked),
         .pll_b_locked        (pll_b_locked),
         .spi_sck             (spi_sck_registered),
         .spi_cs_n            (spi_cs_n),

@@ -69,7 +69,7 @@ table_write_dsp_read table_read_back apply_at_slot_boundary reload_after_dsp_res
 status_read_at_reset_release apply_at_reset_release status_read_timeout stale_answer_dropped bank_free
 bank_free_after_dsp_reset table_refusal_bank_in_use table_refusal_ue_range table_errors_clear_saturation
 table_refusal_interrupt table_refusal_at_phase_edge table_refusal_at_dsp_reset host_irq_pin interrupts
-superframe_phase_load mdio history_generation first_frame_after_ctrl_reset"
+superframe_phase_load mdio history_generation write_frame_at_pll_a_loss first_frame_after_ctrl_reset"
 
 unknown=$(grep -v -E '^(PASS |FAIL |INFO |DONE )|\$finish called at' "$build/tb_ctrl_unit.log")
 [ -n "$unknown" ] && fail "simulation: unexpected output: $(echo "$unknown" | head -3)"

@@ -30,6 +30,8 @@ module tb_ctrl_unit;
     localparam [14:0] MAX_AGE       = 15'h0044;
     localparam [14:0] MAC_SRC_HIGH  = 15'h0050;
     localparam [14:0] MAC_SRC_LOW   = 15'h0051;
+    localparam [14:0] IP_SOURCE     = 15'h0054;
+    localparam [14:0] IP_DEST       = 15'h0055;
     localparam [14:0] UDP_PORTS     = 15'h0056;
     localparam [14:0] FLUSH_TIMEOUT = 15'h0057;
     localparam [14:0] DSP_STATUS    = 15'h0100;
@@ -40,13 +42,17 @@ module tb_ctrl_unit;
     localparam [14:0] SCHEDULE      = 15'h1000;
 
     // clocks
-    reg ctrl_clk = 1'b0, dsp_clk = 1'b0, track_clk = 1'b0, mem_clk_free = 1'b0;
-    reg mem_clock_on = 1'b1;
-    always #8.138 ctrl_clk     = ~ctrl_clk;
-    always #4.069 dsp_clk      = ~dsp_clk;
-    always #5.425 track_clk    = ~track_clk;
-    always #4.000 mem_clk_free = ~mem_clk_free;
-    wire mem_clk = mem_clk_free & mem_clock_on;
+    // ctrl_clk stops with the PLL A lock seen by ctrl (ctrl_pll_locked), as
+    // the PLL does. pll_a_locked below feeds the pin stage alone.
+    reg ctrl_clk_free = 1'b0, dsp_clk = 1'b0, track_clk = 1'b0, mem_clk_free = 1'b0;
+    reg ctrl_clock_on = 1'b1, mem_clock_on = 1'b1;
+    reg ctrl_pll_locked = 1'b1;
+    always #8.138 ctrl_clk_free = ~ctrl_clk_free;
+    always #4.069 dsp_clk       = ~dsp_clk;
+    always #5.425 track_clk     = ~track_clk;
+    always #4.000 mem_clk_free  = ~mem_clk_free;
+    wire ctrl_clk = ctrl_clk_free & ctrl_clock_on;
+    wire mem_clk  = mem_clk_free & mem_clock_on;
 
     // cycle bound, twice the 315,000 ctrl_clk cycles of a passing run
     integer cycle_bound = 640000;
@@ -207,7 +213,7 @@ module tb_ctrl_unit;
         .dsp_clk(dsp_clk), .dsp_rst(dsp_rst),
         .track_clk(track_clk), .track_rst(track_rst),
         .mem_clk(mem_clk), .mem_rst(mem_rst),
-        .pll_b_locked(pll_b_locked),
+        .pll_a_locked(ctrl_pll_locked), .pll_b_locked(pll_b_locked),
         .spi_sck(sck), .spi_cs_n(cs_n), .spi_mosi(mosi), .spi_miso(miso), .spi_miso_oe(miso_oe),
         .host_irq_n(host_irq_n), .cal_tone_en(cal_tone_en),
         .soft_reset_port(soft_reset_port), .soft_reset_dsp(soft_reset_dsp),
@@ -448,6 +454,9 @@ module tb_ctrl_unit;
     reg [7:0]  cell_data [0:23];
     integer    i, offset, seen_ok, seen_reset, seed;
     real       release_delay;
+    reg [14:0] loss_address;
+    integer    loss_bit, tries;
+    real       loss_time;
 
     initial begin
         seed = 7;
@@ -1094,7 +1103,10 @@ module tb_ctrl_unit;
         wait_ctrl(40);
         end_test;
 
+        // The bank-free cause of the last dsp reset comes after the hold-off,
+        // and a clear frame that starts before it would leave it set.
         begin_test("interrupts");
+        wait_ctrl(HOLDOFF + 2000);
         write_reg(IRQ_STATUS, 32'h3FF);
         write_reg(IRQ_ENABLE, 32'h004);
         check(host_irq_n, "interrupt asserted with no cause");
@@ -1105,6 +1117,32 @@ module tb_ctrl_unit;
         check(value[9:0] == 10'h004, "read-and-clear frame did not return the cause");
         wait_ctrl(5);
         check(host_irq_n, "interrupt still asserted after the cause was cleared");
+
+        // cause raised between the read and the commit of a clearing frame
+        write_reg(IRQ_ENABLE, 32'h008);
+        host.hold_last = 1'b1;
+        fork
+            host.spi_frame(1'b1, IRQ_STATUS, 32'h7FF, value);
+            begin
+                wait (host.holding);
+                @(negedge dsp_clk) port_lost = 4'b0110;
+                wait_ctrl(10);
+                host.release_last = 1'b1;
+            end
+        join
+        host.hold_last = 1'b0;
+        host.release_last = 1'b0;
+        check(value[10:0] == 11'h000, "the clearing frame returned a cause set after its read");
+        read_reg(IRQ_STATUS, value);
+        check(value[10:0] == 11'h008, "a clear took a cause that its frame did not return");
+        check(!host_irq_n, "the kept cause does not assert the interrupt");
+        write_reg(IRQ_ENABLE, 32'h000);
+        host.spi_frame(1'b1, IRQ_STATUS, 32'h7FF, value);
+        check(value[10:0] == 11'h008, "the next clearing frame did not return the kept cause");
+        read_reg(IRQ_STATUS, value);
+        check(value[10:0] == 11'h000, "the returned cause was not cleared");
+        port_lost = 4'b0010;
+        write_reg(IRQ_ENABLE, 32'h004);
         @(negedge track_clk) history_late = 1'b1;
         @(negedge track_clk) history_late = 1'b0;
         @(negedge mem_clk) report_overflow = 1'b1;
@@ -1172,6 +1210,53 @@ module tb_ctrl_unit;
         check(history_gen == previous[3:0] + 4'd2 && mem_history_gen == history_gen,
               "PLL B loss did not step the generation");
         check(mem_cfg_loaded && flush_timeout == 16'd200, "mem did not reload after relock");
+        end_test;
+
+        // PLL A stops in a write frame and comes back inside one of the
+        // reads that the host then sends until IDENTITY answers. The cut
+        // write must leave its register alone.
+        begin_test("write_frame_at_pll_a_loss");
+        for (i = 0; i < 10; i = i + 1) begin
+            loss_address = i == 0 ? PORT_OFFSET : i == 1 ? TONE_STEP : i == 2 ? IP_SOURCE :
+                           i == 3 ? IP_DEST : i == 4 ? UDP_PORTS : i == 5 ? MAC_SRC_LOW :
+                           i == 6 ? PORT_OFFSET : i == 7 ? TONE_STEP : i == 8 ? IP_SOURCE : UDP_PORTS;
+            loss_bit   = i == 0 ? 41 : i == 1 ? 44 : i == 2 ? 46 : i == 3 ? 48 : i == 4 ? 50 :
+                         i == 5 ? 52 : i == 6 ? 54 : i == 7 ? 55 : i == 8 ? 8 : 30;
+            loss_time  = i < 8 ? (56 - loss_bit) * SCK_PERIOD_NS + 200.0 + 300.0 + 250.0 * (i % 4)
+                               : 300.0 + 2500.0 * (i - 8);
+            read_reg(loss_address, previous);
+            expected = $random(seed);
+            fork
+                host.spi_write(loss_address, expected);
+                begin
+                    repeat (loss_bit) @(posedge sck);
+                    #(SCK_PERIOD_NS / 4.0);
+                    @(negedge ctrl_clk_free) ctrl_clock_on = 1'b0;
+                    #48.0;
+                    ctrl_pll_locked = 1'b0;
+                    pll_a_locked    = 1'b0;
+                    #(loss_time - 48.0);
+                    @(negedge ctrl_clk_free);
+                    ctrl_pll_locked = 1'b1;
+                    pll_a_locked    = 1'b1;
+                    ctrl_clock_on   = 1'b1;
+                end
+            join
+            tries = 0;
+            value = 32'd0;
+            while (value != 32'h5552_5838 && tries < 8) begin
+                read_reg(IDENTITY, value);
+                tries = tries + 1;
+            end
+            check(value == 32'h5552_5838, "SPI did not answer after the relock");
+            read_reg(loss_address, value);
+            if (value != previous)
+                $display("INFO write_frame_at_pll_a_loss: address %h holds %h, %h before, %h sent (loss at bit %0d for %0.0f ns)",
+                         loss_address, value, previous, expected, loss_bit, loss_time);
+            check(value == previous, "a write frame cut by a PLL A loss changed its register");
+            write_reg(loss_address, expected);
+            expect_reg(loss_address, expected, "a write after the relock did not land");
+        end
         end_test;
 
         // Board reset in the middle of a write frame, then a frame that
