@@ -76,7 +76,7 @@ else
     failures=$((failures + 1))
 fi
 
-if compile "$build/tb_mdio_master" tests/unit/mem/tb_mdio_master.v rtl/mem/mdio_master.v $common; then
+if compile "$build/tb_mdio_master" tests/unit/mem/tb_mdio_master.v tests/sim/mdio_phy.v rtl/mem/mdio_master.v $common; then
     simulate mdio_master "$build/tb_mdio_master" || failures=$((failures + 1))
 else
     failures=$((failures + 1))

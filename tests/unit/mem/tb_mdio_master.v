@@ -1,8 +1,11 @@
 `timescale 1ns / 1ps
 // mdio_master against a clause 22 PHY stand-in
 module tb_mdio_master;
-    reg  clk = 1'b0;
-    always #4.0 clk = ~clk;
+    // clk can stop, as mem_clk does when PLL B loses lock
+    reg  clk_free = 1'b0;
+    reg  clock_on = 1'b1;
+    always #4.0 clk_free = ~clk_free;
+    wire clk = clk_free & clock_on;
 
     reg  rst_in = 1'b1;
     wire rst;
@@ -34,7 +37,15 @@ module tb_mdio_master;
         .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_line)
     );
 
+    // second PHY, the shared model at address 2, reset with the master as
+    // phy_reset_n does at the top level
+    mdio_phy #(.PHY_ADDRESS(5'd2), .SHARED_LINE(1)) model_phy (.mdc(mdc), .mdio(mdio_line), .reset_n(!rst));
+
     integer errors = 0;
+    integer dones  = 0;
+    always @(posedge clk)
+        if (done)
+            dones = dones + 1;
 
     task fail;
         input [8*80-1:0] message;
@@ -166,6 +177,8 @@ module tb_mdio_master;
         input [15:0] value;
         integer dones;
         begin
+            while (busy)
+                @(posedge clk);
             cmd_valid <= 1'b1;
             cmd_write <= write;
             phy_addr  <= phy;
@@ -190,6 +203,82 @@ module tb_mdio_master;
         end
     endtask
 
+    // A command is cut after the given number of rising MDC edges and
+    // delay clk cycles, by a reset of length cycles, optionally with the clock
+    // stopped for 2 us around the start of the reset. The PHY must then hold
+    // either its old registers or the whole command as sent, and the next
+    // commands to both PHYs must work.
+    integer cut, aborts = 0, landed = 0, unchanged = 0;
+    reg [15:0] saved [0:31];
+    reg [15:0] model_saved [0:31];
+    task abort;
+        input        write;
+        input [4:0]  phy;
+        input [4:0]  register;
+        input [15:0] value;
+        input integer rises;
+        input integer delay;
+        input integer length;
+        input        stop_clock;
+        integer dones_before, index, waited;
+        begin
+            for (index = 0; index < 32; index = index + 1)
+                saved[index] = registers[index];
+            for (index = 0; index < 32; index = index + 1)
+                model_saved[index] = model_phy.registers[index];
+            while (busy)
+                @(posedge clk);
+            cmd_valid <= 1'b1;
+            cmd_write <= write;
+            phy_addr  <= phy;
+            reg_addr  <= register;
+            wdata     <= value;
+            @(posedge clk);
+            cmd_valid <= 1'b0;
+            repeat (rises) @(posedge mdc);
+            repeat (delay) @(posedge clk);
+            dones_before = dones;
+            if (stop_clock) begin
+                @(negedge clk_free) clock_on = 1'b0;
+                #50.0 rst_in = 1'b1;
+                #1950.0;
+                @(negedge clk_free) clock_on = 1'b1;
+            end else begin
+                #1.0 rst_in = 1'b1;
+            end
+            repeat (length) @(posedge clk);
+            rst_in = 1'b0;
+            waited = 0;
+            while ((busy || rst) && waited < 40000) begin
+                @(posedge clk);
+                waited = waited + 1;
+            end
+            if (busy)
+                fail("master still busy long after an abort");
+            if (dones != dones_before)
+                fail("an aborted command pulsed done");
+            aborts = aborts + 1;
+            for (index = 0; index < 32; index = index + 1)
+                if (registers[index] !== saved[index] && !(write && phy == PHY && index == register
+                                                           && registers[index] === value))
+                    fail("an aborted command left a register with a value that was never sent");
+            if (write && phy == PHY && registers[register] !== saved[register])
+                landed = landed + 1;
+            else
+                unchanged = unchanged + 1;
+            for (index = 0; index < 32; index = index + 1)
+                if (model_phy.registers[index] !== model_saved[index]
+                        && !(write && phy == 5'd2 && index == register && model_phy.registers[index] === value))
+                    fail("the model PHY holds a value that was never sent after an abort");
+            command(1'b0, PHY, 5'd2, 16'd0);
+            if (rdata != 16'h0022)
+                fail("the first read after an abort did not return the register");
+            command(1'b0, 5'd2, 5'd3, 16'd0);
+            if (rdata != 16'h0dd1)
+                fail("the model PHY did not answer after an abort");
+        end
+    endtask
+
     initial begin
         #100;
         rst_in = 1'b0;
@@ -209,7 +298,7 @@ module tb_mdio_master;
         if (rdata != 16'hffff)
             fail("read of an absent PHY is not all ones");
 
-        // reset in mid-command, then a clean command
+        // reset in the preamble, then a clean command
         cmd_valid <= 1'b1;
         cmd_write <= 1'b1;
         reg_addr  <= 5'd0;
@@ -221,25 +310,41 @@ module tb_mdio_master;
         rst_in = 1'b1;
         repeat (5) @(posedge clk);
         rst_in = 1'b0;
-        if (mdio_oe || mdc)
-            fail("MDC or MDIO driven in reset");
-        @(negedge rst);
+        repeat (40) @(posedge clk);
+        if (mdio_oe || mdc || busy)
+            fail("MDC or MDIO driven after a reset in the preamble");
         position = -1;
         ones     = 0;
         command(1'b1, PHY, 5'd9, 16'h0300);
         if (registers[9] != 16'h0300 || registers[0] != 16'h1000)
             fail("write after reset");
 
+        // Resets that cut a command at every bit of the frame, with the
+        // stand-in keeping its frame state and the model PHY reset. Some
+        // resets come while the clock is stopped.
+        for (cut = 30; cut <= 64; cut = cut + 1) begin
+            abort(1'b1, PHY, 5'd5, 16'h0a50 + cut, cut, cut % 2 == 0 ? 7 : 40, 1 + (cut % 3) * 50,
+                  cut % 5 == 0);
+            abort(1'b0, PHY, 5'd6, 16'h0000, cut, cut % 2 == 0 ? 40 : 7, 3, cut % 7 == 0);
+        end
+        abort(1'b1, 5'd2, 5'd4, 16'h1234, 40, 7, 5, 1'b0);
+        abort(1'b1, 5'd2, 5'd4, 16'h1234, 60, 40, 3000, 1'b0);
+        abort(1'b0, 5'd2, 5'd3, 16'h0000, 50, 7, 5, 1'b1);
+        if (model_phy.errors != 0)
+            fail("the model PHY reported an error");
+        $display("INFO mdio_master: %0d aborts, %0d writes landed whole, %0d left the register, model PHY %0d frames and %0d stray bits",
+                 aborts, landed, unchanged, model_phy.frames, model_phy.stray_bits);
+
         if (errors == 0)
             $display("PASS mdio_master");
         $finish;
     end
 
-    // cycle bound, twice the 22520 cycles of a passing run
+    // cycle bound, about twice the 915,700 cycles of a passing run
     integer cycle_bound;
     initial begin
         if (!$value$plusargs("cycle_bound=%d", cycle_bound))
-            cycle_bound = 45000;
+            cycle_bound = 2000000;
         repeat (cycle_bound) @(posedge clk);
         $display("FAIL mdio_master: more than %0d cycles simulated (cycle bound)", cycle_bound);
         errors = errors + 1;
