@@ -213,28 +213,28 @@ mem → track             ``sdram_ready``                               history_
 track ↔ mem             link reset, ``track_rst | mem_rst``           history_store.v:74-77,     ``reset_sync``              none
                                                                       report_mac.v:61-62
 mem_capture → mem       ``dq_sample`` to ``dq_capture``               history_store.v:293-297    register pair               3.0 ns
-ctrl → dsp              configuration copy (551 bits)                 ctrl_unit.v:354            ``cdc_handshake``           6.0 ns
-ctrl → dsp              superframe phase                              ctrl_unit.v:443            ``cdc_handshake``           6.0 ns
-ctrl → dsp              status address and tag                        ctrl_unit.v:626            ``cdc_handshake``           6.0 ns
-ctrl → dsp              schedule, UE and root tables                  ctrl_unit.v:520, 531, 542  ``ctrl_table_ram``          no path
-ctrl → track            configuration copy (72 bits)                  ctrl_unit.v:380            ``cdc_handshake``           6.0 ns
-ctrl → track            status address and tag                        ctrl_unit.v:641            ``cdc_handshake``           6.0 ns
-ctrl → track            ``history_gen`` (Gray)                        ctrl_unit.v:604            ``cdc_sync``, never reset   6.0 ns
-ctrl → mem              configuration copy (208 bits)                 ctrl_unit.v:405            ``cdc_handshake``           6.0 ns
-ctrl → mem              status address and tag                        ctrl_unit.v:656            ``cdc_handshake``           6.0 ns
+ctrl → dsp              configuration copy (551 bits)                 ctrl_unit.v:356            ``cdc_handshake``           6.0 ns
+ctrl → dsp              superframe phase                              ctrl_unit.v:445            ``cdc_handshake``           6.0 ns
+ctrl → dsp              status address and tag                        ctrl_unit.v:628            ``cdc_handshake``           6.0 ns
+ctrl → dsp              schedule, UE and root tables                  ctrl_unit.v:522, 533, 544  ``ctrl_table_ram``          no path
+ctrl → track            configuration copy (72 bits)                  ctrl_unit.v:382            ``cdc_handshake``           6.0 ns
+ctrl → track            status address and tag                        ctrl_unit.v:643            ``cdc_handshake``           6.0 ns
+ctrl → track            ``history_gen`` (Gray)                        ctrl_unit.v:606            ``cdc_sync``, never reset   6.0 ns
+ctrl → mem              configuration copy (208 bits)                 ctrl_unit.v:407            ``cdc_handshake``           6.0 ns
+ctrl → mem              status address and tag                        ctrl_unit.v:658            ``cdc_handshake``           6.0 ns
 ctrl → mem              MDIO command (27 bits)                        ctrl_mdio_link.v:65        ``cdc_handshake``           6.0 ns
-ctrl → mem              ``history_gen`` (Gray)                        ctrl_unit.v:607            ``cdc_sync``, never reset   6.0 ns
+ctrl → mem              ``history_gen`` (Gray)                        ctrl_unit.v:609            ``cdc_sync``, never reset   6.0 ns
 ctrl → mem              interrupt level for ``host_irq_n``            ctrl_irq_pin.v:10          ``cdc_sync``, never reset   6.0 ns
-dsp, track, mem → ctrl  domain resets, ``!pll_b_locked``              ctrl_unit.v:195            ``cdc_sync``                6.0 ns
+dsp, track, mem → ctrl  domain resets, ``!pll_b_locked``              ctrl_unit.v:197            ``cdc_sync``                6.0 ns
 dsp, track, mem → ctrl  ``loaded``, ``waiting`` of each copy          ctrl_shadow.v:74           ``cdc_sync``                6.0 ns
 dsp, track, mem → ctrl  status word and tag (34 bits)                 ctrl_status_link.v:112     ``cdc_handshake``           6.0 ns
-dsp → ctrl              ``active_bank``, ``tl_bank``,                 ctrl_unit.v:460            ``cdc_sync``                6.0 ns
+dsp → ctrl              ``active_bank``, ``tl_bank``,                 ctrl_unit.v:462            ``cdc_sync``                6.0 ns
                         ``tl_sf_valid``, ``sf_phase_needed``,
                         ``port_lost``
 dsp → ctrl              issued counts (Gray)                          ctrl_bank_monitor.v:35     ``cdc_sync``                6.0 ns
 track → ctrl            retired counts (Gray)                         ctrl_bank_monitor.v:40     ``cdc_sync``                6.0 ns
-track → ctrl            ``history_late``                              ctrl_unit.v:701            ``cdc_pulse``               6.0 ns
-mem → ctrl              ``report_overflow``                           ctrl_unit.v:705            ``cdc_pulse``               6.0 ns
+track → ctrl            ``history_late``                              ctrl_unit.v:703            ``cdc_pulse``               6.0 ns
+mem → ctrl              ``report_overflow``                           ctrl_unit.v:707            ``cdc_pulse``               6.0 ns
 mem → ctrl              MDIO result (16 bits)                         ctrl_mdio_link.v:100       ``cdc_handshake``           6.0 ns
 ctrl → dsp              ``trim_mode`` of port p                       lvds_port.v:377            ``cdc_sync``, reset to 1    6.0 ns
 dsp → ctrl              ``trim_held`` of every port                   ctrl_trim.v:49             ``cdc_sync``                6.0 ns
@@ -246,10 +246,11 @@ ctrl → port p           ``MOVE``, ``DIRECTION`` (7 each), ``LOADN``   receiver
                                                                                                  below
 port p → ctrl           ``CFLAG`` (7)                                 ctrl_trim.v:52             ``cdc_sync``                6.0 ns
 ctrl → other domains    soft-reset levels of port p, dsp, track, mem  receiver_top.v:186-255     ``reset_sync``              none
-pins → ctrl             ``spi_sck``, ``spi_cs_n``, ``spi_mosi``       ctrl_spi.v:30              ``cdc_sync``                untimed
-pins → mem              ``mdio``                                      mdio_master.v:29           ``cdc_sync``                untimed
+pins → ctrl             ``spi_sck``, ``spi_cs_n``, ``spi_mosi``       ctrl_spi.v:45              ``cdc_sync``                untimed
+pins → mem              ``mdio``                                      mdio_master.v:46           ``cdc_sync``                untimed
 pins, PLLs → all        ``board_reset_n``, PLL lock                   receiver_top.v:183-255     ``reset_sync``              untimed
 PLL A → mem             ``pll_a_locked`` for ``host_irq_n``           ctrl_irq_pin.v:13          ``cdc_sync``, never reset   untimed
+PLL A → ctrl            ``pll_a_locked`` for the SPI frame reset      ctrl_spi.v:38              ``reset_sync``              untimed
 ======================  ============================================  =========================  ==========================  =======
 
 The bounds follow from the kind of signal.
@@ -314,7 +315,7 @@ register file, calibration and tables survive every soft reset, port loss and
 relock.
 
 The synchronizers are ``reset_sync`` instances in ``rtl/top/receiver_top.v``,
-apart from the link resets. Each one asserts asynchronously and releases after the listed number of edges of its
+apart from the link resets and the SPI frame reset in ``ctrl_spi``. Each one asserts asynchronously and releases after the listed number of edges of its
 own clock.
 
 =================  ===============  ===================================================  ======  =============
@@ -328,7 +329,15 @@ Reset              Clock            Asserted by                                 
 ``mem_rst``        ``mem_clk``      board reset, PLL B unlocked, ``soft_reset_mem``      32      256 ns
 link reset         track, mem       ``track_rst | mem_rst``, one synchronizer per side,  3       3 cycles
                                     in ``history_store`` and in ``report_mac``
+SPI frame reset    ``ctrl_clk``     PLL A unlocked, in ``ctrl_spi``                      2       33 ns
 =================  ===============  ===================================================  ======  =============
+
+The SPI frame reset clears only the frame state of the SPI slave. It takes
+the loss of lock while ``ctrl_clk`` is stopped and is still asserted at the
+first two edges after the relock, so a frame that the loss meets never
+commits (registers chapter, SPI protocol). ``mdio_master`` passes its copy of
+``mem_rst`` through two more flops on ``mem_clk`` before its state sees it,
+because the copy can assert between clock edges.
 
 dsp and track are held 260 ns past a PLL A relock. ctrl needs at least
 200 ns to see their reset once ``ctrl_clk`` runs again, and without that it

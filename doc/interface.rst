@@ -217,9 +217,17 @@ SPI access in the first cycle after a       Either the domain's answer or 0xFFFF
 domain's reset ends                         result 1, never a wrong word.
 PLL A unlocked                              ctrl has no clock and SPI does not answer.
                                             ``host_irq_n`` is held low from the mem domain
-                                            until PLL A locks again.
+                                            until PLL A locks again. A frame that the loss
+                                            meets writes nothing, and ctrl serves the first
+                                            frame that starts after the relock.
 mem reset or PLL B unlocked                 ``host_irq_n`` keeps following the interrupt
-                                            causes while mem_clk runs.
+                                            causes while mem_clk runs. An MDIO command in
+                                            flight reads as aborted. MDC keeps its clause 22
+                                            high time, and a frame that the PHY has started
+                                            is finished after the reset, so the PHY takes
+                                            nothing or the whole command as sent.
+Interrupt cause set during a clearing       Kept, and returned by the next IRQ_STATUS frame,
+IRQ_STATUS frame                            because the frame clears only what it read.
 ==========================================  ===================================================
 
 Resets in mid-traffic

@@ -448,7 +448,19 @@ is read correctly. ``mdio_in`` passes a ``cdc_sync`` first. A read releases
 MDIO from the first turnaround bit. ``busy`` is high from the accepted command
 to the end of the frame, and ``done`` pulses once at the end, with ``rdata``
 valid for a read. A read from an absent PHY returns ``0xFFFF`` through the
-board pull-up.
+board pull-up. A command is taken only while ``busy`` is low.
+
+A clause 22 PHY counts the 32 bits from the start bits to the end of the data
+as one frame, and only a preamble of 32 ones or more brings it back to the
+start of a frame. A frame that a reset cuts after the PHY has taken ST 0 (the
+rising MDC edge of bit 32) is therefore finished on the wire once the reset
+ends, as sent, with MDIO released for the turnaround and data of a read. The
+next command then finds the PHY in step. A PHY that ``phy_reset_n`` has reset
+ignores those bits, because no whole preamble comes before them. A frame cut
+earlier is simply dropped, because the PHY has seen only ones. The reset
+reaches the master through two flops of its own, since it can assert between
+clock edges, and ``busy`` stays high through those two cycles, the rest of a
+high MDC and a finished frame.
 
 Overload
 --------
@@ -478,7 +490,12 @@ A **mem reset** alone:
 * goes on refreshing the SDRAM while the reset lasts, then re-runs
   precharge, refresh and mode set without the 100 µs wait, about 30 cycles,
   after which ``sdram_ready`` rises again,
-* aborts an MDIO command without ``done``, with MDC low and MDIO released.
+* aborts an MDIO command without ``done``. A high MDC keeps its full 256 ns
+  and MDIO is released with its falling edge, so MDC is low and MDIO
+  released at most 272 ns after the reset reaches ``mdio_master``. A command
+  whose ST 0 the PHY has taken is finished on the wire after the reset, so
+  the PHY takes either nothing or the whole command as sent (MDIO master
+  above). MDIO_RESULT shows the command aborted in both cases.
 
 The history rings must be treated as invalid after a mem reset, because a
 write may have been cut and ``gen`` changes.
@@ -508,7 +525,7 @@ Test                     Contents
 ``history_store_slow``   history store with the SDRAM model, slow pin delays
 ``history_store_fast``   the same with fast pin delays
 ``report_mac``           10 frames byte-exact against ``model/report.py``
-``mdio_master``          clause 22 frames against a PHY stand-in
+``mdio_master``          clause 22 frames against a PHY stand-in and 73 aborts
 ``planted_trcd``         a 2-cycle tRCD build must be stopped by the SDRAM model
 ``history_store_reset``  mem resets of 1 to 25,000 cycles placed after an ACTIVE,
                          inside write and read bursts, after a refresh and just
@@ -571,7 +588,19 @@ field, as a checksum mismatch, so that test only names the fault.
 
 The MDIO testbench writes and reads back a register, reads an absent PHY,
 checks MDC period, pulse widths and MDIO setup and hold, and resets the master
-in the middle of a command.
+in the middle of a command. Its stand-in PHY at address 1 keeps its frame
+state through the resets, and ``tests/sim/mdio_phy.v`` at address 2 shares the
+line and is reset with the master, as ``phy_reset_n`` does. The sweep cuts
+writes and reads to the stand-in after 30 to 64 rising MDC edges, in the high
+or the low half of the bit, with resets of 1 to 3,000 cycles, some of them
+asserted while ``clk`` is stopped for 2 µs, and three commands to the model
+PHY. After each abort there must be no ``done``, every register of both PHYs
+must hold its old value or the value sent, and a read of each PHY must return
+its register. In the run on commit 6b4849e, 32 aborted writes landed whole and
+the other 41 aborts changed nothing. A master that drops MDC at the reset and
+starts the next command with 32 ones fails this testbench on the MDC high
+time, and with the MDC checks removed, on a preamble shorter than 32 ones at
+the first read after an abort.
 
 The history testbench also asserts that no FIFO is ever written while full.
 In the run recorded here the throughput step moved 16,384 words in 141.5 µs
@@ -747,19 +776,21 @@ Implementation
 --------------
 
 Each unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
-routed out of context on the LFE5U-85F, speed grade 8. The history store and
-MDIO rows come from the first runs, with the mem clocks constrained to
-167 MHz and track to 123 MHz, on seeds 1 to 4. The report MAC row comes from
+routed out of context on the LFE5U-85F, speed grade 8. The history store row
+comes from the first runs, with the mem clocks constrained to 167 MHz and
+track to 123 MHz, on seeds 1 to 4. The MDIO row is the master with its reset
+hold and frame finish, placed alone with the flow of ``scripts/ooc.sh``
+(static placer, 167 MHz, seeds 1 to 3). The report MAC row comes from
 ``OOC_UNITS=report_mac scripts/ooc.sh`` on commit 15abefb, which places the
-unit with the static placer at 167 MHz for both clocks on seeds 1 to 3 side
-by side and judges track against 123 MHz.
+unit with the static placer at 167 MHz for both clocks on seeds 1 to 3 side by
+side and judges track against 123 MHz.
 
 =============  =====  =====  ===  ====  ===================  ===============
 Unit           LUT4   FF     EBR  MULT  mem Fmax, MHz        track Fmax, MHz
 =============  =====  =====  ===  ====  ===================  ===============
 history_store  679    576    2    0     142.3 to 147.5       140.3 to 150.1
 report_mac     1,687  1,430  2    0     181.5 to 181.9       243.2 to 252.7
-mdio_master    108    115    0    0     229.0 (seed 1 only)
+mdio_master    169    118    0    0     203.6 to 231.3
 =============  =====  =====  ===  ====  ===================  ===============
 
 The command FIFO of the history store takes 14 LUT RAM blocks in addition.

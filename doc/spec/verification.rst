@@ -1358,7 +1358,7 @@ MDIO
 
 ``tests/sim/mdio_phy.v`` is a clause 22 management interface at PHY address
 1, behind the board pull-up on ``mdio``. It checks every frame bit by bit as
-IEEE 802.3 clause 22 defines it, as the memory chapter cites it: exactly 32
+IEEE 802.3 clause 22 defines it, as the memory chapter cites it: at least 32
 preamble ones, start 01, operation 10 or 01, PHY and register address, a
 turnaround of 10 on a write and of Z then 0 on a read (the master must have
 released the line in the first bit), then 16 data bits, all sampled on the
@@ -1366,7 +1366,11 @@ rising MDC edge. It also checks an MDC period of at least 400 ns, high and
 low times of at least 160 ns, and 10 ns of setup and hold of master data
 around the rising edge. It drives read data 100 ns after the rising edge,
 and a frame for another address is answered by the pull-up alone. Any
-breach prints ``MDIO PHY ERROR`` and fails the run.
+breach prints ``MDIO PHY ERROR`` and fails the run. ``phy_reset_n`` low ends
+any frame and releases the line at once. Until the next whole preamble the
+model then ignores what comes without an error, as a PHY does with the rest
+of a frame that the master finishes after a reset, and counts those bits in
+``stray_bits``.
 
 With IRQ_ENABLE bit 8 set, the host:
 
