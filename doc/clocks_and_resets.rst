@@ -250,6 +250,7 @@ pins → ctrl             ``spi_sck``, ``spi_cs_n``, ``spi_mosi``       ctrl_spi
 pins → mem              ``mdio``                                      mdio_master.v:29           ``cdc_sync``                untimed
 pins, PLLs → all        ``board_reset_n``, PLL lock                   receiver_top.v:183-278     ``reset_sync``              untimed
 PLL A → mem             ``pll_a_locked`` for ``host_irq_n``           ctrl_irq_pin.v:13          ``cdc_sync``, never reset   untimed
+PLL A → ctrl            ``pll_a_locked`` for the SPI frame reset      ctrl_spi.v:38              ``reset_sync``              untimed
 ======================  ============================================  =========================  ==========================  =======
 
 The bounds follow from the kind of signal.
@@ -314,7 +315,7 @@ register file, calibration and tables survive every soft reset, port loss and
 relock.
 
 The synchronizers are ``reset_sync`` instances in ``rtl/top/receiver_top.v``,
-apart from the link resets. Each one asserts asynchronously and releases after the listed number of edges of its
+apart from the link resets and the SPI frame reset in ``ctrl_spi``. Each one asserts asynchronously and releases after the listed number of edges of its
 own clock.
 
 =================  ===============  ===================================================  ======  =============
@@ -328,7 +329,15 @@ Reset              Clock            Asserted by                                 
 ``mem_rst``        ``mem_clk``      board reset, PLL B unlocked, ``soft_reset_mem``      32      256 ns
 link reset         track, mem       ``track_rst | mem_rst``, one synchronizer per side,  3       3 cycles
                                     in ``history_store`` and in ``report_mac``
+SPI frame reset    ``ctrl_clk``     PLL A unlocked, in ``ctrl_spi``                      2       33 ns
 =================  ===============  ===================================================  ======  =============
+
+The SPI frame reset clears only the frame state of the SPI slave. It takes
+the loss of lock while ``ctrl_clk`` is stopped and is still asserted at the
+first two edges after the relock, so a frame that the loss meets never
+commits (registers chapter, SPI protocol). ``mdio_master`` passes its copy of
+``mem_rst`` through two more flops on ``mem_clk`` before its state sees it,
+because the copy can assert between clock edges.
 
 dsp and track are held 260 ns past a PLL A relock. ctrl needs at least
 200 ns to see their reset once ``ctrl_clk`` runs again, and without that it
