@@ -199,9 +199,9 @@ port p → dsp            port words (14 bits), write pointer           lvds_por
 port p → dsp            ``clear_ack``, ``port_error``, activity bit   lvds_port.v:380-382        ``cdc_sync``                6.0 ns
 dsp → port p            read pointer                                  lvds_port.v:360            ``async_fifo``              6.0 ns
 dsp → port p            ``clear_req``                                 lvds_port.v:90             ``cdc_sync``                6.0 ns
-dsp → track             window descriptors (61 bits)                  window_alloc.v:410         ``async_fifo``, 64 entries  6.0 ns
+dsp → track             window descriptors (61 bits)                  window_alloc.v:437         ``async_fifo``, 64 entries  6.0 ns
 dsp → track             dsp clear level                               window_alloc.v:78          ``cdc_sync``                6.0 ns
-dsp → track             window buffer, both halves                    comb_unit.v:309, 320       ``ram_dual_clock``          no path
+dsp → track             window buffer, both halves                    comb_unit.v:325, 336       ``ram_dual_clock``          no path
 track → dsp             free pointer (6-bit Gray)                     window_alloc.v:238         ``cdc_sync``                6.0 ns
 track → dsp             ``track_rst``                                 window_alloc.v:71          ``cdc_sync``                6.0 ns
 track → mem             history commands (20 bits)                    history_store.v:114        ``async_fifo``, 16 entries  6.0 ns
@@ -213,28 +213,28 @@ mem → track             ``sdram_ready``                               history_
 track ↔ mem             link reset, ``history_link_rst`` or           history_store.v:90-93,     ``reset_sync``              none
                         ``track_rst``, and the mem reset copies       report_mac.v:62-63
 mem_capture → mem       ``dq_sample`` to ``dq_capture``               history_store.v:330-334    register pair               3.0 ns
-ctrl → dsp              configuration copy (551 bits)                 ctrl_unit.v:361            ``cdc_handshake``           6.0 ns
-ctrl → dsp              superframe phase                              ctrl_unit.v:450            ``cdc_handshake``           6.0 ns
-ctrl → dsp              status address and tag                        ctrl_unit.v:633            ``cdc_handshake``           6.0 ns
-ctrl → dsp              schedule, UE and root tables                  ctrl_unit.v:527, 538, 549  ``ctrl_table_ram``          no path
-ctrl → track            configuration copy (72 bits)                  ctrl_unit.v:387            ``cdc_handshake``           6.0 ns
-ctrl → track            status address and tag                        ctrl_unit.v:648            ``cdc_handshake``           6.0 ns
-ctrl → track            ``history_gen`` (Gray)                        ctrl_unit.v:611            ``cdc_sync``, never reset   6.0 ns
-ctrl → mem              configuration copy (208 bits)                 ctrl_unit.v:412            ``cdc_handshake``           6.0 ns
-ctrl → mem              status address and tag                        ctrl_unit.v:663            ``cdc_handshake``           6.0 ns
+ctrl → dsp              configuration copy (551 bits)                 ctrl_unit.v:363            ``cdc_handshake``           6.0 ns
+ctrl → dsp              superframe phase                              ctrl_unit.v:452            ``cdc_handshake``           6.0 ns
+ctrl → dsp              status address and tag                        ctrl_unit.v:635            ``cdc_handshake``           6.0 ns
+ctrl → dsp              schedule, UE and root tables                  ctrl_unit.v:529, 540, 551  ``ctrl_table_ram``          no path
+ctrl → track            configuration copy (72 bits)                  ctrl_unit.v:389            ``cdc_handshake``           6.0 ns
+ctrl → track            status address and tag                        ctrl_unit.v:650            ``cdc_handshake``           6.0 ns
+ctrl → track            ``history_gen`` (Gray)                        ctrl_unit.v:613            ``cdc_sync``, never reset   6.0 ns
+ctrl → mem              configuration copy (208 bits)                 ctrl_unit.v:414            ``cdc_handshake``           6.0 ns
+ctrl → mem              status address and tag                        ctrl_unit.v:665            ``cdc_handshake``           6.0 ns
 ctrl → mem              MDIO command (27 bits)                        ctrl_mdio_link.v:65        ``cdc_handshake``           6.0 ns
-ctrl → mem              ``history_gen`` (Gray)                        ctrl_unit.v:614            ``cdc_sync``, never reset   6.0 ns
+ctrl → mem              ``history_gen`` (Gray)                        ctrl_unit.v:616            ``cdc_sync``, never reset   6.0 ns
 ctrl → mem              interrupt level for ``host_irq_n``            ctrl_irq_pin.v:10          ``cdc_sync``, never reset   6.0 ns
-dsp, track, mem → ctrl  domain resets, ``!pll_b_locked``              ctrl_unit.v:196            ``cdc_sync``                6.0 ns
+dsp, track, mem → ctrl  domain resets, ``!pll_b_locked``              ctrl_unit.v:198            ``cdc_sync``                6.0 ns
 dsp, track, mem → ctrl  ``loaded``, ``waiting`` of each copy          ctrl_shadow.v:74           ``cdc_sync``                6.0 ns
 dsp, track, mem → ctrl  status word and tag (34 bits)                 ctrl_status_link.v:112     ``cdc_handshake``           6.0 ns
-dsp → ctrl              ``active_bank``, ``tl_bank``,                 ctrl_unit.v:467            ``cdc_sync``                6.0 ns
+dsp → ctrl              ``active_bank``, ``tl_bank``,                 ctrl_unit.v:469            ``cdc_sync``                6.0 ns
                         ``tl_sf_valid``, ``sf_phase_needed``,
                         ``port_lost``
 dsp → ctrl              issued counts (Gray)                          ctrl_bank_monitor.v:35     ``cdc_sync``                6.0 ns
 track → ctrl            retired counts (Gray)                         ctrl_bank_monitor.v:40     ``cdc_sync``                6.0 ns
-track → ctrl            ``history_late``                              ctrl_unit.v:708            ``cdc_pulse``               6.0 ns
-mem → ctrl              ``report_overflow``                           ctrl_unit.v:712            ``cdc_pulse``               6.0 ns
+track → ctrl            ``history_late``                              ctrl_unit.v:710            ``cdc_pulse``               6.0 ns
+mem → ctrl              ``report_overflow``                           ctrl_unit.v:714            ``cdc_pulse``               6.0 ns
 mem → ctrl              MDIO result (16 bits)                         ctrl_mdio_link.v:100       ``cdc_handshake``           6.0 ns
 ctrl → dsp              ``trim_mode`` of port p                       lvds_port.v:387            ``cdc_sync``, reset to 1    6.0 ns
 dsp → ctrl              ``trim_held`` of every port                   ctrl_trim.v:49             ``cdc_sync``                6.0 ns
@@ -246,9 +246,9 @@ ctrl → port p           ``MOVE``, ``DIRECTION`` (7 each), ``LOADN``   receiver
                                                                                                  below
 port p → ctrl           ``CFLAG`` (7)                                 ctrl_trim.v:52             ``cdc_sync``                6.0 ns
 ctrl → other domains    soft-reset levels of port p, dsp, track, mem  receiver_top.v:186-278     ``reset_sync``              none
-pins → ctrl             ``spi_sck``, ``spi_cs_n``, ``spi_mosi``       ctrl_spi.v:30              ``cdc_sync``                untimed
-pins → mem              ``mdio``                                      mdio_master.v:29           ``cdc_sync``                untimed
-pins, PLLs → all        ``board_reset_n``, PLL lock                   receiver_top.v:183-278     ``reset_sync``              untimed
+pins → ctrl             ``spi_sck``, ``spi_cs_n``, ``spi_mosi``       ctrl_spi.v:45              ``cdc_sync``                untimed
+pins → mem              ``mdio``                                      mdio_master.v:46           ``cdc_sync``                untimed
+pins, PLLs → all        ``board_reset_n``, PLL lock                   receiver_top.v:186-278     ``reset_sync``              untimed
 PLL A → mem             ``pll_a_locked`` for ``host_irq_n``           ctrl_irq_pin.v:13          ``cdc_sync``, never reset   untimed
 PLL A → ctrl            ``pll_a_locked`` for the SPI frame reset      ctrl_spi.v:38              ``reset_sync``              untimed
 ======================  ============================================  =========================  ==========================  =======
