@@ -2,9 +2,8 @@
 // A command sends 32 preamble ones and a 32-bit frame. MDC is mem_clk / 64
 // (1.95 MHz). We drive MDIO at the falling edge of MDC, and every bit, ours or
 // the PHY's, is sampled at the rising edge in the middle of its bit period.
-// A reset aborts the command without done. If the PHY has already taken the
-// start bits, the frame is finished on the wire after the reset, so the PHY
-// takes the whole command as sent and is in step for the next preamble.
+// A reset aborts the command without done, and a frame whose start bits the
+// PHY has taken is finished on the wire afterwards to keep the PHY in step.
 module mdio_master #(
     parameter HALF_PERIOD = 32
 ) (
@@ -49,16 +48,15 @@ module mdio_master #(
 
     reg                   active;
     reg                   reporting;
-
-    // The reset leaves active set for a frame that the PHY has started, so
-    // only configuration clears it.
-    initial active = 1'b0;
-
     reg                   reading;
     reg [COUNT_WIDTH-1:0] divider;
     reg [6:0]             bit_index;
     reg [62:0]            frame;
     reg [15:0]            capture;
+
+    // The reset leaves active set for a frame that the PHY has started, so
+    // only configuration clears it.
+    initial active = 1'b0;
 
     assign busy = active || mdc || reset_seen;
 
