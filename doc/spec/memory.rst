@@ -779,6 +779,17 @@ mdio_master    108    115    0    0     229.0 (seed 1 only)
 The command FIFO of the history store takes 14 LUT RAM blocks in addition.
 Track meets 123 MHz on every seed.
 
+After the link-reset drain (commit 77a5629) we ran the history store and the
+report MAC again in the flow of ``scripts/ooc.sh``, on seed 1 only. Cells are
+counted as nextpnr reports them (``TRELLIS_COMB`` and ``TRELLIS_FF``).
+
+=============  =====  =====  ===  =============  ===============
+Unit           COMB   FF     EBR  mem Fmax, MHz  track Fmax, MHz
+=============  =====  =====  ===  =============  ===============
+history_store  820    652    2    187.2          169.7
+report_mac     1,692  1,430  2    180.0          265.9
+=============  =====  =====  ===  =============  ===============
+
 The report MAC meets 167 MHz at mem on every seed, 45 % above its 125 MHz
 clock. Its worst mem path is the same on all three seeds: the frame buffer's
 EBR output, 4.26 ns after the clock, through one LUT into ``next_word``,

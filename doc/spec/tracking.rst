@@ -536,7 +536,10 @@ Unit           Fmax (MHz)         LUT                FF
 =============  =================  =================  =================
 
 The rule costs the estimator 56 LUTs, and the scheduler's change is within
-what synthesis varies by. Seeds 2 and 3 were not run with the rule.
+what synthesis varies by. Seeds 2 and 3 were not run with the rule. With the
+link-reset drain and the header skip (commit 77a5629) the scheduler reached
+166.8 MHz with 2,676 ``TRELLIS_COMB`` and 1,623 flip-flops, again on seed 1
+only.
 
 The scheduler's worst paths (6.2 to 6.5 ns) differ from seed to seed: the
 offset byte selected in ``PASS_SETUP``, the members written in ``DECIDE`` and

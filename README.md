@@ -396,3 +396,14 @@ named there.
     count with k above 24, a count across a stopped port clock and a
     `CFLAG` that disagrees with a count at 127 are not simulated. The trim
     registers and steppers make ctrl the densest routing area (issue 25).
+28. **Long mem resets at the pins.** Track retires every occasion it takes
+    while the history link is in reset, and the first occasion it takes
+    after that starts from the cleared state. That occasion can have a window
+    that ended shortly before the release, so the boundary of a mid-traffic
+    case with a long mem reset is the first descriptor taken after the link
+    reset, which `check_boundaries.py` reads from the trace (drain lines).
+    No pin-level case yet holds a mem reset long enough to fill
+    the window buffer, and the PLL B loss during a read burst with the
+    traffic one phase earlier against the refresh is not a case yet; both are
+    covered only by the unit tests (`tests/unit/reset_edges`,
+    `tests/unit/mem_spec`, `tests/unit/mem`).
