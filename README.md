@@ -402,3 +402,14 @@ named there.
     3), while `model/track.py` keeps the whole quotient, so the model and the
     RTL differ when |r − l| reaches 2g. The committed cases agree with the
     model bit for bit, so none of them reaches that point.
+29. **Long mem resets at the pins.** Track retires every occasion it takes
+    while the history link is in reset, and the first occasion it takes
+    after that starts from the cleared state. That occasion can have a window
+    that ended shortly before the release, so the boundary of a mid-traffic
+    case with a long mem reset is the first descriptor taken after the link
+    reset, which `check_boundaries.py` reads from the trace (drain lines).
+    No pin-level case yet holds a mem reset long enough to fill
+    the window buffer, and the PLL B loss during a read burst with the
+    traffic one phase earlier against the refresh is not a case yet; both are
+    covered only by the unit tests (`tests/unit/reset_edges`,
+    `tests/unit/mem_spec`, `tests/unit/mem`).
