@@ -224,6 +224,7 @@ def default_cases():
     cases += cases_104()
     cases += bank_cases()
     cases += trim_cases()
+    cases += front_cases()
     return cases
 
 
@@ -343,6 +344,95 @@ def trim_cases():
                        trim={"host": "restore", "pair_skew_ns": skews, "dwell": TRIM_DWELL,
                              "pattern": {"1": 30 * SLOT}}))
     return cases
+
+
+# Front-end cases. In early_port ports 0 and 1 mark true sample -128 as the
+# frame and ports 2 and 3 true sample -120, and ports 0 and 1 deliver every
+# sample FRONT_LAG samples after ports 2 and 3.
+FRONT_LAG = 5
+FRONT_CHANGE_OFFSET = 1024
+
+
+def front_cases():
+    """Cases of the port alignment at the start and of a calibration change in mid-slot.
+
+    early_port starts the timeline from port 0, whose pulse comes first,
+    although ports 2 and 3 reach their release earlier after their offsets.
+    power_up_offsets writes PORT_OFFSET -100 on every port after the board
+    reset and applies it with APPLY, as the power-up order of the interface
+    document has it, without a soft reset. mid_slot_calibration moves every
+    chain's delay, gain and offsets in the middle of slot 1, with four UEs
+    on symbol 13, whose window ends with the slot."""
+    cases = []
+
+    rng = np.random.default_rng(160)
+    ues = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1))) for ue in range(8)]
+    case = _case("early_port", "PORT_OFFSET 0x88888080 with ports 0 and 1 five samples behind ports 2 and 3, "
+                 "so port 0 starts the timeline and ports 2 and 3 reach their release first, then eight UEs "
+                 "in slots 0 and 1", 160, -26.0, 10.0, 0, 2, {"cells": _short_cells((0, 1))}, ues,
+                 front={"port_lag": [FRONT_LAG, FRONT_LAG, 0, 0]})
+    case["chains"]["skew"] = [-128, -128, -120, -120]
+    cases.append(case)
+
+    rng = np.random.default_rng(161)
+    ues = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1))) for ue in range(8)]
+    case = _case("power_up_offsets", "PORT_OFFSET 0x9C9C9C9C written after the board reset and applied with "
+                 "APPLY 0x7 before the ports start, no soft reset, then eight UEs in slots 0 and 1", 161, -26.0,
+                 10.0, 0, 2, {"cells": _short_cells((0, 1))}, ues, front={"power_up_order": True})
+    case["chains"]["skew"] = [-100] * transceiver.PORTS
+    cases.append(case)
+
+    # Delays move by 0.3 to 1.7 samples, gains by 3 % and offsets by 4 LSB.
+    rng = np.random.default_rng(162)
+    cells = [[slot, 13, ue % 4, ue % 2, ue] for slot in (0, 1, 2) for ue in range(4)]
+    ues = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1))) for ue in range(4)]
+    case = _case("mid_slot_calibration", "four UEs on symbol 13 of slots 0 to 2, and new gains, offsets and "
+                 "delays for every chain applied 1,024 samples into slot 1", 162, -26.0, 10.0, 0, 3,
+                 {"cells": cells}, ues)
+    cal = transceiver.ideal_calibration(transceiver.Chains.from_dict(case["chains"]))
+    sign = np.array([1, -1] * (transceiver.CHAINS // 2))
+    delay = np.array(cal["int_delay"]) + np.array(cal["mu"]) / 65536.0 + rng.uniform(0.3, 1.7, transceiver.CHAINS)
+    int_delay = np.floor(delay).astype(int)
+    mu = np.round((delay - int_delay) * 65536).astype(int)
+    int_delay[mu >= 65536] += 1
+    mu[mu >= 65536] = 0
+    case["front"] = {"calibration_change": {
+        "slot": 1, "offset": FRONT_CHANGE_OFFSET,
+        "gain": [int(round(gain * (1 + 0.03 * side))) for gain, side in zip(cal["gain"], sign)],
+        "offset_i": [int(value + 4 * side) for value, side in zip(cal["offset_i"], sign)],
+        "offset_q": [int(value - 4 * side) for value, side in zip(cal["offset_q"], sign)],
+        "int_delay": [int(value) for value in int_delay],
+        "mu": [int(value) for value in mu]}}
+    cases.append(case)
+    return cases
+
+
+def calibration_change(case, receiver):
+    """The bit-exact receiver with the case's calibration change, if it has one.
+
+    dsp takes the new copy at the slot boundary after the host's apply, and
+    every window of a slot is corrected with that slot's own copy. Samples
+    from the boundary on therefore come from a second chain with the new
+    registers. No window starts within the first int_delay + 3 samples of a
+    slot, where the delay line still holds samples of the old copy."""
+    change = case.get("front", {}).get("calibration_change")
+    if not change:
+        return receiver
+    from model import chain
+    keys = ("gain", "offset_i", "offset_q", "int_delay", "mu")
+    later = chain.BitExactChain(dict(receiver.cal, **{key: change[key] for key in keys}), receiver.roots)
+    split = (change["slot"] + 1) * SLOT - case["first_sample"]
+    earlier = receiver.corrected
+
+    def corrected(i_part, q_part, lost=None):
+        if np.shape(i_part)[1] != case["samples"]:
+            raise ValueError("a calibration change is modelled over the whole span only")
+        before = earlier(i_part, q_part, lost)
+        after = later.corrected(i_part, q_part, lost)
+        return np.concatenate([before[:, :split], after[:, split:]], axis=1)
+
+    receiver.corrected = corrected
+    return receiver
 
 
 def _calibration_case():
@@ -982,6 +1072,7 @@ def expected_reports(case, i_part, q_part, chains, table, starts, arithmetic="fi
     table = image_table(table, ues)
     if arithmetic == "fixed":
         receiver = chain.BitExactChain(cal, case["roots"], ues=ues)
+        receiver = calibration_change(case, receiver)
     else:
         receiver = FloatChain(chains, case["roots"], ues=ues)
     first = case["first_sample"]

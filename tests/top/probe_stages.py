@@ -143,7 +143,7 @@ def model_corrected(case):
     streams = [chain.port_stream(i_part, q_part, port, first, chains.skew[port], chains.drift[port],
                                  chains.stops[port]) for port in range(transceiver.PORTS)]
     i_line, q_line, port_lost = chain.timeline_samples(streams, cal["port_offset"], first, case["samples"])
-    receiver = chain.BitExactChain(cal, case["roots"])
+    receiver = gen_cases.calibration_change(case, chain.BitExactChain(cal, case["roots"]))
     return receiver, receiver.corrected(i_line, q_line, np.repeat(port_lost, 2, axis=0))
 
 

@@ -1731,6 +1731,7 @@ module tb_receiver_top #(
 `endif
     `include "tests/top/host_trim.vh"
     `include "tests/top/drop_control.vh"
+    `include "tests/top/front_checks.vh"
 
     reg [8*200-1:0] case_header;
     integer         index;
@@ -1819,11 +1820,15 @@ module tb_receiver_top #(
             trim_clear_early;
 
         // configuration with every domain held in reset
-        write_register(SOFT_RESET, 32'h7f);
+        if (!front_power_up)
+            write_register(SOFT_RESET, 32'h7f);
         write_list({case_dir, "/registers.txt"});
         if (trim_run != 0 && trim_host == TRIM_RESTORE)
             trim_targets_in_reset;
-        write_register(SOFT_RESET, 32'h00);
+        if (front_power_up)
+            front_apply_copies;
+        else
+            write_register(SOFT_RESET, 32'h00);
         wait_status(4, 1, 5000.0, 20, "dsp configuration not loaded");
         wait_status(5, 1, 5000.0, 20, "track configuration not loaded");
         wait_status(6, 1, 5000.0, 20, "mem configuration not loaded");
@@ -1857,6 +1862,8 @@ module tb_receiver_top #(
 `endif
         wait_status(7, 0, 100000.0, 120, "superframe phase not taken within a frame");
         $display("TB superframe phase taken by %0.1f us", $realtime / 1000.0);
+        if (front_run)
+            front_checks;
         run_events;
         run_rewrites;
         if (host_run != 0)
