@@ -73,6 +73,9 @@ shared=build/top/ci_shared/obj
     top_case mid_pll_b
     top_case acquire_104_pins
     top_case short_schedule
+    top_case early_port
+    top_case power_up_offsets
+    top_case mid_slot_calibration
     wait
 ) &
 

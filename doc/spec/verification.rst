@@ -1298,6 +1298,92 @@ which last one cycle, counted once. ``fault`` is now a single pulse
 (``fault <= fault_now && !fault``), so every fault counts once and step 6
 requires exactly one.
 
+Front-end cases
+---------------
+
+Three short cases check front-end rules at the pins: the release rule of
+the front chapter (Sample alignment), the power-up order of the interface
+document and a calibration change in mid-slot (interface document, Where
+requests meet). Each starts in frame 0 and cuts slots from slot 0, so it
+simulates about 12 ms. The description carries a ``front`` entry, which
+``tests/top/front_case.py`` turns into ``front.txt`` and ``+front``, and
+the testbench then runs the steps of ``tests/top/front_checks.vh``.
+
+========================  ======================================================================
+Case                      Input
+========================  ======================================================================
+``early_port``            PORT_OFFSET 0x88888080. Ports 0 and 1 mark true sample −128 as the
+                          frame and ports 2 and 3 true sample −120, and ports 0 and 1 deliver
+                          every sample five samples after ports 2 and 3 (five idle groups
+                          before their words). Port 0's pulse comes first and starts the
+                          timeline, but after the offsets ports 2 and 3 reach the FIFO head five
+                          samples before it. Eight UEs in slots 0 and 1
+``power_up_offsets``      PORT_OFFSET 0x9C9C9C9C, the transceivers marking true sample −100.
+                          After the board reset the host writes the registers with no soft
+                          reset, then SF_PHASE 0 and APPLY 0x7, and the ports start after that.
+                          Eight UEs in slots 0 and 1
+``mid_slot_calibration``  Four UEs on symbol 13 of slots 0 to 2. From 1,024 samples into slot 1
+                          the host writes new CHAIN_GAIN, CHAIN_OFFSET and CHAIN_DELAY for every
+                          chain (delays moved by 0.3 to 1.7 samples, gains by 3 %, offsets by
+                          4 LSB) and APPLY bit 0, which is done about 245 µs into the slot
+========================  ======================================================================
+
+Every case reads STATUS and DSP_STATUS 1 at sample 4,096 of slot 0, after
+the frame pulse at which the phase is taken. STATUS bits 19:16 and
+DSP_STATUS 1 must both be 0, so no port may be lost or carry a fault cause.
+A failed read prints a ``TB ERROR`` line, and the run goes on to the
+records, so that one run shows both. Every record must equal the model,
+which puts the frame-pulse sample of each port at its own offset from the
+start. In ``mid_slot_calibration`` STATUS bit 8 must be set after the apply
+and clear 3,072 samples after the boundary. The model corrects every sample
+before the boundary into slot 2 with the old copy and every later one with
+the new copy (``model.gen_cases.calibration_change``), so each window comes
+from its own slot's copy, and the stage probe uses the same model.
+
+Trim mode is cleared before the configuration in every case without trim,
+while the ports are still idle. In ``power_up_offsets`` the first frame
+pulse therefore still comes after the apply, as in step 5 of the power-up
+order.
+
+Results
+^^^^^^^
+
+The runs shared one testbench build per RTL and ran three side by side at
+a load of about 20.
+
+=======================================  ============================================================
+Run                                      Result
+=======================================  ============================================================
+``early_port``, RTL of this tree         FAIL. Ports 0 and 1 join at frame sample 307,072 (−128),
+                                         ports 2 and 3 never join. STATUS 0x011c2078 and DSP_STATUS 1
+                                         0x77000000 (cause 7 on ports 2 and 3), and every one of the
+                                         32 records carries ``antenna_lost`` 0xF0
+``power_up_offsets``, RTL of this tree   FAIL. STATUS reads 0x000f0178 after the apply (dsp apply
+                                         pending). Every port joins at frame sample 0 with the reset
+                                         copy and is lost at frame sample 307,100 when the offsets
+                                         arrive. STATUS 0x010f2078, DSP_STATUS 1 0x77770000, and every
+                                         antenna is lost in all 32 records
+``mid_slot_calibration``, RTL of this    FAIL with 8 problems, the four records of slot 1 symbol 13
+tree                                     and the four of slot 2 whose sums hold those windows. The
+                                         probe finds the four windows of slot 1 symbol 13 different
+                                         from the model and the other eight equal
+``early_port``, RTL of commit 1d88d5f    PASS, 32 of 32 records, ports 2 and 3 joined at frame sample
+                                         307,080 (−120), STATUS 0x01102078, 466 s of simulation
+``power_up_offsets``, RTL of 1d88d5f     PASS, 32 of 32 records, every port joined at frame sample
+                                         307,100 (−100), STATUS 0x01002078, 484 s
+``mid_slot_calibration``, RTL of         PASS, 12 of 12 records, apply pending after the writes and
+1d88d5f                                  taken at the boundary, all 12 windows equal (``probe_stages.py``),
+                                         486 s
+=======================================  ============================================================
+
+On the files of the passing ``mid_slot_calibration`` run, with the
+testbench alone run again, the checks of ``front_checks.vh`` failed as they
+must: a change list without the APPLY write gave "dsp apply not pending",
+and ``compare_reports.py`` then found the four records of slot 2 wrong. A
+check word 512 samples before the boundary gave "dsp apply still pending",
+a deadline at the first write stopped the run, and a ``front.txt`` with
+four numbers stopped it at once.
+
 Host checks
 -----------
 

@@ -40,10 +40,11 @@ Verilator, runs the unit testbenches (among them the independent testbenches
 of the scheduler and the history store, the first-cycle reset tests, and the
 crossing, hold, power-up and pin checks on small routed probes, and the
 capture-trim stepper and checker), checks that the generated register files
-match `doc/spec/registers.toml`, runs eight cases of the pin-level testbench
+match `doc/spec/registers.toml`, runs eleven cases of the pin-level testbench
 on the 104-UE image from one shared build (`short_schedule`,
 `r2_bank_rewrites`, `pll_a_relock_ci`, `port_reset_ci`, `host_checks`,
-`mid_track`, `mid_pll_b`, `acquire_104_pins`)
+`mid_track`, `mid_pll_b`, `acquire_104_pins`, and the front-end cases
+`early_port`, `power_up_offsets` and `mid_slot_calibration`)
 and `short_schedule` on two planted copies that send a wrong and a zero UDP
 checksum, synthesizes the whole design with
 `synth_ecp5`, packs it for the device, checks every port against the pin
@@ -396,3 +397,16 @@ named there.
     count with k above 24, a count across a stopped port clock and a
     `CFLAG` that disagrees with a count at 127 are not simulated. The trim
     registers and steppers make ctrl the densest routing area (issue 25).
+28. **Front-end cases fail on this RTL.** `early_port`, `power_up_offsets`
+    and `mid_slot_calibration` (verification chapter, Front-end cases) fail
+    here and are listed in tests/known_failures.txt. A port that reaches
+    its release earlier after its offset than the port that started the
+    timeline is faulted by the hold timer of `lvds_port` (72 cycles, cause
+    7), so ports 2 and 3 of `early_port` are never in service. dsp takes an
+    applied copy only at a slot boundary of a running timeline, so after
+    the power-up order without a soft reset the timeline starts on the
+    reset copy, the offsets arrive later and every port is lost at every
+    frame pulse. The correction takes gain, offset and delay straight from
+    the dsp copy, so the last outputs of the symbol 13 window of a slot are
+    formed with the next slot's copy. All three pass on the RTL of commit
+    1d88d5f, which mends the three. Their addition to CI was not timed.
