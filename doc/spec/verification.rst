@@ -1325,7 +1325,7 @@ Case                      Input
 ``mid_slot_calibration``  Four UEs on symbol 13 of slots 0 to 2. From 1,024 samples into slot 1
                           the host writes new CHAIN_GAIN, CHAIN_OFFSET and CHAIN_DELAY for every
                           chain (delays moved by 0.3 to 1.7 samples, gains by 3 %, offsets by
-                          4 LSB) and APPLY bit 0, which is done about 245 µs into the slot
+                          4 LSB) and APPLY bit 0, which is done about 250 µs into the slot
 ========================  ======================================================================
 
 Every case reads STATUS and DSP_STATUS 1 at sample 4,096 of slot 0, after
@@ -1374,6 +1374,10 @@ tree                                     and the four of slot 2 whose sums hold 
 ``mid_slot_calibration``, RTL of         PASS, 12 of 12 records, apply pending after the writes and
 1d88d5f                                  taken at the boundary, all 12 windows equal (``probe_stages.py``),
                                          486 s
+``early_port``, RTL of 1d88d5f, alone    PASS, 356 s of simulation and 368 s in all at a load of
+                                         about 11
+``short_schedule``, RTL of this tree     PASS, 32 of 32 records, 360 s, with the front-end steps in
+                                         the testbench and no ``+front``
 =======================================  ============================================================
 
 On the files of the passing ``mid_slot_calibration`` run, with the
