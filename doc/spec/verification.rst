@@ -1376,6 +1376,7 @@ tree                                     and the four of slot 2 whose sums hold 
                                          486 s
 ``early_port``, RTL of 1d88d5f, alone    PASS, 356 s of simulation and 368 s in all at a load of
                                          about 11
+all three, RTL of commit 5af2aff         PASS with the same records and STATUS words, 417 to 423 s
 ``short_schedule``, RTL of this tree     PASS, 32 of 32 records, 360 s, with the front-end steps in
                                          the testbench and no ``+front``
 =======================================  ============================================================

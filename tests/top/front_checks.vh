@@ -5,7 +5,6 @@ integer front_status_word;
 integer front_change_word;
 integer front_change_deadline;
 integer front_change_check;
-integer front_errors    = 0;
 reg [8*400-1:0] front_folder;
 
 // front.txt: "power_up_order status_word change_word deadline check_word"
@@ -35,10 +34,7 @@ end
 // A failed check is reported and the run goes on to the records, so that
 // one run shows both.
 task front_error(input [8*80-1:0] message);
-    begin
-        $display("TB ERROR at %0.1f us: %0s", $realtime / 1000.0, message);
-        front_errors = front_errors + 1;
-    end
+    $display("TB ERROR at %0.1f us: %0s", $realtime / 1000.0, message);
 endtask
 
 // Power-up order without a soft reset: the registers are already written,

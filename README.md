@@ -408,5 +408,6 @@ named there.
     reset copy, the offsets arrive later and every port is lost at every
     frame pulse. The correction takes gain, offset and delay straight from
     the dsp copy, so the last outputs of the symbol 13 window of a slot are
-    formed with the next slot's copy. All three pass on the RTL of commit
-    1d88d5f, which mends the three. Their addition to CI was not timed.
+    formed with the next slot's copy. All three pass on the RTL of commits
+    1d88d5f and 5af2aff, which mend the three. Their addition to CI was not
+    timed.
