@@ -1377,6 +1377,10 @@ tree                                     and the four of slot 2 whose sums hold 
 ``early_port``, RTL of 1d88d5f, alone    PASS, 356 s of simulation and 368 s in all at a load of
                                          about 11
 all three, RTL of commit 5af2aff         PASS with the same records and STATUS words, 417 to 423 s
+``early_port`` with a lag of 3 and of    lag 3: FAIL on the RTL of this tree with the same STATUS
+8 samples, from copies of the            words, PASS on 5af2aff. Lag 8, where the pulses of ports
+description that were not kept           0 and 2 coincide and port 0 starts the timeline: PASS on
+                                         5af2aff. 467 and 476 s
 ``short_schedule``, RTL of this tree     PASS, 32 of 32 records, 360 s, with the front-end steps in
                                          the testbench and no ``+front``
 =======================================  ============================================================
