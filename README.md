@@ -40,10 +40,11 @@ Verilator, runs the unit testbenches (among them the independent testbenches
 of the scheduler and the history store, the first-cycle reset tests, and the
 crossing, hold, power-up and pin checks on small routed probes, and the
 capture-trim stepper and checker), checks that the generated register files
-match `doc/spec/registers.toml`, runs eight cases of the pin-level testbench
+match `doc/spec/registers.toml`, runs eleven cases of the pin-level testbench
 on the 104-UE image from one shared build (`short_schedule`,
 `r2_bank_rewrites`, `pll_a_relock_ci`, `port_reset_ci`, `host_checks`,
-`mid_track`, `mid_pll_b`, `acquire_104_pins`)
+`mid_track`, `mid_pll_b`, `acquire_104_pins`, and the front-end cases
+`early_port`, `power_up_offsets` and `mid_slot_calibration`)
 and `short_schedule` on two planted copies that send a wrong and a zero UDP
 checksum, synthesizes the whole design with
 `synth_ecp5`, packs it for the device, checks every port against the pin
