@@ -780,15 +780,16 @@ The command FIFO of the history store takes 14 LUT RAM blocks in addition.
 Track meets 123 MHz on every seed.
 
 After the link-reset drain (commit 77a5629) we ran the history store and the
-report MAC again in the flow of ``scripts/ooc.sh``, on seed 1 only. Cells are
-counted as nextpnr reports them (``TRELLIS_COMB`` and ``TRELLIS_FF``).
+report MAC again in the flow of ``scripts/ooc.sh``, on seeds 1 to 3. Cells are
+counted as nextpnr reports them (``TRELLIS_COMB`` and ``TRELLIS_FF``), and
+they are the same on every seed.
 
-=============  =====  =====  ===  =============  ===============
-Unit           COMB   FF     EBR  mem Fmax, MHz  track Fmax, MHz
-=============  =====  =====  ===  =============  ===============
-history_store  820    652    2    187.2          169.7
-report_mac     1,692  1,430  2    180.0          265.9
-=============  =====  =====  ===  =============  ===============
+=============  =====  =====  ===  ================  ===============
+Unit           COMB   FF     EBR  mem Fmax, MHz     track Fmax, MHz
+=============  =====  =====  ===  ================  ===============
+history_store  820    652    2    171.1 to 190.0    169.7 to 174.5
+report_mac     1,692  1,430  2    180.0 to 181.6    236.2 to 265.9
+=============  =====  =====  ===  ================  ===============
 
 The report MAC meets 167 MHz at mem on every seed, 45 % above its 125 MHz
 clock. Its worst mem path is the same on all three seeds: the frame buffer's

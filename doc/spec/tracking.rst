@@ -538,8 +538,8 @@ Unit           Fmax (MHz)         LUT                FF
 The rule costs the estimator 56 LUTs, and the scheduler's change is within
 what synthesis varies by. Seeds 2 and 3 were not run with the rule. With the
 link-reset drain and the header skip (commit 77a5629) the scheduler reached
-166.8 MHz with 2,676 ``TRELLIS_COMB`` and 1,623 flip-flops, again on seed 1
-only.
+166.8 to 176.5 MHz on seeds 1 to 3, with 2,676 ``TRELLIS_COMB`` and 1,623
+flip-flops on each.
 
 The scheduler's worst paths (6.2 to 6.5 ns) differ from seed to seed: the
 offset byte selected in ``PASS_SETUP``, the members written in ``DECIDE`` and
