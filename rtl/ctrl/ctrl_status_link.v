@@ -1,12 +1,14 @@
 // Indirect status read from one domain.
 // The address goes out with a two-bit tag, the domain samples its status word
-// one cycle after the address changes and sends it back with the same tag.
+// SAMPLE_DELAY cycles after the address changes and sends it back with the
+// same tag.
 // A read gets all ones at once when the domain is in reset or still holds the
 // previous request, and after TIMEOUT cycles when the domain stays silent.
 // The tag steps only when a request really leaves, so a late answer never
 // matches the read that is waiting.
 module ctrl_status_link #(
-    parameter TIMEOUT = 48
+    parameter TIMEOUT      = 48,
+    parameter SAMPLE_DELAY = 1
 ) (
     input             ctrl_clk,
     input             ctrl_rst,
@@ -99,12 +101,17 @@ module ctrl_status_link #(
     );
 
     // domain side
-    reg sample;
+    reg  [SAMPLE_DELAY-1:0] sample_delay;
+    // the top bit only falls off the end
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [SAMPLE_DELAY:0]   sample_next = {sample_delay, request_valid};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire                    sample      = sample_delay[SAMPLE_DELAY-1];
     always @(posedge domain_clk) begin
         if (domain_rst)
-            sample <= 1'b0;
+            sample_delay <= {SAMPLE_DELAY{1'b0}};
         else
-            sample <= request_valid;
+            sample_delay <= sample_next[SAMPLE_DELAY-1:0];
     end
 
     assign status_addr = request_word[7:0];

@@ -632,7 +632,7 @@ module ctrl_unit #(
     assign link_start[1] = header_valid && status_window && window_domain == 2'd2;
     assign link_start[2] = header_valid && status_window && window_domain == 2'd3;
 
-    ctrl_status_link #(.TIMEOUT(STATUS_TIMEOUT)) dsp_status_link (
+    ctrl_status_link #(.TIMEOUT(STATUS_TIMEOUT), .SAMPLE_DELAY(2)) dsp_status_link (
         .ctrl_clk     (ctrl_clk),
         .ctrl_rst     (ctrl_rst),
         .domain_active(dsp_active),

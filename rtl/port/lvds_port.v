@@ -24,6 +24,7 @@ module lvds_port #(
     input      [1:0]  tl_phase,
     input      [18:0] tl_frame_sample,
     output reg        start_request,
+    output            start_due,
 
     output reg        sample_valid,
     output reg [11:0] ant0_i,
@@ -445,6 +446,9 @@ module lvds_port #(
     reg [11:0]           word0;
     reg [11:0]           word1;
     reg [11:0]           word2;
+
+    // start_request can only rise in the cycle after this
+    assign start_due = state == HOLD;
 
     // The EBR output is registered once more before any decision, so the
     // reader is a two-word pipeline: rd_data (pending) and word (full).

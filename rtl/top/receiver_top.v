@@ -331,6 +331,7 @@ module receiver_top #(
     wire         dsp_cfg_loaded;
 
     wire [3:0] start_request;
+    wire [3:0] start_due;
     // both ports of a half release on the same timeline phase, so the
     // correction takes its strobe from the even port alone
     /* verilator lint_off UNUSEDSIGNAL */
@@ -348,6 +349,16 @@ module receiver_top #(
     wire [3:0]  port_tl_run;
     wire [7:0]  port_tl_phase;
     wire [75:0] port_tl_frame_sample;
+
+    // ctrl applies a dsp copy at once while this is set. A port raises
+    // start_request only in the cycle after it enters its hold, so a flag
+    // registered from the hold states is clear in every cycle in which the
+    // timeline takes its start position from the offsets. The register also
+    // keeps the start requests off the long path to the shadow enables.
+    reg timeline_idle;
+    initial timeline_idle = 1'b0;
+    always @(posedge dsp_clk)
+        timeline_idle <= !tl_run && start_request == 4'd0 && start_due == 4'd0;
 
     // the port readers take their own copies of the phase and frame sample
     /* verilator lint_off PINCONNECTEMPTY */
@@ -391,6 +402,7 @@ module receiver_top #(
                 .tl_phase       (port_tl_phase[2*port +: 2]),
                 .tl_frame_sample(port_tl_frame_sample[19*port +: 19]),
                 .start_request  (start_request[port]),
+                .start_due      (start_due[port]),
                 .sample_valid   (sample_valid[port]),
                 .ant0_i         (ant0_i[port]),
                 .ant0_q         (ant0_q[port]),
@@ -423,6 +435,7 @@ module receiver_top #(
     wire [31:0] tone_rd_data [0:1];
     wire [1:0]  tone_done;
     wire [4:0]  tone_rd_addr;
+    reg  [4:0]  tone_address [0:1];
 
     wire        fft_valid [0:1];
     wire        fft_first [0:1];
@@ -481,7 +494,7 @@ module receiver_top #(
                 .tone_enable     (tone_enable),
                 .tone_step       (tone_step),
                 .tone_length_log2(tone_length_log2),
-                .tone_rd_addr    (tone_rd_addr),
+                .tone_rd_addr    (tone_address[half]),
                 .tone_rd_data    (tone_rd_data[half]),
                 .tone_done       (tone_done[half]),
                 .valid           (corr_valid[half]),
@@ -627,14 +640,17 @@ module receiver_top #(
         endcase
     end
 
-    // The status link samples one cycle after the address changes, so the
+    // The dsp status link samples two cycles after the address changes. The
     // status words are registered here, because their inputs come from every
-    // region of the die. The tone words are already one cycle behind their
-    // address and are not registered again.
+    // region of the die, and each half takes the tone address through a
+    // register of its own, because the correlators sit on both sides.
     reg [31:0] dsp_status_held;
 
     always @(posedge dsp_clk)
         dsp_status_held <= dsp_status_word;
+
+    (* keep *) always @(posedge dsp_clk) tone_address[0] <= tone_rd_addr;
+    (* keep *) always @(posedge dsp_clk) tone_address[1] <= tone_rd_addr;
 
     always @(*) begin
         case (dsp_status_addr[7:5])
@@ -1231,7 +1247,7 @@ module receiver_top #(
         .soft_reset_mem      (soft_reset_mem),
         .history_gen         (history_gen),
         .dsp_slot_start      (slot_start),
-        .dsp_timeline_idle   (!tl_run && start_request == 4'd0),
+        .dsp_timeline_idle   (timeline_idle),
         .dsp_cfg_loaded      (dsp_cfg_loaded),
         .port_offset         (port_offset),
         .chain_gain          (chain_gain),
