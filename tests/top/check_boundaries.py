@@ -67,6 +67,19 @@ def describe(occasion):
     return "none" if occasion is None else f"slot {occasion[0]} symbol {occasion[1]}"
 
 
+def recovery_boundary(event, occasions, ends):
+    """The boundary of an event that lasts past a window end must be the recovery point of the run's
+    release, because track may take and lose occasions between its clear and that point."""
+    label = f"event {event['index']} ({event['domain']})"
+    recovery = next((index for index, end in enumerate(ends) if end >= event["release_sample"] + event["recovery"]),
+                    None)
+    run = tuple(occasions[recovery]) if recovery is not None else None
+    boundary = f"boundary slot {event['boundary'][0]} symbol {event['boundary'][1]}"
+    if event["first"] != recovery:
+        return [f"{label}: the {boundary} is not the recovery point of the run's release, {describe(run)}"], []
+    return [], [f"{label}: {boundary} agrees with the recovery point of the run's release"]
+
+
 def check(tolerance, entries):
     """Problems and notes, one note per event.
 
@@ -87,6 +100,11 @@ def check(tolerance, entries):
             problems.append(f"{label}: no clear of the scheduler state after the reset")
             continue
         first = event["first"]
+        if event.get("at_recovery"):
+            found_problems, found_notes = recovery_boundary(event, occasions, tolerance["window_ends"])
+            problems += found_problems
+            notes += found_notes
+            continue
         if event["domain"] in RESTART_DOMAINS:
             model = tuple(occasions[first - 1]) if first > 0 else None
             last = max((position for position in found if position < clear and entries[position][0] == "record"),

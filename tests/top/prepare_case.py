@@ -382,11 +382,22 @@ def host_events(case, port_offsets):
             third = 4 * (chain.port_rejoin(sample, port_offsets[port]) - case["first_sample"])
         elif event["domain"] == "pll_b":
             third = event.get("hold", 0)
+        elif event["domain"] == "mem" and "release" in event:
+            third = 4 * (event["release"] - case["first_sample"])
         else:
             third = -1
         lines.append(f"{4 * (sample - case['first_sample'])} {event['domain']} {third} {event.get('bank', 0)} "
                      f"{event.get('trigger', 'none')}")
     return lines
+
+
+def mem_reset_plusargs(case):
+    """Plusargs of a PLL B stop of its own length and of trim mode cleared after the configuration."""
+    stops = {event["stop_ns"] for event in case.get("events", []) if "stop_ns" in event}
+    if len(stops) > 1:
+        raise SystemExit("prepare_case: the PLL B stops of one case must have one length")
+    return "".join(f" +osc_stop_ns={stop}" for stop in stops) \
+        + (" +trim_clear_late" if case.get("trim_clear_late") else "")
 
 
 def write_tolerance(path, case, registers, reports, descriptors):
@@ -429,10 +440,13 @@ def write_tolerance(path, case, registers, reports, descriptors):
         events.append({"index": index, "domain": event["domain"], "boundary": list(boundary), "first": first,
                        "flags": MID_FLAGS[event["domain"]], "recovery": RECOVERY_SAMPLES[event["domain"]],
                        "restart": event["domain"] in ("dsp", "pll_a", "track"), "clear_slot": clear_slot})
+        if event.get("at_recovery"):
+            events[-1]["at_recovery"] = True
     slow = range(72, 104) if case["schedule"] == "104" else ()
     acquisition = {str(ue): ACQUISITION_SLOTS if ue in slow else FAST_ACQUISITION_SLOTS
                    for ue in sorted({report["ue"] for report in reports})}
-    if case["schedule"] not in ("96", "104") and events:
+    acquisition = {ue: case.get("acquisition_slots", slots) for ue, slots in acquisition.items()}
+    if case["schedule"] not in ("96", "104") and events and "acquisition_slots" not in case:
         raise SystemExit("prepare_case: the acquisition time after a reset needs the 96-UE or 104-UE schedule")
     with open(path, "w") as handle:
         json.dump({"first_sample": case["first_sample"], "span_end": case["first_sample"] + case["samples"],
@@ -840,7 +854,8 @@ def main(argv=None):
                      + (" +bank_checks" if case.get("bank_checks") else "")
                      + (f" +drop_plan={drop_plan}" if drop_plan else "")
                      + (" +register_map" if register_note else "")
-                     + (" +relock_only" if case.get("relock_only") else "") + "\n")
+                     + (" +relock_only" if case.get("relock_only") else "")
+                     + mem_reset_plusargs(case) + "\n")
 
     note = "no planted error"
     if case.get("trim"):

@@ -1176,7 +1176,7 @@ module tb_receiver_top #(
                     if (event_domain == "pll_a")
                         pll_a_relock(event_phase, event_bank);
                     else if (event_domain == "pll_b")
-                        pll_b_loss(event_trigger, event_phase);
+                        pll_b_event(event_trigger, event_phase);
                     else
                         port_reset(event_domain[3:0] == 4'h0 ? 0 : event_domain[3:0] == 4'h1 ? 1
                                    : event_domain[3:0] == 4'h2 ? 2 : 3, event_phase);
@@ -1238,6 +1238,8 @@ module tb_receiver_top #(
                             stop("a superframe phase load during a dsp reset was not rejected");
                     end
 
+                    if (event_domain == "mem")
+                        mem_release_wait(event_phase);
                     write_register(SOFT_RESET, 32'h0);
                     bank_release = $realtime;
                     check_status_read(event_status, 1'b0, event_fresh, event_fresh_alternative);
@@ -1731,6 +1733,7 @@ module tb_receiver_top #(
 `endif
     `include "tests/top/host_trim.vh"
     `include "tests/top/drop_control.vh"
+    `include "tests/top/mem_reset_checks.vh"
 
     reg [8*200-1:0] case_header;
     integer         index;
@@ -1815,7 +1818,7 @@ module tb_receiver_top #(
             stop("UE_COUNT differs from the UE count of the expansion");
         if ($test$plusargs("register_map"))
             register_map_checks({case_dir, "/register_checks.txt"});
-        if (trim_run == 0)
+        if (trim_run == 0 && !trim_clear_late)
             trim_clear_early;
 
         // configuration with every domain held in reset
@@ -1830,6 +1833,8 @@ module tb_receiver_top #(
         $display("TB configured at %0.1f us, %0d writes", $realtime / 1000.0, writes);
 
         // trim mode cleared, ports, timeline start, superframe phase
+        if (trim_run == 0 && trim_clear_late)
+            trim_clear_early;
         trim_power_up;
         if (trim_run != 0 && trim_board_reset_word >= 0)
             trim_board_reset;
