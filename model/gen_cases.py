@@ -224,6 +224,7 @@ def default_cases():
     cases += cases_104()
     cases += bank_cases()
     cases += trim_cases()
+    cases += mem_reset_cases()
     return cases
 
 
@@ -549,6 +550,69 @@ def mid_traffic_cases():
                        "superframe wrap", 137, -24.0, 10.0, 2, 25, "104", ue_list,
                        events=[{"domain": "track", "slot": 49, "offset": 300, "trigger": "pass",
                                 "boundary": [49, 10]}]))
+    return cases
+
+
+def mem_reset_cases():
+    """PLL B losses and a held mem reset on short schedules of their own, and mid_pll_b at its earlier phase.
+
+    Every UE is served in every slot, so an occasion after the first reads
+    its k - 1 entry from the slot before. A reset that lasts past a window
+    end puts its boundary at the recovery point (at_recovery), the first
+    occasion whose window ends 64 samples after the release, because the
+    occasions that track takes before then may be lost. The boundaries of
+    the mid_pll_b_shifted losses are those of its run, one occasion earlier
+    than in mid_pll_b for the first loss."""
+    cases = []
+    window_end = {symbol: sounding.window_start(symbol) + sounding.FFT_SIZE for symbol in sounding.SOUNDING_SYMBOLS}
+
+    # UE 20 + j on symbol 10 + j, the oscillator stopped for 1 us during a
+    # read burst of a slot 2 occasion early in slot 3. The host starts just
+    # before slot 3, because the symbol 13 window ends with its slot.
+    rng = np.random.default_rng(141)
+    slots = 5
+    cells = [[slot, 10 + j, j, 0, 20 + j] for slot in range(slots) for j in range(4)]
+    ues = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1))) for ue in range(20, 24)]
+    cases.append(_case("mid_pll_b_read", "25 MHz oscillator stopped for 1 us during a history read burst of slot 2 "
+                       "early in slot 3, with one of four UEs on each symbol of every slot", 141, -26.0, 10.0, 0, slots,
+                       {"cells": cells}, ues, acquisition_slots=6,
+                       events=[{"domain": "pll_b", "slot": 2, "offset": 15000, "trigger": "read", "stop_ns": 1000,
+                                "boundary": [3, 10]}]))
+
+    # UEs 8 to 15 on symbol 13 at +100 Hz, the oscillator stopped from a
+    # quiet time of slot 2 until about 100 us after the slot 2 window end.
+    # The stop starts about 25 us after the host does, behind two SPI
+    # frames and the wait for a refresh.
+    rng = np.random.default_rng(142)
+    slots = 5
+    cells = [[slot, 13, j // 2, j % 2, 8 + j] for slot in range(slots) for j in range(8)]
+    ues = [_ue(rng, ue, 100.0) for ue in range(8, 16)]
+    start = 2 * SLOT + 7680
+    stop_ns = round((2 * SLOT + window_end[13] + 3072 - start - 768) / 30.72e-3)
+    cases.append(_case("mid_pll_b_stopped", "25 MHz oscillator stopped from 270 us into slot 2 until 100 us after "
+                       "the slot 2 symbol 13 window, with eight UEs on symbol 13 of every slot", 142, -26.0, 10.0,
+                       0, slots, {"cells": cells}, ues, acquisition_slots=6,
+                       events=[{"domain": "pll_b", "slot": 2, "offset": 7680, "trigger": "none",
+                                "stop_ns": stop_ns, "boundary": [3, 13], "at_recovery": True}]))
+
+    # UEs 8 to 15 on symbol 11, mem held in reset from a quiet time of
+    # slot 2 until 30 us before the slot 7 symbol 11 window end
+    rng = np.random.default_rng(143)
+    slots = 9
+    cells = [[slot, 11, j // 2, j % 2, 8 + j] for slot in range(slots) for j in range(8)]
+    ues = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1))) for ue in range(8, 16)]
+    cases.append(_case("mid_mem_held", "mem soft reset from a quiet time of slot 2, released 30 us before the "
+                       "slot 7 symbol 11 window end, with eight UEs on symbol 11 of every slot", 143, -26.0, 10.0,
+                       0, slots, {"cells": cells}, ues, acquisition_slots=6,
+                       events=[{"domain": "mem", "slot": 2, "offset": 6000, "trigger": "none",
+                                "release": 7 * SLOT + window_end[11] - 922, "boundary": [7, 11],
+                                "at_recovery": True}]))
+
+    base = next(case for case in mid_traffic_cases() if case["name"] == "mid_pll_b")
+    events = [dict(event) for event in base["events"]]
+    events[0]["boundary"] = [27, 11]
+    cases.append(dict(base, name="mid_pll_b_shifted", trim_clear_late=True, events=events,
+                      description=base["description"] + ", with trim mode cleared after the configuration"))
     return cases
 
 
