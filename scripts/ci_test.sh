@@ -71,6 +71,10 @@ shared=build/top/ci_shared/obj
     top_case host_checks
     top_case mid_track
     top_case mid_pll_b
+    top_case mid_pll_b_shifted
+    top_case mid_pll_b_read
+    top_case mid_pll_b_stopped
+    top_case mid_mem_held
     top_case acquire_104_pins
     top_case short_schedule
     wait

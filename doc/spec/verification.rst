@@ -234,7 +234,11 @@ The cases ``mid_dsp``, ``mid_track``, ``mid_mem``, ``mid_pll_a``,
 the six UEs of ``port_reset`` (4, 12, 37, 45, 70 and 78), which give two
 occasions in every slot, on symbols 10 and 11. ``mid_track_104`` repeats a
 track reset on the 104-UE schedule, placed for the worst acquisition time of
-the slow UEs (see Cases).
+the slow UEs (see Cases). ``mid_pll_b_shifted`` is ``mid_pll_b`` at the
+phase of its traffic against the SDRAM refresh that the cases had before
+trim mode was cleared ahead of the configuration. ``mid_pll_b_read``,
+``mid_pll_b_stopped`` and ``mid_mem_held`` run on short schedules of their
+own (see Mem resets on short schedules).
 
 Placement
 ^^^^^^^^^
@@ -338,6 +342,9 @@ track, mem,        the occasion of the first descriptor taken after that     the
 PLL B loss         clear                                                     after the boundary
 dsp, PLL A loss    the occasion of the last record sent before that clear    the last occasion that the model cuts
                                                                              before the boundary
+mem, PLL B loss    the first occasion whose window ends 64 samples or more   the first occasion of the model at or
+at the recovery    after the release in ``events_seen.txt``                  after the boundary
+point
 =================  ========================================================  ========================================
 
 The rule follows the scheduler. A track reset holds it in ``CLEAR`` and
@@ -348,6 +355,14 @@ and in ``IDLE`` it sees ``gen != gen_last`` and clears before it raises
 ``desc_ready`` again. A dsp reset or PLL A loss loses the occasions in the
 transforms and the one that track holds, so the boundary is the first
 occasion whose record never leaves the scheduler.
+
+A mem reset or PLL B loss that lasts past a window end is marked
+``at_recovery`` in its case, and its boundary is the recovery point itself.
+Track may take occasions between its clear and that point and lose them, so
+the first descriptor after the clear says nothing about where the model
+must start. The check of such an event fails on the files of a
+``mid_mem_held`` run with the boundary moved to slot 8 symbol 11 ("is not
+the recovery point of the run's release, slot 7 symbol 11").
 
 A boundary one occasion early or late changes the model's side of the
 comparison, so either fails (the late one is planted below). The check also
@@ -368,7 +383,12 @@ Every case with a boundary agreed with its run. ``mid_port`` has only port
 events, which have no boundary, so the check does not run there (the case
 passed with 70 of 70 records in 729 s on the same build). Each case
 ran with ``TOP_LIMIT=4000`` on a shared build, two at a time; the times
-are the simulated runs.
+are the simulated runs. The last four rows ran three at a time on a build
+of their own. ``mid_pll_b_read``, ``mid_pll_b_stopped`` and
+``mid_mem_held`` ran on the RTL of commit 77a5629, whose history and report
+links clear the read slice and drain in a link reset and whose mem reset
+copies assert with ``mem_rst``. On the RTL before it they fail (see Mem
+resets on short schedules).
 
 =================  ================  =================  ==========================================  ======
 Case               Reset             Boundary (slot,    The run's occasion                          Time
@@ -386,6 +406,13 @@ Case               Reset             Boundary (slot,    The run's occasion      
 ``mid_pll_a``      PLL A, slot 25    25, 10             last record 24, 11 (UE 12)                  890 s
 ``mid_pll_b``      PLL B, slot 27    28, 11             28, 11 (UE 45), 682 samples after           606 s
                    PLL B, slot 32    32, 10             32, 10 (UE 70), 8,452 samples after
+``mid_pll_b_``     PLL B, slot 27    27, 11             27, 11 (UE 12), 579 samples after           753 s
+``shifted``        PLL B, slot 32    32, 10             32, 10 (UE 70), 8,226 samples after
+``mid_pll_b_``     PLL B, slot 2     3, 10              3, 10 (UE 20), 11,150 samples after         414 s
+``read``
+``mid_pll_b_``     PLL B, slot 2     3, 13              recovery point of the release               426 s
+``stopped``
+``mid_mem_held``   mem, slot 2       7, 11              recovery point of the release               468 s
 ``mid_track_104``  track, slot 49    49, 10             49, 10 (UE 30), 11,749 samples after        732 s
 =================  ================  =================  ==========================================  ======
 
@@ -433,6 +460,17 @@ must give result 1 and an MDIO command must be rejected. After the relock
 mem must reload, ``history_gen`` must have stepped exactly once and the
 first status read must give the fresh word.
 
+A case can give its loss a length of its own (``stop_ns`` in the event,
+``+osc_stop_ns`` on the testbench). Such a loss has no lock hold, and the
+host makes no status read of mem while it lasts. The host looks for the trigger for up to
+12 µs minus the stop after the refresh, which still keeps the refresh
+interval over the stop and the relock, because a read burst seldom starts
+within 2.5 µs of a refresh. A stop longer than the interval cannot keep it,
+since no refresh can be issued without a clock. The testbench then restarts
+the SDRAM model's interval count when the oscillator returns, and the
+controller must refresh within the interval from there. Only a stop longer
+than 20 µs is checked in STATUS (bits 2 set and 3 clear) while it lasts.
+
 MDIO abort
 ^^^^^^^^^^
 
@@ -473,6 +511,9 @@ Case               Resets and what was in flight                                
                    timeline resumes on frame 3 on bank 1
 ``mid_pll_b``      oscillator stopped for 9.5 µs during a read burst in slot 28 with   23 ms
                    LOCK held 4 µs (status-read time-out), and early in slot 32
+``mid_pll_b_``     the losses of ``mid_pll_b`` with trim mode cleared after the        23 ms
+``shifted``        configuration, so the first one meets UE 4's slot 27 symbol 10
+                   read burst 64 words in and the boundary is slot 27 symbol 11
 ``mid_port``       port 1 soft reset in slot 24 and lost 300 samples into the symbol   31 ms
                    10 window, port 2 clock stopped for 2,000 cycles in slot 27 and
                    lost 283 samples into the symbol 11 window (17 before the stop);
@@ -482,7 +523,8 @@ Case               Resets and what was in flight                                
                    of 69 and a write burst of 118 words under way
 =================  ==================================================================  =========
 
-CI runs ``mid_track`` and ``mid_pll_b`` beside its other pin-level cases.
+CI runs ``mid_track``, ``mid_pll_b``, ``mid_pll_b_shifted`` and the three
+cases of the next section beside its other pin-level cases.
 The others are release checks (``scripts/release_checks.sh``, and the case
 list of ``coverage_all.sh``). ``mid_track_104`` joined that list after the
 release 2.0 run, so it ran on its own there.
@@ -522,6 +564,72 @@ the slow UEs to 14 slots, ``compare_reports.py`` fails on the same run:
 
    event 1 (track): UE 74 acquires 15.00 slots after the clear, above 14
    event 1 (track): UE 77 acquires 15.00 slots after the clear, above 14
+
+Mem resets on short schedules
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three cases meet the history link where the six UEs above leave it idle.
+Their UEs are served in every slot from frame 0 (phase 0), so every
+occasion after a UE's first reads its k − 1 entry from the slot before, and
+a stale or missing entry shows in the next record. Each case names its
+acquisition bound (6 slots) because its schedule is its own.
+
+=====================  ==============================================================  =========
+Case                   Input and what it checks                                        Simulated
+=====================  ==============================================================  =========
+``mid_pll_b_read``     UE 20 + j on symbol 10 + j. The host starts just before slot 3  14 ms
+                       and stops the oscillator for 1 µs during the next read burst,
+                       which is that of UE 23's slot 2 occasion. That occasion must
+                       end with flag bit 5, slot 3 starts from the cleared state, and
+                       every record from there on must be bit-exact, so UE 20's read
+                       pass in slot 4 must find its header.
+``mid_pll_b_stopped``  UEs 8 to 15 on symbol 13, every path at +100 Hz. The            13 ms
+                       oscillator stops 270 µs into slot 2 for 325 µs, until about
+                       100 µs after the slot 2 window end. The boundary is the
+                       recovery point, slot 3, whose records must be bit-exact from
+                       the cleared state. A record that reads an entry written
+                       before the loss pairs slot 3 with slot 0 and shows three
+                       times the Doppler.
+``mid_mem_held``       UEs 8 to 15 on symbol 11. SOFT_RESET bit 6 is set about         16 ms
+                       230 µs into slot 2 and cleared 30 µs before the slot 7 window
+                       end, so 40 occasions come during the reset. The boundary is
+                       the recovery point, slot 7, and every record from there on
+                       must be bit-exact from the cleared state.
+=====================  ==============================================================  =========
+
+The records between the reset and the boundary may be lost, or differ with
+flag bit 5, as for the other mid-traffic cases. ``mid_mem_held`` keeps the
+reset set through its release word in ``events.txt``, and the release
+comes about 21 µs before the window end of slot 7 symbol 11, once the
+SOFT_RESET frame has ended.
+
+On the present RTL the three cases fail, and each is a listed known miss.
+
+=====================  ========================================  ========================================
+Case                   Result                                    Cause
+=====================  ========================================  ========================================
+``mid_pll_b_read``     16 of 20 records. UE 23's slot 2 record   Two words of the cut burst stay in the
+                       ends with flag 0x23 and slot 3 reports    read-data slice between the store and
+                       from the cleared state, but UE 20 takes   the scheduler, which only ``track_rst``
+                       its slot 4 descriptor and no record       clears. The next read pass takes a
+                       follows (records 16 to 19 missing).       stale data word as its header and waits
+                                                                 for ever.
+``mid_pll_b_stopped``  23 problems. The slot 2 records of UEs    The mem reset copies of the history
+                       8 and 9 are lost, the other six of slot   store and the MAC are registers on
+                       2 come from the cleared state without     ``mem_clk``, so they stay low while the
+                       flag bit 5, and every slot 3 record sums  clock is stopped. Track clears on the
+                       two occasions, UE 8 with Doppler 4782     new ``history_gen`` and hands history
+                       (about +300 Hz) for a path at +100 Hz.    writes and records to a link that mem
+                                                                 never sees.
+``mid_mem_held``       56 problems. The 40 held occasions come   The scheduler waits on
+                       out after the release from the cleared    ``hist_wdata_ready``, which the link
+                       state without flag bit 5. In slot 7 five  reset holds low, so the window buffer
+                       records carry flag 8 (window buffer       fills and its backlog reaches the
+                       full) with zero phases and three sum      recovery slot.
+                       three occasions.
+=====================  ========================================  ========================================
+
+All three pass on the RTL of commit 77a5629 (see Boundaries).
 
 Worst clear slots of the 104-UE schedule
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -2020,6 +2128,31 @@ shifted phase put that refresh ahead of an earlier burst. The plain cases
 now clear trim mode before the configuration, which shifts the mem reset and
 the traffic alike, and ``mid_pll_b`` passes again (36 of 36 records, both
 boundaries agree with the run, 800 s of simulation).
+
+The earlier phase is kept as ``mid_pll_b_shifted``, which clears trim mode
+after the configuration. Its first loss meets UE 4's slot 27 symbol 10 read
+burst 64 words in, that record ends with flag 0x23, and the run's first
+descriptor after the clear is UE 12's slot 27 symbol 11. With that boundary
+the case passes on the present RTL (36 of 36 records, 753 s). With the
+boundary of ``mid_pll_b`` (slot 28 symbol 11) the same frames give exactly
+the five problems of the failure:
+
+=======================  ==========================================================
+Record                   Cause
+=======================  ==========================================================
+15 (UE 12, slot 27)      first occasion after the clear in the run, so one occasion
+                         in the sum, where the model still sums three
+16 (UE 37, slot 28)      the same
+21 (UE 12, slot 30)      second occasion after the clear in the run, two in the
+                         sum, where the model starts from its later clear with one
+22 (UE 37, slot 31)      the same
+recovery                 the model's first bit-exact record (17) comes after the
+                         latest recovery point (16)
+=======================  ==========================================================
+
+The five records therefore came from the boundary written by hand, one
+occasion late for that phase, and not from the RTL. A loss that meets the
+read burst one occasion earlier is as legal as the later one.
 
 Line coverage
 ^^^^^^^^^^^^^

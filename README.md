@@ -40,10 +40,11 @@ Verilator, runs the unit testbenches (among them the independent testbenches
 of the scheduler and the history store, the first-cycle reset tests, and the
 crossing, hold, power-up and pin checks on small routed probes, and the
 capture-trim stepper and checker), checks that the generated register files
-match `doc/spec/registers.toml`, runs eight cases of the pin-level testbench
+match `doc/spec/registers.toml`, runs twelve cases of the pin-level testbench
 on the 104-UE image from one shared build (`short_schedule`,
 `r2_bank_rewrites`, `pll_a_relock_ci`, `port_reset_ci`, `host_checks`,
-`mid_track`, `mid_pll_b`, `acquire_104_pins`)
+`mid_track`, `mid_pll_b`, `mid_pll_b_shifted`, `mid_pll_b_read`,
+`mid_pll_b_stopped`, `mid_mem_held`, `acquire_104_pins`)
 and `short_schedule` on two planted copies that send a wrong and a zero UDP
 checksum, synthesizes the whole design with
 `synth_ecp5`, packs it for the device, checks every port against the pin
@@ -388,7 +389,9 @@ named there.
     and the two shortened copies still need 21.5 and 22 ms of stimulus, most
     of it the first frame and the restart or rejoin that the frame structure
     fixes. A case alone was not timed here, and a two-thread Verilator build
-    ran slower than the single-thread one in a short trial.
+    ran slower than the single-thread one in a short trial. The four PLL B
+    and mem reset cases that joined CI later (13 to 23 ms of stimulus) have
+    not been timed inside a CI run.
 27. **Capture trim.** The behaviour of the `DELAYF` (tap step, sense of
     `DIRECTION`, `CFLAG`) and the transceivers' test pattern are assumed and
     marked so; the data sheet's receive and tap figures could not be read,
@@ -396,3 +399,15 @@ named there.
     count with k above 24, a count across a stopped port clock and a
     `CFLAG` that disagrees with a count at 127 are not simulated. The trim
     registers and steppers make ctrl the densest routing area (issue 25).
+28. **Mem resets that meet the history link.** `mid_pll_b_read`,
+    `mid_pll_b_stopped` and `mid_mem_held` fail on the present RTL and are
+    listed known misses (verification chapter, Mem resets on short
+    schedules). A read burst cut by a PLL B loss leaves two words in the
+    read-data slice, which only `track_rst` clears, and the next read pass
+    hangs on them. The mem reset copies of the history store and the MAC
+    are registers on `mem_clk`, so while the oscillator is stopped track
+    hands history writes and records to a link that then drops them, and
+    the next occasion reads an entry written before the loss. During a long
+    mem reset the scheduler waits on `hist_wdata_ready`, so the window
+    buffer fills and the occasions of the recovery slot are dropped. All
+    three cases pass on the RTL of commit 77a5629.
