@@ -575,7 +575,7 @@ def mem_reset_cases():
     ues = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1))) for ue in range(20, 24)]
     cases.append(_case("mid_pll_b_read", "25 MHz oscillator stopped for 1 us during a history read burst of slot 2 "
                        "early in slot 3, with one of four UEs on each symbol of every slot", 141, -26.0, 10.0, 0, slots,
-                       {"cells": cells}, ues, acquisition_slots=6,
+                       {"cells": cells}, ues, acquisition_slots=6, link_check=True,
                        events=[{"domain": "pll_b", "slot": 2, "offset": 15000, "trigger": "read", "stop_ns": 1000,
                                 "boundary": [3, 10]}]))
 
@@ -591,7 +591,7 @@ def mem_reset_cases():
     stop_ns = round((2 * SLOT + window_end[13] + 3072 - start - 768) / 30.72e-3)
     cases.append(_case("mid_pll_b_stopped", "25 MHz oscillator stopped from 270 us into slot 2 until 100 us after "
                        "the slot 2 symbol 13 window, with eight UEs on symbol 13 of every slot", 142, -26.0, 10.0,
-                       0, slots, {"cells": cells}, ues, acquisition_slots=6,
+                       0, slots, {"cells": cells}, ues, acquisition_slots=6, link_check=True,
                        events=[{"domain": "pll_b", "slot": 2, "offset": 7680, "trigger": "none",
                                 "stop_ns": stop_ns, "boundary": [3, 13], "at_recovery": True}]))
 
@@ -603,7 +603,7 @@ def mem_reset_cases():
     ues = [_ue(rng, ue, float(np.round(rng.uniform(-300, 300), 1))) for ue in range(8, 16)]
     cases.append(_case("mid_mem_held", "mem soft reset from a quiet time of slot 2, released 30 us before the "
                        "slot 7 symbol 11 window end, with eight UEs on symbol 11 of every slot", 143, -26.0, 10.0,
-                       0, slots, {"cells": cells}, ues, acquisition_slots=6,
+                       0, slots, {"cells": cells}, ues, acquisition_slots=6, link_check=True,
                        events=[{"domain": "mem", "slot": 2, "offset": 6000, "trigger": "none",
                                 "release": 7 * SLOT + window_end[11] - 922, "boundary": [7, 11],
                                 "at_recovery": True}]))

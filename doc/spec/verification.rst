@@ -408,11 +408,11 @@ Case               Reset             Boundary (slot,    The run's occasion      
                    PLL B, slot 32    32, 10             32, 10 (UE 70), 8,452 samples after
 ``mid_pll_b_``     PLL B, slot 27    27, 11             27, 11 (UE 12), 579 samples after           753 s
 ``shifted``        PLL B, slot 32    32, 10             32, 10 (UE 70), 8,226 samples after
-``mid_pll_b_``     PLL B, slot 2     3, 10              3, 10 (UE 20), 11,150 samples after         414 s
+``mid_pll_b_``     PLL B, slot 2     3, 10              3, 10 (UE 20), 11,150 samples after         510 s
 ``read``
-``mid_pll_b_``     PLL B, slot 2     3, 13              recovery point of the release               426 s
+``mid_pll_b_``     PLL B, slot 2     3, 13              recovery point of the release               508 s
 ``stopped``
-``mid_mem_held``   mem, slot 2       7, 11              recovery point of the release               468 s
+``mid_mem_held``   mem, slot 2       7, 11              recovery point of the release               562 s
 ``mid_track_104``  track, slot 49    49, 10             49, 10 (UE 30), 11,749 samples after        732 s
 =================  ================  =================  ==========================================  ======
 
@@ -598,7 +598,12 @@ Case                   Input and what it checks                                 
 =====================  ==============================================================  =========
 
 The records between the reset and the boundary may be lost, or differ with
-flag bit 5, as for the other mid-traffic cases. ``mid_mem_held`` keeps the
+flag bit 5, as for the other mid-traffic cases. These three cases also set
+``+link_check``, and the testbench then fails the run if mem takes a
+history command, a history write word or a record word from track at a
+``track_clk`` edge while ``mem_rst`` is asserted, because both sides of
+every link must be in the link reset from the moment the mem reset starts
+(memory chapter, Link reset). ``mid_mem_held`` keeps the
 reset set through its release word in ``events.txt``, and the release
 comes about 21 µs before the window end of slot 7 symbol 11, once the
 SOFT_RESET frame has ended.
@@ -613,23 +618,27 @@ Case                   Result                                    Cause
                        from the cleared state, but UE 20 takes   the scheduler, which only ``track_rst``
                        its slot 4 descriptor and no record       clears. The next read pass takes a
                        follows (records 16 to 19 missing).       stale data word as its header and waits
-                                                                 for ever.
+                       Mem takes 137 write words during the      for ever.
+                       loss.
 ``mid_pll_b_stopped``  23 problems. The slot 2 records of UEs    The mem reset copies of the history
                        8 and 9 are lost, the other six of slot   store and the MAC are registers on
                        2 come from the cleared state without     ``mem_clk``, so they stay low while the
                        flag bit 5, and every slot 3 record sums  clock is stopped. Track clears on the
                        two occasions, UE 8 with Doppler 4782     new ``history_gen`` and hands history
                        (about +300 Hz) for a path at +100 Hz.    writes and records to a link that mem
-                                                                 never sees.
+                       Mem takes 530 write words during the      never sees.
+                       stop.
 ``mid_mem_held``       56 problems. The 40 held occasions come   The scheduler waits on
                        out after the release from the cleared    ``hist_wdata_ready``, which the link
                        state without flag bit 5. In slot 7 five  reset holds low, so the window buffer
                        records carry flag 8 (window buffer       fills and its backlog reaches the
                        full) with zero phases and three sum      recovery slot.
-                       three occasions.
+                       three occasions. Mem takes no transfer
+                       during the reset.
 =====================  ========================================  ========================================
 
-All three pass on the RTL of commit 77a5629 (see Boundaries).
+All three pass on the RTL of commit 77a5629 (see Boundaries), and mem takes
+no transfer there while ``mem_rst`` is asserted.
 
 Worst clear slots of the 104-UE schedule
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -103,3 +103,30 @@
             end
         end
     endtask
+
+    // Link handshakes during a mem reset. With +link_check, a history
+    // command, history write word or record word that mem takes while
+    // mem_rst is asserted is an error, because both sides of the links
+    // must be in their link reset from the moment mem_rst rises.
+    reg     link_check    = 1'b0;
+    integer link_accepted = 0;
+
+    initial link_check = $test$plusargs("link_check");
+
+`ifndef NETLIST_SMOKE
+    always @(posedge dut.track_clk) begin
+        if (link_check && dut.mem_rst === 1'b1
+                && ((dut.hist_cmd_valid && dut.hist_cmd_ready) || (dut.hist_wdata_valid && dut.hist_wdata_ready)
+                    || (dut.report_valid && dut.report_ready))) begin
+            if (link_accepted == 0)
+                $display("TB ERROR at %0.1f us: mem took command %0d, write %0d, record %0d in a mem reset",
+                         $realtime / 1000.0, dut.hist_cmd_valid && dut.hist_cmd_ready,
+                         dut.hist_wdata_valid && dut.hist_wdata_ready, dut.report_valid && dut.report_ready);
+            link_accepted = link_accepted + 1;
+        end
+    end
+
+    final
+        if (link_check)
+            $display("TB LINK %0d transfers taken by mem with mem_rst asserted", link_accepted);
+`endif

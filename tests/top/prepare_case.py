@@ -392,12 +392,14 @@ def host_events(case, port_offsets):
 
 
 def mem_reset_plusargs(case):
-    """Plusargs of a PLL B stop of its own length and of trim mode cleared after the configuration."""
+    """Plusargs of a PLL B stop of its own length, of trim mode cleared after the configuration and of the
+    check that mem takes no transfer from track during a mem reset."""
     stops = {event["stop_ns"] for event in case.get("events", []) if "stop_ns" in event}
     if len(stops) > 1:
         raise SystemExit("prepare_case: the PLL B stops of one case must have one length")
     return "".join(f" +osc_stop_ns={stop}" for stop in stops) \
-        + (" +trim_clear_late" if case.get("trim_clear_late") else "")
+        + (" +trim_clear_late" if case.get("trim_clear_late") else "") \
+        + (" +link_check" if case.get("link_check") else "")
 
 
 def write_tolerance(path, case, registers, reports, descriptors):
