@@ -268,7 +268,18 @@ named there.
    default wall-clock limit on a loaded machine (`TOP_LIMIT`). None of these
    cases has run in a merged coverage figure yet. The SPI
    frame length keeps the pins from the first ctrl cycle after a ctrl reset
-   (verification chapter, reset table).
+   (verification chapter, reset table). `mid_pll_b_read`,
+   `mid_pll_b_stopped` and `mid_mem_held` fail on the present RTL and are
+   listed known misses (verification chapter, Mem resets on short
+   schedules). A read burst cut by a PLL B loss leaves two words in the
+   read-data slice, which only `track_rst` clears, and the next read pass
+   hangs on them. The mem reset copies of the history store and the MAC
+   are registers on `mem_clk`, so while the oscillator is stopped mem takes
+   history writes and records from track and then drops them, and the next
+   occasion reads an entry written before the loss. During a long mem reset
+   the scheduler waits on `hist_wdata_ready`, so the window buffer fills
+   and the occasions of the recovery slot are dropped. All three cases pass
+   on the RTL of commit 77a5629.
 6. **R2 cadence.** The review asks for the tables to be rewritten every slot.
    The bank-free rule allows a rewrite every third slot at most, which is
    what `r2_bank_rewrites` does. Because the UE grouping also has a period of
@@ -399,15 +410,3 @@ named there.
     count with k above 24, a count across a stopped port clock and a
     `CFLAG` that disagrees with a count at 127 are not simulated. The trim
     registers and steppers make ctrl the densest routing area (issue 25).
-28. **Mem resets that meet the history link.** `mid_pll_b_read`,
-    `mid_pll_b_stopped` and `mid_mem_held` fail on the present RTL and are
-    listed known misses (verification chapter, Mem resets on short
-    schedules). A read burst cut by a PLL B loss leaves two words in the
-    read-data slice, which only `track_rst` clears, and the next read pass
-    hangs on them. The mem reset copies of the history store and the MAC
-    are registers on `mem_clk`, so while the oscillator is stopped track
-    hands history writes and records to a link that then drops them, and
-    the next occasion reads an entry written before the loss. During a long
-    mem reset the scheduler waits on `hist_wdata_ready`, so the window
-    buffer fills and the occasions of the recovery slot are dropped. All
-    three cases pass on the RTL of commit 77a5629.
