@@ -40,11 +40,7 @@ Verilator, runs the unit testbenches (among them the independent testbenches
 of the scheduler and the history store, the first-cycle reset tests, and the
 crossing, hold, power-up and pin checks on small routed probes, and the
 capture-trim stepper and checker), checks that the generated register files
-match `doc/spec/registers.toml`, runs eleven cases of the pin-level testbench
-on the 104-UE image from one shared build (`short_schedule`,
-`r2_bank_rewrites`, `pll_a_relock_ci`, `port_reset_ci`, `host_checks`,
-`mid_track`, `mid_pll_b`, `acquire_104_pins`, and the front-end cases
-`early_port`, `power_up_offsets` and `mid_slot_calibration`)
+match `doc/spec/registers.toml`, runs CASES_PLACEHOLDER
 and `short_schedule` on two planted copies that send a wrong and a zero UDP
 checksum, synthesizes the whole design with
 `synth_ecp5`, packs it for the device, checks every port against the pin
@@ -389,7 +385,9 @@ named there.
     and the two shortened copies still need 21.5 and 22 ms of stimulus, most
     of it the first frame and the restart or rejoin that the frame structure
     fixes. A case alone was not timed here, and a two-thread Verilator build
-    ran slower than the single-thread one in a short trial.
+    ran slower than the single-thread one in a short trial. The four PLL B
+    and mem reset cases that joined CI later (13 to 23 ms of stimulus) have
+    not been timed inside a CI run.
 27. **Capture trim.** The behaviour of the `DELAYF` (tap step, sense of
     `DIRECTION`, `CFLAG`) and the transceivers' test pattern are assumed and
     marked so; the data sheet's receive and tap figures could not be read,
@@ -409,8 +407,6 @@ named there.
     that ended shortly before the release, so the boundary of a mid-traffic
     case with a long mem reset is the first descriptor taken after the link
     reset, which `check_boundaries.py` reads from the trace (drain lines).
-    No pin-level case yet holds a mem reset long enough to fill
-    the window buffer, and the PLL B loss during a read burst with the
-    traffic one phase earlier against the refresh is not a case yet; both are
-    covered only by the unit tests (`tests/unit/reset_edges`,
-    `tests/unit/mem_spec`, `tests/unit/mem`).
+    `mid_mem_held` holds a mem reset for several slots with the window
+    buffer draining; no case holds track stalled while a mem reset fills
+    the buffer.
