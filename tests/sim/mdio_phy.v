@@ -26,6 +26,7 @@ module mdio_phy #(
     integer writes;
     integer errors;
     integer foreign;
+    integer cut_frames;
 
     // read by the testbench only
     /* verilator lint_off UNUSEDSIGNAL */
@@ -46,6 +47,8 @@ module mdio_phy #(
     reg [15:0] data;
     reg        writing;
     reg        addressed;
+    reg        cut;
+    reg        hunting;
 
     integer index;
     initial begin
@@ -56,6 +59,9 @@ module mdio_phy #(
         writes      = 0;
         errors      = 0;
         foreign     = 0;
+        cut_frames  = 0;
+        cut         = 1'b0;
+        hunting     = 1'b0;
         rise_time   = -1.0;
         fall_time   = -1.0;
         data_time   = -1.0;
@@ -106,55 +112,85 @@ module mdio_phy #(
     // cleared at the next MDC edge.
     integer resets;
     integer resets_handled;
+    real    reset_fall;
     initial begin
         resets         = 0;
         resets_handled = 0;
+        reset_fall     = 0.0;
     end
-    always @(negedge reset_n)
-        resets = resets + 1;
+    always @(negedge reset_n) begin
+        resets     = resets + 1;
+        reset_fall = $realtime;
+    end
 
-    // Frame: 32 preamble ones, ST 01, OP 10 read or 01 write, PHYAD, REGAD,
-    // TA (10 from the master on a write, Z then 0 from the PHY on a read),
-    // 16 data bits, MSB first, sampled on the rising MDC edge.
+    // Real PHYs need a reset pulse of milliseconds. A testbench that sets
+    // short_reset_ns makes a shorter pulse leave the PHY as it was, so a
+    // frame cut by a mem reset is completed by the next bits on the line.
+    // Those bits are not checked, because the master may send anything there.
+    real short_reset_ns = 0.0;
+    always @(posedge reset_n) begin
+        if (resets != resets_handled && $realtime - reset_fall < short_reset_ns) begin
+            resets_handled = resets;
+            if (state != IDLE) begin
+                cut        = 1'b1;
+                cut_frames = cut_frames + 1;
+            end
+        end
+    end
+
+    // Frame: at least 32 preamble ones, ST 01, OP 10 read or 01 write,
+    // PHYAD, REGAD, TA (10 from the master on a write, Z then 0 from the PHY
+    // on a read), 16 data bits, MSB first, sampled on the rising MDC edge.
+    // The 32 bits from ST on are one frame whatever they hold. Start bits
+    // after fewer ones are not a frame, and the preamble count starts again.
+    // Such a hunt is reported once, at its first zero.
     always @(posedge mdc) begin
         if (resets != resets_handled) begin
             resets_handled = resets;
             state          = IDLE;
             ones           = 0;
+            cut            = 1'b0;
+            hunting        = 1'b0;
             drive         <= 1'b0;
         end
         if (reset_n !== 1'b1) begin
-            state = IDLE;
-            ones  = 0;
+            state   = IDLE;
+            ones    = 0;
+            cut     = 1'b0;
+            hunting = 1'b0;
         end else begin
             case (state)
                 IDLE: begin
                     if (mdio === 1'b1)
                         ones = ones + 1;
                     else if (mdio === 1'b0) begin
-                        if (ones != 32)
-                            error("start of frame after a preamble other than 32 ones");
-                        state = START;
-                        ones  = 0;
+                        if (ones >= 32) begin
+                            state   = START;
+                            hunting = 1'b0;
+                        end else if (!hunting) begin
+                            error("start bits after fewer than 32 preamble ones, no frame taken");
+                            hunting = 1'b1;
+                        end
+                        ones = 0;
                     end else
                         error("MDIO unknown in the preamble");
                 end
                 START: begin
-                    if (mdio !== 1'b1)
+                    if (mdio !== 1'b1 && !cut)
                         error("second start bit is not 1");
                     state  = HEADER;
                     count  = 0;
                     header = 12'd0;
                 end
                 HEADER: begin
-                    header = {header[10:0], mdio === 1'b1};
-                    if (mdio !== 1'b0 && mdio !== 1'b1)
+                    header = {header[10:0], mdio !== 1'b0};
+                    if (mdio !== 1'b0 && mdio !== 1'b1 && !cut)
                         error("MDIO unknown in the header");
                     count = count + 1;
                     if (count == 12) begin
                         writing   = header[11:10] == 2'b01;
                         addressed = header[9:5] == PHY_ADDRESS;
-                        if (header[11:10] != 2'b01 && header[11:10] != 2'b10)
+                        if (header[11:10] != 2'b01 && header[11:10] != 2'b10 && !cut)
                             error("operation code is neither read nor write");
                         if (!addressed)
                             foreign = foreign + 1;
@@ -165,20 +201,20 @@ module mdio_phy #(
                 TURNAROUND: begin
                     count = count + 1;
                     if (writing) begin
-                        if (count == 1 && mdio !== 1'b1)
+                        if (count == 1 && mdio !== 1'b1 && !cut)
                             error("first turnaround bit of a write is not 1");
-                        if (count == 2 && mdio !== 1'b0)
+                        if (count == 2 && mdio !== 1'b0 && !cut)
                             error("second turnaround bit of a write is not 0");
                     end else if (count == 1) begin
                         // the master has released the line, so the pull-up
                         // must be seen unless an addressed PHY drives it
-                        if (mdio !== 1'b1)
+                        if (mdio !== 1'b1 && !cut)
                             error("master still drives MDIO in the first turnaround bit of a read");
                         if (addressed) begin
                             drive_value <= #(READ_DELAY) 1'b0;
                             drive       <= #(READ_DELAY) 1'b1;
                         end
-                    end else if (mdio !== (addressed ? 1'b0 : 1'b1))
+                    end else if (mdio !== (addressed ? 1'b0 : 1'b1) && !cut)
                         error("second turnaround bit of a read is wrong");
                     if (count == 2) begin
                         state = DATA;
@@ -190,8 +226,8 @@ module mdio_phy #(
                 end
                 DATA: begin
                     if (writing)
-                        data = {data[14:0], mdio === 1'b1};
-                    else if (mdio !== (addressed ? data[15 - count] : 1'b1))
+                        data = {data[14:0], mdio !== 1'b0};
+                    else if (mdio !== (addressed ? data[15 - count] : 1'b1) && !cut)
                         error("read data bit on MDIO differs from the PHY register");
                     count = count + 1;
                     if (!writing && addressed && count < 16)
@@ -208,6 +244,10 @@ module mdio_phy #(
                         last_write    = writing;
                         state         = IDLE;
                         ones          = 0;
+                        if (cut)
+                            $display("MDIO PHY frame cut by a reset completed at %0.1f us: %0s of PHY %0d register %0d, data %04x",
+                                     $realtime / 1000.0, writing ? "write" : "read", header[9:5], header[4:0], data);
+                        cut = 1'b0;
                     end
                 end
                 default: state = IDLE;

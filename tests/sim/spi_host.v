@@ -23,7 +23,13 @@ module spi_host #(
     /* verilator lint_on UNUSEDSIGNAL */
     reg release_last;
 
+    // SCK low and high times, which a testbench may change between frames
+    real sck_low_ns;
+    real sck_high_ns;
+
     initial begin
+        sck_low_ns   = SCK_PERIOD_NS / 2.0;
+        sck_high_ns  = SCK_PERIOD_NS / 2.0;
         sck          = 1'b0;
         cs_n         = 1'b1;
         mosi         = 1'b0;
@@ -42,10 +48,10 @@ module spi_host #(
             out_bits = {write, address, 8'h00, write ? wdata : 32'h0000_0000};
             rdata    = 32'd0;
             cs_n     = 1'b0;
-            #(SCK_PERIOD_NS);
+            #(sck_low_ns + sck_high_ns);
             for (i = FRAME_BITS - 1; i >= 0; i = i - 1) begin
                 mosi = out_bits[i];
-                #(SCK_PERIOD_NS / 2.0);
+                #(sck_low_ns);
                 if (i == 0 && hold_last) begin
                     holding = 1'b1;
                     wait (release_last);
@@ -57,10 +63,10 @@ module spi_host #(
                         miso_errors = miso_errors + 1;
                     rdata = {rdata[30:0], miso};
                 end
-                #(SCK_PERIOD_NS / 2.0);
+                #(sck_high_ns);
                 sck = 1'b0;
             end
-            #(SCK_PERIOD_NS / 2.0);
+            #(sck_low_ns);
             cs_n = 1'b1;
             mosi = 1'b0;
             #(CS_GAP_NS);
