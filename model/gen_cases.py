@@ -127,6 +127,7 @@ def default_cases():
     cases.append(dict(cases[-1], name="register_map", register_map=True,
                       description="every register read and written against the register map after the board "
                                   "reset, then short_schedule"))
+    cases += control_cases(cases)
 
     cases += dropped_cases()
 
@@ -759,6 +760,54 @@ def write_drop_plan(case, dropped, path):
         handle.write(f"{len(holds)} {len(dropped)}\n")
         handle.write("".join(line + "\n" for line in lines))
         handle.write("-1 -1 -1\n")
+
+
+def control_cases(cases):
+    """short_schedule after host steps at the SPI, interrupt and MDIO corners of ctrl and mem."""
+    base = next(case for case in cases if case["name"] == "short_schedule")
+    result = []
+
+    # The MDIO-done cause is set from 1 us before to 5.4 us after bit 15 of
+    # a clearing write to IRQ_STATUS, across the whole span between the
+    # frame's read and its commit. An offset is bit 15 less the cause.
+    steps = 48
+    first, last = -5400.0, 1000.0
+    offsets = [int(round(first + step * (last - first) / (steps - 1))) for step in range(steps)]
+    result.append(dict(base, name="irq_clear_race", seed=160,
+                       description="a write of all ones to IRQ_STATUS with the MDIO-done cause set from 1 us "
+                                   "before to 5.4 us after its bit 15, then short_schedule",
+                       control={"check": "irq_clear", "offsets_ns": offsets}))
+
+    # Each abort lands after the start bits, for a read before the PHY
+    # drives the turnaround, and is followed by a read of an identifier.
+    rng = np.random.default_rng(161)
+    aborts = []
+    for index in range(8):
+        write = index % 2 == 0
+        aborts.append({"write": write, "register": int(rng.integers(4, 16)),
+                       "data": int(rng.integers(0, 1 << 16)) if write else 0,
+                       "bit": int(rng.integers(34, 64 if write else 46)),
+                       "fraction": round(float(rng.uniform(0.0, 0.7)), 3),
+                       "next_register": 2 + index // 2 % 2})
+    result.append(dict(base, name="mdio_abort_resync", seed=161,
+                       description="eight MDIO commands cut by a mem soft reset after their start bits, each "
+                                   "followed by a read of a PHY identifier, then short_schedule",
+                       control={"check": "mdio_abort", "aborts": aborts}))
+
+    # PLL A loss inside a write frame at the fastest legal SCK
+    rng = np.random.default_rng(162)
+    targets = [(0x0010, 0xFFFFFFFF), (0x0012, 0xFFFFFFFF), (0x0054, 0xFFFFFFFF), (0x0055, 0xFFFFFFFF),
+               (0x0056, 0xFFFFFFFF), (0x0051, 0xFFFFFFFF), (0x0033, 0x000FFFFF), (0x002E, 0x0FFF0FFF)]
+    frames = [{"address": address, "mask": mask, "data": int(rng.integers(0, 1 << 32)),
+               "bit": round(float(rng.uniform(0.0, 56.0)), 3), "stop_ns": int(rng.integers(300, 3001)),
+               "old": int(rng.integers(0, 1 << 32)) & mask}
+              for address, mask in targets]
+    result.append(dict(base, name="spi_pll_a_loss", seed=162,
+                       description="write frames of random data over random old values, cut by a stop of the "
+                                   "reference for 0.3 to 3 us, each register read back once SPI answers, then "
+                                   "short_schedule",
+                       control={"check": "spi_loss", "frames": frames}))
+    return result
 
 
 def write_case(case, folder):

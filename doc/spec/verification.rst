@@ -1358,15 +1358,20 @@ MDIO
 
 ``tests/sim/mdio_phy.v`` is a clause 22 management interface at PHY address
 1, behind the board pull-up on ``mdio``. It checks every frame bit by bit as
-IEEE 802.3 clause 22 defines it, as the memory chapter cites it: exactly 32
+IEEE 802.3 clause 22 defines it, as the memory chapter cites it: at least 32
 preamble ones, start 01, operation 10 or 01, PHY and register address, a
 turnaround of 10 on a write and of Z then 0 on a read (the master must have
 released the line in the first bit), then 16 data bits, all sampled on the
-rising MDC edge. It also checks an MDC period of at least 400 ns, high and
-low times of at least 160 ns, and 10 ns of setup and hold of master data
-around the rising edge. It drives read data 100 ns after the rising edge,
-and a frame for another address is answered by the pull-up alone. Any
-breach prints ``MDIO PHY ERROR`` and fails the run.
+rising MDC edge. As a PHY does, it takes the 32 bits from the start bits on
+as one frame whatever they hold, and start bits after fewer than 32 ones
+are no frame, so it goes on hunting for a preamble. It also checks an MDC
+period of at least 400 ns, high and low times of at least 160 ns, and 10 ns
+of setup and hold of master data around the rising edge. It drives read
+data 100 ns after the rising edge, and a frame for another address is
+answered by the pull-up alone. Any breach prints ``MDIO PHY ERROR`` and
+fails the run. The model takes every low level on ``phy_reset_n`` as a
+reset that ends the frame, unless a testbench sets ``short_reset_ns`` (see
+Host-interface corners).
 
 With IRQ_ENABLE bit 8 set, the host:
 
@@ -1518,6 +1523,65 @@ map 2.0, before ``ctrl_trim``              and TRIM_CONTROL, TRIM_DWELL, TRIM_TA
                                            onto TRIM_TAP, and on a map whose header would
                                            define RX_STATUS_BITS twice
 =========================================  ===================================================
+
+Host-interface corners
+----------------------
+
+Three cases take ``short_schedule`` and add host steps at the corners of
+SPI, IRQ_STATUS and the MDIO master (``"control"`` in the description). The
+expansion writes the steps to ``control_checks.txt`` and adds their time to
+the simulation limit (``+control_checks``), and ``tests/top/control_checks.vh``
+runs them after trim mode is cleared and before the configuration, while no
+traffic flows. Every broken rule prints a ``TB CONTROL`` line, and the run
+stops after the last step if there was one. The records of
+``short_schedule`` are then compared as usual. Frames that must meet an
+event inside the frame run at the fastest legal SCK of the register chapter
+(70 ns low, 40 ns high), and every other frame at 144 ns.
+
+=====================  ===============================================================
+Case                   Steps and checks
+=====================  ===============================================================
+``irq_clear_race``     IRQ_ENABLE bit 8 is set. A first MDIO write gives the time from
+                       its first MDC rise to ``host_irq_n`` falling. For each of 48
+                       more writes the host starts a frame of all ones to IRQ_STATUS
+                       whose bit 15 is placed from 5.4 µs before to 1 µs after the
+                       cause, which covers the span from the frame's read to its
+                       commit. Once the command is complete, a cause that the frame
+                       returned must be clear, and one that it did not return must be
+                       set, with ``host_irq_n`` low until the host clears it. Both
+                       outcomes must occur.
+``mdio_abort_resync``  Four writes and four reads to PHY 1, each cut by SOFT_RESET
+                       bit 6. The SOFT_RESET frame is held before its last SCK edge
+                       and released 0 to 0.7 bit after the MDC fall that launches the
+                       chosen bit, which is 34 to 63 for a write and 34 to 45 for a
+                       read, so the reset lands after the start bits and before the
+                       PHY drives. MDC must be low and MDIO released during the
+                       reset. After the release MDIO_RESULT must read aborted and
+                       neither busy nor complete, with no cause 8. A read of PHY
+                       register 2 or 3 must then complete with the PHY's value as
+                       the last frame the PHY took, and the PHY model must see no
+                       breach of clause 22 throughout.
+``spi_pll_a_loss``     Eight registers (PORT_OFFSET, TONE_STEP, IP_SOURCE,
+                       IP_DESTINATION, UDP_PORTS, MAC_SOURCE_LOW, CHAIN_DELAY 3 and
+                       CHAIN_OFFSET 6) get random old values. A write frame of random
+                       data to each then meets a stop of the reference for 0.3 to
+                       3 µs, starting at a random point of the frame, and
+                       ``host_irq_n`` must be low 250 ns into the stop. The host
+                       reads IDENTITY until it answers. The register must then hold
+                       the value sent or its old value, and the other seven must be
+                       unchanged. The registers get their reset values back before
+                       the configuration.
+=====================  ===============================================================
+
+In ``mdio_abort_resync`` the PHY model takes a low pulse on ``phy_reset_n``
+shorter than 1 ms as no reset, as a PHY that needs a reset pulse of
+milliseconds does. A frame cut by the mem reset is then completed by the
+bits that follow it on the line, and the model acts on it but does not check
+those bits. The PHY register that such a write lands in is logged and not
+checked, because the master has released MDIO at the abort and the pull-up
+completes the frame with ones whatever the master does next. A master that
+starts the next command with the usual 32 ones gives the PHY too short a
+preamble, so that command is lost.
 
 Models
 ------

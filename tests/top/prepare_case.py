@@ -11,6 +11,7 @@ sys.path.insert(0, ROOT)
 
 from model import chain, gen_cases, sounding, track, transceiver  # noqa: E402
 import calibration_case  # noqa: E402
+import control_checks  # noqa: E402
 import register_checks  # noqa: E402
 
 HEADER = "# Written by tests/top/prepare_case.py"
@@ -847,6 +848,8 @@ def main(argv=None):
         note = write_trim(os.path.join(args.out, "trim.txt"), case, args.plant) + ", " + note
     if case.get("calibration"):
         note = calibration_case.write(case, args.out, registers) + ", " + note
+    if case.get("control"):
+        note = control_checks.write(case, args.out, HEADER) + ", " + note
     if args.plant == "report":
         note = plant_report(args.out)
     elif args.plant == "stimulus":

@@ -1731,6 +1731,7 @@ module tb_receiver_top #(
 `endif
     `include "tests/top/host_trim.vh"
     `include "tests/top/drop_control.vh"
+    `include "tests/top/control_checks.vh"
 
     reg [8*200-1:0] case_header;
     integer         index;
@@ -1817,6 +1818,8 @@ module tb_receiver_top #(
             register_map_checks({case_dir, "/register_checks.txt"});
         if (trim_run == 0)
             trim_clear_early;
+        if ($test$plusargs("control_checks"))
+            control_checks({case_dir, "/control_checks.txt"});
 
         // configuration with every domain held in reset
         write_register(SOFT_RESET, 32'h7f);
