@@ -73,6 +73,9 @@ shared=build/top/ci_shared/obj
     top_case mid_pll_b
     top_case acquire_104_pins
     top_case short_schedule
+    top_case irq_clear_race
+    top_case mdio_abort_resync
+    top_case spi_pll_a_loss
     wait
 ) &
 

@@ -1583,6 +1583,37 @@ completes the frame with ones whatever the master does next. A master that
 starts the next command with the usual 32 ones gives the PHY too short a
 preamble, so that command is lost.
 
+Results
+^^^^^^^
+
+The runs below used one build each (``TOP_JOBS=4``) on a machine with a
+load of 13 to 22, three simulations side by side. On the RTL of commit
+59ec6f8 a case stops when its host steps end, and with the ctrl and mem
+mends of commit 6b4849e it also compares the 32 records of
+``short_schedule``.
+
+==========================================  ===================================================
+Run                                         Result
+==========================================  ===================================================
+``run.sh irq_clear_race``, RTL of 59ec6f8   FAIL, 33 problems. Whenever the cause came 0.089 to
+                                            4.439 µs after bit 15, the frame returned 0x000
+                                            and still cleared cause 8, and ``host_irq_n``
+                                            rose at the commit. 69 s
+``run.sh mdio_abort_resync``, RTL of        FAIL, 16 problems. After each of the 8 aborts the
+59ec6f8                                     read returned 0xFFFF, because the PHY saw fewer
+                                            than 32 preamble ones, and 4 aborts cut an MDC
+                                            high time below 160 ns. 22 s
+``run.sh spi_pll_a_loss``, RTL of 59ec6f8   FAIL, 4 of 8 registers torn, for example TONE_STEP
+                                            0xA5142C00 for 0xA5142F86 sent (0x0118A478
+                                            before) after a stop of 2,264 ns at bit 45.565.
+                                            18 s
+``run.sh irq_clear_race``, RTL of 6b4849e   PASS, 40 of 48 frames before the cause was read,
+                                            32 of 32 records, 446 s
+``run.sh mdio_abort_resync``, RTL of        PASS, every cut frame finished as sent, 32 of 32
+6b4849e                                     records, 398 s
+``run.sh spi_pll_a_loss``, RTL of 6b4849e   PASS, no cut frame wrote, 32 of 32 records, 393 s
+==========================================  ===================================================
+
 Models
 ------
 

@@ -40,10 +40,11 @@ Verilator, runs the unit testbenches (among them the independent testbenches
 of the scheduler and the history store, the first-cycle reset tests, and the
 crossing, hold, power-up and pin checks on small routed probes, and the
 capture-trim stepper and checker), checks that the generated register files
-match `doc/spec/registers.toml`, runs eight cases of the pin-level testbench
+match `doc/spec/registers.toml`, runs eleven cases of the pin-level testbench
 on the 104-UE image from one shared build (`short_schedule`,
 `r2_bank_rewrites`, `pll_a_relock_ci`, `port_reset_ci`, `host_checks`,
-`mid_track`, `mid_pll_b`, `acquire_104_pins`)
+`mid_track`, `mid_pll_b`, `acquire_104_pins`, and the host-interface
+corners `irq_clear_race`, `mdio_abort_resync` and `spi_pll_a_loss`)
 and `short_schedule` on two planted copies that send a wrong and a zero UDP
 checksum, synthesizes the whole design with
 `synth_ecp5`, packs it for the device, checks every port against the pin
@@ -396,3 +397,16 @@ named there.
     count with k above 24, a count across a stopped port clock and a
     `CFLAG` that disagrees with a count at 127 are not simulated. The trim
     registers and steppers make ctrl the densest routing area (issue 25).
+28. **Host-interface corners.** `irq_clear_race`, `mdio_abort_resync` and
+    `spi_pll_a_loss` fail on this tree's RTL and are listed in
+    tests/known_failures.txt. A write frame to IRQ_STATUS clears the MDIO-done
+    cause when it arrives between the frame's read and its commit, although
+    the frame returned 0. A mem reset after the MDIO start bits drops MDC at
+    once, which can cut its high time below 160 ns, and the PHY completes
+    the cut frame with the next command's preamble, so that command is lost
+    (read data 0xFFFF). A write frame that meets a PLL A loss commits the
+    bits sent before the loss followed by bits of the host's next frame.
+    In `mdio_abort_resync` the PHY model keeps its frame state through the
+    short mem reset, and the PHY register that a completed cut write lands in
+    is logged but not checked (verification chapter, Host-interface
+    corners).
