@@ -1370,8 +1370,12 @@ of setup and hold of master data around the rising edge. It drives read
 data 100 ns after the rising edge, and a frame for another address is
 answered by the pull-up alone. Any breach prints ``MDIO PHY ERROR`` and
 fails the run. The model takes every low level on ``phy_reset_n`` as a
-reset that ends the frame, unless a testbench sets ``short_reset_ns`` (see
-Host-interface corners).
+reset that ends the frame and releases the line, unless a testbench sets
+``short_reset_ns`` (see Host-interface corners). After a reset it ignores
+whatever comes before the next whole preamble without an error, as a PHY
+does with the rest of a frame that the master finishes after the reset, and
+counts those bits in ``stray_bits``. ``SHARED_LINE`` lets another PHY on the
+line answer reads that are not for the model.
 
 With IRQ_ENABLE bit 8 set, the host:
 
@@ -1534,9 +1538,10 @@ the simulation limit (``+control_checks``), and ``tests/top/control_checks.vh``
 runs them after trim mode is cleared and before the configuration, while no
 traffic flows. Every broken rule prints a ``TB CONTROL`` line, and the run
 stops after the last step if there was one. The records of
-``short_schedule`` are then compared as usual. Frames that must meet an
-event inside the frame run at the fastest legal SCK of the register chapter
-(70 ns low, 40 ns high), and every other frame at 144 ns.
+``short_schedule`` are then compared as usual. The frames of
+``irq_clear_race`` and the cut frames and read-backs of ``spi_pll_a_loss``
+run at the fastest legal SCK of the register chapter (70 ns low, 40 ns
+high), and every other frame at 144 ns.
 
 =====================  ===============================================================
 Case                   Steps and checks

@@ -10,16 +10,22 @@ module mdio_phy #(
     parameter real  MIN_PULSE   = 160.0,
     parameter real  MIN_SETUP   = 10.0,
     parameter real  MIN_HOLD    = 10.0,
-    parameter real  READ_DELAY  = 100.0
+    parameter real  READ_DELAY  = 100.0,
+    // another PHY on the line may answer reads that are not ours
+    parameter       SHARED_LINE = 0
 ) (
     input  mdc,
     inout  mdio,
     input  reset_n
 );
     reg [15:0] registers [0:31];
+    integer    resets;
+    integer    resets_handled;
     reg        drive;
     reg        drive_value;
-    assign mdio = drive && reset_n === 1'b1 ? drive_value : 1'bz;
+    // The line stays released from a reset until the next MDC edge clears
+    // the frame, even if reset_n rises first.
+    assign mdio = drive && reset_n === 1'b1 && resets == resets_handled ? drive_value : 1'bz;
 
     integer frames;
     integer reads;
@@ -109,13 +115,17 @@ module mdio_phy #(
 
     // A PHY reset ends any frame and releases the line at once, because a
     // mem reset holds phy_reset_n low with MDC stopped. The frame state is
-    // cleared at the next MDC edge.
-    integer resets;
-    integer resets_handled;
+    // cleared at the next MDC edge. The master may then finish a frame that
+    // the reset cut, and the PHY ignores those bits as a real one does,
+    // because they lack a whole preamble. They are counted in stray_bits.
+    integer stray_bits;
+    reg     after_reset;
     real    reset_fall;
     initial begin
         resets         = 0;
         resets_handled = 0;
+        stray_bits     = 0;
+        after_reset    = 1'b0;
         reset_fall     = 0.0;
     end
     always @(negedge reset_n) begin
@@ -143,21 +153,21 @@ module mdio_phy #(
     // on a read), 16 data bits, MSB first, sampled on the rising MDC edge.
     // The 32 bits from ST on are one frame whatever they hold. Start bits
     // after fewer ones are not a frame, and the preamble count starts again.
-    // Such a hunt is reported once, at its first zero.
+    // Such a hunt is an error once, at its first zero, unless it follows a
+    // reset.
     always @(posedge mdc) begin
         if (resets != resets_handled) begin
+            drive          = 1'b0;
             resets_handled = resets;
             state          = IDLE;
             ones           = 0;
             cut            = 1'b0;
-            hunting        = 1'b0;
-            drive         <= 1'b0;
+            after_reset    = 1'b1;
         end
         if (reset_n !== 1'b1) begin
-            state   = IDLE;
-            ones    = 0;
-            cut     = 1'b0;
-            hunting = 1'b0;
+            state = IDLE;
+            ones  = 0;
+            cut   = 1'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -165,8 +175,11 @@ module mdio_phy #(
                         ones = ones + 1;
                     else if (mdio === 1'b0) begin
                         if (ones >= 32) begin
-                            state   = START;
-                            hunting = 1'b0;
+                            state       = START;
+                            hunting     = 1'b0;
+                            after_reset = 1'b0;
+                        end else if (after_reset) begin
+                            stray_bits = stray_bits + ones + 1;
                         end else if (!hunting) begin
                             error("start bits after fewer than 32 preamble ones, no frame taken");
                             hunting = 1'b1;
@@ -214,7 +227,7 @@ module mdio_phy #(
                             drive_value <= #(READ_DELAY) 1'b0;
                             drive       <= #(READ_DELAY) 1'b1;
                         end
-                    end else if (mdio !== (addressed ? 1'b0 : 1'b1) && !cut)
+                    end else if (mdio !== (addressed ? 1'b0 : 1'b1) && (addressed || !SHARED_LINE) && !cut)
                         error("second turnaround bit of a read is wrong");
                     if (count == 2) begin
                         state = DATA;
@@ -227,7 +240,7 @@ module mdio_phy #(
                 DATA: begin
                     if (writing)
                         data = {data[14:0], mdio !== 1'b0};
-                    else if (mdio !== (addressed ? data[15 - count] : 1'b1) && !cut)
+                    else if (mdio !== (addressed ? data[15 - count] : 1'b1) && (addressed || !SHARED_LINE) && !cut)
                         error("read data bit on MDIO differs from the PHY register");
                     count = count + 1;
                     if (!writing && addressed && count < 16)
