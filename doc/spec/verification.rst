@@ -1564,8 +1564,10 @@ Case                   Steps and checks
                        reset. After the release MDIO_RESULT must read aborted and
                        neither busy nor complete, with no cause 8. A read of PHY
                        register 2 or 3 must then complete with the PHY's value as
-                       the last frame the PHY took, and the PHY model must see no
-                       breach of clause 22 throughout.
+                       the last frame the PHY took. Every PHY register must then
+                       hold its old value, or the value sent if it is the aborted
+                       write's own, and the PHY model must see no breach of clause
+                       22 throughout.
 ``spi_pll_a_loss``     Eight registers (PORT_OFFSET, TONE_STEP, IP_SOURCE,
                        IP_DESTINATION, UDP_PORTS, MAC_SOURCE_LOW, CHAIN_DELAY 3 and
                        CHAIN_OFFSET 6) get random old values. A write frame of random
@@ -1582,19 +1584,19 @@ In ``mdio_abort_resync`` the PHY model takes a low pulse on ``phy_reset_n``
 shorter than 1 ms as no reset, as a PHY that needs a reset pulse of
 milliseconds does. A frame cut by the mem reset is then completed by the
 bits that follow it on the line, and the model acts on it but does not check
-those bits. The PHY register that such a write lands in is logged and not
-checked, because the master has released MDIO at the abort and the pull-up
-completes the frame with ones whatever the master does next. A master that
-starts the next command with the usual 32 ones gives the PHY too short a
-preamble, so that command is lost.
+those bits. A master that lets the next command's preamble complete the cut
+frame writes ones where the command's bits were never sent, possibly into
+another register, and leaves too short a preamble for that command, which
+is lost. A cut write may land whole, because the PHY cannot tell an
+aborted command from one that ends after the reset.
 
 Results
 ^^^^^^^
 
-The runs below used one build each (``TOP_JOBS=4``) on a machine with a
-load of 13 to 22, three simulations side by side. On the RTL of commit
+The runs below used one build each (``TOP_JOBS=2``) on a machine with a
+load of about 15 to 20, three simulations side by side. On the RTL of commit
 59ec6f8 a case stops when its host steps end, and with the ctrl and mem
-mends of commit 6b4849e it also compares the 32 records of
+mends of commit a505aa9 it also compares the 32 records of
 ``short_schedule``.
 
 ==========================================  ===================================================
@@ -1603,20 +1605,23 @@ Run                                         Result
 ``run.sh irq_clear_race``, RTL of 59ec6f8   FAIL, 33 problems. Whenever the cause came 0.089 to
                                             4.439 µs after bit 15, the frame returned 0x000
                                             and still cleared cause 8, and ``host_irq_n``
-                                            rose at the commit. 69 s
-``run.sh mdio_abort_resync``, RTL of        FAIL, 16 problems. After each of the 8 aborts the
+                                            rose at the commit. 80 s
+``run.sh mdio_abort_resync``, RTL of        FAIL, 19 problems. After each of the 8 aborts the
 59ec6f8                                     read returned 0xFFFF, because the PHY saw fewer
-                                            than 32 preamble ones, and 4 aborts cut an MDC
-                                            high time below 160 ns. 22 s
+                                            than 32 preamble ones, 4 aborts cut an MDC high
+                                            time below 160 ns, and 3 cut writes landed with
+                                            ones (register 15 0x7FFF for 0x77F6 sent,
+                                            register 31 0xFFFF for a write to register 7,
+                                            register 10 0xFFFF for 0x89DF). 33 s
 ``run.sh spi_pll_a_loss``, RTL of 59ec6f8   FAIL, 4 of 8 registers torn, for example TONE_STEP
                                             0xA5142C00 for 0xA5142F86 sent (0x0118A478
                                             before) after a stop of 2,264 ns at bit 45.565.
-                                            18 s
-``run.sh irq_clear_race``, RTL of 6b4849e   PASS, 40 of 48 frames before the cause was read,
-                                            32 of 32 records, 446 s
+                                            24 s
+``run.sh irq_clear_race``, RTL of a505aa9   PASS, 40 of 48 frames before the cause was read,
+                                            32 of 32 records, 502 s
 ``run.sh mdio_abort_resync``, RTL of        PASS, every cut frame finished as sent, 32 of 32
-6b4849e                                     records, 398 s
-``run.sh spi_pll_a_loss``, RTL of 6b4849e   PASS, no cut frame wrote, 32 of 32 records, 393 s
+a505aa9                                     records, 460 s
+``run.sh spi_pll_a_loss``, RTL of a505aa9   PASS, no cut frame wrote, 32 of 32 records, 449 s
 ==========================================  ===================================================
 
 Models

@@ -145,9 +145,11 @@ endtask
 
 // MDIO commands cut by a mem soft reset. The SOFT_RESET write is held at
 // its last SCK edge and released a fraction of a bit after the MDC fall
-// that launches the chosen bit. The abort must read as specified, and the
-// next read of another register must return the PHY's value, with the
-// PHY model seeing no clause 22 error throughout.
+// that launches the chosen bit. The abort must read as specified, every
+// PHY register must keep its value or, for the aborted write's own
+// register, take the value sent, and the next read of another register
+// must return the PHY's value, with the PHY model seeing no clause 22
+// error throughout.
 reg [15:0] control_phy_before [0:31];
 
 task control_mdio_abort;
@@ -155,6 +157,7 @@ task control_mdio_abort;
     integer    index;
     integer    errors_before;
     integer    changed;
+    integer    strays;
     reg        write;
     reg [4:0]  register;
     reg [15:0] data;
@@ -220,9 +223,16 @@ task control_mdio_abort;
             host.spi_write(MDIO_COMMAND, {5'd0, 1'b0, 5'd1, next_register, 16'h0});
             control_mdio_idle(20);
             changed = 0;
+            strays  = 0;
             for (index = 0; index < 32; index = index + 1)
-                if (phy.registers[index] !== control_phy_before[index])
+                if (phy.registers[index] !== control_phy_before[index]) begin
                     changed = changed + 1;
+                    if (!write || index != register || phy.registers[index] !== data) begin
+                        strays = strays + 1;
+                        $display("CONTROL abort %0d: PHY register %0d changed from %04x to %04x", step, index,
+                                 control_phy_before[index], phy.registers[index]);
+                    end
+                end
             $display("CONTROL abort %0d: %0s of register %0d cut %0d/1000 into bit %0d, read of register %0d gave MDIO_RESULT %05x (PHY %04x), %0d PHY registers changed, %0d PHY errors",
                      step, write ? "write" : "read", register, fraction, abort_bit, next_register,
                      control_value[19:0], phy.registers[next_register], changed, phy.errors - errors_before);
@@ -230,6 +240,11 @@ task control_mdio_abort;
                     || phy.last_register !== next_register || phy.last_write !== 1'b0) begin
                 $sformat(message, "abort %0d: the read of register %0d after it gave %05x, the PHY holds %04x",
                          step, next_register, control_value[19:0], phy.registers[next_register]);
+                control_problem(message);
+            end
+            if (strays != 0) begin
+                $sformat(message, "abort %0d: %0d PHY registers hold neither their old value nor the value sent",
+                         step, strays);
                 control_problem(message);
             end
             if (phy.errors != errors_before) begin

@@ -402,11 +402,11 @@ named there.
     tests/known_failures.txt. A write frame to IRQ_STATUS clears the MDIO-done
     cause when it arrives between the frame's read and its commit, although
     the frame returned 0. A mem reset after the MDIO start bits drops MDC at
-    once, which can cut its high time below 160 ns, and the PHY completes
-    the cut frame with the next command's preamble, so that command is lost
-    (read data 0xFFFF). A write frame that meets a PLL A loss commits the
-    bits sent before the loss followed by bits of the host's next frame.
-    In `mdio_abort_resync` the PHY model keeps its frame state through the
-    short mem reset, and the PHY register that a completed cut write lands in
-    is logged but not checked (verification chapter, Host-interface
-    corners).
+    once, which can cut its high time below 160 ns. The PHY then completes
+    the cut frame with the next command's preamble, so a cut write lands
+    with ones in its unsent bits, possibly in another register, and the next
+    command is lost (read data 0xFFFF). A write frame that meets a PLL A loss
+    commits the bits sent before the loss followed by bits of the host's
+    next frame. In `mdio_abort_resync` the PHY model keeps its frame state
+    through the short mem reset, and an aborted write may land whole in its
+    own register (verification chapter, Host-interface corners).
