@@ -80,6 +80,9 @@ shared=build/top/ci_shared/obj
     top_case early_port
     top_case power_up_offsets
     top_case mid_slot_calibration
+    top_case irq_clear_race
+    top_case mdio_abort_resync
+    top_case spi_pll_a_loss
     wait
 ) &
 

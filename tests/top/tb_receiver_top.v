@@ -1741,6 +1741,7 @@ module tb_receiver_top #(
     `include "tests/top/drop_control.vh"
     `include "tests/top/front_checks.vh"
     `include "tests/top/mem_reset_checks.vh"
+    `include "tests/top/control_checks.vh"
 
     reg [8*200-1:0] case_header;
     integer         index;
@@ -1827,6 +1828,8 @@ module tb_receiver_top #(
             register_map_checks({case_dir, "/register_checks.txt"});
         if (trim_run == 0 && !trim_clear_late)
             trim_clear_early;
+        if ($test$plusargs("control_checks"))
+            control_checks({case_dir, "/control_checks.txt"});
 
         // configuration with every domain held in reset
         if (!front_power_up)
