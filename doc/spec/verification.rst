@@ -607,7 +607,7 @@ reset set through its release word in ``events.txt``, and the release
 comes about 21 µs before the window end of slot 7 symbol 11, once the
 SOFT_RESET frame has ended.
 
-On the present RTL the three cases fail, and each is a listed known miss.
+On the RTL of commit 59ec6f8, before the repairs, the three cases failed.
 
 =====================  ========================================  ========================================
 Case                   Result                                    Cause
@@ -1470,17 +1470,17 @@ a load of about 20.
 =======================================  ============================================================
 Run                                      Result
 =======================================  ============================================================
-``early_port``, RTL of this tree         FAIL. Ports 0 and 1 join at frame sample 307,072 (−128),
+``early_port``, RTL of 59ec6f8           FAIL. Ports 0 and 1 join at frame sample 307,072 (−128),
                                          ports 2 and 3 never join. STATUS 0x011c2078 and DSP_STATUS 1
                                          0x77000000 (cause 7 on ports 2 and 3), and every one of the
                                          32 records carries ``antenna_lost`` 0xF0
-``power_up_offsets``, RTL of this tree   FAIL. STATUS reads 0x000f0178 after the apply (dsp apply
+``power_up_offsets``, RTL of 59ec6f8     FAIL. STATUS reads 0x000f0178 after the apply (dsp apply
                                          pending). Every port joins at frame sample 0 with the reset
                                          copy and is lost at frame sample 307,100 when the offsets
                                          arrive. STATUS 0x010f2078, DSP_STATUS 1 0x77770000, and every
                                          antenna is lost in all 32 records
-``mid_slot_calibration``, RTL of this    FAIL with 8 problems, the four records of slot 1 symbol 13
-tree                                     and the four of slot 2 whose sums hold those windows. The
+``mid_slot_calibration``, RTL of         FAIL with 8 problems, the four records of slot 1 symbol 13
+59ec6f8                                  and the four of slot 2 whose sums hold those windows. The
                                          probe finds the four windows of slot 1 symbol 13 different
                                          from the model and the other eight equal
 ``early_port``, RTL of commit 1d88d5f    PASS, 32 of 32 records, ports 2 and 3 joined at frame sample
@@ -1493,11 +1493,11 @@ tree                                     and the four of slot 2 whose sums hold 
 ``early_port``, RTL of 1d88d5f, alone    PASS, 356 s of simulation and 368 s in all at a load of
                                          about 11
 all three, RTL of commit 5af2aff         PASS with the same records and STATUS words, 417 to 423 s
-``early_port`` with a lag of 3 and of    lag 3: FAIL on the RTL of this tree with the same STATUS
+``early_port`` with a lag of 3 and of    lag 3: FAIL on the RTL of 59ec6f8 with the same STATUS
 8 samples, from copies of the            words, PASS on 5af2aff. Lag 8, where the pulses of ports
 description that were not kept           0 and 2 coincide and port 0 starts the timeline: PASS on
                                          5af2aff. 467 and 476 s
-``short_schedule``, RTL of this tree     PASS, 32 of 32 records, 360 s, with the front-end steps in
+``short_schedule``, RTL of 59ec6f8       PASS, 32 of 32 records, 360 s, with the front-end steps in
                                          the testbench and no ``+front``
 =======================================  ============================================================
 
