@@ -40,7 +40,14 @@ Verilator, runs the unit testbenches (among them the independent testbenches
 of the scheduler and the history store, the first-cycle reset tests, and the
 crossing, hold, power-up and pin checks on small routed probes, and the
 capture-trim stepper and checker), checks that the generated register files
-match `doc/spec/registers.toml`, runs CASES_PLACEHOLDER
+match `doc/spec/registers.toml`, runs eighteen cases of the pin-level
+testbench on the 104-UE image from one shared build (`short_schedule`,
+`r2_bank_rewrites`, `pll_a_relock_ci`, `port_reset_ci`, `host_checks`,
+`mid_track`, `mid_pll_b`, `acquire_104_pins`, the mem reset cases
+`mid_pll_b_shifted`, `mid_pll_b_read`, `mid_pll_b_stopped` and
+`mid_mem_held`, the front-end cases `early_port`, `power_up_offsets` and
+`mid_slot_calibration`, and the host-interface cases `irq_clear_race`,
+`mdio_abort_resync` and `spi_pll_a_loss`)
 and `short_schedule` on two planted copies that send a wrong and a zero UDP
 checksum, synthesizes the whole design with
 `synth_ecp5`, packs it for the device, checks every port against the pin
