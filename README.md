@@ -417,3 +417,16 @@ named there.
     `mid_mem_held` holds a mem reset for several slots with the window
     buffer draining; no case holds track stalled while a mem reset fills
     the buffer.
+30. **Limits of the interface repairs.** A mem reset after the PHY has
+    taken an MDIO command's start bits cannot stop the command at the PHY,
+    so the master finishes the frame as sent after the reset: an aborted
+    write reaches the PHY whole or not at all, never torn (memory chapter,
+    MDIO master), and `mdio_abort_resync` accepts both. `ctrl_spi` drops
+    its frame on a loss of PLL A lock; a pause of the reference too short
+    to drop the lock is not seen. A port more than about 18 samples ahead
+    of the starting port after the offsets is kept out like a late one, and
+    a PORT_OFFSET applied to a running timeline still moves every release
+    point. The occasions that track retires during a history link reset
+    give no record and no history-late cause. The clause 22 PHY model takes
+    a reset shorter than 1 ms as leaving its frame state (an assumed
+    figure), and Verilator does not show two drivers on `mdio`.
