@@ -164,7 +164,7 @@ if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_t
         "a timeline restart that clears the UE state more than once"
     planted_case gen_hang 3a588df4d7ed assignment_to_zero mid_pass \
         "a scheduler that hangs in the state clear after a gen change"
-    planted_case read_kept 861da17d00d4 constant_plus_one mid_pass \
+    planted_case read_kept 9594d8e30e78 constant_plus_one mid_pass \
         "a waiting READ that is sent after a gen change instead of withdrawn"
 else
     tail -20 "$work/compile.log"
