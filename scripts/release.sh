@@ -6,8 +6,8 @@
 # build/pnr without running anything.
 set -u
 cd "$(dirname "$0")/.."
-committed=4
-others="1 2 3"
+committed=1
+others="2 3 4"
 mkdir -p build/release
 
 if [ "${RELEASE_REPORT_ONLY:-0}" != 1 ]; then
