@@ -415,15 +415,15 @@ not all ones and an unreadable file. ``scripts/pnr.sh`` runs it on each seed.
 =========================================================  =============  ==========  ====================================
 Netlist                                                    Synchronizers  Flip-flops  Result
 =========================================================  =============  ==========  ====================================
-Synthesized netlist in ``build/synth``                     13             124         pass, REGSET SET
-Routed netlists and configurations, seeds 1 to 4           13             124 each    pass, REGSET SET, GSR DISABLED
+Synthesized netlist in ``build/synth``                     16             133         pass, REGSET SET
+Routed netlists and configurations, seeds 1 to 4           16             133 each    pass, REGSET SET, GSR DISABLED
 Tree with a ``reset_sync`` without set or initial value    15             131         fail, every flip-flop REGSET RESET
 Seed 4 configuration with one REGSET bit cleared           13             124         fail, names tile R38C34
 =========================================================  =============  ==========  ====================================
 
-The cell names of the synthesized netlist match all four routed seeds. The
-planted copy was taken from a newer working tree, whose ``history_store`` has
-two more hold synchronizers, hence 15. ``tests/unit/power_up/run.sh`` synthesizes a
+The first two rows are from runs/2026-12-23-pnr-repairs (commit f67639e),
+whose cell names match all four routed seeds. The two planted rows ran on
+earlier trees with 13 and 15 synchronizers. ``tests/unit/power_up/run.sh`` synthesizes a
 small top with the ctrl and port synchronizers from the committed
 ``reset_sync.v`` and from three planted copies. The committed module and the
 copy without the initial statement pass, a chain without a set fails, and
