@@ -99,7 +99,23 @@ power-up sampling of release 2.0 and adds:
 * the UDP checksum in every report frame (memory chapter, Report MAC);
 * register map 2.1 (VERSION 0x00020001) kept in `doc/spec/registers.toml`,
   from which the register chapter's tables, `host/receiver_registers.h` and
-  `host/receiver_registers.py` are generated.
+  `host/receiver_registers.py` are generated;
+* nine repairs at the pins, each with a pin-level case that fails on commit
+  59ec6f8 and passes now: a port early after its offset is held long
+  enough to meet its release (`early_port`), an APPLY while the timeline is
+  stopped is in force when it starts (`power_up_offsets`), the calibration
+  changes between the last output of a slot and the first of the next
+  (`mid_slot_calibration`), the reset copies of every unit assert without
+  their clock (`mid_pll_b_stopped`), a history read burst cut by a PLL B
+  loss leaves no word behind (`mid_pll_b_read`), track drains the window
+  buffer while the history link is in reset (`mid_mem_held`), an
+  IRQ_STATUS write clears only the causes its frame returned
+  (`irq_clear_race`), an MDIO frame cut by a reset keeps the PHY in step
+  and MDC within its clause 22 times (`mdio_abort_resync`), and a SPI frame
+  cut by a PLL A loss writes nothing (`spi_pll_a_loss`).
+
+The repairs went into a new place and route of the whole image
+(runs/2026-12-23-pnr-repairs); no ECO of an earlier layout was made.
 
 A host written for release 2.0 must change one thing: after every board
 reset every port is in trim mode and lost, so the host writes its stored
