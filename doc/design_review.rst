@@ -628,4 +628,5 @@ Minor
        shifts the mem reset and the traffic alike.
      - Pin-level ``mid_pll_b`` with ``check_boundaries.py``, which names the
        run's first descriptor after each loss and failed on the shifted
-       form.
+       form, and ``mid_pll_b_shifted``, which keeps the earlier phase with
+       the boundary that its run gives and passes.

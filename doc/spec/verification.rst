@@ -2341,7 +2341,8 @@ The earlier phase is kept as ``mid_pll_b_shifted``, which clears trim mode
 after the configuration. Its first loss meets UE 4's slot 27 symbol 10 read
 burst 64 words in, that record ends with flag 0x23, and the run's first
 descriptor after the clear is UE 12's slot 27 symbol 11. With that boundary
-the case passes on the present RTL (36 of 36 records, 753 s). With the
+the case passes on the RTL of 59ec6f8 (36 of 36 records, 753 s) and on
+the repaired RTL of commit 77a5629 (607 s). With the
 boundary of ``mid_pll_b`` (slot 28 symbol 11) the same frames give exactly
 the five problems of the failure:
 
