@@ -86,9 +86,11 @@ shared=build/top/ci_shared/obj
     wait
 ) &
 
-# report_mac copies with a wrong and a zero UDP checksum must fail at the pins
+# report_mac copies with a wrong and a zero UDP checksum must fail at the pins.
+# Their builds meet the eighteen pin-level cases, so they run at normal
+# priority with four jobs each and a longer build limit.
 (
-    TOP_JOBS=2 TOP_LIMIT=1100 nice -n 5 timeout 1800 tests/top/planted_mac.sh > "$work/top_planted_mac.log" 2>&1
+    TOP_JOBS=4 TOP_BUILD_LIMIT=1800 TOP_LIMIT=1100 timeout 3000 tests/top/planted_mac.sh > "$work/top_planted_mac.log" 2>&1
     status=$?
     if [ $status -ne 0 ] && ! grep -q "^FAIL" "$work/top_planted_mac.log"; then
         echo "FAIL top_planted_mac: runner exit $status with no FAIL line" >> "$work/top_planted_mac.log"

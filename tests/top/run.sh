@@ -2,7 +2,8 @@
 # Top-level test of receiver_top against the bit-exact model.
 # Usage: tests/top/run.sh [case] [--plant report|stimulus|bank_early|bank_in_use|boundary] [--skew samples]
 #            [--label name] [--coverage file] [--build-only] [--prebuilt folder] [--rtl folder]
-# TOP_JOBS sets the Verilator build jobs, all cores when unset. --label names
+# TOP_JOBS sets the Verilator build jobs, all cores when unset, and
+# TOP_BUILD_LIMIT its wall-clock limit in seconds (900 when unset). --label names
 # the run and its folder under build/top (TOP_BUILD) in place of the case
 # name. TOP_LIMIT replaces the wall-time limit of the simulation in seconds.
 # The image has the UE count UES of scripts/flow.env.
@@ -84,7 +85,7 @@ if [ -n "$prebuilt" ]; then
 elif [ -z "$coverage" ] || [ $build_only = yes ]; then
     sed "s/= 8'bz;/= 8'bx;/" tests/sim/sdram_model.v > "$work/sim/sdram_model.v"
     # shellcheck disable=SC2086
-    timeout 900 verilator --binary --timing -j "${TOP_JOBS:-0}" -MAKEFLAGS "OPT_FAST=-O2" -Wno-fatal $coverage_flag \
+    timeout "${TOP_BUILD_LIMIT:-900}" verilator --binary --timing -j "${TOP_JOBS:-0}" -MAKEFLAGS "OPT_FAST=-O2" -Wno-fatal $coverage_flag \
         -GUES="$ues" -GPORT_WORDS=$port_words -Itests/sim --top-module tb_receiver_top -Mdir "$work" -o tb_receiver_top \
         tests/top/tb_receiver_top.v tests/sim/ecp5_models.v tests/sim/lvds_driver.v tests/sim/spi_host.v \
         tests/sim/mdio_phy.v "$work/sim/sdram_model.v" tests/sim/top_rgmii_monitor.v tests/top/rate_monitor.v \
