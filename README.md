@@ -229,14 +229,13 @@ named there.
 ## Known issues
 
 1. **Timing margin.** In the release 2.0 run all four seeds meet every
-   clock with 10 % or more on dsp (135.3 to 136.4 MHz against 122.88) and
-   19 % or more on track (109.6 to 118.2 MHz against 92.16). The first
-   104-UE run, on an uncommitted tree, missed dsp on seed 3 at 118.3 MHz
-   (runs/2026-12-21-pnr-104-first), so a change in the FFT or comb control
-   paths can still cost a seed. The first routing of the release 2.1 tree
-   (runs/2026-12-21-pnr-2.1-first) meets every clock on all four seeds, but
-   seed 3 keeps only 1.3 % on dsp (124.42 MHz), and place and route takes
-   55 to 86 minutes a seed.
+   clock with 10 % or more on dsp (135.3 to 136.4 MHz against 122.88). On
+   the repaired 2.1 RTL (runs/2026-12-23-pnr-repairs) seeds 1, 2 and 3 meet
+   every clock (dsp 124.78 to 134.12 MHz, so seed 3 keeps 1.5 %), and seed 4
+   misses dsp at 120.26 MHz on the start path of the timeline, from a
+   port's `start_request` through the start position to `tl_slot`, which
+   predates the repairs. The committed seed is therefore 1. Place and route
+   takes 35 to 41 minutes a seed.
 2. **Floorplan and the placer.** The regions of constraints/floorplan.csv
    are applied by a pre-place script because nextpnr's LPF has no region
    constraint. The static placer leaves a few LUTs one or two columns outside
@@ -359,10 +358,7 @@ named there.
     `timeline.v`, and the old `dsp_restarts` case cannot run. The
     `calibration` case cannot be expanded by `model.gen_cases --expand` on
     its own, and `worst_loop` runs only through `scripts/rates.sh`.
-18. **Report latency with the checksum** has not been measured at full rate
-    (`make rates` has not run on the release 2.1 tree). The MAC line of the
-    budget (121.6 µs against 122 µs) is derived in the memory chapter.
-19. **Crossing paths the check cannot see.** nextpnr writes no arc through a
+18. **Crossing paths the check cannot see.** nextpnr writes no arc through a
     dual-clock RAM, so those crossings rest on their protocol, and the data
     inputs of the LVDS and RGMII input DDR cells have no timing check (they
     belong to the interface budgets). The check ignores clock insertion delay
@@ -370,27 +366,27 @@ named there.
     stage is a plain `async_reg` flip-flop behind the I/O-cell first stage,
     not a `cdc_sync`, because a full `cdc_sync` would take the SCK low time
     over its 70 ns limit.
-20. **Power-up state.** The check assumes that a slice flip-flop leaves
+19. **Power-up state.** The check assumes that a slice flip-flop leaves
     configuration at its REGSET value with the global set/reset unused; this
     was not measured. Removing only the initial statement of `reset_sync`
     does not fail the check, because the asynchronous set alone gives
     REGSET SET.
-21. **`host_irq_n` while mem_clk stops.** The pin leaves a mem_clk register,
+20. **`host_irq_n` while mem_clk stops.** The pin leaves a mem_clk register,
     so during a PLL B loss it holds its last level.
-22. **yosys warns** that entry 0 of the scheduler's `entry_start` and
+21. **yosys warns** that entry 0 of the scheduler's `entry_start` and
     `entry_time` arrays has no driver. Entry 0 is never selected (the new
     occasion's own fields are used instead), so RTL and netlist agree, but the
     warning stands.
-23. **Planted faults 5 and 8 are equivalent mutants** and stay listed in
+22. **Planted faults 5 and 8 are equivalent mutants** and stay listed in
     tests/mutations_equivalent.csv with the reasoning. Only rows in
     `constraints/` count as constraints or flow settings; no row plants a
     fault in `scripts/flow.env`.
-24. **Wall-clock limits that remain.** Unit simulations end on simulated
+23. **Wall-clock limits that remain.** Unit simulations end on simulated
     cycles, but the Murphi models' five-minute limit, each planted fault's
     900 s check limit and the CI runner's limits are wall-clock time, so
     `results.sh` runs the models alone. Python steps inside the unit runners
     have no limit of their own besides the runner's 1,800 s backstop.
-25. **Routing congestion.** The densest 8 × 8 blocks (1.9 to 2.5 times the
+24. **Routing congestion.** The densest 8 × 8 blocks (1.9 to 2.5 times the
     mean wire use) lie at columns 48 to 87, rows 24 to 71 and hold mostly
     ctrl cells, chiefly the dsp configuration copy of 551 bits that feeds
     both halves and is placed between them (runs/2026-12-21-pnr-104-first).
@@ -400,7 +396,7 @@ named there.
     7,200 s limit, so the floorplan is unchanged. Holding ctrl to the
     top region's area routed more slowly in a trial
     (runs/2026-12-21-pnr-full-9). Router2 stalled on the 96-UE design.
-26. **CI time.** CI takes 1,271 to 1,404 s (Status), above the twenty
+25. **CI time.** CI takes 1,271 to 1,404 s (Status), above the twenty
     minutes it aims at, although the two longest pin-level cases run in CI
     as shortened copies (`pll_a_relock_ci`, `port_reset_ci`) at normal
     priority and every case shares one testbench build. Each pin-level case
@@ -411,20 +407,20 @@ named there.
     ran slower than the single-thread one in a short trial. The four PLL B
     and mem reset cases that joined CI later (13 to 23 ms of stimulus) have
     not been timed inside a CI run.
-27. **Capture trim.** The behaviour of the `DELAYF` (tap step, sense of
+26. **Capture trim.** The behaviour of the `DELAYF` (tap step, sense of
     `DIRECTION`, `CFLAG`) and the transceivers' test pattern are assumed and
     marked so; the data sheet's receive and tap figures could not be read,
     so every figure of the LVDS budget but the routed ones stays assumed. A
     count with k above 24, a count across a stopped port clock and a
     `CFLAG` that disagrees with a count at 127 are not simulated. The trim
-    registers and steppers make ctrl the densest routing area (item 25).
-28. **Fraction at the edge of the search.** For a peak on tap 1 or 30 whose
+    registers and steppers make ctrl the densest routing area (item 24).
+27. **Fraction at the edge of the search.** For a peak on tap 1 or 30 whose
     outer neighbour is larger, the estimator keeps the low 16 bits of the
     interpolation quotient with its sign (tracking chapter, Estimator, step
     3), while `model/track.py` keeps the whole quotient, so the model and the
     RTL differ when |r − l| reaches 2g. The committed cases agree with the
     model bit for bit, so none of them reaches that point.
-29. **Long mem resets at the pins.** Track retires every occasion it takes
+28. **Long mem resets at the pins.** Track retires every occasion it takes
     while the history link is in reset, and the first occasion it takes
     after that starts from the cleared state. That occasion can have a window
     that ended shortly before the release, so the boundary of a mid-traffic
@@ -433,7 +429,7 @@ named there.
     `mid_mem_held` holds a mem reset for several slots with the window
     buffer draining; no case holds track stalled while a mem reset fills
     the buffer.
-30. **Limits of the interface repairs.** A mem reset after the PHY has
+29. **Limits of the interface repairs.** A mem reset after the PHY has
     taken an MDIO command's start bits cannot stop the command at the PHY,
     so the master finishes the frame as sent after the reset: an aborted
     write reaches the PHY whole or not at all, never torn (memory chapter,
