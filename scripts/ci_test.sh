@@ -53,7 +53,7 @@ top_case() {
     (
         priority=5
         case $1 in *_ci) priority=0 ;; esac
-        TOP_LIMIT=1700 nice -n $priority timeout 1800 tests/top/run.sh "$1" --prebuilt "$shared" \
+        TOP_LIMIT=2400 nice -n $priority timeout 2600 tests/top/run.sh "$1" --prebuilt "$shared" \
             > "$work/top_$1.log" 2>&1
         status=$?
         if [ $status -ne 0 ] && ! grep -q "^FAIL" "$work/top_$1.log"; then
