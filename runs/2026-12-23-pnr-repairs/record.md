@@ -41,3 +41,26 @@ hold ctrl:
     congestion:  56-63    56-63      7453    1.82  right half 275, ctrl 122, estimator 108, ports 67
 
 ![placement of seed 1](placement_seed1.png)
+
+## Full-rate run
+
+`scripts/rates.sh worst_loop_104` ran from 05:08 to 06:13 in the clean
+clone of commit d1ad337 (the same RTL) beside the release checks. It is the
+first full-rate run with the UDP checksum in every frame.
+
+    RATE latency_worst_us 486.822 (UE 95 slot 44 symbol 13)
+    RATE loop_end_worst_us 986.814 (slot 74 of 122 full slots)
+    RATE scheduler_end_worst_us 884.614
+    RATE dropped alloc=0 unreported=0 scheduler=0 report=0 stale_reads=0 cut_writes=0 stale_commands=0
+    compare_reports: 3896 expected, 3926 received in 559 frames, 0 problems
+    PASS rates_worst_loop_104
+
+Every rate is within its limits (30.72 Msps a port, 64,000 occasions and
+records a second, 65.54 MB/s written and 196.61 MB/s read on the SDRAM) and
+the worst latency, 486.8 µs against 1 ms, is the same as in release 2.0.
+
+## Accuracy
+
+`scripts/accuracy.sh` ran in the clean clone of commit f7706b9 from 05:51
+to 05:54 and passed on both schedules and through the port words; the
+truncated copy failed at 2 points and the late copy at 8, as they must.
