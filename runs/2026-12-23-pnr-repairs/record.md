@@ -76,5 +76,6 @@ three seeds:
     PASS ooc_scheduler: worst clock per seed 166.8 / 176.5 / 170.9 MHz against 123 MHz; TRELLIS_COMB 2676, TRELLIS_FF 1623, DP16KD 4, MULT18X18D 0
     PASS ooc_ctrl_unit_UES_104: worst clock per seed 206.9 (dsp_clk, 163) / 194.4 (dsp_clk, 163) / 190.9 (dsp_clk, 163) MHz against 82 MHz; TRELLIS_COMB 4605, TRELLIS_FF 5576, DP16KD 3, MULT18X18D 0
 
-The port reader lost about 12 MHz to the hold-state output that the
-registered idle flag needs (190.9 to 192.2 MHz before it).
+The port reader reached 190.9 to 192.2 MHz with the same flow on commit
+c03dfb1, before it gained the hold-state output that the registered idle
+flag reads.
