@@ -79,3 +79,20 @@ three seeds:
 The port reader reached 190.9 to 192.2 MHz with the same flow on commit
 c03dfb1, before it gained the hold-state output that the registered idle
 flag reads.
+
+## CI beside the release checks
+
+`.ci/run` ran from 06:12 in a clean clone of commit ee6247e with an empty
+HOME while the coverage run (nine cases at a time), the netlist smoke test
+and two place-and-route seeds shared the machine (load 25 to 37). It ended
+after 1,917 s with `480 passed, 12 failed`. Every unit test, lint, the
+register-map check, synthesis with the pin, power-up and register-copy
+checks and every planted fault passed. The failures were all wall-clock
+limits: the two planted MAC copies were stopped in their two-job Verilator
+builds by the 900 s build limit, and ten pin-level cases at the lower
+priority were still running after their 1,700 s limit (even `short_schedule`
+needed 1,619 s, against about 360 s alone), while every case that finished
+passed and the two `*_ci` cases at normal priority passed in 1,055 and
+1,167 s. Commit 96fa46c builds the planted copies with four jobs at normal
+priority and a 1,800 s build limit, and the next commit gives each CI case
+2,400 s, because eighteen cases now share the machine.
