@@ -220,7 +220,7 @@ named there.
 
 | Item | State | Where it comes from |
 |---|---|---|
-| CI | `470 passed, 0 failed` from `.ci/run` on a clean clone of commit 36d6c81 with an empty HOME, the machine otherwise idle, 1,404 s; the last to end is `port_reset_ci` (1,174 s of simulation after the 3-minute shared build). Commit 315b60c, with `port_reset_ci` one millisecond longer and the unit tests eight at a time, took 1,271 s, so the run time moves by about a tenth from run to run. Release 2.0's tree took 1,309 s on commit 9261a98 | `.ci/run` |
+| CI | `492 passed, 0 failed` from `.ci/run` on a clean clone of commit e5e3156 with an empty HOME, 2,125 s beside the release coverage run (not timed on an idle machine); the landing of 59ec6f8 took 1,281 s with eight pin-level cases | `.ci/run`, runs/2026-12-23-pnr-repairs |
 | Release 2.0 | commit c292c9e, 104 UEs, every release check met (see above) | runs/2026-12-21-release-2.0 |
 | Release 1.0 | commit f14ab3d, 96 UEs, every release check met | runs/2026-12-21-release-1.0-run2 |
 | Accuracy | pass on both schedules, precision limits derived in doc/spec/model.rst | runs/accuracy.md |
@@ -399,17 +399,17 @@ named there.
     7,200 s limit, so the floorplan is unchanged. Holding ctrl to the
     top region's area routed more slowly in a trial
     (runs/2026-12-21-pnr-full-9). Router2 stalled on the 96-UE design.
-25. **CI time.** CI takes 1,271 to 1,404 s (Status), above the twenty
-    minutes it aims at, although the two longest pin-level cases run in CI
-    as shortened copies (`pll_a_relock_ci`, `port_reset_ci`) at normal
-    priority and every case shares one testbench build. Each pin-level case
-    simulates at about 20 µs a second while ten of them run side by side,
-    and the two shortened copies still need 21.5 and 22 ms of stimulus, most
-    of it the first frame and the restart or rejoin that the frame structure
-    fixes. A case alone was not timed here, and a two-thread Verilator build
-    ran slower than the single-thread one in a short trial. The four PLL B
-    and mem reset cases that joined CI later (13 to 23 ms of stimulus) have
-    not been timed inside a CI run.
+25. **CI time.** CI now runs eighteen pin-level cases. From a clean clone
+    of commit e5e3156 with an empty HOME it passed (`492 passed, 0
+    failed`) in 2,125 s while the release coverage run shared the machine
+    (load 17 to 30); it has not been timed on an idle machine, where the
+    landing of 59ec6f8 took 1,281 s with eight cases. Each case shares one
+    testbench build and is held to 2,400 s of wall time, the two shortened
+    copies (`pll_a_relock_ci`, `port_reset_ci`) run at normal priority, and
+    most of every case's stimulus is the first frame, which the frame
+    structure fixes. A two-thread Verilator build ran slower than the
+    single-thread one in a short trial. The time is above the twenty
+    minutes that CI aims at.
 26. **Capture trim.** The behaviour of the `DELAYF` (tap step, sense of
     `DIRECTION`, `CFLAG`) and the transceivers' test pattern are assumed and
     marked so; the data sheet's receive and tap figures could not be read,
