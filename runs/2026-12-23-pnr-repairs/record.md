@@ -96,3 +96,13 @@ passed and the two `*_ci` cases at normal priority passed in 1,055 and
 1,167 s. Commit 96fa46c builds the planted copies with four jobs at normal
 priority and a 1,800 s build limit, and the next commit gives each CI case
 2,400 s, because eighteen cases now share the machine.
+
+A second `.ci/run` from a clean clone of commit e5e3156 (with both limits
+raised) started at 06:50 beside the last hour of the coverage run (load 17
+to 30) and passed:
+
+    492 passed, 0 failed
+    exit 0 after 2125 s
+
+Its slowest pin-level cases needed 1,807 s (`acquire_104_pins`,
+`mid_mem_held`), inside the 2,400 s limit.
