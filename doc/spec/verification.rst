@@ -764,6 +764,13 @@ the 15-slot bound exactly, as ``mid_track_104`` does, and their records
 leave 75 to 92 µs after the window end. After a dsp restart no slow UE waits
 more than 10 slots.
 
+These runs came before ``check_boundaries.py``. With it, the four dsp cases
+fail on the RTL of 59ec6f8 and on the repaired RTL alike: the in-flight
+records of the last symbol 13 occasion before the worst slot are lost, as
+allowed, so the run's last record before the clear belongs to the occasion
+before it, and the check requires that of the last occasion ahead of the
+boundary. They are listed known misses of the release checks.
+
 ``plant_bound.py`` caught its planted bound on every run above:
 
 .. code-block:: none

@@ -445,3 +445,14 @@ named there.
     give no record and no history-late cause. The clause 22 PHY model takes
     a reset shorter than 1 ms as leaving its frame state (an assumed
     figure), and Verilator does not show two drivers on `mdio`.
+30. **Boundary check of the dsp resets at the worst clear slots.**
+    `mid_dsp_104_49`, `_51`, `_53` and `_55` fail `check_boundaries.py` and
+    are listed known misses of the release checks. Each reset meets the
+    aligner pass of the last symbol 13 occasion before the worst slot, whose
+    records are lost as the interface document allows, so the run's last
+    record before the clear is that of the occasion before it, while the
+    check requires the record of the last occasion ahead of the hand-set
+    boundary. Every record received equals the model's and the acquisition
+    bounds hold (`plant_bound.py` passes on all four). The same case fails
+    the same way on the RTL of 59ec6f8 with the present testbench, so the
+    check was never met by these cases; their earlier runs predate it.
