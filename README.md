@@ -225,7 +225,7 @@ named there.
 | Release 2.0 | commit c292c9e, 104 UEs, every release check met (see above) | runs/2026-12-21-release-2.0 |
 | Release 1.0 | commit f14ab3d, 96 UEs, every release check met | runs/2026-12-21-release-1.0-run2 |
 | Accuracy | pass on both schedules, precision limits derived in doc/spec/model.rst | runs/accuracy.md |
-| Loop and latency at the pins | `worst_loop_104`: 3,896 records equal to the model, worst latency 486.5 µs, scheduler done 884.6 µs into the slot | runs/2026-12-21-release-2.0 |
+| Loop and latency at the pins | `worst_loop_104` with the UDP checksum on the repaired RTL: 3,896 records equal to the model, worst latency 486.8 µs, scheduler done 884.6 µs into the slot (486.5 µs in release 2.0) | runs/2026-12-23-pnr-repairs |
 | Acquisition after a clear | worst 15 slots (7.5 ms) over every clear slot in the model; at the pins 15.00 slots for UEs 74 and 77 after a track reset at slot 49 (`mid_track_104`) | doc/spec/tracking.rst, doc/spec/verification.rst |
 | Calibration end to end | residuals at most 0.49 LSB offset, 0.036 % gain and 0.0027 sample delay per chain against limits of 1 LSB, 1 % and 0.01 sample; alignment unchanged after a dsp reset, a PLL A relock and a port rejoin | doc/spec/verification.rst, "Calibration end to end" |
 | Resets in mid-traffic | dsp, track, mem, port, PLL A and PLL B cases pass on the 104-UE image | runs/2026-12-21-release-2.0 |
