@@ -515,9 +515,11 @@ Timeline
 The timeline counts dsp cycles within a sample (``tl_phase``), samples within
 the slot and the radio frame, and slots within the 60-slot superframe. It is
 idle after a dsp reset. The first reader that holds a frame-pulse word raises
-``start_request``, and the timeline starts in the next cycle from the lowest
-requesting port, loaded so that this port's release read comes
-``RELEASE_LATENCY`` samples later:
+``start_request``. The timeline registers the requests and starts a cycle
+later from the lowest requesting port, loaded so that this port's release
+read comes ``RELEASE_LATENCY`` samples later. The start position of every
+port is kept in registers that follow ``port_offset``, so the start only
+selects one of them:
 
     start position = port_offset − 1 − RELEASE_LATENCY, phase 1
 

@@ -444,10 +444,11 @@ Sample stream).
 ``dsp_timeline_idle`` is high while the timeline is stopped and no port
 reader asks for a start. A copy applied before the timeline starts, as in
 the power-up order of the interface document, is then in force from the
-start, with the port offsets that place it. The flag is low in the cycle of
-a start request, because the timeline loads its start position from the
-offsets in force in that cycle. An apply that meets a request waits for the
-next slot boundary.
+start, with the port offsets that place it. The flag is low from the cycle
+after a reader enters its hold, and the timeline starts two cycles after
+that from start positions registered from the offsets, so a copy taken while
+the flag is high is always in the start position. An apply that meets a
+request waits for the next slot boundary.
 
 While a domain is in reset its copy reads 0 and ``*_cfg_loaded`` is low. A
 full reload starts two to three ctrl cycles after ctrl sees the reset

@@ -356,8 +356,9 @@ module ctrl_unit #(
 
     // While the timeline is idle the copy is taken as soon as it arrives, so
     // the offsets written before a start are in force from that start. The
-    // idle flag is low in the cycle of a start request, because the timeline
-    // loads its start position from the offsets in force in that cycle.
+    // idle flag is low from the cycle after a port holds its frame pulse,
+    // which leaves the timeline two cycles to register its start positions
+    // from the new offsets.
     wire dsp_apply_point = dsp_slot_start || dsp_timeline_idle;
 
     ctrl_shadow #(.WIDTH(DSP_WIDTH)) dsp_shadow (

@@ -1,9 +1,9 @@
 // Sample-accurate timeline of the dsp domain.
 // The first port reader that holds a frame-pulse word asks for a start, and
-// the counters are loaded so that this port's release read comes
-// RELEASE_LATENCY samples later. From then on the timeline free-runs at one
-// sample per four dsp cycles until the next dsp reset; tl_gen counts starts
-// and is cleared only by the board reset.
+// one cycle after its request the counters are loaded so that this port's
+// release read comes RELEASE_LATENCY samples later. From then on the
+// timeline free-runs at one sample per four dsp cycles until the next dsp
+// reset; tl_gen counts starts and is cleared only by the board reset.
 module timeline #(
     parameter RELEASE_LATENCY = 16,
     parameter SLOT_SAMPLES    = 15360,
@@ -39,37 +39,91 @@ module timeline #(
     localparam FRAME_SAMPLES = SLOT_SAMPLES * SLOTS_PER_FRAME;
     localparam SF_SLOTS      = 3 * SLOTS_PER_FRAME;
 
+    // Every port's start position is kept in registers and the requests are
+    // registered here, so a start only selects among registers placed beside
+    // the timeline. ctrl changes the offsets only in a cycle after one with
+    // no port holding, so the start positions are up to date before the
+    // registered request of the next port to hold can arrive.
+    reg  [3:0]  request;
+    wire [3:0]  port_early;
+    wire [55:0] port_sample;
+    wire [75:0] port_start;
+
+    genvar port;
+    generate
+        for (port = 0; port < 4; port = port + 1) begin : positions
+            // the release read of a port sits at frame sample offset-1,
+            // phase 1, so the start is that point moved back by the release
+            // latency; it lies in the first or the last slot of the frame
+            wire signed [10:0] position = $signed({{3{port_offset[8*port+7]}}, port_offset[8*port +: 8]})
+                                          - 11'sd1 - RELEASE_LATENCY;
+            wire        [18:0] wide     = {{8{position[10]}}, position};
+            reg                early;
+            reg         [13:0] sample;
+            reg         [18:0] frame_sample;
+            always @(posedge clk) begin
+                early        <= position < 0;
+                sample       <= position < 0 ? SLOT_SAMPLES[13:0] + wide[13:0] : wide[13:0];
+                frame_sample <= position < 0 ? FRAME_SAMPLES[18:0] + wide : wide;
+            end
+            assign port_early[port]           = early;
+            assign port_sample[14*port +: 14] = sample;
+            assign port_start[19*port +: 19]  = frame_sample;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst)
+            request <= 4'd0;
+        else
+            request <= start_request;
+    end
+
     // starting port, lowest index wins
-    reg [7:0] start_offset;
+    reg [1:0] starter;
     always @(*) begin
-        casez (start_request)
-            4'b???1: start_offset = port_offset[7:0];
-            4'b??10: start_offset = port_offset[15:8];
-            4'b?100: start_offset = port_offset[23:16];
-            default: start_offset = port_offset[31:24];
+        casez (request)
+            4'b???1: starter = 2'd0;
+            4'b??10: starter = 2'd1;
+            4'b?100: starter = 2'd2;
+            default: starter = 2'd3;
         endcase
     end
 
-    // The release read of a port sits at frame sample offset-1, phase 1, so
-    // the start position is that point moved back by the release latency.
-    // It lies in the first or the last slot of the frame for any 8-bit offset.
-    wire signed [10:0] start_position = $signed({{3{start_offset[7]}}, start_offset})
-                                        - 11'sd1 - RELEASE_LATENCY;
-    wire               start_before_frame = start_position < 0;
-    wire [18:0]        position_wide      = {{8{start_position[10]}}, start_position};
+    wire        start_before_frame = port_early[starter];
+    wire [13:0] start_sample       = port_sample[14*starter +: 14];
+    wire [18:0] start_frame_sample = port_start[19*starter +: 19];
 
-    wire start = !tl_run && (|start_request);
+    wire start = !tl_run && (|request);
+
+    // The sample counters move only after phase 3 or at a start with phase
+    // 1, so their last-sample compares are registered and still current
+    // when phase 3 reads them.
+    reg sample_last;
+    reg frame_last;
+    always @(posedge clk) begin
+        sample_last <= tl_sample == SLOT_SAMPLES - 1;
+        frame_last  <= tl_frame_sample == FRAME_SAMPLES - 1;
+    end
 
     // boundaries of the next step
     wire sample_end = tl_phase == 2'd3;
-    wire slot_end   = sample_end && tl_sample == SLOT_SAMPLES - 1;
-    wire frame_end  = sample_end && tl_frame_sample == FRAME_SAMPLES - 1;
+    wire slot_end   = sample_end && sample_last;
+    wire frame_end  = sample_end && frame_last;
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!rst && tl_run && sample_end
+            && (sample_last !== (tl_sample == SLOT_SAMPLES - 1)
+                || frame_last !== (tl_frame_sample == FRAME_SAMPLES - 1))) begin
+            $display("ERROR timeline: registered sample compare stale at %0t", $time);
+            $finish(1);
+        end
+    end
+`endif
 
     reg       phase_armed;
     reg [1:0] phase_stored;
-
-    wire [18:0] start_frame_sample = start_before_frame ? FRAME_SAMPLES[18:0] + position_wide
-                                                        : position_wide;
 
     // The copies follow the same rules as tl_run, tl_phase and
     // tl_frame_sample from the same start, so they hold the same values in
@@ -147,13 +201,8 @@ module timeline #(
                 tl_bank     <= active_bank;
                 phase_armed <= 1'b0;
                 tl_frame_sample <= start_frame_sample;
-                if (start_before_frame) begin
-                    tl_sample       <= SLOT_SAMPLES[13:0] + position_wide[13:0];
-                    tl_slot         <= SLOTS_PER_FRAME - 1;
-                end else begin
-                    tl_sample       <= position_wide[13:0];
-                    tl_slot         <= 6'd0;
-                end
+                tl_sample       <= start_sample;
+                tl_slot         <= start_before_frame ? SLOTS_PER_FRAME[5:0] - 6'd1 : 6'd0;
             end else if (tl_run) begin
                 tl_phase <= tl_phase + 2'd1;
 

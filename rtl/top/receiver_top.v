@@ -351,10 +351,11 @@ module receiver_top #(
     wire [75:0] port_tl_frame_sample;
 
     // ctrl applies a dsp copy at once while this is set. A port raises
-    // start_request only in the cycle after it enters its hold, so a flag
-    // registered from the hold states is clear in every cycle in which the
-    // timeline takes its start position from the offsets. The register also
-    // keeps the start requests off the long path to the shadow enables.
+    // start_request only in the cycle after it enters its hold, and the
+    // timeline registers the request and its start positions once more, so a
+    // copy taken while this flag is set reaches the start positions before a
+    // start can use them. The register also keeps the start requests off the
+    // long path to the shadow enables.
     reg timeline_idle;
     initial timeline_idle = 1'b0;
     always @(posedge dsp_clk)

@@ -60,11 +60,14 @@ module tb_timeline;
             errors = errors + 1;
         end
 
+    // the timeline registers a request and starts a cycle later
     task start_from(input [3:0] ports);
         begin
             #1 start_request = ports;
             @(posedge clk);
             #1 start_request = 4'd0;
+            @(posedge clk);
+            #1;
         end
     endtask
 
@@ -137,6 +140,16 @@ module tb_timeline;
         check_that(tl_gen == 2 && tl_frame_sample == 127 - 17 && tl_slot == 0, "start from port 0");
         check_that(!tl_sf_valid, "sf_valid after a restart");
 
+        // an offset that changes in the cycle before a request is in the start
+        @(posedge clk);
+        #1 rst = 1'b1;
+        @(posedge clk);
+        #1 rst = 1'b0;
+        port_offset[7:0] = 8'sd100;
+        @(posedge clk);
+        start_from(4'b0001);
+        check_that(tl_gen == 3 && tl_frame_sample == 100 - 17, "offset changed before the request");
+
         // a load before a start is dropped
         @(posedge clk);
         #1 rst = 1'b1;
@@ -148,7 +161,7 @@ module tb_timeline;
         #1 sf_phase_load = 1'b0;
         // offset -128 of port 3 wraps to slot 19 of the frame
         start_from(4'b1000);
-        check_that(tl_frame_sample == FRAME - 145 && tl_gen == 3, "start from port 3");
+        check_that(tl_frame_sample == FRAME - 145 && tl_gen == 4, "start from port 3");
         wait (tl_frame_sample == 0);
         @(posedge clk);
         #1;
