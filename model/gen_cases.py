@@ -716,7 +716,9 @@ def worst_clear_cases():
     aligner pass of the slot before's symbol 13 occasion, as in
     mid_track_104. A dsp reset in frame 2 restarts the timeline on frame 4,
     whose phase is 1, so its clear lands on slot 20 of the next superframe
-    whatever slot the reset is in."""
+    whatever slot the reset is in. The occasion in the pass never reaches
+    mem's report queue, so a dsp case cuts it: its boundary is that
+    occasion, and the last record sent before the clear is of symbol 10."""
     cases = []
     for domain, slots, seed in (("track", (51, 53, 55), 143), ("dsp", (49, 51, 53, 55), 146)):
         for index, slot in enumerate(slots):
@@ -731,7 +733,8 @@ def worst_clear_cases():
                        for other in range(4) if other != group]
             ue_list = [_ue(rng, ue, doppler) for ue, doppler in sorted(chosen)]
 
-            event = {"domain": domain, "slot": slot, "offset": 300, "trigger": "pass", "boundary": [slot, 10]}
+            boundary = [slot, 10] if domain == "track" else [slot - 1, 13]
+            event = {"domain": domain, "slot": slot, "offset": 300, "trigger": "pass", "boundary": boundary}
             if domain == "track":
                 acquiring = slot + 14
                 name = f"mid_track_104_{slot}"

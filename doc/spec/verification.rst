@@ -727,7 +727,8 @@ test 69 or 70 words in, with a read burst of 69 or 70 words and a write
 burst of 118 or 119 words under way. A dsp reset also cut the FFT output of
 the slot before's symbol 13 after 2,565 to 3,593 words. The first table
 below gives the sample of the worst slot at which the reset asserted, the
-records lost with it (in-flight records of the slot before, as allowed), and
+records lost with it (in-flight records of the slot before, lost as allowed
+in a track case and cut by the boundary in a dsp case), and
 the slowest UEs with their slots from the clear to the window end and the
 time from the clear to their record on the pins. For a dsp case the clear is
 the start of slot 80, which the restarted timeline counts as slot 20 of
@@ -751,25 +752,37 @@ Case                  Other UEs (slots)  Records expected  Received  Simulation 
 ``mid_track_104_51``  3.79 to 13.00      62                60        930             989
 ``mid_track_104_53``  3.93 to 13.00      66                64        779             818
 ``mid_track_104_55``  3.93 to 13.00      71                69        986             1,048
-``mid_dsp_104_49``    3.86 to 8.00       46                45        1,016           1,068
-``mid_dsp_104_51``    3.93 to 8.00       51                50        1,112           1,161
-``mid_dsp_104_53``    3.79 to 8.00       55                55        908             955
-``mid_dsp_104_55``    3.79 to 8.00       60                59        1,095           1,153
+``mid_dsp_104_49``    3.86 to 8.00       44                45        1,016           1,068
+``mid_dsp_104_51``    3.93 to 8.00       49                50        1,112           1,161
+``mid_dsp_104_53``    3.79 to 8.00       53                55        908             955
+``mid_dsp_104_55``    3.79 to 8.00       58                59        1,095           1,153
 ====================  =================  ================  ========  ==============  ========
 
-Every record received equals the model's. Each case receives the expected
-records less those lost, and one record (two in ``mid_dsp_104_53``) of an
-occasion beyond the stimulus, which is not compared. The track cases meet
+Every record received equals the model's. A track case receives the
+expected records less those lost. A dsp case cuts the symbol 13 occasion
+whose aligner pass the reset meets, because its records never reach mem's
+report queue, so it receives exactly the expected records. Each case also
+receives one record (two in ``mid_dsp_104_53``) of an occasion beyond the
+stimulus, which is not compared. The track cases meet
 the 15-slot bound exactly, as ``mid_track_104`` does, and their records
 leave 75 to 92 µs after the window end. After a dsp restart no slow UE waits
 more than 10 slots.
 
-These runs came before ``check_boundaries.py``. With it, the four dsp cases
-fail on the RTL of 59ec6f8 and on the repaired RTL alike: the in-flight
-records of the last symbol 13 occasion before the worst slot are lost, as
-allowed, so the run's last record before the clear belongs to the occasion
-before it, and the check requires that of the last occasion ahead of the
-boundary. They are listed known misses of the release checks.
+The dsp rows give the records of the runs with that boundary (slot 48, 50,
+52 or 54, symbol 13), made on commit 53f7d61 with one Verilator build and
+four runs at a time beside place and route (load 15 to 28), which took
+1,434 to 1,463 s each. The simulation and wall columns of those rows come
+from the earlier runs, whose boundary was the first occasion of the worst
+slot. ``check_boundaries.py`` passes on all four, for example:
+
+.. code-block:: none
+
+   check_boundaries: 1 resets, 0 problems
+     event 1 (dsp): boundary slot 48 symbol 13 agrees with the run's last record before the clear, slot 48 symbol 10 (UE 1)
+
+With the earlier boundary the check failed on every dsp case, on the RTL of
+59ec6f8 as on the repaired RTL, because the run's last record before the
+clear then lay one occasion ahead of the model's.
 
 ``plant_bound.py`` caught its planted bound on every run above:
 

@@ -129,7 +129,7 @@ from VERSION.
 | Place and route of commit 87373ea | all four seeds meet every clock (dsp 124.42 to 140.51 MHz against 122.88, track 102.90 to 107.07 MHz against 92.16, ctrl 91.27 to 103.01 MHz against 61.44) and pass the hold, crossing-path, power-up, LVDS and pack checks, seed 2 after the crossing list gained the delay-line controls; seed 3 keeps 1.3 % on dsp and routing takes up to 3,782 s | runs/2026-12-21-pnr-2.1-first |
 | Place and route of the repaired RTL (commit f7706b9, RTL of f67639e), clean clone | seeds 1, 2 and 3 meet every clock (dsp 124.78 to 134.12 MHz against 122.88, track 105.74 to 108.20 MHz against 92.16, mem 132.54 to 148.17 MHz against 125, ctrl 100.05 to 106.62 MHz against 61.44) and pass the hold, crossing-path, power-up, LVDS and pack checks; seed 4 misses dsp at 120.26 MHz; `PASS release: committed seed 1 and seed(s) 2 3 pass every check` | runs/2026-12-23-pnr-repairs |
 | Full-rate run `worst_loop_104` (commit d1ad337, RTL of f67639e), clean clone | every rate on target, 3,896 records equal to the model, no drop, worst report latency 486.8 µs with the UDP checksum (UE 95), scheduler done 884.6 µs into the slot | runs/2026-12-23-pnr-repairs |
-| Release checks (commit d1ad337, RTL of f67639e), clean clone | line coverage 95.1 % over the pin-level cases, DP16KD model, netlist smoke test (32 of 32 records), four-state run and 12 planted variants pass; 45 of 49 cases pass, and `mid_dsp_104_49` to `_55` fail their boundary check as on 59ec6f8 (listed known misses, known issue 30) | runs/2026-12-23-pnr-repairs |
+| Release checks (commit d1ad337, RTL of f67639e), clean clone | line coverage 95.1 % over the pin-level cases, DP16KD model, netlist smoke test (32 of 32 records), four-state run and 12 planted variants pass; 45 of 49 cases pass, and `mid_dsp_104_49` to `_55` failed their boundary check as on 59ec6f8, because the case set the boundary one occasion after the occasion that the reset cuts; with the boundary there all four pass (verification chapter, Runs at the worst clear slots) | runs/2026-12-23-pnr-repairs |
 | `make accuracy` (commit f7706b9) | pass on both schedules and through the port words; truncated copy fails at 2 points, late copy at 8 | runs/2026-12-23-pnr-repairs |
 | `make ooc` (commit f7706b9), clean clone | every unit a third above its clock on three seeds; the changed units `lvds_port` 178.9 to 182.0 MHz against 163, `chain_correction` 176.9 to 183.0 MHz against 163, `scheduler` 166.8 to 176.5 MHz against 123, `history_store` 171.1 to 190.0 MHz and `report_mac` 180.0 to 181.6 MHz against 167, `ctrl_unit` every clock above its target | runs/2026-12-23-pnr-repairs |
 
@@ -446,14 +446,3 @@ named there.
     give no record and no history-late cause. The clause 22 PHY model takes
     a reset shorter than 1 ms as leaving its frame state (an assumed
     figure), and Verilator does not show two drivers on `mdio`.
-30. **Boundary check of the dsp resets at the worst clear slots.**
-    `mid_dsp_104_49`, `_51`, `_53` and `_55` fail `check_boundaries.py` and
-    are listed known misses of the release checks. Each reset meets the
-    aligner pass of the last symbol 13 occasion before the worst slot, whose
-    records are lost as the interface document allows, so the run's last
-    record before the clear is that of the occasion before it, while the
-    check requires the record of the last occasion ahead of the hand-set
-    boundary. Every record received equals the model's and the acquisition
-    bounds hold (`plant_bound.py` passes on all four). The same case fails
-    the same way on the RTL of 59ec6f8 with the present testbench, so the
-    check was never met by these cases; their earlier runs predate it.
