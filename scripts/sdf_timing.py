@@ -74,6 +74,7 @@ class Design:
         self.iopath = collections.defaultdict(list)   # (cell, input) -> [(output, min delay)]
         self.into_output = collections.defaultdict(list)
         self.checks = collections.defaultdict(dict)   # (cell, data port) -> {(clock port, edge): hold}
+        self.setups = collections.defaultdict(dict)   # (cell, data port) -> {(clock port, edge): setup}
         self.clock_edges = collections.defaultdict(set)
         self.slowest = {}                 # (from pin, to pin) -> max delay, for the crossing check
         self.spread = {}                  # (from pin, to pin) -> (least, greatest) of all six figures
@@ -162,7 +163,7 @@ def read_sdf(path):
                     design.spread[arc] = (min(rise + fall), max(rise + fall))
                 else:
                     data, edge, clock = unescape(match.group(2)), match.group(3), unescape(match.group(4))
-                    triple(match.group(5), scale, number)  # setup, read only for its format
+                    setup = max(triple(match.group(5), scale, number))
                     hold = max(triple(match.group(6), scale, number))
                     if clock not in CLOCK_PORTS[celltype]:
                         raise SdfError(f"line {number}: {celltype} {cell} is checked against {clock}, "
@@ -170,6 +171,8 @@ def read_sdf(path):
                     # one check per data edge, and both carry the same figures
                     previous = design.checks[(cell, data)].get((clock, edge), hold)
                     design.checks[(cell, data)][(clock, edge)] = max(previous, hold)
+                    previous = design.setups[(cell, data)].get((clock, edge), setup)
+                    design.setups[(cell, data)][(clock, edge)] = max(previous, setup)
                     design.clock_edges[(cell, clock)].add(edge)
     if not design.cell_type and depth == 0:
         raise SdfError("empty SDF")
