@@ -1,6 +1,6 @@
 #!/bin/sh
-# place and route of the whole design on one seed, with the crossing, hold and
-# power-up checks, the bitstream pack and a placement picture
+# place and route of the whole design on one seed, with the crossing, hold,
+# power-up and external timing checks, the bitstream pack and a placement picture
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -27,8 +27,8 @@ fi
 
 stamp=$(scripts/stage_stamp.sh $(scripts/rtl_files.sh) constraints/receiver.lpf constraints/floorplan.csv \
         scripts/floorplan.py scripts/floorplan_check.py scripts/synth.sh scripts/flow.env scripts/pnr.sh scripts/check_hold.py \
-        scripts/check_crossing_paths.py scripts/check_power_up.py scripts/lvds_budget.py scripts/sdf_timing.py scripts/congestion.py constraints/crossings.csv \
-        constraints/clocks.csv)-$placer-$router-$floorplan-$limit
+        scripts/check_crossing_paths.py scripts/check_power_up.py scripts/lvds_budget.py scripts/io_budget.py scripts/sdf_timing.py scripts/congestion.py constraints/crossings.csv \
+        constraints/clocks.csv constraints/pins.csv)-$placer-$router-$floorplan-$limit
 if [ -f "$out/stamp" ] && [ "$(cat "$out/stamp")" = "$stamp" ] && [ -f "$out/result.txt" ]; then
     cat "$out/result.txt"
     exit "$(cat "$out/status")"
@@ -80,6 +80,8 @@ if [ -f "$out/routed.sdf" ] && [ -f "$out/routed.json" ]; then
         --config "$out/receiver.config" >> "$out/result.txt" 2>&1 || status=1
     python3 scripts/lvds_budget.py "$out/routed.sdf" "$out/routed.json" > "$out/lvds_budget.txt" 2>&1 || status=1
     tail -n 1 "$out/lvds_budget.txt" >> "$out/result.txt"
+    python3 scripts/io_budget.py "$out/routed.sdf" "$out/routed.json" > "$out/io_budget.txt" 2>&1 || status=1
+    tail -n 1 "$out/io_budget.txt" >> "$out/result.txt"
     python3 scripts/congestion.py "$out/routed.json" > "$out/congestion.txt" 2>&1 || status=1
     head -n 6 "$out/congestion.txt" | sed 's/^/congestion: /' >> "$out/result.txt"
 else
@@ -87,6 +89,7 @@ else
     echo "FAIL crossing paths: nextpnr wrote no SDF or routed netlist" >> "$out/result.txt"
     echo "FAIL power-up: nextpnr wrote no routed netlist" >> "$out/result.txt"
     echo "FAIL lvds budget: nextpnr wrote no SDF or routed netlist" >> "$out/result.txt"
+    echo "FAIL io budget: nextpnr wrote no SDF or routed netlist" >> "$out/result.txt"
     status=1
 fi
 echo "$stamp" > "$out/stamp"

@@ -1,6 +1,6 @@
 #!/bin/sh
 # release runs outside CI: place and route on the committed seed and three
-# others, crossing and hold checks on each, and the bitstream pack
+# others, the checks of scripts/pnr.sh on each, and the bitstream pack
 # The release needs the committed seed and at least one other to pass every
 # check; all four are reported. RELEASE_REPORT_ONLY=1 judges the results in
 # build/pnr without running anything.

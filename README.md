@@ -76,7 +76,7 @@ Other targets, run outside CI:
 | `make accuracy` | fixed-point against floating-point delay error at the specification's SNR points, with the precision limits, the port-word path with tone calibration and two planted copies that must fail |
 | `make model` | both Murphi models (needs `apt-get install rumur`) |
 | `make ooc` | every unit out of context on three seeds, each clock against its own target |
-| `make release` | place and route on four seeds inside the floorplan regions, with the hold (skew allowance), all-path crossing, power-up and LVDS budget checks and the bitstream pack |
+| `make release` | place and route on four seeds inside the floorplan regions, with the hold (skew allowance), all-path crossing, power-up, LVDS budget and external-timing budget checks and the bitstream pack |
 | `make release-checks` | every pin-level case on the line-coverage build with the coverage merged, DP16KD model check, netlist smoke test, four-state run |
 | `make rates` | the full-rate `worst_loop_104` case: sample, occasion, SDRAM and frame rates, drops, loop time and report latency per UE class |
 | `make results` | all of the above from the committed files, in two stages (`scripts/results.sh`) |
