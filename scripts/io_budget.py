@@ -59,8 +59,9 @@ CS_TO_SCK_MIN = 50.0
 # bound in ns of the pins rows of the crossing list (External interface timing, Slow pins)
 SLOW_PIN_BOUND = 16.0
 
-# A routed arc takes at least 37 ps per tile beyond the fourth on every seed of the design, so an arc
-# faster than this bound means the netlist places its cells for another routing.
+# A routed arc takes at least 37 ps per tile beyond the fourth on the four seeds of
+# runs/2026-12-23-pnr-repairs, so an arc faster than this bound means the netlist places its cells for
+# another routing.
 LEAST_NS_PER_TILE = 0.010
 NEAR_TILES = 4
 
@@ -742,7 +743,11 @@ def main():
         io_type = {row["port"]: row["io_type"] for row in rows}
         buffers = {kind: trellis.buffers(kind) for kind in sorted(set(io_type.values()))}
         design = read_sdf(args.sdf)
-        routed = Routed(design, read_netlist(args.netlist, design))
+        try:
+            netlist = read_netlist(args.netlist, design)
+        except SdfError as error:
+            raise BudgetError(f"the netlist does not belong to the SDF: {error}")
+        routed = Routed(design, netlist)
         arcs = check_placement(routed)
     except (BudgetError, SdfError, OSError, ValueError, KeyError) as error:
         print(f"io_budget: {error}")

@@ -105,6 +105,8 @@ def read_sdf(path):
                 if match:
                     break
             else:
+                if not raw.endswith("\n"):
+                    raise SdfError(f"line {number}: file ends inside a line (truncated): {line[:120]}")
                 raise SdfError(f"line {number}: unparsed line: {line[:120]}")
 
             if kind == "open":
