@@ -5,17 +5,19 @@ The receiver has five kinds of external timing: the LVDS ports, the SDRAM,
 the RGMII transmit port, MDIO and SPI, plus a handful of slow pins with no
 timing relation to any clock. nextpnr times only paths that start and end at
 registers inside the device, so every path to or from a ball is budgeted
-here by hand. The LVDS receive budget, with its fix and its margins at the
-packer's ``SCLK_CENTERED`` tap count, is in the front chapter
-(doc/spec/front.rst, Receive timing). It covers the power-up tap of the
-capture trim only, and a trimmed tap is signed off by the acceptance rule of
-the interface document. This document covers the rest.
+here. The LVDS receive budget, with its fix and its margins at the packer's
+``SCLK_CENTERED`` tap count, is in the front chapter (doc/spec/front.rst,
+Receive timing), and ``scripts/lvds_budget.py`` checks it on every routed
+seed. It covers the power-up tap of the capture trim only, and a trimmed tap
+is signed off by the acceptance rule of the interface document. This
+document covers the rest, and ``scripts/io_budget.py`` checks every budget
+of it on every seed that ``scripts/pnr.sh`` routes (section Budget script).
 
-Every routed figure comes from the SDF of seed 4 of the seventh whole-design
-place and route (runs/2026-12-20-pnr-full-7), the committed seed, except in
-the SDRAM and SPI sections, which name their own routing. The cell figures
-below complete them. nextpnr leaves the I/O buffers and the I/O logic
-out of its SDF, so those come from the Trellis timing data for speed grade 8.
+Every routed figure in the tables below is printed by ``scripts/io_budget.py``.
+The tables give the figures of the committed seed of the place and route
+that the README names for the release, from that seed's ``io_budget.txt``.
+nextpnr leaves the I/O buffers and the I/O logic out of its SDF, so those
+come from the Trellis timing data for speed grade 8, as below.
 
 =====================================  ===================  ==========
 Cell figure                            Value                From
@@ -119,10 +121,11 @@ only one clock.
 
 In the seventh run every output came from a fabric register 0.9 to 3.0 ns of
 routing away from its ball, and the capture edge 0.4 ns after ``mem_clk`` had
-been set for input registers at the balls. The figures below come from seed 4
-of a place and route of commit 3bc4874 with the I/O registers and the
-capture phase of 2.4 ns added. The output side now depends on cell figures
-only, which are the same on every pin and every routing.
+been set for input registers at the balls. The output side now depends on
+cell figures only, which are the same on every pin and every routing. The
+script checks the command, address, DQ and DQM outputs as separate groups,
+each against the same arithmetic, and the capture of each DQ pin against
+its own ``dq_sample`` register.
 
 ===========================  ====================  =============================================
 Path                         Routed segment (SDF)  ``mem_clk`` to ball, or ball to ``dq_sample``
@@ -188,7 +191,9 @@ PHY output hold, read          ≥ 0 ns              16 + 3.911 + 3.048 − 0.23
 
 MDC reaches its ball 3.911 to 4.646 ns after the ``mem_clk`` edge, MDIO
 3.876 to 4.596 ns, and MDIO from its ball reaches the first synchronizer
-stage in 3.048 to 3.349 ns. The read check assumes that the PHY launches each
+stage in 3.048 to 3.349 ns. The script takes MDIO as the earlier and the
+later of its data and its output enable, because a bit we drive is valid at
+the PHY only once both have arrived. The read check assumes that the PHY launches each
 bit from the rising edge before the one at which we take it, as clause 22
 describes.
 
@@ -201,8 +206,7 @@ each way) and the host's MISO setup (5 ns) stay assumed. SCK and MOSI are
 taken by input registers in their I/O cells, the first stage of their
 synchronizers, so their d_in is the input buffer, the fixed 0.050 ns into the
 I/O cell and the register's setup. ``spi_cs_n`` keeps a fabric synchronizer,
-because its pin also drives the MISO enable. The routed figures come from the
-same place and route as the SDRAM section.
+because its pin also drives the MISO enable.
 
 ==========================  =================  =================  ========================================
 Figure                      Seventh run        Now                From
@@ -240,43 +244,118 @@ registers, so the only bound is the 16.0 ns of the ``pins`` rows of
 ``constraints/crossings.csv``.
 
 =================  ======  ===========================================  ===============  ==========
-Pin                Dir     Path                                         Seed 4           Margin
+Pin                Dir     Path                                         Routed           Margin
 =================  ======  ===========================================  ===============  ==========
-``board_reset_n``  in      ball to the reset synchronizer gates         4.71 to 6.14 ns  9.86 ns
+``board_reset_n``  in      ball through the reset gates to the flops    4.71 to 6.14 ns  9.86 ns
 ``cal_tone_en``    out     ctrl register to ball                        8.00 to 9.28 ns  6.72 ns
-``host_irq_n``     out     LUT to ball                                  6.30 to 7.27 ns  8.73 ns
-``phy_reset_n``    out     LUT to ball                                  2.62 to 3.18 ns  12.82 ns
+``host_irq_n``     out     mem register to ball                         6.30 to 7.27 ns  8.73 ns
+``phy_reset_n``    out     mem register and LUT to ball                 2.62 to 3.18 ns  12.82 ns
 =================  ======  ===========================================  ===============  ==========
 
-The ``host_irq_n`` LUT is the AND of ``ctrl_irq_n`` and the PLL A lock
-synchronized into mem, and the ``phy_reset_n`` LUT inverts ``mem_rst``.
+``host_irq_n`` is one mem register, the AND of ``ctrl_irq_n`` and the PLL A
+lock, each synchronized into mem. The ``phy_reset_n`` LUT inverts
+``mem_rst``. An output is timed from the clock of its register, and
+``board_reset_n`` to the reset input of each synchronizer flop it reaches.
 
 ``board_reset_n`` asserts every reset synchronizer asynchronously, so a pulse
 of any length resets the receiver, and each domain leaves reset on its own
 clock. ``cal_tone_en`` changes once per calibration run and the tone settles
-far longer than 10 ns. ``host_irq_n`` is the AND of two registers in
-different clock domains, so it can show a pulse of a few nanoseconds when the
-interrupt clears in the same instant as PLL A loses lock. The host must not
-take a pulse shorter than 20 ns as an interrupt. ``phy_reset_n`` is one
-register through an inverter and cannot glitch.
+far longer than 10 ns. ``host_irq_n`` and ``phy_reset_n`` each come from one
+register, ``phy_reset_n`` through an inverter, so neither can glitch.
+
+Budget script
+-------------
+
+``scripts/io_budget.py`` reads the SDF and the routed netlist of one routing
+(the ``--sdf`` and ``--write`` outputs of nextpnr-ecp5) with the same reader
+as the hold and LVDS checks. It takes every port of the pin table except the
+LVDS pairs and the two PLL reference inputs and finds its paths from the
+port's own I/O cell, never from the name of an internal instance. An input
+is followed from its ball through the input buffer and any LUTs to the first
+register input, which is a fabric flip-flop or the register in the pin's own
+I/O cell. An output, and the output enable of a bidirectional or tristate
+pin, is followed back from its ball through the output buffer and any LUTs to
+the clock of the launching register. That is a fabric flip-flop, the output
+or tristate register of the pin's I/O cell, or an ``ODDRX1F``. Routed arcs
+and fabric setup and hold come from the SDF, and the buffers and the I/O
+logic from the Trellis data.
+
+For each interface the script prints the least and the greatest routed
+figure of each pin group, each with the pin that sets it, and then one line
+per check of this document in the form
+
+::
+
+    <interface>  <check>  <needs or achieved ns>  <limit ns>  <margin ns>  met|MISSED
+
+Every check takes the worse end of each range. The assumed figures, the
+limits and the design figures (clock periods, PLL phases, CAS latency,
+capture cycle, MDC divider) are constants at the top of the script, each
+with the section of this document or of the specification it comes from.
+
+The budgets rest on the cell kinds below, and the script checks each of
+them. It also traces the TXC and DQ capture clocks to PLL B and checks that
+its settings put them 2.0 and 2.4 ns after ``mem_clk``. A clock that does
+not come from a PLL through one ``DCCA`` is reported and taken at the
+budgeted phase.
+
+==============  ==============================================================
+Interface       Cell kind
+==============  ==============================================================
+RGMII transmit  TXC, TX_CTL and the four TXD leave ``ODDRX1F`` cells
+SDRAM           ``sdram_clk`` leaves an ``ODDRX1F``, every other output and
+                every DQ enable a register in its own I/O cell
+SPI             SCK and MOSI are taken by the register in their own I/O cell,
+                which is their only load
+==============  ==============================================================
+
+The last line is ``PASS io budget`` only when every check is met, and the
+exit status is then 0. Anything else ends in ``FAIL io budget`` with status
+1 and a line that names the reason.
+
+=================================================  ==========================================
+Reason                                             Line
+=================================================  ==========================================
+a check below its limit                            the check's line ends in ``MISSED``
+a port of the table with no path                   ``no path from <pin>``
+an arc a path needs is not in the SDF              ``missing arc <cell>/<pin>``
+an SDF line the reader does not know               ``unparsed line``
+an SDF that ends early                             ``truncated``
+a netlist of another design or routing             ``the netlist does not belong to the SDF``
+no Trellis timing data                             ``Trellis cell timing not found``
+a cell kind other than the table above             ``<pin>: ... not in its I/O cell``
+a PLL phase other than the budgeted one            ``... late by the PLL settings``
+=================================================  ==========================================
+
+The netlist must come from the same routing as the SDF. Every seed of the
+design has the same cells and connections, so the script checks the
+placement as well. On the four seeds of runs/2026-12-23-pnr-repairs every
+routed arc takes at least 37 ps per tile of distance beyond the fourth,
+while a netlist of another seed places 36 to 137 of the SDF's arcs so far
+apart that they would need less than 10 ps per tile. The script fails any
+arc below 10 ps per tile.
+
+``scripts/pnr.sh`` runs the script on every seed, writes its output to
+``io_budget.txt`` beside the other results and adds its last line to
+``result.txt``. A FAIL fails the seed.
 
 What was not covered
 --------------------
 
-The budgets use one routed seed and nextpnr's single corner, with the Trellis
-cell figures for speed grade 8 at their minimum and maximum. The global
-network is given no delay and no skew, which the RGMII and SDRAM budgets
-cover only through the PLL phase error. The LVDS margins come from the
-routed capture top of the pin check's unit test, not from a whole-design
-routing with the trim delay, and rest on the assumed insertion delay and
-tap (front chapter, Receive timing). Only the SDRAM delays were
-simulated, in the unit testbench of the memory chapter, and no board or
-device was measured. The SDRAM, SPI and MDIO figures come from a one-off
-reading of the SDF, not from a committed script, so a new routing needs them
-read again. The SDRAM outputs and the SCK and MOSI inputs no longer depend on
-the routing, but the DQ inputs, ``spi_cs_n`` and MISO still do. A routing of
-seed 4 with the LVDS delay and the old fabric registers had DQ in up to
-2.58 ns and MISO out up to 5.98 ns, against 2.308 and 4.986 ns here. The
-SDRAM and SPI routing was made without the LVDS input delays, and its history
-store still pushed the read header at the ACTIVATE. Neither touches the I/O
-paths.
+The budgets use nextpnr's single corner, with the Trellis cell figures for
+speed grade 8 at their minimum and maximum. The global network is given no
+delay and no skew, which the RGMII and SDRAM budgets cover only through the
+PLL phase error. The LVDS margins come from the routed capture top of the
+pin check's unit test, not from a whole-design routing with the trim delay,
+and rest on the assumed insertion delay and tap (front chapter, Receive
+timing). Only the SDRAM delays were simulated, in the unit testbench of the
+memory chapter, and no board or device was measured.
+
+The script finds the paths and reads the cell kinds and PLL phases from the
+routing, but the MDC divider, the MDIO sample lead, the CAS latency, the
+capture cycle and the ``ctrl_clk`` period are constants in it. A change to
+any of them in the RTL needs the constant changed with it. The placement
+match rests on the arcs of the current design and catches the netlist of
+another seed only where the two placements differ by more than a few tiles.
+The paths from the fabric registers to the RGMII ``ODDRX1F`` inputs and to
+the SDRAM I/O registers stay inside ``mem_clk`` and are timed by nextpnr.
