@@ -1,0 +1,68 @@
+# Routing of the registered timeline start
+
+Commit 7cca20b (the RTL repairs of runs/2026-12-23-pnr-repairs with the
+timeline's start requests, start positions and last-sample compares
+registered) was cloned into an empty folder with an empty `build/` and
+`scripts/release.sh` ran there with an empty HOME from 08:12 on 2026-12-23,
+beside CI and four pin-level cases (load 12 to 29). Synthesis gave 27,024
+LUT4 (27,040 before) in 258 s, packed, and the pin check passed (106 ports,
+138 balls).
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| dsp_clk | 122.88 | 126.17 | 126.87 | 137.55 | 123.78 |
+| track_clk | 92.16 | 104.94 | 110.56 | **91.17** | 107.28 |
+| mem_clk | 125.00 | 135.92 | 144.78 | 155.21 | 144.05 |
+| ctrl_clk | 61.44 | 103.22 | 103.07 | 96.10 | 103.65 |
+| lvds_clk[0..3], worst | 122.88 | 139.37 | 134.23 | 146.05 | 140.10 |
+| hold, worst slack (ns) | | 0.358 | 0.317 | 0.358 | 0.317 |
+| crossing paths (2,203 in 38 pairs), least margin (ns) | | 1.38 | 1.51 | 1.88 | 1.16 |
+| power-up (133 flip-flops, 16 synchronizers), LVDS budget, ecppack | | pass | pass | pass | pass |
+| router1 (s) | | 1,134 | 1,223 | 1,057 | 1,266 |
+| nextpnr (s) | | 1,710 | 1,865 | 1,692 | 1,907 |
+
+    PASS synth: receiver_top with 104 UEs, 27024 LUT4, 258 s
+    PASS release: committed seed 1 and seed(s) 2 4 pass every check
+
+The committed seed stayed 1, as committed before the run. No dsp path ends
+at the timeline on any seed now. Seed 3 misses track_clk by 1.1 % on a
+scheduler path whose RTL did not change: `scheduler.aligner` to a LUT of
+`sum_seen` placed 55 rows away among the aligners and back to
+`write_step` (10.97 ns, 9.21 ns of it routing). The least dsp margins are
+0.7 % (seed 4) and 2.7 % (seed 1), on paths that the last run did not show
+as worst: the window-start compare of the correction of half 0 to
+`window_open`, whose `at_start` net leaves its block for 30 rows and
+returns (seeds 2 and 4), and an FFT stage's valid to its block-RAM read
+address (seed 1):
+
+    routing  1.93  5.67 Net halves[0].correction.at_start (46,78) -> (44,42)
+    routing  1.76  7.61 Net halves[0].correction.at_start_LUT4_D_Z[2] (44,42) -> (44,76)
+    setup    0.00  8.08 Source halves[0].correction.window_open_TRELLIS_FF_Q.CE
+
+The LVDS budget is unchanged at the 54 taps built (0.410 ns setup, 0.418 ns
+hold). The densest routing blocks still hold ctrl:
+
+    congestion:  64-71    32-39      8781    2.15  ctrl 574, ports 150, other 2
+    congestion:  56-63    24-31      8852    2.15  ctrl 717, ports 33, other 21    (seed 4)
+
+![placement of seed 1](placement_seed1.png)
+
+## External interface budgets
+
+`scripts/io_budget.py` (commit 44d0c17) came after this run started, so
+`pnr.sh` of 7cca20b did not call it; it ran afterwards on the routed files
+of each seed with the scripts of commit 623dc8a and printed `PASS io
+budget` on all four. Seed 1:
+
+    SDRAM  capture setup, sdram_dq[2]  0.777  0.000  0.777  met
+    SDRAM  capture hold, sdram_dq[31]  1.760  0.231  1.529  met
+    MDIO  PHY output hold, read  22.648  0.000  22.648  met
+    SPI  SCK low time  67.313  70.000  2.687  met
+    RGMII transmit  TskewR at the PHY, latest clock  2.354  2.600  0.246  met
+    Slow pins  board_reset_n in  11.219  16.000  4.781  met
+    PASS io budget
+
+The least margin of each interface over the four seeds: RGMII 0.246 ns
+(every seed, cell figures only), SDRAM capture setup 0.402 ns (seed 4,
+`sdram_dq[9]`), MDIO 22.19 ns (seed 2), SPI SCK low time 2.687 ns (seed 1),
+slow pins 3.089 ns (seed 4, `board_reset_n` to its farthest flip-flop).
