@@ -3,7 +3,7 @@
 Commit 7cca20b (the RTL repairs of runs/2026-12-23-pnr-repairs with the
 timeline's start requests, start positions and last-sample compares
 registered) was cloned into an empty folder with an empty `build/` and
-`scripts/release.sh` ran there with an empty HOME from 08:12 on 2026-12-23,
+`scripts/release.sh` ran there with an empty HOME from 08:09 on 2026-12-23,
 beside CI and four pin-level cases (load 12 to 29). Synthesis gave 27,024
 LUT4 (27,040 before) in 258 s, packed, and the pin check passed (106 ports,
 138 balls).
