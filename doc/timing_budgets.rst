@@ -6,18 +6,18 @@ the RGMII transmit port, MDIO and SPI, plus a handful of slow pins with no
 timing relation to any clock. nextpnr times only paths that start and end at
 registers inside the device, so every path to or from a ball is budgeted
 here. The LVDS receive budget, with its fix and its margins at the packer's
-``SCLK_CENTERED`` tap count, is in the front chapter (doc/spec/front.rst,
-Receive timing), and ``scripts/lvds_budget.py`` checks it on every routed
-seed. It covers the power-up tap of the capture trim only, and a trimmed tap
-is signed off by the acceptance rule of the interface document. This
-document covers the rest, and ``scripts/io_budget.py`` checks every budget
-of it on every seed that ``scripts/pnr.sh`` routes (section Budget script).
+``SCLK_CENTERED`` tap count, is in the front chapter (Receive timing), and
+``scripts/lvds_budget.py`` checks it on every routed seed. It covers the
+power-up tap of the capture trim only, and a trimmed tap is signed off by the
+acceptance rule of the interface document. This document covers the rest,
+and ``scripts/io_budget.py`` checks every budget of it on every seed that
+``scripts/pnr.sh`` routes (section Budget script).
 
-Every routed figure in the tables below is printed by ``scripts/io_budget.py``.
-The tables give the figures of the committed seed of the place and route
-that the README names for the release, from that seed's ``io_budget.txt``.
-nextpnr leaves the I/O buffers and the I/O logic out of its SDF, so those
-come from the Trellis timing data for speed grade 8, as below.
+The routed figures below are those that ``scripts/io_budget.py`` printed for
+seed 1, the committed seed, of the place and route of commit 7cca20b
+(runs/2026-12-23-pnr-timeline). nextpnr leaves the I/O buffers and the I/O
+logic out of its SDF, so those come from the Trellis timing data for speed
+grade 8, as below.
 
 =====================================  ===================  ==========
 Cell figure                            Value                From
@@ -46,24 +46,21 @@ marked **assumed**.
 Summary
 -------
 
-==================  =========================================  ==============  =======
-Interface           Check                                      Worst margin    State
-==================  =========================================  ==============  =======
-LVDS ports 0 to 3   ``IDDRX1F`` setup and hold, power-up tap   0.410 ns        met
-RGMII transmit      TXC skew against data at the PHY           0.246 ns        met
-SDRAM write         first write word setup at the part         1.603 ns        met
-SDRAM read          capture setup on ``mem_clk_capture``       0.886 ns        met
-MDIO                PHY output delay at the read sample        186.0 ns        met
-SPI                 SCK low time at the specified limit        3.26 ns         met
-Slow pins           register or pin to ball, crossing bound    6.72 ns         met
-==================  =========================================  ==============  =======
+Every check is met on all four seeds of the run. The table gives the least
+margin of each interface on seed 1 and the least over the four seeds, which
+comes from the same check.
 
-The SDRAM and SPI budgets failed in the seventh run for one reason. Their
-registers sat in the fabric, 0.6 to 5.9 ns of routing away from their balls,
-where the earlier budgets had assumed registers in the I/O logic. The SDRAM
-outputs and the SCK and MOSI inputs now have their registers in the I/O
-cells, and the SDRAM read capture has moved to 2.4 ns. Each section gives
-the figures before and after.
+==================  ======================================  =========  ====================  =====
+Interface           Check with the least margin             Seed 1     Four seeds            State
+==================  ======================================  =========  ====================  =====
+LVDS ports 0 to 3   ``IDDRX1F`` setup, power-up tap         0.410 ns   0.410 ns, every seed  met
+RGMII transmit      TskewR at the PHY, latest clock         0.246 ns   0.246 ns, every seed  met
+SDRAM write         first write word, enable setup          1.603 ns   1.603 ns, every seed  met
+SDRAM read          capture setup on ``mem_clk_capture``    0.777 ns   0.402 ns, seed 4      met
+MDIO                PHY output hold, read                   22.648 ns  22.189 ns, seed 2     met
+SPI                 SCK low time at the specified limit     2.687 ns   2.687 ns, seed 1      met
+Slow pins           ``board_reset_n`` to its flip-flops     4.781 ns   3.089 ns, seed 4      met
+==================  ======================================  =========  ====================  =====
 
 RGMII transmit
 --------------
@@ -74,6 +71,13 @@ leaves an ``ODDRX1F`` with D0 = 1 and D1 = 0 on ``mem_clk90`` (PLL B CLKOS,
 to the ball, so at the balls TXC follows every data transition by 2.0 ns plus
 the mismatch of two outputs. The PHY must therefore have its own transmit
 clock delay switched off.
+
+On seed 1 TXC reaches its ball 2.658 to 3.036 ns after its ``mem_clk90``
+edge, and TXD and TX_CTL reach theirs 2.658 to 3.036 ns after their
+``mem_clk`` edge. The script takes the difference of the two ranges, removes
+the Trellis spread of the output buffer from it and adds the assumed
+mismatch of one bank instead, because the buffers of one bank track each
+other. What is left of the routing is the spread of the ``ODDRX1F``.
 
 ==========================================  ==============  ==========================
 Term                                        Value           Source
@@ -91,81 +95,75 @@ The skew at the PHY is 2.0 ± 0.354 ns, from 1.646 to 2.354 ns. The limits
 are those of "Reduced Gigabit Media Independent Interface (RGMII)", version
 2.0, section Timing Specifics.
 
-=================================================  ==========  ===========  =======
+=================================================  ==========  ===========  ========
 Check                                              Achieved    Limit        Margin
-=================================================  ==========  ===========  =======
+=================================================  ==========  ===========  ========
 TskewR at the PHY, earliest clock                  1.646 ns    ≥ 1.0 ns     0.646 ns
 TskewR at the PHY, latest clock                    2.354 ns    ≤ 2.6 ns     0.246 ns
 TsetupT at our balls (2.0 − 0.304)                 1.696 ns    ≥ 1.2 ns     0.496 ns
 TholdT at our balls (4.0 − 0.1 − 2.304)            1.596 ns    ≥ 1.2 ns     0.396 ns
 TsetupR at the PHY                                 1.646 ns    ≥ 1.0 ns     0.646 ns
 TholdR at the PHY (4.0 − 0.1 − 2.354)              1.546 ns    ≥ 1.0 ns     0.546 ns
-=================================================  ==========  ===========  =======
-
-The data reach the ``ODDRX1F`` inputs from fabric registers in 1.38 to
-2.05 ns, and nextpnr checks those paths inside ``mem_clk``.
+=================================================  ==========  ===========  ========
 
 SDRAM
 -----
 
-The memory chapter (doc/spec/memory.rst, I/O timing) holds the SDRAM part's
-figures, all assumed: tIS 1.5 ns, tIH 0.8 ns, tAC 5.4 ns and tOH 2.7 ns at
-CL 3, a board trace of 0.6 to 0.8 ns each way and ±0.2 ns of mismatch and PLL
-phase error. ``sdram_clk`` leaves an ``ODDRX1F``. Every other output leaves a
+The memory chapter (I/O timing) holds the SDRAM part's figures, all
+**assumed**: tIS 1.5 ns, tIH 0.8 ns, tAC 5.4 ns and tOH 2.7 ns at CL 3, a
+board trace of 0.6 to 0.8 ns each way and ±0.2 ns of mismatch and PLL phase
+error. ``sdram_clk`` leaves an ``ODDRX1F``. Every other output leaves a
 register in its own I/O cell (``OFS1P3DX``, or ``OFS1P3BX`` where it must
 power up high), one ``mem_clk`` after the controller's register, and each DQ
-cell registers its output enable as well. The DQ inputs still go to the
-fabric registers ``dq_sample`` on ``mem_clk_capture``, because a DQ cell
-already runs its two output registers on ``mem_clk`` and an I/O cell takes
-only one clock.
+cell registers its output enable as well. The DQ inputs go to the fabric
+registers ``dq_sample`` on ``mem_clk_capture``, because a DQ cell already
+runs its two output registers on ``mem_clk`` and an I/O cell takes only one
+clock.
 
-In the seventh run every output came from a fabric register 0.9 to 3.0 ns of
-routing away from its ball, and the capture edge 0.4 ns after ``mem_clk`` had
-been set for input registers at the balls. The output side now depends on
-cell figures only, which are the same on every pin and every routing. The
-script checks the command, address, DQ and DQM outputs as separate groups,
-each against the same arithmetic, and the capture of each DQ pin against
-its own ``dq_sample`` register.
+The output side therefore rests on cell figures only, which are the same on
+every pin and every routing. The script checks the command, address, DQ and
+DQM outputs as separate groups, each with its own range, and the capture of
+each DQ pin against its own ``dq_sample`` register. On seed 1 the four
+output groups share one range.
 
-===========================  ====================  =============================================
-Path                         Routed segment (SDF)  ``mem_clk`` to ball, or ball to ``dq_sample``
-===========================  ====================  =============================================
-``sdram_clk``, ``ODDRX1F``   0.100 ns              2.658 to 3.036 ns
-Other outputs, I/O register  0.100 ns              2.937 to 3.311 ns
-DQ enable, I/O register      0.050 ns              2.926 to 3.355 ns
-DQ in                        0.901 to 2.308 ns     1.822 to 3.278 ns
-===========================  ====================  =============================================
+================================  =====================================  =========================
+Path                              Timed                                  Seed 1
+================================  =====================================  =========================
+``sdram_clk``, ``ODDRX1F``        ``mem_clk`` to ball                    2.658 to 3.036 ns
+Command, address, DQ and DQM out  ``mem_clk`` to ball                    2.937 to 3.311 ns
+DQ enable                         ``mem_clk`` to ball                    2.926 to 3.355 ns
+DQ in                             ball to ``dq_sample``                  1.802 to 3.387 ns
+================================  =====================================  =========================
 
 An output register reaches its ``IOLDO`` pin 1.018 ns after the clock and the
 tristate register its ``IOLTO`` pin after 0.763 ns. The outputs then add the
-output buffer and the DQ enable the buffer's enable path.
+output buffer and the DQ enable the buffer's enable path. Times in the
+arithmetic below run from the ``mem_clk`` edge at which the I/O register
+launches a command, and the part takes it at the rising ``sdram_clk`` edge
+4 ns later.
 
-========================  ===============================================  ========  ===========
-Check                     Arithmetic                                       Margin    Before
-========================  ===============================================  ========  ===========
-command setup             4 + 2.658 − 3.311 − 1.5 (tIS) − 0.2              1.647 ns  −0.260 ns
-address setup             the same                                         1.647 ns  −0.623 ns
-DQ setup (write)          the same                                         1.647 ns  −0.670 ns
-DQM setup                 the same                                         1.647 ns  1.264 ns
-first write word, enable  4 + 2.658 − 3.355 − 1.5 − 0.2                    1.603 ns  not checked
-command hold              8 + 2.937 − 4 − 3.036 − 0.8 (tIH) − 0.2          2.901 ns  3.121 ns
-DQ hold (write)           the same                                         2.901 ns  3.215 ns
-DQM hold                  the same                                         2.901 ns  2.974 ns
-read data valid from      16 + 4 + 3.036 + 0.8 + 5.4 (tAC) + 0.8 = 30.036
-read data valid until     24 + 4 + 2.658 + 0.6 + 2.7 (tOH) + 0.6 = 34.558
-capture setup             34.4 − 30.036 − 3.278 − 0 − 0.2                  0.886 ns  −0.816 ns
-capture hold              34.558 + 1.822 − 34.4 − 0.231 − 0.2              1.549 ns  3.277 ns
-========================  ===============================================  ========  ===========
+======================================  ===============================================  ========
+Check                                   Arithmetic                                       Margin
+======================================  ===============================================  ========
+command, address, DQ and DQM setup      4 + 2.658 − 3.311 − 1.5 (tIS) − 0.2              1.647 ns
+first write word, enable setup          4 + 2.658 − 3.355 − 1.5 − 0.2                    1.603 ns
+command, address, DQ and DQM hold       8 + 2.937 − 4 − 3.036 − 0.8 (tIH) − 0.2          2.901 ns
+read data valid from                    16 + 4 + 3.036 + 0.8 + 5.4 (tAC) + 0.8 = 30.036
+read data valid until                   24 + 4 + 2.658 + 0.6 + 2.7 (tOH) + 0.6 = 34.558
+capture setup, ``sdram_dq[2]``          34.4 − 30.036 − 3.387 − 0 − 0.2                  0.777 ns
+capture hold, ``sdram_dq[31]``          34.558 + 1.802 − 34.4 − 0.231 − 0.2              1.529 ns
+======================================  ===============================================  ========
 
 Every check takes the worse end of each range, so it covers the fast and the
 slow corner and any mix of the two. The capture window at ``dq_sample`` runs
-from 1.514 to 3.949 ns after a ``mem_clk`` edge on this routing, and
+from 1.623 to 3.929 ns after a ``mem_clk`` edge on seed 1, and
 ``mem_clk_capture`` at 2.4 ns (CLKOS2 at CPHASE 5 and FPHASE 4) sits inside
-it with 0.886 and 1.549 ns to spare. The next step, 2.8 ns, would balance the
-two at 1.286 and 1.149 ns, but the DQ input routes move by a few tenths of a
-nanosecond with every routing, and 2.4 ns keeps setup positive even with the
-DQ route 0.8 ns longer. The move into ``mem_clk`` has 5.6 ns against the
-3.0 ns bound of the crossing list, and the routed pair took 1.61 ns.
+it with 0.777 and 1.529 ns to spare. The DQ inputs take 1.550 to 3.762 ns
+over the four seeds, and the least margins are 0.402 ns of setup
+(``sdram_dq[9]`` on seed 4) and 1.277 ns of hold (``sdram_dq[28]`` on seed
+3). At 2.8 ns the two would be 0.802 and 0.877 ns. The move into ``mem_clk``
+has 5.6 ns against the 3.0 ns bound of the crossing list, and the crossing
+check found 1.62 ns on the routed pair of seed 1.
 
 MDIO
 ----
