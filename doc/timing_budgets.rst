@@ -168,70 +168,77 @@ check found 1.62 ns on the routed pair of seed 1.
 MDIO
 ----
 
-MDC is ``mem_clk``/64, 256 ns high and low, and both MDC and MDIO leave
-fabric registers on ``mem_clk``. We change MDIO at the falling edge of MDC and
-take a bit from the PHY at the rising edge, through a ``cdc_sync`` whose first
-stage samples the pin two ``mem_clk`` cycles (16 ns) before the register that
-raises MDC. The limits are those of IEEE Std 802.3, clause 22.2.2.13 (MDC)
-and clause 22.3.4 (MDIO timing relationship to MDC). The board adds 0 to
-1.0 ns each way (**assumed**).
+MDC is ``mem_clk``/64, 256 ns high and low, and MDC, MDIO and the MDIO
+output enable leave fabric registers on ``mem_clk``. We change MDIO at the
+falling edge of MDC and take a bit from the PHY at the rising edge, through a
+``cdc_sync`` whose first stage samples the pin two ``mem_clk`` cycles (16 ns)
+before the register that raises MDC. The limits are those of IEEE Std 802.3,
+clause 22.2.2.13 (MDC) and clause 22.3.4 (MDIO timing relationship to MDC).
+The board adds 0 to 1.0 ns each way (**assumed**).
+
+=====================================================  =================
+Path                                                   Seed 1
+=====================================================  =================
+MDC, ``mem_clk`` to ball                               3.959 to 4.723 ns
+MDIO data and enable, ``mem_clk`` to ball              3.674 to 5.912 ns
+MDIO in, ball to first synchronizer stage with setup   2.920 to 3.231 ns
+=====================================================  =================
+
+The script takes MDIO out as one range from the earliest to the latest of its
+data and its output enable, because a bit we drive is valid at the PHY only
+once both have arrived. The setup and hold to MDC at the PHY count the whole
+board range (1.0 ns) as skew between the two pins.
 
 =============================  ==================  ==================================================  ==========
 Check                          Limit               Arithmetic                                          Margin
 =============================  ==================  ==================================================  ==========
 MDC high and low time          ≥ 160 ns            256 − 160                                           96 ns
 MDC period                     ≥ 400 ns            512 − 400                                           112 ns
-MDIO setup to MDC at the PHY   ≥ 10 ns             256 − (4.596 − 3.911) − 1.0 − 10                    244.3 ns
-MDIO hold from MDC at the PHY  ≥ 10 ns             256 − (4.646 − 3.876) − 1.0 − 10                    244.2 ns
-PHY output delay, read         ≤ 300 ns            512 − 16 − 3.349 − 4.646 − 2 × 1.0 − 300             186.0 ns
-PHY output hold, read          ≥ 0 ns              16 + 3.911 + 3.048 − 0.231                          22.7 ns
+MDIO setup to MDC at the PHY   ≥ 10 ns             256 − (5.912 − 3.959) − 1.0 − 10                    243.047 ns
+MDIO hold from MDC at the PHY  ≥ 10 ns             256 − (4.723 − 3.674) − 1.0 − 10                    243.951 ns
+PHY output delay, read         ≤ 300 ns            512 − 16 − 3.231 − 4.723 − 2 × 1.0 − 300            186.046 ns
+PHY output hold, read          ≥ 0 ns              16 + 3.959 + 2.920 + 2 × 0 − 0.231                  22.648 ns
 =============================  ==================  ==================================================  ==========
 
-MDC reaches its ball 3.911 to 4.646 ns after the ``mem_clk`` edge, MDIO
-3.876 to 4.596 ns, and MDIO from its ball reaches the first synchronizer
-stage in 3.048 to 3.349 ns. The script takes MDIO as the earlier and the
-later of its data and its output enable, because a bit we drive is valid at
-the PHY only once both have arrived. The read check assumes that the PHY launches each
-bit from the rising edge before the one at which we take it, as clause 22
-describes.
+The read checks assume that the PHY launches each bit from the rising edge
+before the one at which we take it, as clause 22 describes.
 
 SPI
 ---
 
-The registers chapter (doc/spec/registers.rst, Timing) derives the SCK limits
-from the synchronizer at ``ctrl_clk`` (T = 16.276 ns). The board delay (2 ns
-each way) and the host's MISO setup (5 ns) stay assumed. SCK and MOSI are
-taken by input registers in their I/O cells, the first stage of their
-synchronizers, so their d_in is the input buffer, the fixed 0.050 ns into the
-I/O cell and the register's setup. ``spi_cs_n`` keeps a fabric synchronizer,
-because its pin also drives the MISO enable.
+The registers chapter (Timing) derives the SCK limits from the synchronizer
+at ``ctrl_clk`` (T = 16.276 ns). The board delay (2 ns each way) and the
+host's MISO setup (5 ns) are **assumed**. SCK and MOSI are taken by input
+registers in their I/O cells, the first stage of their synchronizers, so
+their d_in is the input buffer, the fixed 0.050 ns into the I/O cell and the
+register's setup. ``spi_cs_n`` keeps a fabric synchronizer, because its pin
+also drives the MISO enable.
 
-==========================  =================  =================  ========================================
-Figure                      Seventh run        Now                From
-==========================  =================  =================  ========================================
-d_in, SCK                   6.172 to 6.826 ns  0.971 to 1.337 ns  buffer + 0.050 + 0.317 (setup)
-d_in, MOSI                  5.503 to 6.091 ns  0.971 to 1.337 ns  the same
-d_in, ``spi_cs_n``          4.853 to 5.382 ns  5.420 to 6.016 ns  buffer + 4.499 to 5.046
-t_co, ``ctrl_clk`` to MISO  6.972 to 8.086 ns  6.511 to 7.574 ns  0.329 to 0.395 + 4.363 to 4.986 + buffer
-==========================  =================  =================  ========================================
+===================================  =================  ==============================================
+Figure                               Seed 1             Path
+===================================  =================  ==============================================
+d_in, SCK                            0.971 to 1.337 ns  input buffer, 0.050 ns, 0.317 ns setup
+d_in, MOSI                           0.971 to 1.337 ns  the same
+d_in, ``spi_cs_n``                   3.555 to 3.976 ns  input buffer and route to the ``cdc_sync``
+t_co, ``ctrl_clk`` to MISO           6.997 to 8.148 ns  fabric flip-flop, route and output buffer
+MISO release, ``spi_cs_n`` to MISO   4.665 to 5.494 ns  input buffer, two LUTs and the enable buffer
+===================================  =================  ==============================================
 
-The lower d_in of SCK and MOSI leaves out the setup, since only the
-earlier edge matters there.
+The lower end of each d_in leaves out the setup, since only the earlier edge
+matters there.
 
-========================  =======================================  ========  ========  ========  ===========
-Check                     Arithmetic                               Needs     Limit     Margin    Before
-========================  =======================================  ========  ========  ========  ===========
-SCK low time              2 + 1.337 + 3 × 16.276 + 7.574 + 2 + 5   66.74 ns  ≥ 70 ns   3.26 ns   −2.74 ns
-SCK low time, 7 MHz       the same, against 71.43 ns at 50 % duty  66.74 ns  71.43 ns  4.69 ns   −1.31 ns
-SCK high time             2 × 16.276 + 1.337                       33.89 ns  ≥ 40 ns   6.11 ns   0.62 ns
-``spi_cs_n`` against SCK  (6.016 − 0.971) + 16.276                 21.32 ns  50 ns     28.68 ns  not checked
-========================  =======================================  ========  ========  ========  ===========
+========================  =======================================  =========  =========  =========
+Check                     Arithmetic                               Needs      Limit      Margin
+========================  =======================================  =========  =========  =========
+SCK low time              2 + 1.337 + 3 × 16.276 + 8.148 + 2 + 5   67.313 ns  ≥ 70 ns    2.687 ns
+SCK low time, 7 MHz       the same, at 50 % duty                   67.313 ns  71.429 ns  4.115 ns
+SCK high time             2 × 16.276 + 1.337                       33.889 ns  ≥ 40 ns    6.111 ns
+``spi_cs_n`` against SCK  (3.976 − 0.971) + 16.276                 19.281 ns  50 ns      30.719 ns
+========================  =======================================  =========  =========  =========
 
 The last row asks that ``spi_cs_n`` is seen low no later than the sample
 that first sees SCK high, and that the last rising SCK edge is seen before
-``spi_cs_n`` high. The registers chapter gives 50 ns for each. MISO is
-released 4.67 to 5.80 ns after ``spi_cs_n`` rises at the ball (buffer, two
-LUTs and the output enable).
+``spi_cs_n`` high. The registers chapter gives 50 ns for each.
 
 Slow pins
 ---------
@@ -239,27 +246,33 @@ Slow pins
 These pins carry levels with no timing relation to any clock. Inputs go
 straight into a synchronizer and outputs come from a register or a gate of
 registers, so the only bound is the 16.0 ns of the ``pins`` rows of
-``constraints/crossings.csv``.
+``constraints/crossings.csv``. The margin is that bound less the later end of
+the routed range.
 
-=================  ======  ===========================================  ===============  ==========
-Pin                Dir     Path                                         Routed           Margin
-=================  ======  ===========================================  ===============  ==========
-``board_reset_n``  in      ball through the reset gates to the flops    4.71 to 6.14 ns  9.86 ns
-``cal_tone_en``    out     ctrl register to ball                        8.00 to 9.28 ns  6.72 ns
-``host_irq_n``     out     mem register to ball                         6.30 to 7.27 ns  8.73 ns
-``phy_reset_n``    out     mem register and LUT to ball                 2.62 to 3.18 ns  12.82 ns
-=================  ======  ===========================================  ===============  ==========
+=================  ===  ============================================  ==================  ========
+Pin                Dir  Path                                          Seed 1              Margin
+=================  ===  ============================================  ==================  ========
+``board_reset_n``  in   ball through one LUT to the LSR of each flop  6.316 to 11.219 ns  4.781 ns
+``cal_tone_en``    out  ctrl register to ball                         7.667 to 8.904 ns   7.096 ns
+``host_irq_n``     out  mem register to ball                          7.274 to 8.479 ns   7.521 ns
+``phy_reset_n``    out  mem register and LUT to ball                  5.958 to 7.041 ns   8.959 ns
+=================  ===  ============================================  ==================  ========
 
-``host_irq_n`` is one mem register, the AND of ``ctrl_irq_n`` and the PLL A
-lock, each synchronized into mem. The ``phy_reset_n`` LUT inverts
-``mem_rst``. An output is timed from the clock of its register, and
-``board_reset_n`` to the reset input of each synchronizer flop it reaches.
+An output is timed from the clock of its register to the ball.
+``board_reset_n`` is timed from its ball through the reset gates to the LSR
+input of every flip-flop that it reaches, without the recovery time. On seed
+1 these are the 112 flip-flops of the reset synchronizers it drives, and the
+slowest path ends in that of port 2. ``host_irq_n`` is one mem register, the
+AND of ``ctrl_irq_n`` and the PLL A lock, each synchronized into mem. The
+``phy_reset_n`` LUT inverts ``mem_rst``.
 
 ``board_reset_n`` asserts every reset synchronizer asynchronously, so a pulse
 of any length resets the receiver, and each domain leaves reset on its own
-clock. ``cal_tone_en`` changes once per calibration run and the tone settles
-far longer than 10 ns. ``host_irq_n`` and ``phy_reset_n`` each come from one
-register, ``phy_reset_n`` through an inverter, so neither can glitch.
+clock through the synchronizer's chain, which is why the recovery time does
+not enter. ``cal_tone_en`` changes once per calibration run and the tone
+settles far longer than 10 ns. ``host_irq_n`` and ``phy_reset_n`` each come
+from one register, ``phy_reset_n`` through an inverter, so neither can
+glitch.
 
 Budget script
 -------------
@@ -347,7 +360,8 @@ PLL phase error. The LVDS margins come from the routed capture top of the
 pin check's unit test, not from a whole-design routing with the trim delay,
 and rest on the assumed insertion delay and tap (front chapter, Receive
 timing). Only the SDRAM delays were simulated, in the unit testbench of the
-memory chapter, and no board or device was measured.
+memory chapter, whose slow DQ input is shorter than that of seed 1 (memory
+chapter, I/O timing), and no board or device was measured.
 
 The script finds the paths and reads the cell kinds and PLL phases from the
 routing, but the MDC divider, the MDIO sample lead, the CAS latency, the
