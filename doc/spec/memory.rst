@@ -181,7 +181,7 @@ edge of ``mem_clk``, which centres it on the SDRAM clock. We use ``OFS1P3BX``
 for ``sdram_cs_n``, RAS, CAS, WE, DQM and the DQ enable, which power up high
 (deselect, masked, released), and ``OFS1P3DX`` for the rest. The route from
 each I/O register to its ball is the same 0.100 ns on every pin, so the output
-timing no longer depends on placement.
+timing does not depend on placement.
 
 The I/O register comes one cycle after the controller's own register, because
 write data come straight from the write FIFO's block RAM and could not reach
@@ -199,12 +199,14 @@ takes one clock and the DQ cells already run their output registers on
 ``mem_clk``. DQ is sampled by the fabric registers ``dq_sample`` on
 ``mem_clk_capture``, PLL B CLKOS2 set 2.4 ns after CLKOP (CPHASE 5, FPHASE 4,
 one and a half cycles of the 625 MHz VCO), on the fourth ``mem_clk`` edge
-after the READ leaves the I/O register. The phase sits in the middle of the
-data window at ``dq_sample`` for the routed DQ inputs.
+after the READ leaves the I/O register. The phase lies inside the data window
+at ``dq_sample`` on every routed seed, nearer its setup end (External
+interface timing, SDRAM).
 
-The SDRAM figures are **assumed**. The FPGA figures come from the routed
-design and the Trellis timing data for speed grade 8, as derived in External
-interface timing, SDRAM.
+The SDRAM figures are **assumed**. The FPGA figures are those of seed 1 of the
+place and route of commit 7cca20b (runs/2026-12-23-pnr-timeline) and the
+Trellis timing data for speed grade 8, as derived in External interface
+timing, SDRAM.
 
 ==============================================  =================
 Figure                                          Value
@@ -212,7 +214,7 @@ Figure                                          Value
 ``mem_clk`` to ``sdram_clk`` at the ball        2.658 to 3.036 ns
 ``mem_clk`` to an output ball, I/O register     2.937 to 3.311 ns
 ``mem_clk`` to the DQ enable at the ball        2.926 to 3.355 ns
-DQ ball to ``dq_sample``, routed                1.822 to 3.278 ns
+DQ ball to ``dq_sample``, routed                1.802 to 3.387 ns
 ``dq_sample`` setup / hold                      0 / 0.231 ns
 board trace, each way (clock and data matched)  0.6 to 0.8 ns
 SDRAM tIS / tIH                                 1.5 / 0.8 ns
@@ -232,16 +234,18 @@ command hold at SDRAM   8 + 2.937 − 4 − 3.036 − 0.8 (tIH) − 0.2         
 first write word setup  4 + 2.658 − 3.355 (enable) − 1.5 − 0.2           1.603 ns
 read data valid from    16 + 4 + 3.036 + 0.8 + 5.4 (tAC) + 0.8 = 30.036
 read data valid until   24 + 4 + 2.658 + 0.6 + 2.7 (tOH) + 0.6 = 34.558
-capture setup           34.4 − 30.036 − 3.278 − 0 − 0.2                  0.886 ns
-capture hold            34.558 + 1.822 − 34.4 − 0.231 − 0.2              1.549 ns
+capture setup           34.4 − 30.036 − 3.387 − 0 − 0.2                  0.777 ns
+capture hold            34.558 + 1.802 − 34.4 − 0.231 − 0.2              1.529 ns
 ======================  ===============================================  ========
 
 Write data, DQM and CKE use the command arithmetic, and the first word of a
 burst is limited by its output enable. The sampled word moves
 into ``mem_clk`` on the next edge, 5.6 ns later, six cycles after the
-controller issues the READ. The unit testbench runs the fast and the slow
-corner of these delays against the SDRAM model, which drives DQ unknown from
-tOH to tAC after each edge and checks tIS and tIH on every input.
+controller issues the READ. The unit testbench runs a fast and a slow corner
+of these delays against the SDRAM model, which drives DQ unknown from tOH to
+tAC after each edge and checks tIS and tIH on every input. Its output and
+clock corners are those above, but it takes 1.822 to 3.278 ns for the DQ
+input, so its slow corner is 0.109 ns short of seed 1.
 
 Crossings
 ^^^^^^^^^
