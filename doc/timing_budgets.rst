@@ -48,7 +48,8 @@ Summary
 
 Every check is met on all four seeds of the run. The table gives the least
 margin of each interface on seed 1 and the least over the four seeds, which
-comes from the same check.
+comes from the same check. The LVDS row is printed by
+``scripts/lvds_budget.py`` on the same seeds.
 
 ==================  ======================================  =========  ====================  =====
 Interface           Check with the least margin             Seed 1     Four seeds            State
@@ -120,8 +121,8 @@ registers ``dq_sample`` on ``mem_clk_capture``, because a DQ cell already
 runs its two output registers on ``mem_clk`` and an I/O cell takes only one
 clock.
 
-The output side therefore rests on cell figures only, which are the same on
-every pin and every routing. The script checks the command, address, DQ and
+The outputs therefore rest on cell figures only, which are the same on every
+pin and every routing. The script checks the command, address, DQ and
 DQM outputs as separate groups, each with its own range, and the capture of
 each DQ pin against its own ``dq_sample`` register. On seed 1 the four
 output groups share one range.
