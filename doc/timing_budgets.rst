@@ -357,12 +357,11 @@ What was not covered
 The budgets use nextpnr's single corner, with the Trellis cell figures for
 speed grade 8 at their minimum and maximum. The global network is given no
 delay and no skew, which the RGMII and SDRAM budgets cover only through the
-PLL phase error. The LVDS margins come from the routed capture top of the
-pin check's unit test, not from a whole-design routing with the trim delay,
-and rest on the assumed insertion delay and tap (front chapter, Receive
-timing). Only the SDRAM delays were simulated, in the unit testbench of the
-memory chapter, whose slow DQ input is shorter than that of seed 1 (memory
-chapter, I/O timing), and no board or device was measured.
+PLL phase error. The LVDS margins rest on the assumed insertion delay and
+tap (front chapter, Receive timing). Only the SDRAM delays were simulated,
+in the unit testbench of the memory chapter, whose slow DQ input is shorter
+than that of seed 1 (memory chapter, I/O timing), and no board or device was
+measured.
 
 The script finds the paths and reads the cell kinds and PLL phases from the
 routing, but the MDC divider, the MDIO sample lead, the CAS latency, the
