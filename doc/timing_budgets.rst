@@ -6,18 +6,18 @@ the RGMII transmit port, MDIO and SPI, plus a handful of slow pins with no
 timing relation to any clock. nextpnr times only paths that start and end at
 registers inside the device, so every path to or from a ball is budgeted
 here. The LVDS receive budget, with its fix and its margins at the packer's
-``SCLK_CENTERED`` tap count, is in the front chapter (doc/spec/front.rst,
-Receive timing), and ``scripts/lvds_budget.py`` checks it on every routed
-seed. It covers the power-up tap of the capture trim only, and a trimmed tap
-is signed off by the acceptance rule of the interface document. This
-document covers the rest, and ``scripts/io_budget.py`` checks every budget
-of it on every seed that ``scripts/pnr.sh`` routes (section Budget script).
+``SCLK_CENTERED`` tap count, is in the front chapter (Receive timing), and
+``scripts/lvds_budget.py`` checks it on every routed seed. It covers the
+power-up tap of the capture trim only, and a trimmed tap is signed off by the
+acceptance rule of the interface document. This document covers the rest,
+and ``scripts/io_budget.py`` checks every budget of it on every seed that
+``scripts/pnr.sh`` routes (section Budget script).
 
-Every routed figure in the tables below is printed by ``scripts/io_budget.py``.
-The tables give the figures of the committed seed of the place and route
-that the README names for the release, from that seed's ``io_budget.txt``.
-nextpnr leaves the I/O buffers and the I/O logic out of its SDF, so those
-come from the Trellis timing data for speed grade 8, as below.
+The routed figures below are those that ``scripts/io_budget.py`` printed for
+seed 1, the committed seed, of the place and route of commit 7cca20b
+(runs/2026-12-23-pnr-timeline). nextpnr leaves the I/O buffers and the I/O
+logic out of its SDF, so those come from the Trellis timing data for speed
+grade 8, as below.
 
 =====================================  ===================  ==========
 Cell figure                            Value                From
@@ -46,24 +46,22 @@ marked **assumed**.
 Summary
 -------
 
-==================  =========================================  ==============  =======
-Interface           Check                                      Worst margin    State
-==================  =========================================  ==============  =======
-LVDS ports 0 to 3   ``IDDRX1F`` setup and hold, power-up tap   0.410 ns        met
-RGMII transmit      TXC skew against data at the PHY           0.246 ns        met
-SDRAM write         first write word setup at the part         1.603 ns        met
-SDRAM read          capture setup on ``mem_clk_capture``       0.886 ns        met
-MDIO                PHY output delay at the read sample        186.0 ns        met
-SPI                 SCK low time at the specified limit        3.26 ns         met
-Slow pins           register or pin to ball, crossing bound    6.72 ns         met
-==================  =========================================  ==============  =======
+Every check is met on all four seeds of the run. The table gives the least
+margin of each interface on seed 1 and the least over the four seeds, which
+comes from the same check. The LVDS row is printed by
+``scripts/lvds_budget.py`` on the same seeds.
 
-The SDRAM and SPI budgets failed in the seventh run for one reason. Their
-registers sat in the fabric, 0.6 to 5.9 ns of routing away from their balls,
-where the earlier budgets had assumed registers in the I/O logic. The SDRAM
-outputs and the SCK and MOSI inputs now have their registers in the I/O
-cells, and the SDRAM read capture has moved to 2.4 ns. Each section gives
-the figures before and after.
+==================  ======================================  =========  ====================  =====
+Interface           Check with the least margin             Seed 1     Four seeds            State
+==================  ======================================  =========  ====================  =====
+LVDS ports 0 to 3   ``IDDRX1F`` setup, power-up tap         0.410 ns   0.410 ns, every seed  met
+RGMII transmit      TskewR at the PHY, latest clock         0.246 ns   0.246 ns, every seed  met
+SDRAM write         first write word, enable setup          1.603 ns   1.603 ns, every seed  met
+SDRAM read          capture setup on ``mem_clk_capture``    0.777 ns   0.402 ns, seed 4      met
+MDIO                PHY output hold, read                   22.648 ns  22.189 ns, seed 2     met
+SPI                 SCK low time at the specified limit     2.687 ns   2.687 ns, seed 1      met
+Slow pins           ``board_reset_n`` to its flip-flops     4.781 ns   3.089 ns, seed 4      met
+==================  ======================================  =========  ====================  =====
 
 RGMII transmit
 --------------
@@ -74,6 +72,13 @@ leaves an ``ODDRX1F`` with D0 = 1 and D1 = 0 on ``mem_clk90`` (PLL B CLKOS,
 to the ball, so at the balls TXC follows every data transition by 2.0 ns plus
 the mismatch of two outputs. The PHY must therefore have its own transmit
 clock delay switched off.
+
+On seed 1 TXC reaches its ball 2.658 to 3.036 ns after its ``mem_clk90``
+edge, and TXD and TX_CTL reach theirs 2.658 to 3.036 ns after their
+``mem_clk`` edge. The script takes the difference of the two ranges, removes
+the Trellis spread of the output buffer from it and adds the assumed
+mismatch of one bank instead, because the buffers of one bank track each
+other. What is left of the routing is the spread of the ``ODDRX1F``.
 
 ==========================================  ==============  ==========================
 Term                                        Value           Source
@@ -91,149 +96,150 @@ The skew at the PHY is 2.0 ± 0.354 ns, from 1.646 to 2.354 ns. The limits
 are those of "Reduced Gigabit Media Independent Interface (RGMII)", version
 2.0, section Timing Specifics.
 
-=================================================  ==========  ===========  =======
+=================================================  ==========  ===========  ========
 Check                                              Achieved    Limit        Margin
-=================================================  ==========  ===========  =======
+=================================================  ==========  ===========  ========
 TskewR at the PHY, earliest clock                  1.646 ns    ≥ 1.0 ns     0.646 ns
 TskewR at the PHY, latest clock                    2.354 ns    ≤ 2.6 ns     0.246 ns
 TsetupT at our balls (2.0 − 0.304)                 1.696 ns    ≥ 1.2 ns     0.496 ns
 TholdT at our balls (4.0 − 0.1 − 2.304)            1.596 ns    ≥ 1.2 ns     0.396 ns
 TsetupR at the PHY                                 1.646 ns    ≥ 1.0 ns     0.646 ns
 TholdR at the PHY (4.0 − 0.1 − 2.354)              1.546 ns    ≥ 1.0 ns     0.546 ns
-=================================================  ==========  ===========  =======
-
-The data reach the ``ODDRX1F`` inputs from fabric registers in 1.38 to
-2.05 ns, and nextpnr checks those paths inside ``mem_clk``.
+=================================================  ==========  ===========  ========
 
 SDRAM
 -----
 
-The memory chapter (doc/spec/memory.rst, I/O timing) holds the SDRAM part's
-figures, all assumed: tIS 1.5 ns, tIH 0.8 ns, tAC 5.4 ns and tOH 2.7 ns at
-CL 3, a board trace of 0.6 to 0.8 ns each way and ±0.2 ns of mismatch and PLL
-phase error. ``sdram_clk`` leaves an ``ODDRX1F``. Every other output leaves a
+The memory chapter (I/O timing) holds the SDRAM part's figures, all
+**assumed**: tIS 1.5 ns, tIH 0.8 ns, tAC 5.4 ns and tOH 2.7 ns at CL 3, a
+board trace of 0.6 to 0.8 ns each way and ±0.2 ns of mismatch and PLL phase
+error. ``sdram_clk`` leaves an ``ODDRX1F``. Every other output leaves a
 register in its own I/O cell (``OFS1P3DX``, or ``OFS1P3BX`` where it must
 power up high), one ``mem_clk`` after the controller's register, and each DQ
-cell registers its output enable as well. The DQ inputs still go to the
-fabric registers ``dq_sample`` on ``mem_clk_capture``, because a DQ cell
-already runs its two output registers on ``mem_clk`` and an I/O cell takes
-only one clock.
+cell registers its output enable as well. The DQ inputs go to the fabric
+registers ``dq_sample`` on ``mem_clk_capture``, because a DQ cell already
+runs its two output registers on ``mem_clk`` and an I/O cell takes only one
+clock.
 
-In the seventh run every output came from a fabric register 0.9 to 3.0 ns of
-routing away from its ball, and the capture edge 0.4 ns after ``mem_clk`` had
-been set for input registers at the balls. The output side now depends on
-cell figures only, which are the same on every pin and every routing. The
-script checks the command, address, DQ and DQM outputs as separate groups,
-each against the same arithmetic, and the capture of each DQ pin against
-its own ``dq_sample`` register.
+The outputs therefore rest on cell figures only, which are the same on every
+pin and every routing. The script checks the command, address, DQ and
+DQM outputs as separate groups, each with its own range, and the capture of
+each DQ pin against its own ``dq_sample`` register. On seed 1 the four
+output groups share one range.
 
-===========================  ====================  =============================================
-Path                         Routed segment (SDF)  ``mem_clk`` to ball, or ball to ``dq_sample``
-===========================  ====================  =============================================
-``sdram_clk``, ``ODDRX1F``   0.100 ns              2.658 to 3.036 ns
-Other outputs, I/O register  0.100 ns              2.937 to 3.311 ns
-DQ enable, I/O register      0.050 ns              2.926 to 3.355 ns
-DQ in                        0.901 to 2.308 ns     1.822 to 3.278 ns
-===========================  ====================  =============================================
+================================  =====================================  =========================
+Path                              Timed                                  Seed 1
+================================  =====================================  =========================
+``sdram_clk``, ``ODDRX1F``        ``mem_clk`` to ball                    2.658 to 3.036 ns
+Command, address, DQ and DQM out  ``mem_clk`` to ball                    2.937 to 3.311 ns
+DQ enable                         ``mem_clk`` to ball                    2.926 to 3.355 ns
+DQ in                             ball to ``dq_sample``                  1.802 to 3.387 ns
+================================  =====================================  =========================
 
 An output register reaches its ``IOLDO`` pin 1.018 ns after the clock and the
 tristate register its ``IOLTO`` pin after 0.763 ns. The outputs then add the
-output buffer and the DQ enable the buffer's enable path.
+output buffer and the DQ enable the buffer's enable path. Times in the
+arithmetic below run from the ``mem_clk`` edge at which the I/O register
+launches a command, and the part takes it at the rising ``sdram_clk`` edge
+4 ns later.
 
-========================  ===============================================  ========  ===========
-Check                     Arithmetic                                       Margin    Before
-========================  ===============================================  ========  ===========
-command setup             4 + 2.658 − 3.311 − 1.5 (tIS) − 0.2              1.647 ns  −0.260 ns
-address setup             the same                                         1.647 ns  −0.623 ns
-DQ setup (write)          the same                                         1.647 ns  −0.670 ns
-DQM setup                 the same                                         1.647 ns  1.264 ns
-first write word, enable  4 + 2.658 − 3.355 − 1.5 − 0.2                    1.603 ns  not checked
-command hold              8 + 2.937 − 4 − 3.036 − 0.8 (tIH) − 0.2          2.901 ns  3.121 ns
-DQ hold (write)           the same                                         2.901 ns  3.215 ns
-DQM hold                  the same                                         2.901 ns  2.974 ns
-read data valid from      16 + 4 + 3.036 + 0.8 + 5.4 (tAC) + 0.8 = 30.036
-read data valid until     24 + 4 + 2.658 + 0.6 + 2.7 (tOH) + 0.6 = 34.558
-capture setup             34.4 − 30.036 − 3.278 − 0 − 0.2                  0.886 ns  −0.816 ns
-capture hold              34.558 + 1.822 − 34.4 − 0.231 − 0.2              1.549 ns  3.277 ns
-========================  ===============================================  ========  ===========
+======================================  ===============================================  ========
+Check                                   Arithmetic                                       Margin
+======================================  ===============================================  ========
+command, address, DQ and DQM setup      4 + 2.658 − 3.311 − 1.5 (tIS) − 0.2              1.647 ns
+first write word, enable setup          4 + 2.658 − 3.355 − 1.5 − 0.2                    1.603 ns
+command, address, DQ and DQM hold       8 + 2.937 − 4 − 3.036 − 0.8 (tIH) − 0.2          2.901 ns
+read data valid from                    16 + 4 + 3.036 + 0.8 + 5.4 (tAC) + 0.8 = 30.036
+read data valid until                   24 + 4 + 2.658 + 0.6 + 2.7 (tOH) + 0.6 = 34.558
+capture setup, ``sdram_dq[2]``          34.4 − 30.036 − 3.387 − 0 − 0.2                  0.777 ns
+capture hold, ``sdram_dq[31]``          34.558 + 1.802 − 34.4 − 0.231 − 0.2              1.529 ns
+======================================  ===============================================  ========
 
 Every check takes the worse end of each range, so it covers the fast and the
 slow corner and any mix of the two. The capture window at ``dq_sample`` runs
-from 1.514 to 3.949 ns after a ``mem_clk`` edge on this routing, and
+from 1.623 to 3.929 ns after a ``mem_clk`` edge on seed 1, and
 ``mem_clk_capture`` at 2.4 ns (CLKOS2 at CPHASE 5 and FPHASE 4) sits inside
-it with 0.886 and 1.549 ns to spare. The next step, 2.8 ns, would balance the
-two at 1.286 and 1.149 ns, but the DQ input routes move by a few tenths of a
-nanosecond with every routing, and 2.4 ns keeps setup positive even with the
-DQ route 0.8 ns longer. The move into ``mem_clk`` has 5.6 ns against the
-3.0 ns bound of the crossing list, and the routed pair took 1.61 ns.
+it with 0.777 and 1.529 ns to spare. The DQ inputs take 1.550 to 3.762 ns
+over the four seeds, and the least margins are 0.402 ns of setup
+(``sdram_dq[9]`` on seed 4) and 1.277 ns of hold (``sdram_dq[28]`` on seed
+3). At 2.8 ns the two would be 0.802 and 0.877 ns. The move into ``mem_clk``
+has 5.6 ns against the 3.0 ns bound of the crossing list, and the crossing
+check found 1.62 ns on the routed pair of seed 1.
 
 MDIO
 ----
 
-MDC is ``mem_clk``/64, 256 ns high and low, and both MDC and MDIO leave
-fabric registers on ``mem_clk``. We change MDIO at the falling edge of MDC and
-take a bit from the PHY at the rising edge, through a ``cdc_sync`` whose first
-stage samples the pin two ``mem_clk`` cycles (16 ns) before the register that
-raises MDC. The limits are those of IEEE Std 802.3, clause 22.2.2.13 (MDC)
-and clause 22.3.4 (MDIO timing relationship to MDC). The board adds 0 to
-1.0 ns each way (**assumed**).
+MDC is ``mem_clk``/64, 256 ns high and low, and MDC, MDIO and the MDIO
+output enable leave fabric registers on ``mem_clk``. We change MDIO at the
+falling edge of MDC and take a bit from the PHY at the rising edge, through a
+``cdc_sync`` whose first stage samples the pin two ``mem_clk`` cycles (16 ns)
+before the register that raises MDC. The limits are those of IEEE Std 802.3,
+clause 22.2.2.13 (MDC) and clause 22.3.4 (MDIO timing relationship to MDC).
+The board adds 0 to 1.0 ns each way (**assumed**).
+
+=====================================================  =================
+Path                                                   Seed 1
+=====================================================  =================
+MDC, ``mem_clk`` to ball                               3.959 to 4.723 ns
+MDIO data and enable, ``mem_clk`` to ball              3.674 to 5.912 ns
+MDIO in, ball to first synchronizer stage with setup   2.920 to 3.231 ns
+=====================================================  =================
+
+The script takes MDIO out as one range from the earliest to the latest of its
+data and its output enable, because a bit we drive is valid at the PHY only
+once both have arrived. The setup and hold to MDC at the PHY count the whole
+board range (1.0 ns) as skew between the two pins.
 
 =============================  ==================  ==================================================  ==========
 Check                          Limit               Arithmetic                                          Margin
 =============================  ==================  ==================================================  ==========
 MDC high and low time          ≥ 160 ns            256 − 160                                           96 ns
 MDC period                     ≥ 400 ns            512 − 400                                           112 ns
-MDIO setup to MDC at the PHY   ≥ 10 ns             256 − (4.596 − 3.911) − 1.0 − 10                    244.3 ns
-MDIO hold from MDC at the PHY  ≥ 10 ns             256 − (4.646 − 3.876) − 1.0 − 10                    244.2 ns
-PHY output delay, read         ≤ 300 ns            512 − 16 − 3.349 − 4.646 − 2 × 1.0 − 300             186.0 ns
-PHY output hold, read          ≥ 0 ns              16 + 3.911 + 3.048 − 0.231                          22.7 ns
+MDIO setup to MDC at the PHY   ≥ 10 ns             256 − (5.912 − 3.959) − 1.0 − 10                    243.047 ns
+MDIO hold from MDC at the PHY  ≥ 10 ns             256 − (4.723 − 3.674) − 1.0 − 10                    243.951 ns
+PHY output delay, read         ≤ 300 ns            512 − 16 − 3.231 − 4.723 − 2 × 1.0 − 300            186.046 ns
+PHY output hold, read          ≥ 0 ns              16 + 3.959 + 2.920 + 2 × 0 − 0.231                  22.648 ns
 =============================  ==================  ==================================================  ==========
 
-MDC reaches its ball 3.911 to 4.646 ns after the ``mem_clk`` edge, MDIO
-3.876 to 4.596 ns, and MDIO from its ball reaches the first synchronizer
-stage in 3.048 to 3.349 ns. The script takes MDIO as the earlier and the
-later of its data and its output enable, because a bit we drive is valid at
-the PHY only once both have arrived. The read check assumes that the PHY launches each
-bit from the rising edge before the one at which we take it, as clause 22
-describes.
+The read checks assume that the PHY launches each bit from the rising edge
+before the one at which we take it, as clause 22 describes.
 
 SPI
 ---
 
-The registers chapter (doc/spec/registers.rst, Timing) derives the SCK limits
-from the synchronizer at ``ctrl_clk`` (T = 16.276 ns). The board delay (2 ns
-each way) and the host's MISO setup (5 ns) stay assumed. SCK and MOSI are
-taken by input registers in their I/O cells, the first stage of their
-synchronizers, so their d_in is the input buffer, the fixed 0.050 ns into the
-I/O cell and the register's setup. ``spi_cs_n`` keeps a fabric synchronizer,
-because its pin also drives the MISO enable.
+The registers chapter (Timing) derives the SCK limits from the synchronizer
+at ``ctrl_clk`` (T = 16.276 ns). The board delay (2 ns each way) and the
+host's MISO setup (5 ns) are **assumed**. SCK and MOSI are taken by input
+registers in their I/O cells, the first stage of their synchronizers, so
+their d_in is the input buffer, the fixed 0.050 ns into the I/O cell and the
+register's setup. ``spi_cs_n`` keeps a fabric synchronizer, because its pin
+also drives the MISO enable.
 
-==========================  =================  =================  ========================================
-Figure                      Seventh run        Now                From
-==========================  =================  =================  ========================================
-d_in, SCK                   6.172 to 6.826 ns  0.971 to 1.337 ns  buffer + 0.050 + 0.317 (setup)
-d_in, MOSI                  5.503 to 6.091 ns  0.971 to 1.337 ns  the same
-d_in, ``spi_cs_n``          4.853 to 5.382 ns  5.420 to 6.016 ns  buffer + 4.499 to 5.046
-t_co, ``ctrl_clk`` to MISO  6.972 to 8.086 ns  6.511 to 7.574 ns  0.329 to 0.395 + 4.363 to 4.986 + buffer
-==========================  =================  =================  ========================================
+===================================  =================  ==============================================
+Figure                               Seed 1             Path
+===================================  =================  ==============================================
+d_in, SCK                            0.971 to 1.337 ns  input buffer, 0.050 ns, 0.317 ns setup
+d_in, MOSI                           0.971 to 1.337 ns  the same
+d_in, ``spi_cs_n``                   3.555 to 3.976 ns  input buffer and route to the ``cdc_sync``
+t_co, ``ctrl_clk`` to MISO           6.997 to 8.148 ns  fabric flip-flop, route and output buffer
+MISO release, ``spi_cs_n`` to MISO   4.665 to 5.494 ns  input buffer, two LUTs and the enable buffer
+===================================  =================  ==============================================
 
-The lower d_in of SCK and MOSI leaves out the setup, since only the
-earlier edge matters there.
+The lower end of each d_in leaves out the setup, since only the earlier edge
+matters there.
 
-========================  =======================================  ========  ========  ========  ===========
-Check                     Arithmetic                               Needs     Limit     Margin    Before
-========================  =======================================  ========  ========  ========  ===========
-SCK low time              2 + 1.337 + 3 × 16.276 + 7.574 + 2 + 5   66.74 ns  ≥ 70 ns   3.26 ns   −2.74 ns
-SCK low time, 7 MHz       the same, against 71.43 ns at 50 % duty  66.74 ns  71.43 ns  4.69 ns   −1.31 ns
-SCK high time             2 × 16.276 + 1.337                       33.89 ns  ≥ 40 ns   6.11 ns   0.62 ns
-``spi_cs_n`` against SCK  (6.016 − 0.971) + 16.276                 21.32 ns  50 ns     28.68 ns  not checked
-========================  =======================================  ========  ========  ========  ===========
+========================  =======================================  =========  =========  =========
+Check                     Arithmetic                               Needs      Limit      Margin
+========================  =======================================  =========  =========  =========
+SCK low time              2 + 1.337 + 3 × 16.276 + 8.148 + 2 + 5   67.313 ns  ≥ 70 ns    2.687 ns
+SCK low time, 7 MHz       the same, at 50 % duty                   67.313 ns  71.429 ns  4.115 ns
+SCK high time             2 × 16.276 + 1.337                       33.889 ns  ≥ 40 ns    6.111 ns
+``spi_cs_n`` against SCK  (3.976 − 0.971) + 16.276                 19.281 ns  50 ns      30.719 ns
+========================  =======================================  =========  =========  =========
 
 The last row asks that ``spi_cs_n`` is seen low no later than the sample
 that first sees SCK high, and that the last rising SCK edge is seen before
-``spi_cs_n`` high. The registers chapter gives 50 ns for each. MISO is
-released 4.67 to 5.80 ns after ``spi_cs_n`` rises at the ball (buffer, two
-LUTs and the output enable).
+``spi_cs_n`` high. The registers chapter gives 50 ns for each.
 
 Slow pins
 ---------
@@ -241,27 +247,33 @@ Slow pins
 These pins carry levels with no timing relation to any clock. Inputs go
 straight into a synchronizer and outputs come from a register or a gate of
 registers, so the only bound is the 16.0 ns of the ``pins`` rows of
-``constraints/crossings.csv``.
+``constraints/crossings.csv``. The margin is that bound less the later end of
+the routed range.
 
-=================  ======  ===========================================  ===============  ==========
-Pin                Dir     Path                                         Routed           Margin
-=================  ======  ===========================================  ===============  ==========
-``board_reset_n``  in      ball through the reset gates to the flops    4.71 to 6.14 ns  9.86 ns
-``cal_tone_en``    out     ctrl register to ball                        8.00 to 9.28 ns  6.72 ns
-``host_irq_n``     out     mem register to ball                         6.30 to 7.27 ns  8.73 ns
-``phy_reset_n``    out     mem register and LUT to ball                 2.62 to 3.18 ns  12.82 ns
-=================  ======  ===========================================  ===============  ==========
+=================  ===  ============================================  ==================  ========
+Pin                Dir  Path                                          Seed 1              Margin
+=================  ===  ============================================  ==================  ========
+``board_reset_n``  in   ball through one LUT to the LSR of each flop  6.316 to 11.219 ns  4.781 ns
+``cal_tone_en``    out  ctrl register to ball                         7.667 to 8.904 ns   7.096 ns
+``host_irq_n``     out  mem register to ball                          7.274 to 8.479 ns   7.521 ns
+``phy_reset_n``    out  mem register and LUT to ball                  5.958 to 7.041 ns   8.959 ns
+=================  ===  ============================================  ==================  ========
 
-``host_irq_n`` is one mem register, the AND of ``ctrl_irq_n`` and the PLL A
-lock, each synchronized into mem. The ``phy_reset_n`` LUT inverts
-``mem_rst``. An output is timed from the clock of its register, and
-``board_reset_n`` to the reset input of each synchronizer flop it reaches.
+An output is timed from the clock of its register to the ball.
+``board_reset_n`` is timed from its ball through the reset gates to the LSR
+input of every flip-flop that it reaches, without the recovery time. On seed
+1 these are the 112 flip-flops of the reset synchronizers it drives, and the
+slowest path ends in that of port 2. ``host_irq_n`` is one mem register, the
+AND of ``ctrl_irq_n`` and the PLL A lock, each synchronized into mem. The
+``phy_reset_n`` LUT inverts ``mem_rst``.
 
 ``board_reset_n`` asserts every reset synchronizer asynchronously, so a pulse
 of any length resets the receiver, and each domain leaves reset on its own
-clock. ``cal_tone_en`` changes once per calibration run and the tone settles
-far longer than 10 ns. ``host_irq_n`` and ``phy_reset_n`` each come from one
-register, ``phy_reset_n`` through an inverter, so neither can glitch.
+clock through the synchronizer's chain, which is why the recovery time does
+not enter. ``cal_tone_en`` changes once per calibration run and the tone
+settles far longer than 10 ns. ``host_irq_n`` and ``phy_reset_n`` each come
+from one register, ``phy_reset_n`` through an inverter, so neither can
+glitch.
 
 Budget script
 -------------
@@ -345,11 +357,11 @@ What was not covered
 The budgets use nextpnr's single corner, with the Trellis cell figures for
 speed grade 8 at their minimum and maximum. The global network is given no
 delay and no skew, which the RGMII and SDRAM budgets cover only through the
-PLL phase error. The LVDS margins come from the routed capture top of the
-pin check's unit test, not from a whole-design routing with the trim delay,
-and rest on the assumed insertion delay and tap (front chapter, Receive
-timing). Only the SDRAM delays were simulated, in the unit testbench of the
-memory chapter, and no board or device was measured.
+PLL phase error. The LVDS margins rest on the assumed insertion delay and
+tap (front chapter, Receive timing). Only the SDRAM delays were simulated,
+in the unit testbench of the memory chapter, whose slow DQ input is shorter
+than that of seed 1 (memory chapter, I/O timing), and no board or device was
+measured.
 
 The script finds the paths and reads the cell kinds and PLL phases from the
 routing, but the MDC divider, the MDIO sample lead, the CAS latency, the
