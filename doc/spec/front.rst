@@ -148,14 +148,10 @@ receiver's port names, each pair through a ``DELAYF`` whose ``LOADN``,
 every ``DELAYF`` into the ``IDDRX1F``'s IOLOGIC with ``DEL_VALUE`` 54 and
 routes the three controls and ``CFLAG`` to it, and ecppack accepts the
 result. The same top with a ``DELAYG`` on every pair routes to the same
-margins, so the trim cell changes no arc of the budget. The whole-design
-routing with the ``DELAYF`` has not been run yet. An earlier whole-design
-place and route of seed 4 with the ``DELAYG`` (static placer, floorplan
-regions) gave the same margins. It met every clock (dsp 134.43 MHz, track
-99.62 MHz, ctrl 114.39 MHz, mem 150.83 MHz, ports 185.25 MHz and above),
-passed the hold check with 0.317 ns and packed. That run used RTL later than
-the seventh run's, with other units' changes in progress, so it is not a
-release result.
+margins, so the trim cell changes no arc of the budget. ``pnr.sh`` runs
+``scripts/lvds_budget.py`` on every seed of the whole design as well, and
+all four seeds of runs/2026-12-23-pnr-timeline give the margins of the
+table.
 
 The packer of nextpnr-ecp5 turns a named ``DEL_MODE`` of a ``DELAYG`` into a
 fixed tap count. For an input on a primary clock it writes 59 taps for
@@ -244,7 +240,8 @@ planted faults. The delay models of ``tests/sim/ecp5_models.v`` delay by
 takes a random bit for a data edge inside its setup or hold time plus the
 0.70 ns of uncertainties. At 54 taps the sample there sits about 0.15 ns
 before the centre of each bit, and a pair is clean from tap 3 to tap 89.
-The other external interfaces are budgeted in doc/timing_budgets.rst.
+The other external interfaces are budgeted in the external interface timing
+document.
 
 Capture trim
 ^^^^^^^^^^^^
