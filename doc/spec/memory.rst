@@ -243,9 +243,8 @@ burst is limited by its output enable. The sampled word moves
 into ``mem_clk`` on the next edge, 5.6 ns later, six cycles after the
 controller issues the READ. The unit testbench runs a fast and a slow corner
 of these delays against the SDRAM model, which drives DQ unknown from tOH to
-tAC after each edge and checks tIS and tIH on every input. Its output and
-clock corners are those above, but it takes 1.822 to 3.278 ns for the DQ
-input, so its slow corner is 0.109 ns short of seed 1.
+tAC after each edge and checks tIS and tIH on every input. Its corners are
+those above, 1.802 to 3.387 ns for the DQ input among them.
 
 Crossings
 ^^^^^^^^^
