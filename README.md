@@ -233,13 +233,19 @@ named there.
 ## Known issues
 
 1. **Timing margin.** In the release 2.0 run all four seeds meet every
-   clock with 10 % or more on dsp (135.3 to 136.4 MHz against 122.88). On
-   the repaired 2.1 RTL (runs/2026-12-23-pnr-repairs) seeds 1, 2 and 3 meet
-   every clock (dsp 124.78 to 134.12 MHz, so seed 3 keeps 1.5 %), and seed 4
-   misses dsp at 120.26 MHz on the start path of the timeline, from a
-   port's `start_request` through the start position to `tl_slot`, which
-   predates the repairs. The committed seed is therefore 1. Place and route
-   takes 35 to 41 minutes a seed.
+   clock with 10 % or more on dsp (135.3 to 136.4 MHz against 122.88). The
+   2.1 RTL with the registered timeline start (runs/2026-12-23-pnr-timeline)
+   meets every clock on seeds 1, 2 and 4, with 0.7 % (seed 4) to 3.2 % on
+   dsp, and seed 3 misses track_clk at 91.17 MHz against 92.16 on a
+   scheduler path whose RTL did not change (`scheduler.aligner` through a
+   `sum_seen` LUT placed among the aligners to `write_step`). The nearest
+   dsp paths are the window-start compare of the correction of half 0,
+   whose `at_start` net leaves its block and returns, and an FFT stage's
+   valid to its block-RAM read address. The routing before the timeline
+   change (runs/2026-12-23-pnr-repairs) missed dsp on seed 4 instead, on
+   the timeline's start path, which is why the committed seed moved from 4
+   to 1 then; it stayed 1 for the later run. Place and route takes 28 to 32
+   minutes a seed.
 2. **Floorplan and the placer.** The regions of constraints/floorplan.csv
    are applied by a pre-place script because nextpnr's LPF has no region
    constraint. The static placer leaves a few LUTs one or two columns outside
@@ -446,3 +452,14 @@ named there.
     give no record and no history-late cause. The clause 22 PHY model takes
     a reset shorter than 1 ms as leaving its frame state (an assumed
     figure), and Verilator does not show two drivers on `mdio`.
+30. **External timing budgets.** `scripts/io_budget.py` finds every path
+    from the port names of the routed netlist, but the MDC divider, the MDIO
+    sample lead, the CAS latency, the capture cycle and the ctrl_clk period
+    are constants of the script, not read from the RTL, and its test that a
+    netlist belongs to its SDF rests on a bound (10 ps a tile) taken from
+    the four seeds of this design. The SDRAM read capture stays at 2.4 ns
+    after `mem_clk`, which leaves 0.402 ns of setup on seed 4 of
+    runs/2026-12-23-pnr-timeline against 1.277 ns or more of hold; 2.8 ns
+    would balance the two over the four seeds (0.802 and 0.877 ns) but was
+    not built. The SPI SCK low time keeps 2.687 ns against its 70 ns limit,
+    and MISO's clock-to-out moves by 0.93 ns between seeds.

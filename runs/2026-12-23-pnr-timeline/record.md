@@ -66,3 +66,33 @@ The least margin of each interface over the four seeds: RGMII 0.246 ns
 (every seed, cell figures only), SDRAM capture setup 0.402 ns (seed 4,
 `sdram_dq[9]`), MDIO 22.19 ns (seed 2), SPI SCK low time 2.687 ns (seed 1),
 slow pins 3.089 ns (seed 4, `board_reset_n` to its farthest flip-flop).
+
+## Full-rate run, accuracy and out of context
+
+`scripts/rates.sh worst_loop_104` and then `scripts/accuracy.sh` ran in a
+clean clone of commit 623dc8a (RTL of 7cca20b) with an empty HOME from 08:48,
+beside the release checks (load 9 to 18):
+
+    RATE latency_worst_us 486.838 (UE 95 slot 44 symbol 13)
+    RATE loop_end_worst_us 986.830 (slot 74 of 122 full slots)
+    RATE scheduler_end_worst_us 884.625
+    RATE dropped alloc=0 unreported=0 scheduler=0 report=0 stale_reads=0 cut_writes=0 stale_commands=0
+    compare_reports: 3896 expected, 3926 received in 559 frames, 0 problems
+    PASS rates_worst_loop_104
+    rates exit 0 after 3125 s
+
+Every rate is on target (30.72 Msps a port, 64,000 occasions and records a
+second, 65.54 MB/s written and 196.61 MB/s read on the SDRAM). The
+timeline now starts one dsp cycle later, and the worst latency and loop
+end moved by 16 ns against the previous RTL. `scripts/accuracy.sh` passed
+on both schedules and through the port words, and its truncated and late
+copies failed at 2 and 8 points, as they must (80 s).
+
+`scripts/ooc.sh` ran in the same clone from 08:49 and passed every unit on
+its three seeds in 347 s. The timeline, which the routing above relieved,
+reached 227.3 to 239.2 MHz against 163 MHz; the units whose RTL did not
+change gave the figures of runs/2026-12-23-pnr-repairs again:
+
+    PASS ooc_timeline: worst clock per seed 237.0 / 227.3 / 239.2 MHz against 163 MHz; TRELLIS_COMB 517, TRELLIS_FF 241, DP16KD 0, MULT18X18D 0
+    PASS ooc_scheduler: worst clock per seed 166.8 / 176.5 / 170.9 MHz against 123 MHz; TRELLIS_COMB 2676, TRELLIS_FF 1623, DP16KD 4, MULT18X18D 0
+    PASS ooc_chain_correction: worst clock per seed 176.9 / 183.0 / 180.8 MHz against 163 MHz; TRELLIS_COMB 2631, TRELLIS_FF 3013, DP16KD 2, MULT18X18D 10
