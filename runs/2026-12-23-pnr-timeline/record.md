@@ -88,9 +88,8 @@ end moved by 16 ns against the previous RTL. `scripts/accuracy.sh` passed
 on both schedules and through the port words, and its truncated and late
 copies failed at 2 and 8 points, as they must (80 s).
 
-`scripts/ooc.sh` ran in the same clone from 08:49 and passed every unit on
-its three seeds in 347 s. The timeline, which the routing above relieved,
-reached 227.3 to 239.2 MHz against 163 MHz; the units whose RTL did not
+`scripts/ooc.sh` ran in the same clone from 08:48 and passed every unit on
+its three seeds in 347 s. The timeline reached 227.3 to 239.2 MHz against 163 MHz; the units whose RTL did not
 change gave the figures of runs/2026-12-23-pnr-repairs again:
 
     PASS ooc_timeline: worst clock per seed 237.0 / 227.3 / 239.2 MHz against 163 MHz; TRELLIS_COMB 517, TRELLIS_FF 241, DP16KD 0, MULT18X18D 0
