@@ -115,7 +115,14 @@ power-up sampling of release 2.0 and adds:
   cut by a PLL A loss writes nothing (`spi_pll_a_loss`).
 
 The repairs went into a new place and route of the whole image
-(runs/2026-12-23-pnr-repairs); no ECO of an earlier layout was made.
+(runs/2026-12-23-pnr-repairs), and no ECO of an earlier layout was made.
+That routing missed dsp on seed 4 on the timeline's start path, so the
+timeline now registers its start requests, keeps a start position per port
+in registers and registers its last-sample compares; it starts one dsp cycle
+later, with every port's release read, and the samples are unchanged
+(front chapter, Timeline). The image of that RTL was routed again
+(runs/2026-12-23-pnr-timeline), and the figures below are those of that
+routing and its checks.
 
 A host written for release 2.0 must change one thing: after every board
 reset every port is in trim mode and lost, so the host writes its stored
@@ -126,12 +133,12 @@ from VERSION.
 
 | Check | Result so far | Run |
 |---|---|---|
-| Place and route of commit 87373ea | all four seeds meet every clock (dsp 124.42 to 140.51 MHz against 122.88, track 102.90 to 107.07 MHz against 92.16, ctrl 91.27 to 103.01 MHz against 61.44) and pass the hold, crossing-path, power-up, LVDS and pack checks, seed 2 after the crossing list gained the delay-line controls; seed 3 keeps 1.3 % on dsp and routing takes up to 3,782 s | runs/2026-12-21-pnr-2.1-first |
-| Place and route of the repaired RTL (commit f7706b9, RTL of f67639e), clean clone | seeds 1, 2 and 3 meet every clock (dsp 124.78 to 134.12 MHz against 122.88, track 105.74 to 108.20 MHz against 92.16, mem 132.54 to 148.17 MHz against 125, ctrl 100.05 to 106.62 MHz against 61.44) and pass the hold, crossing-path, power-up, LVDS and pack checks; seed 4 misses dsp at 120.26 MHz; `PASS release: committed seed 1 and seed(s) 2 3 pass every check` | runs/2026-12-23-pnr-repairs |
-| Full-rate run `worst_loop_104` (commit d1ad337, RTL of f67639e), clean clone | every rate on target, 3,896 records equal to the model, no drop, worst report latency 486.8 µs with the UDP checksum (UE 95), scheduler done 884.6 µs into the slot | runs/2026-12-23-pnr-repairs |
+| Place and route of commit 7cca20b, clean clone | seeds 1, 2 and 4 meet every clock (dsp 123.78 to 126.87 MHz against 122.88, track 104.94 to 110.56 MHz against 92.16, mem 135.92 to 144.78 MHz against 125, ctrl 103.07 to 103.65 MHz against 61.44) and pass the hold, crossing-path, power-up, LVDS and pack checks; seed 3 misses track_clk at 91.17 MHz (known issue 1); `PASS release: committed seed 1 and seed(s) 2 4 pass every check` | runs/2026-12-23-pnr-timeline |
+| External interface budgets (`scripts/io_budget.py` on the four seeds of that routing) | every check met on every seed; least margins SDRAM capture setup 0.402 ns (seed 4), RGMII skew 0.246 ns, SPI SCK low time 2.687 ns | runs/2026-12-23-pnr-timeline, doc/timing_budgets.rst |
+| Full-rate run `worst_loop_104` (commit 623dc8a, RTL of 7cca20b), clean clone | every rate on target, 3,896 records equal to the model, no drop, worst report latency 486.8 µs with the UDP checksum (UE 95), scheduler done 884.6 µs into the slot | runs/2026-12-23-pnr-timeline |
 | Release checks (commit d1ad337, RTL of f67639e), clean clone | line coverage 95.1 % over the pin-level cases, DP16KD model, netlist smoke test (32 of 32 records), four-state run and 12 planted variants pass; 45 of 49 cases pass, and `mid_dsp_104_49` to `_55` failed their boundary check as on 59ec6f8, because the case set the boundary one occasion after the occasion that the reset cuts; with the boundary there all four pass (verification chapter, Runs at the worst clear slots) | runs/2026-12-23-pnr-repairs |
-| `make accuracy` (commit f7706b9) | pass on both schedules and through the port words; truncated copy fails at 2 points, late copy at 8 | runs/2026-12-23-pnr-repairs |
-| `make ooc` (commit f7706b9), clean clone | every unit a third above its clock on three seeds; the changed units `lvds_port` 178.9 to 182.0 MHz against 163, `chain_correction` 176.9 to 183.0 MHz against 163, `scheduler` 166.8 to 176.5 MHz against 123, `history_store` 171.1 to 190.0 MHz and `report_mac` 180.0 to 181.6 MHz against 167, `ctrl_unit` every clock above its target | runs/2026-12-23-pnr-repairs |
+| `make accuracy` (commit 623dc8a) | pass on both schedules and through the port words; truncated copy fails at 2 points, late copy at 8 | runs/2026-12-23-pnr-timeline |
+| `make ooc` (commit 623dc8a), clean clone | every unit a third above its clock on three seeds; `timeline` 227.3 to 239.2 MHz against 163, `lvds_port` 178.9 to 182.0 MHz, `chain_correction` 176.9 to 183.0 MHz, `scheduler` 166.8 to 176.5 MHz against 123, `ctrl_unit` every clock above its target | runs/2026-12-23-pnr-timeline |
 
 ## Release 2.0
 
@@ -225,7 +232,7 @@ named there.
 | Release 2.0 | commit c292c9e, 104 UEs, every release check met (see above) | runs/2026-12-21-release-2.0 |
 | Release 1.0 | commit f14ab3d, 96 UEs, every release check met | runs/2026-12-21-release-1.0-run2 |
 | Accuracy | pass on both schedules, precision limits derived in doc/spec/model.rst | runs/accuracy.md |
-| Loop and latency at the pins | `worst_loop_104` with the UDP checksum on the repaired RTL: 3,896 records equal to the model, worst latency 486.8 µs, scheduler done 884.6 µs into the slot (486.5 µs in release 2.0) | runs/2026-12-23-pnr-repairs |
+| Loop and latency at the pins | `worst_loop_104` with the UDP checksum on the RTL of 7cca20b: 3,896 records equal to the model, worst latency 486.8 µs, scheduler done 884.6 µs into the slot (486.5 µs in release 2.0) | runs/2026-12-23-pnr-timeline |
 | Acquisition after a clear | worst 15 slots (7.5 ms) over every clear slot in the model; at the pins 15.00 slots for UEs 74 and 77 after a track reset at slot 49 (`mid_track_104`) | doc/spec/tracking.rst, doc/spec/verification.rst |
 | Calibration end to end | residuals at most 0.49 LSB offset, 0.036 % gain and 0.0027 sample delay per chain against limits of 1 LSB, 1 % and 0.01 sample; alignment unchanged after a dsp reset, a PLL A relock and a port rejoin | doc/spec/verification.rst, "Calibration end to end" |
 | Resets in mid-traffic | dsp, track, mem, port, PLL A and PLL B cases pass on the 104-UE image | runs/2026-12-21-release-2.0 |
