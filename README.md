@@ -136,7 +136,7 @@ from VERSION.
 | Place and route of commit 7cca20b, clean clone | seeds 1, 2 and 4 meet every clock (dsp 123.78 to 126.87 MHz against 122.88, track 104.94 to 110.56 MHz against 92.16, mem 135.92 to 144.78 MHz against 125, ctrl 103.07 to 103.65 MHz against 61.44) and pass the hold, crossing-path, power-up, LVDS and pack checks; seed 3 misses track_clk at 91.17 MHz (known issue 1); `PASS release: committed seed 1 and seed(s) 2 4 pass every check` | runs/2026-12-23-pnr-timeline |
 | External interface budgets (`scripts/io_budget.py` on the four seeds of that routing) | every check met on every seed; least margins SDRAM capture setup 0.402 ns (seed 4), RGMII skew 0.246 ns, SPI SCK low time 2.687 ns | runs/2026-12-23-pnr-timeline, doc/timing_budgets.rst |
 | Full-rate run `worst_loop_104` (commit 623dc8a, RTL of 7cca20b), clean clone | every rate on target, 3,896 records equal to the model, no drop, worst report latency 486.8 µs with the UDP checksum (UE 95), scheduler done 884.6 µs into the slot | runs/2026-12-23-pnr-timeline |
-| Release checks (commit d1ad337, RTL of f67639e), clean clone | line coverage 95.1 % over the pin-level cases, DP16KD model, netlist smoke test (32 of 32 records), four-state run and 12 planted variants pass; 45 of 49 cases pass, and `mid_dsp_104_49` to `_55` failed their boundary check as on 59ec6f8, because the case set the boundary one occasion after the occasion that the reset cuts; with the boundary there all four pass (verification chapter, Runs at the worst clear slots) | runs/2026-12-23-pnr-repairs |
+| Release checks (commit 623dc8a, RTL of 7cca20b), clean clone | line coverage 95.1 % over 50 pin-level cases, all of which pass, DP16KD model, netlist smoke test (32 of 32 records), four-state run, 12 planted variants and the planted acquisition bound of the eight worst-clear cases pass | runs/2026-12-23-pnr-timeline |
 | `make accuracy` (commit 623dc8a) | pass on both schedules and through the port words; truncated copy fails at 2 points, late copy at 8 | runs/2026-12-23-pnr-timeline |
 | `make ooc` (commit 623dc8a), clean clone | every unit a third above its clock on three seeds; `timeline` 227.3 to 239.2 MHz against 163, `lvds_port` 178.9 to 182.0 MHz, `chain_correction` 176.9 to 183.0 MHz, `scheduler` 166.8 to 176.5 MHz against 123, `ctrl_unit` every clock above its target | runs/2026-12-23-pnr-timeline |
 

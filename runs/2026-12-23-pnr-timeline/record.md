@@ -95,3 +95,28 @@ change gave the figures of runs/2026-12-23-pnr-repairs again:
     PASS ooc_timeline: worst clock per seed 237.0 / 227.3 / 239.2 MHz against 163 MHz; TRELLIS_COMB 517, TRELLIS_FF 241, DP16KD 0, MULT18X18D 0
     PASS ooc_scheduler: worst clock per seed 166.8 / 176.5 / 170.9 MHz against 123 MHz; TRELLIS_COMB 2676, TRELLIS_FF 1623, DP16KD 4, MULT18X18D 0
     PASS ooc_chain_correction: worst clock per seed 176.9 / 183.0 / 180.8 MHz against 163 MHz; TRELLIS_COMB 2631, TRELLIS_FF 3013, DP16KD 2, MULT18X18D 10
+
+## Release checks
+
+`scripts/release_checks.sh` ran in a clean clone of commit 623dc8a (RTL of
+7cca20b, with the mid_dsp_104 boundaries at the cut occasion) with an empty
+HOME and `COVERAGE_JOBS=9` from 08:48 to 10:26, beside the full-rate run and
+ooc:
+
+    PASS coverage_all: line coverage 95.1% (96.5% without the ROM tables) over 50 cases, 5902 s wall
+    PASS dp16kd_model: checks=157135 errors=0 in each simulator, unmodelled settings stop the run, 15 s wall
+    PASS netlist_short_schedule (1327 s simulated run), 3276 s wall
+    PASS four_state: no unknown output after reset (18 s run), 18 s wall
+    PASS planted_cases: 12 planted variants caught, 2630 s wall
+    PASS release_case_mid_dsp_104_49
+    PASS plant_bound_coverage_mid_dsp_104_49: a 9-slot bound fails on 1 acquisition
+    exit 0 after 5908 s
+
+Every one of the 50 pin-level cases passed on the coverage build, the four
+dsp cases at the worst clear slots among them, and `plant_bound.py` caught
+its planted bound on all eight worst-clear cases. `timeline.v` has 86 of 92
+lines covered. The netlist smoke test received 32 of 32 records equal to
+the model and notes 33 DP16KD cells that read a word at the edge that wrote
+it; the four-state run saw no unknown control output after 2.319 µs. Not
+rerun on this RTL: `make model` (the Murphi models, whose inputs did not
+change).
