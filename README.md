@@ -38,8 +38,8 @@ The test command is
 and `.ci/run` installs what it needs and calls it. It lints every unit with
 Verilator, runs the unit testbenches (among them the independent testbenches
 of the scheduler and the history store, the first-cycle reset tests, and the
-crossing, hold, power-up and pin checks on small routed probes, and the
-capture-trim stepper and checker), checks that the generated register files
+crossing, hold, power-up, pin and I/O budget checks on small routed probes,
+and the capture-trim stepper and checker), checks that the generated register files
 match `doc/spec/registers.toml`, runs eighteen cases of the pin-level
 testbench on the 104-UE image from one shared build (`short_schedule`,
 `r2_bank_rewrites`, `pll_a_relock_ci`, `port_reset_ci`, `host_checks`,
