@@ -38,7 +38,9 @@ module io_top (
     wire mem_clk90;
     wire mem_clk_capture;
     wire pll_b_locked;
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0] pll_b_spare;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125", FREQUENCY_PIN_CLKOS2 = "125", ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
     EHXPLLL #(
