@@ -130,9 +130,10 @@ def judge_pass(lines, status, sdf_path, netlist_path):
             problems.append(f"no check line of {name}")
         if not re.search(pins, text):
             problems.append(f"no pin of {name} named")
+    # a cell check is a statement, not a margin, so any line of the interface counts
     for interface in CELL_CHECKS:
-        if not any(re.match(interface, fields[0], re.IGNORECASE) and re.search(CELL_WORDS, line, re.IGNORECASE)
-                   for fields, line in rows):
+        if not any(re.match(interface, line.strip(), re.IGNORECASE) and re.search(CELL_WORDS, line, re.IGNORECASE)
+                   for line in lines):
             problems.append(f"no cell check line of {interface}")
     checked = 0
     try:
