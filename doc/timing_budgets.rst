@@ -359,9 +359,8 @@ speed grade 8 at their minimum and maximum. The global network is given no
 delay and no skew, which the RGMII and SDRAM budgets cover only through the
 PLL phase error. The LVDS margins rest on the assumed insertion delay and
 tap (front chapter, Receive timing). Only the SDRAM delays were simulated,
-in the unit testbench of the memory chapter, whose slow DQ input is shorter
-than that of seed 1 (memory chapter, I/O timing), and no board or device was
-measured.
+in the unit testbench of the memory chapter, which takes the DQ input range
+of seed 1 (memory chapter, I/O timing), and no board or device was measured.
 
 The script finds the paths and reads the cell kinds and PLL phases from the
 routing, but the MDC divider, the MDIO sample lead, the CAS latency, the
@@ -369,5 +368,11 @@ capture cycle and the ``ctrl_clk`` period are constants in it. A change to
 any of them in the RTL needs the constant changed with it. The placement
 match rests on the arcs of the current design and catches the netlist of
 another seed only where the two placements differ by more than a few tiles.
+The unit runner ``tests/unit/io_budget/run.sh`` routes a small top with the
+receiver's I/O cells under its port names, checks that the script passes
+there, and plants a late DQ and MISO route, a missing arc, a corrupted and
+two cut SDFs, a netlist of another routing, SCK taken in the fabric, a
+missing Trellis folder and a port without its I/O cell, each of which must
+fail with its reason.
 The paths from the fabric registers to the RGMII ``ODDRX1F`` inputs and to
 the SDRAM I/O registers stay inside ``mem_clk`` and are timed by nextpnr.
