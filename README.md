@@ -228,7 +228,7 @@ named there.
 
 | Item | State | Where it comes from |
 |---|---|---|
-| CI | `492 passed, 0 failed` from `.ci/run` on a clean clone of commit e5e3156 with an empty HOME, 2,125 s beside the release coverage run (not timed on an idle machine); the landing of 59ec6f8 took 1,281 s with eight pin-level cases | `.ci/run`, runs/2026-12-23-pnr-repairs |
+| CI | `505 passed, 0 failed` from `.ci/run` on a clean clone of commit 4b395e4 with an empty HOME, 839 s on an idle machine | `.ci/run` |
 | Release 2.0 | commit c292c9e, 104 UEs, every release check met (see above) | runs/2026-12-21-release-2.0 |
 | Release 1.0 | commit f14ab3d, 96 UEs, every release check met | runs/2026-12-21-release-1.0-run2 |
 | Accuracy | pass on both schedules, precision limits derived in doc/spec/model.rst | runs/accuracy.md |
@@ -413,17 +413,12 @@ named there.
     7,200 s limit, so the floorplan is unchanged. Holding ctrl to the
     top region's area routed more slowly in a trial
     (runs/2026-12-21-pnr-full-9). Router2 stalled on the 96-UE design.
-25. **CI time.** CI now runs eighteen pin-level cases. From a clean clone
-    of commit e5e3156 with an empty HOME it passed (`492 passed, 0
-    failed`) in 2,125 s while the release coverage run shared the machine
-    (load 17 to 30); it has not been timed on an idle machine, where the
-    landing of 59ec6f8 took 1,281 s with eight cases. Each case shares one
-    testbench build and is held to 2,400 s of wall time, the two shortened
-    copies (`pll_a_relock_ci`, `port_reset_ci`) run at normal priority, and
-    most of every case's stimulus is the first frame, which the frame
-    structure fixes. A two-thread Verilator build ran slower than the
-    single-thread one in a short trial. The time is above the twenty
-    minutes that CI aims at.
+25. **CI time.** CI runs eighteen pin-level cases. From a clean clone of
+    commit 4b395e4 with an empty HOME on an otherwise idle machine it passed
+    (`505 passed, 0 failed`) in 839 s, within the twenty minutes it aims
+    at. Beside the release runs it takes longer (2,125 s for commit e5e3156
+    under a load of 17 to 30), and each case is held to 2,400 s of wall
+    time, so a loaded machine can still stop a case on its limit.
 26. **Capture trim.** The behaviour of the `DELAYF` (tap step, sense of
     `DIRECTION`, `CFLAG`) and the transceivers' test pattern are assumed and
     marked so; the data sheet's receive and tap figures could not be read,

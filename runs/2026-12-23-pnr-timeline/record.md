@@ -120,3 +120,16 @@ the model and notes 33 DP16KD cells that read a word at the edge that wrote
 it; the four-state run saw no unknown control output after 2.319 µs. Not
 rerun on this RTL: `make model` (the Murphi models, whose inputs did not
 change).
+
+## CI
+
+`.ci/run` of commit 7cca20b in a clean clone with an empty HOME, beside the
+routing (load 12 to 29), ended after 1,641 s with `491 passed, 2 failed`:
+the planted-fault table's front row named a line of the old timeline. With
+the row redrawn (commit b0abdd2), `.ci/run` of commit 4b395e4 in a clean
+clone with an empty HOME on an otherwise idle machine (load below 0.2 at the
+start) passed:
+
+    0 of the failures are listed known misses, 0 are not
+    505 passed, 0 failed
+    exit 0 after 839 s
