@@ -807,13 +807,11 @@ all, 66 minutes with two at a time. ``mid_track_104`` ran again on the same
 build with the figures of its own table (616 s simulated, 650 s wall), and
 ``plant_bound.py`` caught the 14-slot bound on UEs 74 and 77 there.
 
-The cases are on the case list of ``coverage_all.sh``. Of them only
-``mid_dsp_104_51`` has run on the coverage build, where it passed with the
-same acquisition times (1,065 s simulated, 1,110 s wall, against a limit of
-3,200 s), and the planted 9-slot bound was caught in that run folder, which
-is the one the release checks read. The other six have not run on the
-coverage build, and no merged coverage figure includes any of them. They
-are not in CI, because each one alone takes 13 to 20 minutes.
+The cases are on the case list of ``coverage_all.sh``, and all eight
+passed on the coverage build of the release checks of
+runs/2026-12-23-pnr-timeline, where ``plant_bound.py`` caught the planted
+bound in each run folder. They are not in CI, because each one alone takes
+13 to 20 minutes.
 
 Bank rewrites under full load
 -----------------------------
