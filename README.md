@@ -300,8 +300,7 @@ named there.
    timeline always clears at the first slot of a frame (slot 20 after a
    reset in slots 49 to 55, 10 slots at most), so its cases check that
    bound and plant 9 slots. Several long cases need more than the runner's
-   default wall-clock limit on a loaded machine (`TOP_LIMIT`). None of these
-   cases has run in a merged coverage figure yet. The SPI
+   default wall-clock limit on a loaded machine (`TOP_LIMIT`). The SPI
    frame length keeps the pins from the first ctrl cycle after a ctrl reset
    (verification chapter, reset table).
 6. **R2 cadence.** The review asks for the tables to be rewritten every slot.
