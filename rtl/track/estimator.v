@@ -196,7 +196,8 @@ module estimator (
     );
 
     // loop arithmetic
-    reg  signed [16:0] fraction;
+    // delay fraction modulo 2**24, like the measurement it is added to
+    reg         [23:0] fraction;
     reg         [23:0] measured;
     reg                negative;
     reg  signed [39:0] correlation_re, correlation_im;
@@ -310,7 +311,7 @@ module estimator (
                 // The divider operands are loaded either way, since the divider
                 // ignores them without a start.
                 FRACTION: begin
-                    fraction         <= 17'sd0;
+                    fraction         <= 24'd0;
                     negative         <= slope[40];
                     divider_dividend <= {slope_magnitude, 15'd0};
                     divider_divisor  <= curvature;
@@ -323,13 +324,13 @@ module estimator (
                 end
 
                 FRACTION_WAIT: if (divider_done) begin
-                    fraction <= negative ? -{1'b0, divider_quotient[15:0]} : {1'b0, divider_quotient[15:0]};
+                    fraction <= negative ? -divider_quotient[23:0] : divider_quotient[23:0];
                     state    <= DELAY;
                 end
 
                 DELAY: begin
                     measured       <= {ctx_delay_applied, 8'd0} + {{2{peak_offset[5]}}, peak_offset, 16'd0}
-                                    + {{7{fraction[16]}}, fraction};
+                                    + fraction;
                     count          <= 9'd0;
                     sub            <= 3'd0;
                     correlation_re <= 40'sd0;
