@@ -332,11 +332,9 @@ aligned taps ``N`` (16-bit) from its capture buffer.
 1. Tap power ``P[t] = Σ_a (S_re² + S_im²)`` over the eight antennas.
 2. The peak p is the first maximum of ``P[1..30]``.
 3. With ``l, c, r = P[p−1], P[p], P[p+1]`` and ``g = 2c − l − r``, the
-   fraction is ``δ = sign(r − l)·⌊|r − l|·2^15 / g⌋`` in Q0.16, and zero when
-   g ≤ 0. Only the low 16 bits of the quotient are kept, with its sign. This
-   matters only for a peak on tap 1 or 30 whose outer neighbour is larger,
-   where ``|r − l|`` can reach ``2g`` and the measurement then loses the
-   quotient's whole taps. The measured delay is
+   fraction is ``δ = sign(r − l)·⌊|r − l|·2^15 / g⌋`` (65536 per tap), and
+   zero when g ≤ 0. The whole quotient is kept, so δ can exceed one tap for
+   a peak on tap 1 or 30 whose outer neighbour is larger. The measured delay is
    ``256·applied_delay + 65536·(p − 8) + δ`` modulo 2^24.
 4. On the first window the delay is set to the measurement. After that,
    ``delay += (delay_gain·e + 2^15) >> 16`` with e the measurement minus the

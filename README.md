@@ -425,13 +425,7 @@ named there.
     count with k above 24, a count across a stopped port clock and a
     `CFLAG` that disagrees with a count at 127 are not simulated. The trim
     registers and steppers make ctrl the densest routing area (item 24).
-27. **Fraction at the edge of the search.** For a peak on tap 1 or 30 whose
-    outer neighbour is larger, the estimator keeps the low 16 bits of the
-    interpolation quotient with its sign (tracking chapter, Estimator, step
-    3), while `model/track.py` keeps the whole quotient, so the model and the
-    RTL differ when |r − l| reaches 2g. The committed cases agree with the
-    model bit for bit, so none of them reaches that point.
-28. **Long mem resets at the pins.** Track retires every occasion it takes
+27. **Long mem resets at the pins.** Track retires every occasion it takes
     while the history link is in reset, and the first occasion it takes
     after that starts from the cleared state. That occasion can have a window
     that ended shortly before the release, so the boundary of a mid-traffic
@@ -440,7 +434,7 @@ named there.
     `mid_mem_held` holds a mem reset for several slots with the window
     buffer draining; no case holds track stalled while a mem reset fills
     the buffer.
-29. **Limits of the interface repairs.** A mem reset after the PHY has
+28. **Limits of the interface repairs.** A mem reset after the PHY has
     taken an MDIO command's start bits cannot stop the command at the PHY,
     so the master finishes the frame as sent after the reset: an aborted
     write reaches the PHY whole or not at all, never torn (memory chapter,
@@ -453,7 +447,7 @@ named there.
     give no record and no history-late cause. The clause 22 PHY model takes
     a reset shorter than 1 ms as leaving its frame state (an assumed
     figure), and Verilator does not show two drivers on `mdio`.
-30. **External timing budgets.** `scripts/io_budget.py` finds every path
+29. **External timing budgets.** `scripts/io_budget.py` finds every path
     from the port names of the routed netlist, but the MDC divider, the MDIO
     sample lead, the CAS latency, the capture cycle and the ctrl_clk period
     are constants of the script, not read from the RTL, and its test that a
