@@ -227,6 +227,37 @@ def default_cases():
     cases += trim_cases()
     cases += front_cases()
     cases += mem_reset_cases()
+    cases += edge_cases()
+    return cases
+
+
+def edge_cases():
+    """Stale window starts that leave a path at the edge of the peak search.
+
+    A path of delay d lies on tap d + 2 - window start. UE 74 of the 104-UE
+    schedule, first served on symbol 13 of slot 0, keeps a window start 23
+    taps early, which puts its path 0.7 tap after tap 30. UE 66 of the 96-UE
+    schedule, first served on symbol 10 of slot 2, keeps one 8 taps late,
+    which puts its path 0.28 tap after tap 0. Each first peak is then on tap
+    30 or 1 with the outer tap larger, and the interpolation quotient
+    exceeds two taps, which the expansion checks (edge_fraction). The other
+    UEs of each case share a symbol or a slot with it and keep their own
+    window starts."""
+    cases = []
+
+    rng = np.random.default_rng(170)
+    ues = [_ue(rng, ue, doppler) for ue, doppler in ((3, 140.0), (74, -150.0), (77, 210.0))]
+    ues[1].update(delay=10.7, window_start=238)
+    cases.append(_case("edge_fraction_104", "UE 74 of the 104-UE schedule with a window start 23 taps early, so "
+                       "its first peak is on tap 30 with tap 31 larger", 170, -24.0, 10.0, 0, 4, "104", ues,
+                       edge_fraction=[[74, 30]]))
+
+    rng = np.random.default_rng(171)
+    ues = [_ue(rng, ue, doppler) for ue, doppler in ((0, -60.0), (64, 250.0), (66, 90.0))]
+    ues[2].update(delay=20.28, window_start=22)
+    cases.append(_case("edge_fraction_96", "UE 66 of the 96-UE schedule with a window start 8 taps late, so its "
+                       "first peak is on tap 1 with tap 0 larger", 171, -24.0, 10.0, 0, 6, "96", ues,
+                       edge_fraction=[[66, 1]]))
     return cases
 
 
@@ -1048,8 +1079,27 @@ def period_of(periods, absolute):
     return current
 
 
+def edge_measurement(total, start):
+    """Peak, whether its outer neighbour is larger, quotient and measured delay of a one-member sum.
+
+    The estimator rule of the tracking chapter written out for the first
+    occasion of a UE, whose applied delay is tap 8 of its window."""
+    power = (np.real(total).astype(np.int64) ** 2 + np.imag(total).astype(np.int64) ** 2).sum(axis=0)
+    peak = 1 + int(np.argmax(power[1:31]))
+    left, centre, right = (int(value) for value in power[peak - 1:peak + 2])
+    curvature = 2 * centre - left - right
+    quotient = abs(right - left) * 2 ** 15 // curvature if curvature > 0 else 0
+    fraction = quotient if right > left else -quotient
+    outer = {1: left, 30: right}.get(peak)
+    measured = (((start + 8) << 16) + ((peak - 8) << 16) + fraction) % 2 ** 24
+    return peak, outer is not None and outer > centre, quotient, measured
+
+
 def case_ues(case):
-    """channel.UE objects and window starts of a case."""
+    """channel.UE objects and window starts of a case.
+
+    A UE's window start puts its path on tap 8 unless its entry gives a
+    window_start of its own."""
     variance = channel.noise_power(case["snr_db"], 1.0)
     ues = {}
     starts = {}
@@ -1061,7 +1111,7 @@ def case_ues(case):
         else:
             ue = channel.UE(entry["ue"], entry["delay"], 0.0, entry["doppler"], entry["phases"])
         ues[entry["ue"]] = ue
-        starts[entry["ue"]] = (int(round(entry["delay"] + 2.0)) - 8) % 256
+        starts[entry["ue"]] = entry.get("window_start", (int(round(entry["delay"] + 2.0)) - 8) % 256)
     return ues, starts, variance
 
 
@@ -1221,12 +1271,45 @@ def expected_reports(case, i_part, q_part, chains, table, starts, arithmetic="fi
 
     restart_boundaries = {event["slot"]: boundary(event) for event in events
                           if event["domain"] in ("dsp", "pll_a", "dsp_pll")}
-    return receiver, chain.run_stream(receiver, streams, cal["port_offset"], first, case["samples"], table,
-                                      window_starts, case["first_cut_slot"], dropped,
-                                      [tuple(entry) for entry in case["restarts"]],
-                                      [boundary(event) for event in events if event["domain"] == "track"],
-                                      [boundary(event) for event in events if event["domain"] in ("mem", "pll_b")],
-                                      banks, port_resets, restart_boundaries)
+    waiting = {}
+    if arithmetic == "fixed":
+        waiting = check_edges(case["name"], receiver, {ue: tap for ue, tap in case.get("edge_fraction", [])})
+    result = chain.run_stream(receiver, streams, cal["port_offset"], first, case["samples"], table, window_starts,
+                              case["first_cut_slot"], dropped, [tuple(entry) for entry in case["restarts"]],
+                              [boundary(event) for event in events if event["domain"] == "track"],
+                              [boundary(event) for event in events if event["domain"] in ("mem", "pll_b")],
+                              banks, port_resets, restart_boundaries)
+    if waiting:
+        raise ValueError(f"{case['name']}: no occasion of UE {min(waiting)} reached the tracker")
+    return receiver, result
+
+
+def check_edges(name, receiver, edges):
+    """Make the receiver check the first occasion of each UE in edges against the estimator rule.
+
+    edges maps a UE to tap 1 or 30, on which the peak of its first window
+    must lie with the outer tap larger and a quotient of at least one tap
+    (65,536). The tracker's delay must then be the rule's measurement.
+    Returns the UEs still waiting, which must be none after the run."""
+    process = receiver.process
+    waiting = dict(edges)
+
+    def checked(descriptor, window):
+        records = process(descriptor, window)
+        ue = descriptor["ue"]
+        if ue in waiting and not descriptor["dropped"]:
+            edge = waiting.pop(ue)
+            state = receiver.tracker.ue[ue]
+            peak, larger, quotient, measured = edge_measurement(state.sum, descriptor["window_start"])
+            if peak != edge or not larger or quotient < 65536:
+                raise ValueError(f"{name}: UE {ue} has its first peak on tap {peak} with quotient {quotient}, "
+                                 f"not a whole tap past tap {edge}")
+            if state.delay != measured:
+                raise ValueError(f"{name}: UE {ue} delay {state.delay:06x}, the estimator rule gives {measured:06x}")
+        return records
+
+    receiver.process = checked
+    return waiting
 
 
 def expand(case, folder, with_expected=True, dropped=None, bank_shift=0, ues=None):

@@ -76,6 +76,8 @@ shared=build/top/ci_shared/obj
     top_case mid_pll_b_stopped
     top_case mid_mem_held
     top_case acquire_104_pins
+    top_case edge_fraction_104
+    top_case edge_fraction_96
     top_case short_schedule
     top_case early_port
     top_case power_up_offsets
@@ -87,7 +89,7 @@ shared=build/top/ci_shared/obj
 ) &
 
 # report_mac copies with a wrong and a zero UDP checksum must fail at the pins.
-# Their builds meet the eighteen pin-level cases, so they run at normal
+# Their builds meet the twenty pin-level cases, so they run at normal
 # priority with four jobs each and a longer build limit.
 (
     TOP_JOBS=4 TOP_BUILD_LIMIT=1800 TOP_LIMIT=1100 timeout 3000 tests/top/planted_mac.sh > "$work/top_planted_mac.log" 2>&1

@@ -220,8 +220,11 @@ Test cases
 names the generator, and holds the seed, the span, the schedule, every UE's
 delay, Doppler and antenna phases, the chain errors and the dropped occasions,
 so nothing in it is random at expansion time except the noise, which comes
-from the seed. ``python3 -m model.gen_cases --expand <case>`` regenerates the
-samples and writes into ``build/model/cases/<name>/``:
+from the seed. A UE's window start is ``round(delay + 2) − 8`` modulo 256,
+which puts its path on tap 8, unless its entry gives a ``window_start`` of
+its own (the stale UEs of the ``edge_fraction`` cases).
+``python3 -m model.gen_cases --expand <case>`` regenerates the samples and
+writes into ``build/model/cases/<name>/``:
 
 ======================  =====================================================
 File                    Contents

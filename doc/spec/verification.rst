@@ -98,7 +98,20 @@ Case                   Contents
                        1,288 writes
 ``worst_loop_104``     every UE rebuilding, two superframes, switches of
                        1,416 and 1,056 writes (``scripts/rates.sh``)
+``edge_fraction_104``  UE 74 keeps a window start 23 taps early, so its first
+                       peak is on tap 30 with tap 31 larger and the
+                       interpolation reaches past tap 32, four slots (CI)
+``edge_fraction_96``   the same on the 96-UE schedule for UE 66, whose window
+                       start is 8 taps late, with the peak on tap 1 and tap 0
+                       larger, six slots (CI)
 =====================  =====================================================
+
+The expansion of the two ``edge_fraction`` cases checks the first occasion of
+the stale UE against the estimator rule of the tracking chapter. The peak
+must be on the listed tap with the outer tap larger, the quotient must be at
+least 65,536 (one tap), and the model's delay must equal the measurement with
+the whole quotient. An estimator that keeps only the low 16 bits of the
+quotient reports these records two taps off.
 
 After every reset in mid-traffic that clears UE state, ``compare_reports.py``
 finds each UE's acquiring record and requires it within the tracking

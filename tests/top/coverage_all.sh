@@ -22,7 +22,7 @@ dropped_mid_hold register_map bank_free_resets late_rewrite \
 mid_track_104_51 mid_track_104_53 mid_track_104_55 mid_dsp_104_49 mid_dsp_104_51 mid_dsp_104_53 mid_dsp_104_55 \
 trim_skewed trim_resets trim_board_reset trim_pattern_hold \
 early_port power_up_offsets mid_slot_calibration mid_pll_b_read mid_pll_b_stopped mid_mem_held mid_pll_b_shifted \
-irq_clear_race mdio_abort_resync spi_pll_a_loss"
+irq_clear_race mdio_abort_resync spi_pll_a_loss edge_fraction_104 edge_fraction_96"
 out=$root/build/top_cov/coverage
 mkdir -p "$out"
 

@@ -40,10 +40,11 @@ Verilator, runs the unit testbenches (among them the independent testbenches
 of the scheduler and the history store, the first-cycle reset tests, and the
 crossing, hold, power-up, pin and I/O budget checks on small routed probes,
 and the capture-trim stepper and checker), checks that the generated register files
-match `doc/spec/registers.toml`, runs eighteen cases of the pin-level
+match `doc/spec/registers.toml`, runs twenty cases of the pin-level
 testbench on the 104-UE image from one shared build (`short_schedule`,
 `r2_bank_rewrites`, `pll_a_relock_ci`, `port_reset_ci`, `host_checks`,
-`mid_track`, `mid_pll_b`, `acquire_104_pins`, the mem reset cases
+`mid_track`, `mid_pll_b`, `acquire_104_pins`, the window-start cases
+`edge_fraction_104` and `edge_fraction_96`, the mem reset cases
 `mid_pll_b_shifted`, `mid_pll_b_read`, `mid_pll_b_stopped` and
 `mid_mem_held`, the front-end cases `early_port`, `power_up_offsets` and
 `mid_slot_calibration`, and the host-interface cases `irq_clear_race`,
@@ -412,8 +413,8 @@ named there.
     7,200 s limit, so the floorplan is unchanged. Holding ctrl to the
     top region's area routed more slowly in a trial
     (runs/2026-12-21-pnr-full-9). Router2 stalled on the 96-UE design.
-25. **CI time.** CI runs eighteen pin-level cases. From a clean clone of
-    commit 4b395e4 with an empty HOME on an otherwise idle machine it passed
+25. **CI time.** CI runs twenty pin-level cases. From a clean clone of
+    commit 4b395e4, which ran eighteen, with an empty HOME on an otherwise idle machine it passed
     (`505 passed, 0 failed`) in 839 s, within the twenty minutes it aims
     at. Beside the release runs it takes longer (2,125 s for commit e5e3156
     under a load of 17 to 30), and each case is held to 2,400 s of wall
