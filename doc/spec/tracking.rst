@@ -655,12 +655,12 @@ Verification
 
 ``tests/unit/track/run.sh`` runs everything below and prints ``PASS`` or
 ``FAIL`` per test. It writes to ``build/track/unit``, or to the folder named
-in ``TRACK_UNIT_OUT``. All 18 simulations run at once unless
+in ``TRACK_UNIT_OUT``. All 20 simulations run at once unless
 ``TRACK_UNIT_JOBS`` sets a smaller number, and with three at a time a run
 took 108 s.
 
 * ``loop_check.py`` tracks a moving path in the model, as in the table above.
-* ``make_cases.py`` writes nine cases (``tests/cases/track``) and checks in
+* ``make_cases.py`` writes ten cases (``tests/cases/track``) and checks in
   the model that each one shows its condition. It also checks that the worst
   acquisition time after a clear on ``schedule_104`` is 15 slots. ``slide``
   has two stationary UEs on both aligners. ``rebuild`` has UEs at 250 Hz and
@@ -675,9 +675,14 @@ took 108 s.
   ``tl_gen`` restarts the timeline after six periods, and the next occasions
   must start over from warm-up. ``early_drop`` drops occasion 1 of a 250 Hz
   UE, which must report one occasion and no Doppler on occasion 2 and acquire
-  from occasions 2 and 3. ``acquire_104`` follows UEs 76 (+300 Hz) and 97
-  (−300 Hz) of the 104-UE schedule over slots 0 to 31, restarts the timeline
-  at slot 49 and follows them again up to slot 71. Each UE must keep a Doppler
+  from occasions 2 and 3. ``edge_fraction`` places the path of UE 1 0.69 tap
+  after tap 30 of its first window and that of UE 6 0.31 tap after tap 0, so
+  the peak is on tap 30 or 1 with the outer tap larger. The quotient of each
+  first occasion must be at least 65,536 (one tap), and the delay must equal
+  the measurement of Estimator step 3 with the whole quotient.
+  ``acquire_104`` follows UEs 76 (+300 Hz) and 97 (−300 Hz) of the 104-UE
+  schedule over slots 0 to 31, restarts the timeline at slot 49 and follows
+  them again up to slot 71. Each UE must keep a Doppler
   of zero, warm-up and one occasion until it acquires, and then stay within
   30 Hz. UE 76 must acquire at slots 3 and 63, the second being the worst case of
   15 slots after a clear, and UE 97 at slots 9 and 57. ``alias_104`` runs four

@@ -10,7 +10,7 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, ROOT)
 
-from model import sounding, track  # noqa: E402
+from model import gen_cases, sounding, track  # noqa: E402
 
 GENERATOR = "tests/unit/track/make_cases.py"
 UES = 8
@@ -79,6 +79,7 @@ class Scenario:
         self.reports = []
         self.buffer_index = 0
         self.gen_change = None
+        self.edges = []
 
     def occasion(self, ue, period_index, delay, doppler, start, dropped=0, lost=0, tl_gen=1,
                  amplitude=3000.0, noise=60.0, phases=None, absolute_slot=None, symbol=None):
@@ -179,6 +180,18 @@ def build_scenarios():
     s = Scenario("early_drop", params, 8)
     for k in range(6):
         s.occasion(2, k, 20.4, 250.0, 12, dropped=int(k == 1))
+    scenarios.append(s)
+
+    # UE 1's path lies 0.69 tap past tap 30 of its window and UE 6's 0.31
+    # tap past tap 0. The interpolation of each first occasion then puts the
+    # path more than a tap outside taps 1 to 30.
+    s = Scenario("edge_fraction", params, 10)
+    for k in range(6):
+        for ue, delay, doppler, start, edge in ((1, 42.69, 120.0, 12, 30), (6, 20.31, -80.0, 20, 1)):
+            s.occasion(ue, k, delay, doppler, start)
+            if k == 0:
+                s.edges.append((ue, start, edge, [(tracker.ue[ue].sum, tracker.estimates[-1][0])
+                                                  for tracker in (s.tracker, s.farrow)]))
     scenarios.append(s)
 
     # 104-UE schedule on symbol 13: UE 76 starts with a 3-slot gap and UE 97
@@ -301,6 +314,16 @@ def check_scenarios(scenarios):
     if reports[2]["occasions"] != 1 or reports[2]["doppler"] != 0 or reports[3]["occasions"] != 2 \
             or abs(reports[3]["doppler"] / 16 - 250) > 30:
         problems.append("early_drop: Doppler not acquired from occasions 2 and 3")
+
+    for ue, start, edge, trackers in by_name["edge_fraction"].edges:
+        for (total, delay), aligner in zip(trackers, ("stand-in", "Farrow")):
+            peak, larger, quotient, measured = gen_cases.edge_measurement(total, start)
+            if peak != edge or not larger or quotient < 65536:
+                problems.append("edge_fraction: UE %d (%s) peak on tap %d, quotient %d, not a whole tap past tap %d"
+                                % (ue, aligner, peak, quotient, edge))
+            elif delay != measured:
+                problems.append("edge_fraction: UE %d (%s) delay %06x, the rule gives %06x"
+                                % (ue, aligner, delay, measured))
 
     s = by_name["acquire_104"]
     for reports in (s.reports, s.farrow_reports):

@@ -51,7 +51,7 @@ if ! iverilog -g2005 -Ptb_track.UES=104 -DREAL_ALIGNER -o "$out/tb_aligner_104.v
 fi
 
 # TRACK_UNIT_JOBS simulations at a time, every one by default
-names="slide rebuild dropped window_start gen_change tl_gen early_drop acquire_104 alias_104"
+names="slide rebuild dropped window_start gen_change tl_gen early_drop edge_fraction acquire_104 alias_104"
 jobs=${TRACK_UNIT_JOBS:-18}
 for variant in standin aligner; do
     for name in $names; do
