@@ -110,8 +110,7 @@ The expansion of the two ``edge_fraction`` cases checks the first occasion of
 the stale UE against the estimator rule of the tracking chapter. The peak
 must be on the listed tap with the outer tap larger, the quotient must be at
 least 65,536 (one tap), and the model's delay must equal the measurement with
-the whole quotient. An estimator that keeps only the low 16 bits of the
-quotient reports these records two taps off.
+the whole quotient.
 
 After every reset in mid-traffic that clears UE state, ``compare_reports.py``
 finds each UE's acquiring record and requires it within the tracking
