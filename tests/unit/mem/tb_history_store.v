@@ -36,12 +36,12 @@ module tb_history_store;
             clock_delay  = 2.658 + 0.6;
             out_delay    = 2.937 + 0.6;
             enable_delay = 2.926 + 0.6;
-            back_delay   = 0.6 + 1.802;
+            back_delay   = 0.6 + 1.647;
         end else begin
             clock_delay  = 3.036 + 0.8;
             out_delay    = 3.311 + 0.8;
             enable_delay = 3.355 + 0.8;
-            back_delay   = 0.8 + 3.387;
+            back_delay   = 0.8 + 3.725;
         end
     end
 
