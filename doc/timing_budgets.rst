@@ -14,8 +14,8 @@ and ``scripts/io_budget.py`` checks every budget of it on every seed that
 ``scripts/pnr.sh`` routes (section Budget script).
 
 The routed figures below are those that ``scripts/io_budget.py`` printed for
-seed 1, the committed seed, of the place and route of commit 7cca20b
-(runs/2026-12-23-pnr-timeline). nextpnr leaves the I/O buffers and the I/O
+seed 1, the committed seed, of the place and route of commit 5954fda
+(runs/2026-12-23-pnr-fraction). nextpnr leaves the I/O buffers and the I/O
 logic out of its SDF, so those come from the Trellis timing data for speed
 grade 8, as below.
 
@@ -57,10 +57,10 @@ Interface           Check with the least margin             Seed 1     Four seed
 LVDS ports 0 to 3   ``IDDRX1F`` setup, power-up tap         0.410 ns   0.410 ns, every seed  met
 RGMII transmit      TskewR at the PHY, latest clock         0.246 ns   0.246 ns, every seed  met
 SDRAM write         first write word, enable setup          1.603 ns   1.603 ns, every seed  met
-SDRAM read          capture setup on ``mem_clk_capture``    0.777 ns   0.402 ns, seed 4      met
-MDIO                PHY output hold, read                   22.648 ns  22.189 ns, seed 2     met
-SPI                 SCK low time at the specified limit     2.687 ns   2.687 ns, seed 1      met
-Slow pins           ``board_reset_n`` to its flip-flops     4.781 ns   3.089 ns, seed 4      met
+SDRAM read          capture setup on ``mem_clk_capture``    0.439 ns   0.439 ns, seed 1      met
+MDIO                PHY output hold, read                   22.771 ns  22.616 ns, seed 4     met
+SPI                 SCK low time at the specified limit     2.080 ns   2.080 ns, seed 1      met
+Slow pins           ``board_reset_n`` to its flip-flops     4.868 ns   4.647 ns, seed 3      met
 ==================  ======================================  =========  ====================  =====
 
 RGMII transmit
@@ -133,7 +133,7 @@ Path                              Timed                                  Seed 1
 ``sdram_clk``, ``ODDRX1F``        ``mem_clk`` to ball                    2.658 to 3.036 ns
 Command, address, DQ and DQM out  ``mem_clk`` to ball                    2.937 to 3.311 ns
 DQ enable                         ``mem_clk`` to ball                    2.926 to 3.355 ns
-DQ in                             ball to ``dq_sample``                  1.802 to 3.387 ns
+DQ in                             ball to ``dq_sample``                  1.647 to 3.725 ns
 ================================  =====================================  =========================
 
 An output register reaches its ``IOLDO`` pin 1.018 ns after the clock and the
@@ -151,20 +151,21 @@ first write word, enable setup          4 + 2.658 − 3.355 − 1.5 − 0.2     
 command, address, DQ and DQM hold       8 + 2.937 − 4 − 3.036 − 0.8 (tIH) − 0.2          2.901 ns
 read data valid from                    16 + 4 + 3.036 + 0.8 + 5.4 (tAC) + 0.8 = 30.036
 read data valid until                   24 + 4 + 2.658 + 0.6 + 2.7 (tOH) + 0.6 = 34.558
-capture setup, ``sdram_dq[2]``          34.4 − 30.036 − 3.387 − 0 − 0.2                  0.777 ns
-capture hold, ``sdram_dq[31]``          34.558 + 1.802 − 34.4 − 0.231 − 0.2              1.529 ns
+capture setup, ``sdram_dq[1]``          34.4 − 30.036 − 3.725 − 0 − 0.2                  0.439 ns
+capture hold, ``sdram_dq[30]``          34.558 + 1.647 − 34.4 − 0.231 − 0.2              1.374 ns
 ======================================  ===============================================  ========
 
 Every check takes the worse end of each range, so it covers the fast and the
 slow corner and any mix of the two. The capture window at ``dq_sample`` runs
-from 1.623 to 3.929 ns after a ``mem_clk`` edge on seed 1, and
+from 1.961 to 3.774 ns after a ``mem_clk`` edge on seed 1, and
 ``mem_clk_capture`` at 2.4 ns (CLKOS2 at CPHASE 5 and FPHASE 4) sits inside
-it with 0.777 and 1.529 ns to spare. The DQ inputs take 1.550 to 3.762 ns
-over the four seeds, and the least margins are 0.402 ns of setup
-(``sdram_dq[9]`` on seed 4) and 1.277 ns of hold (``sdram_dq[28]`` on seed
-3). At 2.8 ns the two would be 0.802 and 0.877 ns. The move into ``mem_clk``
-has 5.6 ns against the 3.0 ns bound of the crossing list, and the crossing
-check found 1.62 ns on the routed pair of seed 1.
+it with 0.439 and 1.374 ns to spare. The DQ inputs take 1.549 to 3.725 ns
+over the four seeds, and the least margins are 0.439 ns of setup
+(``sdram_dq[1]`` on seed 1) and 1.276 ns of hold (``sdram_dq[26]`` on seed 2
+and ``sdram_dq[25]`` on seed 4). At 2.8 ns the two would be 0.839 and
+0.876 ns. The move into ``mem_clk`` has 5.6 ns against the 3.0 ns bound of
+the crossing list, and the crossing check found 1.62 ns on the routed pair
+of seed 1.
 
 MDIO
 ----
@@ -180,9 +181,9 @@ The board adds 0 to 1.0 ns each way (**assumed**).
 =====================================================  =================
 Path                                                   Seed 1
 =====================================================  =================
-MDC, ``mem_clk`` to ball                               3.959 to 4.723 ns
-MDIO data and enable, ``mem_clk`` to ball              3.674 to 5.912 ns
-MDIO in, ball to first synchronizer stage with setup   2.920 to 3.231 ns
+MDC, ``mem_clk`` to ball                               4.056 to 4.838 ns
+MDIO data and enable, ``mem_clk`` to ball              3.699 to 6.171 ns
+MDIO in, ball to first synchronizer stage with setup   2.946 to 3.238 ns
 =====================================================  =================
 
 The script takes MDIO out as one range from the earliest to the latest of its
@@ -195,10 +196,10 @@ Check                          Limit               Arithmetic                   
 =============================  ==================  ==================================================  ==========
 MDC high and low time          ≥ 160 ns            256 − 160                                           96 ns
 MDC period                     ≥ 400 ns            512 − 400                                           112 ns
-MDIO setup to MDC at the PHY   ≥ 10 ns             256 − (5.912 − 3.959) − 1.0 − 10                    243.047 ns
-MDIO hold from MDC at the PHY  ≥ 10 ns             256 − (4.723 − 3.674) − 1.0 − 10                    243.951 ns
-PHY output delay, read         ≤ 300 ns            512 − 16 − 3.231 − 4.723 − 2 × 1.0 − 300            186.046 ns
-PHY output hold, read          ≥ 0 ns              16 + 3.959 + 2.920 + 2 × 0 − 0.231                  22.648 ns
+MDIO setup to MDC at the PHY   ≥ 10 ns             256 − (6.171 − 4.056) − 1.0 − 10                    242.885 ns
+MDIO hold from MDC at the PHY  ≥ 10 ns             256 − (4.838 − 3.699) − 1.0 − 10                    243.861 ns
+PHY output delay, read         ≤ 300 ns            512 − 16 − 3.238 − 4.838 − 2 × 1.0 − 300            185.924 ns
+PHY output hold, read          ≥ 0 ns              16 + 4.056 + 2.946 + 2 × 0 − 0.231                  22.771 ns
 =============================  ==================  ==================================================  ==========
 
 The read checks assume that the PHY launches each bit from the rising edge
@@ -220,9 +221,9 @@ Figure                               Seed 1             Path
 ===================================  =================  ==============================================
 d_in, SCK                            0.971 to 1.337 ns  input buffer, 0.050 ns, 0.317 ns setup
 d_in, MOSI                           0.971 to 1.337 ns  the same
-d_in, ``spi_cs_n``                   3.555 to 3.976 ns  input buffer and route to the ``cdc_sync``
-t_co, ``ctrl_clk`` to MISO           6.997 to 8.148 ns  fabric flip-flop, route and output buffer
-MISO release, ``spi_cs_n`` to MISO   4.665 to 5.494 ns  input buffer, two LUTs and the enable buffer
+d_in, ``spi_cs_n``                   4.462 to 5.066 ns  input buffer and route to the ``cdc_sync``
+t_co, ``ctrl_clk`` to MISO           7.446 to 8.755 ns  fabric flip-flop, route and output buffer
+MISO release, ``spi_cs_n`` to MISO   4.566 to 5.479 ns  input buffer, two LUTs and the enable buffer
 ===================================  =================  ==============================================
 
 The lower end of each d_in leaves out the setup, since only the earlier edge
@@ -231,10 +232,10 @@ matters there.
 ========================  =======================================  =========  =========  =========
 Check                     Arithmetic                               Needs      Limit      Margin
 ========================  =======================================  =========  =========  =========
-SCK low time              2 + 1.337 + 3 × 16.276 + 8.148 + 2 + 5   67.313 ns  ≥ 70 ns    2.687 ns
-SCK low time, 7 MHz       the same, at 50 % duty                   67.313 ns  71.429 ns  4.115 ns
+SCK low time              2 + 1.337 + 3 × 16.276 + 8.755 + 2 + 5   67.920 ns  ≥ 70 ns    2.080 ns
+SCK low time, 7 MHz       the same, at 50 % duty                   67.920 ns  71.429 ns  3.508 ns
 SCK high time             2 × 16.276 + 1.337                       33.889 ns  ≥ 40 ns    6.111 ns
-``spi_cs_n`` against SCK  (3.976 − 0.971) + 16.276                 19.281 ns  50 ns      30.719 ns
+``spi_cs_n`` against SCK  (5.066 − 0.971) + 16.276                 20.371 ns  50 ns      29.629 ns
 ========================  =======================================  =========  =========  =========
 
 The last row asks that ``spi_cs_n`` is seen low no later than the sample
@@ -253,10 +254,10 @@ the routed range.
 =================  ===  ============================================  ==================  ========
 Pin                Dir  Path                                          Seed 1              Margin
 =================  ===  ============================================  ==================  ========
-``board_reset_n``  in   ball through one LUT to the LSR of each flop  6.316 to 11.219 ns  4.781 ns
-``cal_tone_en``    out  ctrl register to ball                         7.667 to 8.904 ns   7.096 ns
-``host_irq_n``     out  mem register to ball                          7.274 to 8.479 ns   7.521 ns
-``phy_reset_n``    out  mem register and LUT to ball                  5.958 to 7.041 ns   8.959 ns
+``board_reset_n``  in   ball through one LUT to the LSR of each flop  6.889 to 11.132 ns  4.868 ns
+``cal_tone_en``    out  ctrl register to ball                         7.706 to 8.910 ns   7.090 ns
+``host_irq_n``     out  mem register to ball                          7.382 to 8.559 ns   7.441 ns
+``phy_reset_n``    out  mem register and LUT to ball                  6.008 to 7.058 ns   8.942 ns
 =================  ===  ============================================  ==================  ========
 
 An output is timed from the clock of its register to the ball.

@@ -150,7 +150,7 @@ routes the three controls and ``CFLAG`` to it, and ecppack accepts the
 result. The same top with a ``DELAYG`` on every pair routes to the same
 margins, so the trim cell changes no arc of the budget. ``pnr.sh`` runs
 ``scripts/lvds_budget.py`` on every seed of the whole design as well, and
-all four seeds of runs/2026-12-23-pnr-timeline give the margins of the
+all four seeds of runs/2026-12-23-pnr-fraction give the margins of the
 table.
 
 The packer of nextpnr-ecp5 turns a named ``DEL_MODE`` of a ``DELAYG`` into a

@@ -200,11 +200,12 @@ takes one clock and the DQ cells already run their output registers on
 ``mem_clk_capture``, PLL B CLKOS2 set 2.4 ns after CLKOP (CPHASE 5, FPHASE 4,
 one and a half cycles of the 625 MHz VCO), on the fourth ``mem_clk`` edge
 after the READ leaves the I/O register. The phase lies inside the data window
-at ``dq_sample`` on every routed seed, nearer its setup end (External
+at ``dq_sample`` on every routed seed. On the routing below it is nearer
+the setup end on seeds 1 to 3 and nearer the hold end on seed 4 (External
 interface timing, SDRAM).
 
 The SDRAM figures are **assumed**. The FPGA figures are those of seed 1 of the
-place and route of commit 7cca20b (runs/2026-12-23-pnr-timeline) and the
+place and route of commit 5954fda (runs/2026-12-23-pnr-fraction) and the
 Trellis timing data for speed grade 8, as derived in External interface
 timing, SDRAM.
 
@@ -214,7 +215,7 @@ Figure                                          Value
 ``mem_clk`` to ``sdram_clk`` at the ball        2.658 to 3.036 ns
 ``mem_clk`` to an output ball, I/O register     2.937 to 3.311 ns
 ``mem_clk`` to the DQ enable at the ball        2.926 to 3.355 ns
-DQ ball to ``dq_sample``, routed                1.802 to 3.387 ns
+DQ ball to ``dq_sample``, routed                1.647 to 3.725 ns
 ``dq_sample`` setup / hold                      0 / 0.231 ns
 board trace, each way (clock and data matched)  0.6 to 0.8 ns
 SDRAM tIS / tIH                                 1.5 / 0.8 ns
@@ -234,8 +235,8 @@ command hold at SDRAM   8 + 2.937 − 4 − 3.036 − 0.8 (tIH) − 0.2         
 first write word setup  4 + 2.658 − 3.355 (enable) − 1.5 − 0.2           1.603 ns
 read data valid from    16 + 4 + 3.036 + 0.8 + 5.4 (tAC) + 0.8 = 30.036
 read data valid until   24 + 4 + 2.658 + 0.6 + 2.7 (tOH) + 0.6 = 34.558
-capture setup           34.4 − 30.036 − 3.387 − 0 − 0.2                  0.777 ns
-capture hold            34.558 + 1.802 − 34.4 − 0.231 − 0.2              1.529 ns
+capture setup           34.4 − 30.036 − 3.725 − 0 − 0.2                  0.439 ns
+capture hold            34.558 + 1.647 − 34.4 − 0.231 − 0.2              1.374 ns
 ======================  ===============================================  ========
 
 Write data, DQM and CKE use the command arithmetic, and the first word of a
@@ -244,7 +245,7 @@ into ``mem_clk`` on the next edge, 5.6 ns later, six cycles after the
 controller issues the READ. The unit testbench runs a fast and a slow corner
 of these delays against the SDRAM model, which drives DQ unknown from tOH to
 tAC after each edge and checks tIS and tIH on every input. Its corners are
-those above, 1.802 to 3.387 ns for the DQ input among them.
+those above, 1.647 to 3.725 ns for the DQ input among them.
 
 Crossings
 ^^^^^^^^^

@@ -74,25 +74,25 @@ next clock edge. We need these figures:
 Item                 Value     Note
 ===================  ========  ==========================================================
 d_in                 1.337 ns  ball to the I/O register of SCK or MOSI, with its setup
-t_co                 8.148 ns  ctrl_clk to the MISO ball, routed
+t_co                 8.755 ns  ctrl_clk to the MISO ball, routed
 t_board              2 ns      each way between host and FPGA (**assumed**)
 t_su                 5 ns      host MISO setup (**assumed**)
 ===================  ========  ==========================================================
 
 d_in is the input buffer (0.921 to 0.970 ns), the fixed 0.050 ns route into
 the I/O cell and the register's setup (0.317 ns). t_co is the later end on
-seed 1 of the place and route of commit 7cca20b
-(runs/2026-12-23-pnr-timeline), the largest of its four seeds (External
+seed 1 of the place and route of commit 5954fda
+(runs/2026-12-23-pnr-fraction), the largest of its four seeds (External
 interface timing, SPI). It moves with the routing.
 
 A falling SCK edge at the host reaches our pin after t_board. MISO then
 changes on the pin at most d_in + 3T + t_co later and reaches the host after
 another t_board. The host samples at the next rising edge, so the SCK low
-time must cover 2 + 1.337 + 48.83 + 8.148 + 2 + 5 = 67.31 ns. The high time
+time must cover 2 + 1.337 + 48.83 + 8.755 + 2 + 5 = 67.92 ns. The high time
 must cover two samples of the level (2T) plus d_in, 33.89 ns, because MOSI is
 taken from the same synchronizer sample as the rising SCK edge and must not
-change until that sample is safe. The limits below leave 2.69 ns and 6.11 ns
-of margin, and 4.12 ns on the low time at 7 MHz with 50 % duty.
+change until that sample is safe. The limits below leave 2.08 ns and 6.11 ns
+of margin, and 3.51 ns on the low time at 7 MHz with 50 % duty.
 
 ============================================  ========
 Parameter                                     Limit
