@@ -18,7 +18,7 @@ module tb_history_edges;
     localparam real CLOCK_DELAY  = 3.036 + 0.8;
     localparam real OUT_DELAY    = 3.311 + 0.8;
     localparam real ENABLE_DELAY = 3.355 + 0.8;
-    localparam real BACK_DELAY   = 0.8 + 3.387;
+    localparam real BACK_DELAY   = 0.8 + 3.725;
 
     // ------------------------------------------------------------------
     // DUT and SDRAM

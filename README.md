@@ -115,15 +115,19 @@ power-up sampling of release 2.0 and adds:
   and MDC within its clause 22 times (`mdio_abort_resync`), and a SPI frame
   cut by a PLL A loss writes nothing (`spi_pll_a_loss`).
 
-The repairs went into a new place and route of the whole image
-(runs/2026-12-23-pnr-repairs), and no ECO of an earlier layout was made.
-That routing missed dsp on seed 4 on the timeline's start path, so the
-timeline now registers its start requests, keeps a start position per port
-in registers and registers its last-sample compares; it starts one dsp cycle
-later, with every port's release read, and the samples are unchanged
-(front chapter, Timeline). The image of that RTL was routed again
-(runs/2026-12-23-pnr-timeline), and the figures below are those of that
-routing and its checks.
+The timeline registers its start requests, keeps a start position per
+port in registers and registers its last-sample compares, so it starts one
+dsp cycle later than in release 2.0 with the samples unchanged (front
+chapter, Timeline). The estimator keeps the whole interpolation quotient,
+so a path at the edge of the delay search is measured exactly as the
+bit-exact model measures it (tracking chapter, Estimator, step 3). The unit
+case `edge_fraction` and the pin-level cases `edge_fraction_104` and
+`edge_fraction_96` reach that edge.
+
+Every RTL change went into a new place and route of the whole image. The
+figures below are those of the latest one (runs/2026-12-23-pnr-fraction, RTL
+of commit 5954fda) and its checks. No layout was patched by an ECO, so the
+tree holds no ECO script or patch.
 
 A host written for release 2.0 must change one thing: after every board
 reset every port is in trim mode and lost, so the host writes its stored
@@ -134,12 +138,12 @@ from VERSION.
 
 | Check | Result so far | Run |
 |---|---|---|
-| Place and route of commit 7cca20b, clean clone | seeds 1, 2 and 4 meet every clock (dsp 123.78 to 126.87 MHz against 122.88, track 104.94 to 110.56 MHz against 92.16, mem 135.92 to 144.78 MHz against 125, ctrl 103.07 to 103.65 MHz against 61.44) and pass the hold, crossing-path, power-up, LVDS and pack checks; seed 3 misses track_clk at 91.17 MHz (known issue 1); `PASS release: committed seed 1 and seed(s) 2 4 pass every check` | runs/2026-12-23-pnr-timeline |
-| External interface budgets (`scripts/io_budget.py` on the four seeds of that routing) | every check met on every seed; least margins SDRAM capture setup 0.402 ns (seed 4), RGMII skew 0.246 ns, SPI SCK low time 2.687 ns | runs/2026-12-23-pnr-timeline, doc/timing_budgets.rst |
-| Full-rate run `worst_loop_104` (commit 623dc8a, RTL of 7cca20b), clean clone | every rate on target, 3,896 records equal to the model, no drop, worst report latency 486.8 µs with the UDP checksum (UE 95), scheduler done 884.6 µs into the slot | runs/2026-12-23-pnr-timeline |
+| Place and route of commit 5954fda, clean clone | seeds 1, 2 and 4 meet every clock (dsp 130.77 to 139.84 MHz against 122.88, track 100.44 to 108.70 MHz against 92.16, mem 149.54 to 151.01 MHz against 125, ctrl 98.83 to 107.04 MHz against 61.44) and pass the hold, crossing-path, power-up, LVDS, external-budget and pack checks; seed 3 misses mem_clk at 123.17 MHz (known issue 1); `PASS release: committed seed 1 and seed(s) 2 4 pass every check` | runs/2026-12-23-pnr-fraction |
+| External interface budgets (`scripts/io_budget.py` on the four seeds of that routing) | every check met on every seed; least margins SDRAM capture setup 0.439 ns (seed 1), RGMII skew 0.246 ns, SPI SCK low time 2.080 ns (seed 1) | runs/2026-12-23-pnr-fraction, doc/timing_budgets.rst |
+| Full-rate run `worst_loop_104` (commit 5954fda), clean clone | every rate on target, 3,896 records equal to the model, no drop, worst report latency 486.8 µs with the UDP checksum (UE 95), scheduler done 884.6 µs into the slot | runs/2026-12-23-pnr-fraction |
 | Release checks (commit 623dc8a, RTL of 7cca20b), clean clone | line coverage 95.1 % over 50 pin-level cases, all of which pass, DP16KD model, netlist smoke test (32 of 32 records), four-state run, 12 planted variants and the planted acquisition bound of the eight worst-clear cases pass | runs/2026-12-23-pnr-timeline |
-| `make accuracy` (commit 623dc8a) | pass on both schedules and through the port words; truncated copy fails at 2 points, late copy at 8 | runs/2026-12-23-pnr-timeline |
-| `make ooc` (commit 623dc8a), clean clone | every unit a third above its clock on three seeds; `timeline` 227.3 to 239.2 MHz against 163, `lvds_port` 178.9 to 182.0 MHz, `chain_correction` 176.9 to 183.0 MHz, `scheduler` 166.8 to 176.5 MHz against 123, `ctrl_unit` every clock above its target | runs/2026-12-23-pnr-timeline |
+| `make accuracy` (commit 5954fda) | pass on both schedules and through the port words; truncated copy fails at 2 points, late copy at 8 | runs/2026-12-23-pnr-fraction |
+| `make ooc` (commit 5954fda), clean clone | every unit a third above its clock on three seeds; `estimator` 133.0 to 135.0 MHz against 123, `timeline` 227.3 to 239.2 MHz against 163, `scheduler` 166.8 to 176.5 MHz against 123, `ctrl_unit` every clock above its target | runs/2026-12-23-pnr-fraction |
 
 ## Release 2.0
 
@@ -233,7 +237,7 @@ named there.
 | Release 2.0 | commit c292c9e, 104 UEs, every release check met (see above) | runs/2026-12-21-release-2.0 |
 | Release 1.0 | commit f14ab3d, 96 UEs, every release check met | runs/2026-12-21-release-1.0-run2 |
 | Accuracy | pass on both schedules, precision limits derived in doc/spec/model.rst | runs/accuracy.md |
-| Loop and latency at the pins | `worst_loop_104` with the UDP checksum on the RTL of 7cca20b: 3,896 records equal to the model, worst latency 486.8 µs, scheduler done 884.6 µs into the slot (486.5 µs in release 2.0) | runs/2026-12-23-pnr-timeline |
+| Loop and latency at the pins | `worst_loop_104` with the UDP checksum on the RTL of 5954fda: 3,896 records equal to the model, worst latency 486.8 µs, scheduler done 884.6 µs into the slot (486.5 µs in release 2.0) | runs/2026-12-23-pnr-fraction |
 | Acquisition after a clear | worst 15 slots (7.5 ms) over every clear slot in the model; at the pins 15.00 slots for UEs 74 and 77 after a track reset at slot 49 (`mid_track_104`) | doc/spec/tracking.rst, doc/spec/verification.rst |
 | Calibration end to end | residuals at most 0.49 LSB offset, 0.036 % gain and 0.0027 sample delay per chain against limits of 1 LSB, 1 % and 0.01 sample; alignment unchanged after a dsp reset, a PLL A relock and a port rejoin | doc/spec/verification.rst, "Calibration end to end" |
 | Resets in mid-traffic | dsp, track, mem, port, PLL A and PLL B cases pass on the 104-UE image | runs/2026-12-21-release-2.0 |
@@ -242,27 +246,24 @@ named there.
 
 1. **Timing margin.** In the release 2.0 run all four seeds meet every
    clock with 10 % or more on dsp (135.3 to 136.4 MHz against 122.88). The
-   2.1 RTL with the registered timeline start (runs/2026-12-23-pnr-timeline)
-   meets every clock on seeds 1, 2 and 4, with 0.7 % (seed 4) to 3.2 % on
-   dsp, and seed 3 misses track_clk at 91.17 MHz against 92.16 on a
-   scheduler path whose RTL did not change (`scheduler.aligner` through a
-   `sum_seen` LUT placed among the aligners to `write_step`). The nearest
-   dsp paths are the window-start compare of the correction of half 0,
-   whose `at_start` net leaves its block and returns, and an FFT stage's
-   valid to its block-RAM read address. The routing before the timeline
-   change (runs/2026-12-23-pnr-repairs) missed dsp on seed 4 instead, on
-   the timeline's start path, which is why the committed seed moved from 4
-   to 1 then; it stayed 1 for the later run. Place and route takes 28 to 32
-   minutes a seed.
+   2.1 RTL of commit 5954fda (runs/2026-12-23-pnr-fraction) meets every
+   clock on seeds 1, 2 and 4, with 6.4 % (seed 1) to 13.8 % on dsp and 9.0 %
+   or more on track. Seed 3 misses mem_clk at 123.17 MHz against 125 on the
+   gray-to-binary chain of the history read-data FIFO's write side (nine
+   LUT levels, 6.10 ns of its 8.12 ns in routing), whose RTL did not change.
+   The two routings before it missed other clocks on one seed each (dsp on
+   seed 4 in runs/2026-12-23-pnr-repairs, track on seed 3 in
+   runs/2026-12-23-pnr-timeline), so the margins stay seed-dependent. The
+   committed seed is 1. Place and route takes 27 to 51 minutes a seed.
 2. **Floorplan and the placer.** The regions of constraints/floorplan.csv
    are applied by a pre-place script because nextpnr's LPF has no region
-   constraint. The static placer leaves a few LUTs one or two columns outside
-   their region (up to 12 per seed in the 104-UE runs), and its refining
-   annealer searches without end for a cell whose region has no site of its
-   type near it, which is why block RAMs are left free. nextpnr 0.11 times a
-   multiplier's registers on CLK0 even when it has moved them to another
-   clock line of a shared DSP block; the multiplier bands avoid that sharing
-   rather than fix the timing model.
+   constraint. The static placer leaves a few LUTs one or two columns
+   outside their region (17 to 20 per seed in runs/2026-12-23-pnr-fraction),
+   and its refining annealer searches without end for a cell whose region
+   has no site of its type near it, which is why block RAMs are left free.
+   nextpnr 0.11 times a multiplier's registers on CLK0 even when it has
+   moved them to another clock line of a shared DSP block; the multiplier
+   bands avoid that sharing rather than fix the timing model.
 3. **Hold and clock skew.** nextpnr gives every arc of a global clock zero
    delay. `check_hold.py` therefore requires every hold slack to exceed a
    skew allowance of 0.300 ns between tiles and 0.050 ns between a launch
@@ -410,7 +411,10 @@ named there.
     Routing finished in at most 1,030 s on every seed of the 104-UE run. On
     the release 2.1 tree, whose ctrl holds the trim registers, router1 takes
     1,978 to 3,782 s (runs/2026-12-21-pnr-2.1-first), still within the
-    7,200 s limit, so the floorplan is unchanged. Holding ctrl to the
+    7,200 s limit, so the floorplan is unchanged. In
+    runs/2026-12-23-pnr-fraction router1 took 1,178 to 2,588 s and the
+    densest blocks (up to 2.18 times the mean) still hold mostly ctrl
+    cells. Holding ctrl to the
     top region's area routed more slowly in a trial
     (runs/2026-12-21-pnr-full-9). Router2 stalled on the 96-UE design.
 25. **CI time.** CI runs twenty pin-level cases. From a clean clone of
@@ -454,8 +458,8 @@ named there.
     are constants of the script, not read from the RTL, and its test that a
     netlist belongs to its SDF rests on a bound (10 ps a tile) taken from
     the four seeds of this design. The SDRAM read capture stays at 2.4 ns
-    after `mem_clk`, which leaves 0.402 ns of setup on seed 4 of
-    runs/2026-12-23-pnr-timeline against 1.277 ns or more of hold; 2.8 ns
-    would balance the two over the four seeds (0.802 and 0.877 ns) but was
-    not built. The SPI SCK low time keeps 2.687 ns against its 70 ns limit,
-    and MISO's clock-to-out moves by 0.93 ns between seeds.
+    after `mem_clk`, which leaves 0.439 ns of setup on seed 1 of
+    runs/2026-12-23-pnr-fraction against 1.276 ns or more of hold. 2.8 ns
+    would balance the two over the four seeds (0.839 and 0.876 ns) but was
+    not built. The SPI SCK low time keeps 2.080 ns against its 70 ns limit,
+    and MISO's clock-to-out moves by 1.72 ns between seeds.
