@@ -821,7 +821,7 @@ build with the figures of its own table (616 s simulated, 650 s wall), and
 
 The cases are on the case list of ``coverage_all.sh``, and all eight
 passed on the coverage build of the release checks of
-runs/2026-12-23-pnr-timeline, where ``plant_bound.py`` caught the planted
+runs/2026-12-23-pnr-fraction, where ``plant_bound.py`` caught the planted
 bound in each run folder. They are not in CI, because each one alone takes
 13 to 20 minutes.
 

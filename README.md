@@ -141,7 +141,7 @@ from VERSION.
 | Place and route of commit 5954fda, clean clone | seeds 1, 2 and 4 meet every clock (dsp 130.77 to 139.84 MHz against 122.88, track 100.44 to 108.70 MHz against 92.16, mem 149.54 to 151.01 MHz against 125, ctrl 98.83 to 107.04 MHz against 61.44) and pass the hold, crossing-path, power-up, LVDS, external-budget and pack checks; seed 3 misses mem_clk at 123.17 MHz (known issue 1); `PASS release: committed seed 1 and seed(s) 2 4 pass every check` | runs/2026-12-23-pnr-fraction |
 | External interface budgets (`scripts/io_budget.py` on the four seeds of that routing) | every check met on every seed; least margins SDRAM capture setup 0.439 ns (seed 1), RGMII skew 0.246 ns, SPI SCK low time 2.080 ns (seed 1) | runs/2026-12-23-pnr-fraction, doc/timing_budgets.rst |
 | Full-rate run `worst_loop_104` (commit 5954fda), clean clone | every rate on target, 3,896 records equal to the model, no drop, worst report latency 486.8 µs with the UDP checksum (UE 95), scheduler done 884.6 µs into the slot | runs/2026-12-23-pnr-fraction |
-| Release checks (commit 623dc8a, RTL of 7cca20b), clean clone | line coverage 95.1 % over 50 pin-level cases, all of which pass, DP16KD model, netlist smoke test (32 of 32 records), four-state run, 12 planted variants and the planted acquisition bound of the eight worst-clear cases pass | runs/2026-12-23-pnr-timeline |
+| Release checks (commit da94bd3, RTL of 5954fda), clean clone | line coverage 95.1 % (96.5 % without the ROM tables) over 52 pin-level cases, all of which pass, among them `edge_fraction_104` and `edge_fraction_96`; DP16KD model, netlist smoke test (32 of 32 records), four-state run, 12 planted variants and the planted acquisition bound of the eight worst-clear cases pass | runs/2026-12-23-pnr-fraction |
 | `make accuracy` (commit 5954fda) | pass on both schedules and through the port words; truncated copy fails at 2 points, late copy at 8 | runs/2026-12-23-pnr-fraction |
 | `make ooc` (commit 5954fda), clean clone | every unit a third above its clock on three seeds; `estimator` 133.0 to 135.0 MHz against 123, `timeline` 227.3 to 239.2 MHz against 163, `scheduler` 166.8 to 176.5 MHz against 123, `ctrl_unit` every clock above its target | runs/2026-12-23-pnr-fraction |
 

@@ -113,3 +113,26 @@ its three seeds in 233 s:
     PASS ooc_estimator: worst clock per seed 133.0 / 133.6 / 135.0 MHz against 123 MHz; TRELLIS_COMB 3335, TRELLIS_FF 2011, DP16KD 2, MULT18X18D 2
 
 The other units gave the figures of runs/2026-12-23-pnr-timeline again.
+
+## Release checks
+
+`scripts/release_checks.sh` ran in a clean clone of commit da94bd3 (RTL of
+5954fda, with the edge_fraction cases) with an empty HOME and
+`COVERAGE_JOBS=9` from 20:15 to 22:05, beside a CI run for 42 minutes:
+
+    PASS coverage_all: line coverage 95.1% (96.5% without the ROM tables) over 52 cases, 6588 s wall
+    PASS dp16kd_model: checks=157135 errors=0 in each simulator, unmodelled settings stop the run, 15 s wall
+    PASS netlist_short_schedule (1442 s simulated run), 3905 s wall
+    PASS four_state: no unknown output after reset (8 s run), 9 s wall
+    PASS planted_cases: 12 planted variants caught, 3075 s wall
+    PASS plant_bound_coverage_mid_dsp_104_49: a 9-slot bound fails on 1 acquisition
+    release_checks exit 0
+
+All 52 pin-level cases passed on the coverage build, `edge_fraction_104`
+and `edge_fraction_96` among them, and `plant_bound.py` caught its planted
+bound on all eight worst-clear cases. `estimator.v` has 245 of 248 lines
+covered. The netlist smoke test received 32 of 32 records equal to the
+model (`compare_reports: 32 expected, 32 received in 4 frames, 0
+problems`) and notes 33 DP16KD cells that read a word at the edge that
+wrote it. Not rerun on this RTL: `make model` (the Murphi models, whose
+inputs did not change).
