@@ -233,7 +233,7 @@ named there.
 
 | Item | State | Where it comes from |
 |---|---|---|
-| CI | `505 passed, 0 failed` from `.ci/run` on a clean clone of commit 4b395e4 with an empty HOME, 839 s on an idle machine | `.ci/run` |
+| CI | `509 passed, 0 failed` from `.ci/run` on a clean clone of commit ea8643c with an empty HOME, 1,011 s on an idle machine | `.ci/run`, runs/2026-12-23-pnr-fraction |
 | Release 2.0 | commit c292c9e, 104 UEs, every release check met (see above) | runs/2026-12-21-release-2.0 |
 | Release 1.0 | commit f14ab3d, 96 UEs, every release check met | runs/2026-12-21-release-1.0-run2 |
 | Accuracy | pass on both schedules, precision limits derived in doc/spec/model.rst | runs/accuracy.md |
@@ -418,11 +418,12 @@ named there.
     top region's area routed more slowly in a trial
     (runs/2026-12-21-pnr-full-9). Router2 stalled on the 96-UE design.
 25. **CI time.** CI runs twenty pin-level cases. From a clean clone of
-    commit 4b395e4, which ran eighteen, with an empty HOME on an otherwise idle machine it passed
-    (`505 passed, 0 failed`) in 839 s, within the twenty minutes it aims
-    at. Beside the release runs it takes longer (2,125 s for commit e5e3156
-    under a load of 17 to 30), and each case is held to 2,400 s of wall
-    time, so a loaded machine can still stop a case on its limit.
+    commit ea8643c with an empty HOME on an otherwise idle machine it passed
+    (`509 passed, 0 failed`) in 1,011 s, within the twenty minutes it aims
+    at; the two `edge_fraction` cases took 709 and 753 s there. Beside the
+    release runs it takes longer (2,520 s for commit da94bd3 beside the
+    release checks), and each case is held to 2,400 s of wall time, so a
+    loaded machine can still stop a case on its limit.
 26. **Capture trim.** The behaviour of the `DELAYF` (tap step, sense of
     `DIRECTION`, `CFLAG`) and the transceivers' test pattern are assumed and
     marked so; the data sheet's receive and tap figures could not be read,

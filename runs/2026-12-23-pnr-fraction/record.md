@@ -136,3 +136,18 @@ model (`compare_reports: 32 expected, 32 received in 4 frames, 0
 problems`) and notes 33 DP16KD cells that read a word at the edge that
 wrote it. Not rerun on this RTL: `make model` (the Murphi models, whose
 inputs did not change).
+
+## CI
+
+`.ci/run` of commit da94bd3 in a clean clone with an empty HOME, beside the
+release checks (load 9 to 42), passed with `509 passed, 0 failed` in 2,520
+s. `.ci/run` of commit ea8643c (documents and this record added) in a clean
+clone with an empty HOME on an otherwise idle machine passed:
+
+    PASS edge_fraction_104 (709 s simulated run)
+    PASS edge_fraction_96 (753 s simulated run)
+    0 of the failures are listed known misses, 0 are not
+    509 passed, 0 failed
+
+in 1,011 s, against 839 s for eighteen pin-level cases before. Later
+commits change documents and this record only.
