@@ -304,7 +304,10 @@ named there.
    bound and plant 9 slots. Several long cases need more than the runner's
    default wall-clock limit on a loaded machine (`TOP_LIMIT`). The SPI
    frame length keeps the pins from the first ctrl cycle after a ctrl reset
-   (verification chapter, reset table).
+   (verification chapter, reset table). The `edge_fraction` cases put the
+   stale UE's path just inside tap 30 or tap 0, because with the comb
+   kernel a path beyond the window gives g ≤ 0 and no fraction at all.
+   Their expansion fails if the quotient falls below one tap.
 6. **R2 cadence.** The review asks for the tables to be rewritten every slot.
    The bank-free rule allows a rewrite every third slot at most, which is
    what `r2_bank_rewrites` does. Because the UE grouping also has a period of
